@@ -1,0 +1,25 @@
+# bdu_slice: one 64-beam correlator and detector slice, hardened once and
+# placed four times in bdu. Limits from the Spirula-BDU specification.
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 56000                 # ceiling: twice the planned 28,000 cells
+
+[limits]
+ir_drop_pct = 1.5             # half of the 3% per rail; the top level takes the other half
+
+[routing]
+top_layer = "TopMetal1"       # TopMetal2 belongs to the chip
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.0               # 125 MHz, 512 x 244.14 kS/s
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = "scan_clk"             # scan shift clock, on the slice's clk pin
+modes = ["shift"]
+period_ns = 40.0              # 25 MHz
+uncertainty_ns = [0.05, 0.24]
