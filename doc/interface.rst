@@ -70,7 +70,9 @@ bits        field              meaning
 0           ``found``          at least one crossing was found
 ==========  =================  ============================================================
 
-Every ping gives exactly 256 detection records in beam order. The record of
+Every ping that ends while the core is out of reset gives exactly 256
+detection records in beam order (the one exception, a stall of more than
+255 pings, is given in section 6.3 of the specification). The record of
 beam 255 has ``det_last`` = 1. Pings leave in the order in which they ended.
 
 A monitor record (``det_kind`` = 1) has ``det_data = {re, im}`` of one

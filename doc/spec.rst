@@ -294,7 +294,8 @@ For each slot of a beam:
    when ``mp < mm``. It lies in ``[-128, 128]``.
 4. The delay ``D = 256*lp + d + (ph[lp] >>> 10)``, signed 16 bits, in units
    of 1/256 lag.
-5. The gain-corrected magnitude ``mc = (m0 * 19898) >> 15``.
+5. The gain-corrected magnitude ``mc = (m0 * 19899) >> 15``. The constant is
+   rounded up from 19898.46, so that identical halves give ``q = 255``.
 6. The coherence ``q = Q8(510 * mc, isqrt(Pp) * isqrt(Ps[lp]))``, 8 bits.
    Because products are shifted by 4 bits and powers by 3, ``2 |C| /
    sqrt(Pp Ps)`` is 1 for identical halves; ``q`` is 255 times that
@@ -404,7 +405,7 @@ beam 255 of sample 65535 without ``bf_last``    pair used, ping closes, error co
 A pair with both ``bf_first`` and ``bf_last`` opens the ping and then
 closes it as an early ``bf_last``; ``bf_ready`` is then low for 13 cycles.
 The holds keep two slots of one slice at least 8 cycles apart. The end of
-a ping is broadcast to all four slices (``bc_end``), with the closing pair
+a ping is broadcast to all four slices (``bc_in_end``), with the closing pair
 or alone. The shortest ping is 16 samples and the longest 65,536. A ping
 shorter than 16 samples is still closed and gives 256 records, but their
 payload is not specified.

@@ -1,0 +1,134 @@
+.. ======================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ======================================================================
+
+=============================
+Spirula-BDU design review
+=============================
+
+1 Findings
+==========
+
+Before design work the architecture of Spirula-BDU went through two
+design reviews against its requirements, each independent of the design
+and with concrete cases worked through it. Every finding below has a case
+that failed. Findings R1 to R10 come from the first review and S1 to S6
+from the second. For each finding the table gives the failing case, the
+fix as it now stands in the specification, and the test or run that
+covers it.
+
+===  ============================================  ========  ================================================  ==================================
+id   failing case                                  severity  fix in the specification                          covered by
+===  ============================================  ========  ================================================  ==================================
+R1   With pairs accepted in even cycles only, a    high      A pair is accepted in any cycle and ``bf_ready``  Bench runs workload and phases
+     source whose first ``bf_valid`` fell in an              is low only in the cycle after an accepted pair.  (both start phases and a 9-cycle
+     odd cycle lost one cycle on every pair for              A pair accepted in an odd cycle is held for one   gap, ``stall_cycles`` = 0). RTL
+     the rest of the ping, so ``stall_cycles``               cycle, which moves the last lag write to edge 16  assertions of the slot phase rule.
+     depended on the phase of the source.                    of the 18-cycle bound. Spirula-BDU
+                                                             specification, sections 4.1 and 4.3.
+
+R2   Lag sums and powers were never cleared. A     high      The words read in the first slot of a beam are    Bench run pings, case echo2
+     strong echo at the end of one ping                      taken as 0 (Spirula-BDU specification, section    (monitor records of samples 0 to
+     (``C[0] = 5.12e8``) stayed in every sum of              3.2), and the detector state is set to zero at    16 against the model). Gate-level
+     the next ping, and random SRAM contents                 ``n = 0`` (section 6.2).                          simulation of the bench from
+     after power-up did the same, giving a                                                                     random SRAM contents in the
+     coherence near 1 everywhere.                                                                              sign-off command.
+
+R3   Exact sums did not fit the 32-bit halves of   high      Products are shifted right by 4 bits and power    Bench run monitor, case fullscale
+     a 64-bit word. With ``p = s = 16384`` in                terms by 3 bits, which keeps a lag sum part       with the -32768 corner (monitor
+     phase a lag sum reaches ``2^31``, and with              within ``[-2^30, 2^30]`` and a power at most      records against the bit-exact
+     both halves at 23171 each power reaches                 ``2^31``. Spirula-BDU specification, section      model). The model's own checks.
+     4.295e9, above 2^32, so both wrapped.                   3.2.
+
+R4   Coherence was normalised by the zero-lag      medium    Coherence is normalised by the window power of    Bench run monitor, case onset. The
+     starboard power for every lag. At an impulse            the peak lag itself, ``Ps[lp]``, and the          model's checks.
+     onset with ``s[j0] = p[j0-3] = A`` that                 coherence is 0 when the denominator is 0.
+     power is 0 for three samples, so the                    Spirula-BDU specification, sections 3.2 and 5.3.
+     quotient divided by zero and then gave a
+     weight above 1.
+
+R5   A toggle that applied the configuration       high      Four-phase request and acknowledge with held      Bench runs reset_core, reset_apb
+     fired on a reset of one domain. ``presetn``             data. Either reset clears the request, the core   and reset_both (each reset alone
+     alone after an odd number of applies made               acts on a rising request only, and its copy of    in every cycle of every handshake,
+     the core apply the defaults, and ``rst_n``              the previous request resets to 1. Spirula-BDU     an access in the first cycle after
+     alone applied staged values that no write               interface specification, section 4.               each reset).
+     had requested.
+
+R6   After ``rst_n`` alone in mid-ping, beam 102   high      After a reset, pairs are discarded until          Bench runs reset_core and framing.
+     was counted as beam 0. Either every later               ``bf_first``. A misplaced ``bf_first`` or
+     record was mislabelled, or two slots of one             ``bf_last`` is a counted framing error that
+     slice started 4 cycles apart and the sums of            closes the ping, with ``bf_ready`` held low.
+     two beams were corrupted without a flag.                Spirula-BDU specification, section 7.
+
+R7   A record dropped at the end of a ping, with   high      The walk never skips a beam. A record that could  Bench run stalls.
+     the formatter stalled for longer than a                 not leave in time is sent with the dropped flag
+     ping, left a gap that the reordering buffer             and no payload, so a ping gives exactly 256
+     waited on, so every later ping was                      records ending with ``det_last``. Spirula-BDU
+     misframed.                                              specification, section 6.3.
+
+R8   The detection buffer (784.48 um) did not fit  high      No wide channels. The broadcast and the result    First floorplan run of the top
+     an 800 um hub with routable halos, since 40             chain feed through the slices (Spirula-BDU        (pin access of the turned buffer).
+     um halos need 865 um. Two 45 um channels at             interface specification, section 6). A south      Floorplan check
+     the top (0.49 mm2) left the top near 23%                channel of at most 20 um remains, and the buffer  ``scripts/check_floorplan.py``,
+     utilization against the planned 62%.                    is turned 90 degrees in a hub of about 620 um,    run in CI.
+                                                             with 865 um unturned as the fallback. The
+                                                             outline follows from 62% flat, about 6.4 mm2.
+
+R9   ``bf_last`` marks a pair that only slice 3    medium    The end of a ping is broadcast to all slices on   Every bench run that checks all
+     receives, so slices 0 to 2 never saw the end            ``bc_in_end``. Spirula-BDU interface              256 records of a ping, workload
+     of a ping.                                              specification, section 6.                         first.
+
+R10  The end-of-ping walk could read beam 63 of    medium    The walk reads a beam only after the beam's last  Bench run pings, case short (a
+     slice 3 before the last write of its state.             slot has written its state. Spirula-BDU           crossing in the last sample of
+                                                             specification, section 6.3.                       beam 255, against the model).
+
+S1   With ``det_ready`` low while the buffer held  high      The hub drives a permit parity on the broadcast   Bench run stalls (``det_ready``
+     ping A, pings B and C ended. After A                    bus. A slice starts the walk of its next ping     low for longer than a ping,
+     drained, a round-robin merge let slice 0                only when the permit equals its walk parity, and  several pings owed).
+     send C records while the hub still needed               the hub toggles the permit after the last record
+     128 B records queued behind them, so the                of a ping has left. Spirula-BDU specification,
+     result chain deadlocked or mixed pings.                 section 6.3.
+
+S2   The coherence formula ignored the different   high      ``q = Q8(510 * mc, isqrt(Pp) * isqrt(Ps[lp]))``,  The model's checks (identical
+     shifts of products (4) and powers (3).                  which is 255 times ``2|C|/sqrt(Pp Ps[l])``,       halves give 255 at ``(300, 0)``
+     Identical halves at ``(16384, 0)`` gave 0.5             limited to 255 and 0 for a zero denominator.      and at ``(16384, 0)``, the
+     instead of 1, and ``p = (3, 0)`` with                   Spirula-BDU specification, section 5.3.           low-level
+     ``s = (-2, 2)`` gave 1.41, which an 8-bit                                                                 case is limited to 255). Bench run
+     quality could wrap.                                                                                       monitor, case fullscale.
+
+S3   A ping longer than 65,536 samples wrapped     medium    The ping is closed after beam 255 of sample       Ingress unit test in ``tb/unit/``,
+     the 16-bit sample index. The slots took                 65,535 and counted as a framing error, and pairs  with a narrow sample counter so
+     sample 0 again, cleared their sums and lost             are discarded until the next ``bf_first``.        that the limit is reached in a
+     every detection without a flag.                         Spirula-BDU specification, section 7.             short run. The 33.5 million cycles
+                                                                                                               of a full ping are out of reach of
+                                                                                                               the bench.
+
+S4   Two framing errors escaped the rules. A       high      A ``bf_first`` while a ping is open is a framing  Bench run framing, case framing.
+     missing ``bf_last`` (beam 255 of the last               error that closes the ping, with a 6-cycle hold.
+     sample without it, then ``bf_first`` on beam            An early ``bf_last`` holds ``bf_ready`` low for
+     0) lost 256 records uncounted. An early                 7 cycles, or 13 when one pair carries both
+     ``bf_last`` on beam 252 with ``bf_first`` 2             marks. Spirula-BDU specification, section 7.
+     cycles later put two slots of slice 0 2
+     cycles apart and corrupted beam 0 of the new
+     ping.
+
+S5   After a core-only reset the APB registers     high      After either reset the pclk side resends its      Bench run reset_core.
+     read back settings that the core no longer              whole configuration, and the ingress discards
+     used. The next ping ran with the default                pairs until the set is staged, then waits for
+     gate while every readback looked correct.               ``bf_first``. Spirula-BDU specification, section
+                                                             10.
+
+S6   New configuration reached the detector while  medium    Each slice takes the configuration with the       Bench run config, case config.
+     the last samples of the old ping were still             first-pair mark, which travels in order with the
+     in the pipeline. The new gate arrived about             slots, and applies it from the first slot of the
+     4 cycles after ``bf_first`` and the last lag            new ping. The old ping's slots and its walk keep
+     sum of beam 255 about 15 cycles after it, so            the old configuration. Spirula-BDU
+     sample 999 of the last beams was judged with            specification, sections 4.4 and 10.
+     the new gate.
+===  ============================================  ========  ================================================  ==================================
+
+The budgets recomputed and found closed in the first review were the
+512x64 read at the slow corner (about 0.69 ns of slack before the 0.3 ns
+of useful clock skew of the SRAMs is counted), SRAM hold (1.05 ns at slow
+and 0.41 ns at fast), the one-cycle broadcast, the port budgets, the macro
+areas and access counts, and the IR split.

@@ -1,0 +1,192 @@
+.. ======================================================================
+.. verification.rst : verification plan of the bottom detector
+.. ======================================================================
+
+=================================
+Spirula-BDU verification plan
+=================================
+
+1 Reference model
+=================
+
+The reference model in ``model/`` is a bit-exact implementation of the
+Spirula-BDU specification, sections 3 to 10. It keeps the integer
+arithmetic of the specification, so every detection record and every
+monitor record of a run can be compared for equality.
+``model/gen_cases.py`` generates the stimulus of each case together with
+its expected records into ``tests/cases/``.
+
+The model's own checks are run by ``python3 model/test_model.py``. They
+compare the model with hand-computed values and with a direct form of
+the definitions, and are grouped as in the following table.
+
+=================  ===============================================================
+group              expected result
+=================  ===============================================================
+primitives         ``Q8``, ``isqrt``, ``t()`` and ``u()`` as in the specification, sections 3.2 and 5.2
+identical halves   ``q`` = 255 at ``(300, 0)`` and at ``(16384, 0)``, which needs the
+                   gain correction 19899 / 2^15 rounded up
+full scale         lag sum ``2^30`` and power ``2^31`` at the -32768 corner, random
+                   extremes within 32 bits
+zero power         ``q`` = 0 when the starboard half is 0
+low level          ``p = (3, 0)``, ``s = (-2, 2)`` gives ``q`` limited to 255
+impulse onset      peak lag -3 normalised by ``Ps[-3]`` while ``Ps[0]`` = 0
+CORDIC             magnitude within 2^-12 and phase within 6/65536 turn
+window sums        running sums equal to direct window sums at K = 4, 6 and 8
+detector           crossings, running position, limits, clearing at ``n = 0``,
+                   gate end
+records            record layouts, calibration clamp, ``weak`` flag, ping number
+framing            closing reasons, framing error count, sample limit
+whole stream       two pings give 512 records, the second independent of the first
+=================  ===============================================================
+
+The generated cases are given in the following table.
+
+=============  ===============================================================  ===========
+case           stimulus                                                         run
+=============  ===============================================================  ===========
+``echo2``      strong echo at the end of one ping (``C[0] = 5.12e8``), then a    pings
+               second ping
+``short``      short ping with a crossing in the last sample of beam 255        pings
+``fullscale``  full-scale halves in phase, including the -32768 corner          monitor
+``onset``      impulse onset with ``s[j0] = p[j0-3] = A``                       monitor
+``config``     configuration writes during a ping and before ``bf_first``       config
+``framing``    misplaced ``bf_first``, missing and early ``bf_last``, one pair  framing
+               with both marks
+=============  ===============================================================  ===========
+
+2 Top-level testbench
+=====================
+
+2.1 Runs
+--------
+
+The testbench ``tb/bdu_tb.sv`` drives ``bdu`` at its ports only. It is
+written from the Spirula-BDU specification and the Spirula-BDU interface
+specification alone. The sign-off command runs it in Verilator, and it
+also runs in the simulator. Records on ``det_*`` are compared with the
+expected records in ``tests/cases/``, and APB read data with the register
+table of the interface specification, section 3.
+
+The twelve runs are listed in the following table.
+
+==============  ==================================================  ==================================================
+run             drives                                              checks
+==============  ==================================================  ==================================================
+``workload``    one pair every 2 cycles, ``det_ready`` high         the figures of section 2.2, all 256 records of
+                                                                    every ping
+``phases``      both start phases of ``bf_valid``, a 9-cycle gap    ``stall_cycles`` = 0, the slot phase assertions
+``stalls``      ``det_ready`` low for longer than a ping, several   256 records per ping ending with ``det_last``,
+                pings owed                                          dropped flags, ping order
+``reset_core``  ``rst_n`` alone in every cycle of every handshake   no unrequested apply, configuration resend,
+                and in mid-ping, an access in the next cycle        pairs discarded until ``bf_first``, applied
+                                                                    configuration equal to the readback
+``reset_apb``   ``presetn`` alone in every cycle of every           reset values applied at the next ``bf_first``,
+                handshake, an access in the next cycle              core keeps running
+``reset_both``  both resets in every cycle of every handshake, an   handshakes idle, configuration resend, no
+                access in the next cycle                            unrequested apply
+``framing``     case ``framing``                                    ``FRAMING`` count, holds of 6, 7 and 13 cycles,
+                                                                    records of the new ping
+``monitor``     cases ``fullscale`` and ``onset``, monitor enabled  every monitor record against the model
+``calib``       calibration table, calibration on and off,          range clamp, ``weak`` flag, old entry for a
+                ``CALIB`` access during a readout                   record read during a write to it
+``pings``       cases ``echo2`` and ``short``                       records and monitor records of samples 0 to 16
+                                                                    against the model
+``config``      case ``config``                                     old configuration to the end of the old ping,
+                                                                    new one from its first slot
+``registers``   every register, unmapped addresses, writes to       reset values, readback, ``apb_pslverr`` and
+                read-only registers                                 read data 0 on errors
+==============  ==================================================  ==================================================
+
+2.2 Workload figures
+--------------------
+
+The ``workload`` run reports four figures. Their goals are given in the
+following table.
+
+==========================  ===============  ==============================================
+figure                      goal             definition
+==========================  ===============  ==============================================
+``stall_cycles``            0                cycles with ``bf_valid`` high and ``bf_ready`` low
+``pair_interval_cycles``    at most 2        mean cycles between accepted pairs
+``pairs_accepted``          at least 16,384  pairs accepted in the measured window
+``pair_latency_cycles``     at most 18       acceptance to the write of the last lag sum
+==========================  ===============  ==============================================
+
+The testbench has no view of the sum banks, so ``pair_latency_cycles`` is
+measured through the monitor records with ``det_ready`` high. For a
+monitored beam in slice position ``p``, the record of position ``K-1``
+appears on ``det_*`` in the cycle after edge ``W + p + 2`` (Spirula-BDU
+specification, section 9), and the write edge ``W`` of the last lag sum
+is taken back from that cycle.
+
+2.3 Sum-bank probe
+------------------
+
+The test ``tb/sum_probe_tb.sv`` reads the write ports of slice 3's sum
+banks by hierarchy and measures the same latency at the write itself. It
+must give the same value as the monitor measurement of section 2.2.
+
+3 Unit tests
+============
+
+The unit tests under ``tb/unit/`` drive one group of units at its own
+ports. They are listed in the following table.
+
+===============  =====================================================  ==============================================
+test             units                                                  checks
+===============  =====================================================  ==============================================
+slice front      ``slice_ctrl``, ``slice_window``, ``slice_lanes``,     lag, power and mark streams of the
+                 ``slice_power``, ``slice_sums``                        specification, section 4.4, against the model
+slice back       ``slice_vector``, ``slice_estimate``,                  records and walk order against the model,
+                 ``slice_detect``, ``slice_out``                        dropped records, permit parity
+hub              ``bdu_calib``, ``bdu_detbuf``, ``bdu_regs``            reordering, calibration, monitor priority,
+                                                                        crossings of the interface specification
+ingress          ``bdu_ingress``                                        framing table of the specification, section 7,
+                                                                        with a narrow sample counter
+===============  =====================================================  ==============================================
+
+4 Sign-off checks
+=================
+
+The sign-off command runs the checks in the following table.
+
+===================  ===========================================================
+check                scope
+===================  ===========================================================
+gate-level           the testbench on the final netlist from random SRAM contents
+coverage             at least 90% of lines and of branches, required from RTL freeze
+mutants              RTL mutants that a run must detect
+equivalence          RTL against the synthesis and the final netlists
+crossings            ``clk``, ``pclk``, ``scan_clk``, ``rst_n`` and ``presetn``
+timing               ``func`` and ``shift`` modes, slow and fast corners, 5% OCV
+layout               the placed and routed design of each level
+power                power, and IR drop of at most 1.5% at each level
+DRC and LVS          the final GDS of each level
+===================  ===========================================================
+
+5 Project checks
+================
+
+Some properties are not measured by the sign-off command. The project's
+own scripts check them, as listed in the following table.
+
+==============================  ==============================================================
+check                           scope
+==============================  ==============================================================
+scan shift                      simulation of a shift through every chain of the final netlist
+four-state reset                short four-state simulation in which no control output
+                                (``bf_ready``, ``det_valid``, ``det_kind``, ``det_last``,
+                                ``apb_pready``, ``apb_pslverr``) is unknown after reset
+flat timing                     timing of the top with the slices flattened, across the
+                                hierarchy
+floorplan and scan              floorplans of both levels and their scan chains, by
+                                ``scripts/check_floorplan.py`` in CI
+withdrawn memories              no withdrawn memory macro in any netlist
+==============================  ==============================================================
+
+6 Status
+========
+
+This plan is the target of verification. The results of the runs are
+recorded in ``runs/`` and are not repeated here.
