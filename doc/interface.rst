@@ -86,21 +86,21 @@ the last has ``det_last`` = 1.
 The registers are in the ``pclk`` domain, at 32-bit aligned byte addresses.
 A column "core" marks an access that crosses into the core domain.
 
-=========  ================  ======  =====  ==========================================  ============
-address    name              access  core   fields                                      reset
-=========  ================  ======  =====  ==========================================  ============
-0x000      ``ID``            R       no     31:16 0x5342, 15:8 version 1, 7:0 K         0x53420108
-0x004      ``CONTROL``       RW      yes    0 monitor enable, 1 calibration enable,     0x00000000
-                                            15:8 monitored beam
-0x008      ``GATE``          RW      yes    15:0 gate start, 31:16 gate end (samples)   0xFFFF0000
-0x00C      ``THRESHOLD``     RW      yes    7:0 minimum coherence of a valid point      0x00000000
-0x010      ``PINGS``         R       yes    15:0 pings read out since core reset        0
-0x014      ``FRAMING``       R       yes    15:0 framing errors since core reset        0
-0x018      ``DROPS``         R       yes    15:0 dropped detection records,             0
-                                            31:16 dropped monitor records
-0x400      ``CALIB[0..255]`` RW      yes    23:0 offset (signed, 1/256 sample),         none
- - 0x7FC                                    31:24 ``min_quality``
-=========  ================  ======  =====  ==========================================  ============
+=========  ==================  ======  =====  ==========================================  ============
+address    name                access  core   fields                                      reset
+=========  ==================  ======  =====  ==========================================  ============
+0x000      ``ID``              R       no     31:16 0x5342, 15:8 version 1, 7:0 K         0x53420108
+0x004      ``CONTROL``         RW      yes    0 monitor enable, 1 calibration enable,     0x00000000
+                                              15:8 monitored beam
+0x008      ``GATE``            RW      yes    15:0 gate start, 31:16 gate end (samples)   0xFFFF0000
+0x00C      ``THRESHOLD``       RW      yes    7:0 minimum coherence of a valid point      0x00000000
+0x010      ``PINGS``           R       yes    15:0 pings read out since core reset        0
+0x014      ``FRAMING``         R       yes    15:0 framing errors since core reset        0
+0x018      ``DROPS``           R       yes    15:0 dropped detection records,             0
+                                              31:16 dropped monitor records
+0x400      ``CALIB[0..255]``   RW      yes    23:0 offset (signed, 1/256 sample),         none
+to 0x7FC                                      31:24 ``min_quality``
+=========  ==================  ======  =====  ==========================================  ============
 
 Counters saturate at 0xFFFF. Unused bits read as 0 and are ignored on
 writes. An access to any other address, or a write to a read-only
@@ -193,9 +193,9 @@ port                     edge  dir   bits   function
 ``res_out_lag``          W     out   3      position of a monitor record's lag
 ``res_out_pos``          W     out   2      slice position, counted up by each stage passed
 ``scan_in``              W     in    8      scan chain inputs
-``bc_out_*``             E     out          ``bc_in_*`` through buffers, ``bc_out_valid = {0, bc_in_valid[3:1]}``
-``cfg_out_*``            E     out          ``cfg_in_*`` through buffers
-``res_in_*``             E     in/out       the ``res_out_*`` of the slice to the east
+``bc_out_*``             E     out   \-     ``bc_in_*`` through buffers, with ``bc_out_valid = {0, bc_in_valid[3:1]}``
+``cfg_out_*``            E     out   \-     ``cfg_in_*`` through buffers
+``res_in_*``             E     both  \-     the ``res_out_*`` of the slice to the east
 ``scan_out``             E     out   8      scan chain outputs
 =======================  ====  ====  =====  ========================================================
 

@@ -27,12 +27,12 @@ detections and holds the APB registers. Four identical slices each serve
 
 The following table lists the levels.
 
-==============  ============  =========  ==========================================
-level           module        instances  content
-==============  ============  =========  ==========================================
-``bdu``         ``bdu``       1          hub, 2 SRAMs, four ``bdu_slice``
-``bdu_slice``   ``bdu_slice`` 4          64-beam correlator and detector, 6 SRAMs
-==============  ============  =========  ==========================================
+==============  ==============  =========  ==========================================
+level           module          instances  content
+==============  ==============  =========  ==========================================
+``bdu``         ``bdu``         1          hub, 2 SRAMs, four ``bdu_slice``
+``bdu_slice``   ``bdu_slice``   4          64-beam correlator and detector, 6 SRAMs
+==============  ==============  =========  ==========================================
 
 The number of lags K is the parameter ``LAGS`` of ``bdu_pkg``. It is 8.
 Even values from 4 to 8 are supported; section 4 gives the parts of the
@@ -467,13 +467,13 @@ the one that APB reads back.
 The clocks are listed below. The names are the SDC clock names at both
 levels.
 
-==============  =================================  ========  ======
-clock           source port                        period    modes
-==============  =================================  ========  ======
-``clk``         ``clk``                            8.0 ns    func
-``pclk``        ``pclk`` (top only)                20.0 ns   func
-``scan_clk``    ``scan_clk`` (top), ``clk`` (slice)  40.0 ns   shift
-==============  =================================  ========  ======
+==============  =====================================  ========  ======
+clock           source port                            period    modes
+==============  =====================================  ========  ======
+``clk``         ``clk``                                8.0 ns    func
+``pclk``        ``pclk`` (top only)                    20.0 ns   func
+``scan_clk``    ``scan_clk`` (top), ``clk`` (slice)    40.0 ns   shift
+==============  =====================================  ========  ======
 
 ``clk``, ``pclk`` and ``scan_clk`` are asynchronous to each other. With
 ``test_mode`` = 1 the two clock muxes in ``bdu_clkrst`` select
