@@ -7,6 +7,7 @@ package bdu_pkg;
   // Lags and slot
   localparam int LAGS       = 8;
   localparam int SLOT       = 8;
+  localparam int WINDOW     = 8;
   localparam int LAG_BITS   = 3;
 
   // Beams and samples
@@ -16,6 +17,7 @@ package bdu_pkg;
   localparam int SAMPLE_BITS = 16;
 
   // Arithmetic widths
+  localparam int DIFF_BITS  = 30;
   localparam int SUM_BITS   = 32;
   localparam int POWER_BITS = 32;
   localparam int CORDIC_BITS = 36;

@@ -81,7 +81,6 @@ module slice_ctrl
   output logic                          mark_permit
 );
 
-  localparam int WINDOW     = 8;
   localparam int STAGES     = 6;
   localparam int MARK_DELAY = 6;
 

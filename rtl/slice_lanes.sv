@@ -4,9 +4,7 @@
 
 module slice_lanes
   import bdu_pkg::*;
-#(
-  localparam int DIFF_BITS = 30
-) (
+(
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
