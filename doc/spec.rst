@@ -395,7 +395,7 @@ pair without ``bf_first`` while closed          discarded
 ``bf_last`` on beam 255 while open              pair used, ping closes
 ``bf_first`` while open (framing error)         old ping closes at once, error counted, the
                                                 pair opens the new ping and is broadcast 6
-                                                cycles late, ``bf_ready`` low for those 6
+                                                cycles late, ``bf_ready`` low for 7 cycles
 ``bf_last`` not on beam 255 (framing error)     pair used, ping closes, error counted,
                                                 ``bf_ready`` low for 7 cycles
 beam 255 of sample 65535 without ``bf_last``    pair used, ping closes, error counted, pairs
@@ -404,7 +404,10 @@ beam 255 of sample 65535 without ``bf_last``    pair used, ping closes, error co
 
 A pair with both ``bf_first`` and ``bf_last`` opens the ping and then
 closes it as an early ``bf_last``; ``bf_ready`` is then low for 13 cycles.
-The holds keep two slots of one slice at least 8 cycles apart. The end of
+While a ping is open such a pair counts two framing errors, while closed
+one. The holds keep two slots of one slice at least 8 cycles apart. A late
+pair accepted in an odd cycle leaves 7 cycles after its acceptance, which
+sets the restart hold at 7 cycles for both phases. The end of
 a ping is broadcast to all four slices (``bc_in_end``), with the closing pair
 or alone. The shortest ping is 16 samples and the longest 65,536. A ping
 shorter than 16 samples is still closed and gives 256 records, but their

@@ -101,16 +101,16 @@ module bdu_ingress
                                  : (act_monitor & (act_beam == beam));
   assign pair_calib   = bf_first ? staged_calib : act_calib;
 
-  // Ready holds keep two slots of one slice at least a slot apart. After
-  // a restart accepted in an odd cycle the late pair goes out one cycle
-  // later than after an even one, so the hold is one cycle longer too.
+  // Ready holds keep two slots of one slice at least a slot apart. A
+  // restart accepted in an odd cycle sends its late pair 7 cycles after
+  // acceptance, so the restart hold is 7 cycles whatever the phase.
   always_comb begin
     if (!used) begin
       hold = 4'd1;
     end else if (bf_first && bf_last) begin
       hold = 4'd13;
     end else if (restart) begin
-      hold = phase ? 4'd7 : 4'd6;
+      hold = 4'd7;
     end else if (early_last) begin
       hold = 4'd7;
     end else begin

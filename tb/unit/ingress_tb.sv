@@ -186,7 +186,7 @@ module ingress_tb;
       monitor = m_act_monitor && (m_act_beam == 8'd0);
       at = base_edge(e, odd) + late;
       if (late != 0) begin
-        hold = odd ? 7 : 6;
+        hold = 7;
       end
       if (last) begin
         m_framing++;
@@ -550,10 +550,10 @@ module ingress_tb;
     $display("ingress_tb: restarts %0d/%0d, early ends %0d/%0d, first with last %0d/%0d, limits %0d (even/odd, closed/open)",
              seen_restart[0], seen_restart[1], seen_early[0], seen_early[1],
              seen_both[0], seen_both[1], seen_limit);
-    $display("ingress_tb: holds of 1, 6, 7, 13 cycles: %0d %0d %0d %0d",
-             seen_hold[1], seen_hold[6], seen_hold[7], seen_hold[13]);
+    $display("ingress_tb: holds of 1, 7, 13 cycles: %0d %0d %0d",
+             seen_hold[1], seen_hold[7], seen_hold[13]);
     if (seen_restart[0] == 0 || seen_restart[1] == 0 || seen_early[0] == 0 || seen_early[1] == 0 ||
-        seen_both[0] == 0 || seen_both[1] == 0 || seen_limit == 0 || seen_hold[6] == 0 ||
+        seen_both[0] == 0 || seen_both[1] == 0 || seen_limit == 0 ||
         seen_hold[7] == 0 || seen_hold[13] == 0) begin
       fail("a framing case was not reached");
     end
