@@ -1,0 +1,270 @@
+.. ======================================================================
+.. physical.rst : slice floorplan, pins, power grid and budgets
+.. ======================================================================
+
+==========================================
+Spirula-BDU physical design: the slice
+==========================================
+
+1 Slice floorplan
+=================
+
+The slice ``bdu_slice`` is hardened once and placed four times at the top
+level. Its six SRAMs form one column on the east side and its logic a
+column on the west side. The macros are stacked in pairs with their pin
+edges facing a logic band between them, so every SRAM pin faces logic.
+All coordinates in this document are in micrometres from the slice's
+lower-left corner.
+
+1.1 Area from synthesis
+-----------------------
+
+The sizes are derived from the synthesized slice RTL. The following table
+gives the figures that set the outline.
+
+============================================  ==============
+quantity                                      value
+============================================  ==============
+standard cells after synthesis                37,558
+of which buffers left for placement           599
+flops (all with asynchronous reset)           4,366
+clock gates (``sg13g2_slgcp_1``)              47
+standard-cell area after synthesis            536,417 um2
+standard-cell area with scan flops and ties   606,244 um2
+SRAM area (six macros)                        587,544 um2
+============================================  ==============
+
+Scan flops add 14.5 um2 to each register (``sg13g2_sdfrbpq_1`` against
+``sg13g2_dfrbpq_1``), and the SRAMs' tied inputs need 1,279 tie cells.
+
+1.2 Outline
+-----------
+
+The height is set by the SRAM stack and by the top level, whose strip is
+about 1,130 um high including a south channel of up to 20 um. The core
+holds 290 rows of 3.78 um. The width is set by the free row area that the
+standard cells need at a starting density of about 0.64, which leaves room
+up to the placement density of 0.68 and for the clock tree, timing repair
+and hold buffers after it.
+
+The following table gives the outline and its derivation.
+
+==============================  ====================  ==================================================
+item                            value                 derivation
+==============================  ====================  ==================================================
+core height                     1,096.20              290 rows of 3.78
+die height                      1,103.76              core plus one row below and above
+macro column width              784.48                width of every slice SRAM
+band height (each of three)     113.23                (1,096.20 - 748.96 macros - 2 x 3.78 gaps) / 3
+free row area needed            about 947,000 um2     606,244 um2 / 0.64
+free row area in the bands      about 226,000 um2     three bands less pin-edge halos
+logic column width              659.44                remaining area over the core height
+die width                       1,450.08              logic column, macro column, halos and margins
+free row area, as placed        948,669 um2           reported by global placement
+core area                       1,585,368 um2         1,446.24 x 1,096.20
+==============================  ====================  ==================================================
+
+The die is 1,450.08 x 1,103.76 (1.60 mm2). The core lies 1.92 inside
+the west and east edges and 3.78 inside the south and north edges. At the
+top level the slices are placed on a pitch of 1,459.20, which is 40 power
+strap pitches, so the gap between neighbours is 9.12.
+
+The slice is larger than the early plan of about 1,250 x 1,100 because
+the RTL came out at 37,558 cells against an estimate of 28,000.
+
+1.3 SRAM column
+---------------
+
+Each macro lies flush with the core's east edge at x = 663.36, on the
+site grid. Macros are found by master name and instance pattern, and
+their heights are rounded down to the 0.42 track grid, without which the
+grid's Metal4 to Metal5 vias fail their checks. The following table gives
+the stack from south to north.
+
+====================================  ================================  ======  ========  ========
+instance pattern                      master                            orient  y low     y high
+====================================  ================================  ======  ========  ========
+``u_window.u_bank0.*``                RM_IHPSG13_1P_512x64_c2_bm_bist   MX      3.78      195.12
+band 1                                                                          195.12    308.28
+``u_window.u_bank1.*``                RM_IHPSG13_1P_512x64_c2_bm_bist   R0      308.28    499.62
+``u_sums.u_bank0.*``                  RM_IHPSG13_1P_256x64_c2_bm_bist   MX      503.16    621.94
+band 2                                                                          621.94    735.42
+``u_sums.u_bank1.*``                  RM_IHPSG13_1P_256x64_c2_bm_bist   R0      735.42    854.20
+``u_power.u_mem.*``                   RM_IHPSG13_1P_64x64_c2_bm_bist    MX      857.64    922.00
+band 3                                                                          922.00    1,035.30
+``u_detect.u_mem.*``                  RM_IHPSG13_1P_64x64_c2_bm_bist    R0      1,035.30  1,099.66
+====================================  ================================  ======  ========  ========
+
+Band 1 holds the input register, the window registers and the lanes,
+band 2 the sum read-modify-write, and band 3 the power unit, the detector
+state logic and the result chain stage. Rows stop 2 um from every macro
+edge, and a placement blockage keeps cells 6 um clear of each pin edge so
+that the router reaches the Metal2 pins. The soft blockages that the
+macro placer puts over the bands are removed, since the bands are meant
+for logic.
+
+The 512x64 banks give their data 6.4 ns after the clock at the slow
+corner (6.8 ns with the late derate), so the window output registers
+must stand next to the bank pins in band 1. The 256x64 and 64x64 macros
+take 5.2 ns.
+
+2 Pin plan
+==========
+
+Pins sit at the heights of the bands that use them. Every east pin has
+the same height and layer as its west twin, so that neighbouring slices
+join straight across the gap. Horizontal pins use Metal3 and Metal5 on
+the 0.42 track grid, two tracks apart on each layer, spread over the
+middle three quarters of their band. The following table gives the pin
+groups.
+
+==========================  ====  ===================  ==============  ==========================
+group                       edge  y (or x)             layers          twin
+==========================  ====  ===================  ==============  ==========================
+``bc_in_valid``             W     209.58 - 211.26      Metal3, Metal5  ``bc_out_valid`` (E)
+``bc_in_pair``              W     212.10 - 251.58      Metal3, Metal5  ``bc_out_pair`` (E)
+``bc_in_beam``              W     252.42 - 255.78      Metal3, Metal5  ``bc_out_beam`` (E)
+``bc_in_sample``            W     255.78 - 265.86      Metal3, Metal5  ``bc_out_sample`` (E)
+``bc_in_first, _end``       W     265.86, 266.70       Metal5          ``bc_out_*`` (E)
+``bc_in_monitor, _permit``  W     267.54, 268.38       Metal3          ``bc_out_*`` (E)
+``cfg_in_gate_start``       W     268.38 - 278.46      Metal3, Metal5  ``cfg_out_gate_start`` (E)
+``cfg_in_gate_end``         W     278.46 - 288.54      Metal3, Metal5  ``cfg_out_gate_end`` (E)
+``cfg_in_threshold``        W     288.54 - 293.58      Metal3, Metal5  ``cfg_out_threshold`` (E)
+``scan_in``                 W     636.30 - 711.06      Metal3, Metal5  ``scan_out`` (E)
+``res_out_valid``           W     936.18               Metal3          ``res_in_valid`` (E)
+``res_out_ready``           W     937.02               Metal3          ``res_in_ready`` (E)
+``res_out_data``            W     937.86 - 1,007.58    Metal3, Metal5  ``res_in_data`` (E)
+``res_out_kind``            W     1,008.42             Metal3          ``res_in_kind`` (E)
+``res_out_beam``            W     1,009.26 - 1,015.14  Metal3, Metal5  ``res_in_beam`` (E)
+``res_out_lag``             W     1,015.98 - 1,018.50  Metal3, Metal5  ``res_in_lag`` (E)
+``res_out_pos``             W     1,019.34 - 1,020.18  Metal3, Metal5  ``res_in_pos`` (E)
+``clk``                     S     x = 655.20           Metal4
+``rst_n``                   S     x = 615.36           Metal4
+``scan_en``                 S     x = 575.04           Metal4
+``test_mode``               S     x = 535.20           Metal4
+==========================  ====  ===================  ==============  ==========================
+
+Within a group the bits rise with their index. The south pins stand where
+the logic column meets the SRAM column, closest to both, and take the
+clock trunk and the test controls from the top level's south channel.
+The exact place of every pin is in the slice's LEF abstract.
+
+3 Power grid
+============
+
+The grid has Metal1 rails along the rows, TopMetal1 straps across the
+whole height and, over each SRAM, Metal5 straps that cross the macro's
+Metal4 supply stripes. ``VDD!`` and ``VDDARRAY!`` of the SRAMs join
+``VDD``, and ``VSS!`` joins ``VSS``. The following table gives the layers.
+
+=========  ==========  =====  =====  ===================================  ================================
+layer      direction   width  pitch  place                                connects to
+=========  ==========  =====  =====  ===================================  ================================
+Metal1     horizontal  0.44   3.78   cell rows (rails)                    TopMetal1 by via stacks
+Metal5     horizontal  1.60   12.00  over each SRAM, VDD and VSS 6 apart  SRAM Metal4 stripes, TopMetal1
+TopMetal1  vertical    2.20   36.48  whole die height, slice pins         Metal1, Metal5; TopMetal2 at top
+=========  ==========  =====  =====  ===================================  ================================
+
+The TopMetal1 straps are the slice's supply pins. ``VSS`` straps are
+centred at x = 3.92 + 36.48 k and ``VDD`` straps at x = 22.16 + 36.48 k
+(k = 0 to 39), all on TopMetal1 tracks. The pitch of 36.48 is 16 tracks
+of 2.28 and 76 sites of 0.48, and 40 pitches make the slice pitch at the
+top, so the top level's straps continue through every slice. The chip
+feeds the straps from its TopMetal2.
+
+The strap pitch and the first strap at the west edge come from the drop
+on the rails. With twice the pitch and the first strap 18 um from the
+west edge, the west rows dropped 3.9% at placement. The Metal5 pitch of
+12 is below the 18.9 um of the shortest ``VDDARRAY!`` stripe (64x64
+macro), so every stripe meets a strap of its net. The logic column has
+no Metal5 straps, since Metal5 runs parallel to the rails and would not
+join them.
+
+The drop budget is 1.5% per rail at each level.
+
+4 Timing budgets
+================
+
+The port budgets count from the mean clock arrival at the slice's
+registers. One set of budgets serves all four slices, so it is derived
+for the worst position, slice 3, at the far end of the broadcast.
+
+4.1 Broadcast and configuration
+-------------------------------
+
+The broadcast and the configuration leave a hub register, pass through
+the feed-throughs of slices 0 to 2 and are captured by the input register
+of the addressed slice in the same cycle. Long wires are repeated at
+about 0.3 ns/mm at the slow corner. The following table gives the
+derivation.
+
+==============================================  ========  ===========================================
+step                                            ns        basis
+==============================================  ========  ===========================================
+hub register to slice 0's west edge             0.80      clock to output, port buffer, up to 0.6 mm
+feed-through of one slice (arc)                 1.00      1.45 mm of repeated wire and port buffers
+gap between slices                              0.05      9.12 um
+arrival at slice 3's west edge                  4.00      0.80 + 3 x (1.00 + 0.05), rounded up
+setup uncertainty                               0.24
+left in slice 3 up to its input register        3.76      8.00 - 0.24 - 4.00
+left after slice 3's east edge                  2.76      8.00 - 0.24 - 4.00 - 1.00
+==============================================  ========  ===========================================
+
+4.2 Result chain
+----------------
+
+Each slice has one register stage in the result chain, and the ready
+signal is registered in each stage too, so every link runs from a
+register in one slice to a register in its west neighbour. The launching
+slice has 3.56 ns from the clock to its west pin. The capturing slice
+gets the records at its east pin 0.05 ns later at most, with 0.09 ns
+kept as margin, and has 4.06 ns from there to its register, enough to
+cross the SRAM column.
+
+4.3 Constraint values
+---------------------
+
+The following table gives the slice's port budgets as written in its
+constraints (functional mode, clock ``clk`` at 8.0 ns).
+
+========================================================  ============  ========  ========
+ports                                                     constraint    max (ns)  min (ns)
+========================================================  ============  ========  ========
+``bc_in_*``, ``cfg_in_*``                                 input delay   4.00      0.00
+``bc_out_*``, ``cfg_out_*``                               output delay  2.70      0.00
+``bc_in_*``, ``cfg_in_*`` to ``bc_out_*``, ``cfg_out_*``  max delay     7.94
+``res_in_*``, ``res_out_ready``                           input delay   3.70      0.00
+``res_out_*``, ``res_in_ready``                           output delay  4.20      0.00
+``scan_in``, ``scan_en``, ``test_mode``                   input delay   1.60      0.00
+``scan_out``                                              output delay  1.60      0.00
+``rst_n``                                                 max delay     4.00
+========================================================  ============  ========  ========
+
+The feed-through's max delay of 7.94 ns is the sum of the input delay,
+the arc of 1.00 ns, the output delay and the setup uncertainty, because
+the timer counts all three into a max delay between ports. ``rst_n`` is
+asynchronous to ``clk``. It reaches only the slice's two-stage reset
+synchronizer in functional mode and has no hold check.
+
+In shift mode the slice's ``clk`` port carries ``scan_clk`` at 40 ns.
+Every port then has a budget of a fifth of the period, 8.0 ns, on either
+side, against which the chains from neighbour to neighbour are timed.
+Every port is driven by ``sg13g2_buf_4`` and loaded with 10 fF in both
+modes.
+
+5 Scan
+======
+
+Every register is a scan flop. The flops are swapped for their scan
+twins after the floorplan and before the power grid, keeping their names.
+After a first global placement the flops are stitched into eight chains
+by location. Each chain takes a horizontal stripe with an equal share of
+the flops, from south to north, and snakes through rows of 15 um inside
+it. Chain k runs from ``scan_in[k]`` on the west edge to ``scan_out[k]``
+on the east edge, so that at the top level chain k of every slice joins
+that of its east neighbour.
+
+No chain ends on the first stage of a synchronizer. The slice has one
+clock tree, whose gated branches share its root, so its chains need no
+lockup latch. ``scan_en`` has an input buffer at its port and a buffer
+tree below it, and ``test_mode`` has an input buffer too.

@@ -1,0 +1,73 @@
+# ======================================================================
+# pins.tcl : top pins by interface edge
+# ======================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set halo  $::env(SRAM_HALO)
+
+proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+
+proc ports_like {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+    }
+  }
+  return $names
+}
+
+proc macro_box {master_pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} { return [$inst getBBox] }
+  }
+  error "no instance of $master_pattern"
+}
+
+# ----------------------------------------------------------------------
+# Hub extent from the placed macros
+# ----------------------------------------------------------------------
+set slice_west [expr {1e12}]
+set east_slice ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bdu_slice"} continue
+  set slice_west [expr {min($slice_west, [[$inst getBBox] xMin])}]
+  if {$east_slice eq "" || [[$inst getBBox] xMin] > [[$east_slice getBBox] xMin]} { set east_slice $inst }
+}
+set calib  [macro_box RM_IHPSG13_1P_256x32_*]
+set detbuf [macro_box RM_IHPSG13_1P_256x64_*]
+
+# ----------------------------------------------------------------------
+# West: clocks, resets, test and APB, below the calibration table
+# ----------------------------------------------------------------------
+set west_top [expr {[um [$calib yMin]] - $halo}]
+set_io_pin_constraint -region "left:[um [$core yMin]]-$west_top" -pin_names \
+  [ports_like {clk pclk scan_clk rst_n presetn scan_en test_mode scan_in* apb_*}]
+
+# ----------------------------------------------------------------------
+# South: beamformer stream at the hub
+# ----------------------------------------------------------------------
+set_io_pin_constraint -region "bottom:[um [$core xMin]]-[expr {[um $slice_west] - $halo}]" \
+  -pin_names [ports_like {bf_*}]
+
+# ----------------------------------------------------------------------
+# North: detection stream, between the two hub SRAMs
+# ----------------------------------------------------------------------
+set_io_pin_constraint -region "top:[expr {[um [$calib xMax]] + $halo}]-[expr {[um [$detbuf xMin]] - $halo}]" \
+  -pin_names [ports_like {det_*}]
+
+# ----------------------------------------------------------------------
+# East: scan outputs, level with the last slice's scan_out pins
+# ----------------------------------------------------------------------
+set low  1e12
+set high 0
+foreach iterm [$east_slice getITerms] {
+  if {![string match scan_out* [[$iterm getMTerm] getName]]} continue
+  set box [$iterm getBBox]
+  set low  [expr {min($low, [$box yMin])}]
+  set high [expr {max($high, [$box yMax])}]
+}
+set_io_pin_constraint -region "right:[expr {[um $low] - 5.0}]-[expr {[um $high] + 5.0}]" \
+  -pin_names [ports_like {scan_out*}]
