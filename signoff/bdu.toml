@@ -1,0 +1,87 @@
+# ======================================================================
+# bdu.toml : sign-off configuration of the top level
+# ======================================================================
+
+include = "signoff/bdu.limits.toml"
+design  = "design.json"
+
+# ----------------------------------------------------------------------
+# Results of the flow
+# ----------------------------------------------------------------------
+[files]
+synth = "build/bdu/synth/bdu.v"
+def   = "build/bdu/final/bdu.def"
+gds   = "build/bdu/final/bdu.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/bdu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bdu_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Memories and the hardened slice
+# ----------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "bdu_slice"
+lef  = "build/bdu_slice/views/bdu_slice.lef"
+gds  = "build/bdu_slice/final/bdu_slice.gds"
+lib  = { slow = "build/bdu_slice/views/bdu_slice_slow.lib", typical = "build/bdu_slice/views/bdu_slice_typ.lib", fast = "build/bdu_slice/views/bdu_slice_fast.lib" }
+
+# ----------------------------------------------------------------------
+# Scan, added by the layout flow
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "both resets assert asynchronously and are released by reset synchronizers in their own domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers pass the resets straight through, under the tester's control"
+
+# ----------------------------------------------------------------------
+# Port budgets beyond the specification's streams
+# ----------------------------------------------------------------------
+# Scan ports are idle in func but keep a fifth of the core period, and
+# every port in shift keeps a fifth of the 40 ns scan period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]

@@ -1,0 +1,100 @@
+# ======================================================================
+# bdu_slice.toml : sign-off configuration of the hardened slice
+# ======================================================================
+
+include = "signoff/bdu_slice.limits.toml"
+design  = "designs/bdu_slice.json"
+
+# ----------------------------------------------------------------------
+# Results of the flow
+# ----------------------------------------------------------------------
+[files]
+synth = "build/bdu_slice/synth/bdu_slice.v"
+def   = "build/bdu_slice/final/bdu_slice.def"
+gds   = "build/bdu_slice/final/bdu_slice.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/bdu_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bdu_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------
+# Scan, added by the layout flow
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset asserts asynchronously and is released by the slice's own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizer passes rst_n straight through, under the tester's control"
+
+# ----------------------------------------------------------------------
+# Port budgets, derived for the slice at position 3
+# ----------------------------------------------------------------------
+# The derivation is in the Spirula-BDU physical design, slice section.
+[[timing.port]]
+name     = "*"
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
+[[timing.port]]
+name      = "bc_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 2.7]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.7]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
