@@ -190,6 +190,64 @@ clean-slice:
 -include flow/bdu/bdu.mk
 
 # ======================================================================
+# Verification
+# ======================================================================
+SIGNOFF        ?= signoff
+SIGNOFF_CORES  ?= 4
+SIGNOFF_DIR    := $(BUILD)/signoff
+UNIT_DIR       := $(BUILD)/unit
+UNIT_TESTS     := slice_front_tb:tb/unit/slice_front.f slice_back_tb:tb/unit/slice_back.f \
+                  ingress_tb:tb/unit/ingress_tb.f hub_tb:tb/unit/hub_tb.f
+
+.PHONY: model-check unit bench mutants early probe checks check-latency-bad ci
+
+# Reference model and its generated cases
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+# Unit tests in the simulator, judged by exit status and their pass line
+unit:
+	mkdir -p $(UNIT_DIR)
+	for entry in $(UNIT_TESTS); do \
+	  top=$${entry%%:*}; list=$${entry#*:}; log=$(UNIT_DIR)/$$top.log; \
+	  $(call sim_run,$$list,$$top,1) > $$log 2>&1 || { tail -20 $$log; echo "unit: $$top failed"; exit 1; }; \
+	  grep -Eq '(BENCH PASS|^PASS|passed, 0 failed)' $$log || { tail -20 $$log; echo "unit: $$top gave no pass line"; exit 1; }; \
+	  echo "unit: $$top passed"; \
+	done
+
+# Sign-off bench at both levels; each run has its own folder
+bench:
+	$(SIGNOFF) run signoff/bdu.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_bench
+	$(SIGNOFF) run signoff/bdu_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_slice_bench
+
+mutants:
+	$(SIGNOFF) run signoff/bdu.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_mutants
+
+# Constraints and taps on the placed databases
+early: $(SLICE_PLACED) place-top
+	$(SIGNOFF) run signoff/bdu_slice.toml --early $(SLICE_DIR)/bdu_slice_placed.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_slice_early
+	$(SIGNOFF) run signoff/bdu.toml --early $(BUILD)/bdu/bdu_placed.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_early
+
+# Sum-bank probe: its latency must equal the bench's pair_latency_cycles
+probe: bench
+	mkdir -p $(UNIT_DIR)
+	printf '%s\n' -f tb/kit_models.f -f rtl/bdu.f -f tb/bench.f tb/sum_probe_tb.sv > $(UNIT_DIR)/probe.f
+	$(call sim_run,$(UNIT_DIR)/probe.f,sum_probe_tb,1) +period_ns=8 > $(UNIT_DIR)/probe.log 2>&1 \
+	  || { tail -20 $(UNIT_DIR)/probe.log; exit 1; }
+	$(PYTHON) scripts/compare_latency.py $(UNIT_DIR)/probe.log $(SIGNOFF_DIR)/bdu_bench/report.json
+
+# The comparison must refuse a probe figure that differs from the bench's
+check-latency-bad:
+	$(PYTHON) scripts/compare_latency.py tests/cases/latency/probe_good.log tests/cases/latency/report.json
+	! $(PYTHON) scripts/compare_latency.py tests/cases/latency/probe_bad.log tests/cases/latency/report.json
+
+checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-latency-bad
+
+# Continuous integration, the test command of the README
+ci: model-check unit bench mutants place-slice place-top early checks probe
+
+# ======================================================================
 # Housekeeping
 # ======================================================================
 .PHONY: clean-memlist clean help

@@ -70,8 +70,9 @@ bits        field              meaning
 0           ``found``          at least one crossing was found
 ==========  =================  ============================================================
 
-Every ping that ends while the core is out of reset gives exactly 256
-detection records in beam order (the one exception, a stall of more than
+Detection records leave at up to two in three cycles. Every ping that
+ends while the core is out of reset gives exactly 256 detection records in
+beam order (the one exception, a stall of more than
 255 pings, is given in section 6.3 of the specification). The record of
 beam 255 has ``det_last`` = 1. Pings leave in the order in which they ended.
 
@@ -103,9 +104,9 @@ to 0x7FC                                      31:24 ``min_quality``
 =========  ==================  ======  =====  ==========================================  ============
 
 Counters saturate at 0xFFFF. Unused bits read as 0 and are ignored on
-writes. An access to any other address, or a write to a read-only
-register, completes without wait states with ``apb_pslverr`` = 1 and read
-data 0.
+writes. An access to any other address (unaligned addresses included), or
+a write to a read-only register, completes without wait states with
+``apb_pslverr`` = 1 and read data 0.
 
 A write to ``CONTROL``, ``GATE`` or ``THRESHOLD`` updates the register and
 sends the whole configuration to the core's staged copy. The access
@@ -150,6 +151,9 @@ end-of-ping walk against the next ping's slots  the walk reads a beam before its
                                                 writes it, else the record is sent as dropped
 monitor record against a detection record       the monitor record goes first in every stage and
                                                 at the output; the detection record waits
+monitor records of two slices in one stage      only at a ping boundary where the monitored beam
+                                                changes slice; the record from the east is kept,
+                                                the stage's own record is lost, uncounted
 core reset during an APB access to the core     the access ends with ``apb_pslverr`` = 1
 APB reset during an access                      the access is abandoned; the core's side of the
                                                 handshake returns to idle when the request falls

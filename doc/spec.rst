@@ -411,7 +411,9 @@ sets the restart hold at 7 cycles for both phases. The end of
 a ping is broadcast to all four slices (``bc_in_end``), with the closing pair
 or alone. The shortest ping is 16 samples and the longest 65,536. A ping
 shorter than 16 samples is still closed and gives 256 records, but their
-payload is not specified.
+payload is not specified, and because its walk can wait for the previous
+ping's readout, the next ping can overwrite states before they are read,
+so some of its records can be sent as dropped even with ``det_ready`` high.
 
 8 Records, calibration and output
 =================================
@@ -440,7 +442,10 @@ interface specification.
 When the monitor is enabled for the ping, every lag sum of the monitored
 beam is sent as a monitor record at its write. Monitor records take
 priority over detection records in every chain stage and at the output,
-and no stage stalls them. A monitor record of slice position ``p``
+and no stage stalls them. Only one beam is monitored, so monitor records of
+two slices meet in a stage only when the monitored beam moves to another
+slice at a ping boundary with back-to-back pings. The record from the east
+is then kept and the stage's own record is lost without being counted. A monitor record of slice position ``p``
 appears on ``det_*`` in the cycle after edge ``W + p + 2``, where ``W`` is
 the edge at which its lag sum is written, while ``det_ready`` is high. A
 monitor record that finds the output occupied by a record not yet taken is

@@ -818,10 +818,11 @@ module bdu_tb;
   // ====================================================================
   // A file is absent when its first and last entries keep their marks
   task automatic load_case(input string name, output bit ok);
-    string      folder;
-    string      extras;
-    framer_t    framer;
-    pair_fate_t fate;
+    string        folder;
+    string        listed;
+    case_extras_t extras;
+    framer_t      framer;
+    pair_fate_t   fate;
 
     ok        = 0;
     case_name = name;
@@ -864,24 +865,28 @@ module bdu_tb;
       return;
     end
 
-    config_next[0]                = WORD_MARK;
-    config_next[CONFIG_WORDS - 1] = WORD_MARK;
-    $readmemh({folder, "/config2.hex"}, config_next);
-    has_config_next = (config_next[0] !== WORD_MARK);
-    if (has_config_next && config_next[CONFIG_WORDS - 1] === WORD_MARK) begin
-      fail({"case file ", folder, "/config2.hex is short"});
-      return;
+    extras          = case_extras(name);
+    has_config_next = extras.config_next;
+    has_calib_next  = extras.calib_next;
+
+    if (has_config_next) begin
+      config_next[0]                = WORD_MARK;
+      config_next[CONFIG_WORDS - 1] = WORD_MARK;
+      $readmemh({folder, "/config2.hex"}, config_next);
+      if (config_next[0] === WORD_MARK || config_next[CONFIG_WORDS - 1] === WORD_MARK) begin
+        fail({"case file ", folder, "/config2.hex is missing or short"});
+        return;
+      end
     end
 
-    calib_next[0]         = WORD_MARK;
-    calib_next[BEAMS - 1] = WORD_MARK;
-    $readmemh({folder, "/calib2.hex"}, calib_next);
-    has_calib_next = (calib_next[0] !== WORD_MARK);
     if (has_calib_next) begin
-      det_alt[0]         = RECORD_MARK;
-      det_alt[BEAMS - 1] = RECORD_MARK;
+      calib_next[0]         = WORD_MARK;
+      calib_next[BEAMS - 1] = WORD_MARK;
+      det_alt[0]            = RECORD_MARK;
+      det_alt[BEAMS - 1]    = RECORD_MARK;
+      $readmemh({folder, "/calib2.hex"}, calib_next);
       $readmemh({folder, "/det_alt.hex"}, det_alt);
-      if (calib_next[BEAMS - 1] === WORD_MARK || det_alt[0] === RECORD_MARK ||
+      if (calib_next[0] === WORD_MARK || calib_next[BEAMS - 1] === WORD_MARK || det_alt[0] === RECORD_MARK ||
           det_alt[BEAMS - 1] === RECORD_MARK) begin
         fail({"case files ", folder, "/calib2.hex and det_alt.hex are not both complete"});
         return;
@@ -951,13 +956,13 @@ module bdu_tb;
     end
     if (errors == 0)
       ok = 1;
-    extras = "";
+    listed = "";
     if (has_config_next)
-      extras = {extras, ", config2"};
+      listed = {listed, ", config2"};
     if (has_calib_next)
-      extras = {extras, ", calib2"};
+      listed = {listed, ", calib2"};
     $display("CASE %s: %0d pairs, %0d pings, %0d records, %0d monitor records, %0d framing errors%s",
-             name, pair_total, ping_total, det_total, mon_total, framing_expect, extras);
+             name, pair_total, ping_total, det_total, mon_total, framing_expect, listed);
   endtask
 
   function automatic string case_or(input string name);
@@ -1374,8 +1379,10 @@ module bdu_tb;
         fail($sformatf("%0d holds of %0d cycles in the case, %0d checked",
                        hold_expect[hold], hold, hold_checked[hold]));
     end
-    $display("NOTE framing: holds of 6, 7 and 13 cycles checked %0d, %0d and %0d times",
-             hold_checked[HOLD_FIRST], hold_checked[HOLD_LAST], hold_checked[HOLD_BOTH]);
+    foreach (hold_checked[hold]) begin
+      if (hold > HOLD_NORMAL && hold_checked[hold] > 0)
+        $display("NOTE framing: holds of %0d cycles checked %0d times", hold, hold_checked[hold]);
+    end
   endtask
 
   task automatic test_monitor();

@@ -43,7 +43,7 @@ package bdu_tb_pkg;
   // Timing rules
   // ====================================================================
   localparam int HOLD_NORMAL      = 1;
-  localparam int HOLD_FIRST       = 6;
+  localparam int HOLD_FIRST       = 7;
   localparam int HOLD_LAST        = 7;
   localparam int HOLD_BOTH        = 13;
   localparam int MIN_PING_SAMPLES = 16;
@@ -52,6 +52,28 @@ package bdu_tb_pkg;
   localparam int CORE_RESET_PCLKS = 4;
   localparam int APB_RESET_PCLKS  = 4;
   localparam real PCLK_PERIOD_NS  = 20.0;
+
+  // ====================================================================
+  // Optional case files
+  // ====================================================================
+  // The optional files are read only in the cases listed here, because
+  // $readmemh warns on an absent file. A listed file that is absent fails.
+  typedef struct {
+    bit config_next;
+    bit calib_next;
+  } case_extras_t;
+
+  function automatic case_extras_t case_extras(input string name);
+    case_extras_t extras;
+    extras.config_next = 0;
+    extras.calib_next  = 0;
+    case (name)
+      "config": extras.config_next = 1;
+      "calib":  extras.calib_next  = 1;
+      default:  ;
+    endcase
+    return extras;
+  endfunction
 
   // ====================================================================
   // Framing model
