@@ -1,0 +1,31 @@
+.. ======================================================================
+.. README.rst : table of layout runs and their records
+.. ======================================================================
+
+=========
+Run table
+=========
+
+Each run that decided something has a record in this folder. Slack is at
+the slow corner in ``func`` unless the column says otherwise; a dash is a
+figure that the run did not produce.
+
+=====================  =========  ==============  =========  ========  ==============  ==========  =====  ====================  =====================
+run                    level      stage reached   WNS (ns)   TNS (ns)  hold WNS (ns)   overflow    DRC    area (um2)            record
+=====================  =========  ==============  =========  ========  ==============  ==========  =====  ====================  =====================
+slice synthesis K=4    bdu_slice  synthesis       \-         \-        \-              \-          \-     1,101,829 (cells)     k_sizing.rst
+slice synthesis K=6    bdu_slice  synthesis       \-         \-        \-              \-          \-     1,112,788 (cells)     k_sizing.rst
+slice synthesis K=8    bdu_slice  synthesis       \-         \-        \-              \-          \-     1,123,961 (cells)     k_sizing.rst
+slice place, stand-in  bdu_slice  placement       \-         \-        \-              \-          \-     \-                    slice_place.rst
+slice place            bdu_slice  placement       +0.12      0         not repaired    432 tracks  \-     606,244 (std cells)   slice_place.rst
+top place, by length   bdu        placement       -1.129     -19.86    \-              \-          \-     \-                    top_place.rst
+top place              bdu        placement       +0.519     0         -0.570          0           \-     89,793 (std cells)    top_place.rst
+=====================  =========  ==============  =========  ========  ==============  ==========  =====  ====================  =====================
+
+The overflow of the slice's placed run is from a trial global route (417
+gcell edges over the adjusted capacity). The top's placed runs use the
+slice's placed LEF abstract and a stand-in timing view, so their paths
+into and out of the slices are estimates.
+
+The pictures are ``bdu_slice_placed.png`` (slice, placed),
+``bdu_placed.png`` (top, placed) and ``bdu_placed_hub.png`` (hub).
