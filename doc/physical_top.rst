@@ -15,9 +15,11 @@ follow it east as copies of one hardened ``bdu_slice``. The broadcast and
 configuration buses run east through the slices' feed-throughs, the result
 chain runs west, and a narrow channel under the slices carries the clock
 trunk, the resets, ``scan_en`` and ``test_mode``. Ports and registers are
-those of the Spirula-BDU interface specification, section 1. The flow
-settings and hooks are in ``flow/bdu``, and the tools that run each step
-are described in the tools folder.
+those of the Spirula-BDU interface specification, section 1. The top reads
+the slice as a LEF abstract and a slow-corner Liberty view, both written
+from the slice's own layout (section 4.2). The flow settings and hooks are
+in ``flow/bdu``, and the tools that run each step are described in the
+tools folder.
 
 2 Outline
 =========
@@ -28,35 +30,35 @@ are described in the tools folder.
 The outline is derived from the synthesized areas with a starting
 utilization of 62%, counted as standard-cell area over core area less
 macros and their keep-outs. The following table gives the areas that enter
-the derivation. The slice figures come from the slice's own synthesis and
-its floorplan-stage abstract.
+the derivation, as synthesized for the run of section 10. The slice
+figures come from the slice's own synthesis and its hand-off abstract.
 
 ==================================  ============  ==========================================
 item                                value         note
 ==================================  ============  ==========================================
-top's own logic, cells              3,162         3,021 without buffers, 969 registers
-top's own logic, cell area          66,967 um2    at synthesis
+top's own logic, cells              3,217         3,043 without buffers, 969 registers
+top's own logic, cell area          67,370 um2    at synthesis, SRAMs excluded
 top SRAMs                           142,669 um2   256x32 and 256x64
-slice abstract                      1450.08 x     floorplan-stage abstract
+slice abstract                      1450.08 x     hand-off abstract of the placed slice
                                     1103.76 um
-slice cell area                     421,574 um2   at synthesis, each
+slice cell area                     536,417 um2   at synthesis, each, SRAMs excluded
 ==================================  ============  ==========================================
 
 2.2 Derivation
 --------------
 
-The hub's logic needs 66,967 / 0.62 = 108,000 um2 of free area, which is
-96 um of strip at the core height. The hub's width is set instead by its
+The hub's logic needs 67,370 / 0.62 = 108,700 um2 of free area, which is
+97 um of strip at the core height. The hub's width is set instead by its
 two SRAMs and the detection pins between them (section 3), and the strip's
 length by the slices on the strap pitch (section 4). Flat over the block,
-the outline gives 38% at synthesis: 1,753,263 um2 of cells (hub and four
-slices) in 4,569,958 um2 of free area. The 62% target is therefore a
-ceiling here, and it is held by the floorplan check with a placement margin
-of 8 points.
+the outline gives 48% at synthesis: 2,213,038 um2 of cells (hub and four
+slices) in 4,569,958 um2 of free area (649,562 um2 at the top and
+980,099 um2 in each slice). The 62% target is therefore a ceiling here,
+and it is held by the floorplan check with a placement margin of 8 points.
 
 The outline is computed from the slice abstract at every run, so that a
 change of the slice moves the strip with it. The table gives the result
-for the current abstract.
+for the abstract of the run of section 10.
 
 ==================  ======================================  ==============================
 quantity            value                                   rule
@@ -111,6 +113,9 @@ broadcast pins.
 4 Slices and channels
 =====================
 
+4.1 Placement
+-------------
+
 The slices are placed by query (master ``bdu_slice``, instances
 ``*u_slice*``, in index order) at x = 634.08 + k x 1459.20 um and
 y = 22.68 um, upright. Their x positions fall on the slices' own TopMetal1
@@ -121,6 +126,72 @@ legalized there. The gaps between slices are closed whole by a hard
 blockage, and no row is left in them. Slice 3 has a strip of rows on its
 east side for the tie cells of its unused result inputs and for the scan
 outputs.
+
+4.2 Views
+---------
+
+The top reads the slice through its hand-off views, which ``make
+views-slice`` writes from the latest slice database (the make variable
+``SLICE_VIEW_SOURCE``, the placed slice at present). The top's floorplan
+depends on that target, and there is no stand-in view. The following table
+lists the views.
+
+==========================  =======================  ==========================================
+view                        operating point          libraries loaded
+==========================  =======================  ==========================================
+``bdu_slice.lef``           none                     abstract, occupied layers blocked
+``bdu_slice_slow.lib``      1.08 V, 125 C            slow cells, slow SRAMs
+``bdu_slice_typ.lib``       1.20 V, 25 C             typical cells, typical SRAMs
+``bdu_slice_fast.lib``      1.32 V, -40 C            fast cells, fast SRAMs (1.32 V, -55 C)
+==========================  =======================  ==========================================
+
+Each Liberty view is written in a session of its own with one corner
+loaded, because with several corners loaded the fast view takes the slow
+clock-to-output. The kit has the SRAMs' fast view at -55 C only, and it
+stands in for -40 C. The views are timed from the slice's functional
+constraints without ``set_driving_cell``, since the model would otherwise
+count the port driver into every arc from an input, and the top adds its
+own. A database without wiring is timed with placement parasitics and
+ideal clocks, a routed one by extraction, and clocks are propagated once
+the clock port drives a tree. The top has been run on the views of the
+placed slice only. Views written once from a copy of a routed slice
+database found its clock tree, took extracted wires and passed the check
+below, but were not used at the top.
+
+The views are checked against the slice RTL's ports on every run of the
+target. The check fails on a pin that the LEF or a Liberty view lacks or
+adds, on a direction that differs, on a ``bc_out_*`` or ``cfg_out_*``
+output without a combinational arc from its ``bc_in_*`` or ``cfg_in_*``
+input, on an operating point that is not the corner's, and on
+clock-to-output delays that are not ordered fast, typical, slow. Only
+``bc_out_valid[3]``, which the RTL ties low, may have no arc. The check was
+also run on three bad views made from the good ones (a renamed LEF pin,
+a removed feed-through arc, the slow view given as the fast one) and on a
+missing LEF, and it refused all four. The following table gives the
+figures of the run of section 10.
+
+==========================================  ==========================================
+figure                                      value
+==========================================  ==========================================
+port bits of the RTL, LEF and each view     444
+outputs with a feed-through arc             133 of 134 (``bc_out_valid[3]`` tied)
+clock-to-output, mean first table entry     0.650 ns fast, 0.970 ns typical,
+                                            1.510 ns slow
+feed-through at the top, slow               0.98 to 1.01 ns per slice
+==========================================  ==========================================
+
+The feed-through is about twice the 0.47 ns that the slice shows alone,
+because each slice output drives the next slice's input pin (about
+0.16 pF) rather than the 10 fF of the slice's own constraints.
+
+Note that views written from the placed slice carry the clock pin's
+pulse-width limits of an unbuffered clock net, 7.34 ns high and 7.93 ns
+low at the slow corner, which the 8 ns clock cannot meet. They are valid
+only once the views are written from a database with a clock tree (the
+routed trial gave 0.53 ns), and the top's pulse-width checks are not
+judged until then. The minimum period
+of the slow view (7.85 ns) is the slice's own worst register path at
+placement.
 
 5 Keep-outs
 ===========
@@ -222,9 +293,9 @@ chains of the current placement.
 item                        value
 ==========================  ==========================================
 scan flops in the hub       969
-hub flops per chain         111 to 133
+hub flops per chain         111 to 134
 lockup latches              16
-``scan_en`` tree            175 buffers for 978 sinks
+``scan_en`` tree            179 buffers for 978 sinks
 ==========================  ==========================================
 
 9 Timing budgets
@@ -290,50 +361,87 @@ path                    bound                                  reason
 
 The broadcast leaves a hub register and reaches slice 3's input register
 through the feed-throughs of three slices, up to 5.4 mm in one cycle.
-Placed beside slice 0, the hub register reaches slice 3's ``bc_in_pair``
-at 1.82 ns with the slice's feed-through taken as 0.47 ns, which leaves
-5.69 ns of setup slack.
+Placed beside slice 0, the hub register ``u_ingress.bc_pair[10]`` reaches
+slice 3's ``bc_in_pair[10]`` at 4.10 ns through the slice views'
+feed-through arcs, against a setup time of 0.72 ns at slice 3, which
+leaves 2.94 ns of setup slack. The worst broadcast input is
+``bc_in_first`` at +2.52 ns.
 
 10 Results at placement
 =======================
 
-Timing was taken at the slow corner (1.08 V, 125 C) in func mode with
-placement parasitics and ideal clocks. The slice was timed by a stand-in
-view with the real abstract's pins, fixed feed-through and register
-delays, since the slice's own timing views do not exist yet. Hold is
-shown before any hold repair.
+The figures below come from one run of ``make place-top`` from an empty
+top build folder, on the placed slice's views of section 4.2. Timing was
+taken at the slow corner (1.08 V, 125 C) in func mode, with placement
+parasitics and ideal clocks. The slice is timed by its slow Liberty view,
+so paths inside the slices are not part of these figures. Hold is shown
+before any hold repair.
 
-=======================================  ================================================
-figure                                   value
-=======================================  ================================================
-setup WNS, TNS                           +0.519 ns, 0 ns
-worst setup paths                        ``bf_first`` to ``u_ingress.framing[14:0]``,
-                                         +0.52 to +0.66 ns
-``pclk`` group                           +6.50 ns (``apb_paddr`` to ``u_regs.prdata``)
-reset and crossing bounds                +3.24 ns (``rst_n`` to ``u_slice3/rst_n``)
-recovery                                 +2.83 ns
-hold WNS, TNS                            -0.570 ns, -31.25 ns, into the detection
-                                         buffer's ``A_DIN`` (0.89 ns macro hold)
-instances after placement                4,319 (778 repair buffers, 16 latches)
-cell area after placement                89,793 um2, 13.8% of the free core
-trial global route                       no overflow
-trial detailed route                     no violation
-=======================================  ================================================
+==========================================  ================================================
+figure                                      value
+==========================================  ================================================
+setup WNS, TNS                              +0.006 ns, 0 ns
+worst setup paths                           ``bf_first`` to bits of ``u_ingress.framing``,
+                                            +0.006 to +0.033 ns (ten worst)
+``pclk`` group                              +7.147 ns (``apb_paddr[5]`` to
+                                            ``u_regs.prdata[13]``)
+broadcast into slice 3                      +2.52 ns (``bc_in_first``)
+result chain between slices                 +3.35 ns (``res_out_pos[0]`` to
+                                            ``res_in_pos[0]``)
+reset bound                                 +2.30 ns (``rst_n`` to ``u_slice3/rst_n``)
+recovery                                    +4.449 ns
+hold WNS, TNS                               -0.566 ns, -30.704 ns, into the detection
+                                            buffer's ``A_DIN`` (0.89 ns macro hold)
+hold at slice inputs                        +1.16 ns
+instances after placement                   4,462 (1,000 repair buffers, 16 latches,
+                                            6 macros)
+cell area after placement                   91,284 um2, 14.1% of the free core
+trial global route                          no overflow
+trial detailed route at the buffer          318 of 318 pins reached, no violation
+==========================================  ================================================
 
-A placement driven by wire length alone missed setup by 1.129 ns on the
-same paths. The framing-error counter was pulled north of ``bdu_ingress``,
-between the beamformer pins on the south edge and the APB read path below
-the calibration table, and one wire of 0.11 pF added 0.63 ns. Timing-driven
-global placement brings the counter back beside the ingress logic; the
-floorplan is the same in both runs.
+The worst setup paths are logic, not wire. Each starts at ``bf_first``
+with its 3.6 ns input budget and passes 27 cells of the ingress framing
+logic after the input buffer, none of which drives more than 0.08 pF, into
+the saturating framing counter. The following table breaks the worst path
+down. Its required time is the 8 ns period less 0.24 ns of uncertainty and
+0.352 ns of setup.
 
-=====================  ==============  ============
-placement              setup WNS       setup TNS
-=====================  ==============  ============
-wire length only       -1.129 ns       -19.856 ns
-timing-driven          +0.519 ns       0 ns
-=====================  ==============  ============
+==========================================  =========  =========
+segment                                     delay      arrival
+==========================================  =========  =========
+input budget                                3.600 ns   3.600 ns
+port and input buffer                       0.156 ns   3.756 ns
+error decode and saturating 17-bit sum      3.646 ns   7.402 ns
+required time                                          7.408 ns
+==========================================  =========  =========
 
-Not done at this level: clock tree, hold repair, routing, IR drop, the
-fast corner, timing with the slice's own views, and lockup latches
-between slices.
+The margin is set by the RTL. The error count of a pair is decoded from
+``bf_first`` and added to the 16-bit counter in the cycle in which
+``bf_first`` arrives, so a register on the error count would give the sum
+a cycle of its own.
+
+The placed layout is drawn in ``build/bdu/bdu_placed.png`` (the whole
+strip) and ``build/bdu/bdu_placed_hub.png`` (the hub and the west end of
+slice 0), with KLayout from the placed DEF.
+
+An early sign-off run on the placed DEF (``signoff run`` with
+``--early``) judged the top's constraints in both modes at three corners,
+with the slice views of section 4.2 loaded. The following table gives its
+result.
+
+===============  =======  =========================================
+check            result   items
+===============  =======  =========================================
+lock             PASS     2 of 2
+sdc              PASS     22 of 22
+constrained      PASS     19 of 19
+exceptions       PASS     3 of 3
+placement        N/A      no taps are needed in this kit
+verdict          PARTIAL  the remaining checks need a routed layout
+===============  =======  =========================================
+
+Not done at this level: clock tree, hold repair, routing, IR drop, timing
+at the fast and typical corners, the slice views from a database with a
+clock tree, timing of ``scan_en`` and ``test_mode`` into the slices (the
+views hold them at 0 by case analysis), and lockup latches between slices.

@@ -14,6 +14,8 @@ TOP_NETLIST     := $(TOP_DIR)/synth/bdu.v
 TOP_FLOORPLAN   := $(TOP_DIR)/bdu_floorplan.odb
 TOP_PLACED      := $(TOP_DIR)/bdu_placed.odb
 TOP_PICTURE     := $(TOP_DIR)/bdu_placed.png
+TOP_PICTURE_HUB := $(TOP_DIR)/bdu_placed_hub.png
+TOP_HUB_WINDOW  := 0 0 780 1140
 
 # Runs of the top are held to four threads.
 TOP_THREADS     := 4
@@ -23,11 +25,9 @@ TOP_SHAPES       = %_256x32_c2_bm_bist %_256x64_c2_bm_bist
 TOP_MEM_LEF      = $(filter $(addsuffix .lef,$(TOP_SHAPES)),$(MEM_LEF))
 TOP_MEM_SLOW     = $(filter $(addsuffix _slow_1p08V_125C.lib,$(TOP_SHAPES)),$(MEM_LIB_SLOW))
 
-# Slice views: the slice's own, else the stand-in under $(TOP_DIR)/standin
-TOP_SLICE_LEF    = $(firstword $(wildcard $(BUILD)/bdu_slice/views/bdu_slice.lef $(BUILD)/bdu_slice/bdu_slice.lef) \
-                     $(TOP_DIR)/standin/bdu_slice.lef)
-TOP_SLICE_LIB    = $(firstword $(wildcard $(BUILD)/bdu_slice/views/bdu_slice_slow.lib) \
-                     $(TOP_DIR)/standin/bdu_slice_slow.lib)
+# Slice views, made by views-slice from the latest slice database
+TOP_SLICE_LEF   := $(BUILD)/bdu_slice/views/bdu_slice.lef
+TOP_SLICE_LIB   := $(BUILD)/bdu_slice/views/bdu_slice_slow.lib
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -67,7 +67,7 @@ define top_report
 	$(PYTHON) scripts/check_withdrawn.py $(TOP_DIR)/bdu_$(1).v $(TOP_DIR)/bdu_$(1).def
 endef
 
-$(TOP_STAMPS)/floorplan.sha: FORCE | $(TOP_MEMLIST)
+$(TOP_STAMPS)/floorplan.sha: FORCE | $(TOP_MEMLIST) $(TOP_NETLIST) views-slice
 	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_MEMLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_HOOKS)/config.mk \
 	  $(addprefix $(TOP_HOOKS)/,outline.py tracks.tcl fastroute.tcl macro_place.tcl scan_swap.tcl tapcell.tcl pdn.tcl \
 	    pdn_join.tcl report.tcl), \
@@ -102,6 +102,11 @@ $(TOP_PLACED): $(TOP_STAMPS)/place.sha
 	  $(PYTHON) $(TOP_HOOKS)/picture.py > $(TOP_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
 	@test -s $(TOP_PICTURE)
+	env PICTURE_LEFS="$(TOP_VIEWS)" PICTURE_DEF=$(TOP_DIR)/bdu_placed.def PICTURE_PNG=$(TOP_PICTURE_HUB) \
+	  PICTURE_WINDOW="$(TOP_HUB_WINDOW)" PICTURE_WIDTH=1400 \
+	  $(PYTHON) $(TOP_HOOKS)/picture.py > $(TOP_DIR)/logs/picture_hub.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/picture_hub.log; exit 1; }
+	@test -s $(TOP_PICTURE_HUB)
 	env ACCESS_ODB=$@ ACCESS_OUT=$(TOP_REPORTS) FASTROUTE_TCL=$(TOP_HOOKS)/fastroute.tcl \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	    $(call pnr_run,$(TOP_HOOKS)/detbuf_access.tcl,$(TOP_DIR)/logs/detbuf_access.log)
@@ -146,4 +151,4 @@ check-floorplan-bad: | $(TOP_MEMLIST)
 
 .PHONY: clean-top
 clean-top:
-	rm -rf $(filter-out $(TOP_DIR)/standin,$(wildcard $(TOP_DIR)/*))
+	rm -rf $(TOP_DIR)

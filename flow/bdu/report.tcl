@@ -36,6 +36,12 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/${stage}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 
+# Slice boundaries, timed by the slice's own view
+set slice_pins [get_pins u_slice*/*]
+report_checks -path_delay max -to   $slice_pins -group_path_count 8 -format end  > $reports/${stage}_slices.txt
+report_checks -path_delay max -from $slice_pins -group_path_count 8 -format end >> $reports/${stage}_slices.txt
+report_checks -path_delay min -to   $slice_pins -group_path_count 8 -format end >> $reports/${stage}_slices.txt
+
 # ----------------------------------------------------------------------
 # Trial route for congestion
 # ----------------------------------------------------------------------
