@@ -123,9 +123,12 @@ module bdu_ingress
   // ======================================================================
 
   logic [3:0]  stall;
+  logic [1:0]  new_errors;
   logic [16:0] framing_sum;
 
-  assign framing_sum = 17'(framing) + 17'(errors);
+  // The errors of a pair are counted one cycle after its acceptance, so the
+  // framing decode and the saturating add do not share one cycle.
+  assign framing_sum = 17'(framing) + 17'(new_errors);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,9 +138,11 @@ module bdu_ingress
       sample   <= '0;
       bf_ready <= 1'b0;
       stall    <= 4'd0;
+      new_errors <= 2'd0;
       framing  <= 16'd0;
     end else begin
       phase <= ~phase;
+      new_errors <= errors;
 
       if ((state == ST_WAIT) && cfg_staged) begin
         state <= ST_CLOSED;
