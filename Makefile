@@ -105,10 +105,13 @@ synth-slice: $(SLICE_NETLIST)
 # stamps decide when a stage is due.
 SLICE_WORK      := $(SLICE_DIR)/flow
 SLICE_RESULTS   := $(SLICE_WORK)/results/ihp-sg13g2/bdu_slice/base
-SLICE_FLOW       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                   DESIGN_CONFIG=$(CURDIR)/$(SLICE_HOOKS)/config.mk WORK_HOME=$(CURDIR)/$(SLICE_WORK) \
+# slice_flow: settings file of the stages (config.mk up to placement, layout.mk after)
+slice_flow       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(CURDIR)/$(SLICE_HOOKS)/$(1) WORK_HOME=$(CURDIR)/$(SLICE_WORK) \
                    PROJECT_ROOT=$(CURDIR) SLICE_NETLIST=$(CURDIR)/$(SLICE_NETLIST) \
                    MEMLIST_MK=$(CURDIR)/$(MEMLIST_MK) $(FLOW_TOOL_VARS)
+SLICE_FLOW       = $(call slice_flow,config.mk)
+SLICE_LATE_FLOW  = $(call slice_flow,layout.mk) SLICE_CLOCK_TCL=$(CURDIR)/$(SLICE_HOOKS)/clock_lead.tcl
 
 SLICE_VIEWS      = $(TECH_LEF) $(STD_LEF) $(MEM_LEF)
 
@@ -159,6 +162,134 @@ $(SLICE_PLACED): $(SLICE_STAMPS)/place.sha
 
 .PHONY: place-slice
 place-slice: $(SLICE_PLACED)
+
+# ----------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------
+SLICE_CTS         := $(SLICE_DIR)/bdu_slice_cts.odb
+SLICE_GRT         := $(SLICE_DIR)/bdu_slice_grt.odb
+SLICE_ROUTED      := $(SLICE_DIR)/bdu_slice_routed.odb
+SLICE_FINAL_DIR   := $(SLICE_DIR)/final
+SLICE_FINAL       := $(SLICE_FINAL_DIR)/bdu_slice.odb
+SLICE_FINAL_PNG   := $(SLICE_FINAL_DIR)/bdu_slice.png
+
+SLICE_LATE_CONFIG := $(addprefix $(SLICE_HOOKS)/,config.mk layout.mk)
+SLICE_MODES       := func shift
+SLICE_MODE_SDCS   := $(foreach mode,$(SLICE_MODES),constraints/bdu_slice_$(mode).sdc)
+SLICE_LIBS_slow    = $(STD_LIB_SLOW) $(MEM_LIB_SLOW)
+SLICE_LIBS_fast    = $(STD_LIB_FAST) $(MEM_LIB_FAST)
+SLICE_TIMING_TCL  := $(addprefix $(SLICE_HOOKS)/,timing.tcl clock_lead.tcl)
+
+# These stages run at a fixed thread count, so that their results repeat.
+$(SLICE_CTS) $(SLICE_GRT) $(SLICE_ROUTED) $(SLICE_FINAL): private PNR_THREADS := 6
+
+# slice_timing: stage name, database, parasitics (placement, global_routing or a SPEF file).
+# One session for each mode and corner, as at sign-off.
+define slice_timing
+	$(foreach mode,$(SLICE_MODES),$(foreach corner,slow fast, \
+	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=constraints/bdu_slice_$(mode).sdc \
+	      REPORT_CORNER=$(corner) REPORT_LIBS="$(SLICE_LIBS_$(corner))" REPORT_PARASITICS=$(3) \
+	      REPORT_OUT=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_CLOCK_TCL=$(SLICE_HOOKS)/clock_lead.tcl \
+	      $(call pnr_run,$(SLICE_HOOKS)/timing.tcl,$(SLICE_DIR)/logs/timing_$(1)_$(mode)_$(corner).log);))
+	{ printf '%-6s %-6s %-6s' stage mode corner; \
+	  awk 'NR <= 8 { printf " %13s", $$1 } END { print "" }' $(SLICE_REPORTS)/$(1)_func_slow.txt; \
+	  for mode in $(SLICE_MODES); do for corner in slow fast; do \
+	    printf '%-6s %-6s %-6s' $(1) $$mode $$corner; \
+	    awk 'NR <= 8 { printf " %13s", $$2 } END { print "" }' $(SLICE_REPORTS)/$(1)_$${mode}_$${corner}.txt; \
+	  done; done; } > $(SLICE_REPORTS)/$(1)_summary.txt
+	@cat $(SLICE_REPORTS)/$(1)_summary.txt
+endef
+
+# route_clean: route log, count file. Fails unless the router's last counts
+# of violations and of antenna nets are both there and both zero.
+define route_clean
+	awk '/Number of violations =/ { drc = $$NF + 0 } /Found [0-9]+ net violations/ { antenna = $$4 + 0 } \
+	     END { if (drc == "" || antenna == "") { print "route_clean: no violation count in $(1)"; exit 1 } \
+	           printf "%-24s %6d\n%-24s %6d\n", "router_violations", drc, "antenna_nets", antenna; \
+	           exit (drc + antenna > 0) }' $(1) > $(2) || { cat $(2); exit 1; }
+	@cat $(2)
+endef
+
+$(SLICE_STAMPS)/cts.sha: FORCE | $(SLICE_PLACED)
+	$(call stamp,$(SLICE_PLACED) $(SLICE_DIR)/bdu_slice_floorplan.sdc $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) \
+	  $(SLICE_HOOKS)/cts_repair.tcl $(SLICE_TIMING_TCL), \
+	  $(PNR_VERSION) $(FLOW_HOME))
+
+$(SLICE_CTS): $(SLICE_STAMPS)/cts.sha
+	mkdir -p $(SLICE_RESULTS) $(SLICE_DIR)/logs
+	cp $(SLICE_PLACED) $(SLICE_RESULTS)/3_place.odb
+	cp $(SLICE_DIR)/bdu_slice_floorplan.sdc $(SLICE_RESULTS)/3_place.sdc
+	$(SLICE_LATE_FLOW) do-cts > $(SLICE_DIR)/logs/cts.log 2>&1 \
+	  || { tail -30 $(SLICE_DIR)/logs/cts.log; exit 1; }
+	cp $(SLICE_RESULTS)/4_cts.sdc $(SLICE_DIR)/bdu_slice_cts.sdc
+	cp $(SLICE_RESULTS)/4_cts.odb $@
+	$(call slice_timing,cts,$@,placement)
+
+.PHONY: cts-slice
+cts-slice: $(SLICE_CTS)
+
+$(SLICE_STAMPS)/grt.sha: FORCE | $(SLICE_CTS)
+	$(call stamp,$(SLICE_CTS) $(SLICE_DIR)/bdu_slice_cts.sdc $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) \
+	  $(addprefix $(SLICE_HOOKS)/,routing.tcl route_setup.tcl antennas.tcl) $(SLICE_TIMING_TCL), \
+	  $(PNR_VERSION) $(FLOW_HOME))
+
+$(SLICE_GRT): $(SLICE_STAMPS)/grt.sha
+	cp $(SLICE_CTS) $(SLICE_RESULTS)/4_cts.odb
+	cp $(SLICE_DIR)/bdu_slice_cts.sdc $(SLICE_RESULTS)/4_cts.sdc
+	$(SLICE_LATE_FLOW) do-grt > $(SLICE_DIR)/logs/grt.log 2>&1 \
+	  || { tail -30 $(SLICE_DIR)/logs/grt.log; exit 1; }
+	grep -E 'GRT-9010|GRT-9011' $(SLICE_DIR)/logs/grt.log | tail -2 > $(SLICE_REPORTS)/grt_overflow.txt
+	cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_DIR)/bdu_slice_grt.sdc
+	cp $(SLICE_WORK)/reports/ihp-sg13g2/bdu_slice/base/congestion.rpt $(SLICE_REPORTS)/grt_congestion.rpt
+	cp $(SLICE_WORK)/reports/ihp-sg13g2/bdu_slice/base/grt_antennas.log $(SLICE_REPORTS)/grt_antennas.txt
+	cp $(SLICE_RESULTS)/5_1_grt.odb $@
+	$(call slice_timing,grt,$@,global_routing)
+
+.PHONY: grt-slice
+grt-slice: $(SLICE_GRT)
+
+$(SLICE_STAMPS)/route.sha: FORCE | $(SLICE_GRT)
+	$(call stamp,$(SLICE_GRT) $(SLICE_DIR)/bdu_slice_grt.sdc $(SLICE_LATE_CONFIG), \
+	  $(PNR_VERSION) $(FLOW_HOME))
+
+$(SLICE_ROUTED): $(SLICE_STAMPS)/route.sha
+	cp $(SLICE_GRT) $(SLICE_RESULTS)/5_1_grt.odb
+	cp $(SLICE_DIR)/bdu_slice_grt.sdc $(SLICE_RESULTS)/5_1_grt.sdc
+	$(SLICE_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(SLICE_DIR)/logs/route.log 2>&1 \
+	  || { tail -30 $(SLICE_DIR)/logs/route.log; exit 1; }
+	cp $(SLICE_WORK)/reports/ihp-sg13g2/bdu_slice/base/5_route_drc.rpt $(SLICE_REPORTS)/route_drc.rpt
+	cp $(SLICE_WORK)/reports/ihp-sg13g2/bdu_slice/base/drt_antennas.log $(SLICE_REPORTS)/route_antennas.txt
+	$(call route_clean,$(SLICE_WORK)/logs/ihp-sg13g2/bdu_slice/base/5_2_route.log,$(SLICE_REPORTS)/route_clean.txt)
+	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_DIR)/bdu_slice_routed.sdc
+	cp $(SLICE_RESULTS)/5_route.odb $@
+
+.PHONY: route-slice
+route-slice: $(SLICE_ROUTED)
+
+$(SLICE_STAMPS)/final.sha: FORCE | $(SLICE_ROUTED)
+	$(call stamp,$(SLICE_ROUTED) $(SLICE_DIR)/bdu_slice_routed.sdc $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) \
+	  $(SLICE_HOOKS)/picture.tcl $(SLICE_TIMING_TCL), \
+	  $(PNR_VERSION) $(FLOW_HOME))
+
+# The final report extracts the routed wires with the flow's rules for the
+# kit; both corners are timed on that extraction.
+$(SLICE_FINAL): $(SLICE_STAMPS)/final.sha
+	mkdir -p $(SLICE_FINAL_DIR)
+	cp $(SLICE_ROUTED) $(SLICE_RESULTS)/5_route.odb
+	cp $(SLICE_DIR)/bdu_slice_routed.sdc $(SLICE_RESULTS)/5_route.sdc
+	$(SLICE_LATE_FLOW) do-finish do-gds > $(SLICE_DIR)/logs/final.log 2>&1 \
+	  || { tail -30 $(SLICE_DIR)/logs/final.log; exit 1; }
+	$(foreach kind,def gds v spef sdc,cp $(SLICE_RESULTS)/6_final.$(kind) $(SLICE_FINAL_DIR)/bdu_slice.$(kind);)
+	$(PYTHON) scripts/check_withdrawn.py $(SLICE_FINAL_DIR)/bdu_slice.v $(SLICE_FINAL_DIR)/bdu_slice.def
+	cp $(SLICE_RESULTS)/6_final.odb $@
+	$(call slice_timing,final,$@,$(SLICE_FINAL_DIR)/bdu_slice.spef)
+	env PICTURE_LEFS="$(SLICE_VIEWS)" PICTURE_DEF=$(SLICE_FINAL_DIR)/bdu_slice.def PICTURE_PNG=$(SLICE_FINAL_PNG) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(SLICE_HOOKS)/picture.tcl \
+	  > $(SLICE_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/picture_final.log; exit 1; }
+	@test -s $(SLICE_FINAL_PNG)
+
+.PHONY: final-slice
+final-slice: $(SLICE_FINAL)
 
 # ----------------------------------------------------------------------
 # Checks
@@ -270,6 +401,12 @@ checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad 
 
 # Continuous integration, the test command of the README
 ci: model-check unit bench mutants place-slice place-top early checks probe
+
+# Own checks of the final netlists: scan flush, four-state reset, flat timing
+-include flow/checks.mk
+
+# Equivalence of the last netlists against the RTL
+-include flow/equiv.mk
 
 # ======================================================================
 # Housekeeping

@@ -1,5 +1,5 @@
 .. ======================================================================
-.. physical.rst : slice floorplan, pins, power grid and budgets
+.. physical.rst : slice floorplan, pins, grid, budgets, clock tree and routing
 .. ======================================================================
 
 ==========================================
@@ -232,7 +232,6 @@ ports                                                     constraint    max (ns)
 ========================================================  ============  ========  ========
 ``bc_in_*``, ``cfg_in_*``                                 input delay   4.00      0.00
 ``bc_out_*``, ``cfg_out_*``                               output delay  2.70      0.00
-``bc_in_*``, ``cfg_in_*`` to ``bc_out_*``, ``cfg_out_*``  max delay     7.94
 ``res_in_*``, ``res_out_ready``                           input delay   3.70      0.00
 ``res_out_*``, ``res_in_ready``                           output delay  4.20      0.00
 ``scan_in``, ``scan_en``, ``test_mode``                   input delay   1.60      0.00
@@ -240,9 +239,11 @@ ports                                                     constraint    max (ns)
 ``rst_n``                                                 max delay     4.00
 ========================================================  ============  ========  ========
 
-The feed-through's max delay of 7.94 ns is the sum of the input delay,
-the arc of 1.00 ns, the output delay and the setup uncertainty, because
-the timer counts all three into a max delay between ports. ``rst_n`` is
+The feed-through is timed as a single-cycle path between its two port
+budgets, which leave it 1.06 ns (8.00 - 4.00 - 2.70 - 0.24). A max delay
+between the ports was tried first and dropped, because after the clock
+tree the input delay counts from the clock arrival at the registers while
+a max delay adds no latency to the required time (section 6.5). ``rst_n`` is
 asynchronous to ``clk``. It reaches only the slice's two-stage reset
 synchronizer in functional mode and has no hold check.
 
@@ -268,3 +269,187 @@ No chain ends on the first stage of a synchronizer. The slice has one
 clock tree, whose gated branches share its root, so its chains need no
 lockup latch. ``scan_en`` has an input buffer at its port and a buffer
 tree below it, and ``test_mode`` has an input buffer too.
+
+6 Clock tree and routing
+========================
+
+The slice is taken from its placed database through the clock tree,
+timing and hold repair, global routing with antenna repair, detailed
+routing, fill cells and GDS. Each stage saves its database and is redone
+only when the content of its inputs changes. All figures in this section
+come from one run of the flow from the placed database to GDS
+(``make final-slice``), at a fixed count of six threads, except the
+comparison of SRAM clock leads in 6.1, which was made on a trial tree
+of the same placed database before that run.
+
+6.1 Clock tree
+--------------
+
+The tree has one root at the ``clk`` pin and reaches 4,366 scan flops and
+the six SRAMs. The 47 clock gates (``sg13g2_slgcp_1``) keep their test
+enable on ``scan_en`` and drive branches of their own, which the tree
+builder balances against the free branches. Each leaf buffer drives at
+most 8 pins, which is the Liberty fanout limit of the kit. The root's
+buffer distance is 160 um, but across the SRAM column, where no rows
+are free, the cells of the tree stand up to 402 um apart.
+
+The SRAM clock pins hang on earlier branches than the registers. This
+lead gives the window banks' read (6.4 to 6.7 ns of the period at the
+slow corner) that much more time and the SRAM inputs that much more hold,
+at the cost of setup time at the SRAM inputs. The lead is held in a
+window of 0.50 to 0.90 ns at the slow corner. After the tree, an SRAM
+that is too early gets buffers ahead of its clock pin and one that is too
+late moves up one level of the tree, and the stage fails if any SRAM
+stays outside the window. The window was set from the paths after the
+tree. At a lead of about 0.3 ns the repair needed 404 hold endpoints
+mended with 390 delay cells and left the window banks' read 0.70 ns of
+slack, while the leads that the tree builder gave (0.53 to 0.89 ns)
+needed 100 endpoints mended with 107 cells and left 1.08 ns. The input
+setup of the 64x64 macros, whose control pins keep 1.12 ns, bounds the
+lead from above.
+
+The following table gives the clock figures of the final layout, with
+the lead counted from the registers' mean arrival.
+
+=========================================  ===========  ===========
+quantity                                   slow (ns)    fast (ns)
+=========================================  ===========  ===========
+register mean latency                      1.582        0.679
+register latency spread                    0.235        0.100
+lead of ``u_window.u_bank0`` (512x64)      0.849        0.362
+lead of ``u_window.u_bank1`` (512x64)      0.822        0.348
+lead of ``u_sums.u_bank0`` (256x64)        0.823        0.349
+lead of ``u_sums.u_bank1`` (256x64)        0.799        0.344
+lead of ``u_power.u_mem`` (64x64)          0.624        0.268
+lead of ``u_detect.u_mem`` (64x64)         0.815        0.346
+=========================================  ===========  ===========
+
+The tree has 1,257 buffers and inverters in up to 17 levels. The largest
+slew at a register clock pin was 85 ps at the slow corner when the tree
+was built.
+
+``scan_en`` has an input buffer at its port and a tree of 908 buffers in
+18 levels below it, with a fanout of at most 8, to 4,414 scan enable and
+clock gate test enable pins. Timed with its case analysis lifted and its
+port budget of 1.6 ns, it reaches the last of these pins 6.57 ns after
+the clock edge at the slow corner, 2.02 ns ahead of the setup time.
+
+6.2 Constraints and repair
+--------------------------
+
+Once the tree is built, the functional constraints are read again with
+the tree marked as built, so that the port budgets count from the mean
+clock arrival at the registers. ``scan_en`` is then left free, so that
+its tree, the test enables of the clock gates and the scan paths are
+timed and get hold repair in the same pass as the functional paths.
+This covers the shift mode, whose hold checks are the scan paths, the
+scan ports and ``rst_n`` through the reset synchronizer's bypass. In the
+final layout the removal check of ``rst_n`` at the synchronizer is met
+by 0.266 ns at the slow corner and 0.067 ns at the fast corner in shift
+mode. ``test_mode`` stays at 0, because if freed it would put the reset
+bypass under the functional reset bound of 4 ns, a path that neither
+mode times.
+
+Setup is repaired at the slow corner, and hold at the slow and the fast
+corner with a margin of 0.1 ns, after the tree and again on the global
+routes. The repair on the global routes keeps 10% under the Liberty
+limits of capacitance and slew. Three feed-through bits join an input
+port straight to an output port (``bc_in_valid`` to ``bc_out_valid``),
+and each gets a buffer after the tree, so that every port has a cell of
+its own.
+
+The following table gives the cells that the repairs added.
+
+=================================================  ======
+cells                                              count
+=================================================  ======
+hold cells after the tree                          88
+hold cells on the global routes                    81
+buffers inserted by setup repair after the tree    1,047
+buffers inserted by repair on the global routes    446
+diodes at the slice inputs                         224
+diodes of antenna repair                           7
+fill cells (``sg13g2_fill_1`` to ``_8``)           36,686
+=================================================  ======
+
+6.3 Routing
+-----------
+
+Signals are routed on Metal2 to TopMetal1, with Metal1 used only to
+reach cell pins. Nothing is routed on TopMetal2, which belongs to the
+chip. The tracks and the global-route adjustments are those of the
+floorplan (0.65 on Metal2, 0.50 on Metal3 and 0.15 above). Every input
+of the slice has a diode beside the first cell it drives, since an
+abstract of the slice may carry no antenna area for its input pins.
+Antennas are repaired on the global routes with a margin of 30% under
+the ratio limits, and again by the router. The fill cells contain no
+decap cells, which break rule M1.b beside other cells.
+
+The global route ends with 754 tracks over the adjusted capacity on 736
+gcell edges, and no edge is short of real tracks. The tightest area, over
+``u_window.u_bank1`` just above its pin edge near x = 850, reaches 115%
+of what detailed routing can fill. Detailed routing ends with no
+violation and no antenna violation. The following table gives the routed
+wire by layer.
+
+=========  ==========
+layer      wire (um)
+=========  ==========
+Metal2     427,906
+Metal3     823,627
+Metal4     384,454
+Metal5     567,072
+TopMetal1  59,147
+TopMetal2  0
+total      2,262,208
+=========  ==========
+
+The drop on the supplies, from the flow's own analysis with every
+TopMetal1 strap fed, is 0.52% on ``VDD`` and 0.64% on ``VSS``.
+
+6.4 Results by stage
+--------------------
+
+The following table gives the timing of each stage in the functional
+mode, by class of path, with the slow corner for setup. The placed
+database was timed at the slow corner only, with ideal clocks. The
+clock tree stage is timed on placement estimates, the global route on
+its own routes, and the final layout on one extraction with the flow's
+RC rules for the kit, which serves both corners. Times are in ns.
+
+=====================================  ======  =========  =========  =========
+figure                                 placed  tree       global     final
+=====================================  ======  =========  =========  =========
+setup, register to register            0.15    0.634      0.638      0.301
+setup, input to register                       1.075      1.243      1.087
+setup, register to output                      1.270      1.248      1.067
+setup, input to output (feed-through)  0.12    -1.545     -1.295     -1.396
+setup TNS, all at slow                         -179.3     -161.9     -174.8
+hold, slow                                     0.200      0.174      0.173
+hold, fast                                     0.100      0.034      0.040
+hold, shift mode, fast                         0.099      0.034      0.040
+standard-cell and macro area (um2)             1,245,001  1,251,497  1,251,535
+utilization of the core                        79%        79%        79%
+=====================================  ======  =========  =========  =========
+
+Every failing setup endpoint is a feed-through output (133 of them). The
+worst register-to-register path in the final layout runs from
+``u_ctrl.pair_q`` into the lane products (``u_lanes.prod_bd``). The
+window banks' read keeps 1.01 ns and 1.17 ns at the slow corner.
+
+6.5 Open items
+--------------
+
+The feed-through's first constraint, a max delay between the ports,
+failed by 1.40 ns at the slow corner. After the tree, the input delay
+counts from the clock arrival at its reference register (about 1.6 ns at
+the slow corner), while a max delay between two ports adds no latency to
+the required time, so the latency fell on the arc budget. The max delay
+was removed. Timed as a plain single-cycle path whose port budgets leave
+1.06 ns for the arc, the final layout of that run met every setup check
+at the slow corner, the feed-through by 0.34 ns (a check in the timer on
+the extracted layout, before the rerun of the stages).
+
+The design rule and LVS decks, the clock checks and the other sign-off
+checks were not run on this layout. Both corners are timed on one
+extraction with nominal RC.
