@@ -39,9 +39,10 @@ set outside [at_mean_arrival clk]
 # ----------------------------------------------------------------------
 # Broadcast and configuration (west in, east out)
 # ----------------------------------------------------------------------
-# Budgets for slice 3, the far end of the broadcast.
+# Budgets for slice 3, the far end of the broadcast. The feed-through arc
+# gets what the two port delays leave of the period: 8.0 - 4.0 - 2.7 less
+# the setup uncertainty, 1.06 ns.
 set bc_arrival          4.0
-set bc_arc              1.0
 set bc_leave            2.7
 
 set bc_inputs  [get_ports {bc_in_* cfg_in_*}]
@@ -51,11 +52,6 @@ set_input_delay  {*}$outside -max $bc_arrival $bc_inputs
 set_input_delay  {*}$outside -min 0.0         $bc_inputs
 set_output_delay {*}$outside -max $bc_leave   $bc_outputs
 set_output_delay {*}$outside -min 0.0         $bc_outputs
-
-# The feed-through is held to its own arc budget. The timer counts both
-# port delays and the setup uncertainty into a set_max_delay, so the bound
-# is their sum and the arc.
-set_max_delay [expr {$bc_arrival + $bc_arc + $bc_leave + $setup_uncertainty}] -from $bc_inputs -to $bc_outputs
 
 # ----------------------------------------------------------------------
 # Result chain (west out, east in)

@@ -36,6 +36,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The slice is tested where it stands, in the top's bench, whose hub holds
+# the calibration table.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # ----------------------------------------------------------------------
 # Scan, added by the layout flow
 # ----------------------------------------------------------------------
