@@ -53,7 +53,18 @@
     "seconds": 30,
     "instance": "dut.u_slice3",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phases",
+      "+test=stalls",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=framing",
+      "+test=monitor",
+      "+test=calib",
+      "+test=pings",
+      "+test=config",
+      "+test=registers"
     ],
     "timescale": "1ns/1ps"
   },
@@ -62,7 +73,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
