@@ -75,3 +75,16 @@ sim_run = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
 
 # equiv_run: job file, run in its own folder
 equiv_run = cd $(dir $(1)) && $(EQUIV_EXE) --config $(notdir $(1))
+
+# Equivalence inputs: synthesis that also writes its inner stages, the
+# reference of the RTL and the writer of the job file
+EQUIV_SYNTH_SCRIPT := tools/equiv_synth.tcl
+EQUIV_JOB           = $(PYTHON) tools/equiv_job.py
+EQUIV_THREADS      := 4
+
+# equiv_ref: top, file list, libraries, black boxes, ports to remove, output file
+define equiv_ref
+	$(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(4)) \
+	    $(addprefix --remove-port ,$(5)) --threads $(EQUIV_THREADS) --findings $(dir $(6))findings.txt \
+	    -o $(6) $$(sed -e 's://.*::' $(2)) > $(6).log 2>&1 || { tail -20 $(6).log; exit 1; }
+endef
