@@ -16,8 +16,8 @@ configuration buses run east through the slices' feed-throughs, the result
 chain runs west, and a narrow channel under the slices carries the clock
 trunk, the resets, ``scan_en`` and ``test_mode``. Ports and registers are
 those of the Spirula-BDU interface specification, section 1. The top reads
-the slice as a LEF abstract and a slow-corner Liberty view, both written
-from the slice's own layout (section 4.2). The flow settings and hooks are
+the slice as a LEF abstract and Liberty views at the slow and fast corners,
+all written from the slice's own layout (section 4.2). The flow settings and hooks are
 in ``flow/bdu``, and the tools that run each step are described in the
 tools folder.
 
@@ -153,10 +153,11 @@ constraints without ``set_driving_cell``, since the model would otherwise
 count the port driver into every arc from an input, and the top adds its
 own. A database without wiring is timed with placement parasitics and
 ideal clocks, a routed one by extraction, and clocks are propagated once
-the clock port drives a tree. The top has been run on the views of the
-placed slice only. Views written once from a copy of a routed slice
-database found its clock tree, took extracted wires and passed the check
-below, but were not used at the top.
+the clock port drives a tree. The placement of section 10 used the views of
+the placed slice. The clock tree and routing of section 11 used views
+written from the slice's final database, with ``SLICE_VIEW_SOURCE`` set to
+it on the make command line, because only those carry the slice's clock
+insertion delay and the small input capacitance of its buffered clock pin.
 
 The views are checked against the slice RTL's ports on every run of the
 target. The check fails on a pin that the LEF or a Liberty view lacks or
@@ -187,9 +188,9 @@ because each slice output drives the next slice's input pin (about
 Note that views written from the placed slice carry the clock pin's
 pulse-width limits of an unbuffered clock net, 7.34 ns high and 7.93 ns
 low at the slow corner, which the 8 ns clock cannot meet. They are valid
-only once the views are written from a database with a clock tree (the
-routed trial gave 0.53 ns), and the top's pulse-width checks are not
-judged until then. The minimum period
+only once the views are written from a database with a clock tree. The
+views of the slice's final database pass the pulse-width check at the top
+(section 11.5). The minimum period
 of the slow view (7.85 ns) is the slice's own worst register path at
 placement.
 
@@ -221,7 +222,9 @@ and the spans within them.
 ==========================  =====  ===============================================
 interface                   edge   span
 ==========================  =====  ===============================================
-clocks, resets, test, APB   west   from the core's south edge to 15 um below the
+clocks                      west   from the core's south edge to the slices' south
+                                   edge, level with the south channel
+resets, test, APB           west   from the slices' south edge to 15 um below the
                                    calibration table
 beamformer (``bf_*``)       south  the hub, west of slice 0's keep-out
 detection (``det_*``)       north  between the two hub SRAMs' keep-outs
@@ -229,7 +232,9 @@ scan outputs                east   level with slice 3's ``scan_out`` pins
 ==========================  =====  ===============================================
 
 The west edge holds ``clk``, ``pclk``, ``scan_clk``, ``rst_n``,
-``presetn``, ``scan_en``, ``test_mode``, ``scan_in`` and ``apb_*``.
+``presetn``, ``scan_en``, ``test_mode``, ``scan_in`` and ``apb_*``. The
+clocks enter level with the south channel, so that the clock muxes are
+placed where the clock trunk to the slices starts (section 11.1).
 Horizontal edges carry pins on Metal2 and vertical edges on Metal3. Pins
 may stand on adjacent tracks, which the 68 detection pins need in their
 44.82 um span. The scan outputs leave on the east edge because every chain
@@ -441,7 +446,238 @@ placement        N/A      no taps are needed in this kit
 verdict          PARTIAL  the remaining checks need a routed layout
 ===============  =======  =========================================
 
-Not done at this level: clock tree, hold repair, routing, IR drop, timing
-at the fast and typical corners, the slice views from a database with a
-clock tree, timing of ``scan_en`` and ``test_mode`` into the slices (the
-views hold them at 0 by case analysis), and lockup latches between slices.
+The clock tree, hold repair, routing and timing at the fast corner are
+described in section 11.
+
+11 Clock tree and routing
+=========================
+
+The figures of this section come from one run of ``make final-top``, which
+runs the stages ``cts-top``, ``grt-top``, ``route-top`` and ``final-top``
+after ``place-top``. That run placed the top anew with the clock pins of
+section 6, after the framing counter's error count was given a register
+of its own, on the views of the slice's final database (section 4.2). Its
+placement had +0.363 ns of setup slack and -0.598 ns of hold slack at the
+slow corner with ideal clocks. Each stage saves its database in
+``build/bdu`` and is run again only when the content of its inputs
+changes.
+
+11.1 Clock trunk
+----------------
+
+The core clock leaves the clock mux ``u_clkrst.u_core_mux`` beside the
+west clock pins. A trunk of sg13g2_buf_16 cells, built before the tree,
+runs from there down to the south channel and east along it to the middle
+of the strip. There it splits in two, and each half splits again at the
+centre of its pair of slices, so that every slice's ``clk`` pin is reached
+through the same cells and the same length of wire. A tap cell in the
+highest channel row below each pin drives the last 7.6 um up to it. The
+tree builder leaves the trunk as it is and balances the hub's registers
+against the trunk's delay and the insertion delay of the slice's timing
+view. The following table gives the parts of the trunk.
+
+==================================  ==============  ==================  =======
+part                                length          segments            cells
+==================================  ==============  ==================  =======
+root cell beside the mux            none            none                1
+mux to the middle (x = 3478.08 um)  3493.1 um       5 of 698.6 um       5
+middle to the two pair centres      2 x 1459.2 um   2 of 729.6 um each  4
+pair centres to the four pins       4 x 729.6 um    1 each              4
+taps below the pins                 7.6 um each     1 each              4
+trim after the root                 none            none                1
+==================================  ==============  ==================  =======
+
+The longest segment is half the slice pitch, and the router put the
+segments on Metal5. A trial on an earlier placement with segments of
+365 um gave about 0.13 ns a stage at the slow corner. A stage over 730 um
+of Metal5 costs about the same, so the longer segments nearly halve the
+trunk's delay. The stock tree builder, tried on that placement without a
+trunk, moved the clock mux 2 mm east, reached the slices through 35 to 45
+levels and left 0.78 ns of slew at a register.
+
+The placement estimate prices the trunk's segments slower than the global
+route does, so after global routing the slices' registers were 0.300 ns
+(slow) and 0.033 ns (fast) ahead of the hub's. A buffer is therefore added
+after the trunk's root cell on the global routes while that brings the two
+closer at both corners, and one trim buffer took the offsets to 0.206 ns
+and -0.009 ns.
+
+11.2 Hub tree, SRAMs and test controls
+--------------------------------------
+
+The tree builder works with clusters of at most 8 sinks, the fanout limit
+of the kit's Liberty, and at most 160 um between root buffers. It made 213
+clock buffers for ``clk`` and 38 for ``pclk``, and balanced the five clock
+gates' branches with the rest. The clock muxes are held in place and are
+not copied.
+
+Each hub SRAM is clocked ahead of the core registers by a lead of 0.70 to
+1.00 ns at the slow corner. The lower end clears the hold time of
+``A_DIN``, which was missed by about 0.6 ns with ideal clocks, and the
+upper end keeps 0.3 ns of the 1.3 ns of ``A_MEN`` setup. The tree gave the
+SRAMs leads of 1.25 and 1.26 ns, so six sg13g2_buf_2 cells were put ahead
+of their clock pins, which left 0.95 ns (calibration table) and 0.98 ns
+(detection buffer).
+
+In shift mode ``scan_clk`` drives both the core and the APB tree, so the
+APB tree is delayed to the core tree's mean arrival by a chain of 35
+sg13g2_buf_2 cells after the APB clock mux. This took the APB registers
+from 0.91 to 4.18 ns at the slow corner, against 4.23 ns for the core
+registers. The functional mode does not see this delay, because its
+crossings between ``clk`` and ``pclk`` are bounded without clock latency.
+
+The following table gives the clock arrival after extraction in functional
+mode. A slice's registers are counted at its ``clk`` pin plus the largest
+insertion delay of its timing view.
+
+===========================================  ==============  ==============
+quantity                                     slow            fast
+===========================================  ==============  ==============
+core registers, mean arrival                 4.068 ns        1.711 ns
+core registers, spread                       0.101 ns        0.035 ns
+APB registers, mean arrival                  4.274 ns        1.831 ns
+slice ``clk`` pins                           1.790 to        0.827 to
+                                             1.804 ns        0.834 ns
+slice view, largest insertion delay          2.101 ns        0.872 ns
+slice registers                              3.891 to        1.698 to
+                                             3.905 ns        1.705 ns
+lead of the calibration table                0.929 ns        0.378 ns
+lead of the detection buffer                 0.928 ns        0.378 ns
+===========================================  ==============  ==============
+
+The slices' registers therefore lie 0.18 ns ahead of the hub's at the slow
+corner and within 0.02 ns at the fast corner. The clock gates take their
+test enable from ``scan_en``, whose tree has 209 buffers in 13 levels for
+980 sinks with a fanout of at most 8. ``test_mode`` reaches its 8 sinks
+through 2 buffers.
+
+11.3 Timing repair
+------------------
+
+After the tree the functional constraints are read again with
+``::clock_tree_built`` set, so that the port budgets count from the
+registers' mean arrival, and timing is repaired at the slow and fast
+corners together, with the slices' and the SRAMs' views of both corners
+loaded. Hold is repaired to a margin of 0.1 ns, which the SRAM inputs of
+this kit need. For the repair ``scan_en`` is left free, so that the scan
+shift paths are timed, and the hold checks between ``clk`` and ``pclk``
+are kept, since in shift mode one clock drives both trees. The resets that
+reach their registers straight from the ports through the synchronizers'
+test bypass are timed in shift mode only. A second hold repair therefore
+runs after the tree with the shift constraints, at both corners and to the
+same margin. The global route stage repairs again on the routed wires.
+The following table gives what each repair added.
+
+=======================================  ===================================
+repair                                   cells
+=======================================  ===================================
+after the tree, functional mode          113 buffers, 368 cells resized,
+                                         166 hold buffers
+after the tree, shift mode               67 hold buffers
+global route, slew and load              28 buffers
+global route, timing                     158 hold buffers
+=======================================  ===================================
+
+11.4 Routing
+------------
+
+Signals are routed on Metal1 to TopMetal1, and TopMetal2 is left to the
+chip. The following table gives the global route's capacity adjustments.
+
+==========================  ==========  ===================================
+layer                       adjustment  reason
+==========================  ==========  ===================================
+Metal1                      0.80        rails and cell pins
+Metal2                      0.65        most cell and SRAM pin access
+Metal3                      0.50
+Metal4 to TopMetal1         0.15
+==========================  ==========  ===================================
+
+The slice abstract shows no gate area behind its inputs and no diffusion
+behind its outputs. Before global routing an sg13g2_antennanp diode is
+therefore put beside each of the 236 slice inputs that a top cell or port
+drives and beside each of the 86 top gates that a slice drives. Nets from
+slice to slice only cross the 9.12 um gap, where no row is left, and get
+none. The diodes of 15 pins of slice 0 that face the detection buffer's
+keep-out stand in the nearest rows, up to 155.0 um from their pin. The
+global route found 4 antenna violations, which were repaired with 30% of
+margin on the ratio, and the detailed route left none. Fill cells are
+sg13g2_fill_1 to sg13g2_fill_8 without decap cells.
+
+The global route used 8.8% of the capacity and left no overflow on any
+layer. The detailed route took 2 s at 4 threads and left no violation. The
+following table gives the routed wire by layer.
+
+==========  ============
+layer       wire
+==========  ============
+Metal1      9,772 um
+Metal2      85,290 um
+Metal3      112,433 um
+Metal4      89,958 um
+Metal5      56,032 um
+TopMetal1   2,569 um
+TopMetal2   0 um
+==========  ============
+
+11.5 Results
+------------
+
+The following table gives the top's timing at each stage. Placement is
+timed with ideal clocks, the clock tree stage with placement parasitics,
+the global route with its own estimate and the final layout with the
+flow's extraction, each corner in a session of its own with the committed
+constraints of each mode.
+
+==========================  =========  =========  =========  =========
+figure                      placed     tree       global     final
+                                                  route
+==========================  =========  =========  =========  =========
+setup WNS, slow, func       +0.363 ns  +0.058 ns  +0.096 ns  +0.142 ns
+setup TNS, slow, func       0          0          0          0
+hold WNS, slow, func        -0.598 ns  +0.260 ns  +0.258 ns  +0.261 ns
+hold WNS, fast, func        not timed  +0.092 ns  +0.087 ns  +0.076 ns
+hold WNS, slow, shift       not timed  +0.238 ns  +0.256 ns  +0.244 ns
+hold WNS, fast, shift       not timed  +0.100 ns  +0.082 ns  +0.074 ns
+standard-cell area          90,637     98,023     102,597    102,597
+                            um2        um2        um2        um2
+utilization of the rows     14.0%      15.1%      15.8%      15.8%
+==========================  =========  =========  =========  =========
+
+Setup at the fast corner is +2.50 ns or more at every stage. The area
+leaves out fill cells, and the rows hold 648,632 um2.
+
+The sign-off command was run on the final layout with the checks slack,
+electrical and clocks. It extracts the layout afresh and times three
+corners. The following table gives its result.
+
+==============  =========  ====================================================
+check           items      result
+==============  =========  ====================================================
+slack           47 of 48   worst setup +0.136 ns (slow, func), worst hold
+                           +0.073 ns (fast, func) and +0.048 ns (fast, shift);
+                           the slice view's minimum period misses by 0.382 ns
+electrical      19 of 20   no pin over its slew, load or fanout limit
+clocks          13 of 14   clock slew 62 ps at typical, port skew at most
+                           0.17 ns
+==============  =========  ====================================================
+
+The minimum period of 8.38 ns at ``u_slice*/clk`` is the slice's own worst
+register path, which its timing view carries, and is not a path of the
+top. It stands under the open item of the slack check. In the electrical
+and clocks checks the one item that fails is the open-item row of that
+check, under which nothing fails any more. The verdict was SIGNOFF FAIL.
+
+11.6 Layout
+-----------
+
+The final layout is ``build/bdu/final/bdu.def`` and ``bdu.gds``, with the
+slices' GDS and the hub SRAMs' GDS merged in. It is drawn in
+``build/bdu/final/bdu.png`` (the whole strip) and ``bdu_hub.png`` (the hub
+and the west end of slice 0), with KLayout from the final DEF.
+
+Not done at this level: the sign-off checks other than slack, electrical
+and clocks (among them DRC, LVS, antenna and IR drop), the stricter
+antenna deck for the diodes at the slice boundary, timing across the
+slices' own paths (flat timing), and metal fill. The flow's own IR drop
+analysis feeds the grid over all its straps and is not a result.

@@ -1,5 +1,5 @@
 # ======================================================================
-# bdu.mk : top level bdu from synthesis to placement
+# bdu.mk : top level bdu from synthesis to GDS
 # ======================================================================
 
 TOP_DIR         := $(BUILD)/bdu
@@ -49,11 +49,14 @@ synth-top: $(TOP_NETLIST)
 # ----------------------------------------------------------------------
 TOP_WORK        := $(TOP_DIR)/flow
 TOP_RESULTS     := $(TOP_WORK)/results/ihp-sg13g2/bdu/base
-TOP_FLOW         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                   DESIGN_CONFIG=$(CURDIR)/$(TOP_HOOKS)/config.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+TOP_RUN_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/bdu/base
+# top_flow: settings file of the stages (config.mk up to placement, layout.mk after)
+top_flow         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(CURDIR)/$(TOP_HOOKS)/$(1) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
                    BDU_BUILD=$(CURDIR)/$(TOP_DIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
                    SLICE_LEF=$(CURDIR)/$(TOP_SLICE_LEF) SLICE_LIB=$(CURDIR)/$(TOP_SLICE_LIB) \
                    $(FLOW_TOOL_VARS)
+TOP_FLOW         = $(call top_flow,config.mk)
 TOP_VIEWS        = $(TECH_LEF) $(STD_LEF) $(TOP_MEM_LEF) $(TOP_SLICE_LEF)
 TOP_LIBS         = $(STD_LIB_SLOW) $(TOP_MEM_SLOW) $(TOP_SLICE_LIB)
 
@@ -117,6 +120,164 @@ $(TOP_PLACED): $(TOP_STAMPS)/place.sha
 
 .PHONY: place-top
 place-top: $(TOP_PLACED)
+
+# ----------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------
+TOP_CTS         := $(TOP_DIR)/bdu_cts.odb
+TOP_GRT         := $(TOP_DIR)/bdu_grt.odb
+TOP_ROUTED      := $(TOP_DIR)/bdu_routed.odb
+TOP_FINAL_DIR   := $(TOP_DIR)/final
+TOP_FINAL       := $(TOP_FINAL_DIR)/bdu.odb
+TOP_FINAL_PNG   := $(TOP_FINAL_DIR)/bdu.png
+TOP_FINAL_HUB   := $(TOP_FINAL_DIR)/bdu_hub.png
+
+TOP_SLICE_FAST  := $(BUILD)/bdu_slice/views/bdu_slice_fast.lib
+TOP_SLICE_GDS    = $(wildcard $(BUILD)/bdu_slice/final/bdu_slice.gds)
+TOP_MEM_FAST     = $(filter $(addsuffix _fast_1p32V_m55C.lib,$(TOP_SHAPES)),$(MEM_LIB_FAST))
+TOP_MEM_GDS      = $(filter $(addsuffix .gds,$(TOP_SHAPES)),$(MEM_GDS))
+
+# Hold into IHP's SRAMs needs a margin of 0.1 ns; every hold repair of the
+# top, functional and shift, keeps it.
+TOP_HOLD_MARGIN := 0.1
+
+TOP_LATE_CONFIG  = $(addprefix $(TOP_HOOKS)/,config.mk layout.mk)
+TOP_LATE_FLOW    = $(call top_flow,layout.mk) SLICE_LIB_FAST=$(CURDIR)/$(TOP_SLICE_FAST) \
+                   HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) $(if $(TOP_SLICE_GDS),SLICE_GDS=$(CURDIR)/$(TOP_SLICE_GDS))
+TOP_MODES       := func shift
+TOP_LIBS_slow    = $(STD_LIB_SLOW) $(TOP_MEM_SLOW) $(TOP_SLICE_LIB)
+TOP_LIBS_fast    = $(STD_LIB_FAST) $(TOP_MEM_FAST) $(TOP_SLICE_FAST)
+
+$(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL): PNR_THREADS := $(TOP_THREADS)
+
+# top_route_check: router report; a violation in it, or no report, fails
+top_route_check = { test -f $(1) || { echo "$(1): no router report"; false; }; } && \
+                  count=$$(grep -c '^violation type' $(1) || true) && \
+                  echo "$(1): $$count router violations" && test "$$count" -eq 0
+
+# top_timing: stage name, database, parasitics (placement, global_routing or a SPEF file).
+# One session for each mode and corner, as at sign-off.
+define top_timing
+	$(foreach mode,$(TOP_MODES),$(foreach corner,slow fast, \
+	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=constraints/bdu_$(mode).sdc \
+	      REPORT_CORNER=$(corner) REPORT_LIBS="$(TOP_LIBS_$(corner))" REPORT_PARASITICS=$(3) \
+	      REPORT_OUT=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TOP_LATENCY_TCL=$(TOP_HOOKS)/latency.tcl \
+	      $(call pnr_run,$(TOP_HOOKS)/timing.tcl,$(TOP_DIR)/logs/timing_$(1)_$(mode)_$(corner).log);))
+	{ printf '%-6s %-6s %-6s %10s %10s %10s %10s\n' stage mode corner setup_wns setup_tns hold_wns hold_tns; \
+	  for mode in $(TOP_MODES); do for corner in slow fast; do \
+	    printf '%-6s %-6s %-6s' $(1) $$mode $$corner; \
+	    awk 'NR <= 4 { printf " %10s", $$2 } END { print "" }' $(TOP_REPORTS)/$(1)_$${mode}_$${corner}.txt; \
+	  done; done; } > $(TOP_REPORTS)/$(1)_summary.txt
+	@cat $(TOP_REPORTS)/$(1)_summary.txt
+endef
+
+# top_shift_hold: database in, database out, log
+define top_shift_hold
+	env HOLD_ODB=$(1) HOLD_OUT=$(2) HOLD_SDC=constraints/bdu_shift.sdc HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	    HOLD_LIBS_SLOW="$(TOP_LIBS_slow)" HOLD_LIBS_FAST="$(TOP_LIBS_fast)" \
+	    HOLD_DONT_USE="$(SYNTH_DONT_USE) $(CLOCK_GATE_CELL)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_run,$(TOP_HOOKS)/shift_hold.tcl,$(3))
+endef
+
+$(TOP_STAMPS)/cts.sha: FORCE | $(TOP_PLACED)
+	$(call stamp,$(TOP_PLACED) $(TOP_DIR)/bdu_floorplan.sdc $(TOP_SLICE_FAST) $(TOP_LATE_CONFIG) \
+	  $(addprefix constraints/bdu_,func.sdc shift.sdc) \
+	  $(addprefix $(TOP_HOOKS)/,clock_trunk.tcl cts_repair.tcl shift_hold.tcl latency.tcl timing.tcl), \
+	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_HOLD_MARGIN))
+
+$(TOP_CTS): $(TOP_STAMPS)/cts.sha
+	mkdir -p $(TOP_RESULTS) $(TOP_DIR)/logs
+	cp $(TOP_PLACED) $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_DIR)/bdu_floorplan.sdc $(TOP_RESULTS)/3_place.sdc
+	$(TOP_LATE_FLOW) do-cts > $(TOP_DIR)/logs/cts.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/logs/cts.log; exit 1; }
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_DIR)/bdu_cts.sdc
+	$(call top_shift_hold,$(TOP_RESULTS)/4_cts.odb,$@,$(TOP_DIR)/logs/cts_shift_hold.log)
+	$(call top_timing,cts,$@,placement)
+
+.PHONY: cts-top
+cts-top: $(TOP_CTS)
+
+$(TOP_STAMPS)/grt.sha: FORCE | $(TOP_CTS)
+	$(call stamp,$(TOP_CTS) $(TOP_DIR)/bdu_cts.sdc $(TOP_LATE_CONFIG) \
+	  $(addprefix $(TOP_HOOKS)/,fastroute.tcl route_setup.tcl after_global_route.tcl latency.tcl timing.tcl), \
+	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_HOLD_MARGIN))
+
+$(TOP_GRT): $(TOP_STAMPS)/grt.sha
+	cp $(TOP_CTS) $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_DIR)/bdu_cts.sdc $(TOP_RESULTS)/4_cts.sdc
+	rm -f $(TOP_RUN_REPORTS)/congestion*.rpt $(TOP_RUN_REPORTS)/grt_antennas.log
+	$(TOP_LATE_FLOW) do-grt > $(TOP_DIR)/logs/grt.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/logs/grt.log; exit 1; }
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_DIR)/bdu_grt.sdc
+	@# The router writes a congestion report only where it overflows.
+	{ sed -n '/GRT-0096/,/GRT-0014/p' $(TOP_DIR)/logs/grt.log | tail -n +2; \
+	  cat $(TOP_RUN_REPORTS)/congestion.rpt 2> /dev/null || echo "no overflow"; } > $(TOP_REPORTS)/grt_congestion.rpt
+	cp $(TOP_RUN_REPORTS)/grt_antennas.log $(TOP_REPORTS)/grt_antennas.txt
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	$(call top_timing,grt,$@,global_routing)
+
+.PHONY: grt-top
+grt-top: $(TOP_GRT)
+
+$(TOP_STAMPS)/route.sha: FORCE | $(TOP_GRT)
+	$(call stamp,$(TOP_GRT) $(TOP_DIR)/bdu_grt.sdc $(TOP_LATE_CONFIG), \
+	  $(PNR_VERSION) $(FLOW_HOME))
+
+$(TOP_ROUTED): $(TOP_STAMPS)/route.sha
+	cp $(TOP_GRT) $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_DIR)/bdu_grt.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	$(TOP_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_DIR)/logs/route.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/logs/route.log; exit 1; }
+	cp $(TOP_RUN_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/route_drc.rpt
+	cp $(TOP_RUN_REPORTS)/drt_antennas.log $(TOP_REPORTS)/route_antennas.txt
+	$(call top_route_check,$(TOP_REPORTS)/route_drc.rpt)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_DIR)/bdu_routed.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+.PHONY: route-top
+route-top: $(TOP_ROUTED)
+
+# The route check must refuse a report with one short and a missing report.
+.PHONY: check-route-bad
+check-route-bad:
+	mkdir -p $(TOP_DIR)/checks
+	printf 'violation type: Short\n\tsrcs: net:scan_en net:VSS\n\tbbox = (308.7150, 200.2400) - (310.6450, 200.4000) on Layer Metal3\n' \
+	  > $(TOP_DIR)/checks/short_drc.rpt
+	! { $(call top_route_check,$(TOP_DIR)/checks/short_drc.rpt); }
+	! { $(call top_route_check,$(TOP_DIR)/checks/absent_drc.rpt); }
+	: > $(TOP_DIR)/checks/clean_drc.rpt
+	$(call top_route_check,$(TOP_DIR)/checks/clean_drc.rpt)
+
+$(TOP_STAMPS)/final.sha: FORCE | $(TOP_ROUTED)
+	$(call stamp,$(TOP_ROUTED) $(TOP_DIR)/bdu_routed.sdc $(TOP_LATE_CONFIG) $(TOP_SLICE_GDS) $(TOP_MEM_GDS) \
+	  $(addprefix $(TOP_HOOKS)/,latency.tcl timing.tcl picture.py), \
+	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_SLICE_GDS))
+
+# The final report extracts the routed wires with the flow's rules for
+# the kit; both corners are timed on that extraction.
+$(TOP_FINAL): $(TOP_STAMPS)/final.sha
+	mkdir -p $(TOP_FINAL_DIR)
+	cp $(TOP_ROUTED) $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_DIR)/bdu_routed.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_LATE_FLOW) do-finish do-gds > $(TOP_DIR)/logs/final.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/logs/final.log; exit 1; }
+	$(foreach kind,def gds v spef sdc,cp $(TOP_RESULTS)/6_final.$(kind) $(TOP_FINAL_DIR)/bdu.$(kind);)
+	$(PYTHON) scripts/check_withdrawn.py $(TOP_FINAL_DIR)/bdu.v $(TOP_FINAL_DIR)/bdu.def
+	cp $(TOP_RESULTS)/6_final.odb $@
+	$(call top_timing,final,$@,$(TOP_FINAL_DIR)/bdu.spef)
+	env PICTURE_LEFS="$(TOP_VIEWS)" PICTURE_DEF=$(TOP_FINAL_DIR)/bdu.def PICTURE_PNG=$(TOP_FINAL_PNG) \
+	  $(PYTHON) $(TOP_HOOKS)/picture.py > $(TOP_DIR)/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/picture_final.log; exit 1; }
+	@test -s $(TOP_FINAL_PNG)
+	env PICTURE_LEFS="$(TOP_VIEWS)" PICTURE_DEF=$(TOP_FINAL_DIR)/bdu.def PICTURE_PNG=$(TOP_FINAL_HUB) \
+	  PICTURE_WINDOW="$(TOP_HUB_WINDOW)" PICTURE_WIDTH=1400 \
+	  $(PYTHON) $(TOP_HOOKS)/picture.py > $(TOP_DIR)/logs/picture_final_hub.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/picture_final_hub.log; exit 1; }
+	@test -s $(TOP_FINAL_HUB)
+
+.PHONY: final-top
+final-top: $(TOP_FINAL)
 
 # ----------------------------------------------------------------------
 # Floorplan check

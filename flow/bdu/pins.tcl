@@ -33,7 +33,8 @@ set slice_west [expr {1e12}]
 set east_slice ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "bdu_slice"} continue
-  set slice_west [expr {min($slice_west, [[$inst getBBox] xMin])}]
+  set slice_west  [expr {min($slice_west, [[$inst getBBox] xMin])}]
+  set slice_south [[$inst getBBox] yMin]
   if {$east_slice eq "" || [[$inst getBBox] xMin] > [[$east_slice getBBox] xMin]} { set east_slice $inst }
 }
 set calib  [macro_box RM_IHPSG13_1P_256x32_*]
@@ -42,9 +43,13 @@ set detbuf [macro_box RM_IHPSG13_1P_256x64_*]
 # ----------------------------------------------------------------------
 # West: clocks, resets, test and APB, below the calibration table
 # ----------------------------------------------------------------------
+# The clocks enter level with the south channel, where the clock trunk to
+# the slices starts.
 set west_top [expr {[um [$calib yMin]] - $halo}]
-set_io_pin_constraint -region "left:[um [$core yMin]]-$west_top" -pin_names \
-  [ports_like {clk pclk scan_clk rst_n presetn scan_en test_mode scan_in* apb_*}]
+set_io_pin_constraint -region "left:[um [$core yMin]]-[um $slice_south]" -pin_names \
+  [ports_like {clk pclk scan_clk}]
+set_io_pin_constraint -region "left:[um $slice_south]-$west_top" -pin_names \
+  [ports_like {rst_n presetn scan_en test_mode scan_in* apb_*}]
 
 # ----------------------------------------------------------------------
 # South: beamformer stream at the hub

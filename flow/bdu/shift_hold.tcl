@@ -1,0 +1,29 @@
+# ======================================================================
+# shift_hold.tcl : hold repair in scan shift mode at both corners
+# ======================================================================
+
+# The flow repairs in functional mode, with scan_en free and the hold
+# checks between clk and pclk kept. What that leaves out is timed only
+# in shift mode: the resets straight from their ports through the
+# synchronizers' test bypass, against scan_clk.
+define_corners slow fast
+foreach lib $::env(HOLD_LIBS_SLOW) { read_liberty -corner slow $lib }
+foreach lib $::env(HOLD_LIBS_FAST) { read_liberty -corner fast $lib }
+read_db $::env(HOLD_ODB)
+
+set ::clock_tree_built 1
+read_sdc $::env(HOLD_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(HOLD_DONT_USE)
+estimate_parasitics -placement
+
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min
+report_worst_slack -max
+
+write_db $::env(HOLD_OUT)
