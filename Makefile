@@ -374,33 +374,35 @@ check-latency-bad:
 	! $(PYTHON) scripts/compare_latency.py tests/cases/latency/probe_bad.log tests/cases/latency/report.json
 
 # Stage check: macros legal, supplies whole, nets routed, slack or listed.
-# stage_check: level, database, SDC, libraries, stage, report
+# stage_check: level, database, SDC, libraries, stage, report, SPEF
 define stage_check
 	env CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_SDC=$(3) CHECK_LIBS="$(4)" CHECK_STAGE=$(5) \
-	    CHECK_OUT=$(6) CHECK_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CHECK_OUT=$(6) CHECK_SPEF=$(7) CHECK_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_run,scripts/stage_check.tcl,$(6).log) && cat $(6) || { cat $(6); exit 1; }
 endef
 
 SLICE_CHECK_LIBS = $(STD_LIB_SLOW) $(MEM_LIB_SLOW)
 
 .PHONY: check-stage check-stage-bad
-check-stage: $(SLICE_PLACED) place-top
+check-stage: final-slice final-top
 	mkdir -p $(BUILD)/checks
-	$(call stage_check,bdu_slice,$(SLICE_PLACED),$(SLICE_SDC),$(SLICE_CHECK_LIBS),placed,$(BUILD)/checks/bdu_slice_placed.txt)
-	$(call stage_check,bdu,$(BUILD)/bdu/bdu_placed.odb,constraints/bdu_func.sdc,$(SLICE_CHECK_LIBS) $(BUILD)/bdu_slice/views/bdu_slice_slow.lib,placed,$(BUILD)/checks/bdu_placed.txt)
+	$(call stage_check,bdu_slice,$(SLICE_DIR)/final/bdu_slice.odb,$(SLICE_SDC),$(SLICE_CHECK_LIBS),routed,$(BUILD)/checks/bdu_slice_final.txt,$(SLICE_DIR)/final/bdu_slice.spef)
+	$(call stage_check,bdu,$(BUILD)/bdu/final/bdu.odb,constraints/bdu_func.sdc,$(SLICE_CHECK_LIBS) $(BUILD)/bdu_slice/views/bdu_slice_slow.lib,routed,$(BUILD)/checks/bdu_final.txt,$(BUILD)/bdu/final/bdu.spef)
 
 # The stage check must refuse a database with two overlapping SRAMs
 check-stage-bad: $(SLICE_PLACED)
 	mkdir -p $(BUILD)/checks
 	env BAD_SOURCE=$(SLICE_PLACED) BAD_OUT=$(BUILD)/checks/overlap.odb \
 	  $(call pnr_run,tests/cases/stage/overlap.tcl,$(BUILD)/checks/overlap.log)
-	! { $(call stage_check,bdu_slice,$(BUILD)/checks/overlap.odb,$(SLICE_SDC),$(SLICE_CHECK_LIBS),placed,$(BUILD)/checks/overlap.txt); }
+	! { $(call stage_check,bdu_slice,$(BUILD)/checks/overlap.odb,$(SLICE_SDC),$(SLICE_CHECK_LIBS),placed,$(BUILD)/checks/overlap.txt,none); }
 	grep -q "MISS macros" $(BUILD)/checks/overlap.txt
 
-checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-latency-bad check-stage check-stage-bad
+checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-latency-bad \
+        check-stage check-stage-bad check-route-bad
 
 # Continuous integration, the test command of the README
-ci: model-check unit bench mutants place-slice place-top early checks probe
+ci: model-check unit bench mutants final-slice final-top early checks equiv-slice equiv-top \
+    checks-own probe
 
 # Own checks of the final netlists: scan flush, four-state reset, flat timing
 -include flow/checks.mk

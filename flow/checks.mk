@@ -3,8 +3,8 @@
 # ======================================================================
 
 CHECKS_DIR          := $(BUILD)/checks_own
-CHECK_SLICE_NETLIST ?= $(BUILD)/bdu_slice/bdu_slice_placed.v
-CHECK_TOP_NETLIST   ?= $(BUILD)/bdu/bdu_placed.v
+CHECK_SLICE_NETLIST ?= $(BUILD)/bdu_slice/final/bdu_slice.v
+CHECK_TOP_NETLIST   ?= $(BUILD)/bdu/final/bdu.v
 CHECK_SEED          ?= 1
 CHECK_MODELS        := tb/kit_models.f
 

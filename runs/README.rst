@@ -20,6 +20,10 @@ slice place, stand-in  bdu_slice  placement       \-         \-        \-       
 slice place            bdu_slice  placement       +0.12      0         not repaired    432 tracks  \-     606,244 (std cells)   slice_place.rst
 top place, by length   bdu        placement       -1.129     -19.86    \-              \-          \-     \-                    top_place.rst
 top place              bdu        placement       +0.519     0         -0.570          0           \-     89,793 (std cells)    top_place.rst
+top place, own views   bdu        placement       +0.006     0         -0.566          0           \-     91,284 (std cells)    top_place.rst
+slice route            bdu_slice  GDS             -1.396     -174.8    +0.040 (fast)   754 tracks  0      1,251,535             slice_route.rst
+slice route, new SDC   bdu_slice  GDS             -0.382     -1.275    +0.009 (fast)   \-          0      \-                    slice_route.rst
+top route              bdu        GDS             +0.142     0         +0.074 (fast)   0           0      102,597 (std cells)   top_route.rst
 =====================  =========  ==============  =========  ========  ==============  ==========  =====  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -27,5 +31,11 @@ gcell edges over the adjusted capacity). The top's placed runs use the
 slice's placed LEF abstract and a stand-in timing view, so their paths
 into and out of the slices are estimates.
 
+The slice's first routed run failed only its port-to-port paths, on a
+constraint that was then corrected (``slice_route.rst``). The top's run
+with placed slice views is the first row of ``top_place.rst``; the second
+used the slice's own views.
+
 The pictures are ``bdu_slice_placed.png`` (slice, placed),
-``bdu_placed.png`` (top, placed) and ``bdu_placed_hub.png`` (hub).
+``bdu_placed.png`` (top, placed), ``bdu_placed_hub.png`` (hub),
+``bdu_slice_final.png`` and ``bdu_final.png`` (routed).

@@ -3,8 +3,8 @@
 # ======================================================================
 
 # Settings from the environment: CHECK_ODB, CHECK_LIBS, CHECK_SDC,
-# CHECK_STAGE (placed or routed), CHECK_LEVEL, CHECK_PENDING and
-# CHECK_OUT (report file).
+# CHECK_STAGE (placed or routed), CHECK_SPEF (routed only), CHECK_LEVEL,
+# CHECK_PENDING and CHECK_OUT (report file).
 
 set stage  $::env(CHECK_STAGE)
 set report [open $::env(CHECK_OUT) w]
@@ -96,9 +96,11 @@ if {$stage eq "routed"} {
 # ----------------------------------------------------------------------
 # Slack at the slow corner
 # ----------------------------------------------------------------------
+# A routed stage is timed on its extracted parasitics, a placed one on
+# the placement estimate.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$stage eq "routed"} {
-  estimate_parasitics -global_routing
+  read_spef $::env(CHECK_SPEF)
 } else {
   estimate_parasitics -placement
 }
