@@ -55,13 +55,59 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the APB clock tree to the core clock tree"
+
+# ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_slice*.rst_n"]
+modes  = ["func"]
+reason = "each slice releases rst_n through its own two-stage synchronizer, which the slice's own sign-off judges"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "both resets assert asynchronously and are released by reset synchronizers in their own domains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clkrst.u_core_reset.chain[3]"]
+modes  = ["func"]
+reason = "the core reset is shown in the APB domain through a two-stage synchronizer, so an access ends with an error while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req", "u_regs.ack"]
+modes  = ["func"]
+reason = "request and acknowledge of the four-phase register handshake, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.req_op", "u_regs.acc_index", "u_regs.acc_wdata", "u_regs.ctrl_monitor", "u_regs.ctrl_calib",
+          "u_regs.ctrl_beam", "u_regs.gate_start", "u_regs.gate_end", "u_regs.threshold"]
+modes  = ["func"]
+reason = "request data held by the APB side from the rising request until the acknowledge is seen; the core copies it when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_data"]
+modes  = ["func"]
+reason = "acknowledge data held by the core while the acknowledge is high; the APB side takes it when its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+modes  = ["func"]
+reason = "scan path only: the lockup latches feed the slices' scan inputs, which reach scan flops only through their scan mux, held by scan_en = 0 in func"
 
 [[crossing]]
 scheme = "other"
