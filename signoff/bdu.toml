@@ -131,3 +131,11 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 8.0]
 output_ns = [0.0, 8.0]
+
+# ----------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------
+# The kit's main rules, as at a release; the extra rules would take the
+# strip's deck run beyond an hour.
+[decks]
+extra_rules = false
