@@ -19,6 +19,27 @@ proc ports_like {patterns} {
   return $names
 }
 
+# Bus bits in index order, scalars after their bus, for ordered pin groups
+proc ordered_ports {patterns} {
+  set keyed {}
+  foreach name [ports_like $patterns] {
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index]} {
+      lappend keyed [list $base $index $name]
+    } else {
+      lappend keyed [list $name -1 $name]
+    }
+  }
+  set names {}
+  foreach entry [lsort -command compare_port $keyed] { lappend names [lindex $entry 2] }
+  return $names
+}
+
+proc compare_port {first second} {
+  set by_base [string compare [lindex $first 0] [lindex $second 0]]
+  if {$by_base != 0} { return $by_base }
+  return [expr {[lindex $first 1] - [lindex $second 1]}]
+}
+
 proc macro_box {master_pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $master_pattern [[$inst getMaster] getName]]} { return [$inst getBBox] }
@@ -48,20 +69,21 @@ set detbuf [macro_box RM_IHPSG13_1P_256x64_*]
 set west_top [expr {[um [$calib yMin]] - $halo}]
 set_io_pin_constraint -region "left:[um [$core yMin]]-[um $slice_south]" -pin_names \
   [ports_like {clk pclk scan_clk}]
-set_io_pin_constraint -region "left:[um $slice_south]-$west_top" -pin_names \
-  [ports_like {rst_n presetn scan_en test_mode scan_in* apb_*}]
+# Buses keep their bit order along the edge, for the neighbours' pin orders.
+set_io_pin_constraint -region "left:[um $slice_south]-$west_top" -group -order -pin_names \
+  [ordered_ports {rst_n presetn scan_en test_mode scan_in* apb_*}]
 
 # ----------------------------------------------------------------------
 # South: beamformer stream at the hub
 # ----------------------------------------------------------------------
 set_io_pin_constraint -region "bottom:[um [$core xMin]]-[expr {[um $slice_west] - $halo}]" \
-  -pin_names [ports_like {bf_*}]
+  -group -order -pin_names [ordered_ports {bf_*}]
 
 # ----------------------------------------------------------------------
 # North: detection stream, between the two hub SRAMs
 # ----------------------------------------------------------------------
 set_io_pin_constraint -region "top:[expr {[um [$calib xMax]] + $halo}]-[expr {[um [$detbuf xMin]] - $halo}]" \
-  -pin_names [ports_like {det_*}]
+  -group -order -pin_names [ordered_ports {det_*}]
 
 # ----------------------------------------------------------------------
 # East: scan outputs, level with the last slice's scan_out pins
@@ -75,4 +97,4 @@ foreach iterm [$east_slice getITerms] {
   set high [expr {max($high, [$box yMax])}]
 }
 set_io_pin_constraint -region "right:[expr {[um $low] - 5.0}]-[expr {[um $high] + 5.0}]" \
-  -pin_names [ports_like {scan_out*}]
+  -group -order -pin_names [ordered_ports {scan_out*}]

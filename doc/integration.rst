@@ -1,0 +1,399 @@
+.. ======================================================================
+.. integration.rst : integration of the block into the chip
+.. ======================================================================
+
+===================================
+Spirula-BDU integration datasheet
+===================================
+
+1 Design
+========
+
+The chip instantiates one hard block, ``bdu``, a strip of
+6485.76 x 1130.22 um (7.33 mm2) with its origin at the lower left corner.
+The hub sits at the west end and four copies of the slice ``bdu_slice``
+follow it east. The block's GDS already holds the slices' and the hub
+SRAMs' GDS, so the chip places a single cell. Its ports are those of the
+Spirula-BDU interface specification, section 1, and its physical design is
+described in the Spirula-BDU top-level physical design and in Spirula-BDU
+physical design: the slice.
+
+The block is not signed off. Section 10 lists what was run, which run each
+figure comes from and what stays open.
+
+2 Hand-off files
+================
+
+2.1 Files
+---------
+
+``make handoff`` collects the files of both levels under
+``build/handoff``. It first builds what is missing, writes the top's
+abstract, its Liberty views and the constraints of both levels from the
+final databases, writes the pin-order files from the top's final DEF and
+then checks every file (section 2.2). The following table lists the top's
+folder, ``build/handoff/bdu``.
+
+=========================  ===============================================================
+file                       content
+=========================  ===============================================================
+``bdu.gds``                layout, with the slices and the hub SRAMs merged in
+``bdu.lef``                abstract with the signal pins, the supply pins and the
+                           obstructions (section 4)
+``bdu_slow.lib``           timing model at the slow corner, functional mode (section 8)
+``bdu_typ.lib``            timing model at the typical corner
+``bdu_fast.lib``           timing model at the fast corner
+``bdu.v``                  netlist, with the slices as instances of ``bdu_slice``
+``bdu.spef``               extracted parasitics of the top's own nets
+``bdu_func.sdc``           constraints of the functional mode
+``bdu_shift.sdc``          constraints of the scan shift mode
+``pins_beamformer.csv``    ``bf_*`` pins along the south edge (section 3.2)
+``pins_formatter.csv``     ``det_*`` pins along the north edge
+``pins_west.csv``          clock, reset, test, ``scan_in`` and APB pins along the west edge
+``pins_east.csv``          ``scan_out`` pins along the east edge
+``pin_order.txt``          report of the pin-order check
+=========================  ===============================================================
+
+The slice's folder, ``build/handoff/bdu_slice``, holds the same set for
+``bdu_slice`` without the pin-order files. The chip needs the slice's
+netlist and parasitics for LVS and for timing of the block flat, and its
+abstract and views to read the top's netlist hierarchically. The memory
+list (``memlist.txt`` and ``memlist.json``) names the four SRAM shapes of
+the kit that the block uses and the kit's views of each. ``manifest.txt``
+gives the size and SHA-256 sum of every file, and ``check.txt`` the
+result of the check.
+
+Each SDC is written from the level's final database and extraction with
+the committed constraints of its mode. Every port budget is therefore
+already tied to its reference register, and the file reads on its own.
+
+2.2 Check
+---------
+
+The check fails on a file that is missing or empty, on a LEF or Liberty
+pin that the RTL lacks or a port of the RTL that the view lacks, on a
+direction that differs, on a Liberty view whose cell or operating point is
+not its own, on any LEF shape on TopMetal2, on a netlist, SPEF or SDC of
+another design, and on a pin-order check that has not passed. It also
+fails on a slice GDS, LEF, slow or fast view that is not the copy which
+the top's layout was built on, as recorded in the content stamps of the
+top's stages. The RTL ports are read from the elaborated RTL of each level
+(240 port bits at the top, 444 at the slice). ``make handoff-check``
+checks the collected files again without building anything.
+
+``make handoff-check-bad`` runs the check on nine bad copies of the
+hand-off, each with one file changed or removed, and on a missing RTL port
+list. Every case must fail with the miss that it names.
+
+3 Outline and pins
+==================
+
+3.1 Pin edges
+-------------
+
+Every signal pin sits on the edge of its interface, as planned in the
+Spirula-BDU top-level physical design, section 6. Pins on the south and
+north edges are on Metal2 and those on the west and east edges on Metal3,
+each 0.20 um wide along the edge and 0.72 um deep, and all of them touch
+the outline. The following table gives the edges and the spans in which
+the pins lie.
+
+======================================  =====  =====  ==============================  ============================
+interface                               edge   pins   span (um)                       connects to
+======================================  =====  =====  ==============================  ============================
+beamformer (``bf_*``)                   south  68     x = 539.04 to 618.72            beamformer, south of the hub
+detection (``det_*``)                   north  68     x = 440.64 to 485.28            formatter, north of the hub
+clocks                                  west   3      y = 21.84 to 22.68              chip clock generation
+resets, test, ``scan_in``, APB          west   93     y = 26.04 to 990.36             reset and test control, APB
+``scan_out``                            east   8      y = 658.98 to 733.74            test control
+======================================  =====  =====  ==============================  ============================
+
+The beamformer and the formatter are placed against the hub, south and
+north of it, so that the streams need no wire along the strip. Every scan
+chain leaves at the east end, 6.5 mm from the west edge, and the chip
+routes the eight ``scan_out`` lines back to its test control.
+
+3.2 Pin-order files
+-------------------
+
+``scripts/pin_order.py`` writes one file for each edge from the final
+DEF. Each lists the pins in order along the edge, west to east on the
+south and north edges and south to north on the west and east edges. The
+following table gives the columns.
+
+==============  ===================================================
+column          content
+==============  ===================================================
+``name``        port name with its bit index
+``direction``   ``input`` or ``output``
+``layer``       routing layer of the pin
+``x_um``        x of the pin centre in um, from the block's origin
+``y_um``        y of the pin centre in um
+``width_um``    width of the pin along the edge in um
+==============  ===================================================
+
+The script also checks that every pin lies on the edge of its interface
+and that the pins of every bus follow their bit index monotonically along
+the edge. On the present layout the edges hold, but five buses are out of
+order (section 10.2), so the neighbours must take the order from the files
+and not from the bit index.
+
+4 Supply
+========
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal and
+between 1.08 and 1.32 V over the corners. Its supply pins are its
+TopMetal1 straps, 2.2 um wide and vertical, and the chip feeds them from
+its own TopMetal2 through TopVia2. The block has nothing on TopMetal2, so
+the chip may use that layer anywhere over the block. TopMetal1 and every
+layer below it are obstructed over the whole outline.
+
+The following table gives the straps that the chip must join. Slice k is
+placed at x = 634.08 + 1459.20 k um and its straps run from
+y = 22.68 to 1126.44 um, on the positions given in Spirula-BDU physical
+design: the slice, section 3.
+
+================================  ======  ==========================================  =========
+straps                            net     centre x (um)                               count
+================================  ======  ==========================================  =========
+hub, full height                  VSS     17.84 + 36.48 j                             14
+hub, full height                  VDD     36.08 + 36.48 j                             13
+slice k                           VSS     634.08 + 1459.20 k + 3.92 + 36.48 j         40 each
+slice k                           VDD     634.08 + 1459.20 k + 22.16 + 36.48 j        40 each
+east strip, full height           VDD     6467.54                                     1
+east strip, full height           VSS     6474.80                                     1
+================================  ======  ==========================================  =========
+
+Note that the abstract marks as supply pins only the top's own TopMetal1
+wires. These are the hub's straps, the shorter straps below the detection
+buffer and the ends of the slices' straps in the south channel
+(y = 0 to 19.4 um) and at the north edge. The slices' straps themselves lie
+under the abstract's obstruction. The chip must therefore place its
+TopVia2 on the slices' straps at the positions of the table, because a
+slice fed only from the ends of its straps would see the drop of 1.1 mm
+of TopMetal1. The drop budget is 1.5% per rail, and it has not been
+analysed with the chip's grid.
+
+5 Clocks and resets
+===================
+
+The clocks and resets are those of the Spirula-BDU specification,
+section 11. The following table gives the clocks.
+
+==============  ========  ==========  =====  ==================================================
+clock           period    frequency   mode   use
+==============  ========  ==========  =====  ==================================================
+``clk``         8.0 ns    125 MHz     func   core, hub and slices
+``pclk``        20.0 ns   50 MHz      func   APB registers
+``scan_clk``    40.0 ns   25 MHz      shift  core and APB registers, through the clock muxes
+==============  ========  ==========  =====  ==================================================
+
+The three clocks are asynchronous to each other, and the block
+synchronizes every crossing itself.
+
+Both resets are active low, assert asynchronously and are released
+through the block's own synchronizers, so the chip may release them at
+any time. The following table gives their minimum lengths.
+
+==============  ========  ===================================================  ==============
+reset           domain    minimum low time                                     at 125/50 MHz
+==============  ========  ===================================================  ==============
+``rst_n``       core      16 ``clk`` cycles and 4 ``pclk`` cycles              128 ns
+``presetn``     APB       4 ``pclk`` cycles                                    80 ns
+==============  ========  ===================================================  ==============
+
+While the core is in reset, ``bf_ready`` and ``det_valid`` are 0, and an
+APB access that needs the core completes at once with ``apb_pslverr`` set.
+The core keeps its configuration while only the APB domain is in reset.
+
+Each clock reaches the block's registers through a clock mux and a tree
+inside the block. The following table gives the insertion delay from the
+clock pin to the registers and the minimum period of the block's own
+paths, as carried by the Liberty views at zero input slew. The chip
+balances the registers that exchange data with the block against the
+insertion delay of the corner.
+
+=====================================  ==========  ==========  ==========
+figure                                 slow        typical     fast
+=====================================  ==========  ==========  ==========
+``clk`` insertion, min to max          2.845 to    1.830 to    1.259 to
+                                       4.093 ns    2.573 ns    1.716 ns
+``pclk`` insertion, min to max         4.215 to    2.646 to    1.804 to
+                                       4.263 ns    2.677 ns    1.826 ns
+minimum period of ``clk``              7.630 ns    4.829 ns    3.140 ns
+minimum period of ``pclk``             4.902 ns    3.181 ns    2.180 ns
+=====================================  ==========  ==========  ==========
+
+The minimum period of the views covers the top's own paths. The slices'
+internal paths are inside the slice views only, and the slice's worst
+path misses the period at the slow corner (section 10.2).
+
+6 Port budgets
+==============
+
+The port budgets come from the constraints of each mode
+(``constraints/bdu_func.sdc`` and ``constraints/bdu_shift.sdc``). An input
+budget is the time that the chip may take from the clock edge at the
+block's registers to the pin, and an output budget is the time that the
+chip's path from the pin to its own register may take. Both count from the
+mean clock arrival at the block's registers. The following table gives the
+budgets in ns.
+
+=============================  =====  ===========  ===========  ============
+ports                          mode   input, max   output, max  clock
+=============================  =====  ===========  ===========  ============
+``bf_*``                       func   3.6          3.6          ``clk``
+``det_*``                      func   3.2          3.2          ``clk``
+``apb_*``                      func   9.0          9.0          ``pclk``
+``scan_in``, ``scan_out``      func   1.6          1.6          ``clk``
+every data port                shift  8.0          8.0          ``scan_clk``
+``rst_n``, ``presetn``         shift  8.0                       ``scan_clk``
+=============================  =====  ===========  ===========  ============
+
+The minimum of every budget is 0 ns. An input must therefore not change
+before the clock edge at the block's registers, and an output may change
+right after that edge. Every input is driven by an sg13g2_buf_4 and every
+output loaded with 10 fF in these constraints. The Liberty views give the
+arcs for other slews and loads.
+
+Inside the block the paths from ``rst_n`` to its synchronizers are bounded
+to 8.0 ns and those from ``presetn`` to 20.0 ns, with clock latency
+ignored and without a hold check, because the synchronizers settle the
+release. ``test_mode`` and ``scan_en`` are held at 0 in functional mode.
+
+7 Scan
+======
+
+Every register of the block is a scan flop. The eight chains enter at
+``scan_in[7:0]`` on the west edge, pass through the hub and then through
+chain k of each slice from west to east, and leave at ``scan_out[7:0]`` on
+the east edge. The chip connects them to its test control.
+
+The shift mode sets ``test_mode`` = 1 and ``scan_en`` = 1. The two clock
+muxes of the block then pass ``scan_clk`` to the core and the APB
+registers, and the reset synchronizers pass ``rst_n`` and ``presetn``
+straight through, so the tester drives the resets synchronously to
+``scan_clk``. The following table gives the chains of the final netlists.
+
+==========================  ==========================================
+item                        value
+==========================  ==========================================
+chains                      8, non-inverting
+flops per chain             2,294 to 2,317
+hub flops per chain         112 to 133
+slice flops per chain       545 or 546 in each slice
+lockup latches              2 per chain, in the hub
+==========================  ==========================================
+
+Only the shift is constrained. Capture cycles in test mode are timed by
+neither mode's constraints.
+
+8 Timing views
+==============
+
+Each Liberty view is written in a session of its own with only its
+corner's libraries loaded, from the final database and its extraction, in
+functional mode. The port drivers of the constraints are left out, so that
+the chip's own driver sets the input slew. The following table gives the
+corners.
+
+==========  ===============  ============================================================
+view        point            libraries
+==========  ===============  ============================================================
+slow        1.08 V, 125 C    slow standard cells and SRAMs, slice view at slow
+typical     1.20 V, 25 C     typical standard cells and SRAMs, slice view at typical
+fast        1.32 V, -40 C    fast standard cells, SRAMs at 1.32 V and -55 C, slice view
+                             at fast
+==========  ===============  ============================================================
+
+The kit has the SRAMs' fast view at -55 C only, and it stands in for
+-40 C. The views model the functional mode, so ``scan_clk``, ``scan_en``
+and ``test_mode`` carry no arcs. The shift mode is timed from the netlist,
+the parasitics and ``bdu_shift.sdc``. The timing model leaves out the
+bounds between ``clk`` and ``pclk``, which lie inside the block and touch
+no port. ``bc_out_valid[3]`` of the slice has no arc, because the RTL ties
+it low.
+
+9 Requirements on the chip
+==========================
+
+The following table lists what the block expects from the chip.
+
+==========================  ==============================================================
+item                        requirement
+==========================  ==============================================================
+placement                   upright (R0), beamformer south and formatter north of the hub
+supply                      TopVia2 from the chip's TopMetal2 onto every TopMetal1 strap
+                            of section 4, 1.08 to 1.32 V
+routing over the block      TopMetal2 only
+clocks                      ``clk``, ``pclk`` and ``scan_clk`` of section 5 at the
+                            west clock pins, balanced against the insertion delay
+resets                      minimum lengths of section 5, release at any time
+functional mode             ``test_mode`` = 0 and ``scan_en`` = 0
+shift mode                  ``test_mode`` = 1, ``scan_en`` = 1, resets synchronous to
+                            ``scan_clk``
+port timing                 the budgets of section 6 at every corner
+pin order                   as in the pin-order files, not by bit index
+==========================  ==============================================================
+
+10 Status
+=========
+
+10.1 Runs
+---------
+
+The layouts are those of the final runs recorded in Run record: slice
+clock tree and routing (the run after the constraint fix) and in Run
+record: top clock tree and routing. The figures of sections 3, 4, 5 and 8
+come from the abstract, the views and the pin-order files that one run of
+``make handoff`` wrote from those layouts, in which the slice files were
+the copies that the top was built on. The chain lengths of section 7 come
+from the scan flush of the same final netlists (``make scan-flush-top``).
+The budgets of section 6 are those of the committed constraints. The
+following table gives the result of that hand-off run.
+
+======================================  =============================================
+check                                   result
+======================================  =============================================
+files present and not empty             all 25
+LEF and three Liberty views, top        240 pins each, equal to the RTL
+LEF and three Liberty views, slice      444 pins each, equal to the RTL
+operating points of the views           as in section 8
+TopMetal2 in either abstract            none
+pins on their planned edges             all 240
+bus order along the edges               5 buses out of order
+verdict                                 FAIL, on the pin order only
+======================================  =============================================
+
+The comparison of the slice files with the copies that the top was built
+on was added to the check after that run. Its first run followed a new
+layout of the slice, which the top has not been laid out on, and it
+refused the slice's GDS, LEF, slow and fast view. The hand-off passes that
+rule again only once the top is laid out on the slice that it hands off.
+
+Every bad case of ``make handoff-check-bad`` was refused with its named
+miss, and the pin-order check refused each of its three bad DEFs and a
+missing DEF.
+
+10.2 Open items
+---------------
+
+The block is not signed off. The open items are listed in the sign-off
+configuration's list of open items (``signoff/pending``). Those that bear
+on the chip are the following.
+
+1. The pin placement does not order the bits of a bus. ``bf_data``,
+   ``det_data``, ``apb_paddr``, ``apb_pwdata`` and ``apb_prdata`` are out
+   of bit order along their edges, which fails the hand-off check. The
+   top's pins must be placed in ordered groups and the top laid out again
+   from placement.
+2. The top must be laid out again on the slice's latest layout before its
+   files can be handed off together (section 10.1).
+3. The slice layout of the top's final run misses setup by 0.382 ns at
+   the slow corner (``u_detect.update`` to ``u_detect.hold_offset``). The
+   top's views do not show this path, since it lies inside the slice.
+4. The top's abstract carries the slices' straps as pins only at their
+   ends (section 4).
+5. DRC, LVS, antenna and IR drop checks were not run on the top's final
+   layout. The sign-off command, run on it with the slack, electrical and
+   clocks checks only, gave SIGNOFF FAIL. Metal density fill is not done.

@@ -1,0 +1,283 @@
+# ======================================================================
+# handoff.mk : hand-off files of both levels and their check
+# ======================================================================
+
+HANDOFF_DIR       := $(BUILD)/handoff
+HANDOFF_WORK      := $(HANDOFF_DIR)/work
+HANDOFF_TOP       := $(HANDOFF_DIR)/bdu
+HANDOFF_SLICE     := $(HANDOFF_DIR)/bdu_slice
+HANDOFF_THREADS   := 4
+
+HANDOFF_LEVELS    := bdu bdu_slice
+HANDOFF_CORNERS   := slow typ fast
+HANDOFF_MODES     := func shift
+HANDOFF_EDGES     := beamformer formatter west east
+
+# Files of a level's folder; the top's folder also holds the pin orders
+handoff_files      = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+                     $(1).v $(1).spef $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+HANDOFF_PINS      := $(foreach edge,$(HANDOFF_EDGES),pins_$(edge).csv) pin_order.txt
+HANDOFF_MEMLIST   := memlist.txt memlist.json
+
+# RTL of each level, for its ports
+HANDOFF_RTL_bdu       := rtl/bdu.f
+HANDOFF_RTL_bdu_slice := $(SLICE_F)
+
+# Slice files and the stage of the top whose stamp holds the hash of
+# the copy that the top was built on
+HANDOFF_BUILT_ON  := bdu_slice.gds:final bdu_slice.lef:floorplan bdu_slice_slow.lib:floorplan \
+                     bdu_slice_fast.lib:cts
+
+# Operating point of each corner: voltage, temperature
+HANDOFF_POINT_slow := 1.08 125
+HANDOFF_POINT_typ  := 1.20 25
+HANDOFF_POINT_fast := 1.32 -40
+
+# Every layout database. The second make run, which writes the slice's
+# views from its final database, takes them as they are, because this
+# run has already brought them up to date.
+HANDOFF_LAYOUTS    = $(SLICE_FLOORPLAN) $(SLICE_PLACED) $(SLICE_CTS) $(SLICE_GRT) $(SLICE_ROUTED) $(SLICE_FINAL) \
+                     $(TOP_FLOORPLAN) $(TOP_PLACED) $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL)
+
+# ----------------------------------------------------------------------
+# Slice views of the final database
+# ----------------------------------------------------------------------
+HANDOFF_SLICE_VIEWS := $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIBS)
+
+.PHONY: handoff-slice-views
+handoff-slice-views: $(SLICE_FINAL)
+	$(MAKE) --no-print-directory views-slice SLICE_VIEW_SOURCE=$(SLICE_FINAL) $(addprefix -o ,$(HANDOFF_LAYOUTS))
+
+# ----------------------------------------------------------------------
+# Top views and the SDC of both levels
+# ----------------------------------------------------------------------
+HANDOFF_MEM_TYP     = $(filter $(addsuffix _typ_1p20V_25C.lib,$(TOP_SHAPES)),$(MEM_LIB_TYP))
+
+HANDOFF_LIBS_slow   = $(STD_LIB_SLOW) $(TOP_MEM_SLOW) $(SLICE_VIEW_DIR)/bdu_slice_slow.lib
+HANDOFF_LIBS_typ    = $(STD_LIB_TYP) $(HANDOFF_MEM_TYP) $(SLICE_VIEW_DIR)/bdu_slice_typ.lib
+HANDOFF_LIBS_fast   = $(STD_LIB_FAST) $(TOP_MEM_FAST) $(SLICE_VIEW_DIR)/bdu_slice_fast.lib
+HANDOFF_SLICE_LIBS  = $(STD_LIB_SLOW) $(MEM_LIB_SLOW)
+
+HANDOFF_TOP_VIEWS  := $(HANDOFF_TOP)/bdu.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/bdu_$(corner).lib)
+HANDOFF_SDCS       := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
+
+$(HANDOFF_TOP_VIEWS) $(HANDOFF_SDCS): PNR_THREADS := $(HANDOFF_THREADS)
+
+$(HANDOFF_WORK)/bdu.sha: FORCE | $(TOP_FINAL) handoff-slice-views $(MEMLIST_MK)
+	$(call stamp,$(TOP_FINAL) $(TOP_FINAL_DIR)/bdu.spef $(addprefix constraints/bdu_,func.sdc shift.sdc) \
+	  $(TOP_HOOKS)/views_top.tcl $(SLICE_VIEW_LIBS), \
+	  $(PNR_VERSION) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner))))
+
+$(HANDOFF_WORK)/bdu_slice.sha: FORCE | $(SLICE_FINAL) $(MEMLIST_MK)
+	$(call stamp,$(SLICE_FINAL) $(SLICE_FINAL_DIR)/bdu_slice.spef $(SLICE_MODE_SDCS) $(TOP_HOOKS)/views_top.tcl, \
+	  $(PNR_VERSION) $(HANDOFF_SLICE_LIBS))
+
+# handoff_view: kind (lef, liberty or sdc), database, SDC, libraries, library name, output
+define handoff_view
+	mkdir -p $(HANDOFF_WORK)/logs $(dir $(6))
+	env VIEW_KIND=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_LIBS="$(4)" VIEW_NAME=$(5) VIEW_OUT=$(6) \
+	    VIEW_WORK=$(HANDOFF_WORK)/logs PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_run,$(TOP_HOOKS)/views_top.tcl,$(HANDOFF_WORK)/logs/$(notdir $(6)).log)
+	@test -s $(6)
+endef
+
+$(HANDOFF_TOP)/bdu.lef: $(HANDOFF_WORK)/bdu.sha
+	$(call handoff_view,lef,$(TOP_FINAL),none,$(HANDOFF_LIBS_slow),none,$@)
+
+$(HANDOFF_TOP)/bdu_%.lib: $(HANDOFF_WORK)/bdu.sha
+	$(call handoff_view,liberty,$(TOP_FINAL),constraints/bdu_func.sdc,$(HANDOFF_LIBS_$*),bdu_$*,$@)
+
+$(HANDOFF_TOP)/bdu_%.sdc: $(HANDOFF_WORK)/bdu.sha
+	$(call handoff_view,sdc,$(TOP_FINAL),constraints/bdu_$*.sdc,$(HANDOFF_LIBS_slow),none,$@)
+
+$(HANDOFF_SLICE)/bdu_slice_%.sdc: $(HANDOFF_WORK)/bdu_slice.sha
+	$(call handoff_view,sdc,$(SLICE_FINAL),constraints/bdu_slice_$*.sdc,$(HANDOFF_SLICE_LIBS),none,$@)
+
+.PHONY: views-top
+views-top: $(HANDOFF_TOP_VIEWS)
+
+# ----------------------------------------------------------------------
+# Collection
+# ----------------------------------------------------------------------
+# handoff_copy: source, destination. A file is copied only when its
+# content differs, and a missing source takes the old copy away, so
+# that the check names it.
+define handoff_copy
+	if [ -e $(1) ]; then cmp -s $(1) $(2) || cp $(1) $(2); else rm -f $(2); echo "$(1): missing"; fi
+endef
+
+# handoff_ports: level, output
+define handoff_ports
+	$(YOSYS) -q -l $(2).log -p "read_liberty -lib $(STD_LIB_SLOW) $(MEM_LIB_SLOW); \
+	  read_slang -f $(HANDOFF_RTL_$(1)) --top $(1); tee -q -o $(2) portlist $(1)"
+	@test -s $(2)
+endef
+
+.PHONY: handoff handoff-check
+handoff: views-top $(HANDOFF_SDCS) handoff-slice-views $(SLICE_FINAL) $(TOP_FINAL) | $(MEMLIST_MK)
+	mkdir -p $(HANDOFF_TOP) $(HANDOFF_SLICE)
+	$(foreach kind,gds v spef,$(call handoff_copy,$(TOP_FINAL_DIR)/bdu.$(kind),$(HANDOFF_TOP)/bdu.$(kind));)
+	$(foreach kind,gds v spef,$(call handoff_copy,$(SLICE_FINAL_DIR)/bdu_slice.$(kind),$(HANDOFF_SLICE)/bdu_slice.$(kind));)
+	$(foreach view,$(HANDOFF_SLICE_VIEWS),$(call handoff_copy,$(view),$(HANDOFF_SLICE)/$(notdir $(view)));)
+	$(foreach file,$(HANDOFF_MEMLIST),$(call handoff_copy,$(MEMLIST_DIR)/$(file),$(HANDOFF_DIR)/$(file));)
+	@# The order check's verdict is the last line of its report, which the
+	@# hand-off check reads, so its exit status is not needed here.
+	$(PYTHON) scripts/pin_order.py --out $(HANDOFF_TOP) $(TOP_FINAL_DIR)/bdu.def > $(HANDOFF_TOP)/pin_order.txt || true
+	cat $(HANDOFF_TOP)/pin_order.txt
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_ports,$(level),$(HANDOFF_WORK)/$(level)_ports.txt);)
+	cd $(HANDOFF_DIR) && for file in $(HANDOFF_MEMLIST) $(foreach level,$(HANDOFF_LEVELS),$(level)/*); do \
+	  printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file; \
+	done > manifest.txt
+	$(call handoff_check,$(HANDOFF_DIR),$(HANDOFF_WORK),$(HANDOFF_DIR)/check.txt)
+
+handoff-check:
+	$(call handoff_check,$(HANDOFF_DIR),$(HANDOFF_WORK),$(HANDOFF_DIR)/check.txt)
+
+# ----------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------
+# Signal pins of a port list, a LEF or a Liberty view, one bit a line
+# with its direction, sorted
+handoff_rtl_bits = awk '$$1 ~ /^(input|output|inout)$$/ { split(substr($$2, 2, length($$2) - 2), range, ":"); \
+                     low = range[1] < range[2] ? range[1] : range[2]; high = range[1] + range[2] - low; \
+                     if (high == 0) print $$3, $$1; else for (bit = low; bit <= high; bit++) print $$3 "[" bit "]", $$1 }' \
+                     $(1) | LC_ALL=C sort
+
+handoff_lef_bits = awk '$$1 == "PIN" { pin = $$2; direction = ""; use = "SIGNAL" } \
+                     pin != "" && $$1 == "DIRECTION" { direction = tolower($$2) } \
+                     pin != "" && $$1 == "USE" { use = $$2 } \
+                     pin != "" && $$1 == "END" && $$2 == pin { if (use != "POWER" && use != "GROUND") print pin, direction; pin = "" }' \
+                     $(1) | LC_ALL=C sort
+
+handoff_lib_bits = awk '/^ *pin *\(/ { pin = $$0; sub(/^ *pin *\( *"?/, "", pin); sub(/"? *\).*/, "", pin) } \
+                     pin != "" && /^ *direction *:/ { direction = $$0; sub(/^[^:]*: */, "", direction); sub(/ *;.*/, "", direction); \
+                                                      print pin, direction; pin = "" }' \
+                     $(1) | LC_ALL=C sort
+
+# handoff_check_level: level, its folder, RTL port list, report, scratch folder
+define handoff_check_level
+	@test -s $(3) || { echo "$(3): no RTL port list, the check cannot run" | tee -a $(4); exit 2; }
+	@$(call handoff_rtl_bits,$(3)) > $(5)/$(1).rtl
+	@echo "$(1): $$(wc -l < $(5)/$(1).rtl) RTL port bits" >> $(4)
+	@for name in $(call handoff_files,$(1)) $(if $(filter bdu,$(1)),$(HANDOFF_PINS)); do \
+	  if [ ! -e $(2)/$$name ]; then echo "MISS $(1)/$$name: missing"; \
+	  elif [ ! -s $(2)/$$name ]; then echo "MISS $(1)/$$name: empty"; fi; \
+	done >> $(4)
+	@if [ -s $(2)/$(1).lef ]; then \
+	  $(call handoff_lef_bits,$(2)/$(1).lef) > $(5)/$(1).lef; \
+	  { diff $(5)/$(1).rtl $(5)/$(1).lef || true; } | sed -n \
+	    -e 's/^< \([^ ]*\) \(.*\)/MISS $(1).lef: no \2 pin \1/p' \
+	    -e 's/^> \([^ ]*\) \(.*\)/MISS $(1).lef: \2 pin \1 is not in the RTL/p'; \
+	  grep -q '^MACRO $(1)$$' $(2)/$(1).lef || echo "MISS $(1).lef: no macro $(1)"; \
+	  ! grep -q 'LAYER TopMetal2' $(2)/$(1).lef || echo "MISS $(1).lef: shapes on TopMetal2, which the chip keeps"; \
+	  echo "$(1).lef: $$(wc -l < $(5)/$(1).lef) signal pins"; \
+	fi >> $(4)
+	@$(foreach corner,$(HANDOFF_CORNERS),if [ -s $(2)/$(1)_$(corner).lib ]; then \
+	  $(call handoff_lib_bits,$(2)/$(1)_$(corner).lib) > $(5)/$(1).$(corner); \
+	  { diff $(5)/$(1).rtl $(5)/$(1).$(corner) || true; } | sed -n \
+	    -e 's/^< \([^ ]*\) \(.*\)/MISS $(1)_$(corner).lib: no \2 pin \1/p' \
+	    -e 's/^> \([^ ]*\) \(.*\)/MISS $(1)_$(corner).lib: \2 pin \1 is not in the RTL/p'; \
+	  grep -Eq '^ *cell *\( *"?$(1)"? *\)' $(2)/$(1)_$(corner).lib || echo "MISS $(1)_$(corner).lib: no cell $(1)"; \
+	  awk -F '[:;]' -v voltage=$(word 1,$(HANDOFF_POINT_$(corner))) -v temperature=$(word 2,$(HANDOFF_POINT_$(corner))) \
+	    '/^ *nom_voltage/ { found["voltage"] = $$2 + 0 } /^ *nom_temperature/ { found["temperature"] = $$2 + 0 } \
+	     END { if (!("voltage" in found) || found["voltage"] != voltage + 0) \
+	             printf "MISS $(1)_$(corner).lib: nom_voltage %s, the corner has %s\n", found["voltage"], voltage; \
+	           if (!("temperature" in found) || found["temperature"] != temperature + 0) \
+	             printf "MISS $(1)_$(corner).lib: nom_temperature %s, the corner has %s\n", found["temperature"], temperature }' \
+	    $(2)/$(1)_$(corner).lib; \
+	  echo "$(1)_$(corner).lib: $$(wc -l < $(5)/$(1).$(corner)) signal pins"; \
+	fi >> $(4);)
+	@if [ -s $(2)/$(1).v ]; then grep -Eq '^module $(1)\b' $(2)/$(1).v || echo "MISS $(1).v: no module $(1)"; fi >> $(4)
+	@if [ -s $(2)/$(1).spef ]; then grep -q '^\*DESIGN "$(1)"' $(2)/$(1).spef || echo "MISS $(1).spef: not of design $(1)"; fi >> $(4)
+	@$(foreach mode,$(HANDOFF_MODES),if [ -s $(2)/$(1)_$(mode).sdc ]; then \
+	  grep -q '^current_design $(1)$$' $(2)/$(1)_$(mode).sdc || echo "MISS $(1)_$(mode).sdc: not of design $(1)"; \
+	fi >> $(4);)
+endef
+
+# handoff_check: hand-off folder, folder of the RTL port lists, report.
+# Exit 1 on a miss, 2 where a port list is missing, so that a check that
+# cannot run never passes.
+define handoff_check
+	@rm -f $(3) && mkdir -p $(dir $(3))work
+	@$(call handoff_check_level,bdu,$(1)/bdu,$(2)/bdu_ports.txt,$(3),$(dir $(3))work)
+	@$(call handoff_check_level,bdu_slice,$(1)/bdu_slice,$(2)/bdu_slice_ports.txt,$(3),$(dir $(3))work)
+	@for name in $(HANDOFF_MEMLIST); do \
+	  if [ ! -e $(1)/$$name ]; then echo "MISS $$name: missing"; elif [ ! -s $(1)/$$name ]; then echo "MISS $$name: empty"; fi; \
+	done >> $(3)
+	@for pair in $(HANDOFF_BUILT_ON); do \
+	  name=$${pair%%:*}; stamp=$(TOP_STAMPS)/$${pair#*:}.sha; \
+	  if [ ! -s $(1)/bdu_slice/$$name ]; then continue; fi; \
+	  if [ ! -s $$stamp ]; then echo "MISS bdu_slice/$$name: no stamp $$stamp to compare with"; continue; fi; \
+	  grep -qx "$$(sha256sum < $(1)/bdu_slice/$$name | cut -d' ' -f1)" $$stamp \
+	    || echo "MISS bdu_slice/$$name: not the copy that the top was built on ($$stamp)"; \
+	done >> $(3)
+	@if [ -s $(1)/bdu/pin_order.txt ]; then \
+	  tail -1 $(1)/bdu/pin_order.txt | grep -qx PASS || echo "MISS bdu/pin_order.txt: the pin order does not pass ($$(tail -1 $(1)/bdu/pin_order.txt))"; \
+	fi >> $(3)
+	@misses=$$(grep -c '^MISS' $(3) || true); \
+	  if [ $$misses -eq 0 ]; then echo PASS; elif [ $$misses -eq 1 ]; then echo "FAIL: 1 miss"; \
+	  else echo "FAIL: $$misses misses"; fi >> $(3)
+	@cat $(3)
+	@tail -1 $(3) | grep -qx PASS
+endef
+
+# ----------------------------------------------------------------------
+# Checks on bad inputs
+# ----------------------------------------------------------------------
+# Each case of tests/cases/handoff is a sed script for one file of the
+# hand-off, or removes it. Its case folder links every other file to the
+# hand-off, so the named miss must appear in its report and must not
+# appear in the hand-off's own.
+HANDOFF_CASES     := tests/cases/handoff
+HANDOFF_BAD       := $(HANDOFF_DIR)/bad
+PIN_ORDER_CASES   := tests/cases/pin_order
+
+.PHONY: handoff-check-bad pin-order-bad
+handoff-check-bad: pin-order-bad
+	test -s $(HANDOFF_DIR)/check.txt || { echo "no hand-off to derive the cases from: run make handoff"; exit 1; }
+	rm -rf $(HANDOFF_BAD)
+	for case in $(HANDOFF_CASES)/*.sed; do \
+	  name=$$(basename $$case .sed); folder=$(HANDOFF_BAD)/$$name; \
+	  file=$$(sed -n 's/^# file: *//p' $$case); expect=$$(sed -n 's/^# expect: *//p' $$case); \
+	  test -n "$$file" -a -n "$$expect" || { echo "$$case: no file or expect line"; exit 1; }; \
+	  for level in $(HANDOFF_LEVELS); do \
+	    mkdir -p $$folder/$$level; \
+	    for good in $(CURDIR)/$(HANDOFF_DIR)/$$level/*; do ln -s $$good $$folder/$$level/; done; \
+	  done; \
+	  for good in $(HANDOFF_MEMLIST); do ln -s $(CURDIR)/$(HANDOFF_DIR)/$$good $$folder/; done; \
+	  rm $$folder/$$file; \
+	  if ! grep -qx '# remove' $$case; then sed -f $$case $(HANDOFF_DIR)/$$file > $$folder/$$file; fi; \
+	  status=0; $(MAKE) --no-print-directory handoff-check-case HANDOFF_CASE=$$folder > $$folder.log 2>&1 || status=$$?; \
+	  grep -qF "$$expect" $$folder/check.txt || { cat $$folder.log; echo "$$name: the miss '$$expect' is not named"; exit 1; }; \
+	  test $$status -ne 0 || { echo "$$name: the check passed"; exit 1; }; \
+	  ! grep -qF "$$expect" $(HANDOFF_DIR)/check.txt || { echo "$$name: the hand-off itself has '$$expect'"; exit 1; }; \
+	  echo "$$name: refused, $$expect"; \
+	done
+	status=0; $(MAKE) --no-print-directory handoff-check-case HANDOFF_CASE=$(HANDOFF_BAD)/no_ports \
+	  HANDOFF_CASE_PORTS=$(HANDOFF_BAD)/absent > $(HANDOFF_BAD)/no_ports.log 2>&1 || status=$$?; \
+	  test $$status -ne 0 || { echo "no_ports: a missing RTL port list passed"; exit 1; }; \
+	  grep -q 'the check cannot run' $(HANDOFF_BAD)/no_ports.log || { cat $(HANDOFF_BAD)/no_ports.log; exit 1; }; \
+	  echo "no_ports: refused, a missing RTL port list stops the check"
+
+# One case folder against the hand-off's RTL port lists
+HANDOFF_CASE_PORTS ?= $(HANDOFF_WORK)
+.PHONY: handoff-check-case
+handoff-check-case:
+	$(call handoff_check,$(HANDOFF_CASE),$(HANDOFF_CASE_PORTS),$(HANDOFF_CASE)/check.txt)
+
+# The good DEF must pass, each bad one must be refused (exit 1) with the
+# miss that its .expect file names, and a missing DEF must not pass.
+pin-order-bad:
+	mkdir -p $(HANDOFF_WORK)/pin_order
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_CASES)/good.def
+	for case in $(PIN_ORDER_CASES)/bad_*.def; do \
+	  log=$(HANDOFF_WORK)/pin_order/$$(basename $$case .def).txt; status=0; \
+	  $(PYTHON) scripts/pin_order.py $$case > $$log 2>&1 || status=$$?; \
+	  test $$status -eq 1 || { cat $$log; echo "$$case: expected exit 1, got $$status"; exit 1; }; \
+	  grep -qF "$$(sed -n 's/^# expect: //p' $${case%.def}.expect)" $$log \
+	    || { cat $$log; echo "$$case: the expected miss is not named"; exit 1; }; \
+	  echo "$$case: refused, $$(grep -m1 '^MISS' $$log)"; \
+	done
+	status=0; $(PYTHON) scripts/pin_order.py $(PIN_ORDER_CASES)/absent.def > /dev/null 2>&1 || status=$$?; \
+	  test $$status -eq 2 || { echo "a missing DEF gave exit $$status, not 2"; exit 1; }; \
+	  echo "$(PIN_ORDER_CASES)/absent.def: refused, exit 2"
