@@ -504,7 +504,10 @@ through its two-stage synchronizer and ends any access in flight.
 
 While the core is in reset, ``bf_ready`` and ``det_valid`` are 0, and an
 APB access that needs the core domain completes at once with
-``apb_pslverr`` = 1. While the APB domain is in reset, the core keeps its
+``apb_pslverr`` = 1. ``bf_ready`` is high again no later than the 6th
+rising ``clk`` edge after ``rst_n`` rises (the hub's four synchronizer
+stages, one edge if the release misses the first stage, and the
+``bf_ready`` register). While the APB domain is in reset, the core keeps its
 configuration and goes on working.
 
 Every register is a scan flop. Eight chains at the top each pass through

@@ -53,6 +53,8 @@ case           stimulus                                                         
 ``config``     configuration writes during a ping and before ``bf_first``       config
 ``framing``    misplaced ``bf_first``, missing and early ``bf_last``, one pair  framing
                with both marks
+``gate``       crossings at both edges of the range gate in every slice,        config
+               with gate ends whose low and high bits both decide
 =============  ===============================================================  ===========
 
 2 Top-level testbench
@@ -92,8 +94,8 @@ run             drives                                              checks
                 ``CALIB`` access during a readout                   record read during a write to it
 ``pings``       cases ``echo2`` and ``short``                       records and monitor records of samples 0 to 16
                                                                     against the model
-``config``      case ``config``                                     old configuration to the end of the old ping,
-                                                                    new one from its first slot
+``config``      cases ``config`` and ``gate``                       old configuration to the end of the old ping,
+                                                                    new one from its first slot, gate edges
 ``registers``   every register, unmapped addresses, writes to       reset values, readback, ``apb_pslverr`` and
                 read-only registers                                 read data 0 on errors
 ==============  ==================================================  ==================================================

@@ -21,6 +21,7 @@ CASES_DIR = os.path.join(ROOT, "tests", "cases")
 CASE_FILES = ("config.hex", "config2.hex", "calib2.hex", "pairs.hex", "det.hex",
               "det_alt.hex", "mon.hex", "mon_at.hex", "count.hex")
 FULL_GATE = bm.gate_word(0, 0xFFFF)
+GATE_BITS = 16
 
 
 class CaseError(Exception):
@@ -181,6 +182,27 @@ def crossing_samples(result, ping, beam):
 
 def ungated(config):
     return bm.Config(config.control, FULL_GATE, config.threshold, config.calib)
+
+
+def gate_flipped(config, field, bit):
+    start, end = config.gate_start, config.gate_end
+    if field == "start":
+        start ^= 1 << bit
+    else:
+        end ^= 1 << bit
+    return bm.Config(config.control, bm.gate_word(start, end), config.threshold, config.calib)
+
+
+def detector_records(result, ping, config):
+    """Slice records of one ping with only the detector run again under config."""
+    records = []
+    for beam in range(bm.BEAMS):
+        state = bm.BeamState()
+        slot = result.slots[ping][beam]
+        for n in range(len(slot["delay"])):
+            bm.detect(state, n, int(slot["delay"][n]), int(slot["q"][n]), config)
+        records.append(bm.slice_record(state))
+    return records
 
 
 # ======================================================================
@@ -392,6 +414,55 @@ def case_config(out_dir):
     return result
 
 
+def case_gate(out_dir):
+    rng = np.random.default_rng(1010)
+    calib = calib_table(rng)
+    config = bm.Config(bm.control_word(True, True, 150), bm.gate_word(6, 21), 100, calib)
+    config2 = bm.Config(bm.control_word(True, True, 150), bm.gate_word(9, 42), 100, calib)
+    plans = [(32, config), (52, config2)]
+
+    # Crossings on both sides of each gate edge, every kind in every slice
+    words = []
+    events = []
+    for ping, (count, gate) in enumerate(plans):
+        start, end = gate.gate_start, gate.gate_end
+        samples = [start, start + 1, (start + end) // 2, end - 1, end, end + 1]
+        centers = [8 + (beam * 11 + ping * 7) % (count - 14) for beam in range(bm.BEAMS)]
+        data = beam_echoes(rng, count, centers)
+        for beam in range(bm.BEAMS):
+            kind = (beam // bm.SLICES + ping) % 8
+            if kind >= len(samples):
+                continue
+            n_cross = samples[kind]
+            event = np.zeros((count, 4), dtype=np.int64)
+            lead = min(5, n_cross - 4)
+            crossing_event(event, rng, n_cross, lead=lead, first_lag=-2, second_lag=1)
+            data[:, beam] = event
+            events.append((ping, beam, n_cross))
+        words += ping_words(data)
+    result = write_case(out_dir, "gate", words, config, config2)
+    other = bm.run(words, ungated(config), ungated(config2))
+
+    for ping, beam, n_cross in events:
+        require(crossing_samples(other, ping, beam) == [n_cross], "gate: one crossing per event")
+        gate = plans[ping][1]
+        inside = gate.gate_start <= n_cross - 1 and n_cross <= gate.gate_end
+        require(bool(result.det[256 * ping + beam] & 1) == inside, "gate: gate of the ping")
+
+    # Any one bit of either gate edge, inverted, changes a record of every slice
+    for ping, (_, gate) in enumerate(plans):
+        records = detector_records(result, ping, gate)
+        for field in ("start", "end"):
+            for bit in range(GATE_BITS):
+                changed = detector_records(result, ping, gate_flipped(gate, field, bit))
+                for position in range(bm.SLICES):
+                    beams = range(position, bm.BEAMS, bm.SLICES)
+                    require(any(records[b] != changed[b] for b in beams),
+                            "gate: bit %d of the gate %s in ping %d decides no record of slice %d"
+                            % (bit, field, ping, position))
+    return result
+
+
 def case_calib(out_dir):
     rng = np.random.default_rng(808)
     calib = calib_table(rng, spread=4096, quality=(120, 256))
@@ -423,7 +494,8 @@ def case_monitor(out_dir):
 
 CASES = [("workload", case_workload), ("fullscale", case_fullscale), ("echo2", case_echo2),
          ("onset", case_onset), ("short", case_short), ("framing", case_framing),
-         ("config", case_config), ("calib", case_calib), ("monitor", case_monitor)]
+         ("config", case_config), ("gate", case_gate), ("calib", case_calib),
+         ("monitor", case_monitor)]
 
 
 # ======================================================================

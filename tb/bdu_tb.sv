@@ -86,6 +86,12 @@ module bdu_tb;
   // ====================================================================
   int          edge_count;
   int          release_edge;
+  realtime     clk_rise_ns;
+  realtime     pclk_rise_ns;
+  int          ready_release_edge;
+  bit          ready_owed;
+  int          ready_resets;
+  int          ready_edges_max;
   int          core_resets;
   bit          reset_at_edge;
   bit          core_reset_seen;
@@ -112,6 +118,9 @@ module bdu_tb;
     if (finished)
       return;
     finished = 1;
+    if (ready_resets > 0)
+      $display("NOTE bf_ready high at most %0d rising clk edges after rst_n rose, over %0d resets",
+               ready_edges_max, ready_resets);
     $display("SUMMARY test=%s cases=%0d pairs=%0d detections=%0d monitor=%0d errors=%0d edges=%0d",
              test_name, cases_run, total_accepted, detections_checked, monitor_checked, errors, edge_count);
     if (errors == 0 && cases_run + registers_done > 0)
@@ -199,6 +208,39 @@ module bdu_tb;
       fail($sformatf("control output unknown: apb_pready %b apb_pslverr %b", apb_pready, apb_pslverr));
   end
 
+  // Output timing
+  // A reset clears its outputs at any time, so each check rests while its
+  // reset is low.
+  always @(bf_ready or det_valid or det_data or det_kind or det_last) begin : core_output_timing
+    if (core_reset_seen && rst_n === 1'b1 && $realtime - clk_rise_ns > OUTPUT_WINDOW * clk_period_ns)
+      fail($sformatf("core output changed %0.3f ns after the rising clk edge", $realtime - clk_rise_ns));
+  end
+
+  always @(apb_prdata or apb_pready or apb_pslverr) begin : apb_output_timing
+    if (apb_reset_seen && presetn === 1'b1 && $realtime - pclk_rise_ns > OUTPUT_WINDOW * PCLK_PERIOD_NS)
+      fail($sformatf("APB output changed %0.3f ns after the rising pclk edge", $realtime - pclk_rise_ns));
+  end
+
+  // bf_ready after a core reset
+  always @(posedge rst_n) begin
+    ready_release_edge = edge_count;
+    ready_owed         = 1;
+  end
+
+  always @(negedge clk) begin : ready_after_reset
+    if (rst_n !== 1'b1) begin
+      ready_owed = 0;
+    end else if (ready_owed && bf_ready === 1'b1) begin
+      ready_owed   = 0;
+      ready_resets = ready_resets + 1;
+      if (edge_count - ready_release_edge > ready_edges_max)
+        ready_edges_max = edge_count - ready_release_edge;
+    end else if (ready_owed && edge_count - ready_release_edge >= RESET_READY_EDGES) begin
+      fail($sformatf("bf_ready still low %0d rising clk edges after rst_n rose", edge_count - ready_release_edge));
+      ready_owed = 0;
+    end
+  end
+
   // ====================================================================
   // Pair source
   // ====================================================================
@@ -224,7 +266,8 @@ module bdu_tb;
   int           last_accept_edge;
   int           stall_cycles;
   bit           hold_active;
-  bit           hold_release;
+  bit           hold_counted;
+  logic         ready_before;
   int           hold_length;
   int           hold_seen;
   int           hold_checked [16];
@@ -276,19 +319,25 @@ module bdu_tb;
         source_index     = offer_index + 1;
         source_next_edge = edge_count + pair_interval(offer_index);
         hold_length      = fate_hold(pair_info[offer_index]);
-        hold_release     = 1;
+        hold_counted     = 1;
       end else begin
+        // A tail pair after a reset is discarded, so its hold is the normal one
         tail_accepted    = tail_accepted + 1;
         source_tail      = offer_index + 1;
         source_next_edge = edge_count + 2;
         hold_length      = HOLD_NORMAL;
-        hold_release     = 0;
+        hold_counted     = 0;
       end
       hold_active     = 1;
       hold_seen       = 0;
       source_offering = 0;
     end
-    offer_taken = 0;
+
+    // bf_ready falls only after a transfer, else a source could stall
+    if (!reset_hit && !offer_taken && ready_before === 1'b1 && bf_ready !== 1'b1)
+      fail("bf_ready fell with no pair accepted at the last edge");
+    ready_before = bf_ready;
+    offer_taken  = 0;
 
     // bf_ready hold after each transfer
     if (reset_hit)
@@ -302,10 +351,10 @@ module bdu_tb;
           hold_active = 0;
         end
       end else begin
-        if (hold_release && bf_ready !== 1'b1)
+        if (bf_ready !== 1'b1)
           fail($sformatf("bf_ready still low %0d cycles after an accepted pair, hold of %0d expected",
                          hold_seen, hold_length));
-        if (hold_release)
+        if (hold_counted)
           hold_checked[hold_length] = hold_checked[hold_length] + 1;
         hold_active = 0;
       end
@@ -1455,9 +1504,9 @@ module bdu_tb;
       run_case("echo2", 1);
   endtask
 
-  task automatic test_config();
+  task automatic play_config_case(input string name, input bit reset_first);
     bit ok;
-    load_case(case_or("config"), ok);
+    load_case(name, ok);
     if (!ok)
       return;
     if (!has_config_next) begin
@@ -1469,6 +1518,12 @@ module bdu_tb;
         fail($sformatf("case %s: CALIB[%0d] differs between config.hex and config2.hex", case_name, beam));
         return;
       end
+    end
+    if (reset_first) begin
+      @(negedge clk);
+      #2;
+      core_reset();
+      wait_core_ready();
     end
     write_config(0, 1);
     start_case(1);
@@ -1482,6 +1537,15 @@ module bdu_tb;
 
     finish_case();
     check_counters();
+  endtask
+
+  task automatic test_config();
+    string names [2] = '{"config", "gate"};
+    for (int index = 0; index < 2; index++) begin
+      if (case_choice.len() > 0 && index > 0)
+        break;
+      play_config_case(case_or(names[index]), index > 0);
+    end
   endtask
 
   function automatic logic [31:0] calib_pattern(input int beam, input bit invert);
@@ -1597,6 +1661,12 @@ module bdu_tb;
   task automatic clear_state();
     edge_count         = 0;
     release_edge       = 0;
+    clk_rise_ns        = 0.0;
+    pclk_rise_ns       = 0.0;
+    ready_release_edge = 0;
+    ready_owed         = 0;
+    ready_resets       = 0;
+    ready_edges_max    = 0;
     core_resets        = 0;
     reset_at_edge      = 0;
     core_reset_seen    = 0;
@@ -1634,6 +1704,8 @@ module bdu_tb;
     tail_accepted      = 0;
     stall_cycles       = 0;
     hold_active        = 0;
+    hold_counted       = 0;
+    ready_before       = 1'b0;
     sink_mode          = SINK_READY;
     sink_percent       = 100;
     sink_throttle      = 1;
@@ -1672,6 +1744,8 @@ module bdu_tb;
     clk = 1'b0;
     forever begin
       #(clk_period_ns / 2.0);
+      if (clk == 1'b0)
+        clk_rise_ns = $realtime;
       clk = ~clk;
     end
   endtask
@@ -1680,7 +1754,8 @@ module bdu_tb;
     pclk = 1'b0;
     #(pclk_phase_ns);
     forever begin
-      pclk = 1'b1;
+      pclk_rise_ns = $realtime;
+      pclk         = 1'b1;
       #(PCLK_PERIOD_NS / 2.0);
       pclk = 1'b0;
       #(PCLK_PERIOD_NS / 2.0);

@@ -53,6 +53,14 @@ package bdu_tb_pkg;
   localparam int APB_RESET_PCLKS  = 4;
   localparam real PCLK_PERIOD_NS  = 20.0;
 
+  // Four stages of the hub's core synchronizer, one edge more when the
+  // release misses the first stage, then the bf_ready register.
+  localparam int RESET_READY_EDGES = 6;
+
+  // Registered outputs change within this part of their clock's period
+  // after its rising edge. The falling edge lies at one half.
+  localparam real OUTPUT_WINDOW = 0.25;
+
   // ====================================================================
   // Optional case files
   // ====================================================================
@@ -69,6 +77,7 @@ package bdu_tb_pkg;
     extras.calib_next  = 0;
     case (name)
       "config": extras.config_next = 1;
+      "gate":   extras.config_next = 1;
       "calib":  extras.calib_next  = 1;
       default:  ;
     endcase
