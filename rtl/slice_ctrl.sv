@@ -174,10 +174,13 @@ module slice_ctrl
   end
 
   // Slot phase rule
+  // Every check skips the first edge after its reset input rises, and an
+  // edge before any reset, at which a gate-level clock can glitch from a
+  // random start while the registers still hold random values.
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(start && busy && age != LAG_BITS'(SLOT - 1)));
+    !$past(rst_n) || !(start && busy && age != LAG_BITS'(SLOT - 1)));
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(start && !even_edge));
+    !$past(rst_n) || !(start && !even_edge));
 
   // ----------------------------------------------------------------------
   // Window addresses and masks (position c in the cycle after edge S + c)
@@ -348,6 +351,6 @@ module slice_ctrl
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(first_marks[0] && (|first_marks[MARK_DELAY:1])));
+    !$past(rst_n) || !(first_marks[0] && (|first_marks[MARK_DELAY:1])));
 
 endmodule

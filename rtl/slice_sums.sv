@@ -91,9 +91,9 @@ module slice_sums
   // The distance of 3 is odd and slots start on even edges, so a bank
   // never meets a read and a write in one cycle.
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(bank_read[0] && bank_write[0]));
+    !$past(rst_n) || !(bank_read[0] && bank_write[0]));
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(bank_read[1] && bank_write[1]));
+    !$past(rst_n) || !(bank_read[1] && bank_write[1]));
 
   // ----------------------------------------------------------------------
   // Output registers (edge S + 5 + c)
