@@ -90,6 +90,11 @@ SLICE_PICTURE   := $(SLICE_DIR)/bdu_slice_placed.png
 $(SLICE_STAMPS)/synth.sha: FORCE | $(MEMLIST_MK)
 	$(call stamp,$(SLICE_F) $(call list_files,$(SLICE_F)) $(SLICE_SDC) $(SYNTH_SCRIPT) $(MEMLIST_MK),$(SYNTH_SETTINGS) $(STD_LIB_SLOW))
 
+# Synthesis and the early stages run at the same fixed thread count as the
+# later ones, so that their results repeat.
+$(SLICE_NETLIST): private SYNTH_THREADS := 6
+$(SLICE_FLOORPLAN) $(SLICE_PLACED): private PNR_THREADS := 6
+
 $(SLICE_NETLIST): $(SLICE_STAMPS)/synth.sha
 	$(call synth_run,bdu_slice,$(SLICE_F),$(SLICE_SDC),$(@D),none,$(STD_LIB_SLOW) $(MEM_LIB_SLOW),$(STD_LEF) $(MEM_LEF))
 	$(PYTHON) scripts/check_withdrawn.py $@
@@ -143,7 +148,7 @@ floorplan-slice: $(SLICE_FLOORPLAN)
 
 $(SLICE_STAMPS)/place.sha: FORCE | $(SLICE_FLOORPLAN)
 	$(call stamp,$(SLICE_FLOORPLAN) $(SLICE_HOOKS)/config.mk \
-	  $(addprefix $(SLICE_HOOKS)/,place.tcl scan_stitch.tcl routing.tcl report.tcl picture.tcl), \
+	  $(addprefix $(SLICE_HOOKS)/,place.tcl scan_stitch.tcl feed_build.tcl feedthrough.tcl routing.tcl report.tcl picture.tcl), \
 	  $(PNR_VERSION) $(FLOW_HOME))
 
 $(SLICE_PLACED): $(SLICE_STAMPS)/place.sha
@@ -212,7 +217,7 @@ endef
 
 $(SLICE_STAMPS)/cts.sha: FORCE | $(SLICE_PLACED)
 	$(call stamp,$(SLICE_PLACED) $(SLICE_DIR)/bdu_slice_floorplan.sdc $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) \
-	  $(SLICE_HOOKS)/cts_repair.tcl $(SLICE_TIMING_TCL), \
+	  $(addprefix $(SLICE_HOOKS)/,cts_repair.tcl feedthrough.tcl) $(SLICE_TIMING_TCL), \
 	  $(PNR_VERSION) $(FLOW_HOME))
 
 $(SLICE_CTS): $(SLICE_STAMPS)/cts.sha
@@ -230,7 +235,7 @@ cts-slice: $(SLICE_CTS)
 
 $(SLICE_STAMPS)/grt.sha: FORCE | $(SLICE_CTS)
 	$(call stamp,$(SLICE_CTS) $(SLICE_DIR)/bdu_slice_cts.sdc $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) \
-	  $(addprefix $(SLICE_HOOKS)/,routing.tcl route_setup.tcl antennas.tcl) $(SLICE_TIMING_TCL), \
+	  $(addprefix $(SLICE_HOOKS)/,routing.tcl route_setup.tcl antennas.tcl feedthrough.tcl) $(SLICE_TIMING_TCL), \
 	  $(PNR_VERSION) $(FLOW_HOME))
 
 $(SLICE_GRT): $(SLICE_STAMPS)/grt.sha
@@ -249,7 +254,7 @@ $(SLICE_GRT): $(SLICE_STAMPS)/grt.sha
 grt-slice: $(SLICE_GRT)
 
 $(SLICE_STAMPS)/route.sha: FORCE | $(SLICE_GRT)
-	$(call stamp,$(SLICE_GRT) $(SLICE_DIR)/bdu_slice_grt.sdc $(SLICE_LATE_CONFIG), \
+	$(call stamp,$(SLICE_GRT) $(SLICE_DIR)/bdu_slice_grt.sdc $(SLICE_LATE_CONFIG) $(SLICE_HOOKS)/fill_corners.tcl, \
 	  $(PNR_VERSION) $(FLOW_HOME))
 
 $(SLICE_ROUTED): $(SLICE_STAMPS)/route.sha
@@ -409,6 +414,9 @@ ci: model-check unit bench mutants final-slice final-top early checks equiv-slic
 
 # Equivalence of the last netlists against the RTL
 -include flow/equiv.mk
+
+# Hand-off views and pin orders of both levels
+-include flow/handoff.mk
 
 # ======================================================================
 # Housekeeping

@@ -243,7 +243,7 @@ The feed-through is timed as a single-cycle path between its two port
 budgets, which leave it 1.06 ns (8.00 - 4.00 - 2.70 - 0.24). A max delay
 between the ports was tried first and dropped, because after the clock
 tree the input delay counts from the clock arrival at the registers while
-a max delay adds no latency to the required time (section 6.5). ``rst_n`` is
+a max delay adds no latency to the required time. ``rst_n`` is
 asynchronous to ``clk``. It reaches only the slice's two-stage reset
 synchronizer in functional mode and has no hold check.
 
@@ -277,21 +277,23 @@ The slice is taken from its placed database through the clock tree,
 timing and hold repair, global routing with antenna repair, detailed
 routing, fill cells and GDS. Each stage saves its database and is redone
 only when the content of its inputs changes. All figures in this section
-come from one run of the flow from the placed database to GDS
-(``make final-slice``), at a fixed count of six threads, except the
-comparison of SRAM clock leads in 6.1, which was made on a trial tree
-of the same placed database before that run.
+come from one run of the flow from the RTL to GDS (``make final-slice``),
+at a fixed count of six threads in every stage, and from the sign-off
+command's timing, electrical and clock checks on that layout. The
+comparison of SRAM clock leads in 6.1 was made on a trial tree of an
+earlier placed database, and the comparison of feed-through chains in 6.3
+on an earlier layout.
 
 6.1 Clock tree
 --------------
 
-The tree has one root at the ``clk`` pin and reaches 4,366 scan flops and
-the six SRAMs. The 47 clock gates (``sg13g2_slgcp_1``) keep their test
+The tree has one root at the ``clk`` pin and reaches 4,438 scan flops and
+the six SRAMs. The 48 clock gates (``sg13g2_slgcp_1``) keep their test
 enable on ``scan_en`` and drive branches of their own, which the tree
 builder balances against the free branches. Each leaf buffer drives at
 most 8 pins, which is the Liberty fanout limit of the kit. The root's
 buffer distance is 160 um, but across the SRAM column, where no rows
-are free, the cells of the tree stand up to 402 um apart.
+are free, the cells of the tree stand up to 407 um apart.
 
 The SRAM clock pins hang on earlier branches than the registers. This
 lead gives the window banks' read (6.4 to 6.7 ns of the period at the
@@ -300,8 +302,8 @@ at the cost of setup time at the SRAM inputs. The lead is held in a
 window of 0.50 to 0.90 ns at the slow corner. After the tree, an SRAM
 that is too early gets buffers ahead of its clock pin and one that is too
 late moves up one level of the tree, and the stage fails if any SRAM
-stays outside the window. The window was set from the paths after the
-tree. At a lead of about 0.3 ns the repair needed 404 hold endpoints
+stays outside the window. The window was set from the paths after a
+trial tree. At a lead of about 0.3 ns the repair needed 404 hold endpoints
 mended with 390 delay cells and left the window banks' read 0.70 ns of
 slack, while the leads that the tree builder gave (0.53 to 0.89 ns)
 needed 100 endpoints mended with 107 cells and left 1.08 ns. The input
@@ -314,25 +316,27 @@ the lead counted from the registers' mean arrival.
 =========================================  ===========  ===========
 quantity                                   slow (ns)    fast (ns)
 =========================================  ===========  ===========
-register mean latency                      1.582        0.679
-register latency spread                    0.235        0.100
-lead of ``u_window.u_bank0`` (512x64)      0.849        0.362
-lead of ``u_window.u_bank1`` (512x64)      0.822        0.348
-lead of ``u_sums.u_bank0`` (256x64)        0.823        0.349
-lead of ``u_sums.u_bank1`` (256x64)        0.799        0.344
-lead of ``u_power.u_mem`` (64x64)          0.624        0.268
-lead of ``u_detect.u_mem`` (64x64)         0.815        0.346
+register mean latency                      1.537        0.657
+register latency spread                    0.209        0.083
+lead of ``u_window.u_bank0`` (512x64)      0.831        0.356
+lead of ``u_window.u_bank1`` (512x64)      0.831        0.356
+lead of ``u_sums.u_bank0`` (256x64)        0.827        0.356
+lead of ``u_sums.u_bank1`` (256x64)        0.826        0.354
+lead of ``u_power.u_mem`` (64x64)          0.684        0.292
+lead of ``u_detect.u_mem`` (64x64)         0.837        0.363
 =========================================  ===========  ===========
 
-The tree has 1,257 buffers and inverters in up to 17 levels. The largest
-slew at a register clock pin was 85 ps at the slow corner when the tree
-was built.
+The tree builder placed 1,035 buffers and inverters in up to 13 levels,
+with a largest slew of 100 ps at a register clock pin. At sign-off the
+clock pins' slew at the typical corner is at most 113 ps, and the
+registers on port paths lie within 0.11 ns of the mean arrival in both
+modes.
 
-``scan_en`` has an input buffer at its port and a tree of 908 buffers in
-18 levels below it, with a fanout of at most 8, to 4,414 scan enable and
+``scan_en`` has an input buffer at its port and a tree of 980 buffers in
+14 levels below it, with a fanout of at most 8, to 4,487 scan enable and
 clock gate test enable pins. Timed with its case analysis lifted and its
-port budget of 1.6 ns, it reaches the last of these pins 6.57 ns after
-the clock edge at the slow corner, 2.02 ns ahead of the setup time.
+port budget of 1.6 ns, it reaches the last of these pins 6.78 ns after
+the clock edge at the slow corner, 1.43 ns ahead of the setup time.
 
 6.2 Constraints and repair
 --------------------------
@@ -342,37 +346,104 @@ the tree marked as built, so that the port budgets count from the mean
 clock arrival at the registers. ``scan_en`` is then left free, so that
 its tree, the test enables of the clock gates and the scan paths are
 timed and get hold repair in the same pass as the functional paths.
-This covers the shift mode, whose hold checks are the scan paths, the
-scan ports and ``rst_n`` through the reset synchronizer's bypass. In the
-final layout the removal check of ``rst_n`` at the synchronizer is met
-by 0.266 ns at the slow corner and 0.067 ns at the fast corner in shift
-mode. ``test_mode`` stays at 0, because if freed it would put the reset
-bypass under the functional reset bound of 4 ns, a path that neither
-mode times.
+``test_mode`` stays at 0, because if freed it would put the reset bypass
+under the functional reset bound of 4 ns, a path that neither mode times.
+The hold exception on ``rst_n`` is lifted for the repair, because shift
+mode times the removal of ``rst_n`` at the synchronizer's own two flops,
+which met it by only 0.023 ns at sign-off before. In the final layout
+that removal check is met by 1.196 ns at the slow corner and 0.422 ns at
+the fast corner.
 
 Setup is repaired at the slow corner, and hold at the slow and the fast
 corner with a margin of 0.1 ns, after the tree and again on the global
-routes. The repair on the global routes keeps 10% under the Liberty
-limits of capacitance and slew. Three feed-through bits join an input
-port straight to an output port (``bc_in_valid`` to ``bc_out_valid``),
-and each gets a buffer after the tree, so that every port has a cell of
-its own.
+routes. The margins of the repairs come from comparing the global-route
+estimate of an earlier layout with the sign-off extraction of the same
+layout at the slow corner. On the worst register paths sign-off read
+0.34 to 0.64 ns less slack than the global route (``u_lanes.prod_ac[28]``,
++0.393 ns against +0.050 ns). On nets over 100 fF it read a median of 1.3
+to 1.4 times the load, and up to 1.8 times. The repairs therefore aim at
+0.4 ns of setup slack and keep 30% under the Liberty limits of
+capacitance and slew. A load margin of 45% was tried in the design repair
+ahead of the timing repair, and the worst register path then missed
+setup by 0.151 ns at sign-off, against 0.115 ns of slack with 30%.
+
+Two more steps follow the timing repair on the global routes. SRAM
+inputs whose driver stands across a macro get a buffer beside the pin,
+outside the pin-edge blockage (27 inputs of ``u_power.u_mem``, driven
+from band 2). Their wires run over the SRAM column, where no buffer can
+stand, and their slew missed the pins' limit of 0.595 ns however strong
+the driver. The design repair then runs once more on the final routes,
+because the timing repair had left a flop output at 320 fF against its
+limit of 300 fF.
 
 The following table gives the cells that the repairs added.
 
 =================================================  ======
 cells                                              count
 =================================================  ======
-hold cells after the tree                          88
-hold cells on the global routes                    81
-buffers inserted by setup repair after the tree    1,047
-buffers inserted by repair on the global routes    446
+hold cells after the tree                          49
+hold cells on the global routes                    46
+buffers inserted by setup repair after the tree    605
+buffers inserted by design repair, global routes   262
+buffers inserted by setup repair, global routes    465
+buffers at SRAM inputs driven across a macro       27
 diodes at the slice inputs                         224
-diodes of antenna repair                           7
-fill cells (``sg13g2_fill_1`` to ``_8``)           36,686
+diodes of antenna repair                           12
+fill cells (``sg13g2_fill_1`` to ``_8``)           35,660
 =================================================  ======
 
-6.3 Routing
+6.3 Feed-through chains
+-----------------------
+
+Every broadcast and configuration bit that passes through the slice
+(133 bits, ``bc_in_*`` and ``cfg_in_*`` to ``bc_out_*`` and ``cfg_out_*``)
+is built as a chain along its pin row in band 1, once global placement
+has placed the rest. The chain is an input buffer at the west edge, one
+repeater in the middle of the slice and an output buffer at the east
+edge, so each driver has about 720 um of wire. The bit's own loads in the
+slice hang on a tap buffer that stands on the chain's row at the loads'
+mean x and joins the link that passes there. The chain's cells and its
+links are held against repair, and the clock tree and global route
+stages fail if a chain has lost or gained a cell or a load.
+
+The earlier layouts left the port buffers where timing-driven placement
+had put them, near the middle of the slice. An output buffer
+(``sg13g2_buf_1``) then drove 0.114 pF to the east pin with a 0.72 ns
+slew, and the feed-through missed setup by 0.163 ns. Hold repair had also
+turned input buffers into delay cells (``sg13g2_dlygate4sd2_1``, 0.46 ns
+at the slow corner) on bits whose hold the port buffers already met at
+sign-off. The flow's timer charges a port-to-port hold check with the
+spread between the early and the late clock arrival at the reference
+register (0.08 ns at the fast corner), which sign-off does not, and the
+repair kept a further 0.1 ns in hand. The chain's own delay now meets
+both with room, so no cell is added to it.
+
+The cells and the repeater count were chosen by timing one bit on the
+earlier layout with placement estimates at the slow corner, each
+arrangement placed along the pin row. The following table gives the arc
+from the input pin to the output pin, against the 1.06 ns that the port
+budgets leave (section 4.3).
+
+======================================  =========
+input buffer, repeaters, output buffer  arc (ns)
+======================================  =========
+``buf_8``, none, ``buf_4``              0.88
+``buf_8``, 1 x ``buf_8``, ``buf_4``     0.86
+``buf_8``, 1 x ``buf_16``, ``buf_4``    0.83
+``buf_8``, 2 x ``buf_8``, ``buf_4``     0.96
+``buf_16``, 2 x ``buf_16``, ``buf_4``   0.88
+``buf_8``, 3 x ``buf_8``, ``buf_4``     1.04
+``buf_8``, 3 x ``buf_4``, ``buf_4``     1.33
+======================================  =========
+
+A first placement of the chains put the tap buffers at the west edge.
+That doubled the wires along band 1, and the global route ended with
+1,331 gcell edges over the adjusted capacity, against 412 with the taps
+at their loads. The final layout meets the feed-through's setup by
+0.183 ns at the slow corner and its hold by 0.197 ns at the fast corner
+at sign-off.
+
+6.4 Routing
 -----------
 
 Signals are routed on Metal2 to TopMetal1, with Metal1 used only to
@@ -383,31 +454,35 @@ of the slice has a diode beside the first cell it drives, since an
 abstract of the slice may carry no antenna area for its input pins.
 Antennas are repaired on the global routes with a margin of 30% under
 the ratio limits, and again by the router. The fill cells contain no
-decap cells, which break rule M1.b beside other cells.
+decap cells, which break rule M1.b beside other cells. A row next to a
+macro's pin edge runs on under the pin-edge halo, and where its NWell
+side faces the macro, its last 2 um before the macro's west corner stay
+empty. A fill cell there put its NWell within 1.8 um of the SRAM's NWell
+(rule NW.b1, at the corner of ``u_sums.u_bank1``), and the stage fails if
+any other cell stands there. In the final layout this applies to one
+row.
 
-The global route ends with 754 tracks over the adjusted capacity on 736
-gcell edges, and no edge is short of real tracks. The tightest area, over
-``u_window.u_bank1`` just above its pin edge near x = 850, reaches 115%
-of what detailed routing can fill. Detailed routing ends with no
-violation and no antenna violation. The following table gives the routed
-wire by layer.
+The global route ends with 502 tracks over the adjusted capacity on 412
+gcell edges, and no edge is short of real tracks. Detailed routing ends
+with no violation and no antenna violation. The following table gives
+the routed wire by layer.
 
 =========  ==========
 layer      wire (um)
 =========  ==========
-Metal2     427,906
-Metal3     823,627
-Metal4     384,454
-Metal5     567,072
-TopMetal1  59,147
+Metal2     421,431
+Metal3     758,644
+Metal4     400,975
+Metal5     657,549
+TopMetal1  61,632
 TopMetal2  0
-total      2,262,208
+total      2,300,234
 =========  ==========
 
 The drop on the supplies, from the flow's own analysis with every
-TopMetal1 strap fed, is 0.52% on ``VDD`` and 0.64% on ``VSS``.
+TopMetal1 strap fed, is 0.40% on ``VDD`` and 0.34% on ``VSS``.
 
-6.4 Results by stage
+6.5 Results by stage
 --------------------
 
 The following table gives the timing of each stage in the functional
@@ -415,41 +490,50 @@ mode, by class of path, with the slow corner for setup. The placed
 database was timed at the slow corner only, with ideal clocks. The
 clock tree stage is timed on placement estimates, the global route on
 its own routes, and the final layout on one extraction with the flow's
-RC rules for the kit, which serves both corners. Times are in ns.
+RC rules for the kit, which serves both corners. The sign-off column
+comes from the sign-off command's own extraction, with the RC rules at
+their maximum at the slow corner and at their minimum at the fast
+corner. Times are in ns.
 
-=====================================  ======  =========  =========  =========
-figure                                 placed  tree       global     final
-=====================================  ======  =========  =========  =========
-setup, register to register            0.15    0.634      0.638      0.301
-setup, input to register                       1.075      1.243      1.087
-setup, register to output                      1.270      1.248      1.067
-setup, input to output (feed-through)  0.12    -1.545     -1.295     -1.396
-setup TNS, all at slow                         -179.3     -161.9     -174.8
-hold, slow                                     0.200      0.174      0.173
-hold, fast                                     0.100      0.034      0.040
-hold, shift mode, fast                         0.099      0.034      0.040
-standard-cell and macro area (um2)             1,245,001  1,251,497  1,251,535
-utilization of the core                        79%        79%        79%
-=====================================  ======  =========  =========  =========
+=====================================  =========  =========  =========  =========  ========
+figure                                 placed     tree       global     final      sign-off
+=====================================  =========  =========  =========  =========  ========
+setup, register to register            0.22       0.462      0.173      0.223      0.115
+setup, input to register                          1.094      0.760      0.892
+setup, register to output                         1.224      1.338      1.228
+setup, input to output (feed-through)  0.26       0.115      0.217      0.199      0.183
+setup TNS, all at slow                 0          0          0          0          0
+hold, slow                                        0.199      0.226      0.210      0.252
+hold, fast                                        0.100      0.078      0.086      0.090
+hold, shift mode, fast                            0.100      0.078      0.086      0.090
+standard-cell and macro area (um2)     1,231,896  1,246,609  1,254,810  1,254,875
+utilization of the core                78%        79%        79%        79%
+=====================================  =========  =========  =========  =========  ========
 
-Every failing setup endpoint is a feed-through output (133 of them). The
-worst register-to-register path in the final layout runs from
-``u_ctrl.pair_q`` into the lane products (``u_lanes.prod_bd``). The
-window banks' read keeps 1.01 ns and 1.17 ns at the slow corner.
+The worst register path at sign-off runs from ``u_ctrl.stage_keep[5]``
+through the lane products into ``u_lanes.prod_bd[62]``, 7.26 ns of logic
+and wire. At sign-off the largest load against its limit is 299.6 fF of
+300 fF (``load_slew20538``, a ``sg13g2_buf_1`` across the SRAM column),
+and the largest slew against its limit is 0.30 ns of 0.595 ns at an SRAM
+data input. Every fanout is at most 8 and every port has a buffer.
 
-6.5 Open items
---------------
+6.6 Sign-off and open items
+---------------------------
 
-The feed-through's first constraint, a max delay between the ports,
-failed by 1.40 ns at the slow corner. After the tree, the input delay
-counts from the clock arrival at its reference register (about 1.6 ns at
-the slow corner), while a max delay between two ports adds no latency to
-the required time, so the latency fell on the arc budget. The max delay
-was removed. Timed as a plain single-cycle path whose port budgets leave
-1.06 ns for the arc, the final layout of that run met every setup check
-at the slow corner, the feed-through by 0.34 ns (a check in the timer on
-the extracted layout, before the rerun of the stages).
+The whole sign-off was run on the final layout. Every check passes on
+all of its own items but three: the constant output ``bc_out_valid[3]``,
+which the RTL ties off and which the sign-off configuration does not yet
+allow; the mutation score of 83.3% (25 of 30 caught) against 85%; and the
+record of the run, which is written by a run with the record option. The
+design rule check ran without the kit's extra rules and without density,
+and the comparison of the netlist with the RTL rests on random cycles for
+536 of its 15,214 points, most of them ``u_detect.pos_step``.
 
-The design rule and LVS decks, the clock checks and the other sign-off
-checks were not run on this layout. Both corners are timed on one
-extraction with nominal RC.
+The lane products keep 0.115 ns of setup at sign-off. A run with other
+load margins read -0.151 ns on the same kind of path (``u_ctrl.pair_q[46]``
+to ``u_lanes.prod_bc[30]``), and a floorplan that only moved the corner
+blockage of 6.4 into the placement read -0.075 ns in the flow, so these
+paths move by about 0.25 ns between placements and set the slice's
+remaining margin. The load of ``load_slew20538`` lies 0.4 fF under its
+limit. The flow's own final timing uses one extraction with nominal RC
+for both corners.

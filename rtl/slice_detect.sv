@@ -197,46 +197,21 @@ module slice_detect
   assign fraction_denominator = 17'(prev_magnitude) + 17'(delay_magnitude);
   assign weight_sum           = 13'(weight) + 13'(coherence);
 
-  // New fields
-  logic [11:0]        weight_next;
-  logic [7:0]         qmax_next;
-  logic [1:0]         count_next;
-  logic [23:0]        pos_base;
-  logic signed [24:0] pos_offset;
-
-  always_comb begin
-    weight_next = weight;
-    qmax_next   = qmax;
-    count_next  = count;
-    if (first_crossing) begin
-      weight_next = 12'(coherence);
-      qmax_next   = coherence;
-      count_next  = 2'd1;
-    end else if (crossing) begin
-      weight_next = weight_sum > 13'd4095 ? 12'd4095 : weight_sum[11:0];
-      qmax_next   = coherence > qmax ? coherence : qmax;
-      count_next  = count == 2'd3 ? 2'd3 : count + 2'd1;
-    end
-  end
-
-  // x - pos = ((n - 1) << 8) + f - pos; pos counts as 0 for a first crossing
-  assign pos_base   = first_crossing ? '0 : pos;
-  assign pos_offset = signed'({1'b0, 16'(est_sample - 1'b1), 8'b0}) - signed'({1'b0, pos_base});
-
-  // Slot fields for the rest of the update
-  logic                  hold_clk;
-  logic [LOCAL_BITS-1:0] hold_beam;
-  logic                  hold_fresh;
-  logic [15:0]           hold_delay;
-  logic                  hold_point;
-  logic                  hold_found;
-  logic [23:0]           hold_pos;
-  logic [11:0]           hold_weight;
-  logic [7:0]            hold_qmax;
-  logic [1:0]            hold_count;
-  logic signed [24:0]    hold_offset;
-  logic                  hold_crossing;
-  logic                  hold_first;
+  // Slot fields and crossing, held from the update cycle
+  logic                   hold_clk;
+  logic [LOCAL_BITS-1:0]  hold_beam;
+  logic [SAMPLE_BITS-1:0] hold_sample;
+  logic                   hold_fresh;
+  logic [15:0]            hold_delay;
+  logic [7:0]             hold_coherence;
+  logic                   hold_point;
+  logic                   hold_found;
+  logic [23:0]            hold_pos;
+  logic [11:0]            hold_weight;
+  logic [7:0]             hold_qmax;
+  logic [1:0]             hold_count;
+  logic                   hold_crossing;
+  logic                   hold_first;
 
   clock_gate u_gate_hold (
     .clk         (clk),
@@ -247,31 +222,107 @@ module slice_detect
 
   always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_beam     <= '0;
-      hold_fresh    <= 1'b0;
-      hold_delay    <= '0;
-      hold_point    <= 1'b0;
-      hold_found    <= 1'b0;
-      hold_pos      <= '0;
-      hold_weight   <= '0;
-      hold_qmax     <= '0;
-      hold_count    <= '0;
-      hold_offset   <= '0;
-      hold_crossing <= 1'b0;
-      hold_first    <= 1'b0;
+      hold_beam      <= '0;
+      hold_sample    <= '0;
+      hold_fresh     <= 1'b0;
+      hold_delay     <= '0;
+      hold_coherence <= '0;
+      hold_point     <= 1'b0;
+      hold_found     <= 1'b0;
+      hold_pos       <= '0;
+      hold_weight    <= '0;
+      hold_qmax      <= '0;
+      hold_count     <= '0;
+      hold_crossing  <= 1'b0;
+      hold_first     <= 1'b0;
     end else begin
-      hold_beam     <= est_beam;
-      hold_fresh    <= fresh;
-      hold_delay    <= delay;
-      hold_point    <= point;
-      hold_found    <= found || crossing;
-      hold_pos      <= pos_base;
-      hold_weight   <= weight_next;
-      hold_qmax     <= qmax_next;
-      hold_count    <= count_next;
-      hold_offset   <= pos_offset;
-      hold_crossing <= crossing;
-      hold_first    <= first_crossing;
+      hold_beam      <= est_beam;
+      hold_sample    <= est_sample;
+      hold_fresh     <= fresh;
+      hold_delay     <= delay;
+      hold_coherence <= coherence;
+      hold_point     <= point;
+      hold_found     <= found;
+      hold_pos       <= pos;
+      hold_weight    <= weight;
+      hold_qmax      <= qmax;
+      hold_count     <= count;
+      hold_crossing  <= crossing;
+      hold_first     <= first_crossing;
+    end
+  end
+
+  // New fields, one cycle after the update. The divider takes four more
+  // cycles, so this stage adds nothing to the time from read to write.
+  logic apply;
+  logic apply_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply <= 1'b0;
+    end else begin
+      apply <= update;
+    end
+  end
+
+  clock_gate u_gate_apply (
+    .clk         (clk),
+    .enable      (apply),
+    .test_enable (scan_en),
+    .gated_clk   (apply_clk)
+  );
+
+  logic [12:0] hold_weight_sum;
+  logic [11:0] weight_next;
+  logic [7:0]  qmax_next;
+  logic [1:0]  count_next;
+
+  assign hold_weight_sum = 13'(hold_weight) + 13'(hold_coherence);
+
+  always_comb begin
+    weight_next = hold_weight;
+    qmax_next   = hold_qmax;
+    count_next  = hold_count;
+    if (hold_first) begin
+      weight_next = 12'(hold_coherence);
+      qmax_next   = hold_coherence;
+      count_next  = 2'd1;
+    end else if (hold_crossing) begin
+      weight_next = hold_weight_sum > 13'd4095 ? 12'd4095 : hold_weight_sum[11:0];
+      qmax_next   = hold_coherence > hold_qmax ? hold_coherence : hold_qmax;
+      count_next  = hold_count == 2'd3 ? 2'd3 : hold_count + 2'd1;
+    end
+  end
+
+  // x - pos = ((n - 1) << 8) + f - pos; pos counts as 0 for a first crossing
+  logic [23:0]        pos_base;
+  logic signed [24:0] pos_offset;
+
+  assign pos_base   = hold_first ? '0 : hold_pos;
+  assign pos_offset = signed'({1'b0, 16'(hold_sample - 1'b1), 8'b0}) - signed'({1'b0, pos_base});
+
+  logic               new_found;
+  logic [23:0]        new_pos;
+  logic [11:0]        new_weight;
+  logic [7:0]         new_qmax;
+  logic [1:0]         new_count;
+  logic signed [24:0] new_offset;
+
+  always_ff @(posedge apply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_found  <= 1'b0;
+      new_pos    <= '0;
+      new_weight <= '0;
+      new_qmax   <= '0;
+      new_count  <= '0;
+      new_offset <= '0;
+    end else begin
+      new_found  <= hold_found || hold_crossing;
+      new_pos    <= pos_base;
+      new_weight <= weight_next;
+      new_qmax   <= qmax_next;
+      new_count  <= count_next;
+      new_offset <= pos_offset;
     end
   end
 
@@ -373,7 +424,7 @@ module slice_detect
       diff      <= '0;
       diff_gain <= '0;
     end else begin
-      diff      <= hold_offset + 25'(step_fraction);
+      diff      <= new_offset + 25'(step_fraction);
       diff_gain <= step_gain;
     end
   end
@@ -400,8 +451,8 @@ module slice_detect
 
   assign slot_write = product_valid;
   assign write_beam = hold_beam;
-  assign pos_next   = hold_pos + pos_step;
-  assign mem_wdata  = {hold_count, hold_qmax, hold_weight, pos_next, hold_found, hold_point, hold_delay};
+  assign pos_next   = new_pos + pos_step;
+  assign mem_wdata  = {new_count, new_qmax, new_weight, pos_next, new_found, hold_point, hold_delay};
 
   // ====================================================================
   // End-of-ping walk

@@ -71,3 +71,13 @@ export SCAN_SYNC_FIRST_STAGES        = *.chain[0]* *.stage1*
 export PLACE_DENSITY                 = 0.68
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
+
+# Feed-through chains along the pin rows of band 1, built on the global
+# placement. Cells and repeater count are derived in the physical design
+# document; repair leaves the chains alone.
+export POST_GLOBAL_PLACE_TCL         = $(SLICE_FLOW_DIR)/feed_build.tcl
+export SLICE_FEED_INPUT              = sg13g2_buf_8
+export SLICE_FEED_REPEATER           = sg13g2_buf_16
+export SLICE_FEED_REPEATERS          = 1
+export SLICE_FEED_OUTPUT             = sg13g2_buf_4
+export SLICE_FEED_TAP                = sg13g2_buf_4

@@ -14,6 +14,11 @@ set ::clock_tree_built 1
 source $::env(SLICE_SDC_FILE)
 unset_case_analysis [get_ports $::env(SLICE_FREE_PORTS)]
 
+# Shift mode times the removal of rst_n at the synchronizer's own flops,
+# which the functional hold exception hides. The exception is lifted so
+# that repair pads those two pins as well.
+unset_path_exceptions -hold -from [get_ports rst_n]
+
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
@@ -73,21 +78,6 @@ foreach {inst pin} [sram_clock_pins] {
 if {[llength $sram_clock_buffers]} { set_dont_touch $sram_clock_buffers }
 
 # ----------------------------------------------------------------------
-# Port-to-port wires
-# ----------------------------------------------------------------------
-# Placement takes the buffer off a feed-through bit that joins an input
-# port straight to an output port (bc_in_valid to bc_out_valid), and every
-# port needs a cell of its own, so such a net gets its buffer back here.
-foreach net [$block getNets] {
-  set directions [lmap bterm [$net getBTerms] { $bterm getIoType }]
-  if {"INPUT" ni $directions || "OUTPUT" ni $directions} continue
-  set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(SLICE_FEED_BUFFER) \
-    -buffer_name port_feed -net_name port_feed]
-  set_dont_touch $buffer
-  puts "port feed: [$net getName] buffered by [get_full_name $buffer]"
-}
-
-# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 repair_timing_helper
@@ -95,6 +85,9 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+source [file join [file dirname [info script]] feedthrough.tcl]
+feed_check
 
 report_worst_slack -max
 report_worst_slack -min

@@ -31,24 +31,26 @@ export SLICE_SRAM_LEAD               = 0.50 0.90
 export SLICE_SRAM_LEAD_STEPS         = 12
 export SLICE_SRAM_CLOCK_BUFFER       = sg13g2_buf_2
 
-# Feed-through ports
-export SLICE_FEED_BUFFER             = sg13g2_buf_2
-
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 export HOLD_SLACK_MARGIN             = 0.1
 
-# Extracted loads run a little over the global-route estimate, so the
-# repair at global route keeps a margin under the Liberty limits.
-export CAP_MARGIN                    = 10
-export SLEW_MARGIN                   = 10
+# Sign-off extracts the routed wires at the slow corner with the RC rules
+# at their maximum. Against the global-route estimate that took 0.3 to
+# 0.6 ns off the worst register paths and added 30 to 40% to the load of
+# most nets over 100 fF. A load margin of 45% cost the register paths more
+# setup than it gained in load.
+export SETUP_SLACK_MARGIN            = 0.4
+export CAP_MARGIN                    = 30
+export SLEW_MARGIN                   = 30
 
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL          = $(SLICE_FLOW_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL         = $(SLICE_FLOW_DIR)/antennas.tcl
+export SLICE_MACRO_BUFFER            = sg13g2_buf_4
 export SKIP_ANTENNA_REPAIR           = 1
 export SLICE_ANTENNA_CELL            = sg13g2_antennanp
 export SLICE_ANTENNA_MARGIN          = 30
@@ -57,6 +59,8 @@ export SLICE_ANTENNA_MARGIN          = 30
 # Detailed route and fill
 # ----------------------------------------------------------------------
 export OR_SEED                       = 7
+
+export PRE_FILLCELL_TCL              = $(SLICE_FLOW_DIR)/fill_corners.tcl
 
 # Decap cells are left out, since beside other cells they break rule M1.b.
 export FILL_CELLS                    = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

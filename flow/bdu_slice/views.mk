@@ -5,8 +5,8 @@
 # ----------------------------------------------------------------------
 # Source and outputs
 # ----------------------------------------------------------------------
-# The latest slice database. Point it at the routed one once that exists.
-SLICE_VIEW_SOURCE  ?= $(SLICE_PLACED)
+# The final slice database, timed on the extraction that lies beside it
+SLICE_VIEW_SOURCE  ?= $(SLICE_FINAL)
 SLICE_VIEW_SDC     ?= $(SLICE_SDC)
 
 SLICE_VIEW_DIR     := $(SLICE_DIR)/views
