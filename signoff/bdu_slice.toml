@@ -51,6 +51,14 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["bc_out_valid[3]"]
+reason = "the valid vector shifts down by one bit at each slice, so its top bit leaves every slice as 0 (slice 3's east pins drive nothing)"
+
+# ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
 [[crossing]]
