@@ -1,0 +1,68 @@
+.. ======================================================================
+.. slice_signoff.rst : slice timing closure and whole sign-off runs
+.. ======================================================================
+
+=====================================
+Run record: slice closure and sign-off
+=====================================
+
+The slice's first routed layout after the feed-through constraint was
+corrected missed sign-off setup by 0.698 ns at slow (``u_detect.update``
+to ``u_detect.hold_offset[18]``), a feed-through by 0.072 ns, two slew and
+capacitance limits, and kept only +0.023 ns of ``rst_n`` removal in shift.
+The causes and fixes were:
+
+1. The detector's crossing decision, weighted update, saturating sums and
+   25-bit offset shared one cycle (about 40 cells). A pipeline stage at the
+   existing hold register now splits them. The state write still comes 9
+   cycles after the read, so the walk's timing is unchanged. The unit
+   tests, the bench (12 runs) and a side-by-side simulation of the old and
+   new detector on three seeds agreed on every state write and record.
+2. Timing-driven placement left the feed-through port buffers mid-slice,
+   where a ``buf_1`` drove 0.114 pF to the east pin, and hold repair padded
+   the feed-throughs with 0.46 ns delay cells because the flow's timer
+   charged the reference register's clock spread on a port-to-port hold.
+   Each of the 133 bits is now a held chain along band 1 (``buf_8`` at the
+   west edge, ``buf_16`` in the middle, ``buf_4`` at the east edge).
+3. Sign-off's extraction read 1.3 to 1.8 times the global-route estimate's
+   load and 0.34 to 0.64 ns less setup slack. Repair now aims at 0.4 ns
+   setup margin and keeps 30% under the load and slew limits, and a last
+   design repair follows the timing repair on the global routes.
+4. Twenty-seven inputs of the power macro are driven from band 2 across two
+   macros; each gets a buffer beside its pin.
+5. Repair now lifts the functional hold exception on ``rst_n``, so its
+   removal at the synchronizer is repaired in shift (+0.422 ns).
+6. The first whole run found one DRC marker (NW.b1, a fill cell at the
+   west corner of sum bank 1). Fill is kept off that row end.
+
+The table gives sign-off's figures before and after (slow unless marked).
+
+===============================  ==========  ==========
+figure                           before      after
+===============================  ==========  ==========
+setup WNS                        -0.698      +0.115
+feed-through setup               -0.072      +0.183
+hold WNS (fast)                  +0.023      +0.090
+slew / capacitance pins over     3 / 5       0 / 0
+===============================  ==========  ==========
+
+The whole sign-off run on the final layout (``signoff run
+signoff/bdu_slice.toml``, main DRC rules as at a release) then passed
+every check that it judges except three, whose lines are:
+
+.. code-block:: text
+
+   OPEN  structure  5 of 6: constant_output bc_out_valid[3] not listed under [[allow]]
+   OPEN  mutants    1 of 2: 83.333 % (at least 85), 25 of 30 caught
+   OPEN  record     0 of 1: runs/signoff.csv has no row for bdu_slice
+
+Its main figures: setup +0.115 ns, hold +0.090 ns, clock skew 0.208 ns,
+clock latency 1.62 ns, 44,261 placed cells at 79.2% of the core, no
+router violation, power 62.9 mW on the workload, static IR drop 0.044%
+fed over the TopMetal1 supply pins, coverage 100% of lines and 99.1% of
+branches. The tied top bit of the valid vector is now listed with its
+reason. The mutant survivors are listed in ``signoff/pending``.
+
+Not run: the kit's extra DRC rules and density rules. The worst register
+path (``u_ctrl.stage_keep[5]`` through the lane products) keeps 0.115 ns
+and moves by about 0.25 ns from one placement to the next.
