@@ -2,9 +2,9 @@
 .. slice_signoff.rst : slice timing closure and whole sign-off runs
 .. ======================================================================
 
-=====================================
+======================================
 Run record: slice closure and sign-off
-=====================================
+======================================
 
 The slice's first routed layout after the feed-through constraint was
 corrected missed sign-off setup by 0.698 ns at slow (``u_detect.update``
