@@ -352,10 +352,11 @@ unit:
 	  echo "unit: $$top passed"; \
 	done
 
-# Sign-off bench at both levels; each run has its own folder
+# Sign-off bench and coverage at both levels (coverage from RTL freeze on);
+# each run has its own folder
 bench:
-	$(SIGNOFF) run signoff/bdu.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_bench
-	$(SIGNOFF) run signoff/bdu_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_slice_bench
+	$(SIGNOFF) run signoff/bdu.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_bench
+	$(SIGNOFF) run signoff/bdu_slice.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_slice_bench
 
 mutants:
 	$(SIGNOFF) run signoff/bdu.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_mutants

@@ -613,23 +613,26 @@ module slice_detect
   // Checks
   // ====================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
-      // One access to the state macro per cycle
-      assert (!(slot_read && slot_write) && !(walk_read && (slot_read || slot_write)));
+  // Every check skips the first edge after its reset input rises, and an
+  // edge before any reset, at which a gate-level clock can glitch from a
+  // random start while the registers still hold random values.
 
-      // A beam comes back only after its previous slot has written the
-      // state (once per sample), except in the first slot of a ping,
-      // which reads nothing
-      assert (!(est_valid && diff_valid && est_beam == hold_beam) || est_sample == '0);
+  // One access to the state macro per cycle
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!(slot_read && slot_write) && !(walk_read && (slot_read || slot_write))));
 
-      // The update units of a slot run in lockstep
-      assert (fraction_done == gain_done);
+  // A beam comes back only after its previous slot has written the
+  // state (once per sample), except in the first slot of a ping,
+  // which reads nothing
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!(est_valid && diff_valid && est_beam == hold_beam) || est_sample == '0));
 
-      // A record is only replaced after it was taken
-      assert (!(rec_valid && !rec_ready) || (!walk_drop && !walk_pending));
-    end
-  end
+  // The update units of a slot run in lockstep
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (fraction_done == gain_done));
+
+  // A record is only replaced after it was taken
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!(rec_valid && !rec_ready) || (!walk_drop && !walk_pending)));
 
 endmodule

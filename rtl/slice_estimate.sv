@@ -419,12 +419,12 @@ module slice_estimate
   // Checks
   // ====================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
-      // The three units of the root step run in lockstep
-      assert (root_done == root_ps_done && root_done == interpolation_done);
-    end
-  end
+  // Every check skips the first edge after its reset input rises, and an
+  // edge before any reset, at which a gate-level clock can glitch from a
+  // random start while the registers still hold random values.
+
+  // The three units of the root step run in lockstep
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (root_done == root_ps_done && root_done == interpolation_done));
 
 endmodule

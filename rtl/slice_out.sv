@@ -246,12 +246,12 @@ module slice_out
   // Checks
   // ====================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
-      // Skid buffer never overfilled
-      assert (!east_push || east_count < 2'd2);
-    end
-  end
+  // Every check skips the first edge after its reset input rises, and an
+  // edge before any reset, at which a gate-level clock can glitch from a
+  // random start while the registers still hold random values.
+
+  // Skid buffer never overfilled
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!east_push || east_count < 2'd2));
 
 endmodule

@@ -277,12 +277,12 @@ module slice_vector
   // Checks
   // ====================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
-      // Positions arrive in consecutive cycles; the slot register relies on it
-      assert (!(lag_valid && lag_pos != '0) || (stage_valid[0] && stage_pos[0] == lag_pos - 1'b1));
-    end
-  end
+  // Every check skips the first edge after its reset input rises, and an
+  // edge before any reset, at which a gate-level clock can glitch from a
+  // random start while the registers still hold random values.
+
+  // Positions arrive in consecutive cycles; the slot register relies on it
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!(lag_valid && lag_pos != '0) || (stage_valid[0] && stage_pos[0] == lag_pos - 1'b1)));
 
 endmodule
