@@ -49,10 +49,10 @@ lib  = { slow = "build/bdu_slice/views/bdu_slice_slow.lib", typical = "build/bdu
 # Scan, added by the layout flow
 # ----------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; the hub's chains end on slice 0's scan inputs, which only scan mode reads"
 
 # ----------------------------------------------------------------------
 # Structure
