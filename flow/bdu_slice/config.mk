@@ -66,7 +66,8 @@ export SLICE_CASE_PORTS              = scan_en test_mode
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS                   = 8
-export SCAN_SYNC_FIRST_STAGES        = *.chain[0]* *.stage1*
+# Brackets are escaped, since the patterns are Tcl globs.
+export SCAN_SYNC_FIRST_STAGES        = *.chain\[0\]* *.stage1*
 
 export PLACE_DENSITY                 = 0.68
 export GPL_TIMING_DRIVEN             = 1

@@ -126,3 +126,18 @@ foreach entry $stack {
     odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $pin_halo}] [$box xMax] [$box yMin]
   }
 }
+
+# ----------------------------------------------------------------------
+# Edge halos
+# ----------------------------------------------------------------------
+# A hard blockage over each macro and its edge halo keeps every cell, fill
+# included, off the macro's sides (a fill cell at a corner broke NW.b1).
+set edge_halo [expr {round($::env(SLICE_EDGE_HALO) * $dbu)}]
+foreach entry $stack {
+  if {[lindex $entry 0] ne "macro"} continue
+  set inst [find_macro $block [lindex $entry 1] [lindex $entry 2]]
+  set box  [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$core xMin], [$box xMin] - $edge_halo)}] [expr {max([$core yMin], [$box yMin] - $edge_halo)}] \
+    [expr {min([$core xMax], [$box xMax] + $edge_halo)}] [expr {min([$core yMax], [$box yMax] + $edge_halo)}]
+}

@@ -68,8 +68,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set start $stop
 }
 
-# A chain never ends on the first stage of a synchronizer: such a flop
-# changes place with the nearest earlier flop that is not one.
+# A synchronizer's first stage may feed its next stage and nothing else,
+# so each first stage is taken out of its place and put just ahead of its
+# second stage, whose scan input it then drives.
 proc is_sync_first {inst} {
   foreach pattern $::env(SCAN_SYNC_FIRST_STAGES) {
     if {[string match $pattern [$inst getName]]} { return 1 }
@@ -77,19 +78,35 @@ proc is_sync_first {inst} {
   return 0
 }
 
-set ordered {}
+set firsts {}
+set kept   {}
 foreach members $chains {
-  set last [expr {[llength $members] - 1}]
-  if {[is_sync_first [lindex $members $last 2]]} {
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-      if {![is_sync_first [lindex $members $index 2]]} break
+  set remaining {}
+  foreach item $members {
+    if {[is_sync_first [lindex $item 2]]} {
+      lappend firsts [lindex $item 2]
+    } else {
+      lappend remaining [lindex $item 2]
     }
-    if {$index < 0} { utl::error FLW 133 "a chain holds synchronizer first stages only" }
-    set moved   [lindex $members $last]
-    set members [lreplace $members $last $last [lindex $members $index]]
-    set members [lreplace $members $index $index $moved]
   }
-  lappend ordered [lmap item $members { lindex $item 2 }]
+  lappend kept $remaining
+}
+
+set ordered $kept
+foreach first $firsts {
+  set second_name [string map {chain\[0\] chain\[1\] stage1 stage2} [$first getName]]
+  set placed 0
+  for {set chain 0} {$chain < [llength $ordered] && !$placed} {incr chain} {
+    set members [lindex $ordered $chain]
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      if {[[lindex $members $index] getName] eq $second_name} {
+        lset ordered $chain [linsert $members $index $first]
+        set placed 1
+        break
+      }
+    }
+  }
+  if {!$placed} { utl::error FLW 133 "no second stage $second_name for [$first getName]" }
 }
 
 # ----------------------------------------------------------------------
