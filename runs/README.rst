@@ -24,6 +24,9 @@ top place, own views   bdu        placement       +0.006     0         -0.566   
 slice route            bdu_slice  GDS             -1.396     -174.8    +0.040 (fast)   754 tracks  0      1,251,535             slice_route.rst
 slice route, new SDC   bdu_slice  GDS             -0.382     -1.275    +0.009 (fast)   \-          0      \-                    slice_route.rst
 top route              bdu        GDS             +0.142     0         +0.074 (fast)   0           0      102,597 (std cells)   top_route.rst
+slice closure          bdu_slice  sign-off        +0.115     0         +0.090 (fast)   502 tracks  0      667,331 (cells)       slice_signoff.rst
+top sign-off           bdu        sign-off        +0.136     0         +0.048 (fast)   0           0      \-                    top_signoff.rst
+slice edge halos       bdu_slice  GDS, slack      -0.179     -0.692    +0.076 (fast)   \-          0      \-                    slice_signoff.rst
 =====================  =========  ==============  =========  ========  ==============  ==========  =====  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -32,7 +35,11 @@ slice's placed LEF abstract and a stand-in timing view, so their paths
 into and out of the slices are estimates.
 
 The slice's first routed run failed only its port-to-port paths, on a
-constraint that was then corrected (``slice_route.rst``). The top's run
+constraint that was then corrected (``slice_route.rst``). The sign-off rows
+are the sign-off command's own figures on extracted parasitics; the other
+rows are the flow's. The last slice row is the layout of the last commit,
+after the macros' edge halos moved its placement (sign-off slack and
+electrical checks only). The top's run
 with placed slice views is the first row of ``top_place.rst``; the second
 used the slice's own views.
 

@@ -66,3 +66,12 @@ reason. The mutant survivors are listed in ``signoff/pending``.
 Not run: the kit's extra DRC rules and density rules. The worst register
 path (``u_ctrl.stage_keep[5]`` through the lane products) keeps 0.115 ns
 and moves by about 0.25 ns from one placement to the next.
+
+After that run the project's floorplan check found no keep-out on the
+SRAMs' west edges and chain 0 leaving the reset synchronizer's first stage
+for another register. The macros now carry hard 2 um edge halos and the
+stitch keeps each synchronizer's stages together; the check passes. The
+new placement reads -0.179 ns at slow on six endpoints
+(``u_window.read_q[50]`` to ``u_power.square_p[29]``) and one pin at
+304.7 fF against 300 fF in sign-off's slack and electrical checks (flow:
++0.065 ns). A whole run was not made on this layout; both items are open.
