@@ -65,7 +65,7 @@ quantity            value                                   rule
 ==================  ======================================  ==============================
 core height         1122.66 um (297 rows)                   5 channel rows + slice height
 hub width           630.24 um                               section 3
-slice pitch         1459.20 um (20 x 72.96 um)              strap pitch, gap at most 20 um
+slice pitch         1459.20 um (40 x 36.48 um)              strap pitch, gap at most 20 um
 slice gap           9.12 um                                 pitch less slice width
 east strip          4.80 + 15.36 um                         keep-out, then tie cells
 core                (3.84, 3.78) to (6481.92, 1126.44) um
@@ -254,7 +254,7 @@ layer            width      pitch       use
 Metal1           0.44 um    row         rails of the standard-cell rows
 Metal5           2.0 um     18.9 um     over the calibration table, crossing its Metal4
                                         supply stripes
-TopMetal1        2.2 um     72.96 um    core straps on the slices' lines, VSS first
+TopMetal1        2.2 um     36.48 um    core straps on the slices' lines, VSS first
 TopMetal1        2.2 um     24.32 um    over the turned detection buffer
 TopMetal2        none                   kept for the chip
 ===============  =========  ==========  =================================================
