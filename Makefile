@@ -400,7 +400,8 @@ check-stage-bad: $(SLICE_PLACED)
 	mkdir -p $(BUILD)/checks
 	env BAD_SOURCE=$(SLICE_PLACED) BAD_OUT=$(BUILD)/checks/overlap.odb \
 	  $(call pnr_run,tests/cases/stage/overlap.tcl,$(BUILD)/checks/overlap.log)
-	! { $(call stage_check,bdu_slice,$(BUILD)/checks/overlap.odb,$(SLICE_SDC),$(SLICE_CHECK_LIBS),placed,$(BUILD)/checks/overlap.txt,none); }
+	( $(call stage_check,bdu_slice,$(BUILD)/checks/overlap.odb,$(SLICE_SDC),$(SLICE_CHECK_LIBS),placed,$(BUILD)/checks/overlap.txt,none) ) \
+	  && { echo "check-stage-bad: the overlapping SRAMs were not refused"; exit 1; } || true
 	grep -q "MISS macros" $(BUILD)/checks/overlap.txt
 
 checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-latency-bad \
