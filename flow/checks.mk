@@ -225,8 +225,10 @@ flat-timing-bad:
 # ======================================================================
 # All own checks that run before sign-off
 # ======================================================================
+# Flat timing needs the extracted parasitics of a whole sign-off run of
+# each level, so it runs apart from these (make flat-timing).
 checks-own: scan-flush-bad four-state-bad flat-timing-bad \
-            scan-flush-slice scan-flush-top four-state-slice four-state-top flat-timing-placed
+            scan-flush-slice scan-flush-top four-state-slice four-state-top
 
 clean-checks-own:
 	rm -rf $(CHECKS_DIR)
