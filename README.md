@@ -107,5 +107,7 @@ which runs the model's checks, the unit tests, the bench at both levels and
 its mutants, takes both levels to GDS, runs the early sign-off checks, the
 project's checks, the equivalence of both last netlists and the own
 simulations of the final netlists. `make handoff` collects the hand-off
-views and pin orders; `signoff run signoff/NAME.toml` is the whole sign-off
-of a level.
+views and pin orders, `signoff run signoff/NAME.toml` is the whole sign-off
+of a level, and `make flat-timing` reads both levels' netlists and
+extracted parasitics from those runs. A clean CI run took about 25 minutes
+on 15 cores.
