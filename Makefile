@@ -188,12 +188,13 @@ SLICE_TIMING_TCL  := $(addprefix $(SLICE_HOOKS)/,timing.tcl clock_lead.tcl)
 # These stages run at a fixed thread count, so that their results repeat.
 $(SLICE_CTS) $(SLICE_GRT) $(SLICE_ROUTED) $(SLICE_FINAL): private PNR_THREADS := 6
 
-# slice_timing: stage name, database, parasitics (placement, global_routing or a SPEF file).
+# slice_timing: stage name, database, parasitics (placement, global_routing or a SPEF file,
+# in whose name %c stands for the corner).
 # One session for each mode and corner, as at sign-off.
 define slice_timing
 	$(foreach mode,$(SLICE_MODES),$(foreach corner,slow fast, \
 	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=constraints/bdu_slice_$(mode).sdc \
-	      REPORT_CORNER=$(corner) REPORT_LIBS="$(SLICE_LIBS_$(corner))" REPORT_PARASITICS=$(3) \
+	      REPORT_CORNER=$(corner) REPORT_LIBS="$(SLICE_LIBS_$(corner))" REPORT_PARASITICS=$(subst %c,$(corner),$(3)) \
 	      REPORT_OUT=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_CLOCK_TCL=$(SLICE_HOOKS)/clock_lead.tcl \
 	      $(call pnr_run,$(SLICE_HOOKS)/timing.tcl,$(SLICE_DIR)/logs/timing_$(1)_$(mode)_$(corner).log);))
 	{ printf '%-6s %-6s %-6s' stage mode corner; \
@@ -271,23 +272,75 @@ $(SLICE_ROUTED): $(SLICE_STAMPS)/route.sha
 .PHONY: route-slice
 route-slice: $(SLICE_ROUTED)
 
-$(SLICE_STAMPS)/final.sha: FORCE | $(SLICE_ROUTED)
-	$(call stamp,$(SLICE_ROUTED) $(SLICE_DIR)/bdu_slice_routed.sdc $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) \
-	  $(SLICE_HOOKS)/picture.tcl $(SLICE_TIMING_TCL), \
-	  $(PNR_VERSION) $(FLOW_HOME))
+# ----------------------------------------------------------------------
+# Extraction and routed ECO
+# ----------------------------------------------------------------------
+include $(SLICE_HOOKS)/eco.mk
 
-# The final report extracts the routed wires with the flow's rules for the
-# kit; both corners are timed on that extraction.
+SLICE_ECO         := $(SLICE_DIR)/bdu_slice_eco.odb
+SLICE_ECO_DIR     := $(SLICE_DIR)/eco
+OPENROAD_VERSION  := $(shell $(OPENROAD) -version 2>&1 | head -1)
+
+$(SLICE_ECO): private PNR_THREADS := 6
+SLICE_RC_INPUTS   := $(SLICE_HOOKS)/eco.mk $(SLICE_HOOKS)/extract.tcl $(SLICE_HOOKS)/def.tcl
+
+# slice_extract: DEF, prefix. Writes PREFIX.spef at nominal capacitance and
+# PREFIX_slow.spef and PREFIX_fast.spef with the corners' unit of capacitance.
+define slice_extract
+	env EXTRACT_LEFS="$(SLICE_VIEWS)" EXTRACT_DEF=$(1) EXTRACT_RULES=$(SLICE_RC_RULES) EXTRACT_SPEF=$(2).spef \
+	  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit $(SLICE_HOOKS)/extract.tcl > $(2)_extract.log 2>&1 \
+	  || { tail -20 $(2)_extract.log; exit 1; }
+	grep -q '^\*C_UNIT 1 PF$$' $(2).spef || { echo "$(2).spef: no capacitance unit of 1 PF"; exit 1; }
+	$(foreach corner,slow fast,sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SLICE_CAP_SCALE_$(corner)) PF/' $(2).spef > $(2)_$(corner).spef;)
+endef
+
+$(SLICE_STAMPS)/eco.sha: FORCE | $(SLICE_ROUTED)
+	$(call stamp,$(SLICE_ROUTED) $(SLICE_SDC) $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) $(SLICE_RC_INPUTS) \
+	  $(addprefix $(SLICE_HOOKS)/,eco.tcl fill_corners.tcl routing.tcl) $(SLICE_TIMING_TCL) $(MEMLIST_MK), \
+	  $(PNR_VERSION) $(OPENROAD_VERSION) $(FLOW_HOME))
+
+# The ECO repairs setup, hold and limits on the extraction of the routed
+# slice, routes the changed nets and is timed on a new extraction.
+$(SLICE_ECO): $(SLICE_STAMPS)/eco.sha
+	rm -rf $(SLICE_ECO_DIR) && mkdir -p $(SLICE_ECO_DIR)
+	env DEF_ODB=$(SLICE_ROUTED) DEF_OUT=$(SLICE_ECO_DIR)/routed.def \
+	  $(call pnr_run,$(SLICE_HOOKS)/def.tcl,$(SLICE_ECO_DIR)/def.log)
+	$(call slice_extract,$(SLICE_ECO_DIR)/routed.def,$(SLICE_ECO_DIR)/routed)
+	env ECO_IN=$(SLICE_ROUTED) ECO_OUT=$(SLICE_ECO_DIR)/eco.odb ECO_SDC=$(SLICE_SDC) \
+	    ECO_SPEF_SLOW=$(SLICE_ECO_DIR)/routed_slow.spef ECO_SPEF_FAST=$(SLICE_ECO_DIR)/routed_fast.spef \
+	    ECO_LIBS_SLOW="$(SLICE_LIBS_slow)" ECO_LIBS_FAST="$(SLICE_LIBS_fast)" \
+	    ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+	    CAP_MARGIN=$(SLICE_ECO_CAP_MARGIN) SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
+	    FASTROUTE_TCL=$(SLICE_HOOKS)/routing.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    FILL_CELLS="$(SLICE_FILL_CELLS)" OR_SEED=$(SLICE_SEED) SLICE_EDGE_HALO=$(SLICE_EDGE_HALO) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_run,$(SLICE_HOOKS)/eco.tcl,$(SLICE_DIR)/logs/eco.log)
+	$(call route_clean,$(SLICE_DIR)/logs/eco.log,$(SLICE_REPORTS)/eco_clean.txt)
+	$(call slice_extract,$(SLICE_ECO_DIR)/eco.def,$(SLICE_ECO_DIR)/eco)
+	$(call slice_timing,eco,$(SLICE_ECO_DIR)/eco.odb,$(SLICE_ECO_DIR)/eco_%c.spef)
+	cp $(SLICE_ECO_DIR)/eco.odb $@
+
+.PHONY: eco-slice
+eco-slice: $(SLICE_ECO)
+
+$(SLICE_STAMPS)/final.sha: FORCE | $(SLICE_ECO)
+	$(call stamp,$(SLICE_ECO) $(SLICE_DIR)/bdu_slice_routed.sdc $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) \
+	  $(SLICE_RC_INPUTS) $(SLICE_HOOKS)/picture.tcl $(SLICE_TIMING_TCL), \
+	  $(PNR_VERSION) $(OPENROAD_VERSION) $(FLOW_HOME))
+
+# The final layout is extracted as for the ECO; each corner is timed on
+# its own scaling of that extraction.
 $(SLICE_FINAL): $(SLICE_STAMPS)/final.sha
 	mkdir -p $(SLICE_FINAL_DIR)
-	cp $(SLICE_ROUTED) $(SLICE_RESULTS)/5_route.odb
+	cp $(SLICE_ECO) $(SLICE_RESULTS)/5_route.odb
 	cp $(SLICE_DIR)/bdu_slice_routed.sdc $(SLICE_RESULTS)/5_route.sdc
 	$(SLICE_LATE_FLOW) do-finish do-gds > $(SLICE_DIR)/logs/final.log 2>&1 \
 	  || { tail -30 $(SLICE_DIR)/logs/final.log; exit 1; }
-	$(foreach kind,def gds v spef sdc,cp $(SLICE_RESULTS)/6_final.$(kind) $(SLICE_FINAL_DIR)/bdu_slice.$(kind);)
+	$(foreach kind,def gds v sdc,cp $(SLICE_RESULTS)/6_final.$(kind) $(SLICE_FINAL_DIR)/bdu_slice.$(kind);)
 	$(PYTHON) scripts/check_withdrawn.py $(SLICE_FINAL_DIR)/bdu_slice.v $(SLICE_FINAL_DIR)/bdu_slice.def
+	$(call slice_extract,$(SLICE_FINAL_DIR)/bdu_slice.def,$(SLICE_FINAL_DIR)/bdu_slice)
 	cp $(SLICE_RESULTS)/6_final.odb $@
-	$(call slice_timing,final,$@,$(SLICE_FINAL_DIR)/bdu_slice.spef)
+	$(call slice_timing,final,$@,$(SLICE_FINAL_DIR)/bdu_slice_%c.spef)
 	env PICTURE_LEFS="$(SLICE_VIEWS)" PICTURE_DEF=$(SLICE_FINAL_DIR)/bdu_slice.def PICTURE_PNG=$(SLICE_FINAL_PNG) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(SLICE_HOOKS)/picture.tcl \
 	  > $(SLICE_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/picture_final.log; exit 1; }

@@ -37,7 +37,7 @@ SLICE_VIEW_LIBS_fast = $(STD_LIB_FAST) $(MEM_LIB_FAST)
 # Views
 # ----------------------------------------------------------------------
 $(SLICE_VIEW_DIR)/inputs.sha: FORCE | $(SLICE_VIEW_SOURCE) $(MEMLIST_MK)
-	$(call stamp,$(SLICE_VIEW_SOURCE) $(wildcard $(basename $(SLICE_VIEW_SOURCE)).spef) $(SLICE_VIEW_SDC) \
+	$(call stamp,$(SLICE_VIEW_SOURCE) $(wildcard $(basename $(SLICE_VIEW_SOURCE))*.spef) $(SLICE_VIEW_SDC) \
 	  $(SLICE_VIEW_HOOKS)/views.tcl $(MEMLIST_MK), \
 	  $(SLICE_VIEW_SOURCE) $(PNR_VERSION) $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_LIBS_$(corner))))
 
@@ -45,7 +45,7 @@ $(SLICE_VIEW_DIR)/inputs.sha: FORCE | $(SLICE_VIEW_SOURCE) $(MEMLIST_MK)
 define slice_view
 	mkdir -p $(SLICE_VIEW_DIR)/logs
 	env VIEW_KIND=$(1) VIEW_ODB=$(SLICE_VIEW_SOURCE) VIEW_SDC=$(SLICE_VIEW_SDC) VIEW_LIBS="$(SLICE_VIEW_LIBS_$(2))" \
-	    VIEW_NAME=bdu_slice_$(2) VIEW_OUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEW_NAME=bdu_slice_$(2) VIEW_CORNER=$(2) VIEW_OUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_run,$(SLICE_VIEW_HOOKS)/views.tcl,$(SLICE_VIEW_DIR)/logs/$(notdir $(3)).log)
 	@test -s $(3)
 endef

@@ -61,8 +61,10 @@ if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 # ----------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------
-# The flow's own extraction is used where it lies beside the database.
-set spef [file rootname $::env(VIEW_ODB)].spef
+# The extraction beside the database is used, scaled for the corner where
+# the final stage wrote such a file.
+set spef [file rootname $::env(VIEW_ODB)]_$::env(VIEW_CORNER).spef
+if {![file exists $spef]} { set spef [file rootname $::env(VIEW_ODB)].spef }
 if {[$block designIsRouted] && [file exists $spef]} {
   read_spef $spef
   set parasitics [file tail $spef]

@@ -1,0 +1,57 @@
+# ======================================================================
+# eco.tcl : timing and limit repair on the routed slice
+# ======================================================================
+
+# Settings come from the environment: ECO_IN, ECO_OUT, ECO_SDC, ECO_SPEF_SLOW,
+# ECO_SPEF_FAST,
+# ECO_LIBS_SLOW, ECO_LIBS_FAST, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN,
+# CAP_MARGIN, SLEW_MARGIN, FASTROUTE_TCL, FILL_CELLS, OR_SEED, PLATFORM_DIR.
+
+# ----------------------------------------------------------------------
+# Design and extracted wires
+# ----------------------------------------------------------------------
+define_corners slow fast
+foreach lib $::env(ECO_LIBS_SLOW) { read_liberty -corner slow $lib }
+foreach lib $::env(ECO_LIBS_FAST) { read_liberty -corner fast $lib }
+read_db $::env(ECO_IN)
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+
+# Nets that the repair adds or changes are estimated; the rest keep the
+# extraction of the routed layout.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_capacitance -max_slew -violators
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# ----------------------------------------------------------------------
+# Route and fill
+# ----------------------------------------------------------------------
+detailed_route -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 \
+  -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt
+
+source [file join [file dirname [info script]] fill_corners.tcl]
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file [file rootname $::env(ECO_OUT)]_antennas.log
+
+write_db $::env(ECO_OUT)
+write_def [file rootname $::env(ECO_OUT)].def
