@@ -284,15 +284,17 @@ OPENROAD_VERSION  := $(shell $(OPENROAD) -version 2>&1 | head -1)
 $(SLICE_ECO): private PNR_THREADS := 6
 SLICE_RC_INPUTS   := $(SLICE_HOOKS)/eco.mk $(SLICE_HOOKS)/extract.tcl $(SLICE_HOOKS)/def.tcl
 
-# slice_extract: DEF, prefix. Writes PREFIX.spef at nominal capacitance and
-# PREFIX_slow.spef and PREFIX_fast.spef with the corners' unit of capacitance.
-define slice_extract
-	env EXTRACT_LEFS="$(SLICE_VIEWS)" EXTRACT_DEF=$(1) EXTRACT_RULES=$(SLICE_RC_RULES) EXTRACT_SPEF=$(2).spef \
-	  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit $(SLICE_HOOKS)/extract.tcl > $(2)_extract.log 2>&1 \
-	  || { tail -20 $(2)_extract.log; exit 1; }
-	grep -q '^\*C_UNIT 1 PF$$' $(2).spef || { echo "$(2).spef: no capacitance unit of 1 PF"; exit 1; }
-	$(foreach corner,slow fast,sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SLICE_CAP_SCALE_$(corner)) PF/' $(2).spef > $(2)_$(corner).spef;)
+# rc_extract: LEFs, DEF, prefix. Writes PREFIX.spef at nominal capacitance
+# and PREFIX_slow.spef and PREFIX_fast.spef with the corners' unit of
+# capacitance.
+define rc_extract
+	env EXTRACT_LEFS="$(1)" EXTRACT_DEF=$(2) EXTRACT_RULES=$(SLICE_RC_RULES) EXTRACT_SPEF=$(3).spef \
+	  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit $(SLICE_HOOKS)/extract.tcl > $(3)_extract.log 2>&1 \
+	  || { tail -20 $(3)_extract.log; exit 1; }
+	grep -q '^\*C_UNIT 1 PF$$' $(3).spef || { echo "$(3).spef: no capacitance unit of 1 PF"; exit 1; }
+	$(foreach corner,slow fast,sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SLICE_CAP_SCALE_$(corner)) PF/' $(3).spef > $(3)_$(corner).spef;)
 endef
+slice_extract = $(call rc_extract,$(SLICE_VIEWS),$(1),$(2))
 
 $(SLICE_STAMPS)/eco.sha: FORCE | $(SLICE_ROUTED)
 	$(call stamp,$(SLICE_ROUTED) $(SLICE_SDC) $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) $(SLICE_RC_INPUTS) \

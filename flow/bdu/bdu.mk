@@ -160,7 +160,7 @@ top_route_check = { test -f $(1) || { echo "$(1): no router report"; false; }; }
 define top_timing
 	$(foreach mode,$(TOP_MODES),$(foreach corner,slow fast, \
 	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=constraints/bdu_$(mode).sdc \
-	      REPORT_CORNER=$(corner) REPORT_LIBS="$(TOP_LIBS_$(corner))" REPORT_PARASITICS=$(3) \
+	      REPORT_CORNER=$(corner) REPORT_LIBS="$(TOP_LIBS_$(corner))" REPORT_PARASITICS=$(subst %c,$(corner),$(3)) \
 	      REPORT_OUT=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TOP_LATENCY_TCL=$(TOP_HOOKS)/latency.tcl \
 	      $(call pnr_run,$(TOP_HOOKS)/timing.tcl,$(TOP_DIR)/logs/timing_$(1)_$(mode)_$(corner).log);))
 	{ printf '%-6s %-6s %-6s %10s %10s %10s %10s\n' stage mode corner setup_wns setup_tns hold_wns hold_tns; \
@@ -251,21 +251,22 @@ check-route-bad:
 
 $(TOP_STAMPS)/final.sha: FORCE | $(TOP_ROUTED)
 	$(call stamp,$(TOP_ROUTED) $(TOP_DIR)/bdu_routed.sdc $(TOP_LATE_CONFIG) $(TOP_SLICE_GDS) $(TOP_MEM_GDS) \
-	  $(addprefix $(TOP_HOOKS)/,latency.tcl timing.tcl picture.py), \
-	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_SLICE_GDS))
+	  $(addprefix $(TOP_HOOKS)/,latency.tcl timing.tcl picture.py) $(SLICE_RC_INPUTS), \
+	  $(PNR_VERSION) $(OPENROAD_VERSION) $(FLOW_HOME) $(TOP_SLICE_GDS))
 
-# The final report extracts the routed wires with the flow's rules for
-# the kit; both corners are timed on that extraction.
+# The final top is extracted in OpenRCX as the slice is, and each corner is
+# timed on its own scaling of that extraction.
 $(TOP_FINAL): $(TOP_STAMPS)/final.sha
 	mkdir -p $(TOP_FINAL_DIR)
 	cp $(TOP_ROUTED) $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_DIR)/bdu_routed.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_LATE_FLOW) do-finish do-gds > $(TOP_DIR)/logs/final.log 2>&1 \
 	  || { tail -30 $(TOP_DIR)/logs/final.log; exit 1; }
-	$(foreach kind,def gds v spef sdc,cp $(TOP_RESULTS)/6_final.$(kind) $(TOP_FINAL_DIR)/bdu.$(kind);)
+	$(foreach kind,def gds v sdc,cp $(TOP_RESULTS)/6_final.$(kind) $(TOP_FINAL_DIR)/bdu.$(kind);)
 	$(PYTHON) scripts/check_withdrawn.py $(TOP_FINAL_DIR)/bdu.v $(TOP_FINAL_DIR)/bdu.def
+	$(call rc_extract,$(TOP_VIEWS),$(TOP_FINAL_DIR)/bdu.def,$(TOP_FINAL_DIR)/bdu)
 	cp $(TOP_RESULTS)/6_final.odb $@
-	$(call top_timing,final,$@,$(TOP_FINAL_DIR)/bdu.spef)
+	$(call top_timing,final,$@,$(TOP_FINAL_DIR)/bdu_%c.spef)
 	env PICTURE_LEFS="$(TOP_VIEWS)" PICTURE_DEF=$(TOP_FINAL_DIR)/bdu.def PICTURE_PNG=$(TOP_FINAL_PNG) \
 	  $(PYTHON) $(TOP_HOOKS)/picture.py > $(TOP_DIR)/logs/picture_final.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/picture_final.log; exit 1; }
