@@ -131,17 +131,20 @@ FLAT_CORNERS  := slow fast
 FLAT_LIBS_slow = $(STD_LIB_SLOW) $(MEM_LIB_SLOW)
 FLAT_LIBS_fast = $(STD_LIB_FAST) $(MEM_LIB_FAST)
 
-# A whole sign-off run writes each level's netlist and extracted SPEF;
-# netlist and parasitics must come from the same run.
-FLAT_TOP_NETLIST    ?= $(BUILD)/signoff/bdu/layout/final.v
-FLAT_SLICE_NETLIST  ?= $(BUILD)/signoff/bdu_slice/layout/final.v
-FLAT_TOP_SPEF_DIR   ?= $(BUILD)/signoff/bdu/parasitics
-FLAT_SLICE_SPEF_DIR ?= $(BUILD)/signoff/bdu_slice/parasitics
+# Each level's final layout with the OpenRCX extraction of its final
+# stage, scaled for the corner (%c) as at sign-off. The netlists are
+# written from the final databases with the antenna diodes kept.
+FLAT_TOP_ODB        ?= $(BUILD)/bdu/final/bdu.odb
+FLAT_SLICE_ODB      ?= $(BUILD)/bdu_slice/final/bdu_slice.odb
+FLAT_TOP_NETLIST    ?= $(FLAT_DIR)/netlists/bdu.v
+FLAT_SLICE_NETLIST  ?= $(FLAT_DIR)/netlists/bdu_slice.v
+FLAT_TOP_SPEF       ?= $(BUILD)/bdu/final/bdu_%c.spef
+FLAT_SLICE_SPEF     ?= $(BUILD)/bdu_slice/final/bdu_slice_%c.spef
 FLAT_PENDING        ?= signoff/pending
 
 flat-timing flat-timing-placed flat-timing-bad: PNR_THREADS := 4
 
-# flat_timing: stage, top netlist, slice netlist, top SPEF folder, slice SPEF folder, output folder.
+# flat_timing: stage, top netlist, slice netlist, top SPEF, slice SPEF (%c for the corner), output folder.
 # Every mode and corner runs in a session of its own, and all four run
 # before the verdict.
 define flat_timing
@@ -149,7 +152,7 @@ define flat_timing
 	status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	( env FLAT_TOP_NETLIST=$(2) FLAT_SLICE_NETLIST=$(3) \
-	    FLAT_TOP_SPEF=$(4)/$(corner).spef FLAT_SLICE_SPEF=$(5)/$(corner).spef \
+	    FLAT_TOP_SPEF=$(subst %c,$(corner),$(4)) FLAT_SLICE_SPEF=$(subst %c,$(corner),$(5)) \
 	    FLAT_SDC=constraints/bdu_$(mode).sdc FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
 	    FLAT_LIBS="$(FLAT_LIBS_$(corner))" FLAT_STAGE=$(1) FLAT_PENDING=$(FLAT_PENDING) \
 	    FLAT_OUT=$(6)/$(mode)_$(corner).txt \
@@ -171,8 +174,16 @@ define flat_timing
 	exit $$status
 endef
 
+# flat_netlist: database, netlist
+define flat_netlist
+	mkdir -p $(dir $(2))
+	env NETLIST_ODB=$(1) NETLIST_OUT=$(2) $(call pnr_run,scripts/timing_netlist.tcl,$(2).log)
+endef
+
 flat-timing: | $(MEMLIST_MK)
-	$(call flat_timing,final,$(FLAT_TOP_NETLIST),$(FLAT_SLICE_NETLIST),$(FLAT_TOP_SPEF_DIR),$(FLAT_SLICE_SPEF_DIR),$(FLAT_DIR)/final)
+	$(call flat_netlist,$(FLAT_TOP_ODB),$(FLAT_TOP_NETLIST))
+	$(call flat_netlist,$(FLAT_SLICE_ODB),$(FLAT_SLICE_NETLIST))
+	$(call flat_timing,final,$(FLAT_TOP_NETLIST),$(FLAT_SLICE_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),$(FLAT_DIR)/final)
 
 # Until sign-off writes SPEF, each level's placed database gives SPEF
 # estimated from placement. The estimate has one set of wire RC, so the
@@ -192,7 +203,7 @@ flat-timing-placed: | $(MEMLIST_MK)
 	rm -rf $(FLAT_PLACED_DIR)/spef
 	$(call flat_estimate,bdu_slice,$(BUILD)/bdu_slice/bdu_slice_placed.odb,$(STD_LIB_SLOW) $(MEM_LIB_SLOW))
 	$(call flat_estimate,bdu,$(BUILD)/bdu/bdu_placed.odb,$(STD_LIB_SLOW) $(MEM_LIB_SLOW) $(BUILD)/bdu_slice/views/bdu_slice_slow.lib)
-	$(call flat_timing,placed,$(BUILD)/bdu/bdu_placed.v,$(BUILD)/bdu_slice/bdu_slice_placed.v,$(FLAT_PLACED_DIR)/spef/bdu,$(FLAT_PLACED_DIR)/spef/bdu_slice,$(FLAT_PLACED_DIR)/timing)
+	$(call flat_timing,placed,$(BUILD)/bdu/bdu_placed.v,$(BUILD)/bdu_slice/bdu_slice_placed.v,$(FLAT_PLACED_DIR)/spef/bdu/%c.spef,$(FLAT_PLACED_DIR)/spef/bdu_slice/%c.spef,$(FLAT_PLACED_DIR)/timing)
 
 # Reduced cases of two slices: the complete one must pass, and a slice
 # SPEF without the instance middle, a missing SPEF and a missed period

@@ -117,9 +117,14 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
 set unloaded 0
 set constant 0
 set unannotated {}
+set partial_names {}
+set section none
 foreach line [split $annotation \n] {
   set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
+  if {[string match "Found * partially unannotated drivers*" $name]} { set section partial; continue }
+  if {[string match "Found * unannotated drivers*" $name]} { set section whole; continue }
+  if {$name eq ""} continue
+  if {$section eq "partial"} { lappend partial_names $name; continue }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} { set pin [get_ports -quiet $name] }
   if {$pin eq ""} {
@@ -151,9 +156,13 @@ note unloaded    "$unloaded drivers without loads, not judged"
 if {!$final} {
   note tie_nets  "$constant tie-cell nets, not estimated from placement, not judged"
 }
+if {[llength $partial_names] != $partial} {
+  note annotation "$partial drivers annotated in part counted, [llength $partial_names] listed"
+  finish 2 "NOT RUN (annotation report not read)"
+}
 if {$partial} {
-  note partial "$partial drivers annotated in part"
-  lappend unannotated {*}[lrepeat $partial partial]
+  note partial "$partial drivers annotated in part: [join [lrange $partial_names 0 9] " "]"
+  lappend unannotated {*}$partial_names
 }
 
 # ----------------------------------------------------------------------
