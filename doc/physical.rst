@@ -392,7 +392,21 @@ diodes of antenna repair                           12
 fill cells (``sg13g2_fill_1`` to ``_8``)           35,660
 =================================================  ======
 
-6.3 Feed-through chains
+6.3 Routed ECO
+--------------
+
+The routed slice is extracted in OpenRCX with the kit's pattern rules,
+and its wire capacitance is scaled by 1.12 at the slow corner and by 0.88
+at the fast one, as at sign-off. The router's own extraction read up to
+10% less load on long nets, and on the layout with edge halos that hid a
+setup miss of 0.18 ns. On that extraction an ECO stage repairs the
+capacitance and slew limits with a margin of 10%, setup with 0.1 ns in
+hand and hold with 0.03 ns, then routes the changed nets and refills the
+rows. The final stage, the slice's timing views and the flat timing check
+read the same per-corner extraction. The run is recorded in the run
+record of the slice ECO.
+
+6.4 Feed-through chains
 -----------------------
 
 Every broadcast and configuration bit that passes through the slice
@@ -443,7 +457,7 @@ at their loads. The final layout meets the feed-through's setup by
 0.183 ns at the slow corner and its hold by 0.197 ns at the fast corner
 at sign-off.
 
-6.4 Routing
+6.5 Routing
 -----------
 
 Signals are routed on Metal2 to TopMetal1, with Metal1 used only to
@@ -482,7 +496,7 @@ total      2,300,234
 The drop on the supplies, from the flow's own analysis with every
 TopMetal1 strap fed, is 0.40% on ``VDD`` and 0.34% on ``VSS``.
 
-6.5 Results by stage
+6.6 Results by stage
 --------------------
 
 The following table gives the timing of each stage in the functional
@@ -517,7 +531,7 @@ and wire. At sign-off the largest load against its limit is 299.6 fF of
 and the largest slew against its limit is 0.30 ns of 0.595 ns at an SRAM
 data input. Every fanout is at most 8 and every port has a buffer.
 
-6.6 Sign-off and open items
+6.7 Sign-off and open items
 ---------------------------
 
 The whole sign-off was run on the final layout. Every check passes on

@@ -27,6 +27,7 @@ top route              bdu        GDS             +0.142     0         +0.074 (f
 slice closure          bdu_slice  sign-off        +0.115     0         +0.090 (fast)   502 tracks  0      667,331 (cells)       slice_signoff.rst
 top sign-off           bdu        sign-off        +0.136     0         +0.048 (fast)   0           0      \-                    top_signoff.rst
 slice edge halos       bdu_slice  GDS, slack      -0.179     -0.692    +0.076 (fast)   \-          0      \-                    slice_signoff.rst
+slice ECO              bdu_slice  GDS, slack      +0.114     0         +0.089 (fast)   \-          0      \-                    slice_eco.rst
 =====================  =========  ==============  =========  ========  ==============  ==========  =====  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -38,8 +39,9 @@ The slice's first routed run failed only its port-to-port paths, on a
 constraint that was then corrected (``slice_route.rst``). The sign-off rows
 are the sign-off command's own figures on extracted parasitics; the other
 rows are the flow's. The last slice row is the layout of the last commit,
-after the macros' edge halos moved its placement (sign-off slack and
-electrical checks only). The top's run
+after the macros' edge halos moved its placement, and the next row the
+same layout after the routed ECO (sign-off slack and electrical checks
+only, both rows). The top's run
 with placed slice views is the first row of ``top_place.rst``; the second
 used the slice's own views.
 
