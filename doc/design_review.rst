@@ -84,10 +84,11 @@ R10  The end-of-ping walk could read beam 63 of    medium    The walk reads a be
 
 S1   With ``det_ready`` low while the buffer held  high      The hub drives a permit parity on the broadcast   Bench run stalls (``det_ready``
      ping A, pings B and C ended. After A                    bus. A slice starts the walk of its next ping     low for longer than a ping,
-     drained, a round-robin merge let slice 0                only when the permit equals its walk parity, and  several pings owed).
-     send C records while the hub still needed               the hub toggles the permit after the last record
-     128 B records queued behind them, so the                of a ping has left. Spirula-BDU specification,
-     result chain deadlocked or mixed pings.                 section 6.3.
+     drained, a round-robin merge let slice 0                only when the permit equals its walk parity, and  several pings owed, and case
+     send C records while the hub still needed               the hub toggles the permit after the last record  ``owed`` held low until pings B
+     128 B records queued behind them, so the                of a ping has left. Spirula-BDU specification,    and C have ended behind A, so
+     result chain deadlocked or mixed pings.                 section 6.3.                                      that at least one ping arrives
+                                                                                                               with every record dropped).
 
 S2   The coherence formula ignored the different   high      ``q = Q8(510 * mc, isqrt(Pp) * isqrt(Ps[lp]))``,  The model's checks (identical
      shifts of products (4) and powers (3).                  which is 255 times ``2|C|/sqrt(Pp Ps[l])``,       halves give 255 at ``(300, 0)``

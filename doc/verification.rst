@@ -55,6 +55,10 @@ case           stimulus                                                         
                with both marks
 ``gate``       crossings at both edges of the range gate in every slice,        config
                with gate ends whose low and high bits both decide
+``owed``       four short pings back to back, whose records differ from ping    stalls
+               to ping in every slice
+``burst``      256 pings of one pair each, which bring the count of owed        stalls
+               pings to its limit of 255
 =============  ===============================================================  ===========
 
 2 Top-level testbench
@@ -79,7 +83,10 @@ run             drives                                              checks
                                                                     every ping
 ``phases``      both start phases of ``bf_valid``, a 9-cycle gap    ``stall_cycles`` = 0, the slot phase assertions
 ``stalls``      ``det_ready`` low for longer than a ping, several   256 records per ping ending with ``det_last``,
-                pings owed                                          dropped flags, ping order
+                pings owed. Then cases ``owed`` and ``burst``,      dropped flags, ping order. In case ``owed`` at
+                each with ``det_ready`` low from its first pair     least one ping with every record dropped and
+                until all its pings have ended                      no dropped record in the last ping. In case
+                                                                    ``burst`` all 256 pings in order, none lost
 ``reset_core``  ``rst_n`` alone in every cycle of every handshake   no unrequested apply, configuration resend,
                 and in mid-ping, an access in the next cycle        pairs discarded until ``bf_first``, applied
                                                                     configuration equal to the readback
@@ -99,6 +106,10 @@ run             drives                                              checks
 ``registers``   every register, unmapped addresses, writes to       reset values, readback, ``apb_pslverr`` and
                 read-only registers                                 read data 0 on errors
 ==============  ==================================================  ==================================================
+
+The cases ``owed`` and ``burst`` of ``stalls`` also run alone as
+``+test=owed``. This is not a run of its own under the sign-off command,
+which accepts at most twelve runs.
 
 2.2 Workload figures
 --------------------

@@ -492,10 +492,46 @@ def case_monitor(out_dir):
     return result
 
 
+def case_owed(out_dir):
+    rng = np.random.default_rng(1111)
+    count = 16
+    pings = 4
+    config = bm.Config(bm.control_word(False, False, 0), bm.gate_word(0, count - 1), 32)
+
+    words = []
+    for ping in range(pings):
+        centers = [4 + (beam * 3 + ping * 5) % 9 for beam in range(bm.BEAMS)]
+        words += ping_words(beam_echoes(rng, count, centers))
+    result = write_case(out_dir, "owed", words, config)
+
+    # A record sent for the wrong ping must differ from the right one
+    payload = ~((0xFF << 24) | (0xFFFF << 8)) & ((1 << 64) - 1)
+    for first in range(pings):
+        for second in range(first + 1, pings):
+            for position in range(bm.SLICES):
+                beams = range(position, bm.BEAMS, bm.SLICES)
+                differ = sum((result.det[256 * first + b] ^ result.det[256 * second + b]) & payload != 0
+                             for b in beams)
+                require(differ >= 0.75 * len(beams),
+                        "owed: pings %d and %d share records in slice %d" % (first, second, position))
+    return result
+
+
+def case_burst(out_dir):
+    rng = np.random.default_rng(1212)
+    pings = 256
+    config = bm.Config(bm.control_word(False, False, 0), FULL_GATE, 0)
+    words = [bm.pack_pair(*rng.integers(-4000, 4000, 4), first=True, last=True) for _ in range(pings)]
+    result = write_case(out_dir, "burst", words, config, unspecified=list(range(pings)))
+
+    require(len(result.pings) == pings and result.errors == pings, "burst: one framing error a ping")
+    return result
+
+
 CASES = [("workload", case_workload), ("fullscale", case_fullscale), ("echo2", case_echo2),
          ("onset", case_onset), ("short", case_short), ("framing", case_framing),
          ("config", case_config), ("gate", case_gate), ("calib", case_calib),
-         ("monitor", case_monitor)]
+         ("monitor", case_monitor), ("owed", case_owed), ("burst", case_burst)]
 
 
 # ======================================================================

@@ -424,6 +424,7 @@ module bdu_tb;
   int          calib_write_edge [BEAMS];
   int          det_seen;
   int          det_dropped;
+  int          ping_dropped [MAX_PINGS];
   int          mon_next;
   int          mon_skipped;
   int          mon_seen;
@@ -437,6 +438,8 @@ module bdu_tb;
     det_seen      = 0;
     det_dropped   = 0;
     mon_next      = 0;
+    foreach (ping_dropped[ping])
+      ping_dropped[ping] = 0;
     mon_skipped   = 0;
     mon_seen      = 0;
     latency_max   = -1;
@@ -477,8 +480,10 @@ module bdu_tb;
 
     // Payload of a ping shorter than 16 samples is not specified
     if (ping_samples[ping] < MIN_PING_SAMPLES) begin
-      if (data[1] === 1'b1)
-        det_dropped = det_dropped + 1;
+      if (data[1] === 1'b1) begin
+        det_dropped        = det_dropped + 1;
+        ping_dropped[ping] = ping_dropped[ping] + 1;
+      end
       return;
     end
 
@@ -487,7 +492,8 @@ module bdu_tb;
         fail($sformatf("ping %0d beam %0d dropped while det_ready was high: %016h", ping, beam, data));
       else if (data !== dropped_record(beam, ping))
         fail($sformatf("dropped record with payload on ping %0d beam %0d: %016h", ping, beam, data));
-      det_dropped = det_dropped + 1;
+      det_dropped        = det_dropped + 1;
+      ping_dropped[ping] = ping_dropped[ping] + 1;
       return;
     end
 
@@ -1201,6 +1207,11 @@ module bdu_tb;
     if (det_dropped == 0)
       fail("the long det_ready stall dropped no detection record");
     sink_mode = SINK_READY;
+
+    if (case_choice.len() == 0) begin
+      play_owed_case("owed", 1);
+      play_burst_case("burst", 1);
+    end
   endtask
 
   // Core reset while the case runs; the case restarts afterwards
@@ -1628,6 +1639,112 @@ module bdu_tb;
     run_case(case_or("short"), 0);
   endtask
 
+  // det_ready low from the first pair of the case until all its pings have
+  // ended, then high to the end
+  task automatic hold_readout_case(output int low_cycles);
+    int low_from;
+    write_config(0, 1);
+    sink_mode       = SINK_READY;
+    drops_allowed   = 1;
+    sink_low_cycles = 32'h3FFF_FFFF;
+    low_from        = edge_count;
+    start_case(1);
+
+    wait_accepted(pair_total);
+    repeat (QUIET_CYCLES) @(negedge clk);
+    sink_low_cycles = 0;
+    low_cycles      = edge_count - low_from;
+
+    finish_case();
+    check_counters();
+  endtask
+
+  // More than one ping is owed when the readout resumes
+  task automatic play_owed_case(input string name, input bit reset_first);
+    bit    ok;
+    int    differ;
+    int    low_cycles;
+    int    whole;
+    string by_ping;
+    load_case(name, ok);
+    if (!ok)
+      return;
+    if (ping_total < 3)
+      fail($sformatf("case %s has %0d pings, and two owed behind a held readout need at least 3",
+                     case_name, ping_total));
+
+    // A record sent for the wrong ping must not match by chance
+    for (int first = 0; first < ping_total; first++) begin
+      for (int second = first + 1; second < ping_total; second++) begin
+        differ = 0;
+        for (int beam = 0; beam < BEAMS; beam++) begin
+          if ({det_expect[first * BEAMS + beam][63:32], det_expect[first * BEAMS + beam][7:0]} !==
+              {det_expect[second * BEAMS + beam][63:32], det_expect[second * BEAMS + beam][7:0]})
+            differ = differ + 1;
+        end
+        if (differ == 0)
+          fail($sformatf("case %s: pings %0d and %0d expect the same payload on every beam",
+                         case_name, first, second));
+      end
+    end
+
+    if (reset_first) begin
+      @(negedge clk);
+      #2;
+      core_reset();
+      wait_core_ready();
+    end
+    hold_readout_case(low_cycles);
+
+    whole   = 0;
+    by_ping = "";
+    for (int ping = 0; ping < ping_total; ping++) begin
+      by_ping = $sformatf("%s %0d", by_ping, ping_dropped[ping]);
+      if (ping_dropped[ping] == BEAMS)
+        whole = whole + 1;
+    end
+    $display("NOTE owed: det_ready low %0d cycles, %0d pings, %0d records dropped (by ping%s), %0d whole pings",
+             low_cycles, ping_total, det_dropped, by_ping, whole);
+    if (whole == 0)
+      fail("no ping arrived with every record dropped, though more than one ping was owed when det_ready rose");
+
+    // The last ping is owed alone and no later ping overwrites its states
+    if (ping_dropped[ping_total - 1] != 0)
+      fail($sformatf("last ping %0d arrived with %0d dropped records", ping_total - 1,
+                     ping_dropped[ping_total - 1]));
+  endtask
+
+  // Pings of one pair each while det_ready is low. Ping 0 is walked at once
+  // and the other 255 are owed, which brings the count to its limit.
+  task automatic play_burst_case(input string name, input bit reset_first);
+    bit ok;
+    int case_from;
+    int low_cycles;
+    load_case(name, ok);
+    if (!ok)
+      return;
+    if (ping_total != OWED_LIMIT + 1)
+      fail($sformatf("case %s has %0d pings, and the owed count reaches its limit of %0d at %0d",
+                     case_name, ping_total, OWED_LIMIT, OWED_LIMIT + 1));
+
+    if (reset_first) begin
+      @(negedge clk);
+      #2;
+      core_reset();
+      wait_core_ready();
+    end
+    case_from = edge_count;
+    hold_readout_case(low_cycles);
+    $display("NOTE owed: det_ready low %0d cycles, %0d pings of one pair, %0d records (%0d dropped) in %0d cycles",
+             low_cycles, ping_total, det_seen, det_dropped, edge_count - case_from);
+  endtask
+
+  task automatic test_owed();
+    play_owed_case(case_or("owed"), 0);
+    if (case_choice.len() == 0)
+      play_burst_case("burst", 1);
+  endtask
+
   // ====================================================================
   // Main
   // ====================================================================
@@ -1794,6 +1911,7 @@ module bdu_tb;
       "pings":      test_pings();
       "config":     test_config();
       "registers":  test_registers();
+      "owed":       test_owed();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -10,7 +10,7 @@ package bdu_tb_pkg;
   // Array sizes
   // ====================================================================
   localparam int MAX_PAIRS    = 1 << 19;
-  localparam int MAX_RECORDS  = 1 << 16;
+  localparam int MAX_RECORDS  = 1 << 17;
   localparam int MAX_MONITOR  = 1 << 18;
   localparam int MAX_PINGS    = MAX_RECORDS / BEAMS;
   localparam int CONFIG_WORDS = 3 + BEAMS;
@@ -47,6 +47,7 @@ package bdu_tb_pkg;
   localparam int HOLD_LAST        = 7;
   localparam int HOLD_BOTH        = 13;
   localparam int MIN_PING_SAMPLES = 16;
+  localparam int OWED_LIMIT       = 255;
   localparam int LATENCY_BOUND    = 18;
   localparam int CORE_RESET_CLKS  = 16;
   localparam int CORE_RESET_PCLKS = 4;
