@@ -464,7 +464,7 @@ checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad 
 
 # Continuous integration, the test command of the README
 ci: model-check unit bench mutants final-slice final-top early checks equiv-slice equiv-top \
-    checks-own probe
+    checks-own flat-timing probe
 
 # Own checks of the final netlists: scan flush, four-state reset, flat timing
 -include flow/checks.mk

@@ -180,7 +180,7 @@ define flat_netlist
 	env NETLIST_ODB=$(1) NETLIST_OUT=$(2) $(call pnr_run,scripts/timing_netlist.tcl,$(2).log)
 endef
 
-flat-timing: | $(MEMLIST_MK)
+flat-timing: | $(MEMLIST_MK) $(SLICE_FINAL) $(TOP_FINAL)
 	$(call flat_netlist,$(FLAT_TOP_ODB),$(FLAT_TOP_NETLIST))
 	$(call flat_netlist,$(FLAT_SLICE_ODB),$(FLAT_SLICE_NETLIST))
 	$(call flat_timing,final,$(FLAT_TOP_NETLIST),$(FLAT_SLICE_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF),$(FLAT_DIR)/final)
@@ -236,8 +236,6 @@ flat-timing-bad:
 # ======================================================================
 # All own checks that run before sign-off
 # ======================================================================
-# Flat timing needs the extracted parasitics of a whole sign-off run of
-# each level, so it runs apart from these (make flat-timing).
 checks-own: scan-flush-bad four-state-bad flat-timing-bad \
             scan-flush-slice scan-flush-top four-state-slice four-state-top
 
