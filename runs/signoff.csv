@@ -1,8 +1,19 @@
 name,figure,value
-bdu_slice,cell_area_um2,667331
+bdu_slice,bench_monitor_latency_p0_cycles,15
+bdu_slice,bench_pair_interval_cycles,2
+bdu_slice,bench_pair_latency_cycles,16
+bdu_slice,bench_pairs_accepted,32768
+bdu_slice,bench_stall_cycles,0
+bdu_slice,cell_area_um2,663363
 bdu_slice,core_area_um2,1.58537e+06
 bdu_slice,die_area_um2,1.60054e+06
-bdu_slice,hold_slack_ns,0.090133
+bdu_slice,excepted_endpoints,8
+bdu_slice,exceptions,6
+bdu_slice,hold_slack_ns,0.089088
+bdu_slice,max_delays_ns,4
 bdu_slice,period_ns,8
-bdu_slice,power_mw,62.8521
-bdu_slice,setup_slack_ns,0.11534
+bdu_slice,power_mw,62.9106
+bdu_slice,setup_slack_ns,0.114411
+bdu_slice,synth_cells,37525
+bdu_slice,timed_endpoints,28036
+bdu_slice,wire_length_um,2.26513e+06
