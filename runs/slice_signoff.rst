@@ -75,3 +75,34 @@ new placement reads -0.179 ns at slow on six endpoints
 (``u_window.read_q[50]`` to ``u_power.square_p[29]``) and one pin at
 304.7 fF against 300 fF in sign-off's slack and electrical checks (flow:
 +0.065 ns). A whole run was not made on this layout; both items are open.
+
+The routed ECO of the slice run record cleared both items. The whole
+sign-off run on the ECO layout (``signoff run signoff/bdu_slice.toml
+--record``) passed every check but the record, which failed only because
+its pending row had nothing left under it. The row was removed, and the
+whole run was made again without the record option (its result is in the
+run table of the README).
+
+==================================  ===================  =====================
+figure                              whole run, halos     whole run, ECO
+                                    (flow, slack only)
+==================================  ===================  =====================
+setup WNS, slow                     -0.179               +0.114
+hold WNS, fast                      +0.076               +0.089
+capacitance pins over               1                    0
+DRC markers, LVS faults             not run              0, 0
+mutants, all / control              83.3% / 95%          90% / 100%
+coverage, lines / branches          not run              100% / 99.03%
+power (workload, typical)           not run              62.9 mW
+static IR drop                      not run              0.050% (VSS)
+==================================  ===================  =====================
+
+The worst register path is ``u_ctrl.stage_keep[5]`` to
+``u_lanes.prod_ad[60]`` at +0.114 ns. The clock tree has 4,444 clock pins
+with 0.217 ns of skew, 1.62 ns of latency and 65 ps of slew at typical,
+43,607 cells are placed at 78.9% of the core, and the router's checker
+finds no violation. The gate-level simulation passed all 24 items and the
+equivalence check all 6. Not run: the kit's extra DRC rules and density
+rules. The three mutants that survive (a ping of 32,769 samples, the reset
+synchronizer's first stage, the position field of a record that is not
+found) are given in the run record of mutants and coverage.
