@@ -447,8 +447,8 @@ SLICE_CHECK_LIBS = $(STD_LIB_SLOW) $(MEM_LIB_SLOW)
 .PHONY: check-stage check-stage-bad
 check-stage: final-slice final-top
 	mkdir -p $(BUILD)/checks
-	$(call stage_check,bdu_slice,$(SLICE_DIR)/final/bdu_slice.odb,$(SLICE_SDC),$(SLICE_CHECK_LIBS),routed,$(BUILD)/checks/bdu_slice_final.txt,$(SLICE_DIR)/final/bdu_slice.spef)
-	$(call stage_check,bdu,$(BUILD)/bdu/final/bdu.odb,constraints/bdu_func.sdc,$(SLICE_CHECK_LIBS) $(BUILD)/bdu_slice/views/bdu_slice_slow.lib,routed,$(BUILD)/checks/bdu_final.txt,$(BUILD)/bdu/final/bdu.spef)
+	$(call stage_check,bdu_slice,$(SLICE_DIR)/final/bdu_slice.odb,$(SLICE_SDC),$(SLICE_CHECK_LIBS),routed,$(BUILD)/checks/bdu_slice_final.txt,$(SLICE_DIR)/final/bdu_slice_slow.spef)
+	$(call stage_check,bdu,$(BUILD)/bdu/final/bdu.odb,constraints/bdu_func.sdc,$(SLICE_CHECK_LIBS) $(BUILD)/bdu_slice/views/bdu_slice_slow.lib,routed,$(BUILD)/checks/bdu_final.txt,$(BUILD)/bdu/final/bdu_slow.spef)
 
 # The stage check must refuse a database with two overlapping SRAMs
 check-stage-bad: $(SLICE_PLACED)

@@ -15,7 +15,8 @@ HANDOFF_EDGES     := beamformer formatter west east
 
 # Files of a level's folder; the top's folder also holds the pin orders
 handoff_files      = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-                     $(1).v $(1).spef $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+                     $(1).v $(1).spef $(1)_slow.spef $(1)_fast.spef \
+                     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 HANDOFF_PINS      := $(foreach edge,$(HANDOFF_EDGES),pins_$(edge).csv) pin_order.txt
 HANDOFF_MEMLIST   := memlist.txt memlist.json
 
@@ -116,8 +117,9 @@ endef
 .PHONY: handoff handoff-check
 handoff: views-top $(HANDOFF_SDCS) handoff-slice-views $(SLICE_FINAL) $(TOP_FINAL) | $(MEMLIST_MK)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_SLICE)
-	$(foreach kind,gds v spef,$(call handoff_copy,$(TOP_FINAL_DIR)/bdu.$(kind),$(HANDOFF_TOP)/bdu.$(kind));)
-	$(foreach kind,gds v spef,$(call handoff_copy,$(SLICE_FINAL_DIR)/bdu_slice.$(kind),$(HANDOFF_SLICE)/bdu_slice.$(kind));)
+	$(foreach file,bdu.gds bdu.v bdu.spef bdu_slow.spef bdu_fast.spef,$(call handoff_copy,$(TOP_FINAL_DIR)/$(file),$(HANDOFF_TOP)/$(file));)
+	$(foreach file,bdu_slice.gds bdu_slice.v bdu_slice.spef bdu_slice_slow.spef bdu_slice_fast.spef, \
+	  $(call handoff_copy,$(SLICE_FINAL_DIR)/$(file),$(HANDOFF_SLICE)/$(file));)
 	$(foreach view,$(HANDOFF_SLICE_VIEWS),$(call handoff_copy,$(view),$(HANDOFF_SLICE)/$(notdir $(view)));)
 	$(foreach file,$(HANDOFF_MEMLIST),$(call handoff_copy,$(MEMLIST_DIR)/$(file),$(HANDOFF_DIR)/$(file));)
 	@# The order check's verdict is the last line of its report, which the
