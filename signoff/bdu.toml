@@ -2,8 +2,11 @@
 # bdu.toml : sign-off configuration of the top level
 # ======================================================================
 
-include = "signoff/bdu.limits.toml"
-design  = "design.json"
+include  = "signoff/bdu.limits.toml"
+design   = "design.json"
+
+# The strip is 7.3 mm2, and the deck run alone took over an hour.
+patience = 3
 
 # ----------------------------------------------------------------------
 # Results of the flow
