@@ -44,7 +44,10 @@ file                       content
 ``bdu_typ.lib``            timing model at the typical corner
 ``bdu_fast.lib``           timing model at the fast corner
 ``bdu.v``                  netlist, with the slices as instances of ``bdu_slice``
-``bdu.spef``               extracted parasitics of the top's own nets
+``bdu.spef``               extracted parasitics of the top's own nets (OpenRCX, the kit's
+                           pattern rules)
+``bdu_slow.spef``          the same with the capacitance scaled by 1.12 for the slow corner
+``bdu_fast.spef``          the same with the capacitance scaled by 0.88 for the fast corner
 ``bdu_func.sdc``           constraints of the functional mode
 ``bdu_shift.sdc``          constraints of the scan shift mode
 ``pins_beamformer.csv``    ``bf_*`` pins along the south edge (section 3.2)
