@@ -138,12 +138,15 @@ TOP_MEM_FAST     = $(filter $(addsuffix _fast_1p32V_m55C.lib,$(TOP_SHAPES)),$(ME
 TOP_MEM_GDS      = $(filter $(addsuffix .gds,$(TOP_SHAPES)),$(MEM_GDS))
 
 # Hold into IHP's SRAMs needs a margin of 0.1 ns; every hold repair of the
-# top, functional and shift, keeps it.
-TOP_HOLD_MARGIN := 0.1
+# top, functional and shift, keeps it. The core-clock outputs are repaired
+# with 0.2 ns more, for the flat reading of their budgets (port_hold.tcl).
+TOP_HOLD_MARGIN      := 0.1
+TOP_PORT_HOLD_EXTRA  := 0.2
 
 TOP_LATE_CONFIG  = $(addprefix $(TOP_HOOKS)/,config.mk layout.mk)
 TOP_LATE_FLOW    = $(call top_flow,layout.mk) SLICE_LIB_FAST=$(CURDIR)/$(TOP_SLICE_FAST) \
-                   HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) $(if $(TOP_SLICE_GDS),SLICE_GDS=$(CURDIR)/$(TOP_SLICE_GDS))
+                   HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_PORT_HOLD_EXTRA=$(TOP_PORT_HOLD_EXTRA) \
+                   $(if $(TOP_SLICE_GDS),SLICE_GDS=$(CURDIR)/$(TOP_SLICE_GDS))
 TOP_MODES       := func shift
 TOP_LIBS_slow    = $(STD_LIB_SLOW) $(TOP_MEM_SLOW) $(TOP_SLICE_LIB)
 TOP_LIBS_fast    = $(STD_LIB_FAST) $(TOP_MEM_FAST) $(TOP_SLICE_FAST)
@@ -174,6 +177,7 @@ endef
 # top_shift_hold: database in, database out, log
 define top_shift_hold
 	env HOLD_ODB=$(1) HOLD_OUT=$(2) HOLD_SDC=constraints/bdu_shift.sdc HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	    TOP_PORT_HOLD_EXTRA=$(TOP_PORT_HOLD_EXTRA) \
 	    HOLD_LIBS_SLOW="$(TOP_LIBS_slow)" HOLD_LIBS_FAST="$(TOP_LIBS_fast)" \
 	    HOLD_DONT_USE="$(SYNTH_DONT_USE) $(CLOCK_GATE_CELL)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_run,$(TOP_HOOKS)/shift_hold.tcl,$(3))
@@ -182,8 +186,8 @@ endef
 $(TOP_STAMPS)/cts.sha: FORCE | $(TOP_PLACED)
 	$(call stamp,$(TOP_PLACED) $(TOP_DIR)/bdu_floorplan.sdc $(TOP_SLICE_FAST) $(TOP_LATE_CONFIG) \
 	  $(addprefix constraints/bdu_,func.sdc shift.sdc) \
-	  $(addprefix $(TOP_HOOKS)/,clock_trunk.tcl cts_repair.tcl shift_hold.tcl latency.tcl timing.tcl), \
-	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_HOLD_MARGIN))
+	  $(addprefix $(TOP_HOOKS)/,clock_trunk.tcl cts_repair.tcl shift_hold.tcl port_hold.tcl latency.tcl timing.tcl), \
+	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_HOLD_MARGIN) $(TOP_PORT_HOLD_EXTRA))
 
 $(TOP_CTS): $(TOP_STAMPS)/cts.sha
 	mkdir -p $(TOP_RESULTS) $(TOP_DIR)/logs

@@ -11,6 +11,7 @@ source $::env(TOP_LATENCY_TCL)
 # exists only now.
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
+source [file join [file dirname [info script]] port_hold.tcl]
 
 # Shift paths are repaired in this mode too. scan_en is freed, so that
 # the scan data inputs are timed. In shift mode scan_clk drives both the

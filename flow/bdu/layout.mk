@@ -51,7 +51,8 @@ export TOP_SRAM_LEAD           = 0.70 1.00
 export TOP_CLOCK_DELAY_CELL    = sg13g2_buf_2
 
 # HOLD_SLACK_MARGIN comes from the make include, which gives the shift
-# mode repair the same margin.
+# mode repair the same margin, as it does the extra hold that repair asks
+# of the core-clock outputs (TOP_PORT_HOLD_EXTRA, port_hold.tcl).
 
 # ----------------------------------------------------------------------
 # Global route

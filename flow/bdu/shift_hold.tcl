@@ -14,6 +14,7 @@ read_db $::env(HOLD_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] port_hold.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(HOLD_DONT_USE)
 estimate_parasitics -placement
