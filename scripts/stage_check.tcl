@@ -18,7 +18,12 @@ proc miss {what} {
 
 foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
 read_db $::env(CHECK_ODB)
+
+# A routed stage has its trees, so the port budgets follow them and the
+# clocks are propagated, as at sign-off.
+set ::clock_tree_built [expr {$stage eq "routed"}]
 read_sdc $::env(CHECK_SDC)
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
