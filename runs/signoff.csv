@@ -4,19 +4,19 @@ bdu,bench_pair_interval_cycles,2
 bdu,bench_pair_latency_cycles,16
 bdu,bench_pairs_accepted,32768
 bdu,bench_stall_cycles,0
-bdu,cell_area_um2,99750.3
+bdu,cell_area_um2,100832
 bdu,core_area_um2,7.27268e+06
 bdu,die_area_um2,7.33034e+06
 bdu,excepted_endpoints,318
 bdu,exceptions,12
-bdu,hold_slack_ns,0.037827
+bdu,hold_slack_ns,0.045219
 bdu,max_delays_ns,28
 bdu,period_ns,8
-bdu,power_mw,257.104
-bdu,setup_slack_ns,0.759683
+bdu,power_mw,257.079
+bdu,setup_slack_ns,0.813944
 bdu,synth_cells,3163
 bdu,timed_endpoints,7916
-bdu,wire_length_um,361515
+bdu,wire_length_um,358607
 bdu_slice,bench_monitor_latency_p0_cycles,15
 bdu_slice,bench_pair_interval_cycles,2
 bdu_slice,bench_pair_latency_cycles,16
