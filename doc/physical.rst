@@ -502,52 +502,42 @@ TopMetal1 strap fed, is 0.40% on ``VDD`` and 0.34% on ``VSS``.
 The following table gives the timing of each stage in the functional
 mode, by class of path, with the slow corner for setup. The placed
 database was timed at the slow corner only, with ideal clocks. The
-clock tree stage is timed on placement estimates, the global route on
-its own routes, and the final layout on one extraction with the flow's
-RC rules for the kit, which serves both corners. The sign-off column
-comes from the sign-off command's own extraction, with the RC rules at
-their maximum at the slow corner and at their minimum at the fast
-corner. Times are in ns.
+clock tree stage is timed on placement estimates and the global route on
+its own routes. The ECO and final stages are timed on the OpenRCX
+extraction scaled for each corner, as at sign-off, and the sign-off column
+comes from the sign-off command's own run. Times are in ns.
 
 =====================================  =========  =========  =========  =========  ========
-figure                                 placed     tree       global     final      sign-off
+figure                                 placed     tree       global     ECO        sign-off
 =====================================  =========  =========  =========  =========  ========
-setup, register to register            0.22       0.462      0.173      0.223      0.115
-setup, input to register                          1.094      0.760      0.892
-setup, register to output                         1.224      1.338      1.228
-setup, input to output (feed-through)  0.26       0.115      0.217      0.199      0.183
+setup, register to register            0.22       0.448      0.071      0.114      0.114
+setup, input to register                          1.167      1.122      1.071
+setup, register to output                         1.173      1.468      1.050
+setup, input to output (feed-through)             0.114      0.229      0.026      0.193
 setup TNS, all at slow                 0          0          0          0          0
-hold, slow                                        0.199      0.226      0.210      0.252
-hold, fast                                        0.100      0.078      0.086      0.090
-hold, shift mode, fast                            0.100      0.078      0.086      0.090
-standard-cell and macro area (um2)     1,231,896  1,246,609  1,254,810  1,254,875
-utilization of the core                78%        79%        79%        79%
+hold, slow                                        0.211      0.180      0.255      0.255
+hold, fast                                        0.101      0.079      0.089      0.089
+standard-cell and macro area (um2)                1,245,358  1,250,843  1,250,907
+utilization of the core                           79%        79%        79%
 =====================================  =========  =========  =========  =========  ========
 
-The worst register path at sign-off runs from ``u_ctrl.stage_keep[5]``
-through the lane products into ``u_lanes.prod_bd[62]``, 7.26 ns of logic
-and wire. At sign-off the largest load against its limit is 299.6 fF of
-300 fF (``load_slew20538``, a ``sg13g2_buf_1`` across the SRAM column),
-and the largest slew against its limit is 0.30 ns of 0.595 ns at an SRAM
-data input. Every fanout is at most 8 and every port has a buffer.
+The flow's timer charges a port-to-port path with the spread between the
+early and the late clock arrival at the reference register, which
+sign-off does not, so the feed-through reads 0.026 ns in the flow and
+0.193 ns at sign-off on the same parasitics. The register paths agree
+between the two. The final stage adds no cell to the ECO's layout.
 
 6.7 Sign-off and open items
 ---------------------------
 
-The whole sign-off was run on the final layout. Every check passes on
-all of its own items but three: the constant output ``bc_out_valid[3]``,
-which the RTL ties off and which the sign-off configuration does not yet
-allow; the mutation score of 83.3% (25 of 30 caught) against 85%; and the
-record of the run, which is written by a run with the record option. The
-design rule check ran without the kit's extra rules and without density,
-and the comparison of the netlist with the RTL rests on random cycles for
-536 of its 15,214 points, most of them ``u_detect.pos_step``.
+The whole sign-off was run on the ECO layout and passed every check
+(run record of the slice's closure and sign-off). The worst register path
+runs from ``u_ctrl.stage_keep[5]`` through the lane products into
+``u_lanes.prod_ad[60]`` with 0.114 ns of setup slack, and the worst hold
+path ends at an SRAM data input of sum bank 1 with 0.089 ns at the fast
+corner. No pin is over its capacitance or slew limit. The design rule
+check ran without the kit's extra rules and without density.
 
-The lane products keep 0.115 ns of setup at sign-off. A run with other
-load margins read -0.151 ns on the same kind of path (``u_ctrl.pair_q[46]``
-to ``u_lanes.prod_bc[30]``), and a floorplan that only moved the corner
-blockage of 6.4 into the placement read -0.075 ns in the flow, so these
-paths move by about 0.25 ns between placements and set the slice's
-remaining margin. The load of ``load_slew20538`` lies 0.4 fF under its
-limit. The flow's own final timing uses one extraction with nominal RC
-for both corners.
+The lane products set the slice's remaining margin. Paths of this kind
+moved by about 0.25 ns from one placement to the next in earlier runs.
+
