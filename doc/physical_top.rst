@@ -623,50 +623,39 @@ TopMetal2   0 um
 11.5 Results
 ------------
 
-The following table gives the top's timing at each stage. Placement is
-timed with ideal clocks, the clock tree stage with placement parasitics,
-the global route with its own estimate and the final layout with the
-flow's extraction, each corner in a session of its own with the committed
-constraints of each mode.
+The following table gives the top's timing at each stage of the final
+layout. Placement is timed with ideal clocks, the clock tree stage with
+placement parasitics, the global route with its own estimate and the
+final layout with the OpenRCX extraction scaled for each corner, each
+corner in a session of its own with the committed constraints of each
+mode. The sign-off column is the top's whole sign-off run.
 
-==========================  =========  =========  =========  =========
-figure                      placed     tree       global     final
+==========================  =========  =========  =========  =========  =========
+figure                      placed     tree       global     final      sign-off
                                                   route
-==========================  =========  =========  =========  =========
-setup WNS, slow, func       +0.363 ns  +0.058 ns  +0.096 ns  +0.142 ns
-setup TNS, slow, func       0          0          0          0
-hold WNS, slow, func        -0.598 ns  +0.260 ns  +0.258 ns  +0.261 ns
-hold WNS, fast, func        not timed  +0.092 ns  +0.087 ns  +0.076 ns
-hold WNS, slow, shift       not timed  +0.238 ns  +0.256 ns  +0.244 ns
-hold WNS, fast, shift       not timed  +0.100 ns  +0.082 ns  +0.074 ns
-standard-cell area          90,637     98,023     102,597    102,597
-                            um2        um2        um2        um2
-utilization of the rows     14.0%      15.1%      15.8%      15.8%
-==========================  =========  =========  =========  =========
+==========================  =========  =========  =========  =========  =========
+setup WNS, slow, func       +0.648 ns  +0.793 ns  +0.817 ns  +0.821 ns  +0.814 ns
+setup TNS, slow, func       0          0          0          0          0
+hold WNS, slow, func        -0.587 ns  +0.279 ns  +0.256 ns  +0.310 ns
+hold WNS, fast, func        not timed  +0.109 ns  +0.102 ns  +0.081 ns  +0.079 ns
+hold WNS, slow, shift       not timed  +0.235 ns  +0.256 ns  +0.258 ns
+hold WNS, fast, shift       not timed  +0.101 ns  +0.081 ns  +0.033 ns  +0.045 ns
+==========================  =========  =========  =========  =========  =========
 
-Setup at the fast corner is +2.50 ns or more at every stage. The area
-leaves out fill cells, and the rows hold 648,632 um2.
+Setup at the fast corner is +2.75 ns or more at every stage. Hold repair
+after the tree asks the 68 core-clock outputs (``bf_ready`` and ``det_*``)
+for 0.2 ns more hold than the constraints (``flow/bdu/port_hold.tcl``),
+because flat timing of the strip counts their budgets from the mean clock
+arrival of every register, slices included. That mean lies about 0.19 ns
+after the hub's own at the fast corner, and without the extra hold the
+flat reading missed hold on ``det_data[19]`` by 0.007 ns.
 
-The sign-off command was run on the final layout with the checks slack,
-electrical and clocks. It extracts the layout afresh and times three
-corners. The following table gives its result.
-
-==============  =========  ====================================================
-check           items      result
-==============  =========  ====================================================
-slack           47 of 48   worst setup +0.136 ns (slow, func), worst hold
-                           +0.073 ns (fast, func) and +0.048 ns (fast, shift);
-                           the slice view's minimum period misses by 0.382 ns
-electrical      19 of 20   no pin over its slew, load or fanout limit
-clocks          13 of 14   clock slew 62 ps at typical, port skew at most
-                           0.17 ns
-==============  =========  ====================================================
-
-The minimum period of 8.38 ns at ``u_slice*/clk`` is the slice's own worst
-register path, which its timing view carries, and is not a path of the
-top. It stands under the open item of the slack check. In the electrical
-and clocks checks the one item that fails is the open-item row of that
-check, under which nothing fails any more. The verdict was SIGNOFF FAIL.
+The whole sign-off run of the top gave SIGNOFF PASS on all 30 checks that
+it judges. It takes the slice as a black box in DRC and LVS on the
+strength of the slice's own passing whole run. Flat timing of both levels
+(``make flat-timing``) gives setup +0.091 ns and hold +0.077 ns, with
+every loaded driver annotated. The runs are recorded in the run record of
+the top-level sign-off.
 
 11.6 Layout
 -----------
@@ -676,8 +665,7 @@ slices' GDS and the hub SRAMs' GDS merged in. It is drawn in
 ``build/bdu/final/bdu.png`` (the whole strip) and ``bdu_hub.png`` (the hub
 and the west end of slice 0), with KLayout from the final DEF.
 
-Not done at this level: the sign-off checks other than slack, electrical
-and clocks (among them DRC, LVS, antenna and IR drop), the stricter
-antenna deck for the diodes at the slice boundary, timing across the
-slices' own paths (flat timing), and metal fill. The flow's own IR drop
-analysis feeds the grid over all its straps and is not a result.
+Not done at this level: the stricter antenna deck for the diodes at the
+slice boundary, the density rules and metal fill. The flow's own IR drop
+analysis feeds the grid over all its straps and is not a result; the
+sign-off run's, fed over the TopMetal1 supply pins, gives 0.049%.
