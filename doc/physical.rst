@@ -376,21 +376,27 @@ the driver. The design repair then runs once more on the final routes,
 because the timing repair had left a flop output at 320 fF against its
 limit of 300 fF.
 
-The following table gives the cells that the repairs added.
+The following table gives the cells that the repairs added in the runs of
+the final layout's stages (the logs of the clock tree, global route, route
+and ECO stages).
 
 =================================================  ======
 cells                                              count
 =================================================  ======
-hold cells after the tree                          49
-hold cells on the global routes                    46
-buffers inserted by setup repair after the tree    605
-buffers inserted by design repair, global routes   262
-buffers inserted by setup repair, global routes    465
+hold cells after the tree                          47
+hold cells on the global routes                    31
+buffers inserted by setup repair after the tree    721
+buffers inserted by design repair, global routes   313
+buffers inserted by setup repair, global routes    1,160
 buffers at SRAM inputs driven across a macro       27
 diodes at the slice inputs                         224
-diodes of antenna repair                           12
-fill cells (``sg13g2_fill_1`` to ``_8``)           35,660
+diodes of antenna repair                           4
+buffers and hold cells of the routed ECO           4
+fill cells (``sg13g2_fill_1`` to ``_8``)           35,818
 =================================================  ======
+
+Repair also removes buffers of earlier steps, so the counts above do not
+add up to the number of buffers in the layout.
 
 6.3 Routed ECO
 --------------
