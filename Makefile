@@ -384,7 +384,10 @@ clean-slice:
 # Verification
 # ======================================================================
 SIGNOFF        ?= signoff
-SIGNOFF_CORES  ?= 4
+# Mutant and bench runs share the cores; CI runs nothing beside them. A
+# whole run keeps to 4, since its deck runs each took up to 12 GB.
+SIGNOFF_CORES        ?= 12
+SIGNOFF_WHOLE_CORES  ?= 4
 SIGNOFF_DIR    := $(BUILD)/signoff
 UNIT_DIR       := $(BUILD)/unit
 UNIT_TESTS     := slice_front_tb:tb/unit/slice_front.f slice_back_tb:tb/unit/slice_back.f \
@@ -461,6 +464,16 @@ check-stage-bad: $(SLICE_PLACED)
 
 checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-latency-bad \
         check-stage check-stage-bad check-route-bad
+
+# Whole sign-off of both levels from the committed files, outside CI. The
+# slice runs first, since the top's run takes the slice as a black box on
+# the strength of the slice's passing run in its default folder. The
+# project's own checks follow, on the same layouts.
+.PHONY: signoff
+signoff: final-slice views-slice final-top
+	$(SIGNOFF) run signoff/bdu_slice.toml -j $(SIGNOFF_WHOLE_CORES)
+	$(SIGNOFF) run signoff/bdu.toml -j $(SIGNOFF_WHOLE_CORES)
+	$(MAKE) --no-print-directory checks checks-own flat-timing check-drc-markers handoff
 
 # Continuous integration, the test command of the README
 ci: model-check unit bench mutants final-slice final-top early checks equiv-slice equiv-top \
