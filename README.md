@@ -14,39 +14,39 @@ hub (`bdu`, with a 256x32 calibration table and a 256x64 detection buffer):
 ![routed top level](runs/bdu_final.png)
 
 The routed top level: the hub at the west end with its two SRAMs, the four
-slices east of it (picture of the top's final layout, `runs/top_route.rst`).
+slices east of it (picture of the top's final layout, `runs/top_signoff.rst`).
 
 ## Status
 
-**Not signed off.** Both levels are built from committed files to GDS and
-hand-off views. The slice's whole sign-off run passed every check but the
-mutant bar (83.3% against 85%) and the figure record; the edge halos added
-to its macros afterwards for the floorplan check moved its placement, and
-that layout misses setup by 0.179 ns on six endpoints at slow. The top's
-whole run left the items in `signoff/pending`. The RTL is frozen at commit
-`050bdff` (see below).
+**Signed off at both levels.** The sign-off command (`signoff run`) gives
+SIGNOFF PASS for the slice `bdu_slice` and for the top `bdu`, each in a
+whole run on the layout that `make` builds from the committed files.
+`signoff/pending` lists no open item. The RTL is frozen at commit `050bdff`
+(see below).
 
 The table gives the targets against the measured figures. Slice figures
-come from its whole sign-off run on the layout of commit `050bdff`
-(`runs/slice_signoff.rst`); top figures from the whole sign-off run of the
-top's layout of that commit (`runs/top_signoff.rst`); bench figures from
-the sign-off bench at the last commit.
+come from the slice's whole sign-off run at commit `4ca7578`, whose slice
+inputs are those of the last commit (`runs/slice_signoff.rst`). Top figures
+come from the top's whole sign-off run at commit `2f97254`
+(`runs/top_signoff.rst`), and flat timing from `make flat-timing` on that
+layout.
 
 | target | goal | measured | source |
 |---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV, extracted | 8.0 ns | slice setup +0.115 ns (whole run), -0.179 ns on the last layout; top setup +0.136 ns (top paths, the slices timed by their views) | slice and top sign-off slack |
-| hold at slow and fast, both modes | >= 0 | slice +0.090 ns; top +0.048 ns | slice and top sign-off slack |
+| core clock at slow, 1.08 V, 125 C, 5% OCV, extracted | 8.0 ns | slice setup +0.114 ns; top setup +0.814 ns (top paths, the slices timed by their views); flat setup +0.091 ns | sign-off slack of each level, flat timing |
+| hold at slow and fast, both modes | >= 0 | slice +0.089 ns; top +0.045 ns; flat +0.077 ns | sign-off slack of each level, flat timing |
 | pair to last lag-sum write | <= 18 cycles | 16 (bench, through the monitor records); 16 (probe of the sum-bank write ports) | bench run workload, `tb/sum_probe_tb.sv` |
 | stall at one pair every 2 cycles | 0 cycles | 0, at both source phases and with odd gaps | bench runs workload, phases |
 | mean pair interval | <= 2 | 2.000 | bench run workload |
 | pairs in the sustained run | >= 16,384 | 32,768 | bench run workload |
-| static IR drop per level | 1.5% | slice 0.044%, top 0.05% (each fed over its TopMetal1 supply pins) | sign-off ir |
+| static IR drop per level | 1.5% | slice 0.050%, top 0.049% (each fed over its TopMetal1 supply pins) | sign-off ir |
 | slice cells | plan 28,000, limit 56,000 | 37,525 synthesized (K = 8) | `runs/k_sizing.rst` |
-| top's own cells | plan 18,000, limit 36,000 | 3,162 synthesized | `runs/top_place.rst` |
+| top's own cells | plan 18,000, limit 36,000 | 3,163 synthesized | sign-off size |
 | outline | strip of about 5:1, gaps <= 20 um | 6,485.76 x 1,130.22 um (5.7:1), gaps 9.12 um, south channel 18.9 um | `doc/physical_top.rst` |
 | signals Metal1 to TopMetal1, no TopMetal2 | none on TopMetal2 | none (both levels) | floorplan and hand-off checks |
 | withdrawn 1024x64 in any netlist | none | none | `make check-withdrawn` |
-| coverage of the RTL | 90% lines and branches | 99.2% and 97.3% (top bench) | sign-off coverage |
+| coverage of the RTL | 90% lines and branches | 99.24% and 97.52% (top bench) | sign-off coverage |
+| mutants | 85% of all, 70% in control | top 86.7% and 90%; slice 90% and 100% | sign-off mutants |
 
 ## Closed and open
 
@@ -55,25 +55,35 @@ design review with the test or run of each finding, the bit-exact reference
 model and its cases, the RTL with unit tests, the top-level testbench
 (twelve runs passing under the sign-off command), constraints by mode for
 both levels, the memory list, synthesis, floorplan, power grid, scan,
-placement, clock trees, routing, GDS and hand-off views at both levels,
-equivalence of both last netlists against the RTL, and the project's own
-checks: floorplan and scan targets, withdrawn memory, stage legality, scan
-flush through every chain, four-state reset, sum-bank probe latency,
-hand-off files and pin orders.
+placement, clock trees, routing, the slice's routed ECO, GDS and hand-off
+views at both levels, equivalence of both last netlists against the RTL,
+the whole sign-off of both levels, and the project's own checks: floorplan
+and scan targets, withdrawn memory, stage legality, scan flush through
+every chain, four-state reset, flat timing across the hierarchy, sum-bank
+probe latency, hand-off files and pin orders.
 
-Open (each with its figure in `signoff/pending`): the slice's setup and one
-capacitance pin on its last layout, the slice's mutant bar, LVS and DRC of
-the whole strip through the slice, flat timing across the hierarchy on
-extracted parasitics, and the figure record. The top's gate-level
-simulation and equivalence, open in its whole run, were fixed and pass when
-run again alone.
+Open: nothing in `signoff/pending`. Weaknesses that stay, each recorded
+where it was found:
+
+- Three slice mutants and four top mutants survive. Two of them need
+  pings longer than the bench can run (32,769 samples), and the loss of a
+  ping beyond the 255th owed one is not tried (`runs/mutants_coverage.rst`).
+- The bench takes about 25 s of the 30 s that the sign-off bench allows.
+- The kit's extra DRC rules and the density rules were not run on the
+  slice (the sign-off command leaves the extra rules out over 10,000 cells,
+  and the configuration does not ask for density). The top's deck ran the
+  extra rules outside the slices.
+- Flat timing covers the slow and fast corners only, without crosstalk.
+- The slice's worst register path keeps 0.114 ns; such paths moved by about
+  0.25 ns between placements.
 
 RTL freeze: the RTL is frozen at commit `050bdff`, the last change that a
 run called for (the detector's pipeline stage, `runs/slice_signoff.rst`),
 with coverage at 99.2% of lines and 97.3% of branches and the top's mutant
 check at its bars. From then on every RTL change cites its reason (a
 report, a review finding or a failing test), and CI runs the coverage
-check with the bench.
+check with the bench. One change followed, the slices' checks as guarded
+concurrent assertions, for a report of the gate-level simulation.
 
 ## Layout of the repository
 
@@ -106,8 +116,14 @@ The test command is
 which runs the model's checks, the unit tests, the bench at both levels and
 its mutants, takes both levels to GDS, runs the early sign-off checks, the
 project's checks, the equivalence of both last netlists and the own
-simulations of the final netlists. `make handoff` collects the hand-off
-views and pin orders, `signoff run signoff/NAME.toml` is the whole sign-off
-of a level, and `make flat-timing` reads both levels' netlists and
-extracted parasitics from those runs. A clean CI run took about 25 minutes
+simulations of the final netlists, and flat timing of both levels on
+their final layouts and extractions. A clean CI run took 13 minutes
 on 15 cores.
+
+    make signoff
+
+rebuilds both levels to GDS, the slice's routed ECO included, runs the
+whole sign-off of the slice and then of the top (which takes the slice as
+a black box on the strength of the slice's passing run), and then the
+project's own checks, flat timing and the hand-off check. It runs outside
+CI. `make handoff` alone collects the hand-off views and pin orders.
