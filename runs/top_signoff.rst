@@ -124,3 +124,9 @@ to ``u_regs.prdata[15]`` in shift mode. Clock skew is 0.255 ns, latency
 97.52% of branches, and the mutant check catches 26 of 30 and 18 of 20.
 Not run: density rules, and the typical corner in flat timing.
 
+``make signoff`` at commit ``232565c`` then repeated the slice's and the
+top's whole runs on the same build, one after the other. Both gave SIGNOFF
+PASS (29 checks for the slice, 31 for the top, whose record now compares
+its figures with ``runs/signoff.csv``), and the project's own checks, flat
+timing, the deck marker check and the hand-off check that follow in the
+target all passed.

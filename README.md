@@ -21,8 +21,12 @@ slices east of it (picture of the top's final layout, `runs/top_signoff.rst`).
 **Signed off at both levels.** The sign-off command (`signoff run`) gives
 SIGNOFF PASS for the slice `bdu_slice` and for the top `bdu`, each in a
 whole run on the layout that `make` builds from the committed files.
-`signoff/pending` lists no open item. The RTL is frozen at commit `050bdff`
-(see below).
+`signoff/pending` lists no open item. `make signoff` at commit `232565c`
+repeated both whole runs on that build (SIGNOFF PASS for `bdu_slice` with
+29 checks and for `bdu` with 31, its figures within 2% of
+`runs/signoff.csv`), and every own check and the hand-off check passed. A
+clean clone of the same commit built both levels to GDS in CI. The RTL is
+frozen at commit `050bdff` (see below).
 
 The table gives the targets against the measured figures. Slice figures
 come from the slice's whole sign-off run at commit `4ca7578`, whose slice
