@@ -70,3 +70,12 @@ min = 16384
 [[goal]]
 figure = "bench_pair_latency_cycles"  # acceptance to the write of the last lag sum
 max = 18
+
+# Outline at 62% starting utilization: four slices at their own goal
+# (1,476.48 um wide, 3,068 sites) on the 1,495.68 um strap pitch, a hub
+# of 417.12 um set by its two turned SRAMs, their keep-outs and a 130 um
+# logic column, the 20.16 um strip east of slice 3, the core margins and
+# the five-row south channel: 6,408.5 x 1,130.2 um, 7.243 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 7250000

@@ -23,3 +23,10 @@ name = "scan_clk"             # scan shift clock, on the slice's clk pin
 modes = ["shift"]
 period_ns = 40.0              # 25 MHz
 uncertainty_ns = [0.05, 0.24]
+
+# Outline at 62% starting utilization: 606,244 um2 of cells with scan
+# flops and ties over 0.62, beside 636,699 um2 of SRAMs and their
+# keep-outs, on the 1,096.2 um core height, with the core margins.
+[[goal]]
+figure = "die_area_um2"
+max = 1630000
