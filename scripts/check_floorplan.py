@@ -4,8 +4,8 @@
 # ======================================================================
 """Check a placed or floorplan DEF of bdu or bdu_slice against the plan.
 
-Usage: check_floorplan.py --level top|slice --config CONFIG.mk --lef LEF...
-                          [--stage floorplan|placed] [--target 0.62] DEF
+Usage: check_floorplan.py --level top|slice --config CONFIG.mk --limits LIMITS.toml
+                          --lef LEF... [--stage floorplan|placed] [--target 0.62] DEF
 
 Exit status: 0 when every rule holds, 1 when one misses (each miss is
 named on a line of its own), 2 when an input is missing or unreadable,
@@ -17,6 +17,7 @@ import fnmatch
 import math
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -27,6 +28,9 @@ PASS_CELL   = re.compile(r"^sg13g2_(buf|dlygate|clkbuf|inv|clkinv)_")
 CHANNEL_OK  = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv|dlygate|tiehi|tielo|antennanp|fill|decap)")
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 PLACEMENT_MARGIN = 0.08   # cells added by placement repair above the starting utilization
+OUTLINE_WINDOW   = 0.01   # a slice's starting utilization lies within a point of the target
+PLAN_HUB_WIDTH   = 417.12 # two turned SRAMs with their keep-outs and a 130 um logic column
+ROW_HEIGHT       = 3.78
 MAX_SLICE_GAP    = 20.0
 MAX_CHANNEL      = 20.0
 SAMPLE_STEP      = 2.0
@@ -52,6 +56,39 @@ def read_config(path):
     for name, value in values.items():
         values[name] = re.sub(r"\$\((\w+)\)", lambda m: values.get(m.group(1), m.group(0)), value)
     return values
+
+
+def read_goal(path, figure):
+    if not path.is_file():
+        fail_to_run(f"limits {path} are missing")
+    try:
+        limits = tomllib.loads(path.read_text())
+    except tomllib.TOMLDecodeError as error:
+        fail_to_run(f"{path} cannot be read: {error}")
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == figure and "max" in goal:
+            return float(goal["max"])
+    fail_to_run(f"{path} sets no maximum for {figure}")
+
+
+def union_area(boxes):
+    """Area covered by axis-parallel boxes, overlaps counted once."""
+    boxes = [b for b in boxes if b[2] > b[0] and b[3] > b[1]]
+    xs = sorted({x for b in boxes for x in (b[0], b[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((b[1], b[3]) for b in boxes if b[0] <= left and b[2] >= right)
+        covered, top = 0.0, -math.inf
+        for low, high in spans:
+            if high > top:
+                covered += high - max(low, top)
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def clip(box, region):
+    return (max(box[0], region[0]), max(box[1], region[1]), min(box[2], region[2]), min(box[3], region[3]))
 
 
 def read_lefs(paths):
@@ -183,6 +220,7 @@ class Checker:
         self.design = read_def(Path(args.def_file))
         self.components = self.design["components"]
         self.core = core_box(self.design)
+        self.die_goal = read_goal(Path(args.limits), "die_area_um2")
 
     def miss(self, rule, text):
         self.misses.append(f"MISS {rule}: {text}")
@@ -212,37 +250,93 @@ class Checker:
             if component["at"] and macro and macro["class"] != "BLOCK":
                 yield name, component, footprint(component, self.macros)
 
-    # Utilization
-    def utilization(self):
-        blocks = self.blocks()
-        halo = self.halos()
-        cell_area = 0.0
+    # Utilization of each partition
+    def cell_area(self, region=None):
+        """Standard-cell area, fill aside; with a region, of the placed cells centred in it."""
+        area = 0.0
         unknown = set()
         for name, component in self.components.items():
             macro = self.macros.get(component["master"])
             if macro is None:
                 unknown.add(component["master"])
-            elif macro["class"] != "BLOCK" and not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
-                cell_area += macro["size"][0] * macro["size"][1]
+                continue
+            if macro["class"] == "BLOCK" or component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+                continue
+            if region is not None and component["at"] is not None:
+                box = footprint(component, self.macros)
+                if not inside(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2), region):
+                    continue
+            area += macro["size"][0] * macro["size"][1]
         if unknown:
             fail_to_run(f"no LEF for {', '.join(sorted(unknown)[:5])}")
-        core = self.core
-        taken = 0.0
-        for name, component in blocks.items():
+        return area
+
+    def free_area(self, region):
+        """Region less the macros and their keep-outs that fall in it."""
+        halo = self.halos()
+        taken = []
+        for name, component in self.blocks().items():
             box = footprint(component, self.macros)
-            grown = [max(core[0], box[0] - halo[name][0]), max(core[1], box[1] - halo[name][1]),
-                     min(core[2], box[2] + halo[name][2]), min(core[3], box[3] + halo[name][3])]
-            taken += (grown[2] - grown[0]) * (grown[3] - grown[1])
-        free = (core[2] - core[0]) * (core[3] - core[1]) - taken
-        value = cell_area / free if free > 0 else math.inf
-        limit = self.args.target + (PLACEMENT_MARGIN if self.args.stage == "placed" else 0.0)
-        self.note(f"utilization {value:.3f} of the free core ({cell_area:.0f} um2 of cells in {free:.0f} um2), "
-                  f"limit {limit:.2f}")
-        if value > limit:
-            self.miss("utilization", f"{value:.3f} over the limit {limit:.2f} (target {self.args.target:.2f})")
+            grown = (box[0] - halo[name][0], box[1] - halo[name][1], box[2] + halo[name][2], box[3] + halo[name][3])
+            taken.append(clip(grown, region))
+        return (region[2] - region[0]) * (region[3] - region[1]) - union_area(taken)
+
+    def hub_region(self):
+        slices = [c for c in self.blocks().values() if c["master"] == "bdu_slice"]
+        if not slices:
+            return None
+        west = min(c["at"][0] for c in slices)
+        return (self.core[0], self.core[1], west, self.core[3])
+
+    def utilization(self):
+        if self.args.level == "top":
+            region = self.hub_region()
+            if region is None:
+                self.miss("utilization", "no slice found to bound the hub")
+                return
+            name, rule = "hub", "ceiling"
+            # Before placement every cell of this level belongs to the hub.
+            cells = self.cell_area(region if self.args.stage == "placed" else None)
+        else:
+            region = self.core
+            name, rule = "slice", "window"
+            cells = self.cell_area()
+        free = self.free_area(region)
+        value = cells / free if free > 0 else math.inf
+        target = self.args.target
+        if self.args.stage == "placed":
+            low, high = 0.0, target + PLACEMENT_MARGIN
+        elif rule == "window":
+            low, high = target - OUTLINE_WINDOW, target + OUTLINE_WINDOW
+        else:
+            low, high = 0.0, target
+        self.note(f"{name} utilization {value:.3f} at {self.args.stage} ({cells:.0f} um2 of cells in {free:.0f} um2 "
+                  f"of free core), allowed {low:.2f} to {high:.2f}")
+        if not low <= value <= high:
+            self.miss("utilization", f"{name} at {value:.3f}, outside {low:.2f} to {high:.2f} (target {target:.2f})")
         density = float(self.setting("PLACE_DENSITY"))
         if density < value:
             self.miss("utilization", f"PLACE_DENSITY {density} is below the utilization {value:.3f}")
+
+    # Outline
+    def outline(self):
+        die = self.design["die"]
+        area = (die[2] - die[0]) * (die[3] - die[1])
+        self.note(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {area:.0f} um2, goal at most {self.die_goal:.0f}")
+        if area > self.die_goal + 1e-6:
+            self.miss("die area", f"{area:.0f} um2 over the goal of {self.die_goal:.0f} um2")
+        if self.args.level != "top":
+            return
+        region = self.hub_region()
+        if region is None:
+            return
+        width = region[2] - region[0]
+        setting = float(self.setting("HUB_WIDTH"))
+        self.note(f"hub {width:.2f} um wide, plan {PLAN_HUB_WIDTH:.2f} um")
+        if width > PLAN_HUB_WIDTH + 1e-6:
+            self.miss("hub width", f"{width:.2f} um, the plan's hub is {PLAN_HUB_WIDTH:.2f} um")
+        if abs(width - setting) > 1e-3:
+            self.miss("hub width", f"{width:.2f} um as placed, HUB_WIDTH sets {setting:.2f} um")
 
     # Keep-outs
     def halos(self):
@@ -325,10 +419,16 @@ class Checker:
                 self.miss("pin side", f"{name} belongs to no interface of the plan")
                 continue
             side = self.pin_side(name, pin)
+            if side is None and self.args.stage == "floorplan":
+                unplaced = getattr(self, "unplaced", 0) + 1
+                self.unplaced = unplaced
+                continue
             if side is None:
                 self.miss("pin side", f"{name} is not placed")
             elif side != wanted[0]:
                 self.miss("pin side", f"{name} is on the {side} edge, the plan puts it {wanted[0]}")
+        if getattr(self, "unplaced", 0):
+            self.note(f"{self.unplaced} pins are not placed yet; the flow places them with the cells")
         if self.args.level == "top":
             self.hub_pins()
         else:
@@ -340,9 +440,23 @@ class Checker:
             self.miss("pin side", "no slice found to bound the hub")
             return
         hub_east = min(c["at"][0] for c in slices)
-        for name, pin in self.design["pins"].items():
-            if re.match(r"^(bf_|det_)", name) and pin["at"] and pin["at"][0] > hub_east:
-                self.miss("pin side", f"{name} lies east of the hub, at x = {pin['at'][0]:.1f} um")
+        srams = {}
+        for name, component in self.blocks().items():
+            if "u_calib" in name or "u_detbuf" in name:
+                srams["calib" if "u_calib" in name else "detbuf"] = footprint(component, self.macros)
+        halo = float(self.setting("SRAM_HALO"))
+        for name, pin in sorted(self.design["pins"].items()):
+            if pin["at"] is None:
+                continue
+            x, y = pin["at"]
+            if re.match(r"^(bf_|det_)", name) and x > hub_east:
+                self.miss("pin side", f"{name} lies east of the hub, at x = {x:.1f} um")
+            if "calib" in srams and re.match(r"^(bf_|det_)", name) and x < srams["calib"][2] + halo - 1e-6:
+                self.miss("pin side", f"{name} at x = {x:.1f} um lies west of the calibration table's pin edge")
+            if "detbuf" in srams and name.startswith("det_") and x > srams["detbuf"][0] - halo + 1e-6:
+                self.miss("pin side", f"{name} at x = {x:.1f} um lies over the detection buffer")
+            if "calib" in srams and self.pin_side(name, pin) == "W" and y > srams["calib"][1] - halo + 1e-6:
+                self.miss("pin side", f"{name} at y = {y:.1f} um lies beside the calibration table, not below it")
 
     def twin_pins(self):
         pairs = [("bc_in_", "bc_out_"), ("cfg_in_", "cfg_out_"), ("res_out_", "res_in_"), ("scan_in", "scan_out")]
@@ -372,25 +486,39 @@ class Checker:
                 if orients != ["FS", "N"]:
                     self.miss("orientation", f"{master} pair is {orients}, the plan's stack is one MX (FS) and one R0 (N)")
             return
+        halo = float(self.setting("SRAM_HALO"))
+        hub = self.hub_region()
         for name, component in blocks.items():
             master = component["master"]
-            if master == "bdu_slice" and component["orient"] != "N":
-                self.miss("orientation", f"{name} is {component['orient']}, slices stand R0 (N)")
-            elif "_256x32_" in master and component["orient"] != "N":
-                self.miss("orientation", f"calibration table {name} is {component['orient']}, its pins must face down (N)")
+            if master == "bdu_slice":
+                if component["orient"] != "N":
+                    self.miss("orientation", f"{name} is {component['orient']}, slices stand R0 (N)")
+                continue
+            if "_256x32_" in master and "u_calib" in name:
+                role, face = "calibration table", "east"
             elif "_256x64_" in master and "u_detbuf" in name:
-                if component["orient"] not in ("W", "E", "FW", "FE"):
-                    self.miss("orientation", f"detection buffer {name} is {component['orient']}, not turned")
-                    continue
-                box = footprint(component, self.macros)
-                size = self.macros[master]["size"]
-                for pin, rects in self.macros[master]["pins"].items():
-                    x0, y0, x1, y1 = rects[0]
-                    px, _ = transform(((x0 + x1) / 2, (y0 + y1) / 2), size, component["orient"])
-                    if px > 1.0:
-                        self.miss("orientation", f"detection buffer pin {pin} faces away from the hub "
-                                                 f"({box[0] + px:.1f} um, west edge at {box[0]:.1f} um)")
-                        break
+                role, face = "detection buffer", "west"
+            else:
+                self.miss("orientation", f"{name} ({master}) is no SRAM of the hub's plan")
+                continue
+            if component["orient"] not in ("W", "E", "FW", "FE"):
+                self.miss("orientation", f"{role} {name} is {component['orient']}, the plan turns it "
+                                         f"with its pins facing {face}")
+                continue
+            box = footprint(component, self.macros)
+            size = self.macros[master]["size"]
+            for pin, rects in sorted(self.macros[master]["pins"].items()):
+                x0, y0, x1, y1 = rects[0]
+                px, _ = transform(((x0 + x1) / 2, (y0 + y1) / 2), size, component["orient"])
+                if (face == "west" and px > 1.0) or (face == "east" and px < (box[2] - box[0]) - 1.0):
+                    self.miss("orientation", f"{role} pin {pin} at x = {box[0] + px:.1f} um does not face {face}")
+                    break
+            if self.core[3] - box[3] > ROW_HEIGHT + 1e-6:
+                self.miss("orientation", f"{role} {name} ends {self.core[3] - box[3]:.2f} um below the core's north edge")
+            if face == "east" and box[0] - self.core[0] > halo + 1e-6:
+                self.miss("orientation", f"{role} {name} stands {box[0] - self.core[0]:.2f} um from the west edge")
+            if face == "west" and hub is not None and hub[2] - box[2] > halo + 1e-6:
+                self.miss("orientation", f"{role} {name} stands {hub[2] - box[2]:.2f} um from slice 0")
 
     # Gaps and channel
     def gaps(self):
@@ -534,6 +662,7 @@ class Checker:
                               f"{scan[0] if scan else 'no flop'}, not for its next stage")
 
     def run(self):
+        self.outline()
         self.utilization()
         self.keep_outs()
         self.pin_sides()
@@ -561,6 +690,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", choices=["top", "slice"], required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
     parser.add_argument("--target", type=float, default=0.62)

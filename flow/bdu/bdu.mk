@@ -15,7 +15,7 @@ TOP_FLOORPLAN   := $(TOP_DIR)/bdu_floorplan.odb
 TOP_PLACED      := $(TOP_DIR)/bdu_placed.odb
 TOP_PICTURE     := $(TOP_DIR)/bdu_placed.png
 TOP_PICTURE_HUB := $(TOP_DIR)/bdu_placed_hub.png
-TOP_HUB_WINDOW  := 0 0 780 1140
+TOP_HUB_WINDOW  := 0 0 560 1140
 
 # Runs of the top are held to four threads.
 TOP_THREADS     := 4
@@ -90,7 +90,7 @@ floorplan-top: $(TOP_FLOORPLAN)
 
 $(TOP_STAMPS)/place.sha: FORCE | $(TOP_FLOORPLAN)
 	$(call stamp,$(TOP_FLOORPLAN) $(TOP_HOOKS)/config.mk \
-	  $(addprefix $(TOP_HOOKS)/,pins.tcl scan_stitch.tcl fastroute.tcl report.tcl picture.py detbuf_access.tcl), \
+	  $(addprefix $(TOP_HOOKS)/,pins.tcl scan_stitch.tcl fastroute.tcl report.tcl picture.py sram_access.tcl), \
 	  $(PNR_VERSION) $(FLOW_HOME))
 
 $(TOP_PLACED): PNR_THREADS := $(TOP_THREADS)
@@ -112,10 +112,10 @@ $(TOP_PLACED): $(TOP_STAMPS)/place.sha
 	@test -s $(TOP_PICTURE_HUB)
 	env ACCESS_ODB=$@ ACCESS_OUT=$(TOP_REPORTS) FASTROUTE_TCL=$(TOP_HOOKS)/fastroute.tcl \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-	    $(call pnr_run,$(TOP_HOOKS)/detbuf_access.tcl,$(TOP_DIR)/logs/detbuf_access.log)
-	@cat $(TOP_REPORTS)/detbuf_access.txt
-	@grep -q 'missed: 0$$' $(TOP_REPORTS)/detbuf_access.txt
-	@grep -q 'of the buffer: 0$$' $(TOP_REPORTS)/detbuf_access.txt
+	    $(call pnr_run,$(TOP_HOOKS)/sram_access.tcl,$(TOP_DIR)/logs/sram_access.log)
+	@cat $(TOP_REPORTS)/sram_access.txt
+	@test $$(grep -c 'missed: 0$$' $(TOP_REPORTS)/sram_access.txt) -eq 2
+	@test $$(grep -c 'within 20.0 um: 0$$' $(TOP_REPORTS)/sram_access.txt) -eq 2
 	@head -2 $(TOP_REPORTS)/placed_timing.txt
 
 .PHONY: place-top
@@ -288,21 +288,27 @@ final-top: $(TOP_FINAL)
 # Floorplan check
 # ----------------------------------------------------------------------
 TOP_CHECK        = $(PYTHON) scripts/check_floorplan.py --level top --config $(TOP_HOOKS)/config.mk \
-                   --lef $(TECH_LEF) --lef $(STD_LEF) $(addprefix --lef ,$(TOP_MEM_LEF))
+                   --limits signoff/bdu.limits.toml --lef $(TECH_LEF) --lef $(STD_LEF) $(addprefix --lef ,$(TOP_MEM_LEF))
+SLICE_CHECK      = $(PYTHON) scripts/check_floorplan.py --level slice --config flow/bdu_slice/config.mk \
+                   --limits signoff/bdu_slice.limits.toml --lef $(TECH_LEF) --lef $(STD_LEF) $(addprefix --lef ,$(MEM_LEF))
 TOP_CASES       := tests/cases/floorplan
 
+# Starting utilization is read from each level's floorplan, before
+# placement adds its buffers; the rest of the rules from its placement.
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(TOP_PLACED)
+	$(TOP_CHECK) --lef $(TOP_SLICE_LEF) --stage floorplan $(TOP_DIR)/bdu_floorplan.def
 	$(TOP_CHECK) --lef $(TOP_SLICE_LEF) --stage placed $(TOP_DIR)/bdu_placed.def
-	$(if $(wildcard $(BUILD)/bdu_slice/bdu_slice_placed.def), \
-	  $(PYTHON) scripts/check_floorplan.py --level slice --config flow/bdu_slice/config.mk \
-	    --lef $(TECH_LEF) --lef $(STD_LEF) $(addprefix --lef ,$(MEM_LEF)) --stage placed \
-	    $(BUILD)/bdu_slice/bdu_slice_placed.def)
+	$(SLICE_CHECK) --stage floorplan $(BUILD)/bdu_slice/bdu_slice_floorplan.def
+	$(SLICE_CHECK) --stage placed $(BUILD)/bdu_slice/bdu_slice_placed.def
 
 # The good case must pass, each bad case must be refused (exit 1) with
 # the miss that its .expect file names, and a missing DEF must not pass.
-check-floorplan-bad: | $(TOP_MEMLIST)
+# The slice's own floorplan must be refused against a target five points
+# lower, since its starting utilization is held to a window.
+check-floorplan-bad: | $(TOP_MEMLIST) $(SLICE_FLOORPLAN)
 	mkdir -p $(TOP_DIR)/logs
+	$(PYTHON) $(TOP_CASES)/make_cases.py --check
 	$(TOP_CHECK) --lef $(TOP_CASES)/bdu_slice.lef --stage floorplan $(TOP_CASES)/good.def
 	for case in $(TOP_CASES)/bad_*.def; do \
 	  log=$(TOP_DIR)/logs/$$(basename $$case .def).txt; status=0; \
@@ -310,10 +316,18 @@ check-floorplan-bad: | $(TOP_MEMLIST)
 	  test $$status -eq 1 || { cat $$log; echo "$$case: expected exit 1, got $$status"; exit 1; }; \
 	  grep -qF "$$(sed -n 's/^# expect: //p' $${case%.def}.expect)" $$log \
 	    || { cat $$log; echo "$$case: the expected miss is not named"; exit 1; }; \
-	  echo "$$case: refused, $$(grep -m1 '^MISS' $$log)"; \
+	  echo "$$case: refused, $$(grep -m1 -F "$$(sed -n 's/^# expect: //p' $${case%.def}.expect)" $$log)"; \
 	done
 	status=0; $(TOP_CHECK) --stage floorplan $(TOP_CASES)/absent.def > /dev/null 2>&1 || status=$$?; \
 	  test $$status -eq 2 || { echo "a missing DEF gave exit $$status, not 2"; exit 1; }
+	status=0; $(TOP_CHECK) --lef $(TOP_CASES)/bdu_slice.lef --limits $(TOP_CASES)/absent.toml --stage floorplan \
+	  $(TOP_CASES)/good.def > /dev/null 2>&1 || status=$$?; \
+	  test $$status -eq 2 || { echo "missing limits gave exit $$status, not 2"; exit 1; }
+	status=0; $(SLICE_CHECK) --stage floorplan --target 0.57 $(BUILD)/bdu_slice/bdu_slice_floorplan.def \
+	  > $(TOP_DIR)/logs/bad_slice_window.txt 2>&1 || status=$$?; \
+	  test $$status -eq 1 && grep -q 'MISS utilization: slice' $(TOP_DIR)/logs/bad_slice_window.txt \
+	    || { cat $(TOP_DIR)/logs/bad_slice_window.txt; echo "the slice was not refused at a 57% target"; exit 1; }; \
+	  echo "slice floorplan at a 57% target: refused with $$(grep -m1 'MISS utilization' $(TOP_DIR)/logs/bad_slice_window.txt)"
 
 .PHONY: clean-top
 clean-top:

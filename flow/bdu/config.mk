@@ -40,7 +40,7 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_.* bdu_slice
 # The strip follows the slice abstract: slices on its strap pitch east of
 # the hub, five rows of channel below them, a strip of rows east of slice 3
 # for its tie cells and scan outputs.
-export HUB_WIDTH           = 630.24
+export HUB_WIDTH           = 417.12
 export SLICE_CHANNEL       = 18.90
 export SLICE_HALO          = 4.8
 export EAST_STRIP          = 15.36

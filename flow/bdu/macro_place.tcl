@@ -104,35 +104,50 @@ if {[llength $detbuf] != 1 || [llength $calib] != 1} {
   error "expected one detection buffer and one calibration table in the hub"
 }
 
-# Detection buffer turned a quarter, its pin edge facing west to the hub
-# logic. The orientation is picked by where A_CLK lands, not assumed.
-set detbuf_turned {}
-foreach orient {R90 R270} {
-  $detbuf setOrient $orient
-  $detbuf setLocation 0 0
-  set pin_box [[$detbuf findITerm A_CLK] getBBox]
-  if {[$pin_box xMin] == [[$detbuf getBBox] xMin]} { set detbuf_turned $orient }
+# A quarter turn of an SRAM whose pin edge then faces the given side. The
+# orientation is picked by where A_CLK lands, not assumed.
+proc turn_facing {sram side} {
+  foreach orient {R90 R270} {
+    $sram setOrient $orient
+    $sram setLocation 0 0
+    set pin_box [[$sram findITerm A_CLK] getBBox]
+    set box [$sram getBBox]
+    if {$side eq "west" && [$pin_box xMin] == [$box xMin]} { return $orient }
+    if {$side eq "east" && [$pin_box xMax] == [$box xMax]} { return $orient }
+  }
+  error "no quarter turn puts the pins of [$sram getName] on its $side edge"
 }
-if {$detbuf_turned eq ""} {
-  error "no quarter turn puts the detection buffer's pins on its west edge"
+
+# Both SRAMs stand turned, since neither fits the hub upright and stacked
+# they exceed the core height. Each ends within one row of the core's
+# north edge.
+proc north_row {height} {
+  return [expr {$::core_y0 + floor(($::core_y1 - $::core_y0 - $height) / 3.78) * 3.78}]
 }
+
+# Detection buffer along the east side, its pins facing west to the logic
+set detbuf_turned [turn_facing $detbuf west]
 set detbuf_width  [to_um [[$detbuf getBBox] getDX]]
 set detbuf_height [to_um [[$detbuf getBBox] getDY]]
 set detbuf_x1 [expr {$slice_x0 - $halo}]
 set detbuf_x0 [expr {$detbuf_x1 - $detbuf_width}]
-set detbuf_y0 [expr {$::core_y0 + floor(($::core_y1 - $::core_y0 - $detbuf_height) / $row_height) * $row_height}]
+set detbuf_y0 [north_row $detbuf_height]
 place_at $detbuf $detbuf_x0 $detbuf_y0 $detbuf_turned
 
-# Calibration table along the north edge, pins down, west of the buffer
-set calib_width  [to_um [[$calib getMaster] getWidth]]
-set calib_height [to_um [[$calib getMaster] getHeight]]
+# Calibration table along the west edge at the north, its pins facing
+# east, with the clock, test and APB pins below it
+set calib_turned [turn_facing $calib east]
+set calib_width  [to_um [[$calib getBBox] getDX]]
+set calib_height [to_um [[$calib getBBox] getDY]]
 set calib_x0 [expr {$::core_x0 + $halo / 3.0}]
-set calib_y0 [expr {$::core_y0 + floor(($::core_y1 - $::core_y0 - $calib_height) / $row_height) * $row_height}]
-place_at $calib $calib_x0 $calib_y0 R0
-if {$calib_x0 + $calib_width + 2 * $halo > $detbuf_x0} {
-  error "calibration table and detection buffer overlap in a hub of $::env(HUB_WIDTH) um"
+set calib_y0 [north_row $calib_height]
+place_at $calib $calib_x0 $calib_y0 $calib_turned
+
+set column [expr {$detbuf_x0 - $halo - ($calib_x0 + $calib_width + $halo)}]
+if {$column < 100.0} {
+  error "the logic column between the hub SRAMs is $column um wide in a hub of $::env(HUB_WIDTH) um"
 }
-puts "bdu: detection buffer $detbuf_turned at ($detbuf_x0, $detbuf_y0), calibration table at ($calib_x0, $calib_y0)"
+puts "bdu: detection buffer $detbuf_turned at ($detbuf_x0, $detbuf_y0), calibration table $calib_turned at ($calib_x0, $calib_y0), logic column $column um"
 
 # ----------------------------------------------------------------------
 # Keep-outs

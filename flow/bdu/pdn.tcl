@@ -90,22 +90,18 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # ----------------------------------------------------------------------
 # Hub SRAMs
 # ----------------------------------------------------------------------
-# The calibration table keeps its Metal4 supply stripes upright, so Metal5
-# crosses them.
-define_pdn_grid -name calib -macro -cells RM_IHPSG13_1P_256x32_c2_bm_bist -orient {R0 MX MY R180} \
-  -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe -grid calib -layer Metal5 -width 2.0 -pitch 18.9 -offset 6.0
-add_pdn_connect -grid calib -layers {Metal4 Metal5}
-add_pdn_connect -grid calib -layers {Metal5 TopMetal1}
-
-# The turned detection buffer has its Metal4 stripes running east-west,
-# parallel to Metal5, so upright TopMetal1 straps cross them instead. At a
-# third of the core pitch every core strap of either net lies in line with
-# one of them; the join after the grid bridges each such pair.
-set detbuf_pitch [expr {$strap_pitch / 3.0}]
-define_pdn_grid -name detbuf -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -orient {R90 R270 MXR90 MYR90} \
-  -grid_over_boundary -voltage_domains CORE -starts_with $starts_with
-add_pdn_stripe -grid detbuf -layer TopMetal1 -width $strap_width -pitch $detbuf_pitch \
-  -offset [macro_offset RM_IHPSG13_1P_256x64_c2_bm_bist $detbuf_pitch] \
-  -spacing [expr {$detbuf_pitch / 2.0 - $strap_width}] -starts_with $starts_with -extend_to_boundary
-add_pdn_connect -grid detbuf -layers {Metal4 TopMetal1}
+# Both hub SRAMs stand turned, so their Metal4 supply stripes run
+# east-west, parallel to Metal5, and no via would form there. Upright
+# TopMetal1 straps cross them instead, with stacked vias down to Metal4, in
+# the periphery band at the pin edge and in the array band behind it. At
+# a third of the core pitch every core strap of either net lies in line
+# with one of them; the join after the grid bridges each such pair.
+set sram_pitch [expr {$strap_pitch / 3.0}]
+foreach {grid master} {calib RM_IHPSG13_1P_256x32_c2_bm_bist detbuf RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  define_pdn_grid -name $grid -macro -cells $master -orient {R90 R270 MXR90 MYR90} \
+    -grid_over_boundary -voltage_domains CORE -starts_with $starts_with
+  add_pdn_stripe -grid $grid -layer TopMetal1 -width $strap_width -pitch $sram_pitch \
+    -offset [macro_offset $master $sram_pitch] \
+    -spacing [expr {$sram_pitch / 2.0 - $strap_width}] -starts_with $starts_with -extend_to_boundary
+  add_pdn_connect -grid $grid -layers {Metal4 TopMetal1}
+}

@@ -74,9 +74,11 @@ set_io_pin_constraint -region "left:[um $slice_south]-$west_top" -group -order -
   [ordered_ports {rst_n presetn scan_en test_mode scan_in* apb_*}]
 
 # ----------------------------------------------------------------------
-# South: beamformer stream at the hub
+# South: beamformer stream beside slice 0
 # ----------------------------------------------------------------------
-set_io_pin_constraint -region "bottom:[um [$core xMin]]-[expr {[um $slice_west] - $halo}]" \
+# The stream enters below the logic column and the buffer, next to the
+# ingress and slice 0's broadcast pins.
+set_io_pin_constraint -region "bottom:[expr {[um [$calib xMax]] + $halo}]-[expr {[um $slice_west] - $halo}]" \
   -group -order -pin_names [ordered_ports {bf_*}]
 
 # ----------------------------------------------------------------------
