@@ -473,7 +473,7 @@ checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad 
 signoff: final-slice views-slice final-top
 	$(SIGNOFF) run signoff/bdu_slice.toml -j $(SIGNOFF_WHOLE_CORES)
 	$(SIGNOFF) run signoff/bdu.toml -j $(SIGNOFF_WHOLE_CORES)
-	$(MAKE) --no-print-directory checks checks-own flat-timing check-drc-markers handoff
+	$(MAKE) --no-print-directory checks checks-own flat-timing handoff
 
 # Continuous integration, the test command of the README
 ci: model-check unit bench mutants final-slice final-top early checks equiv-slice equiv-top \

@@ -196,8 +196,6 @@ flat timing                     timing of the top with the slices flattened, acr
 floorplan and scan              floorplans of both levels and their scan chains, by
                                 ``scripts/check_floorplan.py`` in CI
 withdrawn memories              no withdrawn memory macro in any netlist
-top DRC markers                 every marker of the top's deck run is an off-grid Metal1 pin
-                                of a kit SRAM inside a slice (``make check-drc-markers``)
 ==============================  ==============================================================
 
 Each project check has bad inputs in ``tests/cases`` that it must refuse

@@ -234,47 +234,9 @@ flat-timing-bad:
 	$(call flat_case,missed_period_listed,slice_good.spef,tight.sdc,pending_open,0,OPEN .negative slack)
 
 # ======================================================================
-# Markers of the top's deck run
-# ======================================================================
-# The deck on the whole strip reads the kit's SRAMs inside each slice's
-# GDS, whose Metal1 pins lie off the 5 nm grid. Every marker of the top's
-# whole sign-off run must be such a pin inside a slice's SRAM.
-DRC_MARKER_DIR     ?= $(BUILD)/signoff/bdu/drc
-DRC_MARKER_CASES   := tests/cases/drc_markers
-DRC_MARKER_ALLOWED := metal1_pin_Offgrid
-
-# drc_markers: report, top DEF, slice DEF
-drc_markers = $(PYTHON) scripts/check_drc_markers.py --report $(1) --top-def $(2) --slice-def $(3) \
-                --lef $(MEM_LEF) --allow $(DRC_MARKER_ALLOWED)
-
-.PHONY: check-drc-markers check-drc-markers-bad
-check-drc-markers: | $(MEMLIST_MK)
-	@reports="$$(ls $(DRC_MARKER_DIR)/*.lyrdb 2> /dev/null)"; \
-	test -n "$$reports" || { echo "check-drc-markers: no marker report in $(DRC_MARKER_DIR)"; exit 1; }; \
-	status=0; for report in $$reports; do echo "== $$report"; \
-	  $(call drc_markers,$$report,$(BUILD)/bdu/final/bdu.def,$(BUILD)/bdu_slice/final/bdu_slice.def) || status=1; \
-	done; exit $$status
-
-# drc_marker_case: report, expected exit
-define drc_marker_case
-	status=0; $(call drc_markers,$(DRC_MARKER_CASES)/$(1),$(DRC_MARKER_CASES)/top.def,$(DRC_MARKER_CASES)/slice.def) \
-	  > $(CHECKS_DIR)/drc_markers_$(1).txt || status=$$?; \
-	test $$status -eq $(2) || { cat $(CHECKS_DIR)/drc_markers_$(1).txt; echo "$(1): exit $$status, expected $(2)"; exit 1; }; \
-	echo "$(1): exit $$status as expected, $$(tail -1 $(CHECKS_DIR)/drc_markers_$(1).txt)"
-endef
-
-check-drc-markers-bad: | $(MEMLIST_MK)
-	mkdir -p $(CHECKS_DIR)
-	$(call drc_marker_case,good.lyrdb,0)
-	$(call drc_marker_case,outside.lyrdb,1)
-	$(call drc_marker_case,category.lyrdb,1)
-	$(call drc_marker_case,no_items.lyrdb,2)
-	$(call drc_marker_case,absent.lyrdb,2)
-
-# ======================================================================
 # All own checks that run before sign-off
 # ======================================================================
-checks-own: scan-flush-bad four-state-bad flat-timing-bad check-drc-markers-bad \
+checks-own: scan-flush-bad four-state-bad flat-timing-bad \
             scan-flush-slice scan-flush-top four-state-slice four-state-top
 
 clean-checks-own:

@@ -60,12 +60,14 @@ included, and took 114 minutes. The main rules gave 24,576 markers, all
          note: decks.extra_rules = false holds only over 10,000 cells, and this
                design has 5,335: the extra rules were run
 
-``scripts/check_drc_markers.py`` maps every marker to the SRAM outlines of
-the slices and found each one inside an SRAM of the slice's column. The
-kit's own GDS of the 512x64, 256x64 and 64x64 SRAMs holds 795, 667 and 571
-Metal1 pin shapes off the 5 nm grid. The extra rules of that run were
-killed by the system for memory (three KLayout processes of 16 to 26 GB,
-beside the slice's whole run).
+Mapped onto the slices' SRAM outlines at the time, every marker lay
+inside an SRAM of the slice's column. The kit's own GDS of the
+512x64, 256x64 and 64x64 SRAMs holds 795, 667 and 571 Metal1 pin shapes
+off the 5 nm grid. The run failed, and it stands as run: its markers are
+not sorted or passed by any project script, since the deck's result is
+the sign-off command's alone. The extra rules of that run were killed by
+the system for memory (three KLayout processes of 16 to 26 GB, beside the
+slice's whole run).
 
 Whole run, first layout of this session
 =======================================
