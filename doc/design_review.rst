@@ -73,6 +73,7 @@ R8   The detection buffer (784.48 um) did not fit  high      No wide channels. T
      utilization against the planned 62%.                    is turned 90 degrees in a hub of about 620 um,    run in CI.
                                                              with 865 um unturned as the fallback. The
                                                              outline follows from 62% flat, about 6.4 mm2.
+                                                             Superseded by H1 and H3 (section 2).
 
 R9   ``bf_last`` marks a pair that only slice 3    medium    The end of a ping is broadcast to all slices on   Every bench run that checks all
      receives, so slices 0 to 2 never saw the end            ``bc_in_end``. Spirula-BDU interface              256 records of a ping, workload
@@ -133,3 +134,47 @@ The budgets recomputed and found closed in the first review were the
 of useful clock skew of the SRAMs is counted), SRAM hold (1.05 ns at slow
 and 0.41 ns at fast), the one-cycle broadcast, the port budgets, the macro
 areas and access counts, and the IR split.
+
+2 Outline revision
+==================
+
+After the first full pass the outline was set again from the starting
+utilization of each partition, and the hub was narrowed. That revision got
+its own review against the requirements and the layout as built. The
+following table gives its findings in the same form.
+
+===  ============================================  ========  ================================================  ==================================
+id   failing case                                  severity  fix in the specification                          covered by
+===  ============================================  ========  ================================================  ==================================
+H1   A goal of 7.09 mm2 added a hub of 291 um,     high      One rule for the outline: each slice at its own   The top's whole sign-off run under
+     taken from its area alone, to slices at 62%             62% outline, a hub of 417.12 um set by its two    the die-area goal, and the
+     and left out the 20.16 um strip east of                 turned SRAMs with their keep-outs and a 130 um    floorplan check, which measures
+     slice 3. Slices at 62% on their 1,495.68 um             logic column, the east strip, the south channel   each partition's starting
+     pitch then left 281 um for a hub whose two              and the core margins. The die is at most          utilization
+     turned SRAMs and keep-outs alone take                   7,250,000 um2. Spirula-BDU top-level physical     (``make check-floorplan``).
+     287.56 um.                                              design, section 2.
+
+H2   With the present slices a 7.09 mm2 goal left  medium    The goal of 7,250,000 um2 leaves about 142 um of  The same run, and the floorplan
+     one site column of margin on a 417.12 um                hub width in hand with the present slices.        check's die-area rule.
+     hub, so a slice abstract 0.48 um wider                  Spirula-BDU top-level physical design, section
+     would have missed it.                                   2.2.
+
+H3   The plan offered the hub SRAMs turned or      medium    One arrangement: the table turned along the west  Placement and global route of the
+     stacked, and neither stacked (1,216 um of a             edge at the north with its pins facing east and   new hub, the trial detailed route
+     1,122.66 um core) nor an upright table                  the APB pins below it, the buffer turned along    at both SRAMs, and the floorplan
+     (436.64 um with its keep-outs) fits. The                the east side with its pins facing west. The      check's case that refuses an
+     floorplan check and the placement script                placement script and the floorplan check follow.  upright table
+     accepted the table only upright.                        Spirula-BDU top-level physical design, section    (``make check-floorplan-bad``).
+                                                             3.
+
+H4   A turned table's Metal4 supply stripes run    medium    Both turned SRAMs are fed from TopMetal1 straps   The flow's unconnected-supply
+     parallel to the Metal5 straps, so no via                with stacked vias down to Metal4, over the        check after the grid, the sign-off
+     forms, and the grid script defined the                  periphery band and the array band. Spirula-BDU    command's grid check, and its IR
+     table's grid for upright orientations only,             top-level physical design, section 7.             drop run of the top.
+     which leaves a supply unconnected.
+===  ============================================  ========  ================================================  ==================================
+
+The review of the revision found that a 417 um hub holds both SRAMs, the
+``det_*``, ``bf_*`` and west pins and its logic at about 32% starting
+utilization, that the SRAM read and APB paths keep their margins, and
+that the gaps stay under 20 um.

@@ -9,7 +9,7 @@ Spirula-BDU top-level physical design
 1 Design
 ========
 
-The top level ``bdu`` is a strip of about 5.7:1. The hub sits at its west
+The top level ``bdu`` is a strip of about 5.5:1. The hub sits at its west
 end over the full height, and the four slices ``u_slice0`` to ``u_slice3``
 follow it east as copies of one hardened ``bdu_slice``. The broadcast and
 configuration buses run east through the slices' feed-throughs, the result
@@ -27,11 +27,12 @@ tools folder.
 2.1 Areas
 ---------
 
-The outline is derived from the synthesized areas with a starting
-utilization of 62%, counted as standard-cell area over core area less
-macros and their keep-outs. The following table gives the areas that enter
-the derivation, as synthesized for the run of section 10. The slice
-figures come from the slice's own synthesis and its hand-off abstract.
+The outline is set from a starting utilization of 62% for each partition,
+counted as standard-cell area with scan flops and ties over the
+partition's core area less macros and their keep-outs. The following
+table gives the areas that enter the derivation, as synthesized for the
+run of section 10. The slice figures come from the slice's own synthesis
+and its hand-off abstract.
 
 ==================================  ============  ==========================================
 item                                value         note
@@ -47,68 +48,108 @@ slice cell area                     536,417 um2   at synthesis, each, SRAMs excl
 2.2 Derivation
 --------------
 
-The hub's logic needs 67,370 / 0.62 = 108,700 um2 of free area, which is
-97 um of strip at the core height. The hub's width is set instead by its
-two SRAMs and the detection pins between them (section 3), and the strip's
-length by the slices on the strap pitch (section 4). Flat over the block,
-the outline gives 48% at synthesis: 2,213,038 um2 of cells (hub and four
-slices) in 4,569,958 um2 of free area (649,562 um2 at the top and
-980,099 um2 in each slice). The 62% target is therefore a ceiling here,
-and it is held by the floorplan check with a placement margin of 8 points.
+Each slice is hardened at its own 62% outline (Spirula-BDU slice physical
+design, section 1.2), and the top places it four times on the strap
+pitch. The hub cannot follow its logic in the same way. Neither SRAM fits
+upright in a hub narrow enough for its 67,370 um2 of logic, and stacked
+they need 1,216 um of the 1,122.66 um core height, so both stand turned
+beside each other. With their keep-outs they take 287.56 um, and a logic
+column of about 130 um between their pin edges gives 417.12 um (869
+sites, section 3). The hub therefore holds its logic below 62%, and the
+62% of the plan is a ceiling for it.
 
-The outline is computed from the slice abstract at every run, so that a
-change of the slice moves the strip with it. The table gives the result
-for the abstract of the run of section 10.
+The outline is computed from the slice abstract and the hub width at every
+run (``flow/bdu/outline.py``), so that a change of the slice moves the
+strip with it. The following table gives the result for the abstract of
+the run of section 10.
 
 ==================  ======================================  ==============================
 quantity            value                                   rule
 ==================  ======================================  ==============================
 core height         1122.66 um (297 rows)                   5 channel rows + slice height
-hub width           630.24 um                               section 3
+hub width           417.12 um                               section 3
 slice pitch         1459.20 um (40 x 36.48 um)              strap pitch, gap at most 20 um
 slice gap           9.12 um                                 pitch less slice width
 east strip          4.80 + 15.36 um                         keep-out, then tie cells
-core                (3.84, 3.78) to (6481.92, 1126.44) um
-die                 6485.76 x 1130.22 um, 7.33 mm2          core + 3.84 and 3.78 um
-free core           649,562 um2                             less macros and keep-outs
+core                (3.84, 3.78) to (6268.80, 1126.44) um
+die                 6272.64 x 1130.22 um, 7.089 mm2         core + 3.84 and 3.78 um
 ==================  ======================================  ==============================
+
+The specification's goal is a die of at most 7,250,000 um2. With the
+present slices it leaves 142 um of hub width in hand, so a hub of up to
+559 um would still meet it.
+
+2.3 Starting utilization
+------------------------
+
+The floorplan check (``scripts/check_floorplan.py``) measures each
+partition's starting utilization on its floorplan, before placement adds
+repair buffers. The hub's area runs from the core's west edge to slice 0
+over the core height, less both SRAMs and their keep-outs and the slice's
+west keep-out. The check holds each slice within one point of 62% and the
+hub at or below 62%. The following table gives the figures of the run of
+section 10 (``make check-floorplan``).
+
+===========  ==============  ===============  ===========  ==================
+partition    cell area       free core        starting     rule
+                                              utilization
+===========  ==============  ===============  ===========  ==================
+hub          84,010 um2      287,312 um2      29.2%        at most 62%
+each slice   609,675 um2     980,901 um2      62.2%        62% within 1 point
+===========  ==============  ===============  ===========  ==================
+
+The slice reads 62.2% on its floorplan, 0.2 points over the plan's
+figure, because its cell area with scan flops and ties came out at
+609,675 um2 against the 606,244 um2 of the first estimate. Its die of
+1,600,540 um2 meets the specification's goal of at most 1,630,000 um2.
+After placement the hub holds 89,316 um2 (31.1%) and each slice 644,352
+um2 (65.7%); the check allows 8 points above the target at that stage.
 
 3 Hub
 =====
 
-The hub is 630.24 um wide from the core's west edge to slice 0. The
-calibration table ``u_calib.u_mem`` (RM_IHPSG13_1P_256x32_c2_bm_bist) lies
-along the north edge, upright (R0) with its pins down, 5 um from the core's
-west edge. The detection buffer ``u_detbuf.u_mem``
-(RM_IHPSG13_1P_256x64_c2_bm_bist) is turned a quarter (R270) along the hub's
-east side, so that its pin edge faces west to the hub logic. Both SRAMs
-end within one row of the core's north edge. The orientation is chosen by where
-the macro's ``A_CLK`` pin lands, and both SRAMs are found by master name
-and instance pattern. The width is the sum of the table below.
+The hub is 417.12 um wide from the core's west edge to slice 0, and its
+arrangement follows the data flow. Pairs enter on the south edge beside
+slice 0, where ``bdu_ingress`` feeds the broadcast into slice 0's band 1.
+Results return from slice 0 along its band 3, pass the calibration and the
+detection buffer, and leave on the north edge. Clocks, resets, test and
+APB enter on the west edge with ``bdu_regs``.
+
+The calibration table ``u_calib.u_mem`` (RM_IHPSG13_1P_256x32_c2_bm_bist)
+is turned a quarter (R90) along the west edge at the north, 5 um from the
+core's edge, with its pin edge facing east. The detection buffer
+``u_detbuf.u_mem`` (RM_IHPSG13_1P_256x64_c2_bm_bist) is turned the other
+way (R270) along the hub's east side, with its pin edge facing west. Both
+end within one row of the core's north edge. Each orientation is chosen by
+where the macro's ``A_CLK`` pin lands, and both SRAMs are found by master
+name and instance pattern. The logic column lies between the two pin
+edges. The following table gives the width.
 
 =================================  =========
 part                               width
 =================================  =========
 margin to the core edge            5.00 um
-calibration table                  416.64 um
+calibration table, turned          118.78 um
 keep-out                           15.00 um
-``det_*`` pin span                 44.82 um
+logic column                       129.56 um
 keep-out                           15.00 um
 detection buffer, turned           118.78 um
 keep-out to slice 0                15.00 um
 =================================  =========
 
-The turned buffer's 346 signal pins all lie on its west edge on Metal2.
-A trial detailed route of the placed top reached every one of the 318
-pins that carry a load, with no router violation within 20 um of the
-buffer. The other 28 pins are ``A_DOUT[27:0]``, which drive nothing because
-the record's low bits are 0 (Spirula-BDU specification, section 6.3). The
-turned buffer therefore stands, and the hub keeps its width.
+All signal pins of both SRAMs lie on one vertical edge on Metal2. A trial
+detailed route of the placed top (``flow/bdu/sram_access.tcl``) reached
+every pin that carries a net, 186 of the table and 318 of the buffer,
+with no router violation within 20 um of either SRAM. The buffer's other
+28 pins are ``A_DOUT[27:0]``, which drive nothing because the record's
+low bits are 0 (Spirula-BDU specification, section 6.3).
 
-The logic settles in three groups: the register file and calibration path
-below the calibration table, the buffer's write and read path along its
-pin edge, and ``bdu_ingress`` in the south-east corner beside slice 0's
-broadcast pins.
+The logic settles in three groups, as drawn in ``runs/bdu_final_hub.png``:
+the register file, the clock and reset logic and the APB path below the
+table beside the west pins, the calibration and the buffer's write and
+read path in the logic column between the pin edges, and ``bdu_ingress``
+in the south-east corner beside slice 0's broadcast pins. The south-west
+part of the hub stays empty, because the hub's width is set by its SRAMs.
 
 4 Slices and channels
 =====================
@@ -117,7 +158,7 @@ broadcast pins.
 -------------
 
 The slices are placed by query (master ``bdu_slice``, instances
-``*u_slice*``, in index order) at x = 634.08 + k x 1459.20 um and
+``*u_slice*``, in index order) at x = 420.96 + k x 1459.20 um and
 y = 22.68 um, upright. Their x positions fall on the slices' own TopMetal1
 strap pitch, so that the straps of every slice lie on one grid of lines.
 The south channel is five rows high (18.90 um). It is a soft placement
@@ -226,7 +267,8 @@ clocks                      west   from the core's south edge to the slices' sou
                                    edge, level with the south channel
 resets, test, APB           west   from the slices' south edge to 15 um below the
                                    calibration table
-beamformer (``bf_*``)       south  the hub, west of slice 0's keep-out
+beamformer (``bf_*``)       south  from the calibration table's keep-out to 15 um
+                                   west of slice 0
 detection (``det_*``)       north  between the two hub SRAMs' keep-outs
 scan outputs                east   level with slice 3's ``scan_out`` pins
 ==========================  =====  ===============================================
@@ -236,8 +278,9 @@ The west edge holds ``clk``, ``pclk``, ``scan_clk``, ``rst_n``,
 clocks enter level with the south channel, so that the clock muxes are
 placed where the clock trunk to the slices starts (section 11.1).
 Horizontal edges carry pins on Metal2 and vertical edges on Metal3. Pins
-may stand on adjacent tracks, which the 68 detection pins need in their
-44.82 um span. The scan outputs leave on the east edge because every chain
+may stand on adjacent tracks. The 68 detection pins have the 129.56 um of
+the logic column, and the 68 beamformer pins the 263.34 um south of the
+column and the buffer. The scan outputs leave on the east edge because every chain
 ends in slice 3, at the east end of the strip. The channel under the slices carries no scan
 data, and the slices' own top layer carries their supplies.
 
@@ -252,26 +295,42 @@ run. The following table lists the layers.
 layer            width      pitch       use
 ===============  =========  ==========  =================================================
 Metal1           0.44 um    row         rails of the standard-cell rows
-Metal5           2.0 um     18.9 um     over the calibration table, crossing its Metal4
-                                        supply stripes
 TopMetal1        2.2 um     36.48 um    core straps on the slices' lines, VSS first
-TopMetal1        2.2 um     24.32 um    over the turned detection buffer
+TopMetal1        2.2 um     12.16 um    over both turned hub SRAMs
 TopMetal2        none                   kept for the chip
 ===============  =========  ==========  =================================================
 
-The turned buffer's Metal4 supply stripes run east-west, parallel to
-Metal5, so its own TopMetal1 straps cross them with stacked vias instead.
-Its pitch is a third of the core pitch, so that every core strap of either
-net continues one of them. Metal5 is not laid over the hub's logic: its
-straps would run parallel to the Metal1 rails, and the grid generator then
-takes every rail as unconnected. The grid generator stops each strap short
-of a macro, so the collinear breaks of under 20 um, at the slices' south
-edges and at the buffer's ends, are bridged on TopMetal1 after the grid is
-built. The supply pins VDD!, VDDARRAY! and VSS! of both SRAMs and VDD, VSS
-of the slices are joined to the nets VDD and VSS, and the connectivity of
-both nets is checked after the bridges. The chip feeds the TopMetal1 straps
-from its TopMetal2. IR drop has not been analysed at this level yet; its
-budget is 1.5% per rail.
+A turned SRAM's Metal4 supply stripes run east-west, parallel to Metal5,
+so no Metal5 strap would form a via with them. Both hub SRAMs are
+therefore fed by TopMetal1 straps of their own, which cross the stripes
+with stacked vias down to Metal4. Their pitch is a third of the core
+pitch, so that every core strap of either net continues one of them. The
+straps run over the whole macro, so they reach both supply bands: the
+periphery band within 38.8 um of the pin edge, where ``VDD!`` and ``VSS!``
+stripes lie, and the array band behind it, which also holds
+``VDDARRAY!``. The following table gives the stacked vias of the final
+layout, counted once from its DEF.
+
+====================  =====  ===============  ==========
+SRAM                  net    periphery band   array band
+====================  =====  ===============  ==========
+calibration table     VDD    144              216
+calibration table     VSS    108              216
+detection buffer      VDD    204              408
+detection buffer      VSS    204              408
+====================  =====  ===============  ==========
+
+Metal5 is not laid over the hub's logic, because its straps would run
+parallel to the Metal1 rails and the grid generator then takes every rail
+as unconnected. The grid generator stops each strap short of a macro, so
+the collinear breaks of under 20 um, at the slices' south edges and at
+both SRAMs' south ends, are bridged on TopMetal1 after the grid is built
+(332 bridges). The supply pins VDD!, VDDARRAY! and VSS! of both SRAMs and
+VDD, VSS of the slices are joined to the nets VDD and VSS, and the
+connectivity of both nets is checked after the bridges. The chip feeds the
+TopMetal1 straps from its TopMetal2. The sign-off command's static IR drop
+of the top, fed over its TopMetal1 supply pins, is 0.067% against the
+level's 1.5% (section 11.5).
 
 8 Scan
 ======
@@ -375,60 +434,54 @@ leaves 2.94 ns of setup slack. The worst broadcast input is
 10 Results at placement
 =======================
 
-The figures below come from one run of ``make place-top`` from an empty
-top build folder, on the placed slice's views of section 4.2. Timing was
-taken at the slow corner (1.08 V, 125 C) in func mode, with placement
-parasitics and ideal clocks. The slice is timed by its slow Liberty view,
-so paths inside the slices are not part of these figures. Hold is shown
-before any hold repair.
+The figures below come from one run of ``make place-top`` on the final
+slice's views of section 4.2. Timing was taken at the slow corner
+(1.08 V, 125 C) in func mode, with placement parasitics and ideal clocks.
+The slice is timed by its slow Liberty view, so paths inside the slices
+are not part of these figures. Hold is shown before any hold repair.
 
 ==========================================  ================================================
 figure                                      value
 ==========================================  ================================================
-setup WNS, TNS                              +0.006 ns, 0 ns
-worst setup paths                           ``bf_first`` to bits of ``u_ingress.framing``,
-                                            +0.006 to +0.033 ns (ten worst)
-``pclk`` group                              +7.147 ns (``apb_paddr[5]`` to
-                                            ``u_regs.prdata[13]``)
-broadcast into slice 3                      +2.52 ns (``bc_in_first``)
-result chain between slices                 +3.35 ns (``res_out_pos[0]`` to
-                                            ``res_in_pos[0]``)
-reset bound                                 +2.30 ns (``rst_n`` to ``u_slice3/rst_n``)
-recovery                                    +4.449 ns
-hold WNS, TNS                               -0.566 ns, -30.704 ns, into the detection
-                                            buffer's ``A_DIN`` (0.89 ns macro hold)
-hold at slice inputs                        +1.16 ns
-instances after placement                   4,462 (1,000 repair buffers, 16 latches,
-                                            6 macros)
-cell area after placement                   91,284 um2, 14.1% of the free core
+setup WNS, TNS                              +0.688 ns, 0 ns
+worst setup path                            ``bf_first`` to ``u_ingress.sample[15]``
+``pclk`` group                              +7.179 ns (``apb_paddr[2]`` to
+                                            ``u_regs.prdata[7]``)
+result chain between slices                 +3.31 ns (into ``res_in_valid``)
+reset bound                                 +3.15 ns (``rst_n`` to ``u_slice3/rst_n``)
+recovery                                    +4.349 ns
+hold WNS, TNS                               -0.602 ns, -27.220 ns, into the detection
+                                            buffer's ``A_DIN``
+instances after placement                   4,315 (894 repair buffers, 6 macros)
+cell area after placement                   89,316 um2 in the hub, 31.1% of its free core
 trial global route                          no overflow
-trial detailed route at the buffer          318 of 318 pins reached, no violation
+trial detailed route at both SRAMs          186 of 186 and 318 of 318 pins reached,
+                                            no violation
 ==========================================  ================================================
 
 The worst setup paths are logic, not wire. Each starts at ``bf_first``
-with its 3.6 ns input budget and passes 27 cells of the ingress framing
-logic after the input buffer, none of which drives more than 0.08 pF, into
-the saturating framing counter. The following table breaks the worst path
-down. Its required time is the 8 ns period less 0.24 ns of uncertainty and
-0.352 ns of setup.
+with its 3.6 ns input budget and passes 23 cells of the ingress sample
+counter after the input buffer, none of which drives more than 0.07 pF.
+The following table breaks the worst path down. Its required time is the
+8 ns period less 0.24 ns of uncertainty and 0.357 ns of setup.
 
 ==========================================  =========  =========
 segment                                     delay      arrival
 ==========================================  =========  =========
 input budget                                3.600 ns   3.600 ns
-port and input buffer                       0.156 ns   3.756 ns
-error decode and saturating 17-bit sum      3.646 ns   7.402 ns
-required time                                          7.408 ns
+port and input buffer                       0.149 ns   3.749 ns
+mark decode and 16-bit sample count         2.966 ns   6.715 ns
+required time                                          7.403 ns
 ==========================================  =========  =========
 
-The margin is set by the RTL. The error count of a pair is decoded from
-``bf_first`` and added to the 16-bit counter in the cycle in which
-``bf_first`` arrives, so a register on the error count would give the sum
-a cycle of its own.
+The margin is set by the RTL. The sample count of a ping restarts from
+``bf_first`` in the cycle in which the mark arrives, so the whole count
+lies behind the input budget.
 
 The placed layout is drawn in ``build/bdu/bdu_placed.png`` (the whole
 strip) and ``build/bdu/bdu_placed_hub.png`` (the hub and the west end of
-slice 0), with KLayout from the placed DEF.
+slice 0, committed as ``runs/bdu_placed_hub.png``), with KLayout from the
+placed DEF.
 
 An early sign-off run on the placed DEF (``signoff run`` with
 ``--early``) judged the top's constraints in both modes at three corners,
@@ -598,25 +651,28 @@ behind its outputs. Before global routing an sg13g2_antennanp diode is
 therefore put beside each of the 236 slice inputs that a top cell or port
 drives and beside each of the 86 top gates that a slice drives. Nets from
 slice to slice only cross the 9.12 um gap, where no row is left, and get
-none. The diodes of 15 pins of slice 0 that face the detection buffer's
-keep-out stand in the nearest rows, up to 155.0 um from their pin. The
-global route found 4 antenna violations, which were repaired with 30% of
-margin on the ratio, and the detailed route left none. Fill cells are
-sg13g2_fill_1 to sg13g2_fill_8 without decap cells.
+none. Of these diodes 69 stand more than 20 um from their pin, the
+farthest 154.2 um, because the pins of slice 0 that face the detection
+buffer's keep-out have no row beside them. The global route found 1
+antenna violation, which was repaired with 30% of margin on the ratio,
+and the detailed route left none. Fill cells are sg13g2_fill_1 to
+sg13g2_fill_8 without decap cells.
 
-The global route used 8.8% of the capacity and left no overflow on any
-layer. The detailed route took 2 s at 4 threads and left no violation. The
-following table gives the routed wire by layer.
+The global route used 11.6% of the capacity and left no overflow on any
+layer; its tightest area, over the north end of the detection buffer,
+is filled to 83%. The detailed route took 12 s at 4 threads and left no violation.
+The following table gives the routed wire by layer, from the sign-off
+run's figures.
 
 ==========  ============
 layer       wire
 ==========  ============
-Metal1      9,772 um
-Metal2      85,290 um
-Metal3      112,433 um
-Metal4      89,958 um
-Metal5      56,032 um
-TopMetal1   2,569 um
+Metal1      8,341 um
+Metal2      89,195 um
+Metal3      93,179 um
+Metal4      93,605 um
+Metal5      44,656 um
+TopMetal1   2,767 um
 TopMetal2   0 um
 ==========  ============
 
@@ -634,12 +690,12 @@ mode. The sign-off column is the top's whole sign-off run.
 figure                      placed     tree       global     final      sign-off
                                                   route
 ==========================  =========  =========  =========  =========  =========
-setup WNS, slow, func       +0.648 ns  +0.793 ns  +0.817 ns  +0.821 ns  +0.814 ns
+setup WNS, slow, func       +0.688 ns  +0.769 ns  +0.810 ns  +0.763 ns  +0.767 ns
 setup TNS, slow, func       0          0          0          0          0
-hold WNS, slow, func        -0.587 ns  +0.279 ns  +0.256 ns  +0.310 ns
-hold WNS, fast, func        not timed  +0.109 ns  +0.102 ns  +0.081 ns  +0.079 ns
-hold WNS, slow, shift       not timed  +0.235 ns  +0.256 ns  +0.258 ns
-hold WNS, fast, shift       not timed  +0.101 ns  +0.081 ns  +0.033 ns  +0.045 ns
+hold WNS, slow, func        -0.602 ns  +0.252 ns  +0.260 ns  +0.260 ns  +0.260 ns
+hold WNS, fast, func        not timed  +0.108 ns  +0.084 ns  +0.084 ns  +0.084 ns
+hold WNS, slow, shift       not timed  +0.252 ns  +0.256 ns  +0.260 ns  +0.260 ns
+hold WNS, fast, shift       not timed  +0.090 ns  +0.080 ns  +0.073 ns  +0.084 ns
 ==========================  =========  =========  =========  =========  =========
 
 Setup at the fast corner is +2.75 ns or more at every stage. Hold repair
