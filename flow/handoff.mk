@@ -6,7 +6,8 @@ HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_WORK      := $(HANDOFF_DIR)/work
 HANDOFF_TOP       := $(HANDOFF_DIR)/bdu
 HANDOFF_SLICE     := $(HANDOFF_DIR)/bdu_slice
-HANDOFF_THREADS   := 4
+HANDOFF_THREADS   := 3
+PYTHON_EXE        ?= /opt/eda/bin/python
 
 HANDOFF_LEVELS    := bdu bdu_slice
 HANDOFF_CORNERS   := slow typ fast
@@ -33,6 +34,19 @@ HANDOFF_BUILT_ON  := bdu_slice.gds:final bdu_slice.lef:floorplan bdu_slice_slow.
 HANDOFF_POINT_slow := 1.08 125
 HANDOFF_POINT_typ  := 1.20 25
 HANDOFF_POINT_fast := 1.32 -40
+
+# Extraction of each corner; the typical corner takes the nominal one
+HANDOFF_SPEF_bdu_slow       = $(TOP_FINAL_DIR)/bdu_slow.spef
+HANDOFF_SPEF_bdu_typ        = $(TOP_FINAL_DIR)/bdu.spef
+HANDOFF_SPEF_bdu_fast       = $(TOP_FINAL_DIR)/bdu_fast.spef
+HANDOFF_SPEF_bdu_slice_slow = $(SLICE_FINAL_DIR)/bdu_slice_slow.spef
+HANDOFF_SPEF_bdu_slice_typ  = $(SLICE_FINAL_DIR)/bdu_slice.spef
+HANDOFF_SPEF_bdu_slice_fast = $(SLICE_FINAL_DIR)/bdu_slice_fast.spef
+
+# Largest difference between a view's arc and its layout's timing, and
+# between the slice's minimum period and its sign-off setup slack
+HANDOFF_ARC_TOLERANCE     := 0.010
+HANDOFF_SIGNOFF_TOLERANCE := 0.005
 
 # Every layout database. The second make run, which writes the slice's
 # views from its final database, takes them as they are, because this
@@ -62,37 +76,43 @@ HANDOFF_SLICE_LIBS  = $(STD_LIB_SLOW) $(MEM_LIB_SLOW)
 HANDOFF_TOP_VIEWS  := $(HANDOFF_TOP)/bdu.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/bdu_$(corner).lib)
 HANDOFF_SDCS       := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
 
-$(HANDOFF_TOP_VIEWS) $(HANDOFF_SDCS): PNR_THREADS := $(HANDOFF_THREADS)
+$(HANDOFF_TOP_VIEWS) $(HANDOFF_SDCS) handoff: PNR_THREADS := $(HANDOFF_THREADS)
 
 $(HANDOFF_WORK)/bdu.sha: FORCE | $(TOP_FINAL) handoff-slice-views $(MEMLIST_MK)
-	$(call stamp,$(TOP_FINAL) $(TOP_FINAL_DIR)/bdu.spef $(addprefix constraints/bdu_,func.sdc shift.sdc) \
-	  $(TOP_HOOKS)/views_top.tcl $(SLICE_VIEW_LIBS), \
+	$(call stamp,$(TOP_FINAL) $(TOP_FINAL_DIR)/bdu.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_bdu_$(corner))) \
+	  $(addprefix constraints/bdu_,func.sdc shift.sdc) $(TOP_HOOKS)/views_top.tcl $(SLICE_VIEW_LIBS) $(SLICE_VIEW_LEF) \
+	  $(addprefix scripts/,view_marks.py lef_straps.py lef_shapes.py), \
 	  $(PNR_VERSION) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner))))
 
 $(HANDOFF_WORK)/bdu_slice.sha: FORCE | $(SLICE_FINAL) $(MEMLIST_MK)
 	$(call stamp,$(SLICE_FINAL) $(SLICE_FINAL_DIR)/bdu_slice.spef $(SLICE_MODE_SDCS) $(TOP_HOOKS)/views_top.tcl, \
 	  $(PNR_VERSION) $(HANDOFF_SLICE_LIBS))
 
-# handoff_view: kind (lef, liberty or sdc), database, SDC, libraries, library name, output
+# handoff_view: kind (lef, liberty or sdc), database, SDC, libraries, library name, output, SPEF
 define handoff_view
 	mkdir -p $(HANDOFF_WORK)/logs $(dir $(6))
-	env VIEW_KIND=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_LIBS="$(4)" VIEW_NAME=$(5) VIEW_OUT=$(6) \
+	env VIEW_KIND=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_LIBS="$(4)" VIEW_NAME=$(5) VIEW_OUT=$(6) VIEW_SPEF=$(7) \
 	    VIEW_WORK=$(HANDOFF_WORK)/logs PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_run,$(TOP_HOOKS)/views_top.tcl,$(HANDOFF_WORK)/logs/$(notdir $(6)).log)
 	@test -s $(6)
 endef
 
+# The abstract marks only the top's own wires as supply pins, and the
+# slices' straps lie under its obstruction, so they are added as pins.
 $(HANDOFF_TOP)/bdu.lef: $(HANDOFF_WORK)/bdu.sha
-	$(call handoff_view,lef,$(TOP_FINAL),none,$(HANDOFF_LIBS_slow),none,$@)
+	$(call handoff_view,lef,$(TOP_FINAL),none,$(HANDOFF_LIBS_slow),none,$@,$(HANDOFF_SPEF_bdu_typ))
+	$(PYTHON) scripts/lef_straps.py --lef $@ --def $(TOP_FINAL_DIR)/bdu.def --block $(SLICE_VIEW_LEF)
 
 $(HANDOFF_TOP)/bdu_%.lib: $(HANDOFF_WORK)/bdu.sha
-	$(call handoff_view,liberty,$(TOP_FINAL),constraints/bdu_func.sdc,$(HANDOFF_LIBS_$*),bdu_$*,$@)
+	$(call handoff_view,liberty,$(TOP_FINAL),constraints/bdu_func.sdc,$(HANDOFF_LIBS_$*),bdu_$*,$@,$(HANDOFF_SPEF_bdu_$*))
+	$(PYTHON) scripts/view_marks.py --view $@ --point $(HANDOFF_POINT_$*) \
+	  --abstract $(SLICE_VIEW_DIR)/bdu_slice_$*.lib $(HANDOFF_LIBS_$*)
 
 $(HANDOFF_TOP)/bdu_%.sdc: $(HANDOFF_WORK)/bdu.sha
-	$(call handoff_view,sdc,$(TOP_FINAL),constraints/bdu_$*.sdc,$(HANDOFF_LIBS_slow),none,$@)
+	$(call handoff_view,sdc,$(TOP_FINAL),constraints/bdu_$*.sdc,$(HANDOFF_LIBS_slow),none,$@,$(HANDOFF_SPEF_bdu_typ))
 
 $(HANDOFF_SLICE)/bdu_slice_%.sdc: $(HANDOFF_WORK)/bdu_slice.sha
-	$(call handoff_view,sdc,$(SLICE_FINAL),constraints/bdu_slice_$*.sdc,$(HANDOFF_SLICE_LIBS),none,$@)
+	$(call handoff_view,sdc,$(SLICE_FINAL),constraints/bdu_slice_$*.sdc,$(HANDOFF_SLICE_LIBS),none,$@,$(HANDOFF_SPEF_bdu_slice_typ))
 
 .PHONY: views-top
 views-top: $(HANDOFF_TOP_VIEWS)
@@ -105,6 +125,15 @@ views-top: $(HANDOFF_TOP_VIEWS)
 # that the check names it.
 define handoff_copy
 	if [ -e $(1) ]; then cmp -s $(1) $(2) || cp $(1) $(2); else rm -f $(2); echo "$(1): missing"; fi
+endef
+
+# handoff_timing: level, database, corner, libraries, SDC. The level's own
+# timing at the corner, one session each, for the views' check.
+define handoff_timing
+	mkdir -p $(HANDOFF_WORK)/timing
+	env TIMING_ODB=$(2) TIMING_LIBS="$(4)" TIMING_SPEF=$(HANDOFF_SPEF_$(1)_$(3)) TIMING_SDC=$(5) \
+	    TIMING_OUT=$(HANDOFF_WORK)/timing/$(1)_$(3).tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_run,scripts/view_timing.tcl,$(HANDOFF_WORK)/timing/$(1)_$(3).log)
 endef
 
 # handoff_ports: level, output
@@ -120,7 +149,12 @@ handoff: views-top $(HANDOFF_SDCS) handoff-slice-views $(SLICE_FINAL) $(TOP_FINA
 	$(foreach file,bdu.gds bdu.v bdu.spef bdu_slow.spef bdu_fast.spef,$(call handoff_copy,$(TOP_FINAL_DIR)/$(file),$(HANDOFF_TOP)/$(file));)
 	$(foreach file,bdu_slice.gds bdu_slice.v bdu_slice.spef bdu_slice_slow.spef bdu_slice_fast.spef, \
 	  $(call handoff_copy,$(SLICE_FINAL_DIR)/$(file),$(HANDOFF_SLICE)/$(file));)
+	rm -f $(addprefix $(HANDOFF_SLICE)/,$(notdir $(SLICE_VIEW_LIBS)))
 	$(foreach view,$(HANDOFF_SLICE_VIEWS),$(call handoff_copy,$(view),$(HANDOFF_SLICE)/$(notdir $(view)));)
+	$(foreach corner,$(HANDOFF_CORNERS),$(PYTHON) scripts/view_marks.py --view $(HANDOFF_SLICE)/bdu_slice_$(corner).lib \
+	  --point $(HANDOFF_POINT_$(corner)) $(SLICE_VIEW_LIBS_$(corner));)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,bdu,$(TOP_FINAL),$(corner),$(HANDOFF_LIBS_$(corner)),constraints/bdu_func.sdc);)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,bdu_slice,$(SLICE_FINAL),$(corner),$(SLICE_VIEW_LIBS_$(corner)),$(SLICE_SDC));)
 	$(foreach file,$(HANDOFF_MEMLIST),$(call handoff_copy,$(MEMLIST_DIR)/$(file),$(HANDOFF_DIR)/$(file));)
 	@# The order check's verdict is the last line of its report, which the
 	@# hand-off check reads, so its exit status is not needed here.
@@ -196,6 +230,56 @@ define handoff_check_level
 	fi >> $(4);)
 endef
 
+# handoff_layout_run: name, report, scratch folder, command. The command's
+# report is kept in the scratch folder; its misses and figures go into the
+# report, and a command that cannot run is a miss.
+define handoff_layout_run
+	status=0; $(4) > $(3)/$(1).txt 2>&1 || status=$$?; \
+	  grep -v -e '^PASS$$' -e '^FAIL' $(3)/$(1).txt >> $(2); \
+	  if [ $$status -ne 0 ] && ! grep -q '^MISS' $(3)/$(1).txt; then \
+	    echo "MISS $(1): the check cannot run (exit $$status)" >> $(2); fi
+endef
+
+HANDOFF_KIT_GDS    = $(filter %_c2_bm_bist.gds,$(MEM_GDS))
+HANDOFF_TOP_DEF    = $(TOP_FINAL_DIR)/bdu.def
+HANDOFF_SLICE_DEF  = $(SLICE_FINAL_DIR)/bdu_slice.def
+
+# The GDS checks take a few minutes, so a result is kept for each set of
+# input contents and reused by the bad cases, which leave the GDS alone.
+define handoff_gds_run
+	key=$$(cat $(2) $(HANDOFF_TOP_DEF) $(HANDOFF_SLICE_DEF) scripts/check_gds.py | sha256sum | cut -c1-24); \
+	  cache=$(HANDOFF_WORK)/gds/$(1)_$$key.txt; mkdir -p $(HANDOFF_WORK)/gds; \
+	  if [ ! -s $$cache ]; then $(PYTHON_EXE) scripts/check_gds.py --gds $(2) $(3) --kit-gds $(HANDOFF_KIT_GDS) \
+	    > $$cache.new 2>&1; echo "exit $$?" >> $$cache.new; mv $$cache.new $$cache; fi; \
+	  grep -v -e '^PASS$$' -e '^FAIL' -e '^exit ' $$cache >> $(4); \
+	  if ! grep -qx 'exit 0' $$cache && ! grep -q '^MISS' $$cache; then \
+	    echo "MISS $(1): the check cannot run ($$(tail -1 $$cache))" >> $(4); fi
+endef
+
+# handoff_check_layout: hand-off folder, report, scratch folder. Views,
+# pin files, GDS and memory list against the final layouts.
+define handoff_check_layout
+	$(call handoff_layout_run,abstract_bdu,$(2),$(3),$(PYTHON) scripts/check_abstract.py --lef $(1)/bdu/bdu.lef \
+	  --def $(HANDOFF_TOP_DEF) --block $(1)/bdu_slice/bdu_slice.lef --pins $(addprefix $(1)/bdu/,$(filter %.csv,$(HANDOFF_PINS))))
+	$(call handoff_layout_run,abstract_bdu_slice,$(2),$(3),$(PYTHON) scripts/check_abstract.py \
+	  --lef $(1)/bdu_slice/bdu_slice.lef --def $(HANDOFF_SLICE_DEF))
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_layout_run,timing_bdu_$(corner),$(2),$(3),$(PYTHON) scripts/check_view_timing.py \
+	    --view $(1)/bdu/bdu_$(corner).lib --layout $(HANDOFF_WORK)/timing/bdu_$(corner).tsv \
+	    --point $(HANDOFF_POINT_$(corner)) --tolerance $(HANDOFF_ARC_TOLERANCE) \
+	    --libraries $(HANDOFF_LIBS_$(corner)) --abstract $(SLICE_VIEW_DIR)/bdu_slice_$(corner).lib);)
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_layout_run,timing_bdu_slice_$(corner),$(2),$(3),$(PYTHON) scripts/check_view_timing.py \
+	    --view $(1)/bdu_slice/bdu_slice_$(corner).lib --layout $(HANDOFF_WORK)/timing/bdu_slice_$(corner).tsv \
+	    --point $(HANDOFF_POINT_$(corner)) --tolerance $(HANDOFF_ARC_TOLERANCE) --libraries $(SLICE_VIEW_LIBS_$(corner)) \
+	    $(if $(filter slow,$(corner)),--signoff runs/signoff.csv --level bdu_slice --signoff-tolerance $(HANDOFF_SIGNOFF_TOLERANCE)));)
+	$(call handoff_gds_run,gds_bdu,$(1)/bdu/bdu.gds,--def $(HANDOFF_TOP_DEF) --top bdu \
+	  --block bdu_slice $(1)/bdu_slice/bdu_slice.gds $(HANDOFF_SLICE_DEF),$(2))
+	$(call handoff_gds_run,gds_bdu_slice,$(1)/bdu_slice/bdu_slice.gds,--def $(HANDOFF_SLICE_DEF) --top bdu_slice,$(2))
+	$(call handoff_layout_run,memlist,$(2),$(3),$(PYTHON) scripts/check_memlist.py --list $(1)/memlist.txt \
+	  --json $(1)/memlist.json $(HANDOFF_TOP_DEF) $(HANDOFF_SLICE_DEF))
+endef
+
 # handoff_check: hand-off folder, folder of the RTL port lists, report.
 # Exit 1 on a miss, 2 where a port list is missing, so that a check that
 # cannot run never passes.
@@ -210,12 +294,15 @@ define handoff_check
 	  name=$${pair%%:*}; stamp=$(TOP_STAMPS)/$${pair#*:}.sha; \
 	  if [ ! -s $(1)/bdu_slice/$$name ]; then continue; fi; \
 	  if [ ! -s $$stamp ]; then echo "MISS bdu_slice/$$name: no stamp $$stamp to compare with"; continue; fi; \
-	  grep -qx "$$(sha256sum < $(1)/bdu_slice/$$name | cut -d' ' -f1)" $$stamp \
+	  case $$name in *.lib) hash=$$($(PYTHON) scripts/view_marks.py --strip --view $(1)/bdu_slice/$$name | sha256sum);; \
+	    *) hash=$$(sha256sum < $(1)/bdu_slice/$$name);; esac; \
+	  grep -qx "$${hash%% *}" $$stamp \
 	    || echo "MISS bdu_slice/$$name: not the copy that the top was built on ($$stamp)"; \
 	done >> $(3)
 	@if [ -s $(1)/bdu/pin_order.txt ]; then \
 	  tail -1 $(1)/bdu/pin_order.txt | grep -qx PASS || echo "MISS bdu/pin_order.txt: the pin order does not pass ($$(tail -1 $(1)/bdu/pin_order.txt))"; \
 	fi >> $(3)
+	@$(call handoff_check_layout,$(1),$(3),$(dir $(3))work)
 	@misses=$$(grep -c '^MISS' $(3) || true); \
 	  if [ $$misses -eq 0 ]; then echo PASS; elif [ $$misses -eq 1 ]; then echo "FAIL: 1 miss"; \
 	  else echo "FAIL: $$misses misses"; fi >> $(3)
@@ -247,8 +334,9 @@ handoff-check-bad: pin-order-bad
 	    for good in $(CURDIR)/$(HANDOFF_DIR)/$$level/*; do ln -s $$good $$folder/$$level/; done; \
 	  done; \
 	  for good in $(HANDOFF_MEMLIST); do ln -s $(CURDIR)/$(HANDOFF_DIR)/$$good $$folder/; done; \
-	  rm $$folder/$$file; \
-	  if ! grep -qx '# remove' $$case; then sed -f $$case $(HANDOFF_DIR)/$$file > $$folder/$$file; fi; \
+	  rm $$folder/$$file; link=$$(sed -n 's/^# link: *//p' $$case); \
+	  if [ -n "$$link" ]; then ln -s $(CURDIR)/$(HANDOFF_DIR)/$$link $$folder/$$file; \
+	  elif ! grep -qx '# remove' $$case; then sed -f $$case $(HANDOFF_DIR)/$$file > $$folder/$$file; fi; \
 	  status=0; $(MAKE) --no-print-directory handoff-check-case HANDOFF_CASE=$$folder > $$folder.log 2>&1 || status=$$?; \
 	  grep -qF "$$expect" $$folder/check.txt || { cat $$folder.log; echo "$$name: the miss '$$expect' is not named"; exit 1; }; \
 	  test $$status -ne 0 || { echo "$$name: the check passed"; exit 1; }; \
@@ -283,3 +371,14 @@ pin-order-bad:
 	status=0; $(PYTHON) scripts/pin_order.py $(PIN_ORDER_CASES)/absent.def > /dev/null 2>&1 || status=$$?; \
 	  test $$status -eq 2 || { echo "a missing DEF gave exit $$status, not 2"; exit 1; }; \
 	  echo "$(PIN_ORDER_CASES)/absent.def: refused, exit 2"
+
+# ----------------------------------------------------------------------
+# Picture of the strip
+# ----------------------------------------------------------------------
+# Drawn from the merged GDS of the hand-off, for the README
+STRIP_PICTURE := runs/bdu_strip.png
+
+.PHONY: strip-picture
+strip-picture: $(HANDOFF_DIR)/check.txt
+	$(PYTHON_EXE) scripts/strip_picture.py --gds $(HANDOFF_TOP)/bdu.gds \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --out $(STRIP_PICTURE)

@@ -92,6 +92,25 @@ def lef_size(path):
     return float(match.group(1)), float(match.group(2))
 
 
+def kit_version(kit, entries):
+    """Release heading of the kit's change log and the SRAM views' revision."""
+    changelog = kit.parents[1] / "CHANGELOG.md"
+    if not changelog.is_file():
+        sys.exit(f"memlist: {changelog} is missing, so the kit's version is unknown")
+    release = re.search(r"^##\s+(\[[^\]]+\].*)$", changelog.read_text(), re.MULTILINE)
+    if not release:
+        sys.exit(f"memlist: {changelog} names no release")
+    revisions = set()
+    for entry in entries:
+        text = Path(entry["lib_typ"]).read_text()[:4000]
+        revision = re.search(r"^\s*revision\s*:\s*([\w.]+)", text, re.MULTILINE)
+        date = re.search(r'^\s*date\s*:\s*"([^"]+)"', text, re.MULTILINE)
+        if not revision or not date:
+            sys.exit(f"memlist: {entry['lib_typ']} has no revision or date")
+        revisions.add(f"{revision.group(1)} of {date.group(1)}")
+    return f"{kit.parents[1].name} {release.group(1).strip()}, SRAM views revision {', '.join(sorted(revisions))}"
+
+
 def behavioral_models(kit, names):
     models = set()
     for name in names:
@@ -137,7 +156,7 @@ def render_make(entries, models):
     return "\n".join(text)
 
 
-def render_table(entries, kit):
+def render_table(entries, kit, version):
     header = ("shape", "ports", "words", "bits", "width_um", "height_um")
     rows = [(entry["name"], entry["ports"], str(entry["words"]), str(entry["bits"]),
              f"{entry['width_um']:.2f}", f"{entry['height_um']:.2f}") for entry in entries]
@@ -147,6 +166,7 @@ def render_table(entries, kit):
         return "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
 
     text = [f"# SRAM shapes named by the RTL, views from {kit}",
+            f"# kit version: {version}",
             f"# withdrawn and never listed: {', '.join(sorted(WITHDRAWN))}",
             line(header), line(tuple("-" * width for width in widths))]
     text += [line(row) for row in rows]
@@ -194,10 +214,13 @@ def main():
         entries.append(entry)
 
     models = behavioral_models(args.kit, [entry["name"] for entry in entries])
+    version = kit_version(args.kit, entries)
+    for entry in entries:
+        entry["kit_version"] = version
 
     args.out.mkdir(parents=True, exist_ok=True)
     write_if_changed(args.out / "memlist.mk", render_make(entries, models))
-    write_if_changed(args.out / "memlist.txt", render_table(entries, args.kit))
+    write_if_changed(args.out / "memlist.txt", render_table(entries, args.kit, version))
     write_if_changed(args.out / "memlist.json", json.dumps(entries, indent=2) + "\n")
     print(f"memlist: {len(entries)} shapes: {' '.join(entry['name'] for entry in entries)}")
     return 0

@@ -148,11 +148,11 @@ def order_misses(pins, edge):
 # ----------------------------------------------------------------------
 def write_csv(path, pins, edge):
     with path.open("w") as handle:
-        handle.write("name,direction,layer,x_um,y_um,width_um\n")
-        for pin in sorted(pins, key=lambda pin: along(pin, edge)):
+        handle.write("order,name,direction,layer,x_um,y_um,width_um\n")
+        for order, pin in enumerate(sorted(pins, key=lambda pin: along(pin, edge)), start=1):
             box = pin["box"]
             width = box[2] - box[0] if edge in ("south", "north") else box[3] - box[1]
-            handle.write(f"{pin['name']},{pin['direction']},{pin['layer']},"
+            handle.write(f"{order},{pin['name']},{pin['direction']},{pin['layer']},"
                          f"{(box[0] + box[2]) / 2:.3f},{(box[1] + box[3]) / 2:.3f},{width:.3f}\n")
 
 

@@ -21,11 +21,11 @@ if {$::env(VIEW_KIND) eq "lef"} {
 # ----------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------
-# Hand-off timing is taken from a routed database and the flow's own
-# extraction beside it, never from an estimate.
-set spef [file rootname $::env(VIEW_ODB)].spef
+# Hand-off timing is taken from a routed database and the corner's own
+# scaling of the flow's extraction, never from an estimate.
+set spef $::env(VIEW_SPEF)
 if {![$block designIsRouted] || ![file exists $spef]} {
-  utl::error FLW 401 "$::env(VIEW_ODB) is not routed or has no $spef beside it"
+  utl::error FLW 401 "$::env(VIEW_ODB) is not routed or $spef is missing"
 }
 read_spef $spef
 

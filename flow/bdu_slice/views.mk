@@ -15,7 +15,7 @@ SLICE_VIEW_CORNERS := slow typ fast
 SLICE_VIEW_LEF     := $(SLICE_VIEW_DIR)/bdu_slice.lef
 SLICE_VIEW_LIBS    := $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_DIR)/bdu_slice_$(corner).lib)
 SLICE_VIEW_PORTS   := $(SLICE_VIEW_DIR)/bdu_slice_ports.txt
-SLICE_VIEW_THREADS := 4
+SLICE_VIEW_THREADS := 3
 
 # Output bits that the RTL ties off, so they carry no arc
 SLICE_VIEW_TIED    := bc_out_valid[3]
