@@ -31,15 +31,16 @@ figure comes from and what stays open.
 ``build/handoff``. It first builds what is missing, writes the top's
 abstract, its Liberty views and the constraints of both levels from the
 final databases, writes the pin-order files from the top's final DEF and
-then checks every file (section 2.2). The following table lists the top's
-folder, ``build/handoff/bdu``.
+then checks every file against the layout it comes from (section 2.2).
+The following table lists the top's folder, ``build/handoff/bdu``.
 
 =========================  ===============================================================
 file                       content
 =========================  ===============================================================
-``bdu.gds``                layout, with the slices and the hub SRAMs merged in
-``bdu.lef``                abstract with the signal pins, the supply pins and the
-                           obstructions (section 4)
+``bdu.gds``                layout, with the slices and all 26 SRAMs merged in, one top
+                           cell ``bdu``
+``bdu.lef``                abstract with the signal pins, the supply pins and one
+                           obstruction for each layer (section 4)
 ``bdu_slow.lib``           timing model at the slow corner, functional mode (section 8)
 ``bdu_typ.lib``            timing model at the typical corner
 ``bdu_fast.lib``           timing model at the fast corner
@@ -58,13 +59,25 @@ file                       content
 =========================  ===============================================================
 
 The slice's folder, ``build/handoff/bdu_slice``, holds the same set for
-``bdu_slice`` without the pin-order files. The chip needs the slice's
-netlist and parasitics for LVS and for timing of the block flat, and its
-abstract and views to read the top's netlist hierarchically. The memory
-list (``memlist.txt`` and ``memlist.json``) names the four SRAM shapes of
-the kit that the block uses and the kit's views of each. ``manifest.txt``
-gives the size and SHA-256 sum of every file, and ``check.txt`` the
-result of the check.
+``bdu_slice`` without the pin-order files. The memory list
+(``memlist.txt`` and ``memlist.json``) is the one that
+``scripts/memlist.py`` writes for the flow. It names the four SRAM shapes
+that the block uses, the kit's views of each and the kit's version, and
+never the withdrawn shape. ``manifest.txt`` gives the size and SHA-256
+sum of every file, and ``check.txt`` the result of the check.
+
+Each Liberty view is written from the final database with the
+extraction of its own corner (the nominal one at typical). A view
+carries one comment line ``rests on:`` for each model that it depends on
+and that is not of its own corner. The top's views name the slice's
+abstract, whose internal paths they leave out, and the fast views of both
+levels name the SRAM views at -55 C that stand in for -40 C. A model of
+the typical corner used at another corner would be named the same way.
+
+The abstract of the top carries every TopMetal1 strap as a supply pin,
+the slices' straps included. ``write_abstract_lef`` marks only the top's
+own wires, so ``scripts/lef_straps.py`` adds the straps of each placed
+slice from the slice's abstract.
 
 Each SDC is written from the level's final database and extraction with
 the committed constraints of its mode. Every port budget is therefore
@@ -73,20 +86,53 @@ already tied to its reference register, and the file reads on its own.
 2.2 Check
 ---------
 
-The check fails on a file that is missing or empty, on a LEF or Liberty
-pin that the RTL lacks or a port of the RTL that the view lacks, on a
-direction that differs, on a Liberty view whose cell or operating point is
-not its own, on any LEF shape on TopMetal2, on a netlist, SPEF or SDC of
-another design, and on a pin-order check that has not passed. It also
-fails on a slice GDS, LEF, slow or fast view that is not the copy which
-the top's layout was built on, as recorded in the content stamps of the
-top's stages. The RTL ports are read from the elaborated RTL of each level
-(240 port bits at the top, 444 at the slice). ``make handoff-check``
-checks the collected files again without building anything.
+The check compares each file with the RTL or with the final layout of
+its level. The following table lists what is compared and the tolerance.
 
-``make handoff-check-bad`` runs the check on nine bad copies of the
-hand-off, each with one file changed or removed, and on a missing RTL port
-list. Every case must fail with the miss that it names.
+==========================  =================================================  ==================
+files                       compared with                                      tolerance
+==========================  =================================================  ==================
+every file                  present and not empty                              none
+LEF and Liberty pins        elaborated RTL ports, names and directions         none
+LEF signal pins             final DEF pins, direction, layer and rectangle     0.001 um
+LEF supply pins             DEF supply shapes and each placed slice's straps,  0.001 um
+                            TopMetal1 only, one pitch over each slice
+LEF obstructions            every metal that the DEF uses, over the outline,   none
+                            nothing on TopMetal2
+pin-order files             DEF pin, direction, layer and centre, the order    0.001 um
+                            column along the edge, every pin once
+Liberty arcs                the level's own timing at the same corner          0.010 ns
+                            (``scripts/view_timing.tcl``)
+Liberty marks               the libraries that the view was written with       none
+slice slow view             minimum period against the slice's sign-off        0.005 ns
+                            setup slack (Run table of sign-off figures)
+GDS                         one top cell, each slice cell equal to the slice   none
+                            GDS, slices at the DEF's places, the SRAMs of both
+                            DEFs, each equal to the kit's GDS
+memory list                 the SRAMs that both DEFs place, the kit version,   none
+                            no withdrawn shape
+slice files                 the copies that the top's layout was built on      none
+==========================  =================================================  ==================
+
+The layout's timing is read in one router session for each level and
+corner, on the final database with the corner's extraction and the
+functional constraints. The port budgets and drivers are removed, every
+port is given a budget of zero, and clock uncertainty and external load
+are set to zero, because the views carry neither. Setup and hold arcs are
+read with the constraints' derates, and clock-to-output and feed-through
+delays without them, because the views leave the derates to the level
+above. Each arc is compared at its first table entry (zero input slew and
+the pin's own load). Arcs from ``rst_n`` and ``presetn``, whose paths a
+max-delay exception bounds, are listed and not compared. The comparison
+with sign-off holds because the slice's worst setup path at sign-off is
+a register-to-register path at the slow corner.
+
+``make handoff-check`` checks the collected files again without building
+anything. ``make handoff-check-bad`` runs the check on bad copies of the
+hand-off, each with one file changed, replaced or removed by a case of
+``tests/cases/handoff``, and on a missing RTL port list. Every case must
+fail with the miss that it names. The results of a hand-off run are
+given in Run record: hand-off views and their checks.
 
 3 Outline and pins
 ==================
