@@ -504,11 +504,34 @@ through its two-stage synchronizer and ends any access in flight.
 
 While the core is in reset, ``bf_ready`` and ``det_valid`` are 0, and an
 APB access that needs the core domain completes at once with
-``apb_pslverr`` = 1. ``bf_ready`` is high again no later than the 6th
-rising ``clk`` edge after ``rst_n`` rises (the hub's four synchronizer
-stages, one edge if the release misses the first stage, and the
-``bf_ready`` register). While the APB domain is in reset, the core keeps its
+``apb_pslverr`` = 1. While the APB domain is in reset, the core keeps its
 configuration and goes on working.
+
+The release of a reset is counted in rising edges of its own clock, from
+edge 1, the first rising edge after the reset input rises. A reset that
+rises at least a quarter of the clock period before edge 1 is taken at
+edge 1. One that rises closer to edge 1 can be taken one edge later, and
+every edge in the following table then comes one later.
+
+The following table gives the edge at which each release shows at the
+ports.
+
+===========  ========  ====  ====================================================
+reset        clock     edge  first effect at the ports
+===========  ========  ====  ====================================================
+``rst_n``    ``clk``   5     ``bf_ready`` rises (four synchronizer stages in the
+                             hub, then the ``bf_ready`` register)
+``presetn``  ``pclk``  4     the first APB access completes (two synchronizer
+                             stages, then the setup phase at edge 3)
+===========  ========  ====  ====================================================
+
+The first access to complete after ``presetn`` is one that needs no core
+(``ID``, or a read of ``CONTROL``, ``GATE`` or ``THRESHOLD``). With its
+setup phase at edge 3 it has no wait states. An access already open when
+``presetn`` rises takes wait states and also completes at edge 4. A
+slice's own synchronizer releases the slice at edge 2 of ``rst_n``, while
+the hub is still in reset, and the slice stays idle until the hub sends
+it a pair. No port therefore shows the release of a slice.
 
 Every register is a scan flop. Eight chains at the top each pass through
 the hub and then through chain ``k`` of every slice, west to east.

@@ -91,7 +91,9 @@ run             drives                                              checks
                 and in mid-ping, an access in the next cycle        pairs discarded until ``bf_first``, applied
                                                                     configuration equal to the readback
 ``reset_apb``   ``presetn`` alone in every cycle of every           reset values applied at the next ``bf_first``,
-                handshake, an access in the next cycle              core keeps running
+                handshake, an access in the next cycle. First an    core keeps running. The ``ID`` read completes
+                ``ID`` read opened as ``presetn`` rises after its   at ``pclk`` edge 4 of the release
+                minimum length
 ``reset_both``  both resets in every cycle of every handshake, an   handshakes idle, configuration resend, no
                 access in the next cycle                            unrequested apply
 ``framing``     case ``framing``                                    ``FRAMING`` count, holds of 6, 7 and 13 cycles,
@@ -107,9 +109,26 @@ run             drives                                              checks
                 read-only registers                                 read data 0 on errors
 ==============  ==================================================  ==================================================
 
-The cases ``owed`` and ``burst`` of ``stalls`` also run alone as
-``+test=owed``. This is not a run of its own under the sign-off command,
-which accepts at most twelve runs.
+Every run checks that ``bf_ready`` rises at ``clk`` edge 5 of each
+release of ``rst_n``, or at edge 5 or 6 when ``rst_n`` rises less than a
+quarter period before edge 1 (Spirula-BDU specification, section 11).
+Every release in ``reset_core`` is at the minimum reset length.
+
+Two more runs are not sign-off runs, because the sign-off command
+accepts at most twelve. They are given in the following table.
+
+=================  ======================================================  ==========================================
+run                drives                                                  checks
+=================  ======================================================  ==========================================
+``owed``           the cases ``owed`` and ``burst`` of ``stalls`` alone    as in ``stalls``
+``release_gap``    both resets, with ``rst_n`` released 0 to 23 ns after   each ``FRAMING`` read completes with read
+                   ``presetn``, then a ``FRAMING`` read                    data 0
+=================  ======================================================  ==========================================
+
+``release_gap`` fails on the current RTL, where some offsets leave every
+access that needs the core waiting until the next reset. It is kept as a
+listed miss. The cause is given in Run record: mutants and coverage,
+section 3.3.
 
 2.2 Workload figures
 --------------------

@@ -54,9 +54,13 @@ package bdu_tb_pkg;
   localparam int APB_RESET_PCLKS  = 4;
   localparam real PCLK_PERIOD_NS  = 20.0;
 
-  // Four stages of the hub's core synchronizer, one edge more when the
-  // release misses the first stage, then the bf_ready register.
-  localparam int RESET_READY_EDGES = 6;
+  // Reset release, counted in rising edges of the reset's own clock from
+  // the first edge after the release. A release closer to that edge than
+  // RELEASE_MARGIN of a period can be taken one edge later.
+  localparam int  READY_RELEASE_EDGE = 5;
+  localparam int  READY_RELEASE_LATE = 6;
+  localparam int  APB_RELEASE_EDGE   = 4;
+  localparam real RELEASE_MARGIN     = 0.25;
 
   // Registered outputs change within this part of their clock's period
   // after its rising edge. The falling edge lies at one half.
