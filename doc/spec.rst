@@ -525,6 +525,12 @@ reset        clock     edge  first effect at the ports
                              stages, then the setup phase at edge 3)
 ===========  ========  ====  ====================================================
 
+The two resets may be released in either order and at any time apart.
+After an APB reset the request side raises no request to the core until
+its view of the core reset has been sampled twice, so that a core leaving
+reset in the same few cycles always sees the request low first. Every
+access that needs the core then completes once both resets are released.
+
 The first access to complete after ``presetn`` is one that needs no core
 (``ID``, or a read of ``CONTROL``, ``GATE`` or ``THRESHOLD``). With its
 setup phase at edge 3 it has no wait states. An access already open when

@@ -153,6 +153,8 @@ module bdu_regs
   logic        ack;
   logic [31:0] ack_data;
   logic        handshake_idle;
+  logic [1:0]  seen_age;
+  logic        seen_settled;
 
   sync_2ff #(
     .RESET_VALUE (1'b0)
@@ -165,6 +167,13 @@ module bdu_regs
 
   assign handshake_idle = ~req & ~ack_seen;
 
+  // After an APB reset core_up starts from its reset value of 1. A request
+  // raised on that value can reach a core that left reset in the same
+  // few cycles, whose acknowledge side then never sees the request low and
+  // never fires. No request is raised until core_up carries two real
+  // samples of the core reset.
+  assign seen_settled = (seen_age == 2'd2);
+
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       ctrl_monitor <= 1'b0;
@@ -176,6 +185,7 @@ module bdu_regs
       req          <= 1'b0;
       req_op       <= OP_CONFIG;
       resend       <= 1'b1;
+      seen_age     <= 2'd0;
       acc_wait     <= 1'b0;
       acc_busy     <= 1'b0;
       acc_check    <= 1'b0;
@@ -193,6 +203,10 @@ module bdu_regs
       pready   <= 1'b0;
       pslverr  <= 1'b0;
       prdata   <= 32'd0;
+
+      if (!seen_settled) begin
+        seen_age <= seen_age + 2'd1;
+      end
 
       // Accesses answered at once
       if (start && !core_access) begin
@@ -230,7 +244,7 @@ module bdu_regs
             check_age  <= 2'd0;
             read_value <= ack_data;
           end
-        end else if (handshake_idle) begin
+        end else if (handshake_idle && seen_settled) begin
           if (resend) begin
             req    <= 1'b1;
             req_op <= OP_CONFIG;
