@@ -30,6 +30,7 @@ WITHDRAWN_SRAM  := RM_IHPSG13_1P_1024x64_c2_bm_bist
 SYNTH_DONT_USE  := $(WITHDRAWN_SRAM) sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 include tools/tools.mk
+include flow/fill.mk
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -327,11 +328,12 @@ eco-slice: $(SLICE_ECO)
 
 $(SLICE_STAMPS)/final.sha: FORCE | $(SLICE_ECO)
 	$(call stamp,$(SLICE_ECO) $(SLICE_DIR)/bdu_slice_routed.sdc $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) \
-	  $(SLICE_RC_INPUTS) $(SLICE_HOOKS)/picture.tcl $(SLICE_TIMING_TCL), \
+	  $(SLICE_RC_INPUTS) $(SLICE_HOOKS)/picture.tcl $(SLICE_TIMING_TCL) $(FILL_INPUTS), \
 	  $(PNR_VERSION) $(OPENROAD_VERSION) $(FLOW_HOME))
 
 # The final layout is extracted as for the ECO; each corner is timed on
-# its own scaling of that extraction.
+# its own scaling of that extraction. Metal fill is added to the GDS
+# alone, after the DEF is written.
 $(SLICE_FINAL): $(SLICE_STAMPS)/final.sha
 	mkdir -p $(SLICE_FINAL_DIR)
 	cp $(SLICE_ECO) $(SLICE_RESULTS)/5_route.odb
@@ -340,6 +342,7 @@ $(SLICE_FINAL): $(SLICE_STAMPS)/final.sha
 	  || { tail -30 $(SLICE_DIR)/logs/final.log; exit 1; }
 	$(foreach kind,def gds v sdc,cp $(SLICE_RESULTS)/6_final.$(kind) $(SLICE_FINAL_DIR)/bdu_slice.$(kind);)
 	$(PYTHON) scripts/check_withdrawn.py $(SLICE_FINAL_DIR)/bdu_slice.v $(SLICE_FINAL_DIR)/bdu_slice.def
+	$(call metal_fill,$(SLICE_FINAL_DIR)/bdu_slice.gds,$(SLICE_FINAL_DIR)/bdu_slice.def,$(SLICE_FILL_MACROS),1,$(SLICE_DIR)/logs/fill.log)
 	$(call slice_extract,$(SLICE_FINAL_DIR)/bdu_slice.def,$(SLICE_FINAL_DIR)/bdu_slice)
 	cp $(SLICE_RESULTS)/6_final.odb $@
 	$(call slice_timing,final,$@,$(SLICE_FINAL_DIR)/bdu_slice_%c.spef)
