@@ -225,19 +225,29 @@ $(TOP_GRT): $(TOP_STAMPS)/grt.sha
 grt-top: $(TOP_GRT)
 
 $(TOP_STAMPS)/route.sha: FORCE | $(TOP_GRT)
-	$(call stamp,$(TOP_GRT) $(TOP_DIR)/bdu_grt.sdc $(TOP_LATE_CONFIG), \
+	$(call stamp,$(TOP_GRT) $(TOP_DIR)/bdu_grt.sdc $(TOP_LATE_CONFIG) $(TOP_HOOKS)/route_repair.tcl, \
 	  $(PNR_VERSION) $(FLOW_HOME))
+
+# The nets of any violation that the detailed route leaves are routed
+# again on the routed layout (route_repair.tcl); the check then reads the
+# report of that second pass.
+TOP_SEED        := $(shell sed -n 's/^export OR_SEED *= *//p' $(TOP_HOOKS)/layout.mk)
 
 $(TOP_ROUTED): $(TOP_STAMPS)/route.sha
 	cp $(TOP_GRT) $(TOP_RESULTS)/5_1_grt.odb
 	cp $(TOP_DIR)/bdu_grt.sdc $(TOP_RESULTS)/5_1_grt.sdc
 	$(TOP_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_DIR)/logs/route.log 2>&1 \
 	  || { tail -30 $(TOP_DIR)/logs/route.log; exit 1; }
-	cp $(TOP_RUN_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/route_drc.rpt
+	cp $(TOP_RUN_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/route_drc_first.rpt
 	cp $(TOP_RUN_REPORTS)/drt_antennas.log $(TOP_REPORTS)/route_antennas.txt
+	env REPAIR_IN=$(TOP_RESULTS)/5_route.odb REPAIR_OUT=$(TOP_DIR)/bdu_repaired.odb \
+	    REPAIR_REPORT=$(TOP_REPORTS)/route_drc_first.rpt REPAIR_DRC=$(TOP_REPORTS)/route_drc.rpt \
+	    OR_SEED=$(TOP_SEED) FASTROUTE_TCL=$(TOP_HOOKS)/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    $(call pnr_run,$(TOP_HOOKS)/route_repair.tcl,$(TOP_DIR)/logs/route_repair.log)
+	@grep '^route_repair:' $(TOP_DIR)/logs/route_repair.log
 	$(call top_route_check,$(TOP_REPORTS)/route_drc.rpt)
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_DIR)/bdu_routed.sdc
-	cp $(TOP_RESULTS)/5_route.odb $@
+	mv $(TOP_DIR)/bdu_repaired.odb $@
 
 .PHONY: route-top
 route-top: $(TOP_ROUTED)
