@@ -1461,6 +1461,9 @@ module bdu_tb;
     start_case(1);
     finish_case();
     check_counters();
+
+    // Resets released apart
+    sweep_release_gap();
   endtask
 
   task automatic check_config_reset();
@@ -1776,41 +1779,70 @@ module bdu_tb;
              low_cycles, ping_total, det_seen, det_dropped, edge_count - case_from);
   endtask
 
-  // Both resets, rst_n released a swept time after presetn, then an access
-  // to the core. Not one of the sign-off runs, because the current RTL
-  // hangs at some offsets.
-  task automatic test_release_gap();
+  // Both resets, rst_n released a swept time before or after presetn, then
+  // a FRAMING read. The sweep runs from 24 ns before presetn to 39 ns after
+  // it, once after pclk edges of each phase against clk. The phases alternate
+  // because pclk's period is two and a half of clk's. Together the sweeps
+  // release the hub's core synchronizer in every clk cycle near pclk edge 3.
+  task automatic sweep_release_gap();
     logic [31:0] data;
     bit          error;
     int          waits;
     bit          done;
     int          hung;
-    localparam int GAP_STEPS = 24;
-    hung = 0;
-    for (int gap = 0; gap < GAP_STEPS; gap++) begin
-      @(posedge pclk);
-      #1;
-      rst_n   = 1'b0;
-      presetn = 1'b0;
-      core_reset_asserted();
-      #(core_reset_ns());
-      @(posedge pclk);
-      #1;
-      presetn = 1'b1;
-      #(gap);
-      rst_n        = 1'b1;
-      release_edge = edge_count;
+    int          offsets;
+    realtime     skew;
+    localparam int  GAP_FIRST_NS = -24;
+    localparam int  GAP_LAST_NS  = 39;
+    localparam real GAP_LEAD_NS  = 2 * PCLK_PERIOD_NS;
 
-      repeat (40) @(posedge pclk);
-      apb_access(0, ADDR_FRAMING, 32'h0, 0, data, error, waits, done);
-      if (!done) begin
-        hung = hung + 1;
-        $display("NOTE release_gap: FRAMING read hung with rst_n released %0d ns after presetn", gap);
-      end else if (error || data !== 32'h0) begin
-        fail($sformatf("rst_n released %0d ns after presetn: FRAMING read apb_pslverr %b data %08h", gap, error, data));
+    hung    = 0;
+    offsets = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int gap = GAP_FIRST_NS; gap <= GAP_LAST_NS; gap++) begin
+        @(posedge pclk);
+        #1;
+        rst_n   = 1'b0;
+        presetn = 1'b0;
+        core_reset_asserted();
+        #(core_reset_ns());
+
+        // presetn 1 ns after a pclk edge of the chosen phase
+        @(posedge pclk);
+        if ((pclk_rise_ns - clk_rise_ns < clk_period_ns / 2.0) != parity)
+          @(posedge pclk);
+        skew = pclk_rise_ns - clk_rise_ns;
+        #1;
+        fork
+          begin
+            #(GAP_LEAD_NS);
+            presetn = 1'b1;
+          end
+          begin
+            #(GAP_LEAD_NS + gap);
+            rst_n        = 1'b1;
+            release_edge = edge_count;
+          end
+        join
+
+        repeat (40) @(posedge pclk);
+        apb_access(0, ADDR_FRAMING, 32'h0, 0, data, error, waits, done);
+        offsets = offsets + 1;
+        if (!done) begin
+          hung = hung + 1;
+          $display("NOTE %s: FRAMING read hung with rst_n released at %0d ns from presetn, pclk %0.2f ns after clk",
+                   test_name, gap, skew);
+        end else if (error || data !== 32'h0) begin
+          fail($sformatf("rst_n released at %0d ns from presetn: FRAMING read apb_pslverr %b data %08h",
+                         gap, error, data));
+        end
       end
     end
-    $display("NOTE release_gap: %0d of %0d offsets left the core unreachable", hung, GAP_STEPS);
+    $display("NOTE %s: %0d of %0d release offsets left the core unreachable", test_name, hung, offsets);
+  endtask
+
+  task automatic test_release_gap();
+    sweep_release_gap();
     registers_done = 1;
   endtask
 
