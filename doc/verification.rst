@@ -95,7 +95,11 @@ run             drives                                              checks
                 ``ID`` read opened as ``presetn`` rises after its   at ``pclk`` edge 4 of the release
                 minimum length
 ``reset_both``  both resets in every cycle of every handshake, an   handshakes idle, configuration resend, no
-                access in the next cycle                            unrequested apply
+                access in the next cycle. Then both resets with     unrequested apply. Each ``FRAMING`` read after
+                ``rst_n`` released from 24 ns before to 39 ns       the releases completes with read data 0 and
+                after ``presetn``, at both phases of ``pclk``       no ``apb_pslverr``
+                against ``clk``, each followed by a ``FRAMING``
+                read
 ``framing``     case ``framing``                                    ``FRAMING`` count, holds of 6, 7 and 13 cycles,
                                                                     records of the new ping
 ``monitor``     cases ``fullscale`` and ``onset``, monitor enabled  every monitor record against the model
@@ -114,21 +118,24 @@ release of ``rst_n``, or at edge 5 or 6 when ``rst_n`` rises less than a
 quarter period before edge 1 (Spirula-BDU specification, section 11).
 Every release in ``reset_core`` is at the minimum reset length.
 
+The release sweep covers the Spirula-BDU specification, section 11,
+under which the two resets may be released in either order and at any
+time apart. ``presetn`` rises 1 ns after a ``pclk`` edge. Because the
+``pclk`` period is two and a half ``clk`` periods, ``pclk`` edges fall at
+two phases against ``clk``, and the sweep of 64 offsets, 1 ns apart, is
+made at each. The hub's core synchronizer then releases in every ``clk``
+cycle near ``pclk`` edge 3 of ``presetn``.
+
 Two more runs are not sign-off runs, because the sign-off command
-accepts at most twelve. They are given in the following table.
+accepts at most twelve. They repeat parts of sign-off runs alone and are
+given in the following table.
 
 =================  ======================================================  ==========================================
 run                drives                                                  checks
 =================  ======================================================  ==========================================
 ``owed``           the cases ``owed`` and ``burst`` of ``stalls`` alone    as in ``stalls``
-``release_gap``    both resets, with ``rst_n`` released 0 to 23 ns after   each ``FRAMING`` read completes with read
-                   ``presetn``, then a ``FRAMING`` read                    data 0
+``release_gap``    the release sweep of ``reset_both`` alone               as in the sweep of ``reset_both``
 =================  ======================================================  ==========================================
-
-``release_gap`` fails on the current RTL, where some offsets leave every
-access that needs the core waiting until the next reset. It is kept as a
-listed miss. The cause is given in Run record: mutants and coverage,
-section 3.3.
 
 2.2 Workload figures
 --------------------

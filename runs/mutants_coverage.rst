@@ -242,10 +242,11 @@ that request high at its first edge out of reset, and its copy of the
 previous request, reset to 1, keeps it from firing. Neither specification sets an order on
 the two releases.
 
-The RTL is frozen and was not changed. The run ``+test=release_gap``
-sweeps the offset from 0 to 23 ns and fails with 3 of 24 offsets hung. It
-is not one of the twelve sign-off runs, since those must pass with no
-mutant on, and stays in the bench as a listed miss.
+The RTL was not changed for these runs. The run ``+test=release_gap``
+swept the offset from 0 to 23 ns and failed with 3 of 24 offsets hung. It
+was kept out of the twelve sign-off runs, since those must pass with no
+mutant on. The hazard was fixed afterwards in the hub's registers
+(section 5).
 
 .. code-block:: text
 
@@ -254,8 +255,8 @@ mutant on, and stays in the bench as a listed miss.
    BENCH FAIL
 
 Both new checks and ``release_gap`` also ran in the simulator, with the
-same results (``reset_apb`` and ``reset_core`` pass, ``release_gap``
-fails with 3 of 24 offsets hung).
+same results (``reset_apb`` and ``reset_core`` passed, ``release_gap``
+failed with 3 of 24 offsets hung).
 
 4 Bench and coverage after the new tests
 ========================================
@@ -284,3 +285,121 @@ The slice's three branches not reached are the test-mode arm of
 ``reset_sync`` and two saturation arms of ``slice_detect``. The gate-level
 runs, equivalence and the rest of sign-off were not run for this change,
 which touches only the bench and the documents.
+
+5 Reset release fix
+===================
+
+The hang of section 3.3 is fixed in the hub's register block at commit
+``802e739``. After an APB reset the request side raises no request to
+the core until its view of the core reset has been sampled twice, so a
+core that leaves reset in the same few cycles sees the request low
+first. The Spirula-BDU specification, section 11, now states that the
+two resets may be released in either order and at any time apart, and
+that every access that needs the core then completes.
+
+The release sweep is now part of the sign-off run ``reset_both``, after
+its last case, because that run is the one that releases both resets.
+It releases ``rst_n`` from 24 ns before to 39 ns after ``presetn`` in
+1 ns steps, once after ``pclk`` edges of each phase against ``clk``
+(128 releases), and reads ``FRAMING`` after each. Every read must
+complete with read data 0 and no ``apb_pslverr``. A read that hangs
+fails the run at the bench's limit of 2000 wait states. The run
+``+test=release_gap`` makes the same sweep alone.
+
+5.1 Before and after
+--------------------
+
+Both runs were made in the simulator with seed 1, on the current RTL and
+on a scratch copy whose register block is the one of commit ``a89e485``
+(``build/mut2/old_rtl/``). The results are given in the following table.
+
+===============  =========================================  ===============================
+run              register block of ``a89e485``              current RTL
+===============  =========================================  ===============================
+``reset_both``   BENCH FAIL, stopped at the error limit     BENCH PASS, 0 of 128 releases
+                 after 10 hung reads                        hung
+``release_gap``  BENCH FAIL, stopped at the error limit     BENCH PASS, 0 of 128 releases
+                 after 10 hung reads                        hung
+===============  =========================================  ===============================
+
+The first lines of the failing ``reset_both`` were:
+
+.. code-block:: text
+
+   BENCH ERROR at 765334000 edge 95667: APB read of 014: no apb_pready after 2000 cycles
+   NOTE reset_both: FRAMING read hung with rst_n released at 24 ns from presetn, pclk 7.65 ns after clk
+   ...
+   SUMMARY test=reset_both cases=5 pairs=36272 detections=1536 monitor=1112 errors=10 edges=149944
+   BENCH FAIL
+
+A scratch copy of the bench with the error limit raised to 1000 counted
+every hang of ``release_gap`` on the old register block. At each of 13
+bench seeds, which gave ten ``pclk`` phases from 3.30 to 3.90 ns, 16 of
+the 128 releases hung. They were 24 to 31 ns after ``presetn`` where the
+``pclk`` edge lay 7.3 to 7.9 ns after a rising ``clk`` edge, and 20 to
+27 ns where it lay 3.3 to 3.9 ns after one. Each window is one ``clk``
+period wide and lies inside the sweep. No release of ``rst_n`` before
+``presetn`` hung.
+
+5.2 Sign-off figures
+--------------------
+
+Both levels' bench, coverage and mutant checks were run on the current
+RTL with the new bench. The commands were:
+
+.. code-block:: text
+
+   signoff run signoff/bdu.toml --only lock,design,bench,coverage -j 6 --out build/mut2/top_bench
+   signoff run signoff/bdu_slice.toml --only lock,design,bench,coverage -j 6 --out build/mut2/slice_bench
+   signoff run signoff/bdu.toml --only mutants -j 6 --out build/mut2/top_mutants
+   signoff run signoff/bdu_slice.toml --only mutants -j 6 --out build/mut2/slice_mutants
+
+All four passed. The bench and coverage figures are given in the
+following table.
+
+=======  ========================  ======================  ===========================
+level    lines                     branches                bench time (12 runs)
+=======  ========================  ======================  ===========================
+top      99.50% (1,185 of 1,191)   97.74% (475 of 486)     20.0 s
+slice    100% (756 of 756)         99.03% (305 of 308)     19.7 s
+=======  ========================  ======================  ===========================
+
+The bench time is the sign-off command's ``rtl_simulation_s``. The
+sweep adds 160 us of simulated time to ``reset_both``, which took 1.94 s
+against 1.83 s without it. The bench figures are ``stall_cycles`` 0,
+``pair_interval_cycles`` 2, ``pairs_accepted`` 32,768 and
+``pair_latency_cycles`` 16, as in section 4.
+
+The top's coverage was 99.24% of lines and 97.52% of branches in
+section 4. Six lines are now not reached, against nine. The branch at
+``rtl/bdu_ingress.sv:269`` and the else arm of line 293 are now reached,
+and the then arm of line 293 is not. These changes and the rise of ``monitor_latency_p0_cycles`` from 15 to 16 came
+with the RTL and not with the sweep. The bench of commit ``802e739`` was
+run on the current RTL from an export of the repository under
+``build/mut2/head_tree/`` (``signoff run signoff/bdu.toml --only
+bench,coverage -j 6``, output folder ``build/mut2/head_cov``). It gave
+the same lines, branches and places not reached as the new bench, a
+``monitor_latency_p0_cycles`` of 16 and a ``reset_both`` of 1.83 s. In
+the simulator, run ``monitor`` gave a largest latency of 15 in case
+``monitor`` with the old register block and 16 with the new one. That
+change was not examined further. The figure has no limit of its own,
+and ``pair_latency_cycles``, which has one, stays at 16.
+
+The mutant figures are given in the following table.
+
+=======  =================  =================  ===========================
+level    all modules        control logic      survivors
+=======  =================  =================  ===========================
+top      26 of 30 (86.7%)   18 of 20 (90.0%)   4, 7, 28, 30; 91, 111
+slice    27 of 30 (90.0%)   20 of 20 (100%)    1, 12, 15
+=======  =================  =================  ===========================
+
+The top's draw is the one of section 3, with only the line numbers in
+the register block moved, and the slice's draw is unchanged. Every
+verdict is the same as in section 3. None of the survivors lies in the
+register block, so the sweep kills none of them, and the survivors of
+section 3.2 stand as written there.
+
+The gate-level runs, equivalence and the rest of sign-off were not run
+for this change. The old register block was run in the simulator only,
+not under the sign-off command.
