@@ -43,6 +43,19 @@ THICK_LAYERS = [
     ("TopMetal1", 126,   3.10,     3.50,     5.00,    9.50,      5.00,      3.10),
 ]
 
+# Spacing between fill pieces of Metal1 to Metal5
+FILL_SPACING = 0.45
+
+# Kit's minimum filler width and spacing, checked on the whole fill
+KIT_FILL_RULES = {
+    "Metal1":    (1.0, 0.42),
+    "Metal2":    (1.0, 0.42),
+    "Metal3":    (1.0, 0.42),
+    "Metal4":    (1.0, 0.42),
+    "Metal5":    (1.0, 0.42),
+    "TopMetal1": (5.0, 3.0),
+}
+
 # Shapes that fill must clear: drawing, pin, mask and nofill datatypes
 OBSTACLE_DATATYPES = (0, 2, 20, 23)
 
@@ -152,8 +165,29 @@ def thin_fill(layer, tile):
     while y <= tile.top + 1e-6:
         cuts.insert(kdb.DBox(tile.left - 1, y - half, tile.right + 1, y + half).to_itype(dbu))
         y += pitch
-    pieces = free - cuts
-    opening = round(layer["min_width"] / 2 / dbu)
+    pieces = open_pieces(free - cuts, layer["min_width"])
+
+    # Width and notch faults
+    # The opening leaves necks between two inner corners that sit
+    # diagonally closer than the minimum width, and notches below the
+    # minimum spacing. Each is cut out and the pieces opened again; a piece
+    # that still has a fault after that is dropped.
+    width = round(layer["min_width"] / dbu)
+    space = round(FILL_SPACING / dbu)
+    margin = round(0.05 / dbu)
+    for _attempt in range(3):
+        faults = pieces.width_check(width) + pieces.space_check(space)
+        if faults.is_empty():
+            return pieces
+        pieces = open_pieces(pieces - faults.polygons(margin), layer["min_width"])
+    faults = pieces.width_check(width) + pieces.space_check(space)
+    return pieces.not_interacting(faults.edges())
+
+
+def open_pieces(pieces, min_width):
+    """Pieces opened to the minimum width, on the grid."""
+    dbu = WORKER["dbu"]
+    opening = round(min_width / 2 / dbu)
     pieces = pieces.sized(-opening).sized(opening) & pieces
     return pieces.snapped(round(GRID / dbu), round(GRID / dbu))
 
@@ -251,6 +285,12 @@ def main():
         for result in results:
             for points in result[position]:
                 region.insert(kdb.Polygon([kdb.Point(x, y) for x, y in points]))
+        width, space = KIT_FILL_RULES[name]
+        faults = region.width_check(round(width / dbu)) + region.space_check(round(space / dbu))
+        if not faults.is_empty():
+            box = faults.bbox()
+            sys.exit(f"metal_fill: {faults.count()} fill width or spacing faults on {name}, "
+                     f"within ({box.left * dbu:.3f}, {box.bottom * dbu:.3f}) to ({box.right * dbu:.3f}, {box.top * dbu:.3f})")
         top.shapes(layout.layer(number, FILL_DATATYPE)).insert(region)
         area_um2 = region.area() * dbu * dbu
         rows.append((name, f"{number}/{FILL_DATATYPE}", region.count(), area_um2, 100.0 * area_um2 / die_um2))
