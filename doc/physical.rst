@@ -547,3 +547,63 @@ check ran without the kit's extra rules and without density.
 The lane products set the slice's remaining margin. Paths of this kind
 moved by about 0.25 ns from one placement to the next in earlier runs.
 
+
+6.8 Metal fill
+--------------
+
+The final stage adds floating metal fill to the slice's GDS after the DEF
+is written (``scripts/metal_fill.py``, called through ``flow/fill.mk``).
+The database, the DEF, the netlist and the extraction hold none of it.
+The fill is drawn in the slice's top cell on the kit's filler datatype 22
+of Metal1 to TopMetal1, and nothing is drawn over an SRAM. Metal1 to
+Metal5 take the free area that is left at the clearance from every drawn,
+pin and nofill shape. That area is cut by 0.5 um gaps on a 5 um grid and
+opened to 1 um, so every piece is between 1 and 4.5 um wide. Necks and
+notches that the opening leaves below 1 um of width or 0.45 um of
+spacing are cut out, and the script stops if the whole fill of a layer
+still breaks the kit's filler width or spacing. TopMetal1
+takes squares of 9.5 um on a 12.6 um step in the gaps between the supply
+straps, and squares of 5 um where these do not fit. TopMetal2 is left
+empty, because the chip routes and feeds the supply on it anywhere over
+the block (Spirula-BDU integration datasheet, section 4).
+
+The following table gives the clearances in um.
+
+===============  ==========  ============  ==========  ===============
+layers           to metal    to an SRAM    to the die  kit's minimum
+                                           edge        to metal
+===============  ==========  ============  ==========  ===============
+Metal1 to 5      0.45        1.00          2.00        0.42
+TopMetal1        3.10        3.50          5.00        3.00
+===============  ==========  ============  ==========  ===============
+
+The margin at the die edge keeps the fill clear of the top level's wires,
+which reach up to 0.58 um into the slice at its pins. The margins over the
+kit's minimum spacing leave room for the snap of the fill onto the 5 nm
+grid.
+
+The following table gives the fill and the global density that the kit's
+density rules measure on the slice (sign-off runs of the run record of
+density and metal fill). The rules ask for 35 to 60% on Metal1 to Metal5
+and for 25 to 70% on the top metals.
+
+===========  ===========  ===========  ===========
+layer        fill (um2)   before (%)   after (%)
+===========  ===========  ===========  ===========
+Metal1       139,935      33.66        42.40
+Metal2       295,218      19.66        38.11
+Metal3       190,706      24.57        36.49
+Metal4       412,644      22.75        48.53
+Metal5       324,257      18.60        38.86
+TopMetal1    210,278      18.36        31.50
+TopMetal2    0            0.00         0.00
+===========  ===========  ===========  ===========
+
+Every 800 um window meets the local limits after the fill. Only the global
+TopMetal2 density of at least 25% fails, and it is left to the chip's own
+TopMetal2.
+
+Note that on Metal1 to Metal5 the fill stands 0.45 um from signal wires.
+The timing of section 6.6 comes from the DEF and does not include the
+fill's coupling. The final stage took 1 min 3 s with three threads for
+the router and three for the fill, of which the fill took 28 s.

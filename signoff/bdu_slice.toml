@@ -117,5 +117,8 @@ output_ns = [0.0, 8.0]
 # ----------------------------------------------------------------------
 # The kit's main rules, as at a release; the extra rules would take the
 # strip's deck run beyond an hour.
+# The kit's density rules are left out. On the filled GDS they fail only
+# the global TopMetal2 minimum, which the chip meets with its own
+# TopMetal2 over the block (run record of density and metal fill).
 [decks]
 extra_rules = false
