@@ -190,7 +190,9 @@ Open and unchecked:
    from the DEF. On Metal1 to Metal5 it stands 0.45 um from signal wires.
 4. The kit's extra rules were not run at the slice (over 10,000 cells).
    The slice fill's minimum width and spacing are checked by the fill
-   script alone, and that check was not seen to fail on a bad input.
+   script alone. That check was seen to fail once, by hand, on a fill made
+   with 0.2 um between pieces (exit 1, one Metal1 spacing fault), and no
+   make target repeats it.
 5. The top's Activ density is 35.31% against a minimum of 35%, and no
    Activ or GatPoly fill is drawn. A narrower hub may change it.
 6. The top's final stage does not call the fill yet, and the rebuilt
