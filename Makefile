@@ -466,7 +466,7 @@ check-stage-bad: $(SLICE_PLACED)
 	grep -q "MISS macros" $(BUILD)/checks/overlap.txt
 
 checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-latency-bad \
-        check-stage check-stage-bad check-route-bad
+        check-stage check-stage-bad check-route-bad check-fill-bad
 
 # Whole sign-off of both levels from the committed files, outside CI. The
 # slice runs first, since the top's run takes the slice as a black box on

@@ -265,11 +265,12 @@ check-route-bad:
 
 $(TOP_STAMPS)/final.sha: FORCE | $(TOP_ROUTED)
 	$(call stamp,$(TOP_ROUTED) $(TOP_DIR)/bdu_routed.sdc $(TOP_LATE_CONFIG) $(TOP_SLICE_GDS) $(TOP_MEM_GDS) \
-	  $(addprefix $(TOP_HOOKS)/,latency.tcl timing.tcl picture.py) $(SLICE_RC_INPUTS), \
+	  $(addprefix $(TOP_HOOKS)/,latency.tcl timing.tcl picture.py) $(SLICE_RC_INPUTS) $(FILL_INPUTS), \
 	  $(PNR_VERSION) $(OPENROAD_VERSION) $(FLOW_HOME) $(TOP_SLICE_GDS))
 
 # The final top is extracted in OpenRCX as the slice is, and each corner is
-# timed on its own scaling of that extraction.
+# timed on its own scaling of that extraction. Metal fill is added to the
+# GDS alone, outside the slices and SRAMs.
 $(TOP_FINAL): $(TOP_STAMPS)/final.sha
 	mkdir -p $(TOP_FINAL_DIR)
 	cp $(TOP_ROUTED) $(TOP_RESULTS)/5_route.odb
@@ -277,6 +278,7 @@ $(TOP_FINAL): $(TOP_STAMPS)/final.sha
 	$(TOP_LATE_FLOW) do-finish do-gds > $(TOP_DIR)/logs/final.log 2>&1 \
 	  || { tail -30 $(TOP_DIR)/logs/final.log; exit 1; }
 	$(foreach kind,def gds v sdc,cp $(TOP_RESULTS)/6_final.$(kind) $(TOP_FINAL_DIR)/bdu.$(kind);)
+	$(call metal_fill,$(TOP_FINAL_DIR)/bdu.gds,$(TOP_FINAL_DIR)/bdu.def,$(TOP_FILL_MACROS),1,$(TOP_DIR)/logs/fill.log)
 	$(PYTHON) scripts/check_withdrawn.py $(TOP_FINAL_DIR)/bdu.v $(TOP_FINAL_DIR)/bdu.def
 	$(call rc_extract,$(TOP_VIEWS),$(TOP_FINAL_DIR)/bdu.def,$(TOP_FINAL_DIR)/bdu)
 	cp $(TOP_RESULTS)/6_final.odb $@
