@@ -94,7 +94,7 @@ section 10 (``make check-floorplan``).
 partition    cell area       free core        starting     rule
                                               utilization
 ===========  ==============  ===============  ===========  ==================
-hub          84,010 um2      287,312 um2      29.2%        at most 62%
+hub          84,136 um2      287,312 um2      29.3%        at most 62%
 each slice   609,675 um2     980,901 um2      62.2%        62% within 1 point
 ===========  ==============  ===============  ===========  ==================
 
@@ -102,7 +102,7 @@ The slice reads 62.2% on its floorplan, 0.2 points over the plan's
 figure, because its cell area with scan flops and ties came out at
 609,675 um2 against the 606,244 um2 of the first estimate. Its die of
 1,600,540 um2 meets the specification's goal of at most 1,630,000 um2.
-After placement the hub holds 89,316 um2 (31.1%) and each slice 644,352
+After placement the hub holds 89,336 um2 (31.1%) and each slice 644,352
 um2 (65.7%); the check allows 8 points above the target at that stage.
 
 3 Hub
@@ -443,25 +443,25 @@ are not part of these figures. Hold is shown before any hold repair.
 ==========================================  ================================================
 figure                                      value
 ==========================================  ================================================
-setup WNS, TNS                              +0.688 ns, 0 ns
+setup WNS, TNS                              +1.028 ns, 0 ns
 worst setup path                            ``bf_first`` to ``u_ingress.sample[15]``
-``pclk`` group                              +7.179 ns (``apb_paddr[2]`` to
-                                            ``u_regs.prdata[7]``)
+``pclk`` group                              +7.331 ns (``apb_paddr[5]`` to
+                                            ``u_regs.acc_wdata[7]``)
 result chain between slices                 +3.31 ns (into ``res_in_valid``)
-reset bound                                 +3.15 ns (``rst_n`` to ``u_slice3/rst_n``)
-recovery                                    +4.349 ns
-hold WNS, TNS                               -0.602 ns, -27.220 ns, into the detection
+reset bound                                 +3.30 ns (``rst_n`` to ``u_slice3/rst_n``)
+recovery                                    +2.621 ns
+hold WNS, TNS                               -0.603 ns, -27.102 ns, into the detection
                                             buffer's ``A_DIN``
-instances after placement                   4,315 (894 repair buffers, 6 macros)
-cell area after placement                   89,316 um2 in the hub, 31.1% of its free core
+instances after placement                   4,296 (845 repair buffers, 6 macros)
+cell area after placement                   89,336 um2 in the hub, 31.1% of its free core
 trial global route                          no overflow
 trial detailed route at both SRAMs          186 of 186 and 318 of 318 pins reached,
                                             no violation
 ==========================================  ================================================
 
 The worst setup paths are logic, not wire. Each starts at ``bf_first``
-with its 3.6 ns input budget and passes 23 cells of the ingress sample
-counter after the input buffer, none of which drives more than 0.07 pF.
+with its 3.6 ns input budget and passes 17 cells of the ingress sample
+counter after the input buffer.
 The following table breaks the worst path down. Its required time is the
 8 ns period less 0.24 ns of uncertainty and 0.357 ns of setup.
 
@@ -469,8 +469,8 @@ The following table breaks the worst path down. Its required time is the
 segment                                     delay      arrival
 ==========================================  =========  =========
 input budget                                3.600 ns   3.600 ns
-port and input buffer                       0.149 ns   3.749 ns
-mark decode and 16-bit sample count         2.966 ns   6.715 ns
+port and input buffer                       0.152 ns   3.752 ns
+mark decode and 16-bit sample count         2.623 ns   6.375 ns
 required time                                          7.403 ns
 ==========================================  =========  =========
 
@@ -651,28 +651,32 @@ behind its outputs. Before global routing an sg13g2_antennanp diode is
 therefore put beside each of the 236 slice inputs that a top cell or port
 drives and beside each of the 86 top gates that a slice drives. Nets from
 slice to slice only cross the 9.12 um gap, where no row is left, and get
-none. Of these diodes 69 stand more than 20 um from their pin, the
-farthest 154.2 um, because the pins of slice 0 that face the detection
+none. Of these diodes 58 stand more than 20 um from their pin, the
+farthest 153.4 um, because the pins of slice 0 that face the detection
 buffer's keep-out have no row beside them. The global route found 1
 antenna violation, which was repaired with 30% of margin on the ratio,
 and the detailed route left none. Fill cells are sg13g2_fill_1 to
 sg13g2_fill_8 without decap cells.
 
-The global route used 11.6% of the capacity and left no overflow on any
-layer; its tightest area, over the north end of the detection buffer,
-is filled to 83%. The detailed route took 12 s at 4 threads and left no violation.
-The following table gives the routed wire by layer, from the sign-off
-run's figures.
+The global route used 12.1% of the capacity. It left three Metal2 gcells
+one track over their capacity, in the logic column at y = 684 to 691 um,
+where the column meets the open rows below the calibration table's
+keep-out. The detailed route took 51 s at 4 threads and left one Metal2
+spacing violation at the table's pin edge (x = 128.1 um, y = 920.4 um).
+The route repair stage (``flow/bdu/route_repair.tcl``) removed the
+wires of its two nets and routed them again on the routed layout, which
+left no violation. The following table gives the routed wire by layer,
+from the sign-off run's figures.
 
 ==========  ============
 layer       wire
 ==========  ============
-Metal1      8,341 um
-Metal2      89,195 um
-Metal3      93,179 um
-Metal4      93,605 um
-Metal5      44,656 um
-TopMetal1   2,767 um
+Metal1      9,029 um
+Metal2      91,863 um
+Metal3      105,067 um
+Metal4      91,079 um
+Metal5      47,408 um
+TopMetal1   2,652 um
 TopMetal2   0 um
 ==========  ============
 
@@ -690,38 +694,44 @@ mode. The sign-off column is the top's whole sign-off run.
 figure                      placed     tree       global     final      sign-off
                                                   route
 ==========================  =========  =========  =========  =========  =========
-setup WNS, slow, func       +0.688 ns  +0.769 ns  +0.810 ns  +0.763 ns  +0.767 ns
+setup WNS, slow, func       +1.028 ns  +0.637 ns  +0.579 ns  +0.611 ns  +0.589 ns
 setup TNS, slow, func       0          0          0          0          0
-hold WNS, slow, func        -0.602 ns  +0.252 ns  +0.260 ns  +0.260 ns  +0.260 ns
-hold WNS, fast, func        not timed  +0.108 ns  +0.084 ns  +0.084 ns  +0.084 ns
-hold WNS, slow, shift       not timed  +0.252 ns  +0.256 ns  +0.260 ns  +0.260 ns
-hold WNS, fast, shift       not timed  +0.090 ns  +0.080 ns  +0.073 ns  +0.084 ns
+hold WNS, slow, func        -0.603 ns  +0.235 ns  +0.242 ns  +0.226 ns  +0.226 ns
+hold WNS, fast, func        not timed  +0.101 ns  +0.101 ns  +0.070 ns  +0.070 ns
+hold WNS, slow, shift       not timed  +0.236 ns  +0.242 ns  +0.226 ns  +0.226 ns
+hold WNS, fast, shift       not timed  +0.084 ns  +0.079 ns  +0.070 ns  +0.070 ns
 ==========================  =========  =========  =========  =========  =========
 
-Setup at the fast corner is +2.75 ns or more at every stage. Hold repair
+Setup at the fast corner is +2.66 ns or more at every stage. Hold repair
 after the tree asks the 68 core-clock outputs (``bf_ready`` and ``det_*``)
 for 0.2 ns more hold than the constraints (``flow/bdu/port_hold.tcl``),
 because flat timing of the strip counts their budgets from the mean clock
-arrival of every register, slices included. That mean lies about 0.19 ns
-after the hub's own at the fast corner, and without the extra hold the
-flat reading missed hold on ``det_data[19]`` by 0.007 ns.
+arrival of every register, slices included.
 
-The whole sign-off run of the top gave SIGNOFF PASS on all 30 checks that
-it judges. It takes the slice as a black box in DRC and LVS on the
-strength of the slice's own passing whole run. Flat timing of both levels
-(``make flat-timing``) gives setup +0.091 ns and hold +0.077 ns, with
-every loaded driver annotated. The runs are recorded in the run record of
-the top-level sign-off.
+The whole sign-off run of the top (``signoff run signoff/bdu.toml
+--record``) gave SIGNOFF PASS on all 30 checks that it judges, with a die
+of 7,089,463 um2 against the goal of at most 7,250,000 um2, 257.3 mW on
+the sustained workload and a static IR drop of 0.067%. It takes the slice
+as a black box in DRC and LVS on the strength of the slice's own passing
+whole run on the same GDS. Flat timing of both levels (``make
+flat-timing``) gives setup +0.091 ns and hold +0.070 ns, with every
+loaded driver annotated. The runs are recorded in the run record of the
+hub redesign.
 
 11.6 Layout
 -----------
 
 The final layout is ``build/bdu/final/bdu.def`` and ``bdu.gds``, with the
-slices' GDS and the hub SRAMs' GDS merged in. It is drawn in
-``build/bdu/final/bdu.png`` (the whole strip) and ``bdu_hub.png`` (the hub
-and the west end of slice 0), with KLayout from the final DEF.
+slices' GDS and the hub SRAMs' GDS merged in. Metal fill is added to the
+GDS alone in the final stage, on Metal1 to TopMetal1 outside the slices
+and the SRAMs (``scripts/metal_fill.py``, Spirula-BDU physical design:
+the slice, section 6.8). The layout is drawn in ``build/bdu/final/bdu.png``
+(the whole strip, committed as ``runs/bdu_final.png``) and ``bdu_hub.png``
+(the hub, ``runs/bdu_final_hub.png``), with KLayout from the final DEF,
+and from the merged GDS in ``runs/bdu_strip.png``.
 
-Not done at this level: the stricter antenna deck for the diodes at the
-slice boundary, the density rules and metal fill. The flow's own IR drop
-analysis feeds the grid over all its straps and is not a result; the
-sign-off run's, fed over the TopMetal1 supply pins, gives 0.049%.
+The kit's density rules are not part of the configured sign-off. Run
+once on the filled strip, they fail only the global TopMetal2 minimum,
+a layer that the block leaves to the chip (run record of density and
+metal fill). The stricter antenna deck for the diodes at the slice
+boundary was not run.

@@ -10,29 +10,37 @@ Each run that decided something has a record in this folder. Slack is at
 the slow corner in ``func`` unless the column says otherwise; a dash is a
 figure that the run did not produce.
 
-=====================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
-run                    level      stage reached   WNS (ns)   TNS (ns)  hold WNS (ns)   overflow    DRC     area (um2)            record
-=====================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
-slice synthesis K=4    bdu_slice  synthesis       \-         \-        \-              \-          \-      1,101,829 (cells)     k_sizing.rst
-slice synthesis K=6    bdu_slice  synthesis       \-         \-        \-              \-          \-      1,112,788 (cells)     k_sizing.rst
-slice synthesis K=8    bdu_slice  synthesis       \-         \-        \-              \-          \-      1,123,961 (cells)     k_sizing.rst
-slice place, stand-in  bdu_slice  placement       \-         \-        \-              \-          \-      \-                    slice_place.rst
-slice place            bdu_slice  placement       +0.12      0         not repaired    432 tracks  \-      606,244 (std cells)   slice_place.rst
-top place, by length   bdu        placement       -1.129     -19.86    \-              \-          \-      \-                    top_place.rst
-top place              bdu        placement       +0.519     0         -0.570          0           \-      89,793 (std cells)    top_place.rst
-top place, own views   bdu        placement       +0.006     0         -0.566          0           \-      91,284 (std cells)    top_place.rst
-slice route            bdu_slice  GDS             -1.396     -174.8    +0.040 (fast)   754 tracks  0       1,251,535             slice_route.rst
-slice route, new SDC   bdu_slice  GDS             -0.382     -1.275    +0.009 (fast)   \-          0       \-                    slice_route.rst
-top route              bdu        GDS             +0.142     0         +0.074 (fast)   0           0       102,597 (std cells)   top_route.rst
-slice closure          bdu_slice  sign-off        +0.115     0         +0.090 (fast)   502 tracks  0       667,331 (cells)       slice_signoff.rst
-top sign-off           bdu        sign-off        +0.136     0         +0.048 (fast)   0           0       \-                    top_signoff.rst
-slice edge halos       bdu_slice  GDS, slack      -0.179     -0.692    +0.076 (fast)   \-          0       \-                    slice_signoff.rst
-slice ECO              bdu_slice  GDS, slack      +0.114     0         +0.089 (fast)   \-          0       \-                    slice_eco.rst
-slice whole, ECO       bdu_slice  sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       slice_signoff.rst
-top deck, strip        bdu        DRC only        \-         \-        \-              \-          24,576  \-                    top_signoff.rst
-top whole, first       bdu        sign-off PASS   +0.760     0         +0.038 (fast)   \-          0       99,750 (cells)        top_signoff.rst
-top whole, final       bdu        sign-off PASS   +0.814     0         +0.045 (fast)   \-          0       100,832 (cells)       top_signoff.rst
-=====================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
+=======================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
+run                      level      stage reached   WNS (ns)   TNS (ns)  hold WNS (ns)   overflow    DRC     area (um2)            record
+=======================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
+slice synthesis K=4      bdu_slice  synthesis       \-         \-        \-              \-          \-      1,101,829 (cells)     k_sizing.rst
+slice synthesis K=6      bdu_slice  synthesis       \-         \-        \-              \-          \-      1,112,788 (cells)     k_sizing.rst
+slice synthesis K=8      bdu_slice  synthesis       \-         \-        \-              \-          \-      1,123,961 (cells)     k_sizing.rst
+slice place, stand-in    bdu_slice  placement       \-         \-        \-              \-          \-      \-                    slice_place.rst
+slice place              bdu_slice  placement       +0.12      0         not repaired    432 tracks  \-      606,244 (std cells)   slice_place.rst
+top place, by length     bdu        placement       -1.129     -19.86    \-              \-          \-      \-                    top_place.rst
+top place                bdu        placement       +0.519     0         -0.570          0           \-      89,793 (std cells)    top_place.rst
+top place, own views     bdu        placement       +0.006     0         -0.566          0           \-      91,284 (std cells)    top_place.rst
+slice route              bdu_slice  GDS             -1.396     -174.8    +0.040 (fast)   754 tracks  0       1,251,535             slice_route.rst
+slice route, new SDC     bdu_slice  GDS             -0.382     -1.275    +0.009 (fast)   \-          0       \-                    slice_route.rst
+top route                bdu        GDS             +0.142     0         +0.074 (fast)   0           0       102,597 (std cells)   top_route.rst
+slice closure            bdu_slice  sign-off        +0.115     0         +0.090 (fast)   502 tracks  0       667,331 (cells)       slice_signoff.rst
+top sign-off             bdu        sign-off        +0.136     0         +0.048 (fast)   0           0       \-                    top_signoff.rst
+slice edge halos         bdu_slice  GDS, slack      -0.179     -0.692    +0.076 (fast)   \-          0       \-                    slice_signoff.rst
+slice ECO                bdu_slice  GDS, slack      +0.114     0         +0.089 (fast)   \-          0       \-                    slice_eco.rst
+slice whole, ECO         bdu_slice  sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       slice_signoff.rst
+top deck, strip          bdu        DRC only        \-         \-        \-              \-          24,576  \-                    top_signoff.rst
+top whole, first         bdu        sign-off PASS   +0.760     0         +0.038 (fast)   \-          0       99,750 (cells)        top_signoff.rst
+top whole, final         bdu        sign-off PASS   +0.814     0         +0.045 (fast)   \-          0       100,832 (cells)       top_signoff.rst
+top hub, placed          bdu        placement       +0.688     0         -0.602          0           \-      89,316 (hub cells)    top_hub.rst
+top hub, layout checks   bdu        sign-off, part  +0.767     0         +0.084 (fast)   0           0       \-                    top_hub.rst
+slice density, unfilled  bdu_slice  DRC only        \-         \-        \-              \-          19      \-                    density.rst
+top density, unfilled    bdu        DRC only        \-         \-        \-              \-          91      \-                    density.rst
+slice, metal fill        bdu_slice  GDS, DRC, LVS   +0.114     0         +0.089 (fast)   \-          1       \-                    density.rst
+slice whole, fill        bdu_slice  sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       density.rst
+top fixed registers      bdu        GDS             +0.611     0         +0.070 (fast)   3 gcells    1 (0)   \-                    top_hub.rst
+top whole, hub           bdu        sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       top_hub.rst
+=======================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
 gcell edges over the adjusted capacity). The top's placed runs use the
@@ -56,6 +64,16 @@ runs of the top took the slice as a black box on the strength of its
 passing run. The final top differs from the first by the extra hold that
 repair gives the core-clock outputs for flat timing.
 
+The hub redesign's rows (``top_hub.rst``) are the narrowed hub at
+placement, the sign-off command's layout and timing checks of its first
+routed layout, and, after the hub register change, the routed layout
+(its DRC column gives the router's violations before and after the route
+repair stage) and its whole run. The density rows are the kit's density
+rules before and after metal fill (``density.rst``), and the slice's whole
+run on its filled GDS is the basis of the top's last whole run.
+
 The pictures are ``bdu_slice_placed.png`` (slice, placed),
 ``bdu_placed.png`` (top, placed), ``bdu_placed_hub.png`` (hub),
-``bdu_slice_final.png`` and ``bdu_final.png`` (routed).
+``bdu_slice_final.png`` and ``bdu_final.png`` (routed), ``bdu_final_hub.png``
+(the routed hub) and ``bdu_strip.png`` (the whole strip from the merged
+GDS, made by ``make strip-picture``).

@@ -166,6 +166,7 @@ run (output folder under build/density)    level       result                  d
 ``top_trial2``, drc, -j 3                  bdu         FAIL, 9 filler rules    23 min 5 s
 ``slice_final``, drc and lvs, -j 1         bdu_slice   FAIL (TM2.c), PASS      22 min 59 s
 ``top_trial3``, drc, -j 2                  bdu         FAIL, database changed  23 min 57 s
+``top_final``, drc, -j 2                   bdu         FAIL (TM2.c)            23 min 54 s
 =========================================  ==========  ======================  ==========
 
 The density deck runs on one thread beside the other decks. It took
@@ -183,9 +184,9 @@ Open and unchecked:
 
 1. The global TopMetal2 minimum (TM2.c) fails at both levels. The
    configurations keep density off, since their runs would otherwise fail.
-2. The slice's whole sign-off was not rerun on the filled GDS. Its passing
-   run is on the unfilled GDS, so the top can take the slice as a black
-   box only after a new whole run.
+2. The slice's whole sign-off was rerun on the filled GDS (``signoff run
+   signoff/bdu_slice.toml -j 4 --record``) and passed, and the top's whole
+   run took the slice as a black box on its strength.
 3. The fill's coupling is in no timing figure, because sign-off extracts
    from the DEF. On Metal1 to Metal5 it stands 0.45 um from signal wires.
 4. The kit's extra rules were not run at the slice (over 10,000 cells).
@@ -193,8 +194,15 @@ Open and unchecked:
    script alone. That check was seen to fail once, by hand, on a fill made
    with 0.2 um between pieces (exit 1, one Metal1 spacing fault), and no
    make target repeats it.
-5. The top's Activ density is 35.31% against a minimum of 35%, and no
-   Activ or GatPoly fill is drawn. A narrower hub may change it.
-6. The top's final stage does not call the fill yet, and the rebuilt
-   strip was not run with density. It merged a slice GDS whose fill was
-   made before necks and notches were cut out.
+5. No Activ or GatPoly fill is drawn. Both met their global limits in
+   ``top_final`` on the narrowed strip, where the strip before it read
+   35.31% of Activ against a minimum of 35%.
+6. The top's final stage now fills the strip outside the slices and
+   SRAMs. ``top_final`` ran the density rules once on that GDS, with the
+   slice as a black box on its passing whole run, and only the global
+   TopMetal2 minimum failed:
+
+   .. code-block:: text
+
+      FAIL  drc          3 of 4 items passed, 1433 s
+              fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (3136.32, 565.11) in bdu

@@ -1,23 +1,23 @@
 name,figure,value
-bdu,bench_monitor_latency_p0_cycles,15
+bdu,bench_monitor_latency_p0_cycles,16
 bdu,bench_pair_interval_cycles,2
 bdu,bench_pair_latency_cycles,16
 bdu,bench_pairs_accepted,32768
 bdu,bench_stall_cycles,0
-bdu,cell_area_um2,100832
-bdu,core_area_um2,7.27268e+06
-bdu,die_area_um2,7.33034e+06
+bdu,cell_area_um2,102078
+bdu,core_area_um2,7.03342e+06
+bdu,die_area_um2,7.08946e+06
 bdu,excepted_endpoints,318
 bdu,exceptions,12
-bdu,hold_slack_ns,0.045219
+bdu,hold_slack_ns,0.069858
 bdu,max_delays_ns,28
 bdu,period_ns,8
-bdu,power_mw,257.079
-bdu,setup_slack_ns,0.813944
-bdu,synth_cells,3163
-bdu,timed_endpoints,7916
-bdu,wire_length_um,358607
-bdu_slice,bench_monitor_latency_p0_cycles,15
+bdu,power_mw,257.283
+bdu,setup_slack_ns,0.589456
+bdu,synth_cells,3168
+bdu,timed_endpoints,7928
+bdu,wire_length_um,347098
+bdu_slice,bench_monitor_latency_p0_cycles,16
 bdu_slice,bench_pair_interval_cycles,2
 bdu_slice,bench_pair_latency_cycles,16
 bdu_slice,bench_pairs_accepted,32768
@@ -30,7 +30,7 @@ bdu_slice,exceptions,6
 bdu_slice,hold_slack_ns,0.089088
 bdu_slice,max_delays_ns,4
 bdu_slice,period_ns,8
-bdu_slice,power_mw,62.9106
+bdu_slice,power_mw,62.9082
 bdu_slice,setup_slack_ns,0.114411
 bdu_slice,synth_cells,37525
 bdu_slice,timed_endpoints,28036

@@ -57,13 +57,32 @@ the placed run (``make place-top``) and the floorplan check.
    [INFO PSM-0040] All shapes on net VDD are connected.
    [INFO PSM-0040] All shapes on net VSS are connected.
 
-The following table compares the layout before and after. Slack is the
-sign-off command's, at the slow corner in func for setup and the worst of
-all modes and corners for hold. The earlier figures come from the run
-record of the top-level sign-off; the later ones from the layout and
-timing checks of the sign-off command on the new layout (``signoff run
-signoff/bdu.toml --only`` with every layout and timing check, output
-``build/try/top_layout``).
+After this placement the hub's register block was changed for a failing
+bench run (a request to the core raised on the reset value of
+``core_up`` could hang every core access; Spirula-BDU specification,
+section 11). The top was laid out again from synthesis on the same
+floorplan. Its global route left three Metal2 gcells one track over
+capacity in the logic column at y = 684 to 691 um, where the column meets
+the open rows below the calibration table's keep-out, and the detailed
+route left one Metal2 spacing violation at the table's pin edge:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:_1094_ net:net6
+           bbox = (128.0600, 920.3650) - (128.2600, 920.5600) on Layer Metal2
+
+A route repair stage (``flow/bdu/route_repair.tcl``) now removes the
+wires of the nets of any such violation on the routed layout and routes
+them again; it left no violation. The final stage then adds metal fill to
+the GDS outside the slices and SRAMs.
+
+The following table compares the layout before and after. The earlier
+figures come from the run record of the top-level sign-off, the later
+ones from the whole sign-off run of the final layout (``signoff run
+signoff/bdu.toml -j 4 --record``, 36 min, SIGNOFF PASS on 30 checks).
+Setup slack is at the slow corner in func, hold the worst of all modes
+and corners.
 
 ============================  ====================  ====================
 figure                        before                after
@@ -71,23 +90,28 @@ figure                        before                after
 hub width                     630.24 um             417.12 um
 die                           6485.76 x 1130.22 um  6272.64 x 1130.22 um
 die area                      7,330,340 um2         7,089,463 um2
-hub utilization, floorplan    not measured          29.2%
+hub utilization, floorplan    not measured          29.3%
 hub utilization, placed       14%                   31.1%
-setup WNS, slow, func         +0.814 ns             +0.767 ns
+setup WNS, slow, func         +0.814 ns             +0.589 ns
 setup TNS                     0                     0
-hold WNS, all corners         +0.045 ns             +0.084 ns
-global route overflow         0                     0
-router violations             0                     0
+hold WNS, all corners         +0.045 ns             +0.070 ns
+global route overflow         0                     3 gcells, Metal2
+router violations             0                     1, then 0 after repair
+DRC markers at sign-off       0                     0
 static IR drop                0.049%                0.067%
+power, sustained workload     257.1 mW              257.3 mW
 ============================  ====================  ====================
 
 The earlier hub figures count the hub as the whole top flat, and the later
 ones the hub's own area from the core's west edge to slice 0, so the two
 utilization rows are measured in slightly different ways. The IR drop
 rises because the hub's straps now end at two SRAMs fed only from
-TopMetal1.
+TopMetal1. Setup is set by the same path as before, from ``bf_first``
+through the ingress sample counter.
 
-Flat timing of both levels on the new layout (``make flat-timing``)
-passes with setup +0.091 ns (inside slice 3, as before) and hold +0.084
+Flat timing of both levels on the final layout (``make flat-timing``)
+passes with setup +0.091 ns (inside slice 3, as before) and hold +0.070
 ns, with every loaded driver annotated. The stage check of both final
-layouts passes.
+layouts passes. Only the first arrangement was routed: it met the die
+goal and every figure at placement and global route, so no second
+arrangement was tried.
