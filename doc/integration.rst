@@ -10,16 +10,17 @@ Spirula-BDU integration datasheet
 ========
 
 The chip instantiates one hard block, ``bdu``, a strip of
-6485.76 x 1130.22 um (7.33 mm2) with its origin at the lower left corner.
-The hub sits at the west end and four copies of the slice ``bdu_slice``
-follow it east. The block's GDS already holds the slices' and the hub
-SRAMs' GDS, so the chip places a single cell. Its ports are those of the
-Spirula-BDU interface specification, section 1, and its physical design is
-described in the Spirula-BDU top-level physical design and in Spirula-BDU
-physical design: the slice.
+6272.64 x 1130.22 um (7.089 mm2) with its origin at the lower left corner.
+The hub, 417.12 um wide, sits at the west end and four copies of the slice
+``bdu_slice`` follow it east. The block's GDS already holds the slices'
+and the hub SRAMs' GDS, so the chip places a single cell. Its ports are
+those of the Spirula-BDU interface specification, section 1, and its
+physical design is described in the Spirula-BDU top-level physical design
+and in Spirula-BDU physical design: the slice.
 
-The block is not signed off. Section 10 lists what was run, which run each
-figure comes from and what stays open.
+Both levels are signed off by the sign-off command. Section 10 lists the
+runs that the figures of this datasheet come from, what was not run, and
+which figures are estimates.
 
 2 Hand-off files
 ================
@@ -107,8 +108,8 @@ Liberty marks               the libraries that the view was written with       n
 slice slow view             minimum period against the slice's sign-off        0.005 ns
                             setup slack (Run table of sign-off figures)
 GDS                         one top cell, each slice cell equal to the slice   none
-                            GDS, slices at the DEF's places, the SRAMs of both
-                            DEFs, each equal to the kit's GDS
+                            GDS, slices at the DEF's places, the SRAMs of
+                            both DEFs, each equal to the kit's GDS
 memory list                 the SRAMs that both DEFs place, the kit version,   none
                             no withdrawn shape
 slice files                 the copies that the top's layout was built on      none
@@ -144,23 +145,25 @@ Every signal pin sits on the edge of its interface, as planned in the
 Spirula-BDU top-level physical design, section 6. Pins on the south and
 north edges are on Metal2 and those on the west and east edges on Metal3,
 each 0.20 um wide along the edge and 0.72 um deep, and all of them touch
-the outline. The following table gives the edges and the spans in which
-the pins lie.
+the outline. The following table gives the edges and the spans of the
+pin centres.
 
 ======================================  =====  =====  ==============================  ============================
 interface                               edge   pins   span (um)                       connects to
 ======================================  =====  =====  ==============================  ============================
-beamformer (``bf_*``)                   south  68     x = 539.04 to 618.72            beamformer, south of the hub
-detection (``det_*``)                   north  68     x = 440.64 to 485.28            formatter, north of the hub
-clocks                                  west   3      y = 21.84 to 22.68              chip clock generation
-resets, test, ``scan_in``, APB          west   93     y = 26.04 to 990.36             reset and test control, APB
-``scan_out``                            east   8      y = 658.98 to 733.74            test control
+beamformer (``bf_*``)                   south  68     x = 373.44 to 405.60            beamformer, south of the hub
+detection (``det_*``)                   north  68     x = 213.12 to 245.28            formatter, north of the hub
+clocks                                  west   3      y = 6.30 to 7.14                chip clock generation
+APB, resets, test, ``scan_in``          west   93     y = 558.60 to 597.24            reset and test control, APB
+``scan_out``                            east   8      y = 688.80 to 691.74            test control
 ======================================  =====  =====  ==============================  ============================
 
 The beamformer and the formatter are placed against the hub, south and
-north of it, so that the streams need no wire along the strip. Every scan
-chain leaves at the east end, 6.5 mm from the west edge, and the chip
-routes the eight ``scan_out`` lines back to its test control.
+north of it, so that the streams need no wire along the strip. The
+beamformer pins lie beside the west edge of slice 0 and the detection pins
+above the hub's logic column, between its two SRAMs. Every scan chain
+leaves at the east end, 6.27 mm from the west edge, and the chip routes the
+eight ``scan_out`` lines back to its test control.
 
 3.2 Pin-order files
 -------------------
@@ -173,6 +176,7 @@ following table gives the columns.
 ==============  ===================================================
 column          content
 ==============  ===================================================
+``order``       position along the edge, from 1
 ``name``        port name with its bit index
 ``direction``   ``input`` or ``output``
 ``layer``       routing layer of the pin
@@ -182,10 +186,10 @@ column          content
 ==============  ===================================================
 
 The script also checks that every pin lies on the edge of its interface
-and that the pins of every bus follow their bit index monotonically along
-the edge. On the present layout the edges hold, but five buses are out of
-order (section 10.2), so the neighbours must take the order from the files
-and not from the bit index.
+and that the pins of every bus follow their bit index along the edge. The
+buses stand in ordered groups at a pitch of 0.48 um (south and north) or
+0.42 um (west), ``bf_data[0]`` and ``det_data[0]`` at the west end of
+their group and ``apb_paddr[0]`` at the south end of the APB group.
 
 4 Supply
 ========
@@ -197,31 +201,35 @@ its own TopMetal2 through TopVia2. The block has nothing on TopMetal2, so
 the chip may use that layer anywhere over the block. TopMetal1 and every
 layer below it are obstructed over the whole outline.
 
-The following table gives the straps that the chip must join. Slice k is
-placed at x = 634.08 + 1459.20 k um and its straps run from
-y = 22.68 to 1126.44 um, on the positions given in Spirula-BDU physical
-design: the slice, section 3.
+The following table gives the straps that the chip must join, as the
+abstract carries them. The straps of slice k run from y = 22.68 to
+1126.44 um, and those of the hub are cut by its two SRAMs as given in the
+last column. Over each hub SRAM its own straps run at a third of the
+pitch and join the hub's straps in line with them.
 
-================================  ======  ==========================================  =========
-straps                            net     centre x (um)                               count
-================================  ======  ==========================================  =========
-hub, full height                  VSS     17.84 + 36.48 j                             14
-hub, full height                  VDD     36.08 + 36.48 j                             13
-slice k                           VSS     634.08 + 1459.20 k + 3.92 + 36.48 j         40 each
-slice k                           VDD     634.08 + 1459.20 k + 22.16 + 36.48 j        40 each
-east strip, full height           VDD     6467.54                                     1
-east strip, full height           VSS     6474.80                                     1
-================================  ======  ==========================================  =========
+================================  ======  ==========================================  =========  ============================
+straps                            net     centre x (um)                               count      y extent (um)
+================================  ======  ==========================================  =========  ============================
+hub, below the table              VSS     23.60 + 36.48 j, j = 0 to 2                 3          0 to 705.22
+hub, below the table              VDD     41.84 + 36.48 j, j = 0 to 2                 3          0 to 705.22
+hub, logic column                 VSS     133.04 + 36.48 j, j = 0 to 4                5          0 to 1130.22
+hub, logic column                 VDD     151.28 + 36.48 j, j = 0 to 3                4          0 to 1130.22
+hub, below the buffer             VSS     315.44 + 36.48 j, j = 0 to 2                3          0 to 338.56
+hub, below the buffer             VDD     297.20 + 36.48 j, j = 0 to 3                4          0 to 338.56
+slice k                           VSS     424.88 + 1459.20 k + 36.48 j, j = 0 to 39   40 each    22.68 to 1126.44
+slice k                           VDD     443.12 + 1459.20 k + 36.48 j, j = 0 to 39   40 each    22.68 to 1126.44
+east strip                        VDD     6255.50                                     1          14.49 to 1127.07
+east strip                        VSS     6261.68                                     1          0 to 1130.22
+================================  ======  ==========================================  =========  ============================
 
-Note that the abstract marks as supply pins only the top's own TopMetal1
-wires. These are the hub's straps, the shorter straps below the detection
-buffer and the ends of the slices' straps in the south channel
-(y = 0 to 19.4 um) and at the north edge. The slices' straps themselves lie
-under the abstract's obstruction. The chip must therefore place its
-TopVia2 on the slices' straps at the positions of the table, because a
-slice fed only from the ends of its straps would see the drop of 1.1 mm
-of TopMetal1. The drop budget is 1.5% per rail, and it has not been
-analysed with the chip's grid.
+The chip should place its TopVia2 along the whole length of the slices'
+straps, because a slice fed only from the ends of its straps would see
+the drop of 1.1 mm of TopMetal1. The specification's static IR budget is
+3% per rail, shared as 1.5% to each level. With ideal supplies on the
+TopMetal1 pins the slice drops 0.050% and the top 0.067% (sign-off runs of
+section 10), 0.117% together, so about 2.88% of the 3% is left for the
+chip's own grid up to the block's pins. The drop has not been analysed
+with the chip's grid.
 
 5 Clocks and resets
 ===================
@@ -256,26 +264,28 @@ APB access that needs the core completes at once with ``apb_pslverr`` set.
 The core keeps its configuration while only the APB domain is in reset.
 
 Each clock reaches the block's registers through a clock mux and a tree
-inside the block. The following table gives the insertion delay from the
-clock pin to the registers and the minimum period of the block's own
-paths, as carried by the Liberty views at zero input slew. The chip
-balances the registers that exchange data with the block against the
-insertion delay of the corner.
+inside the block. The port budgets of section 6 count from the mean clock
+arrival at the registers, so the chip balances the registers that
+exchange data with the block against that arrival at each corner. The
+following table gives the mean arrivals from the clock pin, as the
+sign-off run of the top measured them on the final layout, and the
+minimum period of the block's own paths as the Liberty views carry it.
 
 =====================================  ==========  ==========  ==========
 figure                                 slow        typical     fast
 =====================================  ==========  ==========  ==========
-``clk`` insertion, min to max          2.845 to    1.830 to    1.259 to
-                                       4.093 ns    2.573 ns    1.716 ns
-``pclk`` insertion, min to max         4.215 to    2.646 to    1.804 to
-                                       4.263 ns    2.677 ns    1.826 ns
-minimum period of ``clk``              7.630 ns    4.829 ns    3.140 ns
-minimum period of ``pclk``             4.902 ns    3.181 ns    2.180 ns
+``clk`` mean arrival, func             3.492 ns    2.186 ns    1.464 ns
+``pclk`` mean arrival, func            3.629 ns    2.272 ns    1.546 ns
+``scan_clk`` mean arrival, shift       3.660 ns    2.287 ns    1.536 ns
+minimum period of ``clk``, top view    6.968 ns    4.491 ns    3.024 ns
+minimum period of ``pclk``, top view   4.568 ns    2.923 ns    1.974 ns
+minimum period of ``clk``, slice view  7.886 ns    4.940 ns    3.257 ns
 =====================================  ==========  ==========  ==========
 
-The minimum period of the views covers the top's own paths. The slices'
-internal paths are inside the slice views only, and the slice's worst
-path misses the period at the slow corner (section 10.2).
+At the slow corner the core registers' arrivals spread over 0.104 ns and
+the APB registers' over 0.012 ns. The top's views leave out the paths
+inside the slices, so the slice view's minimum period (its worst path,
+0.114 ns inside the 8 ns period at slow) is the block's limit.
 
 6 Port budgets
 ==============
@@ -328,9 +338,9 @@ straight through, so the tester drives the resets synchronously to
 item                        value
 ==========================  ==========================================
 chains                      8, non-inverting
-flops per chain             2,294 to 2,317
-hub flops per chain         112 to 133
-slice flops per chain       545 or 546 in each slice
+flops per chain             2,331 to 2,359
+hub flops per chain         112 to 139
+slice flops per chain       554 or 555 in each slice
 lockup latches              2 per chain, in the hub
 ==========================  ==========================================
 
@@ -391,58 +401,52 @@ pin order                   as in the pin-order files, not by bit index
 10.1 Runs
 ---------
 
-The layouts are those of the final runs recorded in Run record: slice
-clock tree and routing (the run after the constraint fix) and in Run
-record: top clock tree and routing. The figures of sections 3, 4, 5 and 8
-come from the abstract, the views and the pin-order files that one run of
-``make handoff`` wrote from those layouts, in which the slice files were
-the copies that the top was built on. The chain lengths of section 7 come
-from the scan flush of the same final netlists (``make scan-flush-top``).
-The budgets of section 6 are those of the committed constraints. The
-following table gives the result of that hand-off run.
+The figures of this datasheet come from the final layouts of both levels
+and from the runs listed below. Sections 3, 4 and 8 come from the files
+that ``make handoff`` wrote from those layouts, and section 7 from the
+scan flush of the final netlists (``make scan-flush-top``). The budgets
+of section 6 are those of the committed constraints. The following table
+gives the sign-off runs.
 
-======================================  =============================================
-check                                   result
-======================================  =============================================
-files present and not empty             all 25
-LEF and three Liberty views, top        240 pins each, equal to the RTL
-LEF and three Liberty views, slice      444 pins each, equal to the RTL
-operating points of the views           as in section 8
-TopMetal2 in either abstract            none
-pins on their planned edges             all 240
-bus order along the edges               5 buses out of order
-verdict                                 FAIL, on the pin order only
-======================================  =============================================
+======================================  ===========  ============================================
+run                                     result       figures
+======================================  ===========  ============================================
+whole sign-off of ``bdu_slice``         SIGNOFF      setup +0.114 ns, hold +0.089 ns, 62.9 mW,
+                                        PASS, 29     IR drop 0.050%, die 1,600,540 um2
+whole sign-off of ``bdu``               SIGNOFF      setup +0.589 ns, hold +0.070 ns, 257.3 mW
+                                        PASS, 30     with the slices, IR drop 0.067%, die
+                                                     7,089,463 um2
+flat timing of both levels              PASS         setup +0.091 ns, hold +0.070 ns, slow and
+                                                     fast, both modes
+density rules, filled strip             FAIL         only the global TopMetal2 minimum (TM2.c)
+======================================  ===========  ============================================
 
-The comparison of the slice files with the copies that the top was built
-on was added to the check after that run. Its first run followed a new
-layout of the slice, which the top has not been laid out on, and it
-refused the slice's GDS, LEF, slow and fast view. The hand-off passes that
-rule again only once the top is laid out on the slice that it hands off.
+Both whole runs are recorded in the run records of the hub redesign and
+of density and metal fill, and their figures in the run table of
+sign-off figures (``runs/signoff.csv``). The hand-off check and its bad
+cases are recorded in the run record of the hand-off views.
 
-Every bad case of ``make handoff-check-bad`` was refused with its named
-miss, and the pin-order check refused each of its three bad DEFs and a
-missing DEF.
+10.2 Not run and estimates
+--------------------------
 
-10.2 Open items
----------------
+The following were not run or rest on estimates.
 
-The block is not signed off. The open items are listed in the sign-off
-configuration's list of open items (``signoff/pending``). Those that bear
-on the chip are the following.
-
-1. The pin placement does not order the bits of a bus. ``bf_data``,
-   ``det_data``, ``apb_paddr``, ``apb_pwdata`` and ``apb_prdata`` are out
-   of bit order along their edges, which fails the hand-off check. The
-   top's pins must be placed in ordered groups and the top laid out again
-   from placement.
-2. The top must be laid out again on the slice's latest layout before its
-   files can be handed off together (section 10.1).
-3. The slice layout of the top's final run misses setup by 0.382 ns at
-   the slow corner (``u_detect.update`` to ``u_detect.hold_offset``). The
-   top's views do not show this path, since it lies inside the slice.
-4. The top's abstract carries the slices' straps as pins only at their
-   ends (section 4).
-5. DRC, LVS, antenna and IR drop checks were not run on the top's final
-   layout. The sign-off command, run on it with the slack, electrical and
-   clocks checks only, gave SIGNOFF FAIL. Metal density fill is not done.
+1. The kit's density rules are not part of the configured sign-off. On
+   the filled GDS of either level they fail only the global TopMetal2
+   minimum of 25%. The block draws nothing on TopMetal2, so the chip's
+   own TopMetal2 over the block must meet that minimum.
+2. The kit's extra DRC rules are not run inside the slice, because the
+   sign-off command leaves them out over 10,000 cells. They run on the
+   strip outside the slices.
+3. Flat timing covers the slow and fast corners without crosstalk. The
+   typical corner is timed only through the Liberty views.
+4. The top's Liberty views rest on the slice's abstract and its views,
+   and the fast views of both levels on the kit's SRAM views at -55 C,
+   which stand in for -40 C. Each view says so in its header.
+5. Power and IR drop are those of the sign-off command's sustained
+   workload, with ideal supplies on the TopMetal1 pins. The drop with the
+   chip's grid has not been analysed.
+6. The metal fill is drawn in the GDS alone, so its coupling is in no
+   timing figure.
+7. The stricter antenna deck for the diodes at the slice boundary was not
+   run.

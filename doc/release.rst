@@ -1,0 +1,104 @@
+.. ======================================================================
+.. release.rst : release notes of the bottom detector
+.. ======================================================================
+
+===============================
+Spirula-BDU release notes 1.0
+===============================
+
+1 Release
+=========
+
+Release 1.0 is the first hand-off of Spirula-BDU to chip integration. It
+holds the block ``bdu``, a strip of 6272.64 x 1130.22 um with a hub of
+417.12 um at its west end and four copies of the hardened slice
+``bdu_slice`` east of it, with 26 SRAMs of the kit in all. Both levels are
+signed off by the sign-off command at the targets of the specification.
+The figures of these notes come from the whole sign-off runs of both
+levels on the layouts that commit ``8881b9a`` builds, and the release is
+repeated from a clean clone by ``make signoff`` (run record of the
+release run).
+
+2 Hand-off files
+================
+
+``make handoff`` builds the hand-off from the final databases of both
+levels and checks every file against the layout it comes from. The
+following table lists what the chip receives. The files, their checks
+and their tolerances are described in the Spirula-BDU integration
+datasheet, section 2.
+
+=====================================  ==========================================================
+file                                   content
+=====================================  ==========================================================
+``bdu.gds``                            the block, with the slices, all 26 SRAMs and the metal
+                                       fill merged in, one top cell
+``bdu_slice.gds``                      the slice, with its fill
+``bdu.lef``, ``bdu_slice.lef``         abstracts with signal pins, TopMetal1 supply pins and
+                                       obstructions by layer
+``*_slow.lib``, ``*_typ.lib``,         timing views of both levels at 1.08 V 125 C, 1.20 V 25 C
+``*_fast.lib``                         and 1.32 V -40 C, each marked where it rests on an
+                                       abstract or a stand-in SRAM view
+``*.v``, ``*_slow.spef``,              netlists and extracted parasitics of both levels
+``*_fast.spef``, ``*.spef``
+``*_func.sdc``, ``*_shift.sdc``        constraints of both modes and levels
+``memlist.txt``, ``memlist.json``      the four SRAM shapes used, their views and the kit's
+                                       version, no withdrawn shape
+``pins_*.csv``                         pin orders of the beamformer (south), formatter (north),
+                                       west and east edges
+=====================================  ==========================================================
+
+3 Sign-off
+==========
+
+The following table gives the whole runs behind the release.
+
+==============  =============  =======  ===============  ===============  ==============  ==========
+level           verdict        checks   setup, slow      hold, worst      power           IR drop
+==============  =============  =======  ===============  ===============  ==============  ==========
+``bdu_slice``   SIGNOFF PASS   29       +0.114 ns        +0.089 ns        62.9 mW         0.050%
+``bdu``         SIGNOFF PASS   30       +0.589 ns        +0.070 ns        257.3 mW        0.067%
+==============  =============  =======  ===============  ===============  ==============  ==========
+
+The top's run takes the slice as a black box in DRC and LVS on the
+strength of the slice's passing run on the same GDS, and counts each
+slice with the power of that run. Flat timing of both levels gives setup
++0.091 ns and hold +0.070 ns at the slow and fast corners in both modes.
+The bench gives a latency of 16 cycles from a pair to its last lag-sum
+write (at most 18), no stall at one pair every 2 cycles, and 32,768 pairs
+in the sustained run. Coverage is 99.50% of lines and 97.74% of branches,
+and the mutant checks catch 86.7% and 90% at the top and 90% and 100% at
+the slice.
+
+4 Open items
+============
+
+No item is open in the sign-off configuration's list. The following
+stand outside the configured sign-off.
+
+1. The kit's density rules fail only the global TopMetal2 minimum of
+   25% (0% at both levels). The block draws nothing on TopMetal2, so the
+   chip's own TopMetal2 over the block must meet it. Every other density
+   rule passes on the filled GDS of both levels.
+2. The kit's extra DRC rules do not run inside the slice, since the
+   sign-off command leaves them out over 10,000 cells.
+3. The static IR drop was analysed with ideal supplies on the TopMetal1
+   pins. The drop of the chip's grid up to those pins comes on top.
+
+5 Known weaknesses
+==================
+
+1. Nine mutants survive, three of the slice's draw and six of the top's.
+   Two need a ping of more than 32,768 samples, two show at no port, and
+   the rest are reached by no legal input, change no output or need a
+   reset shorter than the specified minimum (run record of mutants and
+   coverage).
+2. Flat timing covers the slow and fast corners without crosstalk, and
+   the metal fill's coupling is in no timing figure.
+3. The slice's worst register path keeps 0.114 ns of setup at the slow
+   corner.
+4. The top's global route left three Metal2 gcells one track over
+   capacity at the foot of the calibration table's keep-out. The detailed
+   route's one violation there was cleared by the route repair stage.
+5. The stricter antenna deck for the diodes at the slice boundary was not
+   run.

@@ -11,96 +11,119 @@ with two 512x64, two 256x64 and two 64x64 SRAMs) sit in a row beside the
 hub (`bdu`, with a 256x32 calibration table and a 256x64 detection buffer):
 26 SRAMs in all, none of them the withdrawn 1024x64 shape.
 
-![routed top level](runs/bdu_final.png)
+![the whole strip](runs/bdu_strip.png)
 
-The routed top level: the hub at the west end with its two SRAMs, the four
-slices east of it (picture of the top's final layout, `runs/top_signoff.rst`).
+The whole strip as laid out, drawn from the merged GDS with the slices and
+all 26 SRAMs, with the hub and the west end of slice 0 enlarged below it
+(`make strip-picture`).
 
-## Status
+## Release 1.0
+
+Release 1.0 hands the block to chip integration: the merged GDS of `bdu`,
+the slice's GDS, LEF abstracts, Liberty views at three corners, netlists,
+SPEF per corner and SDC per mode of both levels, the memory list and the
+pin orders of every edge (`make handoff`, described in
+`doc/integration.rst`). The release notes are `doc/release.rst`.
 
 **Signed off at both levels.** The sign-off command (`signoff run`) gives
-SIGNOFF PASS for the slice `bdu_slice` and for the top `bdu`, each in a
-whole run on the layout that `make` builds from the committed files.
-`signoff/pending` lists no open item. `make signoff` at commit `232565c`
-repeated both whole runs on that build (SIGNOFF PASS for `bdu_slice` with
-29 checks and for `bdu` with 31, its figures within 2% of
-`runs/signoff.csv`), and every own check and the hand-off check passed. A
-clean clone of the same commit built both levels to GDS in CI. The RTL is
-frozen at commit `050bdff` (see below).
+SIGNOFF PASS for the slice `bdu_slice` (29 checks) and for the top `bdu`
+(30 checks) in whole runs on the layouts that commit `8881b9a` builds;
+their figures are in `runs/signoff.csv`. `signoff/pending` lists no open
+item. The die-area goals of both levels are met since the hub was laid
+out again at 417.12 um (`runs/top_hub.rst`). The repeat of `make signoff`
+from a clean clone of the release commit is recorded in
+`runs/release_run.rst`.
 
-The table gives the targets against the measured figures. Slice figures
-come from the slice's whole sign-off run at commit `4ca7578`, whose slice
-inputs are those of the last commit (`runs/slice_signoff.rst`). Top figures
-come from the top's whole sign-off run at commit `2f97254`
-(`runs/top_signoff.rst`), and flat timing from `make flat-timing` on that
-layout.
+The table gives the targets against the measured figures. Slice and top
+figures come from their whole sign-off runs at commit `8881b9a`
+(`runs/density.rst` for the slice on its filled GDS, `runs/top_hub.rst`
+for the top), flat timing from `make flat-timing` on the same layouts.
 
 | target | goal | measured | source |
 |---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV, extracted | 8.0 ns | slice setup +0.114 ns; top setup +0.814 ns (top paths, the slices timed by their views); flat setup +0.091 ns | sign-off slack of each level, flat timing |
-| hold at slow and fast, both modes | >= 0 | slice +0.089 ns; top +0.045 ns; flat +0.077 ns | sign-off slack of each level, flat timing |
-| pair to last lag-sum write | <= 18 cycles | 16 (bench, through the monitor records); 16 (probe of the sum-bank write ports) | bench run workload, `tb/sum_probe_tb.sv` |
+| core clock at slow, 1.08 V, 125 C, 5% OCV, extracted | 8.0 ns | slice setup +0.114 ns; top setup +0.589 ns (top paths, the slices timed by their views); flat setup +0.091 ns | sign-off slack of each level, flat timing |
+| hold at slow and fast, both modes | >= 0 | slice +0.089 ns; top +0.070 ns; flat +0.070 ns | sign-off slack of each level, flat timing |
+| pair to last lag-sum write | <= 18 cycles | 16 (bench, through the monitor records) | bench run workload |
 | stall at one pair every 2 cycles | 0 cycles | 0, at both source phases and with odd gaps | bench runs workload, phases |
 | mean pair interval | <= 2 | 2.000 | bench run workload |
 | pairs in the sustained run | >= 16,384 | 32,768 | bench run workload |
-| static IR drop per level | 1.5% | slice 0.050%, top 0.049% (each fed over its TopMetal1 supply pins) | sign-off ir |
-| slice cells | plan 28,000, limit 56,000 | 37,525 synthesized (K = 8) | `runs/k_sizing.rst` |
-| top's own cells | plan 18,000, limit 36,000 | 3,163 synthesized | sign-off size |
-| outline | strip of about 5:1, gaps <= 20 um | 6,485.76 x 1,130.22 um (5.7:1), gaps 9.12 um, south channel 18.9 um | `doc/physical_top.rst` |
+| static IR drop per level | 1.5% | slice 0.050%, top 0.067% (each fed over its TopMetal1 supply pins) | sign-off ir |
+| die area of the slice | <= 1,630,000 um2 | 1,600,540 um2 (1,450.08 x 1,103.76 um) | sign-off goals |
+| die area of the top | <= 7,250,000 um2 | 7,089,463 um2 (6,272.64 x 1,130.22 um, 5.5:1) | sign-off goals |
+| starting utilization, slice | 62% | 62.2% (609,675 um2 of cells in 980,901 um2) | `make check-floorplan` |
+| starting utilization, hub | at most 62% (width set by its SRAMs) | 29.3% (84,136 um2 in 287,312 um2), hub 417.12 um wide | `make check-floorplan` |
+| slice gaps and south channel | <= 20 um | gaps 9.12 um, channel 18.9 um | `make check-floorplan` |
+| slice cells | plan 28,000, limit 56,000 | 37,525 synthesized (K = 8) | sign-off size |
+| top's own cells | plan 18,000, limit 36,000 | 3,168 synthesized | sign-off size |
 | signals Metal1 to TopMetal1, no TopMetal2 | none on TopMetal2 | none (both levels) | floorplan and hand-off checks |
 | withdrawn 1024x64 in any netlist | none | none | `make check-withdrawn` |
-| coverage of the RTL | 90% lines and branches | 99.24% and 97.52% (top bench) | sign-off coverage |
+| coverage of the RTL | 90% lines and branches | 99.50% and 97.74% (top bench) | sign-off coverage |
 | mutants | 85% of all, 70% in control | top 86.7% and 90%; slice 90% and 100% | sign-off mutants |
 
 ## Closed and open
 
 Closed: the specification, interface and integration notes (`doc/`), the
-design review with the test or run of each finding, the bit-exact reference
-model and its cases, the RTL with unit tests, the top-level testbench
-(twelve runs passing under the sign-off command), constraints by mode for
-both levels, the memory list, synthesis, floorplan, power grid, scan,
-placement, clock trees, routing, the slice's routed ECO, GDS and hand-off
-views at both levels, equivalence of both last netlists against the RTL,
-the whole sign-off of both levels, and the project's own checks: floorplan
-and scan targets, withdrawn memory, stage legality, scan flush through
-every chain, four-state reset, flat timing across the hierarchy, sum-bank
-probe latency, hand-off files and pin orders.
+design review with the test or run of each finding (R1 to R10, S1 to S6,
+H1 to H4), the bit-exact reference model and its cases, the RTL with unit
+tests, the top-level testbench (twelve runs passing under the sign-off
+command), constraints by mode for both levels, the memory list,
+synthesis, floorplan (the hub at 417.12 um with both SRAMs turned),
+power grid, scan, placement, clock trees, routing with its repair stage,
+the slice's routed ECO, metal fill, GDS and hand-off views at both
+levels, equivalence of both last netlists against the RTL, the whole
+sign-off of both levels, and the project's own checks: floorplan, die
+area, partition utilization and scan targets, withdrawn memory, stage
+legality, scan flush through every chain, four-state reset, flat timing
+across the hierarchy, sum-bank probe latency, metal fill, hand-off files
+and pin orders.
 
 Open: nothing in `signoff/pending`. Weaknesses that stay, each recorded
 where it was found:
 
-- Three slice mutants and four top mutants survive. Two of them need
-  pings longer than the bench can run (32,769 samples), and the loss of a
-  ping beyond the 255th owed one is not tried (`runs/mutants_coverage.rst`).
-- The bench takes about 25 s of the 30 s that the sign-off bench allows.
-- The kit's extra DRC rules and the density rules were not run on the
-  slice (the sign-off command leaves the extra rules out over 10,000 cells,
-  and the configuration does not ask for density). The top's deck ran the
-  extra rules outside the slices.
-- Flat timing covers the slow and fast corners only, without crosstalk.
+- Three slice mutants and six top mutants (four over all modules, two in
+  control logic) survive (`runs/mutants_coverage.rst`). Slice 1 and top
+  30 need a ping of more than 32,768 samples (8.4 million pairs, about 7
+  minutes of bench). A slice's reset synchronizer (slice 12) and the
+  position field of a record not found (slice 15) show at no port. Top 4,
+  28 and 111 are reached by no legal input, top 7 changes no output, and
+  top 91 needs a core reset shorter than half the specified minimum.
+- The twelve bench runs take about 20 s of the 30 s that the sign-off
+  bench allows.
+- The kit's density rules are not in the configured sign-off: on the
+  filled GDS of both levels they fail only the global TopMetal2 minimum,
+  a layer that the block leaves to the chip (`runs/density.rst`).
+- The kit's extra DRC rules do not run inside the slice (the sign-off
+  command leaves them out over 10,000 cells). The slice fill's width and
+  spacing are checked by the fill script alone.
+- Flat timing covers the slow and fast corners only, without crosstalk,
+  and the fill's coupling is in no timing figure.
 - The slice's worst register path keeps 0.114 ns; such paths moved by about
-  0.25 ns between placements.
+  0.25 ns between placements. The top's global route left three Metal2
+  gcells one track over capacity at the foot of the calibration table's
+  keep-out, and the route repair stage cleared the one violation that
+  followed (`runs/top_hub.rst`).
 
 RTL freeze: the RTL is frozen at commit `050bdff`, the last change that a
-run called for (the detector's pipeline stage, `runs/slice_signoff.rst`),
-with coverage at 99.2% of lines and 97.3% of branches and the top's mutant
-check at its bars. From then on every RTL change cites its reason (a
-report, a review finding or a failing test), and CI runs the coverage
-check with the bench. One change followed, the slices' checks as guarded
-concurrent assertions, for a report of the gate-level simulation.
+run called for (the detector's pipeline stage, `runs/slice_signoff.rst`).
+From then on every RTL change cites its reason, and CI runs the coverage
+check with the bench. Two changes followed: the slices' checks as guarded
+concurrent assertions, for a report of the gate-level simulation, and the
+hub registers' request hold after an APB reset (`802e739`), for the bench
+run that found every core access hanging when `rst_n` was released about
+one `clk` period before the APB side's first request.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `doc/` | specification, interface, physical design, integration notes, design review, verification plan |
+| `doc/` | specification, interface, physical design, integration notes, release notes, design review, verification plan |
 | `rtl/` | SystemVerilog RTL, one module per file; file lists `bdu.f` and `slice.f` |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench, sum-bank probe, unit tests |
 | `tests/` | generated bench cases, the own checks' benches and their bad inputs |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and hand-off scripts of each level |
-| `scripts/` | memory list and the project's own checks |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, fill and hand-off scripts of each level |
+| `scripts/` | memory list, metal fill, pictures and the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `tools/` | the synthesis, layout, simulation and equivalence tools: make include, scripts, versions |
 | `runs/` | run table, run records and layout pictures |
@@ -108,10 +131,10 @@ concurrent assertions, for a report of the gate-level simulation.
 ## Building and testing
 
 The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
-`$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, and the
-sign-off command `signoff`, which judges every level. The tools that run
-each step are named in `tools/README.rst`. `build/` may be a link to a
-scratch folder.
+`$FLOW_HOME`, OpenROAD, KLayout with its Python module, Verilator, Python 3
+with NumPy, and the sign-off command `signoff`, which judges every level.
+The tools that run each step are named in `tools/README.rst`. `build/` may
+be a link to a scratch folder.
 
 The test command is
 
@@ -126,8 +149,10 @@ on 15 cores.
 
     make signoff
 
-rebuilds both levels to GDS, the slice's routed ECO included, runs the
-whole sign-off of the slice and then of the top (which takes the slice as
-a black box on the strength of the slice's passing run), and then the
-project's own checks, flat timing and the hand-off check. It runs outside
-CI. `make handoff` alone collects the hand-off views and pin orders.
+rebuilds both levels to GDS, the slice's routed ECO and the metal fill
+included, runs the whole sign-off of the slice and then of the top (which
+takes the slice as a black box on the strength of the slice's passing
+run), and then the project's own checks, flat timing and the hand-off
+check. It runs outside CI. `make handoff` alone collects the hand-off
+views and pin orders, and `make strip-picture` draws the picture above
+from the merged GDS.
