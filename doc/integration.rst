@@ -277,13 +277,13 @@ figure                                 slow        typical     fast
 ``clk`` mean arrival, func             3.492 ns    2.186 ns    1.464 ns
 ``pclk`` mean arrival, func            3.629 ns    2.272 ns    1.546 ns
 ``scan_clk`` mean arrival, shift       3.660 ns    2.287 ns    1.536 ns
-minimum period of ``clk``, top view    6.968 ns    4.491 ns    3.024 ns
-minimum period of ``pclk``, top view   4.568 ns    2.923 ns    1.974 ns
+minimum period of ``clk``, top view    7.182 ns    4.599 ns    3.091 ns
+minimum period of ``pclk``, top view   4.832 ns    3.069 ns    2.060 ns
 minimum period of ``clk``, slice view  7.886 ns    4.940 ns    3.257 ns
 =====================================  ==========  ==========  ==========
 
-At the slow corner the core registers' arrivals spread over 0.104 ns and
-the APB registers' over 0.012 ns. The top's views leave out the paths
+At the slow corner the core registers' arrivals spread over 0.097 ns and
+the APB registers' over 0.017 ns. The top's views leave out the paths
 inside the slices, so the slice view's minimum period (its worst path,
 0.114 ns inside the 8 ns period at slow) is the block's limit.
 
