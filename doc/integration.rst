@@ -195,7 +195,10 @@ their group and ``apb_paddr[0]`` at the south end of the APB group.
 ========
 
 The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal and
-between 1.08 and 1.32 V over the corners. Its supply pins are its
+between 1.08 and 1.32 V over the corners. On the sustained workload of
+the specification (one pair every 2 cycles) it takes 257.3 mW at the
+typical corner, of which the four slices take 62.9 mW each and the hub
+5.6 mW (sign-off power of both levels). Its supply pins are its
 TopMetal1 straps, 2.2 um wide and vertical, and the chip feeds them from
 its own TopMetal2 through TopVia2. The block has nothing on TopMetal2, so
 the chip may use that layer anywhere over the block. TopMetal1 and every
@@ -250,7 +253,11 @@ synchronizes every crossing itself.
 
 Both resets are active low, assert asynchronously and are released
 through the block's own synchronizers, so the chip may release them at
-any time. The following table gives their minimum lengths.
+any time and in either order. ``bf_ready`` first rises at the fifth
+``clk`` edge after ``rst_n`` rises, and the first APB access completes at
+the fourth ``pclk`` edge after ``presetn`` rises (Spirula-BDU
+specification, section 11). The slices leave reset before the hub. The
+following table gives the minimum lengths.
 
 ==============  ========  ===================================================  ==============
 reset           domain    minimum low time                                     at 125/50 MHz
