@@ -249,8 +249,8 @@ HANDOFF_SLICE_DEF  = $(SLICE_FINAL_DIR)/bdu_slice.def
 define handoff_gds_run
 	key=$$(cat $(2) $(HANDOFF_TOP_DEF) $(HANDOFF_SLICE_DEF) scripts/check_gds.py | sha256sum | cut -c1-24); \
 	  cache=$(HANDOFF_WORK)/gds/$(1)_$$key.txt; mkdir -p $(HANDOFF_WORK)/gds; \
-	  if [ ! -s $$cache ]; then $(PYTHON_EXE) scripts/check_gds.py --gds $(2) $(3) --kit-gds $(HANDOFF_KIT_GDS) \
-	    > $$cache.new 2>&1; echo "exit $$?" >> $$cache.new; mv $$cache.new $$cache; fi; \
+	  if [ ! -s $$cache ]; then status=0; $(PYTHON_EXE) scripts/check_gds.py --gds $(2) $(3) --kit-gds $(HANDOFF_KIT_GDS) \
+	    > $$cache.new 2>&1 || status=$$?; echo "exit $$status" >> $$cache.new; mv $$cache.new $$cache; fi; \
 	  grep -v -e '^PASS$$' -e '^FAIL' -e '^exit ' $$cache >> $(4); \
 	  if ! grep -qx 'exit 0' $$cache && ! grep -q '^MISS' $$cache; then \
 	    echo "MISS $(1): the check cannot run ($$(tail -1 $$cache))" >> $(4); fi

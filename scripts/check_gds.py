@@ -114,7 +114,11 @@ def main():
         misses.append(f"top cells {', '.join(tops) or 'none'}, not {arguments.top} alone")
     top = layout.cell(arguments.top)
     if top is None:
-        cannot_run(f"{arguments.gds} has no cell {arguments.top}")
+        # A readable GDS without the level's cell is a miss, not a failure to run
+        for miss in misses + [f"no cell {arguments.top}"]:
+            print(f"MISS {arguments.gds.name}: {miss}")
+        print(f"FAIL: {len(misses) + 1} misses")
+        return 1
     dbu = layout.dbu
 
     # SRAMs expected from the DEF of the level and of each block
