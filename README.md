@@ -144,8 +144,8 @@ which runs the model's checks, the unit tests, the bench at both levels and
 its mutants, takes both levels to GDS, runs the early sign-off checks, the
 project's checks, the equivalence of both last netlists and the own
 simulations of the final netlists, and flat timing of both levels on
-their final layouts and extractions. A clean CI run took 13 minutes
-on 15 cores.
+their final layouts and extractions. A clean clone passed it with an
+empty `HOME` (`.ci/run`) in 15 minutes on 15 cores, at commit `b22e33f`.
 
     make signoff
 
