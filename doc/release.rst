@@ -15,9 +15,10 @@ holds the block ``bdu``, a strip of 6272.64 x 1130.22 um with a hub of
 ``bdu_slice`` east of it, with 26 SRAMs of the kit in all. Both levels are
 signed off by the sign-off command at the targets of the specification.
 The figures of these notes come from the whole sign-off runs of both
-levels on the layouts that commit ``8881b9a`` builds, and the release is
-repeated from a clean clone by ``make signoff`` (run record of the
-release run).
+levels on the layouts that commit ``8881b9a`` builds. ``make signoff``
+from a clean clone of the release commit ``ca3e8f2`` rebuilt both GDS
+files bit for bit and gave SIGNOFF PASS at both levels, with every own
+check and the hand-off check passing (run record of the release run).
 
 2 Hand-off files
 ================

@@ -40,6 +40,8 @@ slice, metal fill        bdu_slice  GDS, DRC, LVS   +0.114     0         +0.089 
 slice whole, fill        bdu_slice  sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       density.rst
 top fixed registers      bdu        GDS             +0.611     0         +0.070 (fast)   3 gcells    1 (0)   \-                    top_hub.rst
 top whole, hub           bdu        sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       top_hub.rst
+release, slice           bdu_slice  sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       release_run.rst
+release, top             bdu        sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       release_run.rst
 =======================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -70,7 +72,9 @@ routed layout, and, after the hub register change, the routed layout
 (its DRC column gives the router's violations before and after the route
 repair stage) and its whole run. The density rows are the kit's density
 rules before and after metal fill (``density.rst``), and the slice's whole
-run on its filled GDS is the basis of the top's last whole run.
+run on its filled GDS is the basis of the top's last whole run. The
+release rows are ``make signoff`` from a clean clone of the release
+commit (``release_run.rst``).
 
 The pictures are ``bdu_slice_placed.png`` (slice, placed),
 ``bdu_placed.png`` (top, placed), ``bdu_placed_hub.png`` (hub),

@@ -30,9 +30,13 @@ SIGNOFF PASS for the slice `bdu_slice` (29 checks) and for the top `bdu`
 (30 checks) in whole runs on the layouts that commit `8881b9a` builds;
 their figures are in `runs/signoff.csv`. `signoff/pending` lists no open
 item. The die-area goals of both levels are met since the hub was laid
-out again at 417.12 um (`runs/top_hub.rst`). The repeat of `make signoff`
-from a clean clone of the release commit is recorded in
-`runs/release_run.rst`.
+out again at 417.12 um (`runs/top_hub.rst`). `make signoff` from a clean
+clone of the release commit `ca3e8f2` rebuilt both GDS files bit for bit,
+gave SIGNOFF PASS for `bdu_slice` (30 checks) and `bdu` (31), each with
+its figures within 2% of `runs/signoff.csv`, and passed every own check
+and the hand-off check, in 82 minutes (`runs/release_run.rst`). Later
+commits change records, documents and the hand-off check's handling of
+a failing GDS check, not the design or its flow.
 
 The table gives the targets against the measured figures. Slice and top
 figures come from their whole sign-off runs at commit `8881b9a`
