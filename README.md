@@ -149,7 +149,7 @@ its mutants, takes both levels to GDS, runs the early sign-off checks, the
 project's checks, the equivalence of both last netlists and the own
 simulations of the final netlists, and flat timing of both levels on
 their final layouts and extractions. A clean clone passed it with an
-empty `HOME` (`.ci/run`) in 15 minutes on 15 cores, at commit `b22e33f`.
+empty `HOME` (`.ci/run`) in 14 minutes on 15 cores, at commit `816d485`.
 
     make signoff
 
