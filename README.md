@@ -35,8 +35,9 @@ clone of the release commit `ca3e8f2` rebuilt both GDS files bit for bit,
 gave SIGNOFF PASS for `bdu_slice` (30 checks) and `bdu` (31), each with
 its figures within 2% of `runs/signoff.csv`, and passed every own check
 and the hand-off check, in 82 minutes (`runs/release_run.rst`). Later
-commits change records, documents and the hand-off check's handling of
-a failing GDS check, not the design or its flow.
+commits change records and documents, the hand-off check's handling of
+a failing GDS check, and add the picture's generator
+(`scripts/strip_picture.py`), not the design or its flow.
 
 The table gives the targets against the measured figures. Slice and top
 figures come from their whole sign-off runs at commit `8881b9a`
