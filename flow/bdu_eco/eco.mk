@@ -1,0 +1,165 @@
+# ======================================================================
+# eco.mk : release 1.1, a functional ECO on the routed top of release 1.0
+# ======================================================================
+# The RTL, scripts and bench of release 1.0 stay as they are. The change
+# of release 1.1 and the changes of the model, cases and benches that it
+# needs are patches in eco/, applied here to a copy of the sources. The
+# ECO itself is a stage on the final top database of release 1.0.
+
+ECO_DIR         := $(BUILD)/bdu_eco
+ECO_SRC         := $(ECO_DIR)/src
+ECO_STAMPS      := $(ECO_DIR)/stamps
+ECO_REPORTS     := $(ECO_DIR)/reports
+ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+ECO_TREES       := rtl model tb
+ECO_APPLIED     := $(ECO_SRC)/applied.txt
+
+# ----------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------
+# The copy is laid anew whenever a patch or a copied file changes, and
+# every patch must apply without offset or fuzz.
+$(ECO_STAMPS)/src.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_TREES) -type f | LC_ALL=C sort) $(TOP_F),)
+
+$(ECO_APPLIED): $(ECO_STAMPS)/src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -F0 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch > $(ECO_SRC)/$$(basename $$patch).log 2>&1 \
+	    || { cat $(ECO_SRC)/$$(basename $$patch).log; echo "eco: $$patch does not apply"; exit 1; }; \
+	  ! grep -Eq 'offset|fuzz' $(ECO_SRC)/$$(basename $$patch).log \
+	    || { cat $(ECO_SRC)/$$(basename $$patch).log; echo "eco: $$patch applies only with offset or fuzz"; exit 1; }; \
+	done
+	sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' $(TOP_F) > $(ECO_SRC)/bdu_top.f
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+.PHONY: eco-src
+eco-src: $(ECO_APPLIED)
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------
+ECO_NETLIST     := $(ECO_DIR)/synth/bdu.v
+
+$(ECO_STAMPS)/synth.sha: FORCE | $(ECO_APPLIED) $(TOP_MEMLIST)
+	$(call stamp,$(ECO_APPLIED) $(ECO_SRC)/bdu_top.f $(call list_files,$(ECO_SRC)/bdu_top.f) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_MEMLIST),$(SYNTH_SETTINGS) $(STD_LIB_SLOW))
+
+$(ECO_NETLIST): SYNTH_THREADS := $(TOP_THREADS)
+$(ECO_NETLIST): $(ECO_STAMPS)/synth.sha
+	$(call synth_run,bdu,$(ECO_SRC)/bdu_top.f,$(TOP_SDC),$(@D),bdu_slice,$(STD_LIB_SLOW) $(TOP_MEM_SLOW),$(STD_LEF) $(TOP_MEM_LEF))
+	$(PYTHON) scripts/check_withdrawn.py $@
+	$(call synth_counts,$(@D))
+
+.PHONY: synth-eco
+synth-eco: $(ECO_NETLIST)
+
+# ----------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------
+# The patched netlist is compared with release 1.0's synthesis netlist,
+# from which the routed top was built, by simulating both on the same
+# random values (scripts/eco_patch.py). Only the cone behind a changed
+# pin, cut at nets that exist already, goes into the layout.
+ECO_PATCH       := $(ECO_DIR)/patch.txt
+ECO_ESTIMATE    := $(ECO_REPORTS)/patch_estimate.txt
+
+$(ECO_STAMPS)/patch.sha: FORCE | $(ECO_NETLIST) $(TOP_NETLIST)
+	$(call stamp,$(TOP_NETLIST) $(ECO_NETLIST) scripts/eco_patch.py $(TOP_LIBS_slow),)
+
+$(ECO_PATCH): $(ECO_STAMPS)/patch.sha
+	mkdir -p $(ECO_REPORTS)
+	$(PYTHON) scripts/eco_patch.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) $(addprefix --lib ,$(TOP_LIBS_slow)) \
+	  --patch $@.new --estimate $(ECO_ESTIMATE)
+	mv -f $@.new $@
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH)
+
+# ----------------------------------------------------------------------
+# ECO on the final top of release 1.0
+# ----------------------------------------------------------------------
+ECO_ROUTED      := $(ECO_DIR)/bdu_eco_routed.odb
+ECO_TCL         := flow/bdu_eco/eco.tcl
+
+$(ECO_ROUTED): PNR_THREADS := $(TOP_THREADS)
+
+$(ECO_STAMPS)/eco.sha: FORCE | $(ECO_PATCH) $(TOP_FINAL)
+	$(call stamp,$(ECO_PATCH) $(TOP_FINAL) $(TOP_FINAL_DIR)/bdu_slow.spef $(TOP_FINAL_DIR)/bdu_fast.spef $(ECO_TCL) \
+	  $(TOP_SDC) $(TOP_HOOKS)/fastroute.tcl $(TOP_HOOKS)/layout.mk $(TOP_LIBS_slow) $(TOP_LIBS_fast), \
+	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_SEED))
+
+# The router's report and the antenna count of the ECO must both be clean.
+$(ECO_ROUTED): $(ECO_STAMPS)/eco.sha
+	mkdir -p $(ECO_REPORTS) $(ECO_DIR)/logs
+	env ECO_IN=$(TOP_FINAL) ECO_OUT=$@ ECO_PATCH=$(ECO_PATCH) ECO_SDC=$(TOP_SDC) \
+	    ECO_LIBS_SLOW="$(TOP_LIBS_slow)" ECO_LIBS_FAST="$(TOP_LIBS_fast)" \
+	    ECO_SPEF_SLOW=$(TOP_FINAL_DIR)/bdu_slow.spef ECO_SPEF_FAST=$(TOP_FINAL_DIR)/bdu_fast.spef \
+	    ECO_LOG_DIR=$(ECO_REPORTS) FASTROUTE_TCL=$(TOP_HOOKS)/fastroute.tcl \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 OR_SEED=$(TOP_SEED) \
+	    FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS *= *//p' $(TOP_HOOKS)/layout.mk)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call pnr_run,$(ECO_TCL),$(ECO_DIR)/logs/eco.log)
+	@grep '^eco:' $(ECO_DIR)/logs/eco.log
+	$(call top_route_check,$(ECO_REPORTS)/eco_drc.rpt)
+	$(call route_clean,$(ECO_DIR)/logs/eco.log,$(ECO_REPORTS)/eco_clean.txt)
+
+.PHONY: eco-top
+eco-top: $(ECO_ROUTED)
+
+# ----------------------------------------------------------------------
+# Final views of the ECO
+# ----------------------------------------------------------------------
+ECO_WORK        := $(ECO_DIR)/flow
+ECO_RESULTS     := $(ECO_WORK)/results/ihp-sg13g2/bdu/base
+ECO_FINAL_DIR   := $(ECO_DIR)/final
+ECO_FINAL       := $(ECO_FINAL_DIR)/bdu.odb
+ECO_FINAL_PNG   := $(ECO_FINAL_DIR)/bdu.png
+ECO_FINAL_HUB   := $(ECO_FINAL_DIR)/bdu_hub.png
+ECO_LATE_FLOW    = $(subst WORK_HOME=$(CURDIR)/$(TOP_WORK),WORK_HOME=$(CURDIR)/$(ECO_WORK),$(TOP_LATE_FLOW))
+
+# eco_timing: stage name, database, parasitics. One session for each mode
+# and corner, as for the top.
+define eco_timing
+	$(foreach mode,$(TOP_MODES),$(foreach corner,slow fast, \
+	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=constraints/bdu_$(mode).sdc \
+	      REPORT_CORNER=$(corner) REPORT_LIBS="$(TOP_LIBS_$(corner))" REPORT_PARASITICS=$(subst %c,$(corner),$(3)) \
+	      REPORT_OUT=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TOP_LATENCY_TCL=$(TOP_HOOKS)/latency.tcl \
+	      $(call pnr_run,$(TOP_HOOKS)/timing.tcl,$(ECO_DIR)/logs/timing_$(1)_$(mode)_$(corner).log);))
+	{ printf '%-6s %-6s %-6s %10s %10s %10s %10s\n' stage mode corner setup_wns setup_tns hold_wns hold_tns; \
+	  for mode in $(TOP_MODES); do for corner in slow fast; do \
+	    printf '%-6s %-6s %-6s' $(1) $$mode $$corner; \
+	    awk 'NR <= 4 { printf " %10s", $$2 } END { print "" }' $(ECO_REPORTS)/$(1)_$${mode}_$${corner}.txt; \
+	  done; done; } > $(ECO_REPORTS)/$(1)_summary.txt
+	@cat $(ECO_REPORTS)/$(1)_summary.txt
+endef
+
+$(ECO_STAMPS)/final.sha: FORCE | $(ECO_ROUTED)
+	$(call stamp,$(ECO_ROUTED) $(TOP_DIR)/bdu_routed.sdc $(TOP_LATE_CONFIG) $(TOP_SLICE_GDS) $(TOP_MEM_GDS) \
+	  $(addprefix $(TOP_HOOKS)/,latency.tcl timing.tcl picture.py) $(SLICE_RC_INPUTS) $(FILL_INPUTS), \
+	  $(PNR_VERSION) $(OPENROAD_VERSION) $(FLOW_HOME) $(TOP_SLICE_GDS))
+
+$(ECO_FINAL): PNR_THREADS := $(TOP_THREADS)
+$(ECO_FINAL): $(ECO_STAMPS)/final.sha
+	rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS) $(ECO_FINAL_DIR)
+	cp $(ECO_ROUTED) $(ECO_RESULTS)/5_route.odb
+	cp $(TOP_DIR)/bdu_routed.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_LATE_FLOW) do-finish do-gds > $(ECO_DIR)/logs/final.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/logs/final.log; exit 1; }
+	$(foreach kind,def gds v sdc,cp $(ECO_RESULTS)/6_final.$(kind) $(ECO_FINAL_DIR)/bdu.$(kind);)
+	$(call metal_fill,$(ECO_FINAL_DIR)/bdu.gds,$(ECO_FINAL_DIR)/bdu.def,$(TOP_FILL_MACROS),1,$(ECO_DIR)/logs/fill.log)
+	$(PYTHON) scripts/check_withdrawn.py $(ECO_FINAL_DIR)/bdu.v $(ECO_FINAL_DIR)/bdu.def
+	$(call rc_extract,$(TOP_VIEWS),$(ECO_FINAL_DIR)/bdu.def,$(ECO_FINAL_DIR)/bdu)
+	cp $(ECO_RESULTS)/6_final.odb $@
+	$(call eco_timing,final,$@,$(ECO_FINAL_DIR)/bdu_%c.spef)
+	env PICTURE_LEFS="$(TOP_VIEWS)" PICTURE_DEF=$(ECO_FINAL_DIR)/bdu.def PICTURE_PNG=$(ECO_FINAL_PNG) \
+	  $(PYTHON) $(TOP_HOOKS)/picture.py > $(ECO_DIR)/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/picture_final.log; exit 1; }
+	@test -s $(ECO_FINAL_PNG)
+	env PICTURE_LEFS="$(TOP_VIEWS)" PICTURE_DEF=$(ECO_FINAL_DIR)/bdu.def PICTURE_PNG=$(ECO_FINAL_HUB) \
+	  PICTURE_WINDOW="$(TOP_HUB_WINDOW)" PICTURE_WIDTH=1400 \
+	  $(PYTHON) $(TOP_HOOKS)/picture.py > $(ECO_DIR)/logs/picture_final_hub.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/picture_final_hub.log; exit 1; }
+	@test -s $(ECO_FINAL_HUB)
+
+.PHONY: final-eco
+final-eco: $(ECO_FINAL)
