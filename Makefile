@@ -384,11 +384,6 @@ clean-slice:
 -include flow/bdu/bdu.mk
 
 # ======================================================================
-# Release 1.1: functional ECO of the top
-# ======================================================================
--include flow/bdu_eco/eco.mk
-
-# ======================================================================
 # Verification
 # ======================================================================
 SIGNOFF        ?= signoff
@@ -495,6 +490,12 @@ ci: model-check unit bench mutants final-slice final-top early checks equiv-slic
 
 # Hand-off views and pin orders of both levels
 -include flow/handoff.mk
+
+# ======================================================================
+# Release 1.1: functional ECO of the top
+# ======================================================================
+-include flow/bdu_eco/eco.mk
+-include flow/bdu_eco/tests.mk
 
 # ======================================================================
 # Housekeeping

@@ -163,3 +163,47 @@ $(ECO_FINAL): $(ECO_STAMPS)/final.sha
 
 .PHONY: final-eco
 final-eco: $(ECO_FINAL)
+
+# ----------------------------------------------------------------------
+# Equivalence of the ECO's netlist with the patched RTL
+# ----------------------------------------------------------------------
+# As for the top (flow/equiv.mk): scan_en held at 0, scan outputs and the
+# slices' scan pins cut, the patched RTL synthesized once more with its
+# inner stages as a guide.
+EQUIV_ECO_SYNTH := $(EQUIV_DIR)/synth/bdu_eco/bdu.v
+
+$(EQUIV_DIR)/synth/bdu_eco.sha: FORCE | $(ECO_APPLIED) $(MEMLIST_MK)
+	$(call stamp,$(ECO_APPLIED) $(ECO_SRC)/bdu_top.f $(call list_files,$(ECO_SRC)/bdu_top.f) $(TOP_SDC) \
+	  $(SYNTH_SCRIPT) $(EQUIV_SYNTH_SCRIPT) $(MEMLIST_MK),$(SYNTH_SETTINGS) $(STD_LIB_SLOW))
+
+$(EQUIV_ECO_SYNTH): private SYNTH_SCRIPT  := $(EQUIV_SYNTH_SCRIPT)
+$(EQUIV_ECO_SYNTH): private SYNTH_THREADS := $(EQUIV_THREADS)
+$(EQUIV_ECO_SYNTH): $(EQUIV_DIR)/synth/bdu_eco.sha
+	$(call synth_run,bdu,$(ECO_SRC)/bdu_top.f,$(TOP_SDC),$(@D),bdu_slice,$(STD_LIB_SLOW) $(TOP_MEM_SLOW),$(STD_LEF) $(TOP_MEM_LEF))
+	$(call equiv_same_netlist,$@,$(ECO_NETLIST))
+
+# eco_equiv_check: run folder, RTL file list, netlist, expected exit status
+define eco_equiv_check
+	test -s $(3) || { echo "equiv: netlist $(3) is missing"; exit 1; }
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(call equiv_ref,bdu,$(2),$(EQUIV_bdu_LIBS),$(EQUIV_bdu_BOXES),$(EQUIV_SCAN_PORTS),$(1)/in/ref.v)
+	$(EQUIV_JOB) write --run $(1) --top bdu --netlist $(3) --guide $(EQUIV_DIR)/synth/bdu_eco/stages \
+	  $(addprefix --lib ,$(EQUIV_bdu_LIBS)) $(addprefix --clock ,$(EQUIV_bdu_CLOCKS)) \
+	  --const scan_en=0 --pulse-guard off $(addprefix --drop-port ,$(EQUIV_SCAN_PORTS)) \
+	  $(addprefix --drop-box-pin ,$(EQUIV_bdu_PINS)) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
+	status=0; cd "$$(readlink -f $(1))" && $(call equiv_run,job.yaml) > run.log 2>&1 || status=$$?; \
+	  echo $$status > $(CURDIR)/$(1)/exit_status
+	$(EQUIV_JOB) summary $(1)
+	status=$$(cat $(1)/exit_status); test $$status -eq $(4) \
+	  || { echo "equiv: $(1) ended with exit status $$status where $(4) was expected"; exit 1; }
+endef
+
+.PHONY: equiv-eco equiv-eco-bad
+
+equiv-eco: $(EQUIV_ECO_SYNTH) $(ECO_FINAL)
+	$(call eco_equiv_check,$(EQUIV_DIR)/bdu_eco,$(ECO_SRC)/bdu_top.f,$(ECO_FINAL_DIR)/bdu.v,0)
+
+# The ECO's netlist against the release 1.0 RTL must be answered "not
+# equivalent" (exit status 1).
+equiv-eco-bad: $(EQUIV_ECO_SYNTH) $(ECO_FINAL)
+	$(call eco_equiv_check,$(EQUIV_DIR)/bad_bdu_eco_old_rtl,$(TOP_F),$(ECO_FINAL_DIR)/bdu.v,1)
