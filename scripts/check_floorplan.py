@@ -24,7 +24,7 @@ from pathlib import Path
 SCAN_FLOP   = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP  = re.compile(r"^sg13g2_(dfrbp|dfrbpq|dfbbp|dfbbpq|sdfbbp)_")
 LOCKUP      = re.compile(r"^sg13g2_dllrq_")
-PASS_CELL   = re.compile(r"^sg13g2_(buf|dlygate|clkbuf|inv|clkinv)_")
+PASS_CELL   = re.compile(r"^sg13g2_(buf|dlygate\w*|clkbuf|inv|clkinv)_")
 CHANNEL_OK  = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv|dlygate|tiehi|tielo|antennanp|fill|decap)")
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 PLACEMENT_MARGIN = 0.08   # cells added by placement repair above the starting utilization

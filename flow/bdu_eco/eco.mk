@@ -207,3 +207,19 @@ equiv-eco: $(EQUIV_ECO_SYNTH) $(ECO_FINAL)
 # equivalent" (exit status 1).
 equiv-eco-bad: $(EQUIV_ECO_SYNTH) $(ECO_FINAL)
 	$(call eco_equiv_check,$(EQUIV_DIR)/bad_bdu_eco_old_rtl,$(TOP_F),$(ECO_FINAL_DIR)/bdu.v,1)
+
+# ----------------------------------------------------------------------
+# Own checks of the ECO'd top
+# ----------------------------------------------------------------------
+# Scan flush, four-state reset and flat timing as for the top
+# (flow/checks.mk), on the ECO's final netlist, database and extraction,
+# in a folder of their own; the floorplan rules of the placed top on the
+# ECO's final DEF.
+ECO_CHECKS_DIR  := $(BUILD)/checks_own_eco
+
+.PHONY: checks-eco
+checks-eco: $(ECO_FINAL) | $(TOP_PLACED)
+	$(MAKE) --no-print-directory CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_TOP_NETLIST=$(ECO_FINAL_DIR)/bdu.v \
+	  FLAT_TOP_ODB=$(ECO_FINAL) FLAT_TOP_SPEF=$(ECO_FINAL_DIR)/bdu_%c.spef \
+	  scan-flush-top four-state-top flat-timing
+	$(TOP_CHECK) --lef $(TOP_SLICE_LEF) --stage placed $(ECO_FINAL_DIR)/bdu.def
