@@ -468,19 +468,22 @@ check-stage-bad: $(SLICE_PLACED)
 checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-latency-bad \
         check-stage check-stage-bad check-route-bad check-fill-bad
 
-# Whole sign-off of both levels from the committed files, outside CI. The
-# slice runs first, since the top's run takes the slice as a black box on
-# the strength of the slice's passing run in its default folder. The
-# project's own checks follow, on the same layouts.
+# Whole sign-off of the slice, the release 1.0 top and the release 1.1
+# ECO from the committed files, outside CI. The slice runs first, since
+# each top's run takes the slice as a black box on the strength of the
+# slice's passing run in its default folder. The project's own checks
+# follow, on the same layouts.
 .PHONY: signoff
-signoff: final-slice views-slice final-top
+signoff: final-slice views-slice final-top final-eco
 	$(SIGNOFF) run signoff/bdu_slice.toml -j $(SIGNOFF_WHOLE_CORES)
 	$(SIGNOFF) run signoff/bdu.toml -j $(SIGNOFF_WHOLE_CORES)
+	$(SIGNOFF) run signoff/bdu_eco.toml -j $(SIGNOFF_WHOLE_CORES)
 	$(MAKE) --no-print-directory checks checks-own flat-timing handoff
+	$(MAKE) --no-print-directory checks-eco-all handoff-eco
 
 # Continuous integration, the test command of the README
 ci: model-check unit bench mutants final-slice final-top early checks equiv-slice equiv-top \
-    checks-own flat-timing probe
+    checks-own flat-timing probe ci-eco
 
 # Own checks of the final netlists: scan flush, four-state reset, flat timing
 -include flow/checks.mk

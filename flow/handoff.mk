@@ -21,8 +21,11 @@ handoff_files      = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_
 HANDOFF_PINS      := $(foreach edge,$(HANDOFF_EDGES),pins_$(edge).csv) pin_order.txt
 HANDOFF_MEMLIST   := memlist.txt memlist.json
 
-# RTL of each level, for its ports
-HANDOFF_RTL_bdu       := rtl/bdu.f
+# Final top database and its folder, and the RTL of each level, for its
+# ports. A later release hands off another top through these.
+HANDOFF_TOP_ODB       ?= $(TOP_FINAL)
+HANDOFF_TOP_FINAL_DIR ?= $(TOP_FINAL_DIR)
+HANDOFF_RTL_bdu       ?= rtl/bdu.f
 HANDOFF_RTL_bdu_slice := $(SLICE_F)
 
 # Slice files and the stage of the top whose stamp holds the hash of
@@ -36,9 +39,9 @@ HANDOFF_POINT_typ  := 1.20 25
 HANDOFF_POINT_fast := 1.32 -40
 
 # Extraction of each corner; the typical corner takes the nominal one
-HANDOFF_SPEF_bdu_slow       = $(TOP_FINAL_DIR)/bdu_slow.spef
-HANDOFF_SPEF_bdu_typ        = $(TOP_FINAL_DIR)/bdu.spef
-HANDOFF_SPEF_bdu_fast       = $(TOP_FINAL_DIR)/bdu_fast.spef
+HANDOFF_SPEF_bdu_slow       = $(HANDOFF_TOP_FINAL_DIR)/bdu_slow.spef
+HANDOFF_SPEF_bdu_typ        = $(HANDOFF_TOP_FINAL_DIR)/bdu.spef
+HANDOFF_SPEF_bdu_fast       = $(HANDOFF_TOP_FINAL_DIR)/bdu_fast.spef
 HANDOFF_SPEF_bdu_slice_slow = $(SLICE_FINAL_DIR)/bdu_slice_slow.spef
 HANDOFF_SPEF_bdu_slice_typ  = $(SLICE_FINAL_DIR)/bdu_slice.spef
 HANDOFF_SPEF_bdu_slice_fast = $(SLICE_FINAL_DIR)/bdu_slice_fast.spef
@@ -78,8 +81,8 @@ HANDOFF_SDCS       := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF
 
 $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDCS) handoff: PNR_THREADS := $(HANDOFF_THREADS)
 
-$(HANDOFF_WORK)/bdu.sha: FORCE | $(TOP_FINAL) handoff-slice-views $(MEMLIST_MK)
-	$(call stamp,$(TOP_FINAL) $(TOP_FINAL_DIR)/bdu.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_bdu_$(corner))) \
+$(HANDOFF_WORK)/bdu.sha: FORCE | $(HANDOFF_TOP_ODB) handoff-slice-views $(MEMLIST_MK)
+	$(call stamp,$(HANDOFF_TOP_ODB) $(HANDOFF_TOP_FINAL_DIR)/bdu.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_bdu_$(corner))) \
 	  $(addprefix constraints/bdu_,func.sdc shift.sdc) $(TOP_HOOKS)/views_top.tcl $(SLICE_VIEW_LIBS) $(SLICE_VIEW_LEF) \
 	  $(addprefix scripts/,view_marks.py lef_straps.py lef_shapes.py), \
 	  $(PNR_VERSION) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner))))
@@ -100,16 +103,16 @@ endef
 # The abstract marks only the top's own wires as supply pins, and the
 # slices' straps lie under its obstruction, so they are added as pins.
 $(HANDOFF_TOP)/bdu.lef: $(HANDOFF_WORK)/bdu.sha
-	$(call handoff_view,lef,$(TOP_FINAL),none,$(HANDOFF_LIBS_slow),none,$@,$(HANDOFF_SPEF_bdu_typ))
-	$(PYTHON) scripts/lef_straps.py --lef $@ --def $(TOP_FINAL_DIR)/bdu.def --block $(SLICE_VIEW_LEF)
+	$(call handoff_view,lef,$(HANDOFF_TOP_ODB),none,$(HANDOFF_LIBS_slow),none,$@,$(HANDOFF_SPEF_bdu_typ))
+	$(PYTHON) scripts/lef_straps.py --lef $@ --def $(HANDOFF_TOP_FINAL_DIR)/bdu.def --block $(SLICE_VIEW_LEF)
 
 $(HANDOFF_TOP)/bdu_%.lib: $(HANDOFF_WORK)/bdu.sha
-	$(call handoff_view,liberty,$(TOP_FINAL),constraints/bdu_func.sdc,$(HANDOFF_LIBS_$*),bdu_$*,$@,$(HANDOFF_SPEF_bdu_$*))
+	$(call handoff_view,liberty,$(HANDOFF_TOP_ODB),constraints/bdu_func.sdc,$(HANDOFF_LIBS_$*),bdu_$*,$@,$(HANDOFF_SPEF_bdu_$*))
 	$(PYTHON) scripts/view_marks.py --view $@ --point $(HANDOFF_POINT_$*) \
 	  --abstract $(SLICE_VIEW_DIR)/bdu_slice_$*.lib $(HANDOFF_LIBS_$*)
 
 $(HANDOFF_TOP)/bdu_%.sdc: $(HANDOFF_WORK)/bdu.sha
-	$(call handoff_view,sdc,$(TOP_FINAL),constraints/bdu_$*.sdc,$(HANDOFF_LIBS_slow),none,$@,$(HANDOFF_SPEF_bdu_typ))
+	$(call handoff_view,sdc,$(HANDOFF_TOP_ODB),constraints/bdu_$*.sdc,$(HANDOFF_LIBS_slow),none,$@,$(HANDOFF_SPEF_bdu_typ))
 
 $(HANDOFF_SLICE)/bdu_slice_%.sdc: $(HANDOFF_WORK)/bdu_slice.sha
 	$(call handoff_view,sdc,$(SLICE_FINAL),constraints/bdu_slice_$*.sdc,$(HANDOFF_SLICE_LIBS),none,$@,$(HANDOFF_SPEF_bdu_slice_typ))
@@ -144,21 +147,21 @@ define handoff_ports
 endef
 
 .PHONY: handoff handoff-check
-handoff: views-top $(HANDOFF_SDCS) handoff-slice-views $(SLICE_FINAL) $(TOP_FINAL) | $(MEMLIST_MK)
+handoff: views-top $(HANDOFF_SDCS) handoff-slice-views $(SLICE_FINAL) $(HANDOFF_TOP_ODB) | $(MEMLIST_MK)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_SLICE)
-	$(foreach file,bdu.gds bdu.v bdu.spef bdu_slow.spef bdu_fast.spef,$(call handoff_copy,$(TOP_FINAL_DIR)/$(file),$(HANDOFF_TOP)/$(file));)
+	$(foreach file,bdu.gds bdu.v bdu.spef bdu_slow.spef bdu_fast.spef,$(call handoff_copy,$(HANDOFF_TOP_FINAL_DIR)/$(file),$(HANDOFF_TOP)/$(file));)
 	$(foreach file,bdu_slice.gds bdu_slice.v bdu_slice.spef bdu_slice_slow.spef bdu_slice_fast.spef, \
 	  $(call handoff_copy,$(SLICE_FINAL_DIR)/$(file),$(HANDOFF_SLICE)/$(file));)
 	rm -f $(addprefix $(HANDOFF_SLICE)/,$(notdir $(SLICE_VIEW_LIBS)))
 	$(foreach view,$(HANDOFF_SLICE_VIEWS),$(call handoff_copy,$(view),$(HANDOFF_SLICE)/$(notdir $(view)));)
 	$(foreach corner,$(HANDOFF_CORNERS),$(PYTHON) scripts/view_marks.py --view $(HANDOFF_SLICE)/bdu_slice_$(corner).lib \
 	  --point $(HANDOFF_POINT_$(corner)) $(SLICE_VIEW_LIBS_$(corner));)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,bdu,$(TOP_FINAL),$(corner),$(HANDOFF_LIBS_$(corner)),constraints/bdu_func.sdc);)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,bdu,$(HANDOFF_TOP_ODB),$(corner),$(HANDOFF_LIBS_$(corner)),constraints/bdu_func.sdc);)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,bdu_slice,$(SLICE_FINAL),$(corner),$(SLICE_VIEW_LIBS_$(corner)),$(SLICE_SDC));)
 	$(foreach file,$(HANDOFF_MEMLIST),$(call handoff_copy,$(MEMLIST_DIR)/$(file),$(HANDOFF_DIR)/$(file));)
 	@# The order check's verdict is the last line of its report, which the
 	@# hand-off check reads, so its exit status is not needed here.
-	$(PYTHON) scripts/pin_order.py --out $(HANDOFF_TOP) $(TOP_FINAL_DIR)/bdu.def > $(HANDOFF_TOP)/pin_order.txt || true
+	$(PYTHON) scripts/pin_order.py --out $(HANDOFF_TOP) $(HANDOFF_TOP_FINAL_DIR)/bdu.def > $(HANDOFF_TOP)/pin_order.txt || true
 	cat $(HANDOFF_TOP)/pin_order.txt
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_ports,$(level),$(HANDOFF_WORK)/$(level)_ports.txt);)
 	cd $(HANDOFF_DIR) && for file in $(HANDOFF_MEMLIST) $(foreach level,$(HANDOFF_LEVELS),$(level)/*); do \
@@ -241,7 +244,7 @@ define handoff_layout_run
 endef
 
 HANDOFF_KIT_GDS    = $(filter %_c2_bm_bist.gds,$(MEM_GDS))
-HANDOFF_TOP_DEF    = $(TOP_FINAL_DIR)/bdu.def
+HANDOFF_TOP_DEF    = $(HANDOFF_TOP_FINAL_DIR)/bdu.def
 HANDOFF_SLICE_DEF  = $(SLICE_FINAL_DIR)/bdu_slice.def
 
 # The GDS checks take a few minutes, so a result is kept for each set of

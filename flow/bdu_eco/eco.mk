@@ -34,8 +34,14 @@ $(ECO_APPLIED): $(ECO_STAMPS)/src.sha
 	sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' $(TOP_F) > $(ECO_SRC)/bdu_top.f
 	printf '%s\n' $(ECO_PATCHES) > $@
 
+# Whole patched RTL of the top, slices included, for its ports
+ECO_FULL_F      := $(ECO_SRC)/bdu_full.f
+
+$(ECO_FULL_F): $(ECO_APPLIED) rtl/bdu.f
+	sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' rtl/bdu.f > $@
+
 .PHONY: eco-src
-eco-src: $(ECO_APPLIED)
+eco-src: $(ECO_APPLIED) $(ECO_FULL_F)
 
 # ----------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -223,3 +229,31 @@ checks-eco: $(ECO_FINAL) | $(TOP_PLACED)
 	  FLAT_TOP_ODB=$(ECO_FINAL) FLAT_TOP_SPEF=$(ECO_FINAL_DIR)/bdu_%c.spef \
 	  scan-flush-top four-state-top flat-timing
 	$(TOP_CHECK) --lef $(TOP_SLICE_LEF) --stage placed $(ECO_FINAL_DIR)/bdu.def
+
+# ----------------------------------------------------------------------
+# Hand-off of release 1.1
+# ----------------------------------------------------------------------
+# The hand-off of release 1.0 (flow/handoff.mk) run once more on the ECO's
+# final top and the patched RTL, into a folder of its own. The slice's
+# files are those of release 1.0.
+ECO_HANDOFF_DIR := $(BUILD)/handoff_1.1
+ECO_HANDOFF      = $(MAKE) --no-print-directory HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_TOP_ODB=$(ECO_FINAL) \
+                   HANDOFF_TOP_FINAL_DIR=$(ECO_FINAL_DIR) HANDOFF_RTL_bdu=$(ECO_FULL_F)
+
+.PHONY: handoff-eco handoff-eco-check-bad
+handoff-eco: $(ECO_FINAL) $(ECO_FULL_F)
+	$(ECO_HANDOFF) handoff
+
+handoff-eco-check-bad: $(ECO_FULL_F)
+	$(ECO_HANDOFF) handoff-check-bad
+
+# ----------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------
+# The ECO's own checks, and its part of continuous integration: the
+# patched model, unit test and bench, the mutants, and the ECO through
+# detailed routing with its equivalence.
+.PHONY: checks-eco-all ci-eco
+checks-eco-all: equiv-eco equiv-eco-bad checks-eco
+
+ci-eco: model-check-eco unit-eco bench-eco mutants-eco checks-eco-all
