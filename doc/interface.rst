@@ -64,7 +64,9 @@ bits        field              meaning
 23:8        ``ping``           ping number since the core reset, wraps at 65536
 7           0
 6:5         ``count``          accepted crossings, limited to 3
-4:3         0
+4           0
+3           ``clamped``        calibration clamped the range at 0 or 2^24 - 1 (release
+                               1.1; 0 in release 1.0)
 2           ``weak``           quality below the beam's ``min_quality``
 1           ``dropped``        the state was overwritten before the walk read it
 0           ``found``          at least one crossing was found

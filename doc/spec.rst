@@ -431,10 +431,19 @@ the table entry of its beam (``offset`` signed 24 bits in 1/256 sample,
              = pos                                  when found and calibration off
              = 0                                    when not found
    weak      = found and calibration on and qmax < min_quality
+   clamped   = found and calibration on and
+               (pos + offset < 0 or pos + offset > 2^24 - 1)
 
 Calibration on or off is the setting in effect for that ping. The table
 has no reset value. The detection record on ``det_data`` is given in the
 interface specification.
+
+The ``clamped`` flag is the behaviour of release 1.1. It is 0 for a record
+that is not found or dropped, for every record of a ping with calibration
+off, and where the sum lies in range, exactly 0 and exactly 2^24 - 1
+included. In release 1.0 the record's bit 3 is always 0. Because ``pos``
+is below 2^24 and the offset lies between -2^23 and 2^23 - 1, the sum
+exceeds 2^24 - 1 only for a crossing beyond sample 32,768.
 
 9 Monitor
 =========
