@@ -257,3 +257,21 @@ handoff-eco-check-bad: $(ECO_FULL_F)
 checks-eco-all: equiv-eco equiv-eco-bad checks-eco
 
 ci-eco: model-check-eco unit-eco bench-eco mutants-eco checks-eco-all
+
+# ----------------------------------------------------------------------
+# Pictures of the patch
+# ----------------------------------------------------------------------
+# The hub, and a window round the patch cells, with each new cell ringed
+ECO_PICTURE_HUB   := $(ECO_FINAL_DIR)/bdu_eco_hub.png
+ECO_PICTURE_PATCH := $(ECO_FINAL_DIR)/bdu_eco_patch.png
+ECO_PATCH_WINDOW  := 130 650 340 960
+
+$(ECO_PICTURE_HUB) $(ECO_PICTURE_PATCH): $(ECO_FINAL) flow/bdu_eco/picture.py
+	env PICTURE_LEFS="$(TOP_VIEWS)" PICTURE_DEF=$(ECO_FINAL_DIR)/bdu.def PICTURE_CHANGES=$(ECO_REPORTS)/eco_changes.txt \
+	  PICTURE_WINDOW="$(if $(findstring hub,$@),$(TOP_HUB_WINDOW),$(ECO_PATCH_WINDOW))" PICTURE_WIDTH=800 \
+	  PICTURE_RING=$(if $(findstring hub,$@),12,8) PICTURE_PNG=$@ \
+	  $(PYTHON) flow/bdu_eco/picture.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@test -s $@
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_PICTURE_HUB) $(ECO_PICTURE_PATCH)
