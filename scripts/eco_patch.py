@@ -17,7 +17,9 @@ an old net, which the patch then reads. Old gates that feed nothing once
 the changed pins are moved are dead.
 
 Equal signatures are evidence, not proof: the equivalence check of the
-ECO's netlist against the patched RTL is what proves the patch.
+ECO's netlist against the patched RTL is what proves the patch. The patch
+holds gates only; a register, clock gate or macro that the old netlist
+lacks is refused.
 
 The patch file gives, one a line:
   cell NEW_INSTANCE MASTER PIN=REF ...   a gate to add, its output first

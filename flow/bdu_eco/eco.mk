@@ -254,7 +254,7 @@ handoff-eco-check-bad: $(ECO_FULL_F)
 # patched model, unit test and bench, the mutants, and the ECO through
 # detailed routing with its equivalence.
 .PHONY: checks-eco-all ci-eco
-checks-eco-all: equiv-eco equiv-eco-bad checks-eco
+checks-eco-all: check-eco-patch-bad equiv-eco equiv-eco-bad checks-eco
 
 ci-eco: model-check-eco unit-eco bench-eco mutants-eco checks-eco-all
 
@@ -275,3 +275,24 @@ $(ECO_PICTURE_HUB) $(ECO_PICTURE_PATCH): $(ECO_FINAL) flow/bdu_eco/picture.py
 
 .PHONY: eco-pictures
 eco-pictures: $(ECO_PICTURE_HUB) $(ECO_PICTURE_PATCH)
+
+# ----------------------------------------------------------------------
+# Patch derivation on its cases
+# ----------------------------------------------------------------------
+ECO_PATCH_CASES := tests/cases/eco_patch
+
+.PHONY: check-eco-patch-bad
+check-eco-patch-bad:
+	mkdir -p $(ECO_DIR)/cases
+	$(PYTHON) scripts/eco_patch.py --old $(ECO_PATCH_CASES)/old.v --new $(ECO_PATCH_CASES)/new.v \
+	  --lib $(STD_LIB_SLOW) --patch $(ECO_DIR)/cases/good.patch > $(ECO_DIR)/cases/good.log
+	grep -v '^#' $(ECO_DIR)/cases/good.patch | diff - $(ECO_PATCH_CASES)/expect.patch
+	status=0; $(PYTHON) scripts/eco_patch.py --old $(ECO_PATCH_CASES)/old.v --new $(ECO_PATCH_CASES)/old.v \
+	  --lib $(STD_LIB_SLOW) --patch $(ECO_DIR)/cases/same.patch > $(ECO_DIR)/cases/same.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 && grep -q 'no input of a named cell' $(ECO_DIR)/cases/same.log \
+	    || { cat $(ECO_DIR)/cases/same.log; echo "check-eco-patch-bad: equal netlists gave exit $$status, not 1"; exit 1; }
+	status=0; $(PYTHON) scripts/eco_patch.py --old $(ECO_PATCH_CASES)/old.v --new $(ECO_PATCH_CASES)/new_extra_register.v \
+	  --lib $(STD_LIB_SLOW) --patch $(ECO_DIR)/cases/extra.patch > $(ECO_DIR)/cases/extra.log 2>&1 || status=$$?; \
+	  test $$status -eq 2 && grep -q 'r5 .* is not in the old netlist' $(ECO_DIR)/cases/extra.log \
+	    || { cat $(ECO_DIR)/cases/extra.log; echo "check-eco-patch-bad: a new register gave exit $$status, not 2"; exit 1; }
+	@echo "check-eco-patch-bad: the good case gives its patch, both bad cases are refused"
