@@ -471,13 +471,17 @@ checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad 
 # Whole sign-off of the slice, the release 1.0 top and the release 1.1
 # ECO from the committed files, outside CI. The slice runs first, since
 # each top's run takes the slice as a black box on the strength of the
-# slice's passing run in its default folder. The project's own checks
-# follow, on the same layouts.
+# slice's passing run in its default folder. The two tops then run side
+# by side, each with its log, and both must pass. The project's own
+# checks follow, on the same layouts.
 .PHONY: signoff
 signoff: final-slice views-slice final-top final-eco
 	$(SIGNOFF) run signoff/bdu_slice.toml -j $(SIGNOFF_WHOLE_CORES)
-	$(SIGNOFF) run signoff/bdu.toml -j $(SIGNOFF_WHOLE_CORES)
-	$(SIGNOFF) run signoff/bdu_eco.toml -j $(SIGNOFF_WHOLE_CORES)
+	mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/bdu.toml -j $(SIGNOFF_WHOLE_CORES) > $(SIGNOFF_DIR)/bdu_whole.log 2>&1 & top=$$!; \
+	  status=0; $(SIGNOFF) run signoff/bdu_eco.toml -j $(SIGNOFF_WHOLE_CORES) > $(SIGNOFF_DIR)/bdu_eco_whole.log 2>&1 \
+	    || status=1; wait $$top || status=1; \
+	  cat $(SIGNOFF_DIR)/bdu_whole.log $(SIGNOFF_DIR)/bdu_eco_whole.log; exit $$status
 	$(MAKE) --no-print-directory checks checks-own flat-timing handoff
 	$(MAKE) --no-print-directory checks-eco-all handoff-eco
 
