@@ -64,22 +64,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/eco"
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=phases",
-      "+test=stalls",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both",
-      "+test=framing",
-      "+test=monitor",
-      "+test=calib",
-      "+test=pings",
-      "+test=config",
-      "+test=registers"
+      "+test=workload +case_dir=tests/cases/eco",
+      "+test=phases +case_dir=tests/cases/eco",
+      "+test=stalls +case_dir=tests/cases/eco",
+      "+test=reset_core +case_dir=tests/cases/eco",
+      "+test=reset_apb +case_dir=tests/cases/eco",
+      "+test=reset_both +case_dir=tests/cases/eco",
+      "+test=framing +case_dir=tests/cases/eco",
+      "+test=monitor +case_dir=tests/cases/eco",
+      "+test=calib +case_dir=tests/cases/eco",
+      "+test=pings +case_dir=tests/cases/eco",
+      "+test=config +case_dir=tests/cases/eco",
+      "+test=registers +case_dir=tests/cases/eco"
     ],
     "timescale": "1ns/1ps"
   },

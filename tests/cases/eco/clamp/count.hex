@@ -1,0 +1,4 @@
+00006000
+00000600
+00000000
+00000000

@@ -1,0 +1,4 @@
+00006800
+00000200
+00000340
+00000000

@@ -1,0 +1,4 @@
+00002000
+00000100
+00000100
+00000000

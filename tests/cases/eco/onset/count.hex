@@ -1,0 +1,4 @@
+00004000
+00000200
+00000200
+00000000
