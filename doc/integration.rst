@@ -20,7 +20,10 @@ and in Spirula-BDU physical design: the slice.
 
 Both levels are signed off by the sign-off command. Section 10 lists the
 runs that the figures of this datasheet come from, what was not run, and
-which figures are estimates.
+which figures are estimates. Release 1.1 changes one bit of the detection
+record by an ECO of the top; section 11 gives what changed for the chip
+and what did not. Sections 1 to 10 hold for both releases unless section
+11 says otherwise.
 
 2 Hand-off files
 ================
@@ -457,3 +460,55 @@ The following were not run or rest on estimates.
    timing figure.
 7. The stricter antenna deck for the diodes at the slice boundary was not
    run.
+
+11 Release 1.1
+==============
+
+11.1 Change
+-----------
+
+In release 1.1, bit 3 of the detection record is the ``clamped`` flag
+(Spirula-BDU specification, section 8, and the interface specification,
+section 2). It is 1 when calibration clamped the range at 0 or at
+2^24 - 1, and 0 otherwise. In release 1.0 the bit is always 0. Monitor
+records and every other bit and cycle at every port are unchanged. A
+formatter that ignored bit 3 of release 1.0 needs no change.
+
+The change was made as a base-layer ECO on the final top of release 1.0:
+three gates were added in the hub and one was removed, no cell moved, and
+19 nets were routed again. The slice, its GDS, views and sign-off are
+those of release 1.0.
+
+11.2 Hand-off files
+-------------------
+
+``make handoff-eco`` builds the release 1.1 hand-off from the ECO's final
+top into ``build/handoff_1.1`` and checks it as for release 1.0. The
+release 1.0 files stay buildable with ``make handoff``. The following
+table compares the two hand-offs file by file.
+
+=====================================  ==========================================================
+file                                   release 1.1 against release 1.0
+=====================================  ==========================================================
+``bdu.gds``                            three new gates in the hub and their wires, fill redrawn
+``bdu.v``, ``bdu*.spef``               the ECO's netlist and extraction
+``bdu_slow.lib``, ``bdu_typ.lib``,     ``clk``'s minimum period 7.644 ns at slow (7.182), 4.830
+``bdu_fast.lib``                       ns at typical (4.599), 3.227 ns at fast (3.091), from the
+                                       new path into the flop of ``det_data[3]``. The
+                                       clock-to-output arcs of 73 core-clock outputs moved by
+                                       at most 0.046 ns at slow (``det_last``), 0.025 ns at
+                                       typical and 0.015 ns at fast, through the coupling of
+                                       the new wires; ``det_data[3]`` moved by at most 0.002 ns
+``bdu.lef``                            unchanged
+``*_func.sdc``, ``*_shift.sdc``        unchanged
+``pins_*.csv``, ``pin_order.txt``      unchanged
+``memlist.txt``, ``memlist.json``      unchanged
+every ``bdu_slice`` file               unchanged
+=====================================  ==========================================================
+
+The scan chains, their lengths and their order are unchanged, because
+synthesis of release 1.0 had kept the flop of bit 3; the scan flush of
+section 7 passes on the ECO's netlist. The ports, pins, pin order, outline
+and clock tree are those of release 1.0, as the sign-off command's frozen
+check confirms against the final top of release 1.0.
+

@@ -2,12 +2,100 @@
 .. release.rst : release notes of the bottom detector
 .. ======================================================================
 
-===============================
-Spirula-BDU release notes 1.0
-===============================
+===========================
+Spirula-BDU release notes
+===========================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 makes bit 3 of the detection record the ``clamped`` flag: 1
+when calibration clamped the range at 0 or at 2^24 - 1, 0 otherwise
+(Spirula-BDU specification, section 8). In release 1.0 the bit is 0.
+Every other bit and cycle at every port is unchanged. The change was
+made as a functional ECO on the final top database of release 1.0, whose
+RTL, scripts and bench stay as they are, so that ``make`` still rebuilds
+release 1.0 bit for bit. The RTL change and the changes of the model,
+cases and benches are patches in ``eco/`` that make applies to a copy of
+the sources. Release 1.0 has no spare cells, so the ECO is a base-layer
+one. The slice is that of release 1.0.
+
+1.2 ECO
+-------
+
+The patch was derived from the synthesized netlists of both releases
+(run record of the release 1.1 ECO). One pin changed, the D of the flop
+of bit 3, which synthesis of release 1.0 had kept. Three gates were added
+and one removed, no cell moved or changed size, and 19 nets were routed
+again, within the ECO's goals of at most 6, 1, 0 and 20. The clock tree
+and the scan chains are unchanged. The ECO's final netlist is proved
+equivalent to the patched RTL.
+
+1.3 Hand-off files
+------------------
+
+``make handoff-eco`` builds the hand-off of release 1.1 from the ECO's
+final top and checks it as for release 1.0. Its files are those of
+section 2.2. The LEF, constraints, pin orders and memory list of the top
+and every file of the slice are unchanged. The GDS, netlist, extraction
+and Liberty views of the top are new. In the Liberty views, the minimum
+period of ``clk`` is 7.644 ns at the slow corner (7.182 ns in release
+1.0) and the clock-to-output arcs moved by at most 0.046 ns (Spirula-BDU
+integration datasheet, section 11).
+
+1.4 Sign-off
+------------
+
+The following table gives the whole run of the ECO level beside release
+1.0's top.
+
+==============  =============  =======  ===============  ===============  ==============  ==========
+level           verdict        checks   setup, slow      hold, worst      power           IR drop
+==============  =============  =======  ===============  ===============  ==============  ==========
+``bdu_eco``     SIGNOFF PASS   31       +0.358 ns        +0.071 ns        257.3 mW        0.067%
+``bdu`` (1.0)   SIGNOFF PASS   30       +0.589 ns        +0.070 ns        257.3 mW        0.067%
+==============  =============  =======  ===============  ===============  ==============  ==========
+
+The ECO level's run is a whole run on the layout that commit ``a11a898``
+builds, recorded with ``--record`` (``runs/signoff.csv``, level
+``bdu_eco``). It holds the frozen check against the final top of release
+1.0 (ports, pins, pin order, outline, placement with the removed gate
+listed, clock tree) and the ECO's goals on cells added, removed and moved
+and nets rerouted. Its bench, coverage and mutants run on the patched
+RTL with the 1.1 cases: twelve runs pass, coverage is 99.50% of lines and
+97.74% of branches, and the mutant checks catch 86.7% and 90%, with the
+same six survivors as release 1.0. Flat timing of the ECO'd top with the
+slice gives setup +0.091 ns and hold +0.071 ns.
+
+1.5 Open items and weaknesses
+-----------------------------
+
+The open items and weaknesses of release 1.0 (sections 2.4 and 2.5) hold
+for release 1.1. The ECO adds the following.
+
+1. The clamped flag at the upper limit (a sum above 2^24 - 1) needs a
+   crossing beyond sample 32,768, about 16.8 million cycles, which the
+   top-level bench cannot reach within its time. It is checked in the hub
+   unit test with slice stand-ins, whose records carry any 24-bit
+   position, and by the equivalence proof, but not by the sign-off bench,
+   its coverage or its mutants.
+2. The sign-off mutant draw placed no mutant in the changed lines.
+   Mutants made by hand in the change are recorded in the run record of
+   the release 1.1 ECO.
+3. A change of calibration from on to off between pings with clamped
+   records is checked in the hub unit test only; the top-level bench
+   checks the change from off to on.
+4. The ECO's worst setup path, into the flop of bit 3, keeps 0.358 ns at
+   the slow corner, against 0.589 ns for release 1.0's top.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 is the first hand-off of Spirula-BDU to chip integration. It
 holds the block ``bdu``, a strip of 6272.64 x 1130.22 um with a hub of
@@ -20,8 +108,8 @@ from a clean clone of the release commit ``ca3e8f2`` rebuilt both GDS
 files bit for bit and gave SIGNOFF PASS at both levels, with every own
 check and the hand-off check passing (run record of the release run).
 
-2 Hand-off files
-================
+2.2 Hand-off files
+------------------
 
 ``make handoff`` builds the hand-off from the final databases of both
 levels and checks every file against the layout it comes from. The
@@ -49,8 +137,8 @@ file                                   content
                                        west and east edges
 =====================================  ==========================================================
 
-3 Sign-off
-==========
+2.3 Sign-off
+------------
 
 The following table gives the whole runs behind the release.
 
@@ -71,8 +159,8 @@ in the sustained run. Coverage is 99.50% of lines and 97.74% of branches,
 and the mutant checks catch 86.7% and 90% at the top and 90% and 100% at
 the slice.
 
-4 Open items
-============
+2.4 Open items
+--------------
 
 No item is open in the sign-off configuration's list. The following
 stand outside the configured sign-off.
@@ -86,8 +174,8 @@ stand outside the configured sign-off.
 3. The static IR drop was analysed with ideal supplies on the TopMetal1
    pins. The drop of the chip's grid up to those pins comes on top.
 
-5 Known weaknesses
-==================
+2.5 Known weaknesses
+--------------------
 
 1. Nine mutants survive, three of the slice's draw and six of the top's.
    Two need a ping of more than 32,768 samples, two show at no port, and

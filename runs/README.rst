@@ -42,6 +42,10 @@ top fixed registers      bdu        GDS             +0.611     0         +0.070 
 top whole, hub           bdu        sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       top_hub.rst
 release, slice           bdu_slice  sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       release_run.rst
 release, top             bdu        sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       release_run.rst
+ECO trial, scratch       bdu_eco    routed          \-         \-        \-              \-          0       \-                    eco.rst
+ECO                      bdu_eco    GDS             +0.356     0         +0.071 (fast)   \-          0       \-                    eco.rst
+ECO, drivers and loads   bdu_eco    GDS             +0.408     0         +0.071 (fast)   \-          0       \-                    eco.rst
+ECO, layout checks       bdu_eco    sign-off, part  +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       eco.rst
 =======================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -76,8 +80,17 @@ run on its filled GDS is the basis of the top's last whole run. The
 release rows are ``make signoff`` from a clean clone of the release
 commit (``release_run.rst``).
 
+The ECO rows are release 1.1 (``eco.rst``): one trial of the ECO script
+in a scratch folder before the ECO's goals were written, the ECO as kept,
+a second placement rule that rerouted 22 nets against the goal of 20 and
+was not kept, and the sign-off command's layout, logic and timing checks
+of the ECO as kept. The ECO's DRC column gives the router's violations
+after its repair passes (14 after the first pass).
+
 The pictures are ``bdu_slice_placed.png`` (slice, placed),
 ``bdu_placed.png`` (top, placed), ``bdu_placed_hub.png`` (hub),
 ``bdu_slice_final.png`` and ``bdu_final.png`` (routed), ``bdu_final_hub.png``
-(the routed hub) and ``bdu_strip.png`` (the whole strip from the merged
-GDS, made by ``make strip-picture``).
+(the routed hub), ``bdu_strip.png`` (the whole strip from the merged
+GDS, made by ``make strip-picture``), and ``bdu_eco_hub.png`` and
+``bdu_eco_patch.png`` (the ECO'd hub and a window round the patch, each
+new cell ringed, made by ``make eco-pictures``).

@@ -17,6 +17,24 @@ bdu,setup_slack_ns,0.589456
 bdu,synth_cells,3168
 bdu,timed_endpoints,7928
 bdu,wire_length_um,347098
+bdu_eco,bench_monitor_latency_p0_cycles,16
+bdu_eco,bench_pair_interval_cycles,2
+bdu_eco,bench_pair_latency_cycles,16
+bdu_eco,bench_pairs_accepted,32768
+bdu_eco,bench_stall_cycles,0
+bdu_eco,cell_area_um2,102096
+bdu_eco,core_area_um2,7.03342e+06
+bdu_eco,die_area_um2,7.08946e+06
+bdu_eco,excepted_endpoints,318
+bdu_eco,exceptions,12
+bdu_eco,hold_slack_ns,0.070681
+bdu_eco,max_delays_ns,28
+bdu_eco,period_ns,8
+bdu_eco,power_mw,257.283
+bdu_eco,setup_slack_ns,0.357783
+bdu_eco,synth_cells,3170
+bdu_eco,timed_endpoints,7928
+bdu_eco,wire_length_um,348004
 bdu_slice,bench_monitor_latency_p0_cycles,16
 bdu_slice,bench_pair_interval_cycles,2
 bdu_slice,bench_pair_latency_cycles,16

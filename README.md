@@ -17,6 +17,62 @@ The whole strip as laid out, drawn from the merged GDS with the slices and
 all 26 SRAMs, with the hub and the west end of slice 0 enlarged below it
 (`make strip-picture`).
 
+## Release 1.1
+
+Release 1.1 makes bit 3 of the detection record the `clamped` flag (1 when
+calibration clamped the range at 0 or 2^24 - 1; 0 in release 1.0), as a
+functional ECO on the routed top of release 1.0. The RTL, scripts and
+bench of release 1.0 stay as they are and `make` still rebuilds release
+1.0; the RTL change and the changes of the model, cases and benches are
+patches in `eco/` that make applies to a copy under `build/`. The ECO
+(`flow/bdu_eco/`) derives its patch from the synthesized netlists of both
+releases (`scripts/eco_patch.py`): three gates added, one removed, no cell
+moved or resized, 19 nets rerouted. Release 1.0 has no spare cells, so the
+ECO is a base-layer one; the flop of bit 3 was kept by synthesis of
+release 1.0, so the clock tree and the scan chains are unchanged. The
+record of the ECO is `runs/eco.rst`, its pictures `runs/bdu_eco_hub.png`
+and `runs/bdu_eco_patch.png`, and the notes for the chip team
+`doc/integration.rst` (section 11) and `doc/release.rst` (section 1).
+
+**Signed off.** `signoff run signoff/bdu_eco.toml` gives SIGNOFF PASS
+(31 checks, with the `[frozen]` checks against the final top of
+release 1.0 and the ECO's own goals) in a whole run recorded with
+`--record`, on the layout that commit `a11a898` builds; the slice is that
+of release 1.0. `make handoff-eco` builds and checks the 1.1 hand-off.
+`make signoff` from a clean clone of release 1.1 has not yet run at this
+commit.
+
+The table gives the ECO level's figures from that whole run (run
+`bdu_eco` of `runs/signoff.csv`) beside release 1.0's top, and the ECO's
+own goals, which are the ECO's and not the specification's.
+
+| target | goal | release 1.1 (ECO) | release 1.0 top | source |
+|---|---|---|---|---|
+| core clock at slow, 1.08 V, 125 C, 5% OCV, extracted | 8.0 ns | setup +0.358 ns (into the flop of bit 3) | +0.589 ns | sign-off slack |
+| hold at slow and fast, both modes | >= 0 | +0.071 ns | +0.070 ns | sign-off slack |
+| flat timing across the hierarchy | >= 0 | setup +0.091 ns, hold +0.071 ns | +0.091, +0.070 | `make checks-eco` |
+| static IR drop | 1.5% | 0.067% | 0.067% | sign-off ir |
+| power, sustained workload | none | 257.3 mW | 257.3 mW | sign-off power |
+| die area | <= 7,250,000 um2 | 7,089,463 um2 (unchanged) | 7,089,463 um2 | sign-off goals |
+| bench figures (latency, stall, interval, pairs) | 18, 0, 2, 16,384 | 16, 0, 2.000, 32,768 | the same | sign-off bench |
+| coverage of the patched RTL | 90% | 99.50% lines, 97.74% branches | the same | sign-off coverage |
+| mutants | 85%, 70% | 86.7% and 90%, the six survivors of release 1.0, none in the change | 86.7%, 90% | sign-off mutants |
+| cells added (ECO goal) | <= 6 | 3 | \- | sign-off frozen |
+| cells removed (ECO goal) | <= 1 | 1 (listed in `[frozen]`) | \- | sign-off frozen |
+| cells moved (ECO goal) | 0 | 0 | \- | sign-off frozen |
+| nets rerouted (ECO goal) | <= 20 | 19 | \- | sign-off frozen |
+
+Weaknesses of release 1.1, besides those of release 1.0 below: the
+clamped flag at the upper limit needs a crossing beyond sample 32,768
+(about 16.8 million cycles), which the top bench cannot reach, so it is
+checked in the hub unit test with slice stand-ins and by the equivalence
+proof but not by the sign-off bench, coverage or mutants; the sign-off
+mutant draw placed no mutant in the change, so 18 mutants of the change
+were made by hand, and the only ones that no test catches are two that
+are equivalent to it (`runs/eco.rst`); a change of calibration from on to
+off with clamped records is checked in the hub unit test only; and the
+ECO's worst path keeps 0.358 ns, 0.231 ns less than release 1.0.
+
 ## Release 1.0
 
 Release 1.0 hands the block to chip integration: the merged GDS of `bdu`,
@@ -82,7 +138,16 @@ legality, scan flush through every chain, four-state reset, flat timing
 across the hierarchy, sum-bank probe latency, metal fill, hand-off files
 and pin orders.
 
-Open: nothing in `signoff/pending`. Weaknesses that stay, each recorded
+Closed for release 1.1: the clamped flag in the specification and the
+interface specification, the RTL, model, cases and bench patches, the
+ECO stage on the final top of release 1.0 with its patch derivation and
+its cases, the ECO's equivalence with the patched RTL, its own checks
+(scan flush, four-state reset, flat timing, floorplan rules), its whole
+sign-off with the `[frozen]` checks and its goals, and the 1.1 hand-off
+with its check.
+
+Open: nothing in `signoff/pending`. Weaknesses of release 1.1 are listed
+in its section above. Weaknesses of release 1.0 that stay, each recorded
 where it was found:
 
 - Three slice mutants and six top mutants (four over all modules, two in
@@ -122,12 +187,13 @@ one `clk` period before the APB side's first request.
 | folder | content |
 |---|---|
 | `doc/` | specification, interface, physical design, integration notes, release notes, design review, verification plan |
-| `rtl/` | SystemVerilog RTL, one module per file; file lists `bdu.f` and `slice.f` |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file; file lists `bdu.f` and `slice.f` |
+| `eco/` | release 1.1 patches of the RTL, model, cases and benches, applied by make to a copy |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench, sum-bank probe, unit tests |
 | `tests/` | generated bench cases, the own checks' benches and their bad inputs |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, fill and hand-off scripts of each level |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, fill and hand-off scripts of each level; the release 1.1 ECO in `flow/bdu_eco/` |
 | `scripts/` | memory list, metal fill, pictures and the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `tools/` | the synthesis, layout, simulation and equivalence tools: make include, scripts, versions |
@@ -149,15 +215,22 @@ which runs the model's checks, the unit tests, the bench at both levels and
 its mutants, takes both levels to GDS, runs the early sign-off checks, the
 project's checks, the equivalence of both last netlists and the own
 simulations of the final netlists, and flat timing of both levels on
-their final layouts and extractions. A clean clone passed it with an
-empty `HOME` (`.ci/run`) in 14 minutes on 15 cores, at commit `816d485`.
+their final layouts and extractions. For release 1.1 it adds the patched
+model, hub unit test, bench and mutants, and takes the ECO through
+detailed routing to its final layout with its equivalence and own checks
+(`make ci-eco`). A clean clone passed it with an empty `HOME` (`.ci/run`)
+in 14 minutes on 15 cores at commit `816d485`, before release 1.1; it has
+not yet run with the ECO.
 
     make signoff
 
 rebuilds both levels to GDS, the slice's routed ECO and the metal fill
-included, runs the whole sign-off of the slice and then of the top (which
-takes the slice as a black box on the strength of the slice's passing
-run), and then the project's own checks, flat timing and the hand-off
-check. It runs outside CI. `make handoff` alone collects the hand-off
-views and pin orders, and `make strip-picture` draws the picture above
-from the merged GDS.
+included, and the release 1.1 ECO on the final top; runs the whole
+sign-off of the slice, then of the release 1.0 top and of the ECO side by
+side (each top takes the slice as a black box on the strength of the
+slice's passing run); and then the project's own checks, flat timing and
+the hand-off check of release 1.0, and the ECO's own checks and its
+hand-off. It runs outside CI. `make handoff` alone collects the release
+1.0 hand-off views and pin orders, `make handoff-eco` those of release
+1.1, and `make strip-picture` draws the picture above from the merged
+GDS.
