@@ -227,7 +227,36 @@ withdrawn memories              no withdrawn memory macro in any netlist
 Each project check has bad inputs in ``tests/cases`` that it must refuse
 (``make checks-own``).
 
-6 Status
+6 Release 1.1
+=============
+
+The ``clamped`` flag of release 1.1 is verified on the patched copy of
+the sources that ``make eco-src`` lays out. The patched model checks the
+flag at ``pos + offset`` = -1, 0, 2^24 - 1 and 2^24 with calibration on
+and off, not found and dropped. It writes the release 1.1 cases into
+``tests/cases/eco``: the twelve cases of release 1.0 with their records
+recomputed, and two new ones. The following table gives where each part
+of the flag is tested.
+
+==============================  ==============================================================
+test                            checks of the flag
+==============================  ==============================================================
+top-level testbench, all runs   every record with bit 3 set is found, has calibration on and
+                                a range of 0 or 2^24 - 1, and equals the model's record
+top-level testbench, calib run  case ``clamp``: sums of -1 and 0, the same echoes with
+                                calibration off and then on, and whole pings sent dropped
+                                whose records would clamp if found
+hub unit test                   case ``hub_clamp`` through stand-in slices: sums of -1, 0,
+                                2^24 - 1 and 2^24, both offset limits, calibration on and off,
+                                not found and dropped
+equivalence                     the ECO's final netlist against the patched RTL
+==============================  ==============================================================
+
+A sum above 2^24 - 1 needs a crossing beyond sample 32,768, which the
+top-level testbench cannot reach within its time, so the upper side is
+tested in the hub unit test alone.
+
+7 Status
 ========
 
 This plan is the target of verification. The results of the runs are
