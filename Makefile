@@ -482,8 +482,8 @@ signoff: final-slice views-slice final-top final-eco
 	  status=0; $(SIGNOFF) run signoff/bdu_eco.toml -j $(SIGNOFF_WHOLE_CORES) > $(SIGNOFF_DIR)/bdu_eco_whole.log 2>&1 \
 	    || status=1; wait $$top || status=1; \
 	  cat $(SIGNOFF_DIR)/bdu_whole.log $(SIGNOFF_DIR)/bdu_eco_whole.log; exit $$status
-	$(MAKE) --no-print-directory checks checks-own flat-timing handoff
-	$(MAKE) --no-print-directory checks-eco-all handoff-eco
+	$(MAKE) --no-print-directory checks checks-own flat-timing handoff-1.0
+	$(MAKE) --no-print-directory checks-eco-all handoff
 
 # Continuous integration, the test command of the README
 ci: model-check unit bench mutants final-slice final-top early checks equiv-slice equiv-top \

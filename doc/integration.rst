@@ -31,8 +31,9 @@ and what did not. Sections 1 to 10 hold for both releases unless section
 2.1 Files
 ---------
 
-``make handoff`` collects the files of both levels under
-``build/handoff``. It first builds what is missing, writes the top's
+``make handoff`` collects the files of both levels of the current
+release under ``build/handoff``, and ``make handoff-1.0`` those of release
+1.0 under ``build/handoff_1.0``. Each first builds what is missing, writes the top's
 abstract, its Liberty views and the constraints of both levels from the
 final databases, writes the pin-order files from the top's final DEF and
 then checks every file against the layout it comes from (section 2.2).
@@ -132,7 +133,8 @@ with sign-off holds because the slice's worst setup path at sign-off is
 a register-to-register path at the slow corner.
 
 ``make handoff-check`` checks the collected files again without building
-anything. ``make handoff-check-bad`` runs the check on bad copies of the
+anything (``make handoff-check-1.0`` for release 1.0). ``make
+handoff-check-bad`` runs the check on bad copies of the
 hand-off, each with one file changed, replaced or removed by a case of
 ``tests/cases/handoff``, and on a missing RTL port list. Every case must
 fail with the miss that it names. The results of a hand-off run are
@@ -482,10 +484,12 @@ those of release 1.0.
 11.2 Hand-off files
 -------------------
 
-``make handoff-eco`` builds the release 1.1 hand-off from the ECO's final
-top into ``build/handoff_1.1`` and checks it as for release 1.0. The
-release 1.0 files stay buildable with ``make handoff``. The following
-table compares the two hand-offs file by file.
+``make handoff`` builds the release 1.1 hand-off from the ECO's final top
+into ``build/handoff`` and checks it as for release 1.0, and ``make
+handoff-check-bad`` refuses its bad copies. The release 1.0 files stay
+buildable from the release 1.0 databases with ``make handoff-1.0`` (into
+``build/handoff_1.0``). The following table compares the two hand-offs
+file by file.
 
 =====================================  ==========================================================
 file                                   release 1.1 against release 1.0

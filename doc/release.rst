@@ -37,8 +37,9 @@ equivalent to the patched RTL.
 1.3 Hand-off files
 ------------------
 
-``make handoff-eco`` builds the hand-off of release 1.1 from the ECO's
-final top and checks it as for release 1.0. Its files are those of
+``make handoff`` builds the hand-off of release 1.1 from the ECO's final
+top and checks it as for release 1.0. ``make handoff-1.0`` builds that of
+release 1.0 from its own databases. Its files are those of
 section 2.2. The LEF, constraints, pin orders and memory list of the top
 and every file of the slice are unchanged. The GDS, netlist, extraction
 and Liberty views of the top are new. In the Liberty views, the minimum
@@ -111,8 +112,9 @@ check and the hand-off check passing (run record of the release run).
 2.2 Hand-off files
 ------------------
 
-``make handoff`` builds the hand-off from the final databases of both
-levels and checks every file against the layout it comes from. The
+``make handoff-1.0`` (``make handoff`` before release 1.1) builds the
+hand-off from the final databases of both levels and checks every file
+against the layout it comes from. The
 following table lists what the chip receives. The files, their checks
 and their tolerances are described in the Spirula-BDU integration
 datasheet, section 2.

@@ -79,7 +79,7 @@ HANDOFF_SLICE_LIBS  = $(STD_LIB_SLOW) $(MEM_LIB_SLOW)
 HANDOFF_TOP_VIEWS  := $(HANDOFF_TOP)/bdu.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/bdu_$(corner).lib)
 HANDOFF_SDCS       := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
 
-$(HANDOFF_TOP_VIEWS) $(HANDOFF_SDCS) handoff: PNR_THREADS := $(HANDOFF_THREADS)
+$(HANDOFF_TOP_VIEWS) $(HANDOFF_SDCS) handoff-views: PNR_THREADS := $(HANDOFF_THREADS)
 
 $(HANDOFF_WORK)/bdu.sha: FORCE | $(HANDOFF_TOP_ODB) handoff-slice-views $(MEMLIST_MK)
 	$(call stamp,$(HANDOFF_TOP_ODB) $(HANDOFF_TOP_FINAL_DIR)/bdu.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_bdu_$(corner))) \
@@ -146,8 +146,8 @@ define handoff_ports
 	@test -s $(2)
 endef
 
-.PHONY: handoff handoff-check
-handoff: views-top $(HANDOFF_SDCS) handoff-slice-views $(SLICE_FINAL) $(HANDOFF_TOP_ODB) | $(MEMLIST_MK)
+.PHONY: handoff-views handoff-views-check
+handoff-views: views-top $(HANDOFF_SDCS) handoff-slice-views $(SLICE_FINAL) $(HANDOFF_TOP_ODB) | $(MEMLIST_MK)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_SLICE)
 	$(foreach file,bdu.gds bdu.v bdu.spef bdu_slow.spef bdu_fast.spef,$(call handoff_copy,$(HANDOFF_TOP_FINAL_DIR)/$(file),$(HANDOFF_TOP)/$(file));)
 	$(foreach file,bdu_slice.gds bdu_slice.v bdu_slice.spef bdu_slice_slow.spef bdu_slice_fast.spef, \
@@ -169,7 +169,7 @@ handoff: views-top $(HANDOFF_SDCS) handoff-slice-views $(SLICE_FINAL) $(HANDOFF_
 	done > manifest.txt
 	$(call handoff_check,$(HANDOFF_DIR),$(HANDOFF_WORK),$(HANDOFF_DIR)/check.txt)
 
-handoff-check:
+handoff-views-check:
 	$(call handoff_check,$(HANDOFF_DIR),$(HANDOFF_WORK),$(HANDOFF_DIR)/check.txt)
 
 # ----------------------------------------------------------------------
@@ -324,8 +324,8 @@ HANDOFF_CASES     := tests/cases/handoff
 HANDOFF_BAD       := $(HANDOFF_DIR)/bad
 PIN_ORDER_CASES   := tests/cases/pin_order
 
-.PHONY: handoff-check-bad pin-order-bad
-handoff-check-bad: pin-order-bad
+.PHONY: handoff-views-check-bad pin-order-bad
+handoff-views-check-bad: pin-order-bad
 	test -s $(HANDOFF_DIR)/check.txt || { echo "no hand-off to derive the cases from: run make handoff"; exit 1; }
 	rm -rf $(HANDOFF_BAD)
 	for case in $(HANDOFF_CASES)/*.sed; do \

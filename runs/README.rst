@@ -46,6 +46,7 @@ ECO trial, scratch       bdu_eco    routed          \-         \-        \-     
 ECO                      bdu_eco    GDS             +0.356     0         +0.071 (fast)   \-          0       \-                    eco.rst
 ECO, drivers and loads   bdu_eco    GDS             +0.408     0         +0.071 (fast)   \-          0       \-                    eco.rst
 ECO, layout checks       bdu_eco    sign-off, part  +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       eco.rst
+ECO whole                bdu_eco    sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       eco.rst
 =======================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -83,8 +84,8 @@ commit (``release_run.rst``).
 The ECO rows are release 1.1 (``eco.rst``): one trial of the ECO script
 in a scratch folder before the ECO's goals were written, the ECO as kept,
 a second placement rule that rerouted 22 nets against the goal of 20 and
-was not kept, and the sign-off command's layout, logic and timing checks
-of the ECO as kept. The ECO's DRC column gives the router's violations
+was not kept, the sign-off command's layout, logic and timing checks of
+the ECO as kept, and its whole run. The ECO's DRC column gives the router's violations
 after its repair passes (14 after the first pass).
 
 The pictures are ``bdu_slice_placed.png`` (slice, placed),

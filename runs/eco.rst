@@ -159,7 +159,7 @@ The following were run on the ECO's final layout and passed.
   of the placed top on the final DEF (``make checks-eco``). The floorplan
   check, run on a final DEF for the first time, stopped every chain at the
   first hold delay cell until its pass-cell pattern took delay cells.
-- The 1.1 hand-off views and their check (``make handoff-eco``).
+- The 1.1 hand-off views and their check (``make handoff``).
 
 Mutants of the change
 =====================

@@ -231,21 +231,36 @@ checks-eco: $(ECO_FINAL) | $(TOP_PLACED)
 	$(TOP_CHECK) --lef $(TOP_SLICE_LEF) --stage placed $(ECO_FINAL_DIR)/bdu.def
 
 # ----------------------------------------------------------------------
-# Hand-off of release 1.1
+# Hand-off of both releases
 # ----------------------------------------------------------------------
-# The hand-off of release 1.0 (flow/handoff.mk) run once more on the ECO's
-# final top and the patched RTL, into a folder of its own. The slice's
-# files are those of release 1.0.
-ECO_HANDOFF_DIR := $(BUILD)/handoff_1.1
+# flow/handoff.mk builds and checks the hand-off of the top database and
+# RTL that it is given. The hand-off of release 1.1, the current one, is
+# built from the ECO's final top and the patched RTL into build/handoff,
+# that of release 1.0 from its own final top into build/handoff_1.0. The
+# slice's files are the same in both.
+ECO_HANDOFF_DIR := $(BUILD)/handoff
 ECO_HANDOFF      = $(MAKE) --no-print-directory HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_TOP_ODB=$(ECO_FINAL) \
                    HANDOFF_TOP_FINAL_DIR=$(ECO_FINAL_DIR) HANDOFF_RTL_bdu=$(ECO_FULL_F)
+HANDOFF_1_0      = $(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_1.0
 
-.PHONY: handoff-eco handoff-eco-check-bad
-handoff-eco: $(ECO_FINAL) $(ECO_FULL_F)
-	$(ECO_HANDOFF) handoff
+.PHONY: handoff handoff-check handoff-check-bad handoff-1.0 handoff-check-1.0 handoff-check-bad-1.0
+handoff: $(ECO_FINAL) $(ECO_FULL_F)
+	$(ECO_HANDOFF) handoff-views
 
-handoff-eco-check-bad: $(ECO_FULL_F)
-	$(ECO_HANDOFF) handoff-check-bad
+handoff-check: $(ECO_FULL_F)
+	$(ECO_HANDOFF) handoff-views-check
+
+handoff-check-bad: $(ECO_FULL_F)
+	$(ECO_HANDOFF) handoff-views-check-bad
+
+handoff-1.0:
+	$(HANDOFF_1_0) handoff-views
+
+handoff-check-1.0:
+	$(HANDOFF_1_0) handoff-views-check
+
+handoff-check-bad-1.0:
+	$(HANDOFF_1_0) handoff-views-check-bad
 
 # ----------------------------------------------------------------------
 # Groups

@@ -38,7 +38,7 @@ and `runs/bdu_eco_patch.png`, and the notes for the chip team
 (31 checks, with the `[frozen]` checks against the final top of
 release 1.0 and the ECO's own goals) in a whole run recorded with
 `--record`, on the layout that commit `a11a898` builds; the slice is that
-of release 1.0. `make handoff-eco` builds and checks the 1.1 hand-off.
+of release 1.0. `make handoff` builds and checks the 1.1 hand-off.
 `make signoff` from a clean clone of release 1.1 has not yet run at this
 commit.
 
@@ -78,7 +78,7 @@ ECO's worst path keeps 0.358 ns, 0.231 ns less than release 1.0.
 Release 1.0 hands the block to chip integration: the merged GDS of `bdu`,
 the slice's GDS, LEF abstracts, Liberty views at three corners, netlists,
 SPEF per corner and SDC per mode of both levels, the memory list and the
-pin orders of every edge (`make handoff`, described in
+pin orders of every edge (`make handoff-1.0`, described in
 `doc/integration.rst`). The release notes are `doc/release.rst`.
 
 **Signed off at both levels.** The sign-off command (`signoff run`) gives
@@ -230,7 +230,7 @@ sign-off of the slice, then of the release 1.0 top and of the ECO side by
 side (each top takes the slice as a black box on the strength of the
 slice's passing run); and then the project's own checks, flat timing and
 the hand-off check of release 1.0, and the ECO's own checks and its
-hand-off. It runs outside CI. `make handoff` alone collects the release
-1.0 hand-off views and pin orders, `make handoff-eco` those of release
-1.1, and `make strip-picture` draws the picture above from the merged
-GDS.
+hand-off. It runs outside CI. `make handoff` alone collects the hand-off
+views and pin orders of release 1.1, `make handoff-1.0` those of release
+1.0, and `make strip-picture` draws the picture above from the merged
+GDS of the current hand-off.
