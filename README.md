@@ -13,9 +13,9 @@ hub (`bdu`, with a 256x32 calibration table and a 256x64 detection buffer):
 
 ![the whole strip](runs/bdu_strip.png)
 
-The whole strip as laid out, drawn from the merged GDS with the slices and
-all 26 SRAMs, with the hub and the west end of slice 0 enlarged below it
-(`make strip-picture`).
+The whole strip as laid out, drawn from the merged GDS of release 1.1
+with the slices and all 26 SRAMs, with the hub and the west end of slice 0
+enlarged below it (`make strip-picture`).
 
 ## Release 1.1
 
