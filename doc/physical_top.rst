@@ -735,3 +735,40 @@ once on the filled strip, they fail only the global TopMetal2 minimum,
 a layer that the block leaves to the chip (run record of density and
 metal fill). The stricter antenna deck for the diodes at the slice
 boundary was not run.
+
+12 Release 1.1 ECO
+==================
+
+Release 1.1 changes the top by a functional ECO on its final database of
+release 1.0 (``flow/bdu_eco/``), so that every cell, wire and pin of
+release 1.0 stays where it is unless the change needs it. The patched RTL
+is synthesized on its own, and ``scripts/eco_patch.py`` compares its
+netlist with release 1.0's synthesis netlist by simulating both on the
+same random values at every named cell. The cone behind each changed pin
+is cut at nets whose values release 1.0 already has, so the patch reuses
+the existing logic.
+
+The ECO stage reads the final database with its extraction, removes the
+fill cells, adds the patch gates, moves the changed pins and removes the
+gates that are left without loads. The new cells start at the mean of the
+cells on their nets and are legalized with every other cell locked. Only
+the nets whose pins changed lose their wires; the global route is updated
+incrementally and the detailed router routes them. The fill cells are put
+back, and the final stage is that of section 11.6. The following table
+gives the settings of the stage that differ from the top's flow.
+
+=========================  ================================================
+setting                    value
+=========================  ================================================
+start                      final database of release 1.0 and its per-corner
+                           extraction
+placement                  new cells only, every other cell locked
+routing                    the nets whose pins changed, incremental global
+                           route, detailed route with the top's seed
+repair                     none; timing and limits are met without it
+=========================  ================================================
+
+Release 1.0 has no spare cells, so the ECO changes the base layers. The
+frozen check of the sign-off command holds ports, pins, pin order,
+outline, placement and the clock tree against release 1.0. The figures
+are in the run record of the release 1.1 ECO.
