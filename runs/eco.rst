@@ -207,5 +207,20 @@ hub unit test, as the top bench cannot reach it. The top bench ends with
 exit status 0 after a failure line. The sign-off command judges a run by
 its lines, and so did the probe (a pass needs ``BENCH PASS``).
 
+Notes
+=====
+
+- The model keeps ``qmax`` and ``count`` in a dropped slice record, which
+  the specification leaves without payload. This is so since release 1.0.
+  The cases assume ``det_ready`` high and hold no dropped record, and the
+  model's new checks of dropped records compare only range and flags, so
+  no check rests on it.
+- The top bench reaches the clamp case only through the calib run, whose
+  first case needs its second calibration table; ``+case=clamp`` alone
+  does not run.
+- A change of calibration from on to off between pings with clamped
+  records is checked in the hub unit test; the top bench checks the change
+  from off to on.
+
 Not run: crosstalk and the metal fill's coupling in timing, as for release
 1.0.
