@@ -69,7 +69,11 @@ and nets rerouted. Its bench, coverage and mutants run on the patched
 RTL with the 1.1 cases: twelve runs pass, coverage is 99.50% of lines and
 97.74% of branches, and the mutant checks catch 86.7% and 90%, with the
 same six survivors as release 1.0. Flat timing of the ECO'd top with the
-slice gives setup +0.091 ns and hold +0.071 ns.
+slice gives setup +0.091 ns and hold +0.071 ns. ``make signoff`` from a clean clone of
+commit ``e3f1a09`` rebuilt the slice, the release 1.0 top and the ECO bit
+for bit and gave SIGNOFF PASS at all three levels, with every own check
+and both hand-off checks passing (run record of release 1.1 from a
+clone).
 
 1.5 Open items and weaknesses
 -----------------------------

@@ -47,6 +47,9 @@ ECO                      bdu_eco    GDS             +0.356     0         +0.071 
 ECO, drivers and loads   bdu_eco    GDS             +0.408     0         +0.071 (fast)   \-          0       \-                    eco.rst
 ECO, layout checks       bdu_eco    sign-off, part  +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       eco.rst
 ECO whole                bdu_eco    sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       eco.rst
+release 1.1, slice       bdu_slice  sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       release_run_1.1.rst
+release 1.1, 1.0 top     bdu        sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       release_run_1.1.rst
+release 1.1, ECO         bdu_eco    sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       release_run_1.1.rst
 =======================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -79,7 +82,8 @@ repair stage) and its whole run. The density rows are the kit's density
 rules before and after metal fill (``density.rst``), and the slice's whole
 run on its filled GDS is the basis of the top's last whole run. The
 release rows are ``make signoff`` from a clean clone of the release
-commit (``release_run.rst``).
+commit (``release_run.rst`` for release 1.0, ``release_run_1.1.rst`` for
+release 1.1).
 
 The ECO rows are release 1.1 (``eco.rst``): one trial of the ECO script
 in a scratch folder before the ECO's goals were written, the ECO as kept,

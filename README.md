@@ -39,8 +39,12 @@ and `runs/bdu_eco_patch.png`, and the notes for the chip team
 release 1.0 and the ECO's own goals) in a whole run recorded with
 `--record`, on the layout that commit `a11a898` builds; the slice is that
 of release 1.0. `make handoff` builds and checks the 1.1 hand-off.
-`make signoff` from a clean clone of release 1.1 has not yet run at this
-commit.
+`make signoff` from a clean clone of commit `e3f1a09` rebuilt the slice,
+the release 1.0 top and the ECO bit for bit, gave SIGNOFF PASS for
+`bdu_slice` (30 checks), `bdu` (31) and `bdu_eco` (32), each with its
+figures within 2% of `runs/signoff.csv`, and passed every own check and
+both hand-off checks, in 93 minutes (`runs/release_run_1.1.rst`). Later
+commits change records and documents only.
 
 The table gives the ECO level's figures from that whole run (run
 `bdu_eco` of `runs/signoff.csv`) beside release 1.0's top, and the ECO's
