@@ -223,9 +223,8 @@ their final layouts and extractions. For release 1.1 it adds the patched
 model, hub unit test, bench and mutants, and takes the ECO through
 detailed routing to its final layout with its equivalence and own checks
 (`make ci-eco`). A clean clone passed it with an empty `HOME` (`.ci/run`)
-in 23 minutes on 15 cores at commit `a0f091b`, and rebuilt the ECO's GDS
-bit for bit; the commits after it change the hand-off targets, records
-and documents, which CI does not run.
+in 23 minutes on 15 cores at commit `e25404d` (and before at `a0f091b`,
+where it also rebuilt the ECO's GDS bit for bit).
 
     make signoff
 
