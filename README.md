@@ -44,7 +44,8 @@ the release 1.0 top and the ECO bit for bit, gave SIGNOFF PASS for
 `bdu_slice` (30 checks), `bdu` (31) and `bdu_eco` (32), each with its
 figures within 2% of `runs/signoff.csv`, and passed every own check and
 both hand-off checks, in 93 minutes (`runs/release_run_1.1.rst`). Later
-commits change records and documents only.
+commits change records, documents and a comment line of
+`signoff/pending`, and CI passed on them.
 
 The table gives the ECO level's figures from that whole run (run
 `bdu_eco` of `runs/signoff.csv`) beside release 1.0's top, and the ECO's
