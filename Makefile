@@ -505,6 +505,13 @@ ci: model-check unit bench mutants final-slice final-top early checks equiv-slic
 -include flow/bdu_eco/tests.mk
 
 # ======================================================================
+# Release 1.2: spare cells in the slice and the hub
+# ======================================================================
+-include flow/spares/checks.mk
+-include flow/bdu_slice_spares/spares.mk
+-include flow/bdu_spares/spares.mk
+
+# ======================================================================
 # Housekeeping
 # ======================================================================
 .PHONY: clean-memlist clean help
