@@ -5,7 +5,8 @@
 """Check a placed or floorplan DEF of bdu or bdu_slice against the plan.
 
 Usage: check_floorplan.py --level top|slice --config CONFIG.mk --limits LIMITS.toml
-                          --lef LEF... [--stage floorplan|placed] [--target 0.62] DEF
+                          --lef LEF... [--stage floorplan|placed] [--target 0.62]
+                          [--spares PREFIX] DEF
 
 Exit status: 0 when every rule holds, 1 when one misses (each miss is
 named on a line of its own), 2 when an input is missing or unreadable,
@@ -251,11 +252,13 @@ class Checker:
                 yield name, component, footprint(component, self.macros)
 
     # Utilization of each partition
-    def cell_area(self, region=None):
+    def cell_area(self, region=None, spares=True):
         """Standard-cell area, fill aside; with a region, of the placed cells centred in it."""
         area = 0.0
         unknown = set()
         for name, component in self.components.items():
+            if not spares and self.args.spares and name.startswith(self.args.spares):
+                continue
             macro = self.macros.get(component["master"])
             if macro is None:
                 unknown.add(component["master"])
@@ -314,9 +317,15 @@ class Checker:
                   f"of free core), allowed {low:.2f} to {high:.2f}")
         if not low <= value <= high:
             self.miss("utilization", f"{name} at {value:.3f}, outside {low:.2f} to {high:.2f} (target {target:.2f})")
+        # Spares are added after placement, so the placer's density need
+        # only hold the other cells.
+        placed = value
+        if self.args.spares:
+            placed = self.cell_area(region if self.args.level == "top" else None, spares=False) / free
+            self.note(f"{name} utilization {placed:.3f} without the spares ({self.args.spares}*)")
         density = float(self.setting("PLACE_DENSITY"))
-        if density < value:
-            self.miss("utilization", f"PLACE_DENSITY {density} is below the utilization {value:.3f}")
+        if density < placed:
+            self.miss("utilization", f"PLACE_DENSITY {density} is below the utilization {placed:.3f}")
 
     # Outline
     def outline(self):
@@ -590,7 +599,13 @@ class Checker:
                 self.miss("scan", f"chain {k} {end}")
             seen.update(visited)
             self.note(f"chain {k}: {len(visited)} flops of this level")
-        left = flops - seen
+        spares = {n for n in flops if self.args.spares and n.startswith(self.args.spares)}
+        on_chain = sorted(spares & seen)
+        if on_chain:
+            self.miss("scan", f"{len(on_chain)} spare flops are on a chain, such as {on_chain[0]}")
+        if spares:
+            self.note(f"{len(spares)} spare flops ({self.args.spares}*) are kept out of the chains")
+        left = flops - seen - spares
         if left:
             self.miss("scan", f"{len(left)} scan flops are in no chain, such as {sorted(left)[0]}")
 
@@ -694,6 +709,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
     parser.add_argument("--target", type=float, default=0.62)
+    parser.add_argument("--spares", help="name prefix of spare cells, whose flops belong to no chain")
     parser.add_argument("def_file")
     args = parser.parse_args()
     if not args.lef:
