@@ -35,7 +35,7 @@ $(SSP_ROUTED): PNR_THREADS := $(SSP_THREADS)
 
 $(SSP_STAMPS)/stage.sha: FORCE | $(SSP_PLAN) $(SLICE_FINAL)
 	$(call stamp,$(SSP_PLAN) $(SLICE_FINAL) $(SLICE_FINAL_DIR)/bdu_slice_slow.spef $(SLICE_FINAL_DIR)/bdu_slice_fast.spef \
-	  flow/spares/spares.tcl $(SLICE_SDC) $(SLICE_HOOKS)/routing.tcl $(SLICE_LATE_CONFIG), \
+	  flow/spares/spares.tcl $(ROUTER_MESSAGES_TCL) $(SLICE_SDC) $(SLICE_HOOKS)/routing.tcl $(SLICE_LATE_CONFIG), \
 	  $(PNR_VERSION) $(FLOW_HOME) $(SLICE_SEED) $(SPARE_MAX_SHIFT_UM))
 
 # The router's report and the antenna count of the stage must both be clean.
@@ -46,7 +46,7 @@ $(SSP_ROUTED): $(SSP_STAMPS)/stage.sha
 	    SPARE_SPEF_SLOW=$(SLICE_FINAL_DIR)/bdu_slice_slow.spef SPARE_SPEF_FAST=$(SLICE_FINAL_DIR)/bdu_slice_fast.spef \
 	    SPARE_MAX_SHIFT_UM=$(SPARE_MAX_SHIFT_UM) SPARE_LOG_DIR=$(SSP_REPORTS) FASTROUTE_TCL=$(SLICE_HOOKS)/routing.tcl \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 OR_SEED=$(SLICE_SEED) \
-	    FILL_CELLS="$(SLICE_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FILL_CELLS="$(SLICE_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) ROUTER_MESSAGES_TCL=$(ROUTER_MESSAGES_TCL) \
 	    $(call pnr_run,flow/spares/spares.tcl,$(SSP_DIR)/logs/spares.log)
 	@grep '^spares:' $(SSP_DIR)/logs/spares.log
 	$(call top_route_check,$(SSP_REPORTS)/spares_drc.rpt)

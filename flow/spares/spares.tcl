@@ -5,7 +5,7 @@
 # Settings come from the environment: SPARE_IN, SPARE_OUT, SPARE_NETLIST,
 # SPARE_SDC, SPARE_LIBS_SLOW, SPARE_LIBS_FAST, SPARE_SPEF_SLOW,
 # SPARE_SPEF_FAST, SPARE_MAX_SHIFT_UM, SPARE_LOG_DIR, FASTROUTE_TCL, MIN_ROUTING_LAYER,
-# MAX_ROUTING_LAYER, FILL_CELLS, OR_SEED, PLATFORM_DIR.
+# MAX_ROUTING_LAYER, FILL_CELLS, OR_SEED, PLATFORM_DIR, ROUTER_MESSAGES_TCL.
 
 # ----------------------------------------------------------------------
 # Design and extracted wires
@@ -404,24 +404,19 @@ proc route_held {} {
     -output_drc $::env(SPARE_LOG_DIR)/spares_drc_held.rpt
 }
 set estimated 0
+source $::env(ROUTER_MESSAGES_TCL)
 for {set round 1} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch route_held message]
-  set text [utl::teeStringEnd]
+  lassign [router_capture route_held] failed message text
   if {!$failed} { break }
-  if {$round == 5 || ![regexp {pins have none \(([^)]*)\)} $text -> kinds]} { error "spares: the held pass stopped: $message" }
+  set report [router_shut_pins $text]
+  set total [dict get $report total]
+  if {$round == 5 || $total < 0} { error "spares: the held pass stopped: $message" }
   set shut_kinds {}
-  foreach kind [split $kinds ","] {
-    if {[regexp {(\S+)/(\S+) (\S+):} [string trim $kind] -> master pin orient]} {
-      dict set shut_kinds $master/$pin/[dict get {N R0 S R180 FN MY FS MX W R90 E R270 FW MXR90 FE MYR90} $orient] 1
-    }
-  }
+  foreach kind [dict get $report kinds] { dict set shut_kinds $kind 1 }
   # The router names each pin up to its message limit; when it has named
   # them all, only those pins are freed.
   set shut_pins {}
-  foreach {- pin} [regexp -all -inline {No access point for (\S+) \(} $text] { dict set shut_pins $pin 1 }
-  regexp {(\d+) pins have none} $text -> total
-  if {[dict size $shut_pins] != $total} { set shut_pins {} }
+  foreach pin [dict get $report pins] { dict set shut_pins $pin 1 }
   set log [open $::env(SPARE_LOG_DIR)/spare_changes.txt a]
   if {![dict size $shut_pins] && !$estimated} {
     lassign [free_by_estimate] shut freed
