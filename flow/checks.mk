@@ -8,6 +8,9 @@ CHECK_TOP_NETLIST   ?= $(BUILD)/bdu/final/bdu.v
 CHECK_SEED          ?= 1
 CHECK_MODELS        := tb/kit_models.f
 
+# Extra options of the chain trace (a release with spares names them)
+SCAN_TRACE_ARGS     ?=
+
 # The simulator starts a thread for every CPU it may use, so each run is
 # held to four CPUs.
 CHECK_CPUS          ?= 0-3
@@ -44,14 +47,14 @@ define scan_flush
 endef
 
 scan-flush-slice:
-	$(PYTHON) scripts/scan_flush_trace.py --netlist $(CHECK_SLICE_NETLIST) --top bdu_slice --out $(SCAN_DIR)/slice
+	$(PYTHON) scripts/scan_flush_trace.py --netlist $(CHECK_SLICE_NETLIST) --top bdu_slice --out $(SCAN_DIR)/slice $(SCAN_TRACE_ARGS)
 	$(call scan_flush,slice,$(CHECK_SLICE_NETLIST) $(SCAN_CHECKER) tests/scan/scan_flush_slice_tb.sv,scan_flush_slice_tb)
 
 # The top's chains run through the hub and then the slices, so the slice
 # netlist defines the module bdu_slice here.
 scan-flush-top:
 	$(PYTHON) scripts/scan_flush_trace.py --netlist $(CHECK_TOP_NETLIST) --top bdu \
-	  --block bdu_slice=$(CHECK_SLICE_NETLIST) --out $(SCAN_DIR)/top
+	  --block bdu_slice=$(CHECK_SLICE_NETLIST) --out $(SCAN_DIR)/top $(SCAN_TRACE_ARGS)
 	$(call scan_flush,top,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) $(SCAN_CHECKER) tests/scan/scan_flush_top_tb.sv,scan_flush_top_tb)
 
 # The trace must refuse broken_slice.v, and the flush must refuse the four

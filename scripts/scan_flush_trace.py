@@ -6,9 +6,10 @@
 
 Chain k runs from scan_in[k] to scan_out[k]. Buffers, inverters and
 lockup latches are crossed, and an instance of a --block counts that
-block's own chain k. Exit status: 0 when every chain is whole and every
-scan flop lies on one, 1 for a broken chain, 2 when a netlist is missing
-or cannot be read.
+block's own chain k. Flops named with the --spares prefix must lie on no
+chain. Exit status: 0 when every chain is whole and every other scan flop
+lies on one, 1 for a broken chain or a spare on a chain, 2 when a
+netlist is missing or cannot be read.
 """
 
 import argparse
@@ -425,7 +426,7 @@ def chain_count(module):
     return widths[0]
 
 
-def trace_module(module, blocks):
+def trace_module(module, blocks, spares=None):
     chains = chain_count(module)
     design = Design(module, blocks)
     traced = {}
@@ -442,11 +443,15 @@ def trace_module(module, blocks):
                 if name in on_chain:
                     errors.append(f"{name} lies on two chains")
                 on_chain.add(name)
+    spare = [name for name in design.flops if spares and name.startswith(spares)]
+    for name in spare:
+        if name in on_chain:
+            errors.append(f"spare flop {name} lies on a chain")
     if not errors:
-        left = [name for name in design.flops if name not in on_chain]
+        left = [name for name in design.flops if name not in on_chain and name not in spare]
         if left:
             errors.append(f"{len(left)} scan flops on no chain, first {left[0]}")
-    return traced, errors, len(design.flops)
+    return traced, errors, len(design.flops) - len(spare)
 
 
 # ----------------------------------------------------------------------
@@ -458,6 +463,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--block", action="append", default=[], metavar="NAME=FILE")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", help="name prefix of spare flops, which belong to no chain")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -474,7 +480,7 @@ def main():
             if name not in modules:
                 raise NetlistError(f"{path}: no module {name}")
             module = modules[name]
-            traced, errors, flops = trace_module(module, {})
+            traced, errors, flops = trace_module(module, {}, args.spares)
             if errors:
                 for error in errors:
                     print(f"scan_flush_trace: {name}: {error}", file=sys.stderr)
@@ -488,7 +494,7 @@ def main():
         modules = read_modules(args.netlist)
         if args.top not in modules:
             raise NetlistError(f"{args.netlist}: no module {args.top}")
-        traced, errors, flops = trace_module(modules[args.top], blocks)
+        traced, errors, flops = trace_module(modules[args.top], blocks, args.spares)
     except (NetlistError, ValueError, IndexError) as error:
         print(f"scan_flush_trace: {error}", file=sys.stderr)
         return 2
