@@ -17,7 +17,7 @@ HANDOFF_EDGES     := beamformer formatter west east
 # Files of a level's folder; the top's folder also holds the pin orders
 handoff_files      = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
                      $(1).v $(1).spef $(1)_slow.spef $(1)_fast.spef \
-                     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+                     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(notdir $(HANDOFF_SPARES_$(1)))
 HANDOFF_PINS      := $(foreach edge,$(HANDOFF_EDGES),pins_$(edge).csv) pin_order.txt
 HANDOFF_MEMLIST   := memlist.txt memlist.json
 
@@ -28,9 +28,25 @@ HANDOFF_TOP_FINAL_DIR ?= $(TOP_FINAL_DIR)
 HANDOFF_RTL_bdu       ?= rtl/bdu.f
 HANDOFF_RTL_bdu_slice := $(SLICE_F)
 
+# Final slice database, its folder and its views, the level whose sign-off
+# figures the slice's views are held to, and the stamps of the top's
+# stages that record which slice files the top was built on. A later
+# release hands off another slice through these.
+HANDOFF_SLICE_ODB       ?= $(SLICE_FINAL)
+HANDOFF_SLICE_FINAL_DIR ?= $(SLICE_FINAL_DIR)
+HANDOFF_SLICE_VIEW_DIR  ?= $(SLICE_VIEW_DIR)
+HANDOFF_SLICE_LEVEL     ?= bdu_slice
+HANDOFF_STAMPS          ?= $(TOP_STAMPS)
+HANDOFF_SLICE_VIEW_LEF   = $(HANDOFF_SLICE_VIEW_DIR)/bdu_slice.lef
+HANDOFF_SLICE_VIEW_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEW_DIR)/bdu_slice_$(corner).lib)
+
+# Spare lists of each level, where a release has them
+HANDOFF_SPARES_bdu       ?=
+HANDOFF_SPARES_bdu_slice ?=
+
 # Slice files and the stage of the top whose stamp holds the hash of
 # the copy that the top was built on
-HANDOFF_BUILT_ON  := bdu_slice.gds:final bdu_slice.lef:floorplan bdu_slice_slow.lib:floorplan \
+HANDOFF_BUILT_ON  ?= bdu_slice.gds:final bdu_slice.lef:floorplan bdu_slice_slow.lib:floorplan \
                      bdu_slice_fast.lib:cts
 
 # Operating point of each corner: voltage, temperature
@@ -42,9 +58,9 @@ HANDOFF_POINT_fast := 1.32 -40
 HANDOFF_SPEF_bdu_slow       = $(HANDOFF_TOP_FINAL_DIR)/bdu_slow.spef
 HANDOFF_SPEF_bdu_typ        = $(HANDOFF_TOP_FINAL_DIR)/bdu.spef
 HANDOFF_SPEF_bdu_fast       = $(HANDOFF_TOP_FINAL_DIR)/bdu_fast.spef
-HANDOFF_SPEF_bdu_slice_slow = $(SLICE_FINAL_DIR)/bdu_slice_slow.spef
-HANDOFF_SPEF_bdu_slice_typ  = $(SLICE_FINAL_DIR)/bdu_slice.spef
-HANDOFF_SPEF_bdu_slice_fast = $(SLICE_FINAL_DIR)/bdu_slice_fast.spef
+HANDOFF_SPEF_bdu_slice_slow = $(HANDOFF_SLICE_FINAL_DIR)/bdu_slice_slow.spef
+HANDOFF_SPEF_bdu_slice_typ  = $(HANDOFF_SLICE_FINAL_DIR)/bdu_slice.spef
+HANDOFF_SPEF_bdu_slice_fast = $(HANDOFF_SLICE_FINAL_DIR)/bdu_slice_fast.spef
 
 # Largest difference between a view's arc and its layout's timing, and
 # between the slice's minimum period and its sign-off setup slack
@@ -55,25 +71,27 @@ HANDOFF_SIGNOFF_TOLERANCE := 0.005
 # views from its final database, takes them as they are, because this
 # run has already brought them up to date.
 HANDOFF_LAYOUTS    = $(SLICE_FLOORPLAN) $(SLICE_PLACED) $(SLICE_CTS) $(SLICE_GRT) $(SLICE_ROUTED) $(SLICE_FINAL) \
-                     $(TOP_FLOORPLAN) $(TOP_PLACED) $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL)
+                     $(TOP_FLOORPLAN) $(TOP_PLACED) $(TOP_CTS) $(TOP_GRT) $(TOP_ROUTED) $(TOP_FINAL) \
+                     $(sort $(HANDOFF_SLICE_ODB) $(HANDOFF_TOP_ODB))
 
 # ----------------------------------------------------------------------
 # Slice views of the final database
 # ----------------------------------------------------------------------
-HANDOFF_SLICE_VIEWS := $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIBS)
+HANDOFF_SLICE_VIEWS  = $(HANDOFF_SLICE_VIEW_LEF) $(HANDOFF_SLICE_VIEW_LIBS)
 
 .PHONY: handoff-slice-views
-handoff-slice-views: $(SLICE_FINAL)
-	$(MAKE) --no-print-directory views-slice SLICE_VIEW_SOURCE=$(SLICE_FINAL) $(addprefix -o ,$(HANDOFF_LAYOUTS))
+handoff-slice-views: $(HANDOFF_SLICE_ODB)
+	$(MAKE) --no-print-directory views-slice SLICE_VIEW_SOURCE=$(HANDOFF_SLICE_ODB) SLICE_VIEW_DIR=$(HANDOFF_SLICE_VIEW_DIR) \
+	  $(addprefix -o ,$(HANDOFF_LAYOUTS))
 
 # ----------------------------------------------------------------------
 # Top views and the SDC of both levels
 # ----------------------------------------------------------------------
 HANDOFF_MEM_TYP     = $(filter $(addsuffix _typ_1p20V_25C.lib,$(TOP_SHAPES)),$(MEM_LIB_TYP))
 
-HANDOFF_LIBS_slow   = $(STD_LIB_SLOW) $(TOP_MEM_SLOW) $(SLICE_VIEW_DIR)/bdu_slice_slow.lib
-HANDOFF_LIBS_typ    = $(STD_LIB_TYP) $(HANDOFF_MEM_TYP) $(SLICE_VIEW_DIR)/bdu_slice_typ.lib
-HANDOFF_LIBS_fast   = $(STD_LIB_FAST) $(TOP_MEM_FAST) $(SLICE_VIEW_DIR)/bdu_slice_fast.lib
+HANDOFF_LIBS_slow   = $(STD_LIB_SLOW) $(TOP_MEM_SLOW) $(HANDOFF_SLICE_VIEW_DIR)/bdu_slice_slow.lib
+HANDOFF_LIBS_typ    = $(STD_LIB_TYP) $(HANDOFF_MEM_TYP) $(HANDOFF_SLICE_VIEW_DIR)/bdu_slice_typ.lib
+HANDOFF_LIBS_fast   = $(STD_LIB_FAST) $(TOP_MEM_FAST) $(HANDOFF_SLICE_VIEW_DIR)/bdu_slice_fast.lib
 HANDOFF_SLICE_LIBS  = $(STD_LIB_SLOW) $(MEM_LIB_SLOW)
 
 HANDOFF_TOP_VIEWS  := $(HANDOFF_TOP)/bdu.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/bdu_$(corner).lib)
@@ -83,12 +101,12 @@ $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDCS) handoff-views: PNR_THREADS := $(HANDOFF_THR
 
 $(HANDOFF_WORK)/bdu.sha: FORCE | $(HANDOFF_TOP_ODB) handoff-slice-views $(MEMLIST_MK)
 	$(call stamp,$(HANDOFF_TOP_ODB) $(HANDOFF_TOP_FINAL_DIR)/bdu.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_bdu_$(corner))) \
-	  $(addprefix constraints/bdu_,func.sdc shift.sdc) $(TOP_HOOKS)/views_top.tcl $(SLICE_VIEW_LIBS) $(SLICE_VIEW_LEF) \
+	  $(addprefix constraints/bdu_,func.sdc shift.sdc) $(TOP_HOOKS)/views_top.tcl $(HANDOFF_SLICE_VIEW_LIBS) $(HANDOFF_SLICE_VIEW_LEF) \
 	  $(addprefix scripts/,view_marks.py lef_straps.py lef_shapes.py), \
 	  $(PNR_VERSION) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner))))
 
-$(HANDOFF_WORK)/bdu_slice.sha: FORCE | $(SLICE_FINAL) $(MEMLIST_MK)
-	$(call stamp,$(SLICE_FINAL) $(SLICE_FINAL_DIR)/bdu_slice.spef $(SLICE_MODE_SDCS) $(TOP_HOOKS)/views_top.tcl, \
+$(HANDOFF_WORK)/bdu_slice.sha: FORCE | $(HANDOFF_SLICE_ODB) $(MEMLIST_MK)
+	$(call stamp,$(HANDOFF_SLICE_ODB) $(HANDOFF_SLICE_FINAL_DIR)/bdu_slice.spef $(SLICE_MODE_SDCS) $(TOP_HOOKS)/views_top.tcl, \
 	  $(PNR_VERSION) $(HANDOFF_SLICE_LIBS))
 
 # handoff_view: kind (lef, liberty or sdc), database, SDC, libraries, library name, output, SPEF
@@ -104,18 +122,18 @@ endef
 # slices' straps lie under its obstruction, so they are added as pins.
 $(HANDOFF_TOP)/bdu.lef: $(HANDOFF_WORK)/bdu.sha
 	$(call handoff_view,lef,$(HANDOFF_TOP_ODB),none,$(HANDOFF_LIBS_slow),none,$@,$(HANDOFF_SPEF_bdu_typ))
-	$(PYTHON) scripts/lef_straps.py --lef $@ --def $(HANDOFF_TOP_FINAL_DIR)/bdu.def --block $(SLICE_VIEW_LEF)
+	$(PYTHON) scripts/lef_straps.py --lef $@ --def $(HANDOFF_TOP_FINAL_DIR)/bdu.def --block $(HANDOFF_SLICE_VIEW_LEF)
 
 $(HANDOFF_TOP)/bdu_%.lib: $(HANDOFF_WORK)/bdu.sha
 	$(call handoff_view,liberty,$(HANDOFF_TOP_ODB),constraints/bdu_func.sdc,$(HANDOFF_LIBS_$*),bdu_$*,$@,$(HANDOFF_SPEF_bdu_$*))
 	$(PYTHON) scripts/view_marks.py --view $@ --point $(HANDOFF_POINT_$*) \
-	  --abstract $(SLICE_VIEW_DIR)/bdu_slice_$*.lib $(HANDOFF_LIBS_$*)
+	  --abstract $(HANDOFF_SLICE_VIEW_DIR)/bdu_slice_$*.lib $(HANDOFF_LIBS_$*)
 
 $(HANDOFF_TOP)/bdu_%.sdc: $(HANDOFF_WORK)/bdu.sha
 	$(call handoff_view,sdc,$(HANDOFF_TOP_ODB),constraints/bdu_$*.sdc,$(HANDOFF_LIBS_slow),none,$@,$(HANDOFF_SPEF_bdu_typ))
 
 $(HANDOFF_SLICE)/bdu_slice_%.sdc: $(HANDOFF_WORK)/bdu_slice.sha
-	$(call handoff_view,sdc,$(SLICE_FINAL),constraints/bdu_slice_$*.sdc,$(HANDOFF_SLICE_LIBS),none,$@,$(HANDOFF_SPEF_bdu_slice_typ))
+	$(call handoff_view,sdc,$(HANDOFF_SLICE_ODB),constraints/bdu_slice_$*.sdc,$(HANDOFF_SLICE_LIBS),none,$@,$(HANDOFF_SPEF_bdu_slice_typ))
 
 .PHONY: views-top
 views-top: $(HANDOFF_TOP_VIEWS)
@@ -147,17 +165,19 @@ define handoff_ports
 endef
 
 .PHONY: handoff-views handoff-views-check
-handoff-views: views-top $(HANDOFF_SDCS) handoff-slice-views $(SLICE_FINAL) $(HANDOFF_TOP_ODB) | $(MEMLIST_MK)
+handoff-views: views-top $(HANDOFF_SDCS) handoff-slice-views $(HANDOFF_SLICE_ODB) $(HANDOFF_TOP_ODB) | $(MEMLIST_MK)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_SLICE)
 	$(foreach file,bdu.gds bdu.v bdu.spef bdu_slow.spef bdu_fast.spef,$(call handoff_copy,$(HANDOFF_TOP_FINAL_DIR)/$(file),$(HANDOFF_TOP)/$(file));)
 	$(foreach file,bdu_slice.gds bdu_slice.v bdu_slice.spef bdu_slice_slow.spef bdu_slice_fast.spef, \
-	  $(call handoff_copy,$(SLICE_FINAL_DIR)/$(file),$(HANDOFF_SLICE)/$(file));)
-	rm -f $(addprefix $(HANDOFF_SLICE)/,$(notdir $(SLICE_VIEW_LIBS)))
+	  $(call handoff_copy,$(HANDOFF_SLICE_FINAL_DIR)/$(file),$(HANDOFF_SLICE)/$(file));)
+	rm -f $(addprefix $(HANDOFF_SLICE)/,$(notdir $(HANDOFF_SLICE_VIEW_LIBS)))
 	$(foreach view,$(HANDOFF_SLICE_VIEWS),$(call handoff_copy,$(view),$(HANDOFF_SLICE)/$(notdir $(view)));)
 	$(foreach corner,$(HANDOFF_CORNERS),$(PYTHON) scripts/view_marks.py --view $(HANDOFF_SLICE)/bdu_slice_$(corner).lib \
 	  --point $(HANDOFF_POINT_$(corner)) $(SLICE_VIEW_LIBS_$(corner));)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,bdu,$(HANDOFF_TOP_ODB),$(corner),$(HANDOFF_LIBS_$(corner)),constraints/bdu_func.sdc);)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,bdu_slice,$(SLICE_FINAL),$(corner),$(SLICE_VIEW_LIBS_$(corner)),$(SLICE_SDC));)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,bdu_slice,$(HANDOFF_SLICE_ODB),$(corner),$(SLICE_VIEW_LIBS_$(corner)),$(SLICE_SDC));)
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach list,$(HANDOFF_SPARES_$(level)), \
+	  $(call handoff_copy,$(list),$(HANDOFF_DIR)/$(level)/$(notdir $(list)));))
 	$(foreach file,$(HANDOFF_MEMLIST),$(call handoff_copy,$(MEMLIST_DIR)/$(file),$(HANDOFF_DIR)/$(file));)
 	@# The order check's verdict is the last line of its report, which the
 	@# hand-off check reads, so its exit status is not needed here.
@@ -245,7 +265,7 @@ endef
 
 HANDOFF_KIT_GDS    = $(filter %_c2_bm_bist.gds,$(MEM_GDS))
 HANDOFF_TOP_DEF    = $(HANDOFF_TOP_FINAL_DIR)/bdu.def
-HANDOFF_SLICE_DEF  = $(SLICE_FINAL_DIR)/bdu_slice.def
+HANDOFF_SLICE_DEF  = $(HANDOFF_SLICE_FINAL_DIR)/bdu_slice.def
 
 # The GDS checks take a few minutes, so a result is kept for each set of
 # input contents and reused by the bad cases, which leave the GDS alone.
@@ -270,17 +290,30 @@ define handoff_check_layout
 	  $(call handoff_layout_run,timing_bdu_$(corner),$(2),$(3),$(PYTHON) scripts/check_view_timing.py \
 	    --view $(1)/bdu/bdu_$(corner).lib --layout $(HANDOFF_WORK)/timing/bdu_$(corner).tsv \
 	    --point $(HANDOFF_POINT_$(corner)) --tolerance $(HANDOFF_ARC_TOLERANCE) \
-	    --libraries $(HANDOFF_LIBS_$(corner)) --abstract $(SLICE_VIEW_DIR)/bdu_slice_$(corner).lib);)
+	    --libraries $(HANDOFF_LIBS_$(corner)) --abstract $(HANDOFF_SLICE_VIEW_DIR)/bdu_slice_$(corner).lib);)
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	  $(call handoff_layout_run,timing_bdu_slice_$(corner),$(2),$(3),$(PYTHON) scripts/check_view_timing.py \
 	    --view $(1)/bdu_slice/bdu_slice_$(corner).lib --layout $(HANDOFF_WORK)/timing/bdu_slice_$(corner).tsv \
 	    --point $(HANDOFF_POINT_$(corner)) --tolerance $(HANDOFF_ARC_TOLERANCE) --libraries $(SLICE_VIEW_LIBS_$(corner)) \
-	    $(if $(filter slow,$(corner)),--signoff runs/signoff.csv --level bdu_slice --signoff-tolerance $(HANDOFF_SIGNOFF_TOLERANCE)));)
+	    $(if $(filter slow,$(corner)),--signoff runs/signoff.csv --level $(HANDOFF_SLICE_LEVEL) --signoff-tolerance $(HANDOFF_SIGNOFF_TOLERANCE)));)
 	$(call handoff_gds_run,gds_bdu,$(1)/bdu/bdu.gds,--def $(HANDOFF_TOP_DEF) --top bdu \
 	  --block bdu_slice $(1)/bdu_slice/bdu_slice.gds $(HANDOFF_SLICE_DEF),$(2))
 	$(call handoff_gds_run,gds_bdu_slice,$(1)/bdu_slice/bdu_slice.gds,--def $(HANDOFF_SLICE_DEF) --top bdu_slice,$(2))
 	$(call handoff_layout_run,memlist,$(2),$(3),$(PYTHON) scripts/check_memlist.py --list $(1)/memlist.txt \
 	  --json $(1)/memlist.json $(HANDOFF_TOP_DEF) $(HANDOFF_SLICE_DEF))
+endef
+
+# handoff_spare_check: level, hand-off folder, report, scratch folder. The
+# level's spare list must be the one made again from its final DEF.
+define handoff_spare_check
+	@list=$(2)/$(1)/$(notdir $(HANDOFF_SPARES_$(1))); \
+	if [ ! -s $$list ]; then :; \
+	elif ! $(HANDOFF_SPARE_REGEN_$(1)) --out $(4)/$(1)_spares.txt > $(4)/$(1)_spares.log 2>&1; then \
+	  echo "MISS $(1)/$(notdir $(HANDOFF_SPARES_$(1))): the list cannot be made again from the final DEF"; \
+	elif ! cmp -s $(4)/$(1)_spares.txt $$list; then \
+	  echo "MISS $(1)/$(notdir $(HANDOFF_SPARES_$(1))): not the spare list of the final DEF"; \
+	else echo "$(1)/$(notdir $(HANDOFF_SPARES_$(1))): $$(grep -vc '^#' $$list) spare and tie cells, as in the final DEF"; \
+	fi >> $(3)
 endef
 
 # handoff_check: hand-off folder, folder of the RTL port lists, report.
@@ -294,7 +327,7 @@ define handoff_check
 	  if [ ! -e $(1)/$$name ]; then echo "MISS $$name: missing"; elif [ ! -s $(1)/$$name ]; then echo "MISS $$name: empty"; fi; \
 	done >> $(3)
 	@for pair in $(HANDOFF_BUILT_ON); do \
-	  name=$${pair%%:*}; stamp=$(TOP_STAMPS)/$${pair#*:}.sha; \
+	  name=$${pair%%:*}; stamp=$(HANDOFF_STAMPS)/$${pair#*:}.sha; \
 	  if [ ! -s $(1)/bdu_slice/$$name ]; then continue; fi; \
 	  if [ ! -s $$stamp ]; then echo "MISS bdu_slice/$$name: no stamp $$stamp to compare with"; continue; fi; \
 	  case $$name in *.lib) hash=$$($(PYTHON) scripts/view_marks.py --strip --view $(1)/bdu_slice/$$name | sha256sum);; \
@@ -305,6 +338,7 @@ define handoff_check
 	@if [ -s $(1)/bdu/pin_order.txt ]; then \
 	  tail -1 $(1)/bdu/pin_order.txt | grep -qx PASS || echo "MISS bdu/pin_order.txt: the pin order does not pass ($$(tail -1 $(1)/bdu/pin_order.txt))"; \
 	fi >> $(3)
+	$(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_SPARES_$(level)),$(call handoff_spare_check,$(level),$(1),$(3),$(dir $(3))work)))
 	@$(call handoff_check_layout,$(1),$(3),$(dir $(3))work)
 	@misses=$$(grep -c '^MISS' $(3) || true); \
 	  if [ $$misses -eq 0 ]; then echo PASS; elif [ $$misses -eq 1 ]; then echo "FAIL: 1 miss"; \
@@ -321,6 +355,7 @@ endef
 # hand-off, so the named miss must appear in its report and must not
 # appear in the hand-off's own.
 HANDOFF_CASES     := tests/cases/handoff
+HANDOFF_CASES_ALL ?= $(HANDOFF_CASES)
 HANDOFF_BAD       := $(HANDOFF_DIR)/bad
 PIN_ORDER_CASES   := tests/cases/pin_order
 
@@ -328,7 +363,7 @@ PIN_ORDER_CASES   := tests/cases/pin_order
 handoff-views-check-bad: pin-order-bad
 	test -s $(HANDOFF_DIR)/check.txt || { echo "no hand-off to derive the cases from: run make handoff"; exit 1; }
 	rm -rf $(HANDOFF_BAD)
-	for case in $(HANDOFF_CASES)/*.sed; do \
+	for case in $(addsuffix /*.sed,$(HANDOFF_CASES_ALL)); do \
 	  name=$$(basename $$case .sed); folder=$(HANDOFF_BAD)/$$name; \
 	  file=$$(sed -n 's/^# file: *//p' $$case); expect=$$(sed -n 's/^# expect: *//p' $$case); \
 	  test -n "$$file" -a -n "$$expect" || { echo "$$case: no file or expect line"; exit 1; }; \

@@ -231,26 +231,26 @@ checks-eco: $(ECO_FINAL) | $(TOP_PLACED)
 	$(TOP_CHECK) --lef $(TOP_SLICE_LEF) --stage placed $(ECO_FINAL_DIR)/bdu.def
 
 # ----------------------------------------------------------------------
-# Hand-off of both releases
+# Hand-off of releases 1.1 and 1.0
 # ----------------------------------------------------------------------
 # flow/handoff.mk builds and checks the hand-off of the top database and
-# RTL that it is given. The hand-off of release 1.1, the current one, is
-# built from the ECO's final top and the patched RTL into build/handoff,
-# that of release 1.0 from its own final top into build/handoff_1.0. The
-# slice's files are the same in both.
-ECO_HANDOFF_DIR := $(BUILD)/handoff
+# RTL that it is given. The hand-off of release 1.1 is built from the
+# ECO's final top and the patched RTL into build/handoff_1.1, that of
+# release 1.0 from its own final top into build/handoff_1.0. The slice's
+# files are the same in both.
+ECO_HANDOFF_DIR := $(BUILD)/handoff_1.1
 ECO_HANDOFF      = $(MAKE) --no-print-directory HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_TOP_ODB=$(ECO_FINAL) \
                    HANDOFF_TOP_FINAL_DIR=$(ECO_FINAL_DIR) HANDOFF_RTL_bdu=$(ECO_FULL_F)
 HANDOFF_1_0      = $(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_1.0
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-1.0 handoff-check-1.0 handoff-check-bad-1.0
-handoff: $(ECO_FINAL) $(ECO_FULL_F)
+.PHONY: handoff-1.1 handoff-check-1.1 handoff-check-bad-1.1 handoff-1.0 handoff-check-1.0 handoff-check-bad-1.0
+handoff-1.1: $(ECO_FINAL) $(ECO_FULL_F)
 	$(ECO_HANDOFF) handoff-views
 
-handoff-check: $(ECO_FULL_F)
+handoff-check-1.1: $(ECO_FULL_F)
 	$(ECO_HANDOFF) handoff-views-check
 
-handoff-check-bad: $(ECO_FULL_F)
+handoff-check-bad-1.1: $(ECO_FULL_F)
 	$(ECO_HANDOFF) handoff-views-check-bad
 
 handoff-1.0:
