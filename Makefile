@@ -468,26 +468,34 @@ check-stage-bad: $(SLICE_PLACED)
 checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-latency-bad \
         check-stage check-stage-bad check-route-bad check-fill-bad
 
-# Whole sign-off of the slice, the release 1.0 top and the release 1.1
-# ECO from the committed files, outside CI. The slice runs first, since
-# each top's run takes the slice as a black box on the strength of the
-# slice's passing run in its default folder. The two tops then run side
-# by side, each with its log, and both must pass. The project's own
-# checks follow, on the same layouts.
+# Whole sign-off of every level from the committed files, outside CI:
+# the slice, the release 1.0 top, the release 1.1 ECO and both levels of
+# release 1.2. Each top's run takes its slice as a black box on the
+# strength of that slice's passing run, so both slices run first, side by
+# side. The release 1.0 and 1.1 tops then run side by side, and the 1.2
+# top beside the own checks and hand-offs of releases 1.0 and 1.1. Every
+# run has its log, and all must pass. The own checks and hand-off of
+# release 1.2 come last.
+SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_WHOLE_CORES) > $(SIGNOFF_DIR)/$(1)_whole.log 2>&1
+
 .PHONY: signoff
-signoff: final-slice views-slice final-top final-eco
-	$(SIGNOFF) run signoff/bdu_slice.toml -j $(SIGNOFF_WHOLE_CORES)
+signoff: final-slice views-slice final-top final-eco final-slice-spares views-slice-spares final-spares
 	mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF) run signoff/bdu.toml -j $(SIGNOFF_WHOLE_CORES) > $(SIGNOFF_DIR)/bdu_whole.log 2>&1 & top=$$!; \
-	  status=0; $(SIGNOFF) run signoff/bdu_eco.toml -j $(SIGNOFF_WHOLE_CORES) > $(SIGNOFF_DIR)/bdu_eco_whole.log 2>&1 \
-	    || status=1; wait $$top || status=1; \
+	$(call SIGNOFF_WHOLE,bdu_slice) & first=$$!; status=0; \
+	  $(call SIGNOFF_WHOLE,bdu_slice_spares) || status=1; wait $$first || status=1; \
+	  cat $(SIGNOFF_DIR)/bdu_slice_whole.log $(SIGNOFF_DIR)/bdu_slice_spares_whole.log; exit $$status
+	$(call SIGNOFF_WHOLE,bdu) & first=$$!; status=0; \
+	  $(call SIGNOFF_WHOLE,bdu_eco) || status=1; wait $$first || status=1; \
 	  cat $(SIGNOFF_DIR)/bdu_whole.log $(SIGNOFF_DIR)/bdu_eco_whole.log; exit $$status
-	$(MAKE) --no-print-directory checks checks-own flat-timing handoff-1.0
-	$(MAKE) --no-print-directory checks-eco-all handoff
+	$(call SIGNOFF_WHOLE,bdu_spares) & first=$$!; status=0; \
+	  $(MAKE) --no-print-directory checks checks-own flat-timing handoff-1.0 checks-eco-all handoff-1.1 \
+	    > $(SIGNOFF_DIR)/checks_1.0_1.1.log 2>&1 || status=1; wait $$first || status=1; \
+	  cat $(SIGNOFF_DIR)/bdu_spares_whole.log $(SIGNOFF_DIR)/checks_1.0_1.1.log; exit $$status
+	$(MAKE) --no-print-directory checks-spares-all handoff
 
 # Continuous integration, the test command of the README
 ci: model-check unit bench mutants final-slice final-top early checks equiv-slice equiv-top \
-    checks-own flat-timing probe ci-eco
+    checks-own flat-timing probe ci-eco ci-spares
 
 # Own checks of the final netlists: scan flush, four-state reset, flat timing
 -include flow/checks.mk

@@ -40,7 +40,7 @@ $(BSP_ROUTED): PNR_THREADS := $(TOP_THREADS)
 
 $(BSP_STAMPS)/stage.sha: FORCE | $(BSP_PLAN) $(ECO_FINAL)
 	$(call stamp,$(BSP_PLAN) $(ECO_FINAL) $(ECO_FINAL_DIR)/bdu_slow.spef $(ECO_FINAL_DIR)/bdu_fast.spef \
-	  flow/spares/spares.tcl $(TOP_SDC) $(TOP_HOOKS)/fastroute.tcl $(TOP_HOOKS)/layout.mk $(BSP_SLICE_VIEWS), \
+	  flow/spares/spares.tcl $(ROUTER_MESSAGES_TCL) $(TOP_SDC) $(TOP_HOOKS)/fastroute.tcl $(TOP_HOOKS)/layout.mk $(BSP_SLICE_VIEWS), \
 	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_SEED) $(BSP_MAX_SHIFT_UM))
 
 $(BSP_ROUTED): $(BSP_STAMPS)/stage.sha
@@ -53,7 +53,7 @@ $(BSP_ROUTED): $(BSP_STAMPS)/stage.sha
 	    SPARE_MAX_SHIFT_UM=$(BSP_MAX_SHIFT_UM) SPARE_LOG_DIR=$(BSP_REPORTS) FASTROUTE_TCL=$(TOP_HOOKS)/fastroute.tcl \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 OR_SEED=$(TOP_SEED) \
 	    FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS *= *//p' $(TOP_HOOKS)/layout.mk)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(call pnr_run,flow/spares/spares.tcl,$(BSP_DIR)/logs/spares.log)
+	    ROUTER_MESSAGES_TCL=$(ROUTER_MESSAGES_TCL) $(call pnr_run,flow/spares/spares.tcl,$(BSP_DIR)/logs/spares.log)
 	@grep '^spares:' $(BSP_DIR)/logs/spares.log
 	$(call top_route_check,$(BSP_REPORTS)/spares_drc.rpt)
 	$(call route_clean,$(BSP_DIR)/logs/spares.log,$(BSP_REPORTS)/spares_clean.txt)
@@ -175,9 +175,9 @@ $(BSP_SPARE_LIST): $(BSP_FINAL) $(SSP_FINAL) $(BSP_SETTINGS) scripts/spare_list.
 # spare flops kept out of the chains; the spare check.
 SPARES_CHECKS_DIR := $(BUILD)/checks_own_spares
 
-.PHONY: checks-spares check-floorplan-spares-bad
+.PHONY: checks-spares check-floorplan-spares-bad scan-flush-spares-bad
 checks-spares: $(SSP_FINAL) $(BSP_FINAL) check-spares | $(TOP_PLACED)
-	$(MAKE) --no-print-directory CHECKS_DIR=$(SPARES_CHECKS_DIR) \
+	$(MAKE) --no-print-directory CHECKS_DIR=$(SPARES_CHECKS_DIR) SCAN_TRACE_ARGS="--spares spare_" \
 	  CHECK_SLICE_NETLIST=$(SSP_FINAL_DIR)/bdu_slice.v CHECK_TOP_NETLIST=$(BSP_FINAL_DIR)/bdu.v \
 	  FLAT_TOP_ODB=$(BSP_FINAL) FLAT_SLICE_ODB=$(SSP_FINAL) \
 	  FLAT_TOP_SPEF=$(BSP_FINAL_DIR)/bdu_%c.spef FLAT_SLICE_SPEF=$(SSP_FINAL_DIR)/bdu_slice_%c.spef \
@@ -197,3 +197,95 @@ check-floorplan-spares-bad: $(BSP_FINAL)
 	  test $$status -eq 1 && grep -q 'spare flops are on a chain, such as spare_c99_00' $(SPARES_CHECKS_DIR)/floorplan/chained.log \
 	    || { cat $(SPARES_CHECKS_DIR)/floorplan/chained.log; echo "check-floorplan-spares-bad: $$flop renamed as a spare gave exit $$status"; exit 1; }; \
 	  echo "check-floorplan-spares-bad: $$flop renamed spare_c99_00 refused, $$(grep -m1 'spare flops are on a chain' $(SPARES_CHECKS_DIR)/floorplan/chained.log)"
+
+# ======================================================================
+# Hand-off of release 1.2
+# ======================================================================
+# The current release: the 1.2 top and slice with their views, built and
+# checked by flow/handoff.mk into build/handoff, with both spare lists.
+# The slice files are held to the stamps of the 1.2 top's stages, and the
+# slice's views to its own sign-off figures.
+BSP_HANDOFF_DIR := $(BUILD)/handoff
+BSP_HANDOFF      = $(MAKE) --no-print-directory HANDOFF_DIR=$(BSP_HANDOFF_DIR) \
+                   HANDOFF_TOP_ODB=$(BSP_FINAL) HANDOFF_TOP_FINAL_DIR=$(BSP_FINAL_DIR) HANDOFF_RTL_bdu=$(ECO_FULL_F) \
+                   HANDOFF_SLICE_ODB=$(SSP_FINAL) HANDOFF_SLICE_FINAL_DIR=$(SSP_FINAL_DIR) \
+                   HANDOFF_SLICE_VIEW_DIR=$(SSP_VIEW_DIR) HANDOFF_SLICE_LEVEL=bdu_slice_spares \
+                   HANDOFF_STAMPS=$(BSP_STAMPS) \
+                   HANDOFF_BUILT_ON="bdu_slice.gds:final bdu_slice.lef:stage bdu_slice_slow.lib:stage bdu_slice_fast.lib:stage" \
+                   HANDOFF_SPARES_bdu=$(BSP_SPARE_LIST) HANDOFF_SPARES_bdu_slice=$(SSP_SPARE_LIST) \
+                   HANDOFF_CASES_ALL="tests/cases/handoff tests/cases/handoff_spares"
+
+# The hand-off check makes each spare list again from its final DEF
+HANDOFF_SPARE_REGEN_bdu_slice = $(SPARE_LIST) --settings $(SSP_SETTINGS) $(SSP_SPARE_LEFS) --def $(SSP_FINAL_DIR)/bdu_slice.def
+HANDOFF_SPARE_REGEN_bdu       = $(SPARE_LIST) --settings $(BSP_SETTINGS) $(BSP_SPARE_LEFS) \
+                                --block 'u_slice*=$(SSP_FINAL_DIR)/bdu_slice.def' --def $(BSP_FINAL_DIR)/bdu.def
+
+.PHONY: handoff handoff-check handoff-check-bad
+handoff: $(BSP_FINAL) $(SSP_FINAL) $(ECO_FULL_F) spare-lists
+	$(BSP_HANDOFF) handoff-views
+
+handoff-check: $(ECO_FULL_F)
+	$(BSP_HANDOFF) handoff-views-check
+
+handoff-check-bad: $(ECO_FULL_F)
+	$(BSP_HANDOFF) handoff-views-check-bad
+
+# A chain flop of the bad scan case renamed as a spare must be refused as
+# a spare on a chain, and the case itself still traced.
+scan-flush-spares-bad:
+	mkdir -p $(SPARES_CHECKS_DIR)/scan/chained
+	sed -e 's/\bchain0_flop1\b/spare_c00_13/g' tests/cases/scan/bad_slice.v > $(SPARES_CHECKS_DIR)/scan/chained/slice.v
+	$(PYTHON) scripts/scan_flush_trace.py --netlist tests/cases/scan/bad_slice.v --top bdu_slice \
+	  --out $(SPARES_CHECKS_DIR)/scan/chained/good --spares spare_ > /dev/null
+	status=0; $(PYTHON) scripts/scan_flush_trace.py --netlist $(SPARES_CHECKS_DIR)/scan/chained/slice.v --top bdu_slice \
+	  --out $(SPARES_CHECKS_DIR)/scan/chained --spares spare_ 2> $(SPARES_CHECKS_DIR)/scan/chained/trace.log || status=$$?; \
+	  test $$status -eq 1 && grep -q 'spare flop spare_c00_13 lies on a chain' $(SPARES_CHECKS_DIR)/scan/chained/trace.log \
+	    || { cat $(SPARES_CHECKS_DIR)/scan/chained/trace.log; echo "scan-flush-spares-bad: a spare on a chain gave exit $$status"; exit 1; }
+	@echo "scan-flush-spares-bad: refused, $$(cat $(SPARES_CHECKS_DIR)/scan/chained/trace.log)"
+
+# ----------------------------------------------------------------------
+# Pictures of the spare clusters
+# ----------------------------------------------------------------------
+SSP_PICTURE     := $(SSP_FINAL_DIR)/bdu_slice_spares.png
+BSP_PICTURE     := $(BSP_FINAL_DIR)/bdu_spares_hub.png
+
+$(SSP_PICTURE): $(SSP_SPARE_LIST) flow/spares/picture.py
+	env PICTURE_LEFS="$(SLICE_VIEWS)" PICTURE_DEF=$(SSP_FINAL_DIR)/bdu_slice.def PICTURE_SPARES=$(SSP_SPARE_LIST) \
+	  PICTURE_WINDOW="0 0 1450.08 1103.76" PICTURE_WIDTH=1400 PICTURE_PNG=$@ \
+	  $(PYTHON_EXE) flow/spares/picture.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@test -s $@
+
+$(BSP_PICTURE): $(BSP_SPARE_LIST) flow/spares/picture.py
+	env PICTURE_LEFS="$(BSP_VIEWS)" PICTURE_DEF=$(BSP_FINAL_DIR)/bdu.def PICTURE_SPARES=$(BSP_SPARE_LIST) \
+	  PICTURE_WINDOW="$(TOP_HUB_WINDOW)" PICTURE_WIDTH=800 PICTURE_PNG=$@ \
+	  $(PYTHON_EXE) flow/spares/picture.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@test -s $@
+
+.PHONY: spare-pictures
+spare-pictures: $(SSP_PICTURE) $(BSP_PICTURE)
+
+# ----------------------------------------------------------------------
+# Equivalence on bad netlists
+# ----------------------------------------------------------------------
+# The 1.2 slice netlist with one gate swapped, and the 1.2 top netlist
+# against the release 1.0 RTL, must both be answered "not equivalent".
+.PHONY: equiv-spares-bad
+equiv-spares-bad: $(EQUIV_SLICE_SYNTH) $(EQUIV_ECO_SYNTH) $(SSP_FINAL) $(BSP_FINAL)
+	mkdir -p $(EQUIV_DIR)/bad
+	$(PYTHON) tests/cases/equiv/swap_gate.py --level bdu_slice --netlist $(SSP_FINAL_DIR)/bdu_slice.v \
+	  --out $(EQUIV_DIR)/bad/bdu_slice_spares.v
+	$(call equiv_check,$(EQUIV_DIR)/bad_bdu_slice_spares,bdu_slice,$(EQUIV_DIR)/bad/bdu_slice_spares.v,scan_en=0,off,1)
+	$(call eco_equiv_check,$(EQUIV_DIR)/bad_bdu_spares_old_rtl,$(TOP_F),$(BSP_FINAL_DIR)/bdu.v,1)
+
+# ----------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------
+# The release's own checks, and its part of continuous integration: both
+# spare stages through detailed routing to their final layouts, their
+# equivalence and the spare check.
+.PHONY: checks-spares-all ci-spares
+checks-spares-all: check-spares-bad check-floorplan-spares-bad scan-flush-spares-bad \
+                   equiv-slice-spares equiv-spares equiv-spares-bad checks-spares spare-lists spare-pictures
+
+ci-spares: final-slice-spares views-slice-spares final-spares equiv-slice-spares equiv-spares \
+           check-spares check-spares-bad spare-lists
