@@ -306,14 +306,14 @@ endef
 # handoff_spare_check: level, hand-off folder, report, scratch folder. The
 # level's spare list must be the one made again from its final DEF.
 define handoff_spare_check
-	@list=$(2)/$(1)/$(notdir $(HANDOFF_SPARES_$(1))); \
+	list=$(2)/$(1)/$(notdir $(HANDOFF_SPARES_$(1))); \
 	if [ ! -s $$list ]; then :; \
 	elif ! $(HANDOFF_SPARE_REGEN_$(1)) --out $(4)/$(1)_spares.txt > $(4)/$(1)_spares.log 2>&1; then \
 	  echo "MISS $(1)/$(notdir $(HANDOFF_SPARES_$(1))): the list cannot be made again from the final DEF"; \
 	elif ! cmp -s $(4)/$(1)_spares.txt $$list; then \
 	  echo "MISS $(1)/$(notdir $(HANDOFF_SPARES_$(1))): not the spare list of the final DEF"; \
 	else echo "$(1)/$(notdir $(HANDOFF_SPARES_$(1))): $$(grep -vc '^#' $$list) spare and tie cells, as in the final DEF"; \
-	fi >> $(3)
+	fi >> $(3);
 endef
 
 # handoff_check: hand-off folder, folder of the RTL port lists, report.
@@ -338,7 +338,7 @@ define handoff_check
 	@if [ -s $(1)/bdu/pin_order.txt ]; then \
 	  tail -1 $(1)/bdu/pin_order.txt | grep -qx PASS || echo "MISS bdu/pin_order.txt: the pin order does not pass ($$(tail -1 $(1)/bdu/pin_order.txt))"; \
 	fi >> $(3)
-	$(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_SPARES_$(level)),$(call handoff_spare_check,$(level),$(1),$(3),$(dir $(3))work)))
+	@: ; $(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_SPARES_$(level)),$(call handoff_spare_check,$(level),$(1),$(3),$(dir $(3))work)))
 	@$(call handoff_check_layout,$(1),$(3),$(dir $(3))work)
 	@misses=$$(grep -c '^MISS' $(3) || true); \
 	  if [ $$misses -eq 0 ]; then echo PASS; elif [ $$misses -eq 1 ]; then echo "FAIL: 1 miss"; \

@@ -289,3 +289,18 @@ checks-spares-all: check-spares-bad check-floorplan-spares-bad scan-flush-spares
 
 ci-spares: final-slice-spares views-slice-spares final-spares equiv-slice-spares equiv-spares \
            check-spares check-spares-bad spare-lists
+
+# Port timing behind the views of release 1.2 against release 1.1, level
+# by level and corner by corner, for the integration notes
+BSP_COMPARE     := $(BSP_HANDOFF_DIR)/compare_1.1.txt
+
+.PHONY: handoff-compare
+handoff-compare:
+	rm -f $(BSP_COMPARE).new
+	test -s $(BSP_HANDOFF_DIR)/check.txt -a -s $(ECO_HANDOFF_DIR)/check.txt \
+	  || { echo "handoff-compare: run make handoff and make handoff-1.1 first"; exit 1; }
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+	  { echo "== $(level) $(corner)"; $(PYTHON) scripts/compare_views.py $(ECO_HANDOFF_DIR)/work/timing/$(level)_$(corner).tsv \
+	    $(BSP_HANDOFF_DIR)/work/timing/$(level)_$(corner).tsv; } >> $(BSP_COMPARE).new || exit 1;)) true
+	mv -f $(BSP_COMPARE).new $(BSP_COMPARE)
+	@cat $(BSP_COMPARE)
