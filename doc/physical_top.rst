@@ -772,3 +772,84 @@ Release 1.0 has no spare cells, so the ECO changes the base layers. The
 frozen check of the sign-off command holds ports, pins, pin order,
 outline, placement and the clock tree against release 1.0. The figures
 are in the run record of the release 1.1 ECO.
+
+
+13 Release 1.2 spare cells
+==========================
+
+Release 1.2 adds spare cells to the hub of the final top of release 1.1,
+and takes the slices of release 1.2 (Spirula-BDU physical design, slice
+section 7), whose abstract is that of releases 1.0 and 1.1. The spares
+are built as in the slice: clusters of one mix, every input tied to a tie
+cell of the cluster, every output open, names ``spare_<cluster>_<nn>`` and
+``spare_<cluster>_tie<k>``. The settings are in
+``flow/bdu_spares/spares.toml``.
+
+13.1 Mix
+--------
+
+The hub's mix is the slice's without the second inverter, the second NAND
+gate and the OR-AND-invert gate, because the hub is sparse and needs
+more clusters for its area. The following table gives the mix and each
+type's use in the final top of release 1.1.
+
+======================  =====  =================================
+cell                    count  cells of the type in the top
+======================  =====  =================================
+``sg13g2_inv_1``        1      603
+``sg13g2_buf_1``        1      1,088
+``sg13g2_buf_4``        1      70
+``sg13g2_nand2_1``      1      160
+``sg13g2_nor2_1``       1      71
+``sg13g2_and2_1``       1      27
+``sg13g2_or2_1``        1      19
+``sg13g2_xnor2_1``      1      48
+``sg13g2_mux2_1``       1      52
+``sg13g2_a21oi_1``      1      50
+``sg13g2_sdfrbpq_1``    1      955
+``sg13g2_tielo``        3      ties of the cluster's 24 inputs
+======================  =====  =================================
+
+13.2 Clusters
+-------------
+
+The logic region is the whole hub, from the core's west edge to slice 0
+and from the core's south edge to its north edge, because the hub's logic
+lies in three groups around its two SRAMs (section 3) and a fix can fall
+in any of them. The hub's 5,167 standard cells fill about a third of its
+free area, so a regular pattern would put most clusters where there is no
+logic. The targets are therefore the 12 points that reach the hub's cells
+best, found by a minimax search in the Manhattan metric from
+farthest-first starts on a 5 um grid of free sites
+(``scripts/spare_plan.py``, command line in the settings). The farthest
+cell centre lies 128.6 um from its target, which leaves 21 um for the
+clusters' spread within the reach target of 150 um.
+
+The 12 clusters hold 132 spare cells and 36 tie cells. The spares are
+2.4% of the top's 5,461 standard cells and 2.6% of the hub's, and 3.1%
+of the top's with their ties. This is above the share of about 1 to 2%
+that a dense block would need, because the reach target sets the count in
+a sparse hub. The cells of the south channel, the slice gaps and the ties
+east of slice 3 lie outside the hub and are not counted for reach.
+
+13.3 Spare stage
+----------------
+
+The stage is the slice's (``flow/spares/spares.tcl``) on the final
+database of release 1.1 with its extraction. The stage first compares
+the 1.2 slice abstract with the one that the start layout was built with
+and stops if they differ. In the sparse hub, sites clear of Metal2
+wiring lie further from the targets, so a spare is placed again only when
+the first pass leaves it more than 40 um away. The final stage is that of
+section 11.6, with the 1.2 slice's GDS and views. The following table
+gives the goals of the stage and the result of the sign-off run, recorded
+in the run record of the release 1.2 spares.
+
+=================  ========================================  =====  ======
+figure             derivation                                goal   result
+=================  ========================================  =====  ======
+cells_added        12 clusters of 11 spares and 3 ties       168    168
+cells_removed      none                                      0      0
+cells_moved        every start cell locked                   0      0
+nets_rerouted      36 tie nets and as many neighbours        72     63
+=================  ========================================  =====  ======

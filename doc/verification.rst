@@ -256,7 +256,34 @@ A sum above 2^24 - 1 needs a crossing beyond sample 32,768, which the
 top-level testbench cannot reach within its time, so the upper side is
 tested in the hub unit test alone.
 
-7 Status
+7 Release 1.2
+=============
+
+Release 1.2 adds spare cells and changes no function, so the function of
+both levels is verified as for release 1.1 (section 6), by the sign-off
+bench, coverage and mutants on the release 1.1 RTL. The layouts with
+their spares are checked as follows.
+
+==============================  ==============================================================
+check                           on the release 1.2 layouts
+==============================  ==============================================================
+equivalence                     each final netlist, spares included, against the release 1.1
+                                RTL; the spares drive no net, so no compared output or
+                                register depends on them. A swapped gate in the slice and the
+                                top against the release 1.0 RTL must be refused
+spare check                     every cluster complete, every logic cell within 150 um of a
+                                complete cluster, every spare input on a tie of its cluster,
+                                every output open, no spare on a scan chain or a clock net
+                                (``scripts/check_spares.py``, refused cases in
+                                ``tests/cases/spares``)
+scan flush, four-state reset    both final netlists; the chain trace keeps the spare flops
+                                out of the chains and refuses one on a chain
+flat timing, floorplan rules    the 1.2 top with the 1.2 slice; the floorplan check keeps the
+                                spare flops out of the chain rule
+hand-off                        the 1.2 views, both spare lists made again from the final DEFs
+==============================  ==============================================================
+
+8 Status
 ========
 
 This plan is the target of verification. The results of the runs are

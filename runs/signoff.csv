@@ -53,3 +53,39 @@ bdu_slice,setup_slack_ns,0.114411
 bdu_slice,synth_cells,37525
 bdu_slice,timed_endpoints,28036
 bdu_slice,wire_length_um,2.26513e+06
+bdu_slice_spares,bench_monitor_latency_p0_cycles,16
+bdu_slice_spares,bench_pair_interval_cycles,2
+bdu_slice_spares,bench_pair_latency_cycles,16
+bdu_slice_spares,bench_pairs_accepted,32768
+bdu_slice_spares,bench_stall_cycles,0
+bdu_slice_spares,cell_area_um2,674374
+bdu_slice_spares,core_area_um2,1.58537e+06
+bdu_slice_spares,die_area_um2,1.60054e+06
+bdu_slice_spares,excepted_endpoints,8
+bdu_slice_spares,exceptions,6
+bdu_slice_spares,hold_slack_ns,0.089462
+bdu_slice_spares,max_delays_ns,4
+bdu_slice_spares,period_ns,8
+bdu_slice_spares,power_mw,62.9191
+bdu_slice_spares,setup_slack_ns,0.102194
+bdu_slice_spares,synth_cells,37525
+bdu_slice_spares,timed_endpoints,28036
+bdu_slice_spares,wire_length_um,2.27564e+06
+bdu_spares,bench_monitor_latency_p0_cycles,16
+bdu_spares,bench_pair_interval_cycles,2
+bdu_spares,bench_pair_latency_cycles,16
+bdu_spares,bench_pairs_accepted,32768
+bdu_spares,bench_stall_cycles,0
+bdu_spares,cell_area_um2,104339
+bdu_spares,core_area_um2,7.03342e+06
+bdu_spares,die_area_um2,7.08946e+06
+bdu_spares,excepted_endpoints,318
+bdu_spares,exceptions,12
+bdu_spares,hold_slack_ns,0.072229
+bdu_spares,max_delays_ns,28
+bdu_spares,period_ns,8
+bdu_spares,power_mw,257.328
+bdu_spares,setup_slack_ns,0.357349
+bdu_spares,synth_cells,3170
+bdu_spares,timed_endpoints,7928
+bdu_spares,wire_length_um,349980
