@@ -21,9 +21,10 @@ and in Spirula-BDU physical design: the slice.
 Both levels are signed off by the sign-off command. Section 10 lists the
 runs that the figures of this datasheet come from, what was not run, and
 which figures are estimates. Release 1.1 changes one bit of the detection
-record by an ECO of the top; section 11 gives what changed for the chip
-and what did not. Sections 1 to 10 hold for both releases unless section
-11 says otherwise.
+record by an ECO of the top, and release 1.2 adds spare cells to the
+slice and the hub; sections 11 and 12 give what changed for the chip and
+what did not. Sections 1 to 10 hold for every release unless those
+sections say otherwise.
 
 2 Hand-off files
 ================
@@ -515,4 +516,115 @@ synthesis of release 1.0 had kept the flop of bit 3; the scan flush of
 section 7 passes on the ECO's netlist. The ports, pins, pin order, outline
 and clock tree are those of release 1.0, as the sign-off command's frozen
 check confirms against the final top of release 1.0.
+
+
+12 Release 1.2
+==============
+
+12.1 Change
+-----------
+
+Release 1.2 adds spare cells to the slice and to the hub in the free
+sites of their final layouts, so that a fix found later can be made in
+the metal layers alone. Function, ports, pins, pin order, outline, the
+place of every existing cell and the clock trees are those of release
+1.1. Each slice holds 51 clusters (714 spare cells and 204 tie cells) and
+the hub 12 clusters (132 spare cells and 36 tie cells). Each cluster
+holds inverters, buffers, NAND, NOR, AND, OR and XNOR gates, a 2:1 mux,
+AND-OR-invert gates and one scan flop of the registers' type (Spirula-BDU
+physical design, slice section 7, and top-level physical design,
+section 13). Every spare input is tied low by a tie cell of its cluster
+and every output is open. A spare flop has its clock and reset tied low,
+so it is held in reset, is no clock sink and is in no scan chain.
+
+A metal-only fix disconnects a spare's inputs from its tie net, connects
+them and its output to the nets of the fix, and leaves the base layers
+alone. A fix inside the slice changes all four slice instances, because
+the slice is hardened once and placed four times; a fix that one slice
+alone needs must be made in the hub or in the slice with an input that
+tells the slices apart.
+
+12.2 Spare lists
+----------------
+
+Each level's hand-off folder holds its spare list, generated from its
+final DEF by ``scripts/spare_list.py``: ``bdu_slice/bdu_slice_spares.txt``
+with the slice's spares in the slice's coordinates, and
+``bdu/bdu_spares.txt`` with the hub's spares and each slice instance's
+spares in the top's coordinates, named ``u_sliceN/spare_...``. The
+following table gives the columns, tab-separated after two comment lines.
+
+===========  ===============================================================
+column       content
+===========  ===============================================================
+name         instance name, ``spare_<cluster>_<nn>`` or ``spare_<cluster>_tie<k>``
+cell         cell type of the kit
+cluster      cluster name, with the slice instance for a slice's spare
+x_um, y_um   placed origin in um, in the level's coordinates
+orient       orientation as in DEF
+===========  ===============================================================
+
+The hand-off check makes both lists again from the final DEFs and
+compares them with the files (3,840 cells in the top's list, 918 in the
+slice's).
+
+12.3 Hand-off files
+-------------------
+
+``make handoff`` builds the release 1.2 hand-off into ``build/handoff``
+and checks it, and ``make handoff-check-bad`` refuses its bad copies.
+The hand-offs of release 1.1 and 1.0 stay buildable with ``make
+handoff-1.1`` (into ``build/handoff_1.1``) and ``make handoff-1.0``. The
+following table compares the hand-offs of releases 1.2 and 1.1 file by
+file. The port timing behind the Liberty views was compared by ``make
+handoff-compare`` at every corner.
+
+=====================================  ==========================================================
+file                                   release 1.2 against release 1.1
+=====================================  ==========================================================
+``bdu.gds``, ``bdu_slice.gds``         spare clusters, their tie wires, fill redrawn
+``*.v``, ``*.spef``                    the netlists and extractions with the spares
+``bdu_slow.lib``, ``bdu_typ.lib``,     minimum periods unchanged (``clk`` 7.645 ns at slow). The
+``bdu_fast.lib``                       largest change is 0.017 ns at slow in the setup of
+                                       ``bf_data[11]``; clock-to-output arcs moved by at most
+                                       0.010 ns at slow (``det_data[45]``), 0.006 ns at typical
+                                       and 0.003 ns at fast, through the coupling of the tie wires
+``bdu_slice_slow.lib``,                ``clk``'s minimum period 7.899 ns at slow (7.886 ns), 4.945
+``bdu_slice_typ.lib``,                 ns at typical (4.940) and 3.258 ns at fast (3.256). The
+``bdu_slice_fast.lib``                 largest change is 0.014 ns at slow in the setup of
+                                       ``res_in_data[12]``; clock-to-output arcs moved by at
+                                       most 0.009 ns (``scan_out[3]``), feed-through arcs by at
+                                       most 0.004 ns
+``bdu_slice.lef``                      unchanged
+``bdu.lef``                            pins and obstructions unchanged; one pin's antenna area
+                                       ratio on Metal3 (32.76 for 31.69)
+``*_func.sdc``, ``*_shift.sdc``        budgets unchanged; the reference register of the port
+                                       budgets, a flop at the mean clock arrival, is another one
+``pins_*.csv``, ``pin_order.txt``      unchanged
+``memlist.txt``, ``memlist.json``      unchanged
+``bdu_spares.txt``,                    new, section 12.2
+``bdu_slice_spares.txt``
+=====================================  ==========================================================
+
+12.4 Power
+----------
+
+The spares add leakage and no switching, since their inputs are tied.
+The following table gives the sign-off power of each level at the
+sign-off workload, from the whole runs of release 1.2 and of
+releases 1.0 and 1.1 (``runs/signoff.csv``).
+
+==================  ====================  ====================  ===============
+level               leakage, release 1.2  leakage, release 1.1  power, 1.2
+==================  ====================  ====================  ===============
+``bdu_slice``       9.950 uW              9.823 uW              62.92 mW
+hub of ``bdu``      1.575 uW              1.548 uW              \-
+``bdu``, whole      41.38 uW              40.84 uW              257.33 mW
+==================  ====================  ====================  ===============
+
+The scan chains, their lengths and their order are unchanged; the scan
+flush of section 7 passes on both netlists of release 1.2. The ports,
+pins, pin order, outline and clock trees are those of release 1.1, as
+the sign-off command's frozen checks confirm against the final slice and
+the final top of release 1.1.
 

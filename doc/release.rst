@@ -6,10 +6,103 @@
 Spirula-BDU release notes
 ===========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 adds spare cells to the slice and to the hub in the free
+sites of their final layouts, so that a fix found later can be made in
+the metal layers alone. Function, ports, pins, pin order, outline, the
+place of every existing cell and the clock trees are those of release
+1.1, and the RTL, scripts and levels of releases 1.0 and 1.1 stay as they
+are, and ``make`` still rebuilds them bit for bit. The spares are a
+scripted base-layer stage on the final slice and on the final top of
+release 1.1 (``flow/spares/spares.tcl``), under the level names
+``bdu_slice_spares`` and ``bdu_spares``, whose limits are the slice's
+and the top's own.
+
+1.2 Spares
+----------
+
+The slice holds 51 clusters of 14 spare cells and 4 tie cells on a
+regular pattern over its logic column and its three bands (Spirula-BDU
+physical design, slice section 7), and the hub 12 clusters of 11 spare
+cells and 3 tie cells where its logic lies (top-level physical design,
+section 13). The spares are 1.6% of the slice's standard cells and 2.4%
+of the top's, because the reach target sets the count in the sparse hub.
+Every standard cell of the logic regions lies within 150 um of a
+complete cluster, the release's own target: 146.8 um at worst in the
+slice and 140.9 um in the hub. Each level's spare list is part of the
+hand-off (Spirula-BDU integration datasheet, section 12).
+
+1.3 Hand-off files
+------------------
+
+``make handoff`` builds the hand-off of release 1.2 and checks it;
+``make handoff-1.1`` and ``make handoff-1.0`` build those of the earlier
+releases. The GDS, netlists, extractions and Liberty views of both
+levels are new, with the two spare lists. The LEF of the slice, the pins,
+pin orders and memory list are unchanged; the top's LEF differs only in
+one pin's antenna ratio. In the Liberty views, timing moved by at most
+0.017 ns at the top and 0.014 ns at the slice, and the slice's minimum
+period is 7.899 ns at slow (7.886 ns). The leakage of the block rises
+from 40.84 to 41.38 uW.
+
+1.4 Sign-off
+------------
+
+The following table gives the whole runs of both levels of release 1.2
+beside the levels they start from.
+
+========================  =============  =======  ============  ============  =========  ========
+level                     verdict        checks   setup, slow   hold, worst   power      IR drop
+========================  =============  =======  ============  ============  =========  ========
+``bdu_slice_spares``      SIGNOFF PASS   30       +0.102 ns     +0.089 ns     62.92 mW   0.050%
+``bdu_slice`` (1.0, 1.1)  SIGNOFF PASS   30       +0.114 ns     +0.089 ns     62.91 mW   0.050%
+``bdu_spares``            SIGNOFF PASS   31       +0.357 ns     +0.072 ns     257.33 mW  0.067%
+``bdu_eco`` (1.1)         SIGNOFF PASS   32       +0.358 ns     +0.071 ns     257.28 mW  0.067%
+========================  =============  =======  ============  ============  =========  ========
+
+Both runs of release 1.2 are whole runs on the layouts that commit
+``f12a3fa`` builds, recorded with ``--record`` (``runs/signoff.csv``).
+They hold the frozen checks against the final slice and the final top of
+release 1.1 (ports, pins, pin order, outline, placement, clock tree, with
+the spare flops excepted from the clock-tree comparison) and the stage's
+goals from the spare plan: 918 and 168 cells added, none removed or
+moved, and 404 and 63 nets rerouted against bounds of 408 and 72. The
+equivalence of both final netlists with the release 1.1 RTL, the scan
+flush, the four-state reset, flat timing (setup +0.078 ns, hold +0.073
+ns), the floorplan rules and the spare check pass on the 1.2 layouts
+(run record of the release 1.2 spares).
+
+1.5 Open items and weaknesses
+-----------------------------
+
+The open items and weaknesses of releases 1.1 and 1.0 (sections 2.5, 3.4
+and 3.5) hold for release 1.2. Release 1.2 adds the following.
+
+1. The spares are 2.4% of the top's standard cells and 3.1% with their
+   ties, above the share of about 1 to 2% of the plan, because the hub's
+   logic fills about a third of its area and the reach target sets the
+   count.
+2. The slice's worst cell lies 146.8 um from its nearest cluster, 3.2 um
+   inside the reach target.
+3. The slice's worst register path keeps 0.102 ns of setup, 0.012 ns
+   less than in release 1.1, through the coupling of the tie wires.
+4. Most clusters lie within 25 um of their targets, but some cells were
+   placed up to 116 um away (the flop of cluster c36 at the west end of
+   band 1), where free sites were short.
+5. The stage's goal on rerouted nets was met only after the stage was
+   changed to hold the wiring of the start layout (run record of the
+   release 1.2 spares); the stage ran several times before the final
+   figures, once before the goals were written.
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 makes bit 3 of the detection record the ``clamped`` flag: 1
@@ -23,7 +116,7 @@ cases and benches are patches in ``eco/`` that make applies to a copy of
 the sources. Release 1.0 has no spare cells, so the ECO is a base-layer
 one. The slice is that of release 1.0.
 
-1.2 ECO
+2.2 ECO
 -------
 
 The patch was derived from the synthesized netlists of both releases
@@ -34,20 +127,20 @@ again, within the ECO's goals of at most 6, 1, 0 and 20. The clock tree
 and the scan chains are unchanged. The ECO's final netlist is proved
 equivalent to the patched RTL.
 
-1.3 Hand-off files
+2.3 Hand-off files
 ------------------
 
 ``make handoff`` builds the hand-off of release 1.1 from the ECO's final
 top and checks it as for release 1.0. ``make handoff-1.0`` builds that of
 release 1.0 from its own databases. Its files are those of
-section 2.2. The LEF, constraints, pin orders and memory list of the top
+section 3.2. The LEF, constraints, pin orders and memory list of the top
 and every file of the slice are unchanged. The GDS, netlist, extraction
 and Liberty views of the top are new. In the Liberty views, the minimum
 period of ``clk`` is 7.644 ns at the slow corner (7.182 ns in release
 1.0) and the clock-to-output arcs moved by at most 0.046 ns (Spirula-BDU
 integration datasheet, section 11).
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 The following table gives the whole run of the ECO level beside release
@@ -75,10 +168,10 @@ for bit and gave SIGNOFF PASS at all three levels, with every own check
 and both hand-off checks passing (run record of release 1.1 from a
 clone).
 
-1.5 Open items and weaknesses
+2.5 Open items and weaknesses
 -----------------------------
 
-The open items and weaknesses of release 1.0 (sections 2.4 and 2.5) hold
+The open items and weaknesses of release 1.0 (sections 3.4 and 3.5) hold
 for release 1.1. The ECO adds the following.
 
 1. The clamped flag at the upper limit (a sum above 2^24 - 1) needs a
@@ -96,10 +189,10 @@ for release 1.1. The ECO adds the following.
 4. The ECO's worst setup path, into the flop of bit 3, keeps 0.358 ns at
    the slow corner, against 0.589 ns for release 1.0's top.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 is the first hand-off of Spirula-BDU to chip integration. It
@@ -113,7 +206,7 @@ from a clean clone of the release commit ``ca3e8f2`` rebuilt both GDS
 files bit for bit and gave SIGNOFF PASS at both levels, with every own
 check and the hand-off check passing (run record of the release run).
 
-2.2 Hand-off files
+3.2 Hand-off files
 ------------------
 
 ``make handoff-1.0`` (``make handoff`` before release 1.1) builds the
@@ -143,7 +236,7 @@ file                                   content
                                        west and east edges
 =====================================  ==========================================================
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The following table gives the whole runs behind the release.
@@ -165,7 +258,7 @@ in the sustained run. Coverage is 99.50% of lines and 97.74% of branches,
 and the mutant checks catch 86.7% and 90% at the top and 90% and 100% at
 the slice.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 No item is open in the sign-off configuration's list. The following
@@ -180,7 +273,7 @@ stand outside the configured sign-off.
 3. The static IR drop was analysed with ideal supplies on the TopMetal1
    pins. The drop of the chip's grid up to those pins comes on top.
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 1. Nine mutants survive, three of the slice's draw and six of the top's.

@@ -10,47 +10,56 @@ Each run that decided something has a record in this folder. Slack is at
 the slow corner in ``func`` unless the column says otherwise; a dash is a
 figure that the run did not produce.
 
-=======================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
-run                      level      stage reached   WNS (ns)   TNS (ns)  hold WNS (ns)   overflow    DRC     area (um2)            record
-=======================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
-slice synthesis K=4      bdu_slice  synthesis       \-         \-        \-              \-          \-      1,101,829 (cells)     k_sizing.rst
-slice synthesis K=6      bdu_slice  synthesis       \-         \-        \-              \-          \-      1,112,788 (cells)     k_sizing.rst
-slice synthesis K=8      bdu_slice  synthesis       \-         \-        \-              \-          \-      1,123,961 (cells)     k_sizing.rst
-slice place, stand-in    bdu_slice  placement       \-         \-        \-              \-          \-      \-                    slice_place.rst
-slice place              bdu_slice  placement       +0.12      0         not repaired    432 tracks  \-      606,244 (std cells)   slice_place.rst
-top place, by length     bdu        placement       -1.129     -19.86    \-              \-          \-      \-                    top_place.rst
-top place                bdu        placement       +0.519     0         -0.570          0           \-      89,793 (std cells)    top_place.rst
-top place, own views     bdu        placement       +0.006     0         -0.566          0           \-      91,284 (std cells)    top_place.rst
-slice route              bdu_slice  GDS             -1.396     -174.8    +0.040 (fast)   754 tracks  0       1,251,535             slice_route.rst
-slice route, new SDC     bdu_slice  GDS             -0.382     -1.275    +0.009 (fast)   \-          0       \-                    slice_route.rst
-top route                bdu        GDS             +0.142     0         +0.074 (fast)   0           0       102,597 (std cells)   top_route.rst
-slice closure            bdu_slice  sign-off        +0.115     0         +0.090 (fast)   502 tracks  0       667,331 (cells)       slice_signoff.rst
-top sign-off             bdu        sign-off        +0.136     0         +0.048 (fast)   0           0       \-                    top_signoff.rst
-slice edge halos         bdu_slice  GDS, slack      -0.179     -0.692    +0.076 (fast)   \-          0       \-                    slice_signoff.rst
-slice ECO                bdu_slice  GDS, slack      +0.114     0         +0.089 (fast)   \-          0       \-                    slice_eco.rst
-slice whole, ECO         bdu_slice  sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       slice_signoff.rst
-top deck, strip          bdu        DRC only        \-         \-        \-              \-          24,576  \-                    top_signoff.rst
-top whole, first         bdu        sign-off PASS   +0.760     0         +0.038 (fast)   \-          0       99,750 (cells)        top_signoff.rst
-top whole, final         bdu        sign-off PASS   +0.814     0         +0.045 (fast)   \-          0       100,832 (cells)       top_signoff.rst
-top hub, placed          bdu        placement       +0.688     0         -0.602          0           \-      89,316 (hub cells)    top_hub.rst
-top hub, layout checks   bdu        sign-off, part  +0.767     0         +0.084 (fast)   0           0       \-                    top_hub.rst
-slice density, unfilled  bdu_slice  DRC only        \-         \-        \-              \-          19      \-                    density.rst
-top density, unfilled    bdu        DRC only        \-         \-        \-              \-          91      \-                    density.rst
-slice, metal fill        bdu_slice  GDS, DRC, LVS   +0.114     0         +0.089 (fast)   \-          1       \-                    density.rst
-slice whole, fill        bdu_slice  sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       density.rst
-top fixed registers      bdu        GDS             +0.611     0         +0.070 (fast)   3 gcells    1 (0)   \-                    top_hub.rst
-top whole, hub           bdu        sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       top_hub.rst
-release, slice           bdu_slice  sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       release_run.rst
-release, top             bdu        sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       release_run.rst
-ECO trial, scratch       bdu_eco    routed          \-         \-        \-              \-          0       \-                    eco.rst
-ECO                      bdu_eco    GDS             +0.356     0         +0.071 (fast)   \-          0       \-                    eco.rst
-ECO, drivers and loads   bdu_eco    GDS             +0.408     0         +0.071 (fast)   \-          0       \-                    eco.rst
-ECO, layout checks       bdu_eco    sign-off, part  +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       eco.rst
-ECO whole                bdu_eco    sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       eco.rst
-release 1.1, slice       bdu_slice  sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       release_run_1.1.rst
-release 1.1, 1.0 top     bdu        sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       release_run_1.1.rst
-release 1.1, ECO         bdu_eco    sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       release_run_1.1.rst
-=======================  =========  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
+=======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
+run                      level             stage reached   WNS (ns)   TNS (ns)  hold WNS (ns)   overflow    DRC     area (um2)            record
+=======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
+slice synthesis K=4      bdu_slice         synthesis       \-         \-        \-              \-          \-      1,101,829 (cells)     k_sizing.rst
+slice synthesis K=6      bdu_slice         synthesis       \-         \-        \-              \-          \-      1,112,788 (cells)     k_sizing.rst
+slice synthesis K=8      bdu_slice         synthesis       \-         \-        \-              \-          \-      1,123,961 (cells)     k_sizing.rst
+slice place, stand-in    bdu_slice         placement       \-         \-        \-              \-          \-      \-                    slice_place.rst
+slice place              bdu_slice         placement       +0.12      0         not repaired    432 tracks  \-      606,244 (std cells)   slice_place.rst
+top place, by length     bdu               placement       -1.129     -19.86    \-              \-          \-      \-                    top_place.rst
+top place                bdu               placement       +0.519     0         -0.570          0           \-      89,793 (std cells)    top_place.rst
+top place, own views     bdu               placement       +0.006     0         -0.566          0           \-      91,284 (std cells)    top_place.rst
+slice route              bdu_slice         GDS             -1.396     -174.8    +0.040 (fast)   754 tracks  0       1,251,535             slice_route.rst
+slice route, new SDC     bdu_slice         GDS             -0.382     -1.275    +0.009 (fast)   \-          0       \-                    slice_route.rst
+top route                bdu               GDS             +0.142     0         +0.074 (fast)   0           0       102,597 (std cells)   top_route.rst
+slice closure            bdu_slice         sign-off        +0.115     0         +0.090 (fast)   502 tracks  0       667,331 (cells)       slice_signoff.rst
+top sign-off             bdu               sign-off        +0.136     0         +0.048 (fast)   0           0       \-                    top_signoff.rst
+slice edge halos         bdu_slice         GDS, slack      -0.179     -0.692    +0.076 (fast)   \-          0       \-                    slice_signoff.rst
+slice ECO                bdu_slice         GDS, slack      +0.114     0         +0.089 (fast)   \-          0       \-                    slice_eco.rst
+slice whole, ECO         bdu_slice         sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       slice_signoff.rst
+top deck, strip          bdu               DRC only        \-         \-        \-              \-          24,576  \-                    top_signoff.rst
+top whole, first         bdu               sign-off PASS   +0.760     0         +0.038 (fast)   \-          0       99,750 (cells)        top_signoff.rst
+top whole, final         bdu               sign-off PASS   +0.814     0         +0.045 (fast)   \-          0       100,832 (cells)       top_signoff.rst
+top hub, placed          bdu               placement       +0.688     0         -0.602          0           \-      89,316 (hub cells)    top_hub.rst
+top hub, layout checks   bdu               sign-off, part  +0.767     0         +0.084 (fast)   0           0       \-                    top_hub.rst
+slice density, unfilled  bdu_slice         DRC only        \-         \-        \-              \-          19      \-                    density.rst
+top density, unfilled    bdu               DRC only        \-         \-        \-              \-          91      \-                    density.rst
+slice, metal fill        bdu_slice         GDS, DRC, LVS   +0.114     0         +0.089 (fast)   \-          1       \-                    density.rst
+slice whole, fill        bdu_slice         sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       density.rst
+top fixed registers      bdu               GDS             +0.611     0         +0.070 (fast)   3 gcells    1 (0)   \-                    top_hub.rst
+top whole, hub           bdu               sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       top_hub.rst
+release, slice           bdu_slice         sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       release_run.rst
+release, top             bdu               sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       release_run.rst
+ECO trial, scratch       bdu_eco           routed          \-         \-        \-              \-          0       \-                    eco.rst
+ECO                      bdu_eco           GDS             +0.356     0         +0.071 (fast)   \-          0       \-                    eco.rst
+ECO, drivers and loads   bdu_eco           GDS             +0.408     0         +0.071 (fast)   \-          0       \-                    eco.rst
+ECO, layout checks       bdu_eco           sign-off, part  +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       eco.rst
+ECO whole                bdu_eco           sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       eco.rst
+release 1.1, slice       bdu_slice         sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       release_run_1.1.rst
+release 1.1, 1.0 top     bdu               sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       release_run_1.1.rst
+release 1.1, ECO         bdu_eco           sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       release_run_1.1.rst
+spares 1, free routing   bdu_slice_spares  routed          \-         \-        \-              \-          0       \-                    spares.rst
+spares 1, free routing   bdu_spares        routed          \-         \-        \-              \-          0       \-                    spares.rst
+spares 2, held wiring    bdu_slice_spares  GDS, frozen     \-         \-        \-              \-          0       \-                    spares.rst
+spares 2, held wiring    bdu_spares        GDS, frozen     \-         \-        \-              \-          0       \-                    spares.rst
+spares 3, shut pins      bdu_slice_spares  GDS, frozen     +0.101     0         +0.089 (fast)   \-          0       \-                    spares.rst
+spares 3, shut pins      bdu_spares        GDS, frozen     +0.355     0         +0.071 (fast)   \-          0       \-                    spares.rst
+spares 4, hub cover      bdu_spares        GDS, frozen     +0.355     0         +0.073 (fast)   \-          0       \-                    spares.rst
+spares whole             bdu_slice_spares  sign-off PASS   +0.102     0         +0.089 (fast)   \-          0       674,374 (cells)       spares.rst
+spares whole             bdu_spares        sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       spares.rst
+=======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
 gcell edges over the adjusted capacity). The top's placed runs use the
@@ -92,10 +101,17 @@ was not kept, the sign-off command's layout, logic and timing checks of
 the ECO as kept, and its whole run. The ECO's DRC column gives the router's violations
 after its repair passes (14 after the first pass).
 
+The spare rows are release 1.2 (``spares.rst``): the four forms of the
+spare stage, whose rerouted nets the record gives, and the whole run of
+each level. The slack of forms 3 and 4 is the flow's own timing of the
+final layout; that of the whole runs is the sign-off command's.
+
 The pictures are ``bdu_slice_placed.png`` (slice, placed),
 ``bdu_placed.png`` (top, placed), ``bdu_placed_hub.png`` (hub),
 ``bdu_slice_final.png`` and ``bdu_final.png`` (routed), ``bdu_final_hub.png``
 (the routed hub), ``bdu_strip.png`` (the whole strip from the merged
 GDS, made by ``make strip-picture``), and ``bdu_eco_hub.png`` and
 ``bdu_eco_patch.png`` (the ECO'd hub and a window round the patch, each
-new cell ringed, made by ``make eco-pictures``).
+new cell ringed, made by ``make eco-pictures``), and
+``bdu_slice_spares.png`` and ``bdu_spares_hub.png`` (the release 1.2 slice
+and hub, each spare cluster ringed, made by ``make spare-pictures``).
