@@ -472,11 +472,18 @@ checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad 
 # the slice, the release 1.0 top, the release 1.1 ECO and both levels of
 # release 1.2. Each top's run takes its slice as a black box on the
 # strength of that slice's passing run, so both slices run first, side by
-# side. The release 1.0 and 1.1 tops then run side by side, and the 1.2
-# top beside the own checks and hand-offs of releases 1.0 and 1.1. Every
-# run has its log, and all must pass. The own checks and hand-off of
-# release 1.2 come last.
+# side. A top's run held 25 GB in one process, and two side by side ran
+# out of memory, so the tops run one at a time, each beside the own checks
+# and hand-off check of a release. Every run has its log, and all must
+# pass. The hand-off of release 1.2 comes last.
 SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_WHOLE_CORES) > $(SIGNOFF_DIR)/$(1)_whole.log 2>&1
+
+# signoff_beside: level, make targets run beside its whole run, log name
+define signoff_beside
+	$(call SIGNOFF_WHOLE,$(1)) & first=$$!; status=0; \
+	  $(MAKE) --no-print-directory $(2) > $(SIGNOFF_DIR)/$(3).log 2>&1 || status=1; wait $$first || status=1; \
+	  cat $(SIGNOFF_DIR)/$(1)_whole.log $(SIGNOFF_DIR)/$(3).log; exit $$status
+endef
 
 .PHONY: signoff
 signoff: final-slice views-slice final-top final-eco final-slice-spares views-slice-spares final-spares
@@ -484,14 +491,10 @@ signoff: final-slice views-slice final-top final-eco final-slice-spares views-sl
 	$(call SIGNOFF_WHOLE,bdu_slice) & first=$$!; status=0; \
 	  $(call SIGNOFF_WHOLE,bdu_slice_spares) || status=1; wait $$first || status=1; \
 	  cat $(SIGNOFF_DIR)/bdu_slice_whole.log $(SIGNOFF_DIR)/bdu_slice_spares_whole.log; exit $$status
-	$(call SIGNOFF_WHOLE,bdu) & first=$$!; status=0; \
-	  $(call SIGNOFF_WHOLE,bdu_eco) || status=1; wait $$first || status=1; \
-	  cat $(SIGNOFF_DIR)/bdu_whole.log $(SIGNOFF_DIR)/bdu_eco_whole.log; exit $$status
-	$(call SIGNOFF_WHOLE,bdu_spares) & first=$$!; status=0; \
-	  $(MAKE) --no-print-directory checks checks-own flat-timing handoff-1.0 checks-eco-all handoff-1.1 \
-	    > $(SIGNOFF_DIR)/checks_1.0_1.1.log 2>&1 || status=1; wait $$first || status=1; \
-	  cat $(SIGNOFF_DIR)/bdu_spares_whole.log $(SIGNOFF_DIR)/checks_1.0_1.1.log; exit $$status
-	$(MAKE) --no-print-directory checks-spares-all handoff
+	$(call signoff_beside,bdu,checks checks-own flat-timing handoff-1.0,checks_1.0)
+	$(call signoff_beside,bdu_eco,checks-eco-all handoff-1.1,checks_1.1)
+	$(call signoff_beside,bdu_spares,checks-spares-all,checks_1.2)
+	$(MAKE) --no-print-directory handoff
 
 # Continuous integration, the test command of the README
 ci: model-check unit bench mutants final-slice final-top early checks equiv-slice equiv-top \
