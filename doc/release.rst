@@ -75,7 +75,12 @@ moved, and 404 and 63 nets rerouted against bounds of 408 and 72. The
 equivalence of both final netlists with the release 1.1 RTL, the scan
 flush, the four-state reset, flat timing (setup +0.078 ns, hold +0.073
 ns), the floorplan rules and the spare check pass on the 1.2 layouts
-(run record of the release 1.2 spares).
+(run record of the release 1.2 spares). ``make signoff`` from a clean
+clone of commit ``f12a3fa`` rebuilt all five levels bit for bit and gave
+SIGNOFF PASS at every level, with every own check and all three hand-off
+checks passing; its release 1.0 top's run, stopped for want of memory
+beside the release 1.1 top's, was run again alone in the same clone (run
+record of release 1.2 from a clone).
 
 1.5 Open items and weaknesses
 -----------------------------

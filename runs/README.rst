@@ -59,6 +59,11 @@ spares 3, shut pins      bdu_spares        GDS, frozen     +0.355     0         
 spares 4, hub cover      bdu_spares        GDS, frozen     +0.355     0         +0.073 (fast)   \-          0       \-                    spares.rst
 spares whole             bdu_slice_spares  sign-off PASS   +0.102     0         +0.089 (fast)   \-          0       674,374 (cells)       spares.rst
 spares whole             bdu_spares        sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       spares.rst
+release 1.2, slice       bdu_slice         sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       release_run_1.2.rst
+release 1.2, 1.2 slice   bdu_slice_spares  sign-off PASS   +0.102     0         +0.089 (fast)   \-          0       674,374 (cells)       release_run_1.2.rst
+release 1.2, 1.0 top     bdu               sign-off PASS   +0.590     0         +0.070 (fast)   \-          0       102,078 (cells)       release_run_1.2.rst
+release 1.2, ECO         bdu_eco           sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       release_run_1.2.rst
+release 1.2, 1.2 top     bdu_spares        sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       release_run_1.2.rst
 =======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -92,7 +97,8 @@ rules before and after metal fill (``density.rst``), and the slice's whole
 run on its filled GDS is the basis of the top's last whole run. The
 release rows are ``make signoff`` from a clean clone of the release
 commit (``release_run.rst`` for release 1.0, ``release_run_1.1.rst`` for
-release 1.1).
+release 1.1, ``release_run_1.2.rst`` for release 1.2, whose release 1.0
+top's run was repeated alone after it ran out of memory).
 
 The ECO rows are release 1.1 (``eco.rst``): one trial of the ECO script
 in a scratch folder before the ECO's goals were written, the ECO as kept,
