@@ -13,9 +13,87 @@ hub (`bdu`, with a 256x32 calibration table and a 256x64 detection buffer):
 
 ![the whole strip](runs/bdu_strip.png)
 
-The whole strip as laid out, drawn from the merged GDS of release 1.1
+The whole strip as laid out, drawn from the merged GDS of release 1.2
 with the slices and all 26 SRAMs, with the hub and the west end of slice 0
 enlarged below it (`make strip-picture`).
+
+Release 1.2 is the current release. Releases 1.1 and 1.0 stay buildable
+from the same checkout, and each section below gives the commit and run
+of its figures.
+
+## Release 1.2
+
+Release 1.2 adds spare cells to the slice and to the hub in the free sites
+of their final layouts, so that a fix found after tape-out can be made in
+the metal layers alone. Function, ports, pins, pin order, outline, the
+place of every existing cell and the clock trees are those of release 1.1,
+and the RTL, scripts and levels of releases 1.0 and 1.1 are unchanged. The
+spare stage (`flow/spares/spares.tcl`) runs on the final slice and on the
+final top of release 1.1, under the levels `bdu_slice_spares` and
+`bdu_spares`: 51 clusters of 14 spares and 4 ties in each slice (714
+spares, 1.6% of its cells) and 12 clusters of 11 spares and 3 ties in the
+hub (132 spares, 2.4% of the top's cells). Every spare input is tied to a
+tie cell of its cluster, every output is open, and the spare flops have
+their clock and reset tied, so they are in no clock tree or scan chain.
+The plans are in `doc/physical.rst` (section 7) and
+`doc/physical_top.rst` (section 13), the record in `runs/spares.rst`, the
+pictures `runs/bdu_slice_spares.png` and `runs/bdu_spares_hub.png`, and
+the notes for the chip team in `doc/integration.rst` (section 12) and
+`doc/release.rst` (section 1), with the spare lists that a later ECO
+starts from.
+
+**Signed off.** `signoff run` gives SIGNOFF PASS for `bdu_slice_spares`
+(30 checks) and `bdu_spares` (31 checks, the 1.2 slice taken as a black
+box on its passing run) in whole runs recorded with `--record`, with the
+`[frozen]` checks against the final slice and the final top of release
+1.1 and the stage's own goals, on the layouts that commit `f12a3fa`
+builds. The spare check (`scripts/check_spares.py`) passes on both final
+DEFs and refuses each of its bad cases, and the equivalence of both final
+netlists with the release 1.1 RTL, the scan flush, the four-state reset,
+flat timing and the floorplan rules pass on the 1.2 layouts (`make
+checks-spares-all`). `make handoff` builds and checks the 1.2 hand-off.
+`make signoff` from a clean clone of commit `f12a3fa` rebuilt all five
+levels bit for bit and gave SIGNOFF PASS for `bdu_slice` (30 checks),
+`bdu_slice_spares` (31), `bdu` (31), `bdu_eco` (32) and `bdu_spares`
+(32), each with its figures within 2% of `runs/signoff.csv`, and every
+own check and all three hand-off checks passed (`runs/release_run_1.2.rst`).
+In that run the release 1.0 top's sign-off was stopped by the kernel for
+want of memory while both earlier tops ran side by side, so it and the
+steps after it were run by hand in the same clone; the recipe now runs
+the tops one at a time (commit `d220fc7`), and that recipe has not yet
+been run from a clean clone. Later commits change records, documents and
+that recipe.
+
+The table gives the figures of both 1.2 levels from those whole runs
+(runs `bdu_slice_spares` and `bdu_spares` of `runs/signoff.csv`) beside
+the levels they start from. The reach target and the stage's goals are
+the release's own, not the specification's.
+
+| target | goal | release 1.2 | release 1.1 | source |
+|---|---|---|---|---|
+| core clock at slow, 1.08 V, 125 C, 5% OCV, extracted | 8.0 ns | slice setup +0.102 ns; top +0.357 ns | slice +0.114 ns; top +0.358 ns | sign-off slack |
+| hold at slow and fast, both modes | >= 0 | slice +0.089 ns; top +0.072 ns | +0.089 ns; +0.071 ns | sign-off slack |
+| flat timing across the hierarchy | >= 0 | setup +0.078 ns, hold +0.073 ns | +0.091, +0.071 | `make checks-spares` |
+| static IR drop | 1.5% | slice 0.050%, top 0.067% | the same | sign-off ir |
+| power, sustained workload | none | 257.33 mW (slice 62.92 mW) | 257.28 mW (62.91 mW) | sign-off power |
+| leakage of the block | none | 41.38 uW (hub 1.575, slice 9.950) | 40.84 uW | sign-off power |
+| die area | <= 1,630,000 and 7,250,000 um2 | unchanged: 1,600,540 and 7,089,463 um2 | the same | sign-off goals |
+| bench, coverage, mutants | as for 1.1 | as for 1.1 | \- | sign-off bench, coverage, mutants |
+| clusters complete (release goal) | every planned one | 51 of 51 and 12 of 12 | \- | `make check-spares` |
+| reach of a complete cluster (release goal) | <= 150 um | 146.82 um slice, 140.93 um hub | \- | `make check-spares` |
+| cells added (stage goal) | 918 and 168 | 918 and 168 | \- | sign-off frozen |
+| cells removed, moved (stage goal) | 0 | 0 and 0 | \- | sign-off frozen |
+| nets rerouted (stage goal) | <= 408 and 72 | 404 and 63 | \- | sign-off frozen |
+
+Weaknesses of release 1.2, besides those of releases 1.1 and 1.0 below:
+the hub's spares are 2.4% of the top's cells, above the plan's share of
+about 1 to 2%, because the reach target sets the count in the sparse hub;
+the slice's worst cell lies 3.2 um inside the reach target; the slice's
+worst register path keeps 0.102 ns, 0.012 ns less than before; some spare
+cells lie up to 116 um from their cluster's target where free sites were
+short; the goal on rerouted nets was met only by the stage's fourth form,
+which holds the start layout's wiring (`runs/spares.rst`); and no
+metal-only fix has been made with the spares.
 
 ## Release 1.1
 
@@ -38,7 +116,7 @@ and `runs/bdu_eco_patch.png`, and the notes for the chip team
 (31 checks, with the `[frozen]` checks against the final top of
 release 1.0 and the ECO's own goals) in a whole run recorded with
 `--record`, on the layout that commit `a11a898` builds; the slice is that
-of release 1.0. `make handoff` builds and checks the 1.1 hand-off.
+of release 1.0. `make handoff-1.1` builds and checks the 1.1 hand-off.
 `make signoff` from a clean clone of commit `e3f1a09` rebuilt the slice,
 the release 1.0 top and the ECO bit for bit, gave SIGNOFF PASS for
 `bdu_slice` (30 checks), `bdu` (31) and `bdu_eco` (32), each with its
@@ -151,8 +229,16 @@ its cases, the ECO's equivalence with the patched RTL, its own checks
 sign-off with the `[frozen]` checks and its goals, and the 1.1 hand-off
 with its check.
 
-Open: nothing in `signoff/pending`. Weaknesses of release 1.1 are listed
-in its section above. Weaknesses of release 1.0 that stay, each recorded
+Closed for release 1.2: the spare plans of the slice and the hub, the
+spare stage on both final layouts with held wiring, the spare check and
+spare lists with their cases, both levels' whole sign-off with the
+`[frozen]` checks and the stage's goals, the equivalence of both netlists
+with their spares against the release 1.1 RTL, the own checks on the 1.2
+layouts (scan flush, four-state reset, flat timing, floorplan rules, spare
+check), and the 1.2 hand-off with both spare lists and its check.
+
+Open: nothing in `signoff/pending`. Weaknesses of releases 1.2 and 1.1
+are listed in their sections above. Weaknesses of release 1.0 that stay, each recorded
 where it was found:
 
 - Three slice mutants and six top mutants (four over all modules, two in
@@ -198,8 +284,8 @@ one `clk` period before the APB side's first request.
 | `tb/` | top-level testbench, sum-bank probe, unit tests |
 | `tests/` | generated bench cases, the own checks' benches and their bad inputs |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, fill and hand-off scripts of each level; the release 1.1 ECO in `flow/bdu_eco/` |
-| `scripts/` | memory list, metal fill, pictures and the project's own checks |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, fill and hand-off scripts of each level; the release 1.1 ECO in `flow/bdu_eco/`; the release 1.2 spare stage in `flow/spares/`, with each level's settings in `flow/bdu_slice_spares/` and `flow/bdu_spares/` |
+| `scripts/` | memory list, metal fill, spare plans and lists, pictures and the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `tools/` | the synthesis, layout, simulation and equivalence tools: make include, scripts, versions |
 | `runs/` | run table, run records and layout pictures |
@@ -223,19 +309,27 @@ simulations of the final netlists, and flat timing of both levels on
 their final layouts and extractions. For release 1.1 it adds the patched
 model, hub unit test, bench and mutants, and takes the ECO through
 detailed routing to its final layout with its equivalence and own checks
-(`make ci-eco`). A clean clone passed it with an empty `HOME` (`.ci/run`)
-in 23 minutes on 15 cores at commit `e25404d` (and before at `a0f091b`,
-where it also rebuilt the ECO's GDS bit for bit).
+(`make ci-eco`). For release 1.2 it takes both spare stages through
+detailed routing to their final layouts and views, with the equivalence
+of both netlists, the spare check and its cases and the spare lists
+(`make ci-spares`). The other own checks of the 1.2 layouts (scan flush,
+four-state reset, flat timing, floorplan rules) and its hand-off are left
+to `make signoff`. A clean clone passed it with an empty `HOME`
+(`.ci/run`) in 26 minutes on 15 cores at commit `d220fc7`, and rebuilt
+the GDS of the ECO and of both release 1.2 levels bit for bit.
 
     make signoff
 
-rebuilds both levels to GDS, the slice's routed ECO and the metal fill
-included, and the release 1.1 ECO on the final top; runs the whole
-sign-off of the slice, then of the release 1.0 top and of the ECO side by
-side (each top takes the slice as a black box on the strength of the
-slice's passing run); and then the project's own checks, flat timing and
-the hand-off check of release 1.0, and the ECO's own checks and its
-hand-off. It runs outside CI. `make handoff` alone collects the hand-off
-views and pin orders of release 1.1, `make handoff-1.0` those of release
-1.0, and `make strip-picture` draws the picture above from the merged
-GDS of the current hand-off.
+rebuilds every level to GDS from the committed files: the slice with its
+routed ECO and metal fill, the release 1.0 top, the release 1.1 ECO and
+both release 1.2 levels. It runs the whole sign-off of both slices side
+by side, then of each top in turn (release 1.0, 1.1, 1.2), each beside
+the own checks, flat timing and hand-off check of one release (each top
+takes its slice as a black box on the strength of that slice's passing
+run), and last the hand-off of release 1.2. The tops run one at a time
+because two side by side ran out of memory. It runs outside CI and takes
+about two and a half hours. `make
+handoff` alone collects the hand-off views, pin orders and spare lists of
+release 1.2, `make handoff-1.1` and `make handoff-1.0` those of the
+earlier releases, and `make strip-picture` draws the picture above from
+the merged GDS of the current hand-off.
