@@ -327,8 +327,9 @@ by side, then of each top in turn (release 1.0, 1.1, 1.2), each beside
 the own checks, flat timing and hand-off check of one release (each top
 takes its slice as a black box on the strength of that slice's passing
 run), and last the hand-off of release 1.2. The tops run one at a time
-because two side by side ran out of memory. It runs outside CI and takes
-about two and a half hours. `make
+because two side by side ran out of memory. It runs outside CI; its
+steps took 163 minutes in the clean-clone run of release 1.2, one top's
+run repeated there included. `make
 handoff` alone collects the hand-off views, pin orders and spare lists of
 release 1.2, `make handoff-1.1` and `make handoff-1.0` those of the
 earlier releases, and `make strip-picture` draws the picture above from
