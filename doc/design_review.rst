@@ -178,3 +178,84 @@ The review of the revision found that a 417 um hub holds both SRAMs, the
 ``det_*``, ``bf_*`` and west pins and its logic at about 32% starting
 utilization, that the SRAM read and APB paths keep their margins, and
 that the gaps stay under 20 um.
+
+3 Release 1.3
+=============
+
+The change of release 1.3 (record bit 4 ``uncalibrated`` and ``ID``
+version 2) was reviewed from the specification and the change alone,
+before its RTL was written, by a reviewer with no part in it. The
+following table gives the findings in the same form. The fixes are in
+the Spirula-BDU specification, section 8, and the interface
+specification, sections 2 and 3, as they now stand.
+
+===  ============================================  ========  ================================================  ==================================
+id   failing case                                  severity  fix in the specification                          covered by
+===  ============================================  ========  ================================================  ==================================
+N1   ``CONTROL`` bit 1 cleared while ping P's      high      Calibration on or off is ``CONTROL`` bit 1 of     Hub unit test
+     records are still read out. The text ("for              the active configuration of the record's ping,    ``case_uncalibrated`` (on, off, on,
+     this record", "the same sample of the                   staged when its ``bf_first`` was accepted. A      off, on, each change written
+     enable") let a reader expect bit 4 to flip              write after that ``bf_first`` applies from the    inside the ping before). Bench runs
+     within P, and "sample" also means a beam                next ping, even during the readout. Range,        calib (case ``clamp``, off to on)
+     sample there.                                           ``weak``, ``clamped`` and ``uncalibrated`` all    and config (on to off).
+                                                             use that setting.
+
+N2   ``CONTROL`` resets with calibration off, so   medium    Release notes and integration notes: a formatter  Bench run workload and every case
+     after power-up and every APB reset each                 that expected bit 4 to be 0 finds it set in       with calibration off (records
+     found record reads bit 4 = 1, which breaks a            every found record while calibration is off,      compared bit for bit); hub unit
+     formatter that expects bits 7:4 to be 0.                the reset value.                                  test's APB-reset case.
+
+N3   The range row said "calibrated range" beside  medium    Range row: calibrated unless ``uncalibrated`` is  The bench's per-record check: a
+     a bit 4 that says it is raw, and the                    1, 0 when not found. ``weak`` row: calibration    record with bit 4 is found, has
+     ``weak`` row left out "calibration on", so              on and quality below ``min_quality``. Bit 4       calibration off for its ping and
+     ``weak`` = 0 with bit 4 = 1 read as a                   never reads 1 with ``weak`` or ``clamped``.       no clamp flag. Exact comparison of
+     passed quality.                                                                                           every record with the model.
+
+N4   "Only record bit 3" tells releases apart      medium    Bit 3 tells release 1.0 from 1.1 and 1.2 only.    Bench run registers (``ID`` =
+     overclaimed, gave no ``CALIB`` word and                 The probe writes ``CALIB`` = 0x00800000 (offset   0x53420208), hub unit test ``ID``
+     did not say that bit 4 = 0 on a version 1               -2^23, ``min_quality`` 0) and reads records with  read. The 1.0 to 1.2 sources keep
+     part says nothing.                                      a range below 2^23. Bit 4 says nothing on a       0x53420108.
+                                                             version 1 part.
+
+N5   For pings shorter than 16 samples it was not  low       Their flags still follow section 8 for the        The bench's per-record check runs
+     said whether the flags are payload.                     ``found`` and dropped values they carry           on every record, burst case
+                                                             (section 7).                                      included.
+
+N6   With three or more pings owed the hub reads   low       None: the flag is gated by ``found``, which is 0  Hub unit test (dropped ping with
+     another ping's enable; harmless only                    in every record of such a walk.                   calibration off). At the top only
+     because those records are dropped.                                                                        the stalls run reaches dropped
+                                                                                                               records with calibration off, and
+                                                                                                               no check requires them there.
+
+N7   In a monitor record bit 4 is ``im[4]``, and   low       Monitor records are unchanged, and their bit 4    Bench run monitor (monitor on,
+     the fix shares that output flop with the                is bit 4 of ``im``.                               calibration off) compares every
+     monitor path.                                                                                             monitor record with the model.
+
+N8   "Version 2 from release 1.3" implies every    low       "Version 2 in release 1.3". Version 2 changes     Equivalence of the release 1.3
+     later release reads 2, and version 2 changes            read-data bits 8 and 9 of the metal fix; it was   netlist with the release 1.3 RTL,
+     two read-data bits where 3 would change one.            kept, as the spares allow it.                     bench run registers.
+===  ============================================  ========  ================================================  ==================================
+
+The plan of release 1.3 was read by a reviewer before it was written
+down. Its findings follow.
+
+===  ============================================  ========  ================================================  ==================================
+id   failing case                                  severity  fix in the plan                                   covered by
+===  ============================================  ========  ================================================  ==================================
+M1   ``[frozen] layers`` planned as the layers     high      ``layers`` lists every routing and cut layer      The whole run of ``bdu_metal_eco``
+     that may change, while the command judges               that the fix must not change. Spirula-BDU         with ``layers`` in, and the mask
+     each listed layer as unchanged.                         top-level physical design, section 14.            list.
+
+M2   A patch derived from the release 1.1          high      The fix is written against the netlist of the     Equivalence with the release 1.3
+     resynthesis binds to gates of the same name             final release 1.2 top, with new nets named        RTL, the plan script's comparison,
+     but another function in the 1.2 layout, and             ``meco_*``, and the stage checks the master of    and the stage seen to stop on a
+     a new net named like a 1.1 patch net is                 every cell that it joins.                         wrong master.
+     joined to it.
+
+M3   Release 1.3 patches in ``eco/*.patch`` turn   high      They lie in ``eco/1.3``, which the 1.1 recipe     ``make signoff`` rebuilding the 1.1
+     the release 1.1 copy into 1.3.                          does not read. The 1.3 recipe applies the 1.1     and 1.2 GDS bit for bit with their
+                                                             patches first.                                    equivalence.
+
+M4   "1.1 and 1.2 cannot be told from 1.0 by       low       The interface specification says how record bit   The notes as written.
+     software" is false through record bit 3.                3 tells them apart.
+===  ============================================  ========  ================================================  ==================================

@@ -58,16 +58,18 @@ The detection record (``det_kind`` = 0) has these fields.
 ==========  =================  ============================================================
 bits        field              meaning
 ==========  =================  ============================================================
-63:40       ``range``          calibrated range, 16 bits sample and 8 bits fraction
+63:40       ``range``          range, 16 bits sample and 8 bits fraction, calibrated unless
+                               ``uncalibrated`` is 1, and 0 when not found
 39:32       ``quality``        largest accepted coherence (255 is 1)
 31:24       ``beam``           beam number
 23:8        ``ping``           ping number since the core reset, wraps at 65536
 7           0
 6:5         ``count``          accepted crossings, limited to 3
-4           0
+4           ``uncalibrated``   found with calibration off for its ping, so the range carries
+                               no offset (release 1.3, 0 in releases 1.0 to 1.2)
 3           ``clamped``        calibration clamped the range at 0 or 2^24 - 1 (release
                                1.1; 0 in release 1.0)
-2           ``weak``           quality below the beam's ``min_quality``
+2           ``weak``           calibration on and quality below the beam's ``min_quality``
 1           ``dropped``        the state was overwritten before the walk read it
 0           ``found``          at least one crossing was found
 ==========  =================  ============================================================
@@ -92,7 +94,7 @@ A column "core" marks an access that crosses into the core domain.
 =========  ==================  ======  =====  ==========================================  ============
 address    name                access  core   fields                                      reset
 =========  ==================  ======  =====  ==========================================  ============
-0x000      ``ID``              R       no     31:16 0x5342, 15:8 version 1, 7:0 K         0x53420108
+0x000      ``ID``              R       no     31:16 0x5342, 15:8 version, 7:0 K           0x53420208
 0x004      ``CONTROL``         RW      yes    0 monitor enable, 1 calibration enable,     0x00000000
                                               15:8 monitored beam
 0x008      ``GATE``            RW      yes    15:0 gate start, 31:16 gate end (samples)   0xFFFF0000
@@ -104,6 +106,18 @@ address    name                access  core   fields                            
 0x400      ``CALIB[0..255]``   RW      yes    23:0 offset (signed, 1/256 sample),         none
 to 0x7FC                                      31:24 ``min_quality``
 =========  ==================  ======  =====  ==========================================  ============
+
+The version field of ``ID`` is 2 in release 1.3, which adds
+``uncalibrated`` in record bit 4, so ``ID`` reads 0x53420208. Releases 1.0,
+1.1 and 1.2 read version 1 (0x53420108), and bit 4 of their records is
+always 0, so on a version 1 part it says nothing about calibration. No
+register read tells these three apart. Release 1.0 can be told from
+releases 1.1 and 1.2 by record bit 3, on a ping with a found record. With
+calibration on and 0x00800000 written to a beam's ``CALIB`` entry (offset
+-2^23, ``min_quality`` 0), every found record of that beam with a range
+below 2^23 (a crossing before sample 32,768) has ``clamped`` = 1 in
+releases 1.1 and 1.2 and ``clamped`` = 0 in release 1.0. Releases 1.1 and
+1.2 differ only in their spare cells, which no read or record shows.
 
 Counters saturate at 0xFFFF. Unused bits read as 0 and are ignored on
 writes. An access to any other address (unaligned addresses included), or

@@ -411,7 +411,9 @@ sets the restart hold at 7 cycles for both phases. The end of
 a ping is broadcast to all four slices (``bc_in_end``), with the closing pair
 or alone. The shortest ping is 16 samples and the longest 65,536. A ping
 shorter than 16 samples is still closed and gives 256 records, but their
-payload is not specified, and because its walk can wait for the previous
+payload is not specified. The flags of such a record still follow
+section 8 for the ``found`` and dropped values that the record carries.
+Because its walk can wait for the previous
 ping's readout, the next ping can overwrite states before they are read,
 so some of its records can be sent as dropped even with ``det_ready`` high.
 
@@ -427,14 +429,17 @@ the table entry of its beam (``offset`` signed 24 bits in 1/256 sample,
 
 .. code-block:: text
 
-   range_cal = clamp(pos + offset, 0, 2^24 - 1)    when found and calibration on
-             = pos                                  when found and calibration off
-             = 0                                    when not found
-   weak      = found and calibration on and qmax < min_quality
-   clamped   = found and calibration on and
-               (pos + offset < 0 or pos + offset > 2^24 - 1)
+   range_cal    = clamp(pos + offset, 0, 2^24 - 1)    when found and calibration on
+                = pos                                  when found and calibration off
+                = 0                                    when not found
+   weak         = found and calibration on and qmax < min_quality
+   clamped      = found and calibration on and
+                  (pos + offset < 0 or pos + offset > 2^24 - 1)
+   uncalibrated = found and calibration off
 
-Calibration on or off is the setting in effect for that ping. The table
+Calibration on or off is bit 1 of ``CONTROL`` in the active configuration
+of the record's ping, which is the value staged when its ``bf_first`` was
+accepted (section 10). The table
 has no reset value. The detection record on ``det_data`` is given in the
 interface specification.
 
@@ -444,6 +449,19 @@ off, and where the sum lies in range, exactly 0 and exactly 2^24 - 1
 included. In release 1.0 the record's bit 3 is always 0. Because ``pos``
 is below 2^24 and the offset lies between -2^23 and 2^23 - 1, the sum
 exceeds 2^24 - 1 only for a crossing beyond sample 32,768.
+
+The ``uncalibrated`` flag is the behaviour of release 1.3. It is 1 in a
+found record of a ping with calibration off, and the range of such a
+record is ``pos`` without the offset. It is 0 in a record that is not
+found, which includes every dropped record, and in every record of a ping
+with calibration on. The range, ``weak``, ``clamped`` and ``uncalibrated``
+of a record all use the calibration setting of its ping. A write to
+``CONTROL`` after that ping's ``bf_first`` applies from the next ping, even
+when it is made while the ping's records are still being read out.
+``weak`` and ``clamped`` need calibration on and ``uncalibrated`` needs it
+off, so ``uncalibrated`` never reads 1 together with either of them.
+Monitor records are unchanged, and their bit 4 is bit 4 of ``im``. In
+releases 1.0 to 1.2 the record's bit 4 is always 0.
 
 9 Monitor
 =========
