@@ -523,6 +523,12 @@ ci: model-check unit bench mutants final-slice final-top early checks equiv-slic
 -include flow/bdu_spares/spares.mk
 
 # ======================================================================
+# Release 1.3: metal-only fix of the hub from its spares
+# ======================================================================
+-include flow/bdu_metal_eco/metal_eco.mk
+-include flow/bdu_metal_eco/tests.mk
+
+# ======================================================================
 # Housekeeping
 # ======================================================================
 .PHONY: clean-memlist clean help
