@@ -14,7 +14,8 @@ Fix file, one statement a line:
   gate NAME MASTER OUT=NET IN=NET ...   a function to place on a spare
   move INSTANCE PIN NET                 a load pin to join to a new net
 A NET of the start netlist may be replaced by any net that buffers or
-delay cells drive from it; a NET that no cell drives is new and takes the
+delay cells drive from it, and one with --max-fanout loads already is
+not joined; a NET that no cell drives is new and takes the
 prefix given by --prefix.
 
 Each changed pin is then compared over every value of the named outputs
@@ -257,7 +258,7 @@ def net_copies(design, net):
     return copies
 
 
-def bind(gates, moves, old, placement, spares, wiring, allowed):
+def bind(gates, moves, old, placement, spares, wiring, allowed, max_fanout):
     """Spare and net copy of every gate, least total distance first.
 
     A net whose wiring the fix redoes must lie on the allowed layers: the
@@ -268,6 +269,11 @@ def bind(gates, moves, old, placement, spares, wiring, allowed):
 
     def on_allowed(net):
         return wiring.get(net, set()) <= allowed
+
+    fanout = {}
+    for instance, inputs in old.inputs.items():
+        for load_net in inputs.values():
+            fanout[load_net] = fanout.get(load_net, 0) + 1
 
     def pins_at(net):
         points = []
@@ -284,9 +290,11 @@ def bind(gates, moves, old, placement, spares, wiring, allowed):
                 continue
             if net not in old.driver:
                 raise FixError(f"{gate.line}: net {net} is not in the start netlist")
-            copies[net] = [(copy, pins_at(copy)) for copy in net_copies(old, net) if on_allowed(copy)]
+            copies[net] = [(copy, pins_at(copy)) for copy in net_copies(old, net)
+                           if on_allowed(copy) and fanout.get(copy, 0) < max_fanout]
             if not any(points for _, points in copies[net]):
-                raise FixError(f"{gate.line}: net {net} has no copy with placed pins on the allowed layers")
+                raise FixError(f"{gate.line}: net {net} has no copy with placed pins on the allowed layers "
+                               f"and fewer than {max_fanout} loads")
 
     # Spares of every gate's master, and the load pins of its output
     choices = []
@@ -333,8 +341,17 @@ def bind(gates, moves, old, placement, spares, wiring, allowed):
             length = sum(distance(here, p) for p in loads.get(out, []))
             total += length
             chosen.append((gate, spare, pins, length))
+        added = {}
+        for _, _, pins, _ in chosen:
+            for _, net, _ in pins:
+                if net not in new_nets:
+                    added[net] = added.get(net, 0) + 1
+        if any(fanout.get(net, 0) + count > max_fanout for net, count in added.items()):
+            continue
         if best is None or total < best[0]:
             best = (total, chosen)
+    if best is None:
+        raise FixError(f"no choice of spares keeps every joined net within {max_fanout} loads")
     return best
 
 
@@ -396,7 +413,8 @@ def run(args):
                 spares.append((name, master))
 
     allowed = set(args.layers.split(","))
-    total, chosen = bind(gates, moves, old, placement, spares, wiring_layers(args.def_file), allowed)
+    total, chosen = bind(gates, moves, old, placement, spares, wiring_layers(args.def_file), allowed,
+                         args.max_fanout)
     touched = apply_fix(old_netlist, chosen, moves)
 
     # The fixed start netlist against the new one
@@ -480,6 +498,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report")
     parser.add_argument("--prefix", default="meco_")
+    parser.add_argument("--max-fanout", type=int, default=8,
+                        help="most loads of a net that the fix joins, the kit's fanout limit")
     parser.add_argument("--layers", required=True,
                         help="comma-separated layers on which the fix may change wiring, vias included")
     parser.add_argument("--ignore", action="append", default=[],
