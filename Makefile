@@ -527,6 +527,7 @@ ci: model-check unit bench mutants final-slice final-top early checks equiv-slic
 # ======================================================================
 -include flow/bdu_metal_eco/metal_eco.mk
 -include flow/bdu_metal_eco/tests.mk
+-include flow/mask_list.mk
 
 # ======================================================================
 # Housekeeping
