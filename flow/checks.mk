@@ -107,8 +107,12 @@ endef
 four-state-slice:
 	$(call four_state,slice,$(CHECK_SLICE_NETLIST) tests/fourstate/four_state_slice_tb.sv,four_state_slice_tb)
 
+# The top's bench reads ID as release 1.0 to 1.2 give it, or as release
+# 1.3 does with FOUR_STATE_TOP_DEFINES=-DID_VERSION_2.
+FOUR_STATE_TOP_DEFINES ?=
+
 four-state-top:
-	$(call four_state,top,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) tests/fourstate/four_state_top_tb.sv,four_state_top_tb)
+	$(call four_state,top,$(FOUR_STATE_TOP_DEFINES) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) tests/fourstate/four_state_top_tb.sv,four_state_top_tb)
 
 # The stand-in has a flop without reset on res_out_valid and an unwritten
 # SRAM word on res_out_kind; res_in_ready is reset and must pass.

@@ -5,7 +5,13 @@
 """Check the spare clusters of a final DEF against the level's settings.
 
 Usage: check_spares.py --settings SETTINGS.toml --lef LEF [--lef LEF ...]
-                       [--report OUT.txt] DEF
+                       [--used LIST] [--report OUT.txt] DEF
+
+With --used, the spares named in LIST (one a line) have been taken by a
+fix. Each must be placed and joined to logic, its output driving a net
+and no input left on a tie net. The other rules then judge the spares
+that remain, and the clusters left complete and their reach are given as
+figures, not as rules.
 
 Exit status: 0 when every rule holds, 1 when one misses (each miss on a
 line of its own that starts with MISS), 2 when an input is missing or
@@ -333,7 +339,8 @@ def centre(component, macro):
 # Rules
 # ----------------------------------------------------------------------
 class Check:
-    def __init__(self, settings, macros, design):
+    def __init__(self, settings, macros, design, used=()):
+        self.used_names = set(used)
         self.settings = settings
         self.macros = macros
         self.design = design
@@ -372,6 +379,7 @@ class Check:
         self.spares = {name: [] for name in planned}
         self.ties = {name: [] for name in planned}
         self.cluster_of = {}
+        self.used = {}
         stray = []
         for component in self.design.components.values():
             if not component.name.startswith(self.prefix):
@@ -381,8 +389,11 @@ class Check:
                 stray.append(component.name)
                 continue
             cluster = match.group(1)
-            (self.spares if match.group(2) else self.ties)[cluster].append(component)
             self.cluster_of[component.name] = cluster
+            if component.name in self.used_names and match.group(2):
+                self.used.setdefault(cluster, []).append(component)
+                continue
+            (self.spares if match.group(2) else self.ties)[cluster].append(component)
 
         mix = Counter()
         for entry in self.settings["mix"]:
@@ -398,9 +409,13 @@ class Check:
                 self.miss("cluster", f"{name} is missing, the DEF holds no spare or tie cell of it")
                 continue
             held = Counter(c.master for c in spares)
+            taken = Counter(c.master for c in self.used.get(name, []))
+            short = False
             for master, count in mix.items():
-                if held[master] < count:
+                if held[master] + taken[master] < count:
                     self.miss("cluster", f"{name} is incomplete, {held[master]} of {count} {master}")
+                elif held[master] < count:
+                    short = True
             right = [c for c in ties if c.master == self.tie["master"]]
             for component in ties:
                 if component.master != self.tie["master"]:
@@ -412,8 +427,11 @@ class Check:
                 if component.status not in PLACED:
                     self.miss("cluster", f"{name} cell {component.name} is not placed "
                                          f"({component.status or 'no placement'})")
-            if self.misses == before:
+            if self.misses == before and not short:
                 self.complete.append(name)
+            elif self.misses == before:
+                self.note(f"cluster {name}: {', '.join(c.name for c in self.used[name])} taken by the fix, "
+                          f"so the cluster is no longer complete")
         for name in sorted(stray):
             self.miss("cluster", f"{name} is named as a spare but belongs to no planned cluster")
         for net, pins in self.design.nets.items():
@@ -424,8 +442,14 @@ class Check:
 
         spare_count = sum(len(v) for v in self.spares.values())
         tie_count = sum(len(v) for v in self.ties.values())
+        used_count = sum(len(v) for v in self.used.values())
         self.summary.update({"clusters planned": len(planned), "clusters complete": len(self.complete),
                              "spare cells": spare_count, "tie cells": tie_count})
+        if self.used_names:
+            self.summary["spares used"] = used_count
+            missing = sorted(self.used_names - {c.name for v in self.used.values() for c in v})
+            for name in missing:
+                self.miss("used", f"{name} is listed as used but is no spare cell of the DEF")
         self.note(f"clusters: {len(planned)} planned, {len(self.complete)} complete, {spare_count} spare cells, "
                   f"{tie_count} tie cells ({ties_needed} needed in each), {len(stray)} other cells named {self.prefix}*")
 
@@ -488,6 +512,12 @@ class Check:
             self.note(f"reach: {len(cells)} cells counted in the regions ({regions}), limit {limit} um, "
                       f"worst {distance:.2f} um from {component.name} ({component.master}) to {owner}")
             far.sort(key=lambda entry: (-entry[0], entry[1].name))
+            if self.used_names:
+                # After a fix the reach is a figure of what remains, not a rule.
+                self.summary["cells beyond reach"] = len(far)
+                self.note(f"reach: {counted(len(far), 'cell')} beyond {limit} um of a complete cluster "
+                          f"once the used spares are taken, a figure and not a rule")
+                far = []
             for distance, component, owner, x, y in far[:REACH_LIST]:
                 self.miss("reach", f"{component.name} ({component.master}) at ({x:.2f}, {y:.2f}) is "
                                    f"{distance:.2f} um from {owner}, over {limit} um")
@@ -609,9 +639,35 @@ class Check:
                                        f"net {net}, which is no tie net of {name}")
         self.note(f"clock: {flops} spare flops checked")
 
+    # Spares taken by a fix
+    def taken(self):
+        if not self.used_names:
+            return
+        nets, net_of = self.design.nets, self.design.net_of
+        ties = {net for tied in self.tied.values() for net in tied}
+        count = 0
+        for name, used in sorted(self.used.items()):
+            for component in sorted(used, key=lambda c: c.name):
+                count += 1
+                macro = self.macro(component)
+                if component.status not in PLACED:
+                    self.miss("used", f"{component.name} is not placed")
+                for pin in macro.outputs():
+                    net = net_of.get((component.name, pin))
+                    if net is None or len(nets[net]) < 2:
+                        self.miss("used", f"{component.name} {pin} drives no load, so the spare is not joined")
+                for pin in macro.inputs():
+                    net = net_of.get((component.name, pin))
+                    if net is None:
+                        self.miss("used", f"{component.name} {pin} is an open input")
+                    elif net in ties:
+                        self.miss("used", f"{component.name} {pin} is still on tie net {net}")
+        self.note(f"used: {counted(count, 'spare')} taken by the fix, each checked as joined")
+
     def run(self):
         self.masters_known()
-        for rule in (self.clusters, self.reach, self.tie_nets, self.outputs, self.isolation, self.clocks):
+        for rule in (self.clusters, self.reach, self.tie_nets, self.outputs, self.isolation, self.clocks,
+                     self.taken):
             start = len(self.lines)
             rule()
             # Each rule's own line goes ahead of its misses.
@@ -640,6 +696,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--used", help="file of the spares that a fix has taken, one a line")
     parser.add_argument("def_path", metavar="DEF")
     args = parser.parse_args()
 
@@ -648,7 +705,16 @@ def main():
         settings = read_settings(args.settings)
         macros = read_lefs(args.lef)
         design = read_def(args.def_path)
-        check = Check(settings, macros, design)
+        used = []
+        if args.used:
+            try:
+                used = [line.split("#", 1)[0].strip() for line in Path(args.used).read_text().splitlines()]
+            except OSError as error:
+                raise InputError(f"{args.used}: {error.strerror}")
+            used = [name for name in used if name]
+            if not used:
+                raise InputError(f"{args.used}: no spare is listed")
+        check = Check(settings, macros, design, used)
         misses = check.run()
     except InputError as error:
         print(f"check_spares: {error}", file=sys.stderr)

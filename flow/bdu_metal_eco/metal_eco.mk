@@ -238,3 +238,106 @@ check-meco-stage-bad: $(MECO_BOUND) $(BSP_FINAL)
 	    $(PNR_EXE) -no_init -threads 1 -exit $(MECO_TCL) > $(MECO_BAD_DIR)/good.log 2>&1 || status=$$?; \
 	  test $$status -eq 0 || { tail -5 $(MECO_BAD_DIR)/good.log; echo "check-meco-stage-bad: the bound fix itself gave exit $$status"; exit 1; }
 	@echo "check-meco-stage-bad: stopped on $$(grep -m1 'is sg13g2_or2_1, not' $(MECO_BAD_DIR)/wrong_master.log)"
+
+# ======================================================================
+# Checks of release 1.3
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Equivalence with the release 1.3 RTL
+# ----------------------------------------------------------------------
+# As for release 1.1 (flow/bdu_eco/eco.mk), with the 1.3 RTL synthesized
+# once more as the guide. The 1.3 netlist against the release 1.1 RTL,
+# which release 1.2 also has, must be answered "not equivalent".
+EQUIV_MECO_SYNTH := $(EQUIV_DIR)/synth/bdu_metal_eco/bdu.v
+
+$(EQUIV_DIR)/synth/bdu_metal_eco.sha: FORCE | $(MECO_APPLIED) $(MEMLIST_MK)
+	$(call stamp,$(MECO_APPLIED) $(MECO_SRC)/bdu_top.f $(call list_files,$(MECO_SRC)/bdu_top.f) $(TOP_SDC) \
+	  $(SYNTH_SCRIPT) $(EQUIV_SYNTH_SCRIPT) $(MEMLIST_MK),$(SYNTH_SETTINGS) $(STD_LIB_SLOW))
+
+$(EQUIV_MECO_SYNTH): private SYNTH_SCRIPT  := $(EQUIV_SYNTH_SCRIPT)
+$(EQUIV_MECO_SYNTH): private SYNTH_THREADS := $(EQUIV_THREADS)
+$(EQUIV_MECO_SYNTH): $(EQUIV_DIR)/synth/bdu_metal_eco.sha
+	$(call synth_run,bdu,$(MECO_SRC)/bdu_top.f,$(TOP_SDC),$(@D),bdu_slice,$(STD_LIB_SLOW) $(TOP_MEM_SLOW),$(STD_LEF) $(TOP_MEM_LEF))
+	$(call equiv_same_netlist,$@,$(MECO_NETLIST))
+
+# meco_equiv_check: run folder, RTL file list, netlist, expected exit status
+define meco_equiv_check
+	test -s $(3) || { echo "equiv: netlist $(3) is missing"; exit 1; }
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(call equiv_ref,bdu,$(2),$(EQUIV_bdu_LIBS),$(EQUIV_bdu_BOXES),$(EQUIV_SCAN_PORTS),$(1)/in/ref.v)
+	$(EQUIV_JOB) write --run $(1) --top bdu --netlist $(3) --guide $(EQUIV_DIR)/synth/bdu_metal_eco/stages \
+	  $(addprefix --lib ,$(EQUIV_bdu_LIBS)) $(addprefix --clock ,$(EQUIV_bdu_CLOCKS)) \
+	  --const scan_en=0 --pulse-guard off $(addprefix --drop-port ,$(EQUIV_SCAN_PORTS)) \
+	  $(addprefix --drop-box-pin ,$(EQUIV_bdu_PINS)) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
+	status=0; cd "$$(readlink -f $(1))" && $(call equiv_run,job.yaml) > run.log 2>&1 || status=$$?; \
+	  echo $$status > $(CURDIR)/$(1)/exit_status
+	$(EQUIV_JOB) summary $(1)
+	status=$$(cat $(1)/exit_status); test $$status -eq $(4) \
+	  || { echo "equiv: $(1) ended with exit status $$status where $(4) was expected"; exit 1; }
+endef
+
+.PHONY: equiv-meco equiv-meco-bad
+equiv-meco: $(EQUIV_MECO_SYNTH) $(MECO_FINAL)
+	$(call meco_equiv_check,$(EQUIV_DIR)/bdu_metal_eco,$(MECO_SRC)/bdu_top.f,$(MECO_FINAL_DIR)/bdu.v,0)
+
+equiv-meco-bad: $(EQUIV_MECO_SYNTH) $(MECO_FINAL)
+	$(call meco_equiv_check,$(EQUIV_DIR)/bad_bdu_metal_eco_old_rtl,$(ECO_SRC)/bdu_top.f,$(MECO_FINAL_DIR)/bdu.v,1)
+
+# ----------------------------------------------------------------------
+# Spare check with the used spares, and the spare list
+# ----------------------------------------------------------------------
+# The used spares are those of the bound fix. The check must refuse the
+# final DEF when a used spare is left off the list, and when the list
+# names a spare that the fix did not join.
+MECO_USED       := $(MECO_DIR)/spares_used.txt
+MECO_SPARE_LIST := $(MECO_FINAL_DIR)/bdu_spares.txt
+
+$(MECO_USED): $(MECO_BOUND)
+	awk '$$1 == "use" && $$4 != "load" && $$4 != "driver" { print $$2 }' $< > $@.new
+	test -s $@.new || { echo "$@: the bound fix uses no spare"; exit 1; }
+	mv -f $@.new $@
+
+.PHONY: check-meco-spares check-meco-spares-bad meco-spare-list
+check-meco-spares: $(MECO_FINAL) $(MECO_USED)
+	$(SPARE_CHECK) --settings $(BSP_SETTINGS) $(BSP_SPARE_LEFS) --used $(MECO_USED) --report $(MECO_REPORTS)/spare_check.txt \
+	  $(MECO_FINAL_DIR)/bdu.def > $(MECO_DIR)/logs/spare_check.log || { cat $(MECO_DIR)/logs/spare_check.log; exit 1; }
+	@grep -E '^(clusters complete|spares used|worst distance|cells beyond reach|SPARE CHECK)' $(MECO_REPORTS)/spare_check.txt
+
+check-meco-spares-bad: $(MECO_FINAL) $(MECO_USED)
+	mkdir -p $(MECO_BAD_DIR)
+	sed -e '1d' $(MECO_USED) > $(MECO_BAD_DIR)/used_short.txt
+	status=0; $(SPARE_CHECK) --settings $(BSP_SETTINGS) $(BSP_SPARE_LEFS) --used $(MECO_BAD_DIR)/used_short.txt \
+	  $(MECO_FINAL_DIR)/bdu.def > $(MECO_BAD_DIR)/used_short.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 && grep -q "^MISS output: $$(head -1 $(MECO_USED)) " $(MECO_BAD_DIR)/used_short.log \
+	    || { tail -5 $(MECO_BAD_DIR)/used_short.log; echo "check-meco-spares-bad: a used spare left off gave exit $$status"; exit 1; }
+	{ cat $(MECO_USED); echo spare_c00_06; } > $(MECO_BAD_DIR)/used_extra.txt
+	status=0; $(SPARE_CHECK) --settings $(BSP_SETTINGS) $(BSP_SPARE_LEFS) --used $(MECO_BAD_DIR)/used_extra.txt \
+	  $(MECO_FINAL_DIR)/bdu.def > $(MECO_BAD_DIR)/used_extra.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 && grep -q '^MISS used: spare_c00_06 X drives no load' $(MECO_BAD_DIR)/used_extra.log \
+	    || { tail -5 $(MECO_BAD_DIR)/used_extra.log; echo "check-meco-spares-bad: an unjoined spare listed as used gave exit $$status"; exit 1; }
+	@echo "check-meco-spares-bad: both lists refused, $$(grep -m1 '^MISS used' $(MECO_BAD_DIR)/used_extra.log)"
+
+meco-spare-list: $(MECO_SPARE_LIST)
+
+$(MECO_SPARE_LIST): $(MECO_FINAL) $(MECO_USED) $(SSP_FINAL) $(BSP_SETTINGS) scripts/spare_list.py
+	$(SPARE_LIST) --settings $(BSP_SETTINGS) $(BSP_SPARE_LEFS) --block 'u_slice*=$(SSP_FINAL_DIR)/bdu_slice.def' \
+	  --def $(MECO_FINAL_DIR)/bdu.def --used $(MECO_USED) --out $@
+
+# ----------------------------------------------------------------------
+# Own checks of the release 1.3 layout
+# ----------------------------------------------------------------------
+# Scan flush, four-state reset with the ID of version 2 and flat timing
+# on the fix's netlist, database and extraction with the slices of
+# release 1.2; the floorplan rules on its final DEF.
+MECO_CHECKS_DIR := $(BUILD)/checks_own_metal_eco
+
+.PHONY: checks-meco
+checks-meco: $(MECO_FINAL) $(SSP_FINAL) | $(TOP_PLACED)
+	$(MAKE) --no-print-directory CHECKS_DIR=$(MECO_CHECKS_DIR) SCAN_TRACE_ARGS="--spares spare_" \
+	  CHECK_SLICE_NETLIST=$(SSP_FINAL_DIR)/bdu_slice.v CHECK_TOP_NETLIST=$(MECO_FINAL_DIR)/bdu.v \
+	  FLAT_TOP_ODB=$(MECO_FINAL) FLAT_SLICE_ODB=$(SSP_FINAL) \
+	  FLAT_TOP_SPEF=$(MECO_FINAL_DIR)/bdu_%c.spef FLAT_SLICE_SPEF=$(SSP_FINAL_DIR)/bdu_slice_%c.spef \
+	  FOUR_STATE_TOP_DEFINES=-DID_VERSION_2 \
+	  scan-flush-top four-state-top flat-timing
+	$(TOP_CHECK) --lef $(SSP_VIEW_DIR)/bdu_slice.lef --stage placed --spares spare_ $(MECO_FINAL_DIR)/bdu.def

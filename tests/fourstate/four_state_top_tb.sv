@@ -213,7 +213,11 @@ module four_state_top_tb;
     sampling = 1'b1;
     repeat (RUN_CYCLES) @(negedge clk);
 
+`ifdef ID_VERSION_2
+    apb_read(12'h000, 32'h5342_0208);
+`else
     apb_read(12'h000, 32'h5342_0108);
+`endif
     apb_read(12'h004, 32'h0000_0000);
     apb_read(12'h008, 32'hFFFF_0000);
     apb_read(12'h00C, 32'h0000_0000);
