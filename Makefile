@@ -469,13 +469,14 @@ checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad 
         check-stage check-stage-bad check-route-bad check-fill-bad
 
 # Whole sign-off of every level from the committed files, outside CI:
-# the slice, the release 1.0 top, the release 1.1 ECO and both levels of
-# release 1.2. Each top's run takes its slice as a black box on the
-# strength of that slice's passing run, so both slices run first, side by
-# side. A top's run held 25 GB in one process, and two side by side ran
-# out of memory, so the tops run one at a time, each beside the own checks
-# and hand-off check of a release. Every run has its log, and all must
-# pass. The hand-off of release 1.2 comes last.
+# the slice, the release 1.0 top, the release 1.1 ECO, both levels of
+# release 1.2 and the release 1.3 top. Each top's run takes its slice as a
+# black box on the strength of that slice's passing run, so both slices
+# run first, side by side. A top's run held 25 GB in one process, and two
+# side by side ran out of memory, so the tops run one at a time, each
+# beside the own checks and hand-off check of a release. Every run has
+# its log, and all must pass. The hand-off of release 1.3 and its bad
+# cases come last.
 SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_WHOLE_CORES) > $(SIGNOFF_DIR)/$(1)_whole.log 2>&1
 
 # signoff_beside: level, make targets run beside its whole run, log name
@@ -486,19 +487,21 @@ define signoff_beside
 endef
 
 .PHONY: signoff
-signoff: final-slice views-slice final-top final-eco final-slice-spares views-slice-spares final-spares
+signoff: final-slice views-slice final-top final-eco final-slice-spares views-slice-spares final-spares final-meco
 	mkdir -p $(SIGNOFF_DIR)
 	$(call SIGNOFF_WHOLE,bdu_slice) & first=$$!; status=0; \
 	  $(call SIGNOFF_WHOLE,bdu_slice_spares) || status=1; wait $$first || status=1; \
 	  cat $(SIGNOFF_DIR)/bdu_slice_whole.log $(SIGNOFF_DIR)/bdu_slice_spares_whole.log; exit $$status
 	$(call signoff_beside,bdu,checks checks-own flat-timing handoff-1.0,checks_1.0)
 	$(call signoff_beside,bdu_eco,checks-eco-all handoff-1.1,checks_1.1)
-	$(call signoff_beside,bdu_spares,checks-spares-all,checks_1.2)
+	$(call signoff_beside,bdu_spares,checks-spares-all handoff-1.2,checks_1.2)
+	$(call signoff_beside,bdu_metal_eco,checks-meco-all,checks_1.3)
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-check-bad
 
 # Continuous integration, the test command of the README
 ci: model-check unit bench mutants final-slice final-top early checks equiv-slice equiv-top \
-    checks-own flat-timing probe ci-eco ci-spares
+    checks-own flat-timing probe ci-eco ci-spares ci-meco
 
 # Own checks of the final netlists: scan flush, four-state reset, flat timing
 -include flow/checks.mk

@@ -853,3 +853,149 @@ cells_removed      none                                      0      0
 cells_moved        every start cell locked                   0      0
 nets_rerouted      36 tie nets and as many neighbours        72     63
 =================  ========================================  =====  ======
+
+
+14 Release 1.3 metal-only fix
+=============================
+
+Release 1.3 changes the function of the hub after the masks of release
+1.2 are made: record bit 4 becomes ``uncalibrated`` and ``ID`` reads
+version 2 (Spirula-BDU specification, section 8, and the interface
+specification, sections 2 and 3). The fix is made from the hub's spares
+of release 1.2 in the metal layers alone (``flow/bdu_metal_eco/``), on
+the final top of release 1.2 with its slices.
+
+14.1 Gate-level fix
+-------------------
+
+The fix is written against the netlist that the final release 1.2
+database holds. Its gates carry release 1.0's synthesis names, the cells
+of the 1.1 patch (``eco__*``) and the spares, so a name from the 1.1
+resynthesis of the RTL can mean another gate there. The new nets are
+named ``meco_*``. The release 1.3 RTL is synthesized on its own, and
+``scripts/metal_eco_plan.py`` simulates it with the 1.2 netlist on the
+same random values at every register, macro and input port. Exactly
+three register inputs change, and no state is needed that a flop of the
+1.2 netlist does not hold:
+
+- ``u_detbuf.det_data[4]$_DFF_PP0_/D``, the flop of record bit 4, which
+  synthesis of release 1.0 kept because it carries ``im[4]`` of monitor
+  records. Its D is ``_2839_`` (monitor record and ``rx_data[4]``). The
+  net ``_2921_`` already holds ``~monitor_in & head_rec[3] & ~calib_on``
+  (found, no monitor record, calibration off), so one OR gate of the two
+  gives the new D.
+- ``u_regs.prdata[8]$_DFF_PP0_/D`` and ``u_regs.prdata[9]$_DFF_PP0_/D``,
+  the read-data flops of ``ID`` bits 8 and 9. Bit 8's local read term
+  (``_2071_`` at the AND-OR-invert gate ``_4260_``) is ANDed with a
+  nonzero register index, ``paddr[2] | paddr[3]``. Bit 9's gate ``_4267_``
+  takes, at index 0 outside a read completion (``_2035_``), the inverted
+  local read strobe in place of its input B1 (``_2078_``), which gives 1
+  there.
+
+Every copy of ``paddr[2]`` inside the core runs on Metal4 or Metal5, so
+the fix takes the port's own net, through a spare buffer: the sign-off
+command refuses a port that meets logic without a buffer. The completion
+term is taken from ``_2035_``, its inverse, because each of its copies
+on the lower layers already drives 8 loads, the kit's fanout limit. The
+following table gives the eight gates, the spare that each takes and the
+nets that it joins. The gate of bit 4 lies in cluster c11 by the
+det_data flops at the north, the seven of ``ID`` in cluster c05 by the
+register decode.
+
+==================  ==================  ==================================  ===================
+function            spare               inputs                              output
+==================  ==================  ==================================  ===================
+bit 4               ``spare_c11_06``    ``_2839_``, ``_2921_``              D of det_data[4]
+                    (or2)
+paddr[2]            ``spare_c05_01``    ``apb_paddr[2]`` (the port)         the two gates below
+                    (buf_1)
+index not 0         ``spare_c05_06``    paddr[2], ``net2013``               ID bit 8
+                    (or2)               (paddr[3] after its hold buffer)
+index 0             ``spare_c05_04``    paddr[2], ``net2013``               ID select
+                    (nor2)
+ID bit 8            ``spare_c05_05``    ``_2071_``, index not 0             A2 of ``_4260_``
+                    (and2)
+strobe inverted     ``spare_c05_00``    ``_2024_``                          mux input 0
+                    (inv)
+ID select           ``spare_c05_03``    index 0, ``_2035_``                 mux select, low at
+                    (nand2)                                                 an ID read
+ID bit 9            ``spare_c05_08``    strobe inverted, ``_2078_``,        B1 of ``_4267_``
+                    (mux2)              ID select
+==================  ==================  ==================================  ===================
+
+The script chooses the spare of each gate, and the buffered copy of each
+input net, with the least sum of distances to the nearest pin of every
+net that it joins (1,366.1 um for the eight). The setup slack at the
+three changed inputs was 4.86, 7.77 and 7.10 ns in release 1.2, so
+distance alone decided. After the fix it is 4.45, 7.36 and 6.44 ns at
+the slow corner, and hold at the fast corner is 0.307, 0.143 and
+0.181 ns (0.222, 0.161 and 0.299 ns in release 1.2). The
+script then applies the bound fix to the 1.2 netlist and compares every
+register input with the 1.3 netlist again. The three changed inputs are
+compared over every value of the registers and ports that they depend
+on (5, 24 and 24), because a decode of ten address bits is seldom hit by
+random values.
+
+14.2 Layers
+-----------
+
+Every mask that the fix changes is paid for again, so the fix is bound
+to the fewest layers that route it. The spares' pins are on Metal1, and
+their tie nets, like every net that the fix joins or frees, run on
+Metal1 to Metal3 in release 1.2. The script refuses a net whose wiring
+reaches Metal4 or above (the first form of bit 9, on the output of
+``_4267_``, ran on Metal5), and the router takes the touched nets on
+Metal2 and Metal3 only. The fix may therefore change Metal1, Via1,
+Metal2, Via2 and Metal3. Metal1 changes because the bottom enclosure of a
+Via1 on a spare's pin reaches past the 0.195 um pin, and Metal3 carries
+the horizontal runs (426 um for ``_2921_``). The incremental global
+route of the touched nets reported 2 gcell edges over their adjusted
+capacity by 2 tracks, each with free tracks, and detailed routing ended
+with no violation. ``[frozen] layers`` in ``signoff/bdu_metal_eco.toml`` lists every
+other routing and cut layer: Cont, Via3, Metal4, Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2.
+
+14.3 Stage
+----------
+
+The stage reads the final database of release 1.2 and stops unless each
+cell that the fix joins, and the driver of every net that it joins, is
+of the master that the fix was derived for. It then moves the spares'
+inputs from their tie nets to the fix's nets, joins the new nets and
+moves the three load pins. The 19 touched nets lose their wires. Every
+other net's wire is detached and held as special wiring, the touched
+nets are routed on Metal2 and Metal3, and the held wires are put back
+unchanged. No cell is placed, moved, resized or removed, and the stage
+stops if one is. The fill cells stay as they are. The final stage is
+that of section 11.6, with metal fill on the GDS.
+
+The clock tree and the scan chains gain no sink, because all eight
+spares are gates. ``[frozen]`` keeps ports, pins, pin order, outline, base
+layers and clock tree against the final top of release 1.2 with no
+exception. The following table gives the goals of the level. They were
+written after the stage had first run, when its rerouted nets had been
+seen, and set again when the first whole sign-off run refused the first
+form of the fix (six spares, 17 nets) for the raw port and the fanout
+above.
+
+=================  =============================================  =====  ======
+figure             derivation                                     goal   result
+=================  =============================================  =====  ======
+cells_added        a metal-only fix                               0      0
+cells_removed      a metal-only fix                               0      0
+cells_moved        a metal-only fix                               0      0
+cells_resized      a metal-only fix                               0      0
+nets_rerouted      8 new nets, 8 nets that gain or lose a pin,    19     19
+                   3 tie nets, no neighbour (all other wiring
+                   held)
+=================  =============================================  =====  ======
+
+14.4 Metal fill and masks
+-------------------------
+
+Metal fill is drawn again on the final DEF with the tiles and rules of
+release 1.2. Fill depends only on the shapes of its own layer, so it
+changes only where the fix's wiring needs room, on Metal1 to Metal3. The
+mask list compares the merged GDS of release 1.3 with that of release 1.2
+layer by layer (``scripts/mask_list.py``) and gives the masks that the
+chip team orders.

@@ -17,7 +17,8 @@ HANDOFF_EDGES     := beamformer formatter west east
 # Files of a level's folder; the top's folder also holds the pin orders
 handoff_files      = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
                      $(1).v $(1).spef $(1)_slow.spef $(1)_fast.spef \
-                     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(notdir $(HANDOFF_SPARES_$(1)))
+                     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(notdir $(HANDOFF_SPARES_$(1))) \
+                     $(if $(filter bdu,$(1)),$(notdir $(HANDOFF_MASKS)))
 HANDOFF_PINS      := $(foreach edge,$(HANDOFF_EDGES),pins_$(edge).csv) pin_order.txt
 HANDOFF_MEMLIST   := memlist.txt memlist.json
 
@@ -43,6 +44,11 @@ HANDOFF_SLICE_VIEW_LIBS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_V
 # Spare lists of each level, where a release has them
 HANDOFF_SPARES_bdu       ?=
 HANDOFF_SPARES_bdu_slice ?=
+
+# Mask list of a metal-only release, and the command that makes it again
+# for a GDS given after it with --new
+HANDOFF_MASKS            ?=
+HANDOFF_MASK_REGEN       ?=
 
 # Slice files and the stage of the top whose stamp holds the hash of
 # the copy that the top was built on
@@ -178,6 +184,7 @@ handoff-views: views-top $(HANDOFF_SDCS) handoff-slice-views $(HANDOFF_SLICE_ODB
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,bdu_slice,$(HANDOFF_SLICE_ODB),$(corner),$(SLICE_VIEW_LIBS_$(corner)),$(SLICE_SDC));)
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach list,$(HANDOFF_SPARES_$(level)), \
 	  $(call handoff_copy,$(list),$(HANDOFF_DIR)/$(level)/$(notdir $(list)));))
+	$(foreach list,$(HANDOFF_MASKS),$(call handoff_copy,$(list),$(HANDOFF_TOP)/$(notdir $(list)));)
 	$(foreach file,$(HANDOFF_MEMLIST),$(call handoff_copy,$(MEMLIST_DIR)/$(file),$(HANDOFF_DIR)/$(file));)
 	@# The order check's verdict is the last line of its report, which the
 	@# hand-off check reads, so its exit status is not needed here.
@@ -316,6 +323,20 @@ define handoff_spare_check
 	fi >> $(3);
 endef
 
+# handoff_mask_check: hand-off folder, report, scratch folder. The mask
+# list must be the one made again from the hand-off's own merged GDS.
+define handoff_mask_check
+	list=$(1)/bdu/$(notdir $(HANDOFF_MASKS)); \
+	if [ ! -s $$list ]; then :; \
+	elif ! $(HANDOFF_MASK_REGEN) --new $(1)/bdu/bdu.gds --out $(3)/masks_report.txt --list $(3)/masks.txt \
+	    > $(3)/masks.log 2>&1; then \
+	  echo "MISS bdu/$(notdir $(HANDOFF_MASKS)): the mask list cannot be made again from the GDS ($$(tail -1 $(3)/masks.log))"; \
+	elif ! cmp -s $(3)/masks.txt $$list; then \
+	  echo "MISS bdu/$(notdir $(HANDOFF_MASKS)): not the mask list of the hand-off's GDS"; \
+	else echo "bdu/$(notdir $(HANDOFF_MASKS)): masks $$(tr '\n' ' ' < $$list)as the GDS gives them"; \
+	fi >> $(2);
+endef
+
 # handoff_check: hand-off folder, folder of the RTL port lists, report.
 # Exit 1 on a miss, 2 where a port list is missing, so that a check that
 # cannot run never passes.
@@ -339,6 +360,7 @@ define handoff_check
 	  tail -1 $(1)/bdu/pin_order.txt | grep -qx PASS || echo "MISS bdu/pin_order.txt: the pin order does not pass ($$(tail -1 $(1)/bdu/pin_order.txt))"; \
 	fi >> $(3)
 	@: ; $(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_SPARES_$(level)),$(call handoff_spare_check,$(level),$(1),$(3),$(dir $(3))work)))
+	@: ; $(if $(HANDOFF_MASKS),$(call handoff_mask_check,$(1),$(3),$(dir $(3))work))
 	@$(call handoff_check_layout,$(1),$(3),$(dir $(3))work)
 	@misses=$$(grep -c '^MISS' $(3) || true); \
 	  if [ $$misses -eq 0 ]; then echo PASS; elif [ $$misses -eq 1 ]; then echo "FAIL: 1 miss"; \

@@ -341,3 +341,101 @@ checks-meco: $(MECO_FINAL) $(SSP_FINAL) | $(TOP_PLACED)
 	  FOUR_STATE_TOP_DEFINES=-DID_VERSION_2 \
 	  scan-flush-top four-state-top flat-timing
 	$(TOP_CHECK) --lef $(SSP_VIEW_DIR)/bdu_slice.lef --stage placed --spares spare_ $(MECO_FINAL_DIR)/bdu.def
+
+# ----------------------------------------------------------------------
+# Mask list
+# ----------------------------------------------------------------------
+# The masks on which the merged GDS of release 1.3 differs from that of
+# release 1.2. The list must hold no layer below Metal1 and no layer that
+# the plan keeps; the chip team orders masks from it.
+MECO_MASKS      := $(MECO_FINAL_DIR)/bdu_masks.txt
+MECO_MASK_RUN    = $(MASK_LIST) --old $(BSP_FINAL_DIR)/bdu.gds --top bdu --allow $(MECO_LAYERS)
+
+$(MECO_MASKS): $(MECO_FINAL) $(BSP_FINAL) scripts/mask_list.py
+	$(MECO_MASK_RUN) --new $(MECO_FINAL_DIR)/bdu.gds --out $(MECO_REPORTS)/mask_list.txt --list $@.new \
+	  > $(MECO_DIR)/logs/mask_list.log 2>&1 || { tail -12 $(MECO_REPORTS)/mask_list.txt; rm -f $@.new; exit 1; }
+	mv -f $@.new $@
+	@grep -E '^(masks that differ|MASK LIST)' $(MECO_REPORTS)/mask_list.txt
+
+.PHONY: meco-masks
+meco-masks: $(MECO_MASKS)
+
+# ======================================================================
+# Hand-off of release 1.3
+# ======================================================================
+# The current release: the 1.3 top with the 1.2 slice, built and checked
+# by flow/handoff.mk into build/handoff, with both spare lists (the top's
+# with its used spares marked) and the mask list. The slice files are held
+# to the stamps of the 1.3 stages.
+MECO_HANDOFF_DIR := $(BUILD)/handoff
+MECO_HANDOFF      = $(MAKE) --no-print-directory HANDOFF_DIR=$(MECO_HANDOFF_DIR) \
+                    HANDOFF_TOP_ODB=$(MECO_FINAL) HANDOFF_TOP_FINAL_DIR=$(MECO_FINAL_DIR) HANDOFF_RTL_bdu=$(MECO_SRC)/bdu_full.f \
+                    HANDOFF_SLICE_ODB=$(SSP_FINAL) HANDOFF_SLICE_FINAL_DIR=$(SSP_FINAL_DIR) \
+                    HANDOFF_SLICE_VIEW_DIR=$(SSP_VIEW_DIR) HANDOFF_SLICE_LEVEL=bdu_slice_spares \
+                    HANDOFF_STAMPS=$(MECO_STAMPS) \
+                    HANDOFF_BUILT_ON="bdu_slice.gds:final bdu_slice.lef:stage bdu_slice_slow.lib:stage bdu_slice_fast.lib:stage" \
+                    HANDOFF_SPARES_bdu=$(MECO_SPARE_LIST) HANDOFF_SPARES_bdu_slice=$(SSP_SPARE_LIST) \
+                    HANDOFF_MASKS=$(MECO_MASKS) \
+                    HANDOFF_CASES_ALL="tests/cases/handoff tests/cases/handoff_spares tests/cases/handoff_metal_eco"
+
+# The hand-off check makes the spare lists (flow/bdu_spares/spares.mk)
+# and the mask list again
+HANDOFF_MASK_REGEN            = $(MECO_MASK_RUN)
+
+.PHONY: handoff handoff-check handoff-check-bad handoff-compare
+handoff: $(MECO_FINAL) $(SSP_FINAL) $(MECO_APPLIED) $(MECO_SPARE_LIST) $(SSP_SPARE_LIST) $(MECO_MASKS)
+	$(MECO_HANDOFF) HANDOFF_USED_bdu="--used $(MECO_USED)" handoff-views
+
+handoff-check: $(MECO_APPLIED)
+	$(MECO_HANDOFF) HANDOFF_USED_bdu="--used $(MECO_USED)" handoff-views-check
+
+handoff-check-bad: $(MECO_APPLIED)
+	$(MECO_HANDOFF) HANDOFF_USED_bdu="--used $(MECO_USED)" handoff-views-check-bad
+
+# Port timing behind the views of release 1.3 against release 1.2, level
+# by level and corner by corner, for the integration notes
+MECO_COMPARE    := $(MECO_HANDOFF_DIR)/compare_1.2.txt
+
+handoff-compare:
+	rm -f $(MECO_COMPARE).new
+	test -s $(MECO_HANDOFF_DIR)/check.txt -a -s $(BSP_HANDOFF_DIR)/check.txt \
+	  || { echo "handoff-compare: run make handoff and make handoff-1.2 first"; exit 1; }
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+	  { echo "== $(level) $(corner)"; $(PYTHON) scripts/compare_views.py $(BSP_HANDOFF_DIR)/work/timing/$(level)_$(corner).tsv \
+	    $(MECO_HANDOFF_DIR)/work/timing/$(level)_$(corner).tsv; } >> $(MECO_COMPARE).new || exit 1;)) true
+	mv -f $(MECO_COMPARE).new $(MECO_COMPARE)
+	@cat $(MECO_COMPARE)
+
+# ----------------------------------------------------------------------
+# Pictures of the fix
+# ----------------------------------------------------------------------
+# The hub, and a window round cluster c05, with the used spares ringed and
+# the wiring of the routed nets drawn over the layout
+MECO_PICTURE_HUB    := $(MECO_FINAL_DIR)/bdu_metal_eco_hub.png
+MECO_PICTURE_C05    := $(MECO_FINAL_DIR)/bdu_metal_eco_c05.png
+MECO_C05_WINDOW     := 0 430 260 600
+
+$(MECO_PICTURE_HUB) $(MECO_PICTURE_C05): $(MECO_SPARE_LIST) flow/bdu_metal_eco/picture.py
+	env PICTURE_LEFS="$(BSP_VIEWS)" PICTURE_DEF=$(MECO_FINAL_DIR)/bdu.def PICTURE_SPARES=$(MECO_SPARE_LIST) \
+	  PICTURE_CHANGES=$(MECO_REPORTS)/meco_changes.txt \
+	  PICTURE_WINDOW="$(if $(findstring hub,$@),$(TOP_HUB_WINDOW),$(MECO_C05_WINDOW))" PICTURE_WIDTH=800 \
+	  PICTURE_RING=$(if $(findstring hub,$@),10,4) PICTURE_PNG=$@ \
+	  $(PYTHON_EXE) flow/bdu_metal_eco/picture.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@test -s $@
+
+.PHONY: meco-pictures
+meco-pictures: $(MECO_PICTURE_HUB) $(MECO_PICTURE_C05)
+
+# ======================================================================
+# Groups
+# ======================================================================
+# The release's own checks, and its part of continuous integration: the
+# fix through its final layout, its equivalence, the spare check and the
+# mask list with their bad cases.
+.PHONY: checks-meco-all ci-meco
+checks-meco-all: model-check-meco unit-meco check-meco-plan-bad check-meco-stage-bad equiv-meco equiv-meco-bad \
+                 check-meco-spares check-meco-spares-bad meco-spare-list checks-meco meco-masks \
+                 check-mask-list-bad check-mask-list-moved meco-pictures mutants-meco-hand
+
+ci-meco: model-check-meco unit-meco final-meco equiv-meco check-meco-plan-bad check-meco-spares \
+         check-meco-spares-bad meco-masks check-mask-list-bad

@@ -29,3 +29,8 @@ bench-meco: meco-src
 
 mutants-meco: meco-src
 	$(SIGNOFF) run signoff/bdu_metal_eco.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_metal_eco_mutants
+
+# Hand mutants of the release 1.3 change, one copy at a time on 4 cores
+.PHONY: mutants-meco-hand
+mutants-meco-hand: meco-src
+	$(PYTHON) tests/mutants/release_1_3.py --out $(BUILD)/meco_mutants

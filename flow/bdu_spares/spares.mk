@@ -201,11 +201,11 @@ check-floorplan-spares-bad: $(BSP_FINAL)
 # ======================================================================
 # Hand-off of release 1.2
 # ======================================================================
-# The current release: the 1.2 top and slice with their views, built and
-# checked by flow/handoff.mk into build/handoff, with both spare lists.
+# The 1.2 top and slice with their views, built and checked by
+# flow/handoff.mk into build/handoff_1.2, with both spare lists.
 # The slice files are held to the stamps of the 1.2 top's stages, and the
 # slice's views to its own sign-off figures.
-BSP_HANDOFF_DIR := $(BUILD)/handoff
+BSP_HANDOFF_DIR := $(BUILD)/handoff_1.2
 BSP_HANDOFF      = $(MAKE) --no-print-directory HANDOFF_DIR=$(BSP_HANDOFF_DIR) \
                    HANDOFF_TOP_ODB=$(BSP_FINAL) HANDOFF_TOP_FINAL_DIR=$(BSP_FINAL_DIR) HANDOFF_RTL_bdu=$(ECO_FULL_F) \
                    HANDOFF_SLICE_ODB=$(SSP_FINAL) HANDOFF_SLICE_FINAL_DIR=$(SSP_FINAL_DIR) \
@@ -218,16 +218,19 @@ BSP_HANDOFF      = $(MAKE) --no-print-directory HANDOFF_DIR=$(BSP_HANDOFF_DIR) \
 # The hand-off check makes each spare list again from its final DEF
 HANDOFF_SPARE_REGEN_bdu_slice = $(SPARE_LIST) --settings $(SSP_SETTINGS) $(SSP_SPARE_LEFS) --def $(SSP_FINAL_DIR)/bdu_slice.def
 HANDOFF_SPARE_REGEN_bdu       = $(SPARE_LIST) --settings $(BSP_SETTINGS) $(BSP_SPARE_LEFS) \
-                                --block 'u_slice*=$(SSP_FINAL_DIR)/bdu_slice.def' --def $(BSP_FINAL_DIR)/bdu.def
+                                --block 'u_slice*=$(SSP_FINAL_DIR)/bdu_slice.def' $(HANDOFF_USED_bdu) --def $(HANDOFF_TOP_FINAL_DIR)/bdu.def
 
-.PHONY: handoff handoff-check handoff-check-bad
-handoff: $(BSP_FINAL) $(SSP_FINAL) $(ECO_FULL_F) spare-lists
+# Spares taken by a later release's fix, marked in the top's list
+HANDOFF_USED_bdu             ?=
+
+.PHONY: handoff-1.2 handoff-check-1.2 handoff-check-bad-1.2
+handoff-1.2: $(BSP_FINAL) $(SSP_FINAL) $(ECO_FULL_F) spare-lists
 	$(BSP_HANDOFF) handoff-views
 
-handoff-check: $(ECO_FULL_F)
+handoff-check-1.2: $(ECO_FULL_F)
 	$(BSP_HANDOFF) handoff-views-check
 
-handoff-check-bad: $(ECO_FULL_F)
+handoff-check-bad-1.2: $(ECO_FULL_F)
 	$(BSP_HANDOFF) handoff-views-check-bad
 
 # A chain flop of the bad scan case renamed as a spare must be refused as
@@ -294,11 +297,11 @@ ci-spares: final-slice-spares views-slice-spares final-spares equiv-slice-spares
 # by level and corner by corner, for the integration notes
 BSP_COMPARE     := $(BSP_HANDOFF_DIR)/compare_1.1.txt
 
-.PHONY: handoff-compare
-handoff-compare:
+.PHONY: handoff-compare-1.2
+handoff-compare-1.2:
 	rm -f $(BSP_COMPARE).new
 	test -s $(BSP_HANDOFF_DIR)/check.txt -a -s $(ECO_HANDOFF_DIR)/check.txt \
-	  || { echo "handoff-compare: run make handoff and make handoff-1.1 first"; exit 1; }
+	  || { echo "handoff-compare-1.2: run make handoff-1.2 and make handoff-1.1 first"; exit 1; }
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
 	  { echo "== $(level) $(corner)"; $(PYTHON) scripts/compare_views.py $(ECO_HANDOFF_DIR)/work/timing/$(level)_$(corner).tsv \
 	    $(BSP_HANDOFF_DIR)/work/timing/$(level)_$(corner).tsv; } >> $(BSP_COMPARE).new || exit 1;)) true
