@@ -628,3 +628,83 @@ pins, pin order, outline and clock trees are those of release 1.1, as
 the sign-off command's frozen checks confirm against the final slice and
 the final top of release 1.1.
 
+
+13 Release 1.3
+==============
+
+13.1 Change
+-----------
+
+Release 1.3 changes the function of the hub, from the masks of release
+1.2, in the metal layers alone. Detection record bit 4 is
+``uncalibrated`` (interface specification, section 2) and ``ID`` reads
+0x53420208, version 2 (section 3). A formatter that ignored bit 4 needs
+no change. One that expected it to be 0 finds it set in every found
+record while calibration is off, which is the reset value of
+``CONTROL`` and returns with every APB reset. A driver tells release 1.3
+from the earlier releases by the ``ID`` version; bit 4 = 0 on a version
+1 part says nothing about calibration.
+
+The fix takes eight spares of the hub (seven in cluster c05, one in
+c11) and changes no cell, base layer, clock tree or scan chain
+(top-level physical design, section 14). The slices are those of release
+1.2, unchanged. The following table gives the masks that the fix
+changes, from a layer-by-layer comparison of the merged GDS of release
+1.3 with that of release 1.2; no other mask differs.
+
+==========  ==================  ==================================================
+mask        GDS layers          change
+==========  ==================  ==================================================
+Metal1      8/0, 8/22           via enclosures at the spares' and loads' pins, fill
+Via1        19/0                vias at the pins
+Metal2      10/0, 10/22         wiring of the 19 nets, fill beside it
+Via2        29/0                vias between Metal2 and Metal3
+Metal3      30/0, 30/22         wiring of the 19 nets, fill beside it
+==========  ==================  ==================================================
+
+The hand-off folder of the top holds this list as ``bdu/bdu_masks.txt``.
+
+13.2 Spares left
+----------------
+
+The top's spare list marks each spare as ``used`` by the fix or ``free``
+in a last column (``state``); the slice's list is that of release 1.2.
+Clusters c05 and c11 are no longer complete, so 10 of the hub's 12
+clusters are. With only complete clusters counted, 306 of the hub's
+5,167 standard cells lie beyond 150 um of one, the farthest 257.6 um.
+These are figures of what remains, not a target. The 3,672 spare and tie
+cells of the slices are untouched.
+
+13.3 Hand-off files
+-------------------
+
+``make handoff`` builds the release 1.3 hand-off into ``build/handoff``
+and checks it, with both spare lists and the mask list made again from
+the final DEF and the shipped GDS, and ``make handoff-check-bad`` refuses
+its bad copies. The hand-offs of releases 1.2, 1.1 and 1.0 stay
+buildable with ``make handoff-1.2`` (into ``build/handoff_1.2``), ``make
+handoff-1.1`` and ``make handoff-1.0``. The following table compares the
+hand-offs of releases 1.3 and 1.2 file by file; ``make handoff-compare``
+compared the port timing behind the Liberty views at every corner.
+
+=====================================  ==========================================================
+file                                   release 1.3 against release 1.2
+=====================================  ==========================================================
+``bdu.gds``                            the fix's wiring and vias on Metal1 to Metal3, fill there
+``bdu.v``, ``bdu*.spef``               the netlist and extraction with the joined spares
+``bdu_slow.lib``, ``bdu_typ.lib``,     ``clk`` minimum period unchanged (7.645 ns at slow). The
+``bdu_fast.lib``                       setup of ``apb_paddr[3]`` rises by 0.275 ns at slow
+                                       (0.391 to 0.666 ns) and its hold falls by 0.169 ns, since
+                                       its net now also reaches cluster c05; clock-to-output
+                                       arcs moved by at most 0.038 ns (``apb_prdata[10]``)
+``bdu.lef``                            pins and obstructions unchanged; the antenna figures of
+                                       ``apb_paddr[2]``, whose net now runs to cluster c05
+                                       (area ratio 75.3 on Metal3 for 12.5, limit 200)
+``bdu_func.sdc``                       budgets unchanged; the reference register of the port
+                                       budgets is another flop at the mean clock arrival
+``bdu_shift.sdc``, ``pins_*.csv``,     unchanged
+``pin_order.txt``, ``memlist.*``
+every file of ``bdu_slice/``           unchanged (release 1.2)
+``bdu_spares.txt``                     the ``state`` column, section 13.2
+``bdu_masks.txt``                      new, section 13.1
+=====================================  ==========================================================

@@ -283,7 +283,46 @@ flat timing, floorplan rules    the 1.2 top with the 1.2 slice; the floorplan ch
 hand-off                        the 1.2 views, both spare lists made again from the final DEFs
 ==============================  ==============================================================
 
-8 Status
+8 Release 1.3
+=============
+
+The ``uncalibrated`` flag and the ``ID`` version of release 1.3 are
+verified on the copy of the sources that ``make meco-src`` lays out (the
+patches of release 1.1, then those of release 1.3). The patched model
+checks the flag with calibration on and off, not found, dropped and
+clamped, and writes the release 1.3 cases into ``tests/cases/metal_eco``:
+the cases of release 1.1 with their records recomputed. The following
+table gives where each part of the change is tested.
+
+==============================  ==============================================================
+test                            checks of the change
+==============================  ==============================================================
+top-level testbench, all runs   every record with bit 4 set is found, has calibration off for
+                                its ping and no clamp flag, every found record of a ping with
+                                calibration off has it, and every record equals the model's;
+                                each run prints its counts of records by setting and flag
+top-level testbench, calib and  case ``clamp`` (calibration off, then on from the next ping)
+config runs                     and case ``config`` (on, then off), with found, not found,
+                                clamped and dropped records
+top-level testbench, registers  ``ID`` reads 0x53420208
+hub unit test                   case ``hub_clamp`` with bit 4, and five pings with calibration
+                                on, off, on, off, on, each change written inside the ping
+                                before, one ping sent dropped behind a stalled output; ``ID``
+hand mutants                    18 mutants of the change, each caught by the hub unit test or
+                                a bench run (``tests/mutants/release_1_3.py``)
+equivalence                     the fixed top's final netlist against the release 1.3 RTL; the
+                                same netlist against the release 1.1 RTL must be refused
+fix derivation                  the bound fix applied to the release 1.2 netlist gives the
+                                synthesized 1.3 RTL's function at every register input, the
+                                three changed ones over all values of their support
+four-state reset                the fixed top, reading ``ID`` = 0x53420208 at gate level
+==============================  ==============================================================
+
+A found record read out after a later ping with the other calibration
+setting has ended is reached by the hub unit test only: no case of the
+top-level testbench stalls a readout across a change of ``CONTROL``.
+
+9 Status
 ========
 
 This plan is the target of verification. The results of the runs are
