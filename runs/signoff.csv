@@ -35,6 +35,24 @@ bdu_eco,setup_slack_ns,0.357783
 bdu_eco,synth_cells,3170
 bdu_eco,timed_endpoints,7928
 bdu_eco,wire_length_um,348004
+bdu_metal_eco,bench_monitor_latency_p0_cycles,16
+bdu_metal_eco,bench_pair_interval_cycles,2
+bdu_metal_eco,bench_pair_latency_cycles,16
+bdu_metal_eco,bench_pairs_accepted,32768
+bdu_metal_eco,bench_stall_cycles,0
+bdu_metal_eco,cell_area_um2,104339
+bdu_metal_eco,core_area_um2,7.03342e+06
+bdu_metal_eco,die_area_um2,7.08946e+06
+bdu_metal_eco,excepted_endpoints,318
+bdu_metal_eco,exceptions,12
+bdu_metal_eco,hold_slack_ns,0.072229
+bdu_metal_eco,max_delays_ns,28
+bdu_metal_eco,period_ns,8
+bdu_metal_eco,power_mw,257.329
+bdu_metal_eco,setup_slack_ns,0.356946
+bdu_metal_eco,synth_cells,3172
+bdu_metal_eco,timed_endpoints,7928
+bdu_metal_eco,wire_length_um,351198
 bdu_slice,bench_monitor_latency_p0_cycles,16
 bdu_slice,bench_pair_interval_cycles,2
 bdu_slice,bench_pair_latency_cycles,16
