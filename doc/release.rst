@@ -6,10 +6,112 @@
 Spirula-BDU release notes
 ===========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 changes two things that software sees, in the metal layers
+of the hub alone, after the masks of release 1.2 are made. Detection
+record bit 4 is ``uncalibrated``: 1 in a found record of a ping with
+calibration off, whose range then carries no offset, and 0 otherwise
+(Spirula-BDU specification, section 8). ``ID`` reads 0x53420208, version
+2 (interface specification, section 3). Every other bit and cycle at
+every port is that of releases 1.1 and 1.2, and monitor records are
+unchanged. The RTL, scripts and levels of releases 1.0 to 1.2 stay as
+they are, and ``make`` still rebuilds them. The 1.3 change is a set of
+patches in ``eco/1.3`` that make applies after the 1.1 patches to a copy
+of its own. The level is ``bdu_metal_eco``, whose limits are the top's
+own, with the slices of release 1.2.
+
+A formatter that ignored bit 4 needs no change. One that expected it to
+be 0 finds it set in every found record while calibration is off, which
+is the reset value of ``CONTROL`` and returns with every APB reset.
+Releases 1.0 to 1.2 read version 1 and have bit 4 at 0, so on those
+parts bit 4 says nothing about calibration; release 1.0 is told from
+releases 1.1 and 1.2 by record bit 3 alone (interface specification,
+section 3).
+
+1.2 Fix
+-------
+
+The fix takes eight spares of the hub, seven in cluster c05 by the
+register decode and one in c11 by the record flops, and changes no
+cell, base layer, clock tree or scan chain (top-level physical design,
+section 14). It changes the masks Metal1, Via1, Metal2, Via2 and Metal3
+and no other, as a layer-by-layer comparison of the merged GDS of
+releases 1.3 and 1.2 shows. The top's spare list marks the used spares;
+10 of the hub's 12 clusters are still complete (Spirula-BDU integration
+datasheet, section 13).
+
+1.3 Hand-off files
+------------------
+
+``make handoff`` builds the hand-off of release 1.3 into
+``build/handoff`` and checks it, with the mask list ``bdu/bdu_masks.txt``
+and both spare lists, each made again by the check from the shipped GDS
+and the final DEFs. ``make handoff-1.2``, ``make handoff-1.1`` and
+``make handoff-1.0`` build the earlier ones. The slice's files are those
+of release 1.2, unchanged. The top's LEF differs only in the antenna
+figures of ``apb_paddr[2]``, and its pins, pin orders, memory list and
+shift-mode SDC are unchanged. In the Liberty views the minimum period of
+``clk`` is unchanged (7.645 ns at slow); the setup of ``apb_paddr[3]``
+rises by 0.275 ns at slow and its hold falls by 0.169 ns, and
+clock-to-output arcs moved by at most 0.038 ns.
+
+1.4 Sign-off
+------------
+
+The following table gives the whole run of release 1.3 beside the level
+it starts from.
+
+========================  =============  =======  ============  ============  =========  ========
+level                     verdict        checks   setup, slow   hold, worst   power      IR drop
+========================  =============  =======  ============  ============  =========  ========
+``bdu_metal_eco``         SIGNOFF PASS   31       +0.357 ns     +0.072 ns     257.33 mW  0.067%
+``bdu_spares`` (1.2)      SIGNOFF PASS   31       +0.357 ns     +0.072 ns     257.33 mW  0.067%
+========================  =============  =======  ============  ============  =========  ========
+
+The run is a whole run on the layout that commit ``88a9fe3`` builds,
+recorded with ``--record`` (``runs/signoff.csv``, commit ``9eafd27``).
+It holds the frozen checks against the final top of release 1.2 (ports,
+pins, pin order, outline, base layers and clock tree with no exception,
+and every routing and cut layer from Via3 up) and the level's goals: no
+cell added, removed, moved or resized, and 19 nets rerouted against a
+bound of 19. The equivalence of the final netlist with the release 1.3
+RTL, the scan flush, the four-state reset, flat timing (setup +0.078 ns,
+hold +0.073 ns), the floorplan rules, the spare check with the used
+spares and the mask list pass on the 1.3 layout, and 18 hand mutants of
+the change are all caught (run record of the release 1.3 metal-only
+fix).
+
+1.5 Open items and weaknesses
+-----------------------------
+
+The open items and weaknesses of the earlier releases (sections 2.5,
+3.5, 4.4 and 4.5) hold for release 1.3. Release 1.3 adds the following.
+
+1. The goals of the fix were written after its stage had run, and the
+   goal on rerouted nets was set again after the first whole run refused
+   the fix's first routed form for a port without a buffer and a net
+   over the fanout limit.
+2. The top-level bench never reads out a found record after a later ping
+   with the other calibration setting has ended, so the hand mutant that
+   takes the flag from the last ended ping is caught by the hub unit
+   test alone.
+3. With the used spares taken, 306 of the hub's 5,167 cells lie beyond
+   150 um of a complete cluster, 257.6 um at worst.
+4. The port net ``apb_paddr[2]`` now runs to cluster c05: its antenna
+   area ratio on Metal3 in the LEF is 75.3 (limit 200), and the setup of
+   ``apb_paddr[3]`` in the top's view is 0.275 ns longer.
+5. No metal-only fix has been made in the slice, where a fix changes all
+   four instances.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 adds spare cells to the slice and to the hub in the free
@@ -23,7 +125,7 @@ release 1.1 (``flow/spares/spares.tcl``), under the level names
 ``bdu_slice_spares`` and ``bdu_spares``, whose limits are the slice's
 and the top's own.
 
-1.2 Spares
+2.2 Spares
 ----------
 
 The slice holds 51 clusters of 14 spare cells and 4 tie cells on a
@@ -37,12 +139,12 @@ complete cluster, the release's own target: 146.8 um at worst in the
 slice and 140.9 um in the hub. Each level's spare list is part of the
 hand-off (Spirula-BDU integration datasheet, section 12).
 
-1.3 Hand-off files
+2.3 Hand-off files
 ------------------
 
-``make handoff`` builds the hand-off of release 1.2 and checks it;
-``make handoff-1.1`` and ``make handoff-1.0`` build those of the earlier
-releases. The GDS, netlists, extractions and Liberty views of both
+``make handoff-1.2`` builds the hand-off of release 1.2 into
+``build/handoff_1.2`` and checks it; ``make handoff-1.1`` and ``make
+handoff-1.0`` build those of the earlier releases. The GDS, netlists, extractions and Liberty views of both
 levels are new, with the two spare lists. The LEF of the slice, the pins,
 pin orders and memory list are unchanged; the top's LEF differs only in
 one pin's antenna ratio. In the Liberty views, timing moved by at most
@@ -50,7 +152,7 @@ one pin's antenna ratio. In the Liberty views, timing moved by at most
 period is 7.899 ns at slow (7.886 ns). The leakage of the block rises
 from 40.84 to 41.38 uW.
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 The following table gives the whole runs of both levels of release 1.2
@@ -82,11 +184,11 @@ checks passing; its release 1.0 top's run, stopped for want of memory
 beside the release 1.1 top's, was run again alone in the same clone (run
 record of release 1.2 from a clone).
 
-1.5 Open items and weaknesses
+2.5 Open items and weaknesses
 -----------------------------
 
-The open items and weaknesses of releases 1.1 and 1.0 (sections 2.5, 3.4
-and 3.5) hold for release 1.2. Release 1.2 adds the following.
+The open items and weaknesses of releases 1.1 and 1.0 (sections 3.5, 4.4
+and 4.5) hold for release 1.2. Release 1.2 adds the following.
 
 1. The spares are 2.4% of the top's standard cells and 3.1% with their
    ties, above the share of about 1 to 2% of the plan, because the hub's
@@ -104,10 +206,10 @@ and 3.5) hold for release 1.2. Release 1.2 adds the following.
    release 1.2 spares); the stage ran several times before the final
    figures, once before the goals were written.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 makes bit 3 of the detection record the ``clamped`` flag: 1
@@ -121,7 +223,7 @@ cases and benches are patches in ``eco/`` that make applies to a copy of
 the sources. Release 1.0 has no spare cells, so the ECO is a base-layer
 one. The slice is that of release 1.0.
 
-2.2 ECO
+3.2 ECO
 -------
 
 The patch was derived from the synthesized netlists of both releases
@@ -132,20 +234,20 @@ again, within the ECO's goals of at most 6, 1, 0 and 20. The clock tree
 and the scan chains are unchanged. The ECO's final netlist is proved
 equivalent to the patched RTL.
 
-2.3 Hand-off files
+3.3 Hand-off files
 ------------------
 
-``make handoff`` builds the hand-off of release 1.1 from the ECO's final
-top and checks it as for release 1.0. ``make handoff-1.0`` builds that of
+``make handoff-1.1`` builds the hand-off of release 1.1 from the ECO's
+final top and checks it as for release 1.0. ``make handoff-1.0`` builds that of
 release 1.0 from its own databases. Its files are those of
-section 3.2. The LEF, constraints, pin orders and memory list of the top
+section 4.2. The LEF, constraints, pin orders and memory list of the top
 and every file of the slice are unchanged. The GDS, netlist, extraction
 and Liberty views of the top are new. In the Liberty views, the minimum
 period of ``clk`` is 7.644 ns at the slow corner (7.182 ns in release
 1.0) and the clock-to-output arcs moved by at most 0.046 ns (Spirula-BDU
 integration datasheet, section 11).
 
-2.4 Sign-off
+3.4 Sign-off
 ------------
 
 The following table gives the whole run of the ECO level beside release
@@ -173,10 +275,10 @@ for bit and gave SIGNOFF PASS at all three levels, with every own check
 and both hand-off checks passing (run record of release 1.1 from a
 clone).
 
-2.5 Open items and weaknesses
+3.5 Open items and weaknesses
 -----------------------------
 
-The open items and weaknesses of release 1.0 (sections 3.4 and 3.5) hold
+The open items and weaknesses of release 1.0 (sections 4.4 and 4.5) hold
 for release 1.1. The ECO adds the following.
 
 1. The clamped flag at the upper limit (a sum above 2^24 - 1) needs a
@@ -194,10 +296,10 @@ for release 1.1. The ECO adds the following.
 4. The ECO's worst setup path, into the flop of bit 3, keeps 0.358 ns at
    the slow corner, against 0.589 ns for release 1.0's top.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 is the first hand-off of Spirula-BDU to chip integration. It
@@ -211,7 +313,7 @@ from a clean clone of the release commit ``ca3e8f2`` rebuilt both GDS
 files bit for bit and gave SIGNOFF PASS at both levels, with every own
 check and the hand-off check passing (run record of the release run).
 
-3.2 Hand-off files
+4.2 Hand-off files
 ------------------
 
 ``make handoff-1.0`` (``make handoff`` before release 1.1) builds the
@@ -241,7 +343,7 @@ file                                   content
                                        west and east edges
 =====================================  ==========================================================
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The following table gives the whole runs behind the release.
@@ -263,7 +365,7 @@ in the sustained run. Coverage is 99.50% of lines and 97.74% of branches,
 and the mutant checks catch 86.7% and 90% at the top and 90% and 100% at
 the slice.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 No item is open in the sign-off configuration's list. The following
@@ -278,7 +380,7 @@ stand outside the configured sign-off.
 3. The static IR drop was analysed with ideal supplies on the TopMetal1
    pins. The drop of the chip's grid up to those pins comes on top.
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
 1. Nine mutants survive, three of the slice's draw and six of the top's.

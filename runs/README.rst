@@ -64,6 +64,9 @@ release 1.2, 1.2 slice   bdu_slice_spares  sign-off PASS   +0.102     0         
 release 1.2, 1.0 top     bdu               sign-off PASS   +0.590     0         +0.070 (fast)   \-          0       102,078 (cells)       release_run_1.2.rst
 release 1.2, ECO         bdu_eco           sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       release_run_1.2.rst
 release 1.2, 1.2 top     bdu_spares        sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       release_run_1.2.rst
+metal fix 2, 6 spares    bdu_metal_eco     sign-off FAIL   +0.355     0         +0.073 (fast)   2 gcells    0       \-                    metal_eco.rst
+metal fix 3, 8 spares    bdu_metal_eco     GDS, frozen     +0.355     0         +0.073 (fast)   2 gcells    0       \-                    metal_eco.rst
+metal fix whole          bdu_metal_eco     sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       metal_eco.rst
 =======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -80,6 +83,12 @@ same layout after the routed ECO (sign-off slack and electrical checks
 only, both rows). The top's run
 with placed slice views is the first row of ``top_place.rst``; the second
 used the slice's own views.
+
+The metal fix's rows are the release 1.3 top. The fix's second form was
+stopped by the electrical check of its first whole run (a port on logic
+without a buffer, a net over the fanout limit); its overflow column is
+the incremental global route of the touched nets, whose detailed route
+was clean.
 
 The top's deck-only row read the slices flat before the slice had a
 passing run; its markers are the kit SRAMs' off-grid Metal1 pins inside
