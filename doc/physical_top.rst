@@ -998,4 +998,7 @@ release 1.2. Fill depends only on the shapes of its own layer, so it
 changes only where the fix's wiring needs room, on Metal1 to Metal3. The
 mask list compares the merged GDS of release 1.3 with that of release 1.2
 layer by layer (``scripts/mask_list.py``) and gives the masks that the
-chip team orders.
+chip team orders: Metal1, Via1, Metal2, Via2 and Metal3, the layers of
+section 14.2. Every difference lies within x = 5 to 251 um and y = 480
+to 1,077 um, around the two clusters and the nets between them, and the
+fill of Metal4, Metal5 and TopMetal1 is that of release 1.2.

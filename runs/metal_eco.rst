@@ -147,7 +147,8 @@ spare check, 8 used             SPARE CHECK PASS: 10 of 12 clusters complete, 12
 plan and stage bad cases        a wrong polarity, a master that no spare has and a net on
                                 Metal4 refused; a wrong master stops the stage
 hand mutants                    18 mutants, all caught (run record of the hand mutants of
-                                release 1.3)
+                                release 1.3). The whole run's mutant draw (55 mutants)
+                                placed none in the changed lines
 ==============================  ===============================================================
 
 Mask list

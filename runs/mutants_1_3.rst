@@ -12,7 +12,10 @@ Run record: hand mutants of release 1.3
 The release 1.3 change adds record bit 4 ``uncalibrated`` (found and
 calibration off) and raises the version field of ``ID`` to 2. It is a
 few lines of RTL, so the sign-off command's drawn mutants seldom fall in
-it. Eighteen mutants of these lines were written by hand instead. Each
+it; the draw of the level's whole run (55 mutants, commit ``9eafd27``)
+placed none in the changed lines of ``bdu_calib.sv``, ``bdu_detbuf.sv``,
+``bdu.sv`` or ``bdu_regs.sv``. Eighteen mutants of these lines were
+written by hand instead. Each
 is one edit of a fresh copy of ``build/bdu_metal_eco/src``, laid by
 ``tests/mutants/release_1_3.py``, which fails when the text of an edit is
 not found exactly once. The mutants are listed in the following table.
