@@ -42,7 +42,6 @@ not or cannot be bound, 2 on bad input.
 
 import argparse
 import fnmatch
-import itertools
 import math
 import random
 import re
@@ -319,37 +318,75 @@ def bind(gates, moves, old, placement, spares, wiring, allowed, max_fanout):
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
-    best = None
-    for picked in itertools.product(*choices):
-        if len(set(picked)) != len(picked):
-            continue
-        at = {gate.pins[0][1]: placement["at"][spare] for gate, spare in zip(gates, picked)}
-        total, chosen = 0.0, []
-        for gate, spare in zip(gates, picked):
+    # Each gate's terms at each spare, for the nets of the start netlist
+    # and the moved loads; a new net's term needs its driver placed first.
+    order = {gate.pins[0][1]: index for index, gate in enumerate(gates)}
+    for index, gate in enumerate(gates):
+        for pin, net in gate.pins[1:]:
+            if net in new_nets and order[net] >= index:
+                raise FixError(f"{gate.line}: {net} is driven by a gate given after this one")
+    fixed = []
+    for gate, free in zip(gates, choices):
+        terms = {}
+        for spare in free:
             here = placement["at"][spare]
             pins = []
             for pin, net in gate.pins[1:]:
                 if net in new_nets:
-                    total += distance(here, at[net])
-                    pins.append((pin, net, distance(here, at[net])))
+                    pins.append((pin, net, None))
                     continue
                 options = [(min(distance(here, p) for p in points), copy) for copy, points in copies[net] if points]
                 length, copy = min(options)
-                total += length
                 pins.append((pin, copy, length))
-            out = gate.pins[0][1]
-            length = sum(distance(here, p) for p in loads.get(out, []))
-            total += length
-            chosen.append((gate, spare, pins, length))
-        added = {}
-        for _, _, pins, _ in chosen:
-            for _, net, _ in pins:
-                if net not in new_nets:
-                    added[net] = added.get(net, 0) + 1
-        if any(fanout.get(net, 0) + count > max_fanout for net, count in added.items()):
-            continue
-        if best is None or total < best[0]:
-            best = (total, chosen)
+            out = sum(distance(here, p) for p in loads.get(gate.pins[0][1], []))
+            terms[spare] = (pins, out)
+        fixed.append(terms)
+
+    # Least bound of the gates still to place: their terms on nets of the
+    # start netlist alone, since a new net's distance is at least 0
+    floor = [min(sum(length for _, _, length in pins if length is not None) + out
+                 for pins, out in terms.values()) for terms in fixed]
+    rest = [sum(floor[index:]) for index in range(len(gates) + 1)]
+
+    # Depth-first in the order of the choices, so that the first least
+    # total found is the one that a plain enumeration finds
+    best = None
+    picked = []
+
+    def search(index, total, chosen):
+        nonlocal best
+        if best is not None and total + rest[index] >= best[0]:
+            return
+        if index == len(gates):
+            added = {}
+            for _, _, pins, _ in chosen:
+                for _, net, _ in pins:
+                    if net not in new_nets:
+                        added[net] = added.get(net, 0) + 1
+            if any(fanout.get(net, 0) + count > max_fanout for net, count in added.items()):
+                return
+            best = (total, list(chosen))
+            return
+        gate = gates[index]
+        for spare in choices[index]:
+            if spare in picked:
+                continue
+            here = placement["at"][spare]
+            fixed_pins, out = fixed[index][spare]
+            running, pins = total, []
+            for pin, net, length in fixed_pins:
+                if length is None:
+                    length = distance(here, placement["at"][picked[order[net]]])
+                running += length
+                pins.append((pin, net, length))
+            running += out
+            picked.append(spare)
+            chosen.append((gate, spare, pins, out))
+            search(index + 1, running, chosen)
+            chosen.pop()
+            picked.pop()
+
+    search(0, 0.0, [])
     if best is None:
         raise FixError(f"no choice of spares keeps every joined net within {max_fanout} loads")
     return best
