@@ -59,7 +59,11 @@ scan flush, the four-state reset (reading the new `ID` at gate level),
 flat timing, the floorplan rules, the spare check with the used spares,
 the mask list and their bad cases pass (`make checks-meco-all`). `make
 handoff` builds and checks the 1.3 hand-off with the mask list and the
-spare lists, the used spares marked.
+spare lists, the used spares marked. CI (`.ci/run`, which runs `make
+ci`) passed from a clean clone of commit `ec7bcaf` with an empty `HOME`
+in 29 minutes (1,720 s) on 15 cores, while the clean-clone `make
+signoff` ran beside it, and rebuilt the GDS of all six levels bit for bit
+equal to the working build's.
 
 The table gives the figures of the 1.3 top from that whole run (run
 `bdu_metal_eco` of `runs/signoff.csv`) beside those of release 1.2. The
