@@ -84,7 +84,10 @@ RTL, the scan flush, the four-state reset, flat timing (setup +0.078 ns,
 hold +0.073 ns), the floorplan rules, the spare check with the used
 spares and the mask list pass on the 1.3 layout, and 18 hand mutants of
 the change are all caught (run record of the release 1.3 metal-only
-fix).
+fix). ``make signoff`` from a clean clone of commit ``9eafd27`` rebuilt
+all six levels bit for bit and, in one invocation, gave SIGNOFF PASS at
+every level with every own check and all four hand-off checks passing,
+in 211 minutes (run record of release 1.3 from a clone).
 
 1.5 Open items and weaknesses
 -----------------------------

@@ -67,6 +67,12 @@ release 1.2, 1.2 top     bdu_spares        sign-off PASS   +0.357     0         
 metal fix 2, 6 spares    bdu_metal_eco     sign-off FAIL   +0.355     0         +0.073 (fast)   2 gcells    0       \-                    metal_eco.rst
 metal fix 3, 8 spares    bdu_metal_eco     GDS, frozen     +0.355     0         +0.073 (fast)   2 gcells    0       \-                    metal_eco.rst
 metal fix whole          bdu_metal_eco     sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       metal_eco.rst
+release 1.3, slice       bdu_slice         sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       release_run_1.3.rst
+release 1.3, 1.2 slice   bdu_slice_spares  sign-off PASS   +0.102     0         +0.089 (fast)   \-          0       674,374 (cells)       release_run_1.3.rst
+release 1.3, 1.0 top     bdu               sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       release_run_1.3.rst
+release 1.3, ECO         bdu_eco           sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       release_run_1.3.rst
+release 1.3, 1.2 top     bdu_spares        sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       release_run_1.3.rst
+release 1.3, 1.3 top     bdu_metal_eco     sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       release_run_1.3.rst
 =======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417

@@ -59,7 +59,16 @@ scan flush, the four-state reset (reading the new `ID` at gate level),
 flat timing, the floorplan rules, the spare check with the used spares,
 the mask list and their bad cases pass (`make checks-meco-all`). `make
 handoff` builds and checks the 1.3 hand-off with the mask list and the
-spare lists, the used spares marked. CI (`.ci/run`, which runs `make
+spare lists, the used spares marked. `make signoff` from a clean clone
+of commit `9eafd27` rebuilt all six levels bit for bit and, in one
+invocation with no step by hand, gave SIGNOFF PASS for `bdu_slice` (30
+checks), `bdu_slice_spares` (31), `bdu` (31), `bdu_eco` (32),
+`bdu_spares` (32) and `bdu_metal_eco` (32), each with its figures
+within 2% of `runs/signoff.csv`, and passed every own check, all four
+hand-off checks and the 1.3 hand-off's bad cases, in 211 minutes
+(`runs/release_run_1.3.rst`). Commit `ec7bcaf` then made the plan
+script's search fast with the same bound fix; later commits change
+records and documents. CI (`.ci/run`, which runs `make
 ci`) passed from a clean clone of commit `ec7bcaf` with an empty `HOME`
 in 29 minutes (1,720 s) on 15 cores, while the clean-clone `make
 signoff` ran beside it, and rebuilt the GDS of all six levels bit for bit
@@ -136,8 +145,8 @@ own check and all three hand-off checks passed (`runs/release_run_1.2.rst`).
 In that run the release 1.0 top's sign-off was stopped by the kernel for
 want of memory while both earlier tops ran side by side, so it and the
 steps after it were run by hand in the same clone; the recipe now runs
-the tops one at a time (commit `d220fc7`), and that recipe has not yet
-been run from a clean clone. Later commits change records, documents and
+the tops one at a time (commit `d220fc7`), and that recipe passed from a
+clean clone in the release 1.3 run. Later commits change records, documents and
 that recipe.
 
 The table gives the figures of both 1.2 levels from those whole runs
@@ -421,7 +430,8 @@ sign-off of both slices side by side, then of each top in turn (release
 check of one release (each top takes its slice as a black box on the
 strength of that slice's passing run), and last the hand-off of release
 1.3 with its bad cases. The tops run one at a time because two side by
-side ran out of memory. It runs outside CI. `make handoff` alone
+side ran out of memory. It runs outside CI; its steps took 211
+minutes in the clean-clone run of release 1.3. `make handoff` alone
 collects the hand-off views, pin orders, spare lists and mask list of
 release 1.3, `make handoff-1.2`, `make handoff-1.1` and `make
 handoff-1.0` those of the earlier releases, and `make strip-picture`
