@@ -79,6 +79,10 @@ SLICE_DIR       := $(BUILD)/bdu_slice
 SLICE_STAMPS    := $(SLICE_DIR)/stamps
 SLICE_REPORTS   := $(SLICE_DIR)/reports
 SLICE_HOOKS     := flow/bdu_slice
+# Settings files of the stages: those of the hooks' folder, or of a grade
+# whose own config.mk and layout.mk include them and set some anew
+SLICE_CONFIG_DIR := $(SLICE_HOOKS)
+SLICE_EXTRA_CONFIG :=
 
 SLICE_NETLIST   := $(SLICE_DIR)/synth/bdu_slice.v
 SLICE_FLOORPLAN := $(SLICE_DIR)/bdu_slice_floorplan.odb
@@ -113,7 +117,7 @@ SLICE_WORK      := $(SLICE_DIR)/flow
 SLICE_RESULTS   := $(SLICE_WORK)/results/ihp-sg13g2/bdu_slice/base
 # slice_flow: settings file of the stages (config.mk up to placement, layout.mk after)
 slice_flow       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                   DESIGN_CONFIG=$(CURDIR)/$(SLICE_HOOKS)/$(1) WORK_HOME=$(CURDIR)/$(SLICE_WORK) \
+                   DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG_DIR)/$(1) WORK_HOME=$(CURDIR)/$(SLICE_WORK) \
                    PROJECT_ROOT=$(CURDIR) SLICE_NETLIST=$(CURDIR)/$(SLICE_NETLIST) \
                    MEMLIST_MK=$(CURDIR)/$(MEMLIST_MK) $(FLOW_TOOL_VARS)
 SLICE_FLOW       = $(call slice_flow,config.mk)
@@ -132,7 +136,7 @@ define slice_report
 endef
 
 $(SLICE_STAMPS)/floorplan.sha: FORCE | $(MEMLIST_MK) $(SLICE_NETLIST)
-	$(call stamp,$(SLICE_NETLIST) $(SLICE_SDC) $(MEMLIST_MK) $(SLICE_HOOKS)/config.mk \
+	$(call stamp,$(SLICE_NETLIST) $(SLICE_SDC) $(MEMLIST_MK) $(SLICE_HOOKS)/config.mk $(SLICE_EXTRA_CONFIG) \
 	  $(addprefix $(SLICE_HOOKS)/,tracks.tcl routing.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl pins.tcl report.tcl), \
 	  $(PNR_VERSION) $(FLOW_HOME))
 
@@ -148,7 +152,7 @@ $(SLICE_FLOORPLAN): $(SLICE_STAMPS)/floorplan.sha
 floorplan-slice: $(SLICE_FLOORPLAN)
 
 $(SLICE_STAMPS)/place.sha: FORCE | $(SLICE_FLOORPLAN)
-	$(call stamp,$(SLICE_FLOORPLAN) $(SLICE_HOOKS)/config.mk \
+	$(call stamp,$(SLICE_FLOORPLAN) $(SLICE_HOOKS)/config.mk $(SLICE_EXTRA_CONFIG) \
 	  $(addprefix $(SLICE_HOOKS)/,place.tcl scan_stitch.tcl feed_build.tcl feedthrough.tcl routing.tcl report.tcl picture.tcl), \
 	  $(PNR_VERSION) $(FLOW_HOME))
 
@@ -179,9 +183,11 @@ SLICE_FINAL_DIR   := $(SLICE_DIR)/final
 SLICE_FINAL       := $(SLICE_FINAL_DIR)/bdu_slice.odb
 SLICE_FINAL_PNG   := $(SLICE_FINAL_DIR)/bdu_slice.png
 
-SLICE_LATE_CONFIG := $(addprefix $(SLICE_HOOKS)/,config.mk layout.mk)
+SLICE_LATE_CONFIG := $(addprefix $(SLICE_HOOKS)/,config.mk layout.mk) $(SLICE_EXTRA_CONFIG)
 SLICE_MODES       := func shift
-SLICE_MODE_SDCS   := $(foreach mode,$(SLICE_MODES),constraints/bdu_slice_$(mode).sdc)
+SLICE_SDC_func    := $(SLICE_SDC)
+SLICE_SDC_shift   := constraints/bdu_slice_shift.sdc
+SLICE_MODE_SDCS   := $(foreach mode,$(SLICE_MODES),$(SLICE_SDC_$(mode)))
 SLICE_LIBS_slow    = $(STD_LIB_SLOW) $(MEM_LIB_SLOW)
 SLICE_LIBS_fast    = $(STD_LIB_FAST) $(MEM_LIB_FAST)
 SLICE_TIMING_TCL  := $(addprefix $(SLICE_HOOKS)/,timing.tcl clock_lead.tcl)
@@ -194,7 +200,7 @@ $(SLICE_CTS) $(SLICE_GRT) $(SLICE_ROUTED) $(SLICE_FINAL): private PNR_THREADS :=
 # One session for each mode and corner, as at sign-off.
 define slice_timing
 	$(foreach mode,$(SLICE_MODES),$(foreach corner,slow fast, \
-	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=constraints/bdu_slice_$(mode).sdc \
+	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=$(SLICE_SDC_$(mode)) \
 	      REPORT_CORNER=$(corner) REPORT_LIBS="$(SLICE_LIBS_$(corner))" REPORT_PARASITICS=$(subst %c,$(corner),$(3)) \
 	      REPORT_OUT=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_CLOCK_TCL=$(SLICE_HOOKS)/clock_lead.tcl \
 	      $(call pnr_run,$(SLICE_HOOKS)/timing.tcl,$(SLICE_DIR)/logs/timing_$(1)_$(mode)_$(corner).log);))
@@ -531,6 +537,11 @@ ci: model-check unit bench mutants final-slice final-top early checks equiv-slic
 -include flow/bdu_metal_eco/metal_eco.mk
 -include flow/bdu_metal_eco/tests.mk
 -include flow/mask_list.mk
+
+# ======================================================================
+# Release 1.4: the 137.5 MHz grade
+# ======================================================================
+-include flow/bdu_fast/fast.mk
 
 # ======================================================================
 # Housekeeping

@@ -160,7 +160,7 @@ define flat_timing
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	( env FLAT_TOP_NETLIST=$(2) FLAT_SLICE_NETLIST=$(3) \
 	    FLAT_TOP_SPEF=$(subst %c,$(corner),$(4)) FLAT_SLICE_SPEF=$(subst %c,$(corner),$(5)) \
-	    FLAT_SDC=constraints/bdu_$(mode).sdc FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
+	    FLAT_SDC=$(TOP_SDC_$(mode)) FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
 	    FLAT_LIBS="$(FLAT_LIBS_$(corner))" FLAT_STAGE=$(1) FLAT_PENDING=$(FLAT_PENDING) \
 	    FLAT_OUT=$(6)/$(mode)_$(corner).txt \
 	    $(call pnr_run,scripts/flat_timing.tcl,$(6)/$(mode)_$(corner).log) ) || status=1;)) \

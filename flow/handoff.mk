@@ -107,7 +107,7 @@ $(HANDOFF_TOP_VIEWS) $(HANDOFF_SDCS) handoff-views: PNR_THREADS := $(HANDOFF_THR
 
 $(HANDOFF_WORK)/bdu.sha: FORCE | $(HANDOFF_TOP_ODB) handoff-slice-views $(MEMLIST_MK)
 	$(call stamp,$(HANDOFF_TOP_ODB) $(HANDOFF_TOP_FINAL_DIR)/bdu.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_bdu_$(corner))) \
-	  $(addprefix constraints/bdu_,func.sdc shift.sdc) $(TOP_HOOKS)/views_top.tcl $(HANDOFF_SLICE_VIEW_LIBS) $(HANDOFF_SLICE_VIEW_LEF) \
+	  $(TOP_SDC_func) $(TOP_SDC_shift) $(TOP_HOOKS)/views_top.tcl $(HANDOFF_SLICE_VIEW_LIBS) $(HANDOFF_SLICE_VIEW_LEF) \
 	  $(addprefix scripts/,view_marks.py lef_straps.py lef_shapes.py), \
 	  $(PNR_VERSION) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner))))
 
@@ -131,15 +131,15 @@ $(HANDOFF_TOP)/bdu.lef: $(HANDOFF_WORK)/bdu.sha
 	$(PYTHON) scripts/lef_straps.py --lef $@ --def $(HANDOFF_TOP_FINAL_DIR)/bdu.def --block $(HANDOFF_SLICE_VIEW_LEF)
 
 $(HANDOFF_TOP)/bdu_%.lib: $(HANDOFF_WORK)/bdu.sha
-	$(call handoff_view,liberty,$(HANDOFF_TOP_ODB),constraints/bdu_func.sdc,$(HANDOFF_LIBS_$*),bdu_$*,$@,$(HANDOFF_SPEF_bdu_$*))
+	$(call handoff_view,liberty,$(HANDOFF_TOP_ODB),$(TOP_SDC_func),$(HANDOFF_LIBS_$*),bdu_$*,$@,$(HANDOFF_SPEF_bdu_$*))
 	$(PYTHON) scripts/view_marks.py --view $@ --point $(HANDOFF_POINT_$*) \
 	  --abstract $(HANDOFF_SLICE_VIEW_DIR)/bdu_slice_$*.lib $(HANDOFF_LIBS_$*)
 
 $(HANDOFF_TOP)/bdu_%.sdc: $(HANDOFF_WORK)/bdu.sha
-	$(call handoff_view,sdc,$(HANDOFF_TOP_ODB),constraints/bdu_$*.sdc,$(HANDOFF_LIBS_slow),none,$@,$(HANDOFF_SPEF_bdu_typ))
+	$(call handoff_view,sdc,$(HANDOFF_TOP_ODB),$(TOP_SDC_$*),$(HANDOFF_LIBS_slow),none,$@,$(HANDOFF_SPEF_bdu_typ))
 
 $(HANDOFF_SLICE)/bdu_slice_%.sdc: $(HANDOFF_WORK)/bdu_slice.sha
-	$(call handoff_view,sdc,$(HANDOFF_SLICE_ODB),constraints/bdu_slice_$*.sdc,$(HANDOFF_SLICE_LIBS),none,$@,$(HANDOFF_SPEF_bdu_slice_typ))
+	$(call handoff_view,sdc,$(HANDOFF_SLICE_ODB),$(SLICE_SDC_$*),$(HANDOFF_SLICE_LIBS),none,$@,$(HANDOFF_SPEF_bdu_slice_typ))
 
 .PHONY: views-top
 views-top: $(HANDOFF_TOP_VIEWS)
@@ -180,7 +180,7 @@ handoff-views: views-top $(HANDOFF_SDCS) handoff-slice-views $(HANDOFF_SLICE_ODB
 	$(foreach view,$(HANDOFF_SLICE_VIEWS),$(call handoff_copy,$(view),$(HANDOFF_SLICE)/$(notdir $(view)));)
 	$(foreach corner,$(HANDOFF_CORNERS),$(PYTHON) scripts/view_marks.py --view $(HANDOFF_SLICE)/bdu_slice_$(corner).lib \
 	  --point $(HANDOFF_POINT_$(corner)) $(SLICE_VIEW_LIBS_$(corner));)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,bdu,$(HANDOFF_TOP_ODB),$(corner),$(HANDOFF_LIBS_$(corner)),constraints/bdu_func.sdc);)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,bdu,$(HANDOFF_TOP_ODB),$(corner),$(HANDOFF_LIBS_$(corner)),$(TOP_SDC_func));)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,bdu_slice,$(HANDOFF_SLICE_ODB),$(corner),$(SLICE_VIEW_LIBS_$(corner)),$(SLICE_SDC));)
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach list,$(HANDOFF_SPARES_$(level)), \
 	  $(call handoff_copy,$(list),$(HANDOFF_DIR)/$(level)/$(notdir $(list)));))

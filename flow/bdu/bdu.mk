@@ -6,6 +6,11 @@ TOP_DIR         := $(BUILD)/bdu
 TOP_HOOKS       := flow/bdu
 TOP_F           := $(TOP_HOOKS)/bdu.f
 TOP_SDC         := constraints/bdu_func.sdc
+TOP_SDC_func    := $(TOP_SDC)
+TOP_SDC_shift   := constraints/bdu_shift.sdc
+# Settings files of the stages: the hooks' own, or a grade's that include them
+TOP_CONFIG_DIR  := $(TOP_HOOKS)
+TOP_EXTRA_CONFIG :=
 TOP_STAMPS      := $(TOP_DIR)/stamps
 TOP_REPORTS     := $(TOP_DIR)/reports
 TOP_MEMLIST     := $(BUILD)/memlist/memlist.mk
@@ -52,7 +57,7 @@ TOP_RESULTS     := $(TOP_WORK)/results/ihp-sg13g2/bdu/base
 TOP_RUN_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/bdu/base
 # top_flow: settings file of the stages (config.mk up to placement, layout.mk after)
 top_flow         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                   DESIGN_CONFIG=$(CURDIR)/$(TOP_HOOKS)/$(1) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+                   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG_DIR)/$(1) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
                    BDU_BUILD=$(CURDIR)/$(TOP_DIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) \
                    SLICE_LEF=$(CURDIR)/$(TOP_SLICE_LEF) SLICE_LIB=$(CURDIR)/$(TOP_SLICE_LIB) \
                    $(FLOW_TOOL_VARS)
@@ -71,7 +76,7 @@ define top_report
 endef
 
 $(TOP_STAMPS)/floorplan.sha: FORCE | $(TOP_MEMLIST) $(TOP_NETLIST) views-slice
-	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_MEMLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_HOOKS)/config.mk \
+	$(call stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_MEMLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_HOOKS)/config.mk $(TOP_EXTRA_CONFIG) \
 	  $(addprefix $(TOP_HOOKS)/,outline.py tracks.tcl fastroute.tcl macro_place.tcl scan_swap.tcl tapcell.tcl pdn.tcl \
 	    pdn_join.tcl report.tcl), \
 	  $(PNR_VERSION) $(FLOW_HOME))
@@ -89,7 +94,7 @@ $(TOP_FLOORPLAN): $(TOP_STAMPS)/floorplan.sha | $(TOP_NETLIST)
 floorplan-top: $(TOP_FLOORPLAN)
 
 $(TOP_STAMPS)/place.sha: FORCE | $(TOP_FLOORPLAN)
-	$(call stamp,$(TOP_FLOORPLAN) $(TOP_HOOKS)/config.mk \
+	$(call stamp,$(TOP_FLOORPLAN) $(TOP_HOOKS)/config.mk $(TOP_EXTRA_CONFIG) \
 	  $(addprefix $(TOP_HOOKS)/,pins.tcl scan_stitch.tcl fastroute.tcl report.tcl picture.py sram_access.tcl), \
 	  $(PNR_VERSION) $(FLOW_HOME))
 
@@ -143,7 +148,7 @@ TOP_MEM_GDS      = $(filter $(addsuffix .gds,$(TOP_SHAPES)),$(MEM_GDS))
 TOP_HOLD_MARGIN      := 0.1
 TOP_PORT_HOLD_EXTRA  := 0.2
 
-TOP_LATE_CONFIG  = $(addprefix $(TOP_HOOKS)/,config.mk layout.mk)
+TOP_LATE_CONFIG  = $(addprefix $(TOP_HOOKS)/,config.mk layout.mk) $(TOP_EXTRA_CONFIG)
 TOP_LATE_FLOW    = $(call top_flow,layout.mk) SLICE_LIB_FAST=$(CURDIR)/$(TOP_SLICE_FAST) \
                    HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_PORT_HOLD_EXTRA=$(TOP_PORT_HOLD_EXTRA) \
                    $(if $(TOP_SLICE_GDS),SLICE_GDS=$(CURDIR)/$(TOP_SLICE_GDS))
@@ -162,7 +167,7 @@ top_route_check = { test -f $(1) || { echo "$(1): no router report"; false; }; }
 # One session for each mode and corner, as at sign-off.
 define top_timing
 	$(foreach mode,$(TOP_MODES),$(foreach corner,slow fast, \
-	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=constraints/bdu_$(mode).sdc \
+	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=$(TOP_SDC_$(mode)) \
 	      REPORT_CORNER=$(corner) REPORT_LIBS="$(TOP_LIBS_$(corner))" REPORT_PARASITICS=$(subst %c,$(corner),$(3)) \
 	      REPORT_OUT=$(TOP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TOP_LATENCY_TCL=$(TOP_HOOKS)/latency.tcl \
 	      $(call pnr_run,$(TOP_HOOKS)/timing.tcl,$(TOP_DIR)/logs/timing_$(1)_$(mode)_$(corner).log);))
@@ -176,7 +181,7 @@ endef
 
 # top_shift_hold: database in, database out, log
 define top_shift_hold
-	env HOLD_ODB=$(1) HOLD_OUT=$(2) HOLD_SDC=constraints/bdu_shift.sdc HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	env HOLD_ODB=$(1) HOLD_OUT=$(2) HOLD_SDC=$(TOP_SDC_shift) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	    TOP_PORT_HOLD_EXTRA=$(TOP_PORT_HOLD_EXTRA) \
 	    HOLD_LIBS_SLOW="$(TOP_LIBS_slow)" HOLD_LIBS_FAST="$(TOP_LIBS_fast)" \
 	    HOLD_DONT_USE="$(SYNTH_DONT_USE) $(CLOCK_GATE_CELL)" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -185,7 +190,7 @@ endef
 
 $(TOP_STAMPS)/cts.sha: FORCE | $(TOP_PLACED)
 	$(call stamp,$(TOP_PLACED) $(TOP_DIR)/bdu_floorplan.sdc $(TOP_SLICE_FAST) $(TOP_LATE_CONFIG) \
-	  $(addprefix constraints/bdu_,func.sdc shift.sdc) \
+	  $(TOP_SDC_func) $(TOP_SDC_shift) \
 	  $(addprefix $(TOP_HOOKS)/,clock_trunk.tcl cts_repair.tcl shift_hold.tcl port_hold.tcl latency.tcl timing.tcl), \
 	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_HOLD_MARGIN) $(TOP_PORT_HOLD_EXTRA))
 

@@ -69,7 +69,7 @@ SSP_LATE_FLOW    = $(subst WORK_HOME=$(CURDIR)/$(SLICE_WORK),WORK_HOME=$(CURDIR)
 # and corner, as for the slice.
 define ssp_timing
 	$(foreach mode,$(SLICE_MODES),$(foreach corner,slow fast, \
-	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=constraints/bdu_slice_$(mode).sdc \
+	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=$(SLICE_SDC_$(mode)) \
 	      REPORT_CORNER=$(corner) REPORT_LIBS="$(SLICE_LIBS_$(corner))" REPORT_PARASITICS=$(subst %c,$(corner),$(3)) \
 	      REPORT_OUT=$(SSP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_CLOCK_TCL=$(SSP_HOOKS)/clock_lead.tcl \
 	      $(call pnr_run,$(SLICE_HOOKS)/timing.tcl,$(SSP_DIR)/logs/timing_$(1)_$(mode)_$(corner).log);))

@@ -34,12 +34,16 @@ $(BSP_PLAN): $(BSP_STAMPS)/plan.sha
 # ----------------------------------------------------------------------
 # Spare stage on the final top of release 1.1
 # ----------------------------------------------------------------------
+# The start layout is the final top of release 1.1, or a grade's own.
+BSP_START       := $(ECO_FINAL)
+BSP_START_DIR   := $(ECO_FINAL_DIR)
+
 # The slice abstract of release 1.2 must equal the one that the start
 # layout was built with, since the stage keeps the top's wiring.
 $(BSP_ROUTED): PNR_THREADS := $(TOP_THREADS)
 
-$(BSP_STAMPS)/stage.sha: FORCE | $(BSP_PLAN) $(ECO_FINAL)
-	$(call stamp,$(BSP_PLAN) $(ECO_FINAL) $(ECO_FINAL_DIR)/bdu_slow.spef $(ECO_FINAL_DIR)/bdu_fast.spef \
+$(BSP_STAMPS)/stage.sha: FORCE | $(BSP_PLAN) $(BSP_START)
+	$(call stamp,$(BSP_PLAN) $(BSP_START) $(BSP_START_DIR)/bdu_slow.spef $(BSP_START_DIR)/bdu_fast.spef \
 	  flow/spares/spares.tcl $(ROUTER_MESSAGES_TCL) $(TOP_SDC) $(TOP_HOOKS)/fastroute.tcl $(TOP_HOOKS)/layout.mk $(BSP_SLICE_VIEWS), \
 	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_SEED) $(BSP_MAX_SHIFT_UM))
 
@@ -47,9 +51,9 @@ $(BSP_ROUTED): $(BSP_STAMPS)/stage.sha
 	mkdir -p $(BSP_REPORTS) $(BSP_DIR)/logs
 	cmp $(TOP_SLICE_LEF) $(SSP_VIEW_DIR)/bdu_slice.lef \
 	  || { echo "spares: the slice abstract of release 1.2 differs from the one of the start layout"; exit 1; }
-	env SPARE_IN=$(ECO_FINAL) SPARE_OUT=$@ SPARE_NETLIST=$(BSP_PLAN) SPARE_SDC=$(TOP_SDC) \
+	env SPARE_IN=$(BSP_START) SPARE_OUT=$@ SPARE_NETLIST=$(BSP_PLAN) SPARE_SDC=$(TOP_SDC) \
 	    SPARE_LIBS_SLOW="$(BSP_LIBS_slow)" SPARE_LIBS_FAST="$(BSP_LIBS_fast)" \
-	    SPARE_SPEF_SLOW=$(ECO_FINAL_DIR)/bdu_slow.spef SPARE_SPEF_FAST=$(ECO_FINAL_DIR)/bdu_fast.spef \
+	    SPARE_SPEF_SLOW=$(BSP_START_DIR)/bdu_slow.spef SPARE_SPEF_FAST=$(BSP_START_DIR)/bdu_fast.spef \
 	    SPARE_MAX_SHIFT_UM=$(BSP_MAX_SHIFT_UM) SPARE_LOG_DIR=$(BSP_REPORTS) FASTROUTE_TCL=$(TOP_HOOKS)/fastroute.tcl \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 OR_SEED=$(TOP_SEED) \
 	    FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS *= *//p' $(TOP_HOOKS)/layout.mk)" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -77,7 +81,7 @@ BSP_LATE_FLOW    = $(call bsp_slice,$(subst WORK_HOME=$(CURDIR)/$(TOP_WORK),WORK
 # and corner, as for the top.
 define bsp_timing
 	$(foreach mode,$(TOP_MODES),$(foreach corner,slow fast, \
-	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=constraints/bdu_$(mode).sdc \
+	  env REPORT_ODB=$(2) REPORT_STAGE=$(1) REPORT_MODE=$(mode) REPORT_SDC=$(TOP_SDC_$(mode)) \
 	      REPORT_CORNER=$(corner) REPORT_LIBS="$(BSP_LIBS_$(corner))" REPORT_PARASITICS=$(subst %c,$(corner),$(3)) \
 	      REPORT_OUT=$(BSP_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TOP_LATENCY_TCL=$(TOP_HOOKS)/latency.tcl \
 	      $(call pnr_run,$(TOP_HOOKS)/timing.tcl,$(BSP_DIR)/logs/timing_$(1)_$(mode)_$(corner).log);))
