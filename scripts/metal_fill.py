@@ -287,6 +287,17 @@ def main():
                 region.insert(kdb.Polygon([kdb.Point(x, y) for x, y in points]))
         width, space = KIT_FILL_RULES[name]
         faults = region.width_check(round(width / dbu)) + region.space_check(round(space / dbu))
+        # Pieces of two tiles can meet across the tile edge closer than the
+        # kit allows. The pieces on such a fault are dropped, and the rest
+        # must then be clean.
+        dropped = 0
+        if not faults.is_empty():
+            kept = region.not_interacting(faults.edges())
+            dropped = region.count() - kept.count()
+            region = kept
+            faults = region.width_check(round(width / dbu)) + region.space_check(round(space / dbu))
+        if dropped:
+            print(f"metal_fill: {name}: {dropped} pieces dropped where tiles met closer than the kit's width or spacing")
         if not faults.is_empty():
             box = faults.bbox()
             sys.exit(f"metal_fill: {faults.count()} fill width or spacing faults on {name}, "

@@ -195,7 +195,10 @@ set max_shift [expr {round($::env(SPARE_MAX_SHIFT_UM) * $dbu)}]
 set status {}
 foreach inst [$block getInsts] { dict set status $inst [$inst getPlacementStatus] }
 
-proc legalize {movable blocked} {
+# Where some spare finds no legal site at all with the sites under the
+# first list barred, the pass is run again with those of the second list
+# barred (a slice filled closer, as in the 137.5 MHz grade).
+proc legalize {movable blocked {fallback none}} {
   global block status
   set locked {}
   dict for {inst value} $status {
@@ -203,9 +206,19 @@ proc legalize {movable blocked} {
     $inst setPlacementStatus LOCKED
   }
   set blockages [lmap rect $blocked { odb::dbBlockage_create $block {*}$rect }]
-  detailed_placement
+  set fell_back 0
+  if {$fallback eq "none"} {
+    detailed_placement
+  } elseif {[catch { detailed_placement } message]} {
+    puts "spares: no legal place for every spare clear of that wiring ($message); placed again clear of Metal1 wiring only"
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+    set blockages [lmap rect $fallback { odb::dbBlockage_create $block {*}$rect }]
+    detailed_placement
+    set fell_back 1
+  }
   foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
   dict for {inst value} $status { $inst setPlacementStatus $value }
+  return $fell_back
 }
 
 proc distance_from_target {entry} {
@@ -216,7 +229,7 @@ proc distance_from_target {entry} {
 
 set movable {}
 foreach entry $added { dict set movable [lindex $entry 0] 1 }
-legalize $movable [concat $metal1_sites $metal2_sites]
+set first_clear [expr {[legalize $movable [concat $metal1_sites $metal2_sites] $metal1_sites] ? "Metal1" : "Metal1 and Metal2"}]
 
 set again {}
 foreach entry $added {
@@ -226,7 +239,7 @@ foreach entry $added {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   dict set again $inst 1
 }
-puts "spares: [expr {[llength $added] - [dict size $again]}] spares legalized clear of Metal1 and Metal2 wiring,\
+puts "spares: [expr {[llength $added] - [dict size $again]}] spares legalized clear of $first_clear wiring,\
       [dict size $again] placed again clear of Metal1 wiring only"
 if {[dict size $again]} { legalize $again $metal1_sites }
 global_connect
