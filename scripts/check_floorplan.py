@@ -307,15 +307,28 @@ class Checker:
         free = self.free_area(region)
         value = cells / free if free > 0 else math.inf
         target = self.args.target
-        if self.args.stage == "placed":
+        if self.args.stage == "placed" and rule == "window" and self.args.fixed_outline:
+            self.note(f"{name} utilization {value:.3f} at {self.args.stage} ({cells:.0f} um2 of cells in {free:.0f} um2 "
+                      f"of free core), against a ceiling of {target + PLACEMENT_MARGIN:.2f} for the floorplan that set "
+                      f"the outline, a figure in the fixed outline: {self.args.fixed_outline}")
+            low, high = None, None
+        elif self.args.stage == "placed":
             low, high = 0.0, target + PLACEMENT_MARGIN
+        elif rule == "window" and self.args.fixed_outline:
+            # A speed grade in another grade's outline: the window belongs
+            # to the floorplan that set the outline, so the starting
+            # utilization is a figure here.
+            self.note(f"{name} utilization {value:.3f} at {self.args.stage} ({cells:.0f} um2 of cells in {free:.0f} um2 "
+                      f"of free core), a figure in the fixed outline: {self.args.fixed_outline}")
+            low, high = None, None
         elif rule == "window":
             low, high = target - OUTLINE_WINDOW, target + OUTLINE_WINDOW
         else:
             low, high = 0.0, target
-        self.note(f"{name} utilization {value:.3f} at {self.args.stage} ({cells:.0f} um2 of cells in {free:.0f} um2 "
-                  f"of free core), allowed {low:.2f} to {high:.2f}")
-        if not low <= value <= high:
+        if low is not None:
+            self.note(f"{name} utilization {value:.3f} at {self.args.stage} ({cells:.0f} um2 of cells in {free:.0f} um2 "
+                      f"of free core), allowed {low:.2f} to {high:.2f}")
+        if low is not None and not low <= value <= high:
             self.miss("utilization", f"{name} at {value:.3f}, outside {low:.2f} to {high:.2f} (target {target:.2f})")
         # Spares are added after placement, so the placer's density need
         # only hold the other cells.
@@ -324,7 +337,9 @@ class Checker:
             placed = self.cell_area(region if self.args.level == "top" else None, spares=False) / free
             self.note(f"{name} utilization {placed:.3f} without the spares ({self.args.spares}*)")
         density = float(self.setting("PLACE_DENSITY"))
-        if density < placed:
+        if density < placed and rule == "window" and self.args.fixed_outline:
+            self.note(f"PLACE_DENSITY {density} is below the utilization {placed:.3f}, a figure in the fixed outline")
+        elif density < placed:
             self.miss("utilization", f"PLACE_DENSITY {density} is below the utilization {placed:.3f}")
 
     # Outline
@@ -710,6 +725,8 @@ def main():
     parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
     parser.add_argument("--target", type=float, default=0.62)
     parser.add_argument("--spares", help="name prefix of spare cells, whose flops belong to no chain")
+    parser.add_argument("--fixed-outline", metavar="REASON",
+                        help="the outline is another floorplan's: report the slice's starting utilization, with REASON")
     parser.add_argument("def_file")
     args = parser.parse_args()
     if not args.lef:
