@@ -67,6 +67,9 @@ FLOW_TOOL_VARS  = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 # pnr_run: script, log; the script reads its settings from the environment
 pnr_run = $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
+# pnr_cmd: script, log; the same run as a command whose status is the caller's
+pnr_cmd = $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1
+
 # Reading of the router's report of pins without access, for layout
 # scripts that route around held wiring
 ROUTER_MESSAGES_TCL := tools/router_messages.tcl
