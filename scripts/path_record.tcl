@@ -3,17 +3,21 @@
 # ======================================================================
 # Settings come from the environment: RECORD_ODB, RECORD_SDC, RECORD_LIBS,
 # RECORD_PARASITICS (placement, global_routing or a SPEF file),
-# RECORD_LEVEL (slice or top), RECORD_OUT, PLATFORM_DIR. At placement the
-# clocks are ideal, as in the flow's own report; from the tree on they are
-# propagated and the port budgets follow the tree.
+# RECORD_CLOCKS (ideal or propagated), RECORD_LEVEL (slice or top),
+# RECORD_OUT, PLATFORM_DIR, and at the top RECORD_SLICE_LATENCY, the
+# slice's mean register latency behind its clock pin, and RECORD_BC_BUDGET,
+# the slice's input budget of the broadcast. Ideal clocks serve
+# before the tree, as in the flow's own report; with the tree the port
+# budgets follow it.
 
 set parasitics $::env(RECORD_PARASITICS)
 define_corners slow
 foreach lib $::env(RECORD_LIBS) { read_liberty $lib }
 read_db $::env(RECORD_ODB)
-if {$parasitics ne "placement"} { set ::clock_tree_built 1 }
+set propagated [expr {$::env(RECORD_CLOCKS) eq "propagated"}]
+if {$propagated} { set ::clock_tree_built 1 }
 read_sdc $::env(RECORD_SDC)
-if {$parasitics ne "placement"} { set_propagated_clock [all_clocks] }
+if {$propagated} { set_propagated_clock [all_clocks] }
 source $::env(PLATFORM_DIR)/setRC.tcl
 switch $parasitics {
   placement      { estimate_parasitics -placement }
@@ -34,6 +38,16 @@ proc sram_pins {pattern names} {
   return $found
 }
 
+# Enable pins of the clock gates
+proc gate_enables {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { lappend found [get_pins "[$inst getName]/GATE"] }
+  }
+  if {![llength $found]} { utl::error FLW 189 "no clock gate found" }
+  return $found
+}
+
 # Worst slack and endpoint of one class, or a failure where none is timed
 proc worst {name args} {
   with_output_to_variable text { report_checks -path_delay max {*}$args -format end -group_path_count 1 -digits 3 }
@@ -45,26 +59,56 @@ proc worst {name args} {
   return [list $name {*}$best]
 }
 
-set inputs  {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BM*}
+set inputs {A_ADDR* A_DIN* A_MEN A_WEN A_REN A_BM*}
 set rows {}
 if {$::env(RECORD_LEVEL) eq "slice"} {
-  lappend rows [worst "window read (512x64 data out)" -through [sram_pins u_window.* {A_DOUT*}]]
-  lappend rows [worst "sum read (sum bank data out)" -through [sram_pins u_sums.* {A_DOUT*}]]
-  lappend rows [worst "512x64 inputs" -to [sram_pins u_window.* $inputs]]
-  lappend rows [worst "sum bank inputs" -to [sram_pins u_sums.* $inputs]]
-  lappend rows [worst "detect state SRAM inputs" -to [sram_pins u_detect.* $inputs]]
+  lappend rows [worst "registers to registers" -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+  foreach {label pattern} {"window bank 0" u_window.u_bank0.* "window bank 1" u_window.u_bank1.*
+                           "sum bank 0" u_sums.u_bank0.* "sum bank 1" u_sums.u_bank1.*
+                           "power memory" u_power.u_mem.* "detection state" u_detect.u_mem.*} {
+    lappend rows [worst "$label read" -through [sram_pins $pattern {A_DOUT*}]]
+    lappend rows [worst "$label inputs" -to [sram_pins $pattern $inputs]]
+  }
+  lappend rows [worst "clock-gate enables" -to [gate_enables]]
   lappend rows [worst "feed-through" -from [get_ports {bc_in_* cfg_in_*}] -to [get_ports {bc_out_* cfg_out_*}]]
   lappend rows [worst "inputs to registers" -from [all_inputs] -to [all_registers -data_pins]]
   lappend rows [worst "registers to outputs" -from [all_registers -clock_pins] -to [all_outputs]]
 } else {
-  lappend rows [worst "hub SRAM enables (A_MEN)" -to [sram_pins u_* {A_MEN}]]
-  lappend rows [worst "hub SRAM other inputs" -to [sram_pins u_* {A_ADDR* A_DIN* A_WEN A_REN A_BM*}]]
-  lappend rows [worst "hub SRAM data out" -through [sram_pins u_* {A_DOUT*}]]
+  lappend rows [worst "registers to registers" -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+  foreach {label pattern} {"detection buffer" u_detbuf.u_mem.* "calibration table" u_calib.u_mem.*} {
+    lappend rows [worst "$label enable (A_MEN)" -to [sram_pins $pattern {A_MEN}]]
+    lappend rows [worst "$label other inputs" -to [sram_pins $pattern {A_ADDR* A_DIN* A_WEN A_REN A_BM*}]]
+    lappend rows [worst "$label read" -through [sram_pins $pattern {A_DOUT*}]]
+  }
+  lappend rows [worst "clock-gate enables" -to [gate_enables]]
   lappend rows [worst "det_ready to registers" -from [get_ports det_ready] -to [all_registers -data_pins]]
   lappend rows [worst "core inputs to registers" -from [get_ports {bf_* det_*}] -to [all_registers -data_pins]]
   lappend rows [worst "registers to core outputs" -from [all_registers -clock_pins] -to [get_ports {bf_* det_*}]]
   lappend rows [worst "into the slices" -to [get_pins u_slice*/*]]
-  lappend rows [worst "out of the slices" -through [get_pins -quiet u_slice*/res_out_*]]
+  # Broadcast at each slice's west edge after that slice's registers'
+  # mean clock arrival, against the slice's input budget (RECORD_BC_BUDGET)
+  if {$propagated} {
+    foreach slice {0 1 2 3} {
+      with_output_to_variable text { report_arrival -digits 4 [get_pins u_slice$slice/clk] }
+      if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        utl::error FLW 183 "no clock arrival at u_slice$slice/clk"
+      }
+      set clock [expr {($early + $late) / 2.0 + $::env(RECORD_SLICE_LATENCY)}]
+      set latest -1e9
+      set latest_pin ""
+      foreach pin [get_pins "u_slice$slice/bc_in_* u_slice$slice/cfg_in_*"] {
+        with_output_to_variable text { report_arrival -digits 4 $pin }
+        foreach {match rise fall} [regexp -all -inline {r [-0-9.]+:([-0-9.]+) f [-0-9.]+:([-0-9.]+)} $text] {
+          foreach value [list $rise $fall] {
+            if {$value > $latest} { set latest $value; set latest_pin [get_full_name $pin] }
+          }
+        }
+      }
+      if {$latest_pin eq ""} { utl::error FLW 184 "no arrival at slice $slice's broadcast pins" }
+      lappend rows [list "broadcast at slice $slice, [format %.3f [expr {$latest - $clock}]] ns" $latest_pin \
+        [expr {$::env(RECORD_BC_BUDGET) - ($latest - $clock)}]]
+    }
+  }
 }
 with_output_to_variable total { report_worst_slack -max -digits 3 }
 regexp {(-?[0-9.]+)\s*$} [string trim $total] -> wns
