@@ -307,12 +307,7 @@ class Checker:
         free = self.free_area(region)
         value = cells / free if free > 0 else math.inf
         target = self.args.target
-        if self.args.stage == "placed" and rule == "window" and self.args.fixed_outline:
-            self.note(f"{name} utilization {value:.3f} at {self.args.stage} ({cells:.0f} um2 of cells in {free:.0f} um2 "
-                      f"of free core), against a ceiling of {target + PLACEMENT_MARGIN:.2f} for the floorplan that set "
-                      f"the outline, a figure in the fixed outline: {self.args.fixed_outline}")
-            low, high = None, None
-        elif self.args.stage == "placed":
+        if self.args.stage == "placed":
             low, high = 0.0, target + PLACEMENT_MARGIN
         elif rule == "window" and self.args.fixed_outline:
             # A speed grade in another grade's outline: the window belongs
@@ -337,8 +332,10 @@ class Checker:
             placed = self.cell_area(region if self.args.level == "top" else None, spares=False) / free
             self.note(f"{name} utilization {placed:.3f} without the spares ({self.args.spares}*)")
         density = float(self.setting("PLACE_DENSITY"))
-        if density < placed and rule == "window" and self.args.fixed_outline:
-            self.note(f"PLACE_DENSITY {density} is below the utilization {placed:.3f}, a figure in the fixed outline")
+        if density < placed and rule == "window" and self.args.fixed_outline and self.args.final:
+            # Repair after placement adds cells above the placer's density,
+            # which holds at the placed stage
+            self.note(f"PLACE_DENSITY {density} is below the final utilization {placed:.3f}, a figure in the fixed outline")
         elif density < placed:
             self.miss("utilization", f"PLACE_DENSITY {density} is below the utilization {placed:.3f}")
 
@@ -726,7 +723,10 @@ def main():
     parser.add_argument("--target", type=float, default=0.62)
     parser.add_argument("--spares", help="name prefix of spare cells, whose flops belong to no chain")
     parser.add_argument("--fixed-outline", metavar="REASON",
-                        help="the outline is another floorplan's: report the slice's starting utilization, with REASON")
+                        help="the outline is another floorplan's: report the slice's starting utilization, with REASON; "
+                             "--target then gives that utilization, above which the placed ceiling is set")
+    parser.add_argument("--final", action="store_true",
+                        help="the DEF is a final layout, whose repairs may exceed the placer's density")
     parser.add_argument("def_file")
     args = parser.parse_args()
     if not args.lef:
