@@ -10,10 +10,16 @@ FILL_THREADS      := 3
 SLICE_FILL_MACROS := RM_IHPSG13_*
 TOP_FILL_MACROS   := RM_IHPSG13_* bdu_slice
 
+# Options of the fill script for a level's own fill. Releases 1.0 to 1.3
+# keep each piece's outline alone, which fills the holes of pieces round
+# a wire (the fill log counts them); the 137.5 MHz grade keeps the holes
+# (--holes), and its fill stage fails on any piece over a wire.
+FILL_OPTIONS      ?=
+
 # metal_fill: GDS (filled in place), DEF, macro patterns, block (0 or 1), log.
 # The fill goes into the GDS alone; database, DEF and netlist keep none of it.
 define metal_fill
-	$(PYTHON) $(FILL_SCRIPT) --gds $(1) --def $(2) --out $(1).fill \
+	$(PYTHON) $(FILL_SCRIPT) --gds $(1) --def $(2) --out $(1).fill $(FILL_OPTIONS) \
 	  $(foreach pattern,$(3),--macro '$(pattern)') $(if $(filter 1,$(4)),--block) \
 	  --threads $(FILL_THREADS) --report $(basename $(1))_fill.txt > $(5) 2>&1 \
 	  || { tail -20 $(5); rm -f $(1).fill; exit 1; }

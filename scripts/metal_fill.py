@@ -103,7 +103,7 @@ def macro_outlines(top, patterns):
 WORKER = {}
 
 
-def worker_start(gds_path, patterns, die, block):
+def worker_start(gds_path, patterns, die, block, holes):
     layout = kdb.Layout()
     layout.read(gds_path)
     top = top_cell(layout)
@@ -130,7 +130,7 @@ def worker_start(gds_path, patterns, die, block):
                 layer.update(cells=cells, sizes=(large, small), spacing=spacing)
             layers.append(layer)
     scratch = layout.create_cell("METAL_FILL_SCRATCH")
-    WORKER.update(layout=layout, top=top, dbu=dbu, layers=layers, scratch=scratch, patterns=patterns)
+    WORKER.update(layout=layout, top=top, dbu=dbu, layers=layers, scratch=scratch, patterns=patterns, holes=holes)
 
 
 def free_area(layer, tile, inset):
@@ -222,9 +222,28 @@ def fill_tile(tile):
     results = []
     for layer in WORKER["layers"]:
         region = thin_fill(layer, tile) if layer["kind"] == "thin" else thick_fill(layer, tile)
-        results.append([[(point.x, point.y) for point in polygon.each_point_hull()]
-                        for polygon in region.each()])
+        pieces = []
+        for polygon in region.each():
+            hull = [(point.x, point.y) for point in polygon.each_point_hull()]
+            holes = [[(point.x, point.y) for point in polygon.each_point_hole(number)]
+                     for number in range(polygon.holes())] if WORKER["holes"] else []
+            pieces.append((hull, holes))
+        results.append(pieces)
     return results
+
+
+def obstacle_region(layout, top, number, patterns):
+    """Every obstacle shape of one layer, macros' contents aside."""
+    region = kdb.Region()
+    for datatype in OBSTACLE_DATATYPES:
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        shapes = top.begin_shapes_rec(index)
+        for pattern in patterns:
+            shapes.unselect_cells(pattern)
+        region.insert(shapes)
+    return region
 
 
 # ----------------------------------------------------------------------
@@ -240,6 +259,10 @@ def main():
     parser.add_argument("--block", action="store_true",
                         help="keep fill off the die edge, where the level above reaches the pins")
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--holes", action="store_true",
+                        help="keep the holes of fill pieces round the wires inside them, and fail if fill lies over any "
+                             "obstacle; without it each piece is its outline alone, as in releases 1.0 to 1.3, and "
+                             "the pieces that then lie over obstacles are counted")
     parser.add_argument("--report", help="table of fill by layer")
     args = parser.parse_args()
 
@@ -274,7 +297,7 @@ def main():
 
     # Fill in parallel
     context = multiprocessing.get_context("fork")
-    with context.Pool(args.threads, worker_start, (args.gds, args.macro, die, args.block)) as pool:
+    with context.Pool(args.threads, worker_start, (args.gds, args.macro, die, args.block, args.holes)) as pool:
         results = pool.map(fill_tile, tiles, chunksize=1)
 
     # Flat shapes into the top cell
@@ -283,8 +306,11 @@ def main():
     for position, (name, number, *_settings) in enumerate(THIN_LAYERS + THICK_LAYERS):
         region = kdb.Region()
         for result in results:
-            for points in result[position]:
-                region.insert(kdb.Polygon([kdb.Point(x, y) for x, y in points]))
+            for hull, holes in result[position]:
+                polygon = kdb.Polygon([kdb.Point(x, y) for x, y in hull])
+                for hole in holes:
+                    polygon.insert_hole([kdb.Point(x, y) for x, y in hole])
+                region.insert(polygon)
         width, space = KIT_FILL_RULES[name]
         faults = region.width_check(round(width / dbu)) + region.space_check(round(space / dbu))
         # Pieces of two tiles can meet across the tile edge closer than the
@@ -298,6 +324,12 @@ def main():
             faults = region.width_check(round(width / dbu)) + region.space_check(round(space / dbu))
         if dropped:
             print(f"metal_fill: {name}: {dropped} pieces dropped where tiles met closer than the kit's width or spacing")
+        # Fill over an obstacle joins it: a wire of a net, or two nets
+        over = region.interacting(obstacle_region(layout, top, number, args.macro)).count()
+        if over and args.holes:
+            sys.exit(f"metal_fill: {over} fill pieces on {name} lie over wiring or cells")
+        if over:
+            print(f"metal_fill: {name}: {over} pieces lie over wiring or cells, their holes filled")
         if not faults.is_empty():
             box = faults.bbox()
             sys.exit(f"metal_fill: {faults.count()} fill width or spacing faults on {name}, "
