@@ -1,0 +1,161 @@
+# ======================================================================
+# bdu_fast.toml : sign-off of the top of the 137.5 MHz grade
+# ======================================================================
+
+include  = "signoff/bdu_fast.limits.toml"
+design   = "designs/bdu_fast.json"
+
+# The strip is 7.3 mm2, and the deck run alone took over an hour.
+patience = 3
+
+# ----------------------------------------------------------------------
+# Results of the flow
+# ----------------------------------------------------------------------
+# The grade's RTL, synthesized at 7.27 ns; the layout is the grade's own,
+# with the spare stage of release 1.2 on its final database.
+[files]
+synth = "build/fast/bdu/synth/bdu.v"
+def   = "build/fast/bdu_spares/final/bdu.def"
+gds   = "build/fast/bdu_spares/final/bdu.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/bdu_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bdu_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Memories and the hardened slice
+# ----------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The slices are the grade's, signed off as bdu_slice_fast.
+[[macro]]
+name   = "bdu_slice"
+lef    = "build/fast/bdu_slice_spares/views/bdu_slice.lef"
+gds    = "build/fast/bdu_slice_spares/final/bdu_slice.gds"
+lib    = { slow = "build/fast/bdu_slice_spares/views/bdu_slice_slow.lib", typical = "build/fast/bdu_slice_spares/views/bdu_slice_typ.lib", fast = "build/fast/bdu_slice_spares/views/bdu_slice_fast.lib" }
+report = "build/signoff/bdu_slice_fast/report.json"
+
+# ----------------------------------------------------------------------
+# Scan, added by the layout flow
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement; the hub's chains end on slice 0's scan inputs, which only scan mode reads"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the APB clock tree to the core clock tree"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_slice*.rst_n"]
+modes  = ["func"]
+reason = "each slice releases rst_n through its own two-stage synchronizer, which the slice's own sign-off judges"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "both resets assert asynchronously and are released by reset synchronizers in their own domains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clkrst.u_core_reset.chain[3]"]
+modes  = ["func"]
+reason = "the core reset is shown in the APB domain through a two-stage synchronizer, so an access ends with an error while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req", "u_regs.ack"]
+modes  = ["func"]
+reason = "request and acknowledge of the four-phase register handshake, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.req_op", "u_regs.acc_index", "u_regs.acc_wdata", "u_regs.ctrl_monitor", "u_regs.ctrl_calib",
+          "u_regs.ctrl_beam", "u_regs.gate_start", "u_regs.gate_end", "u_regs.threshold"]
+modes  = ["func"]
+reason = "request data held by the APB side from the rising request until the acknowledge is seen; the core copies it when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_data"]
+modes  = ["func"]
+reason = "acknowledge data held by the core while the acknowledge is high; the APB side takes it when its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+modes  = ["func"]
+reason = "scan path only: the lockup latches feed the slices' scan inputs, which reach scan flops only through their scan mux, held by scan_en = 0 in func"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers pass the resets straight through, under the tester's control"
+
+# ----------------------------------------------------------------------
+# Port budgets beyond the specification's streams
+# ----------------------------------------------------------------------
+# Scan ports are idle in func but keep a fifth of the core period, and
+# every port in shift keeps a fifth of the 40 ns scan period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.454]
+output_ns = [0.0, 1.454]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# ----------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------
+# The kit's main rules, as at a release; the extra rules would take the
+# strip's deck run beyond an hour.
+# The kit's density rules are left out. On the filled GDS they fail only
+# the global TopMetal2 minimum, which the chip meets with its own
+# TopMetal2 over the block (run record of density and metal fill).
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------
+# Frozen against the final top of release 1.3
+# ----------------------------------------------------------------------
+# The grade is laid out anew inside the same outline with the same pins,
+# so that nothing changes for the neighbours but the clock.
+[frozen]
+start  = "build/bdu_metal_eco/final/bdu.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the 137.5 MHz grade takes the place of the 125 MHz top in the same strip: its ports, pins, pin orders and outline are those of release 1.3; cells, wiring and clock tree are its own"
