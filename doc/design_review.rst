@@ -259,3 +259,69 @@ M3   Release 1.3 patches in ``eco/*.patch`` turn   high      They lie in ``eco/1
 M4   "1.1 and 1.2 cannot be told from 1.0 by       low       The interface specification says how record bit   The notes as written.
      software" is false through record bit 3.                3 tells them apart.
 ===  ============================================  ========  ================================================  ==================================
+
+4 Release 1.4
+=============
+
+The 137.5 MHz grade of release 1.4 was planned from a reading of the
+release 1.3 RTL at 7.27 ns, and the plan (Spirula-BDU specification,
+section 12, and the physical designs, slice section 8 and top section 15)
+was reviewed before any change by a reviewer with no part in it. The plan
+as filed had been read once before (S1 to S5). The following table gives
+both sets of findings with the answer and the test or run that covers
+each.
+
+===  ==================================================  ========  ==================================================
+id   finding                                             severity  answer and coverage
+===  ==================================================  ========  ==================================================
+S1   The hub SRAMs' enable follows ``det_ready`` and     high      Not borne out: the enables keep 0.485 and 0.516 ns
+     was estimated at 0.57 ns before any lead, a miss              at leads of 0.995 and 0.992 ns, about 1.48 ns
+     of 0.36 ns at a 0.93 ns lead.                                 before the lead (top section 15.2). Covered by the
+                                                                   path record and the top's whole run.
+S2   The feed-through budget kept in nanoseconds         medium    Budgets derived again from the grade's top (slice
+     leaves 0.33 ns for an arc of about 0.87 ns.                   section 8.3). Covered by the slice's and top's
+                                                                   whole runs, flat timing, the arc check and the
+                                                                   broadcast check.
+S3   A cycle between the sum write and ``det_*`` would   medium    No cycle is added anywhere; the probe's latency
+     part the bench's latency from the probe's.                    equals the bench's, 16 cycles (``make
+                                                                   probe-fast``).
+S4   The frozen outline leaves about 8,300 um2 under     medium    No register is added; the grade's starting
+     the 62% rule, less than one register across the               utilization of 63.9% is reported as a figure in
+     lanes' products.                                              its fixed outline (slice section 8.4). Covered by
+                                                                   the floorplan check and its bad cases.
+S5   Moving earlier releases out of CI drops the flow    low       CI keeps the flow of all eight levels through
+     at every level.                                               detailed routing; only earlier releases' extra
+                                                                   checks move to ``make signoff``.
+R1   Sign-off removes the common clock path's derate,    high      Own arc check on the final slice, each arc held to
+     so its feed-through check lets the arc take about             0.88 ns (worst 0.859 ns), with a bad case at
+     1.03 ns and holds nothing to 0.88 ns.                         0.70 ns (``make checks-fast``).
+R2   The grade slice fails the spare check's reach.      high      Three placements tried; the reach miss stands in
+                                                                   the open items with its figures, at both levels.
+R3   Neither the top's timing nor flat timing compares   medium    Broadcast check: the arrival at every slice's west
+     the broadcast's arrival at slice 3 with its                   edge against the input budget (worst 3.484 ns of
+     budget.                                                       3.8), with a bad case at 3.4 ns. It found the first
+                                                                   budget of 3.6 ns exceeded by 0.029 ns.
+R4   Register paths, the power memory, the detection     medium    Added to the path record, SRAM by SRAM; hold is
+     state read, clock-gate enables and hold are                   given from the flow's and the flat timing.
+     missing from the record.
+R5   The clock-tree column was timed with ideal          medium    The record now propagates clocks from the tree on.
+     clocks.
+R6   The window and sum read slacks were put on the      medium    Each SRAM now has its own read, input and lead
+     wrong banks.                                                  (slice section 8.2).
+R7   The ``A_MEN`` breakdown did not add up.             medium    Broken down step by step, with the derate's part
+                                                                   (top section 15.2).
+R8   Several figures did not match the build.            low       Taken again from one build (commit of the run
+                                                                   record); the 1.2 arc measured by the arc check.
+R9   Hand-off, comparison, top sign-off and the          medium    Run, and recorded in the run record of the grade.
+     earlier GDS after the script changes had not run.
+R10  Figures came from layouts rebuilt while a run       medium    Every figure of the release comes from one build,
+     read them.                                                    and the whole runs were started again on it.
+R11  The bench's waivers are broad.                      medium    The failing run stays, listed with its cause; it is
+                                                                   not swapped for a passing seed. Mutants of the
+                                                                   grade are not judged while it fails.
+R12  What a chip team needs is missing.                  medium    Integration datasheet, section 14: views and their
+                                                                   comparison, insertion delay, power, IR, scan,
+                                                                   spare lists, how a grade is told.
+R13  ``--fixed-outline`` enforced no placed ceiling.     low       The ceiling stands 8 points above the grade's own
+                                                                   start, with a bad case.
+===  ==================================================  ========  ==================================================

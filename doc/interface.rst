@@ -15,7 +15,7 @@ block.
 ==================  =====  =====  ====================================================
 port                dir    bits   function
 ==================  =====  =====  ====================================================
-``clk``             in     1      core clock, 125 MHz
+``clk``             in     1      core clock, 125 MHz (137.5 MHz grade: 137.5 MHz)
 ``rst_n``           in     1      core reset, active low, asynchronous assertion
 ``pclk``            in     1      APB clock, 50 MHz
 ``presetn``         in     1      APB reset, active low, asynchronous assertion

@@ -728,3 +728,180 @@ nets_rerouted      204 tie nets and as many neighbours       408    404
 
 A fix inside the slice changes all four slice instances of the top,
 because the slice is hardened once.
+
+8 The 137.5 MHz grade
+=====================
+
+Release 1.4 hardens the slice again as ``bdu_slice_fast`` with ``clk`` at
+7.27 ns, inside the outline and with the pins of the release 1.2 slice.
+Its RTL is that of release 1.3, which equals the slice RTL of release
+1.0. The grade's settings files in ``flow/bdu_slice_fast`` include the
+slice's own and set only what the grade changes.
+
+8.1 Paths at 7.27 ns
+--------------------
+
+The release 1.3 RTL was synthesized with the 7.27 ns constraints and taken
+through the slice flow on the 1.2 floorplan, with scan flops, clock gates,
+OCV and uncertainty in. Synthesis gives 39,096 cells and 1,144,141 um2
+with the SRAMs (37,525 cells and 1,126,602 um2 at 8.0 ns). The following
+table gives the worst setup slack of each class of paths at the slow
+corner at each stage (make target ``path-record-fast``,
+``scripts/path_record.tcl``). Placement is timed with ideal clocks, the
+later stages with the tree. The route column is the global route's
+estimate and the final column the extraction of the final layout with
+its spares.
+
+==============================  =========  ==========  ======  ======
+class                           placement  clock tree  route   final
+==============================  =========  ==========  ======  ======
+registers to registers          -0.166     0.510       0.334   0.149
+window bank 0 read (512x64)     -0.163     0.744       0.790   0.782
+window bank 1 read (512x64)     -0.166     0.636       0.604   0.575
+window bank inputs              4.943      4.162       4.071   3.973
+sum bank 0 read (256x64)        1.218      1.940       2.012   2.032
+sum bank 1 read (256x64)        1.210      1.791       1.802   1.836
+sum bank inputs                 4.141      3.276       2.874   2.083
+power memory read (64x64)       0.217      0.669       0.772   0.423
+power memory inputs             3.173      2.446       1.599   0.429
+detection state read (64x64)    0.843      1.627       1.669   1.685
+detection state inputs          1.107      0.563       0.767   0.391
+clock-gate enables              1.909      1.081       1.072   0.769
+feed-through                    0.224      0.079       0.243   0.051
+inputs to registers             0.663      0.673       0.816   0.305
+registers to outputs            0.743      0.818       0.859   0.498
+==============================  =========  ==========  ======  ======
+
+The only class that falls short is the window read before the tree, by
+0.17 ns at placement, which the SRAM clock lead mends (section 8.2). The
+ten worst paths of each group at placement are in the run record of the
+137.5 MHz grade. In the first full run the feed-through fell 0.12 ns short
+of its first budget and one register path 0.006 ns short, and in the
+second, with the feed-through cells held, a comparator chain in
+``u_detect`` 0.134 ns short; section 8.5 gives what mended each. Hold at
+the final layout keeps 0.086 ns at the fast corner (``u_sums.u_bank1``
+``A_DIN``) and 0.222 ns at the slow one.
+
+8.2 Memories
+------------
+
+The 512x64 window banks give their data about 6.4 ns after the clock at
+the slow corner, 6.7 ns with the late derate, against 7.27 - 0.24 ns less
+the capturing flop's setup of about 0.3 ns. Without a lead the read misses
+by about 0.17 ns, as at placement, so it fits in one cycle only through
+the SRAM clock lead, which the tree sets between 0.5 and 0.9 ns on the
+registers' mean arrival, as at 8.0 ns. The lead is bounded from above by
+the input setup of the macros, whose address and data come from registers
+on the later tree. The following table gives the lead of each SRAM of the
+final grade slice and the slack of its read and of its inputs at the slow
+corner.
+
+==================================  =========  ==========  ============
+SRAM                                lead (ns)  read (ns)   inputs (ns)
+==================================  =========  ==========  ============
+``u_window.u_bank0`` (512x64)       0.881      0.782       3.973
+``u_window.u_bank1`` (512x64)       0.684      0.575       4.034
+``u_sums.u_bank0`` (256x64)         0.836      2.032       2.173
+``u_sums.u_bank1`` (256x64)         0.704      1.836       2.083
+``u_power.u_mem`` (64x64)           0.715      0.423       0.429
+``u_detect.u_mem`` (64x64)          0.936      1.685       0.391
+==================================  =========  ==========  ============
+
+Every bank's single-cycle read still fits at 7.27 ns, and the sum
+read-modify-write keeps its distance of 3 cycles. The tightest input is
+the data of the 64x64 detection state memory, 0.391 ns at its lead of
+0.936 ns, which bounds that lead from above. The power memory keeps 0.423
+ns on its read at a lead of 0.715 ns; at the lower end of the window
+(0.5 ns) it would keep about 0.2 ns. No schedule or register of a memory
+changes.
+
+8.3 Budgets
+-----------
+
+The slice's port budgets are partition budgets and are derived again from
+the grade's top at 7.27 ns. The following table gives the derivation. The
+arrivals are those of the final grade top, each after the receiving
+slice's mean register clock (make target ``checks-fast``, broadcast
+check).
+
+=================================================  ======  ==========================================
+step                                               ns      basis
+=================================================  ======  ==========================================
+broadcast at slice 0's west edge                   1.154   measured; the hub's flops are clocked about
+                                                           0.4 ns after the slices' registers
+broadcast at slice 3's west edge                   3.484   measured (3.63 at the first grade top)
+input budget ``bc_in_*``, ``cfg_in_*``             3.80    the largest arrival measured at any stage,
+                                                           3.69 ns, with 0.1 ns of margin
+left in slice 3 up to its input register           3.23    7.27 - 0.24 - 3.80
+feed-through arc allowed                           0.88    held by the slice's arc check (worst 0.859)
+slice's own derate on its arc check                0.16    5% of its 1.6 ns tree, at launch and capture
+output budget ``bc_out_*``, ``cfg_out_*``          2.20    7.27 - 0.24 - 3.80 - 0.88 - 0.16, rounded
+result chain, input (``res_*``)                    3.40    the two add up to 7.30 ns, 0.22 ns over
+result chain, output (``res_*``)                   3.90    the period less the uncertainty and gap
+scan ports in ``func``                             1.454   a fifth of the period
+=================================================  ======  ==========================================
+
+Two own checks hold what the port budgets alone do not. The sign-off
+check of the slice removes the common clock path's derate, so its
+feed-through check lets the arc take about 1.18 ns. The arc check times
+every broadcast and configuration arc of the final slice alone, with the
+port drive and load of the constraints and the late derate, and holds it
+to 0.88 ns (``scripts/feed_arcs.tcl``; worst 0.859 ns, ``bc_out_pair[37]``).
+The broadcast check reads the arrival at every slice's west edge in the
+final top against the input budget of 3.8 ns (``scripts/path_record.tcl``;
+worst 3.484 ns, slack 0.316 ns, at slice 3). Kept in nanoseconds from 8.0
+ns, the output budget of 2.7 ns would have left the arc 0.33 ns.
+
+8.4 Area
+--------
+
+The frozen outline holds 980,901 um2 of free core. At the grade's
+floorplan its cells take 626,614 um2, 63.9%, against 609,675 um2 (62.2%)
+for the 125 MHz slice, 0.9 point above the window of 61 to 63% that set
+the outline. That window belongs to the floorplan that set the outline,
+so the floorplan check reports the grade's starting utilization as a
+figure with that reason (``--fixed-outline``). It holds the placed
+utilization to the same margin of 8 points above the grade's own start,
+72%: the placed slice is at 67.3% and the final slice at 71.2% with its
+spares (70.1% without). The final utilization is above the placer's
+density of 0.68, which held at placement, and is reported as a figure.
+Without the option the check refuses the grade's floorplan, and it refuses
+the final slice against a start of 60%. The grade adds about 17,000 um2 of
+cells to the slice, 1.7% of the free core, and no register.
+
+8.5 Changes
+-----------
+
+The grade needs no RTL change: its latency stays 16 cycles. The layout
+changes are the following, each with the report that gave its reason.
+
+==========================================  ==========================================================
+change                                      reason
+==========================================  ==========================================================
+grade constraints                           7.27 ns and the budgets of section 8.3
+feed-through cells held from the tree on    legalization after the tree had pushed 86 output buffers
+(``pre_cts.tcl``)                           up to 218 um west of the east edge
+SRAM pin-edge corners blocked from the      repair after the tree put a flop on a row end that the
+tree on (``pre_cts.tcl``)                   fill stage keeps free (fill check FLW-161)
+repair margin after the tree of 0.5 ns      the extraction took up to 0.36 ns off the global route's
+(0.4 at 8.0 ns)                             estimate of the worst register paths
+ECO setup margin of 0.2 ns (0.1)            the ECO's own routing took 0.24 ns off a path it repaired
+metal fill drops pieces where two tiles     one TopMetal1 spacing fault between tiles of the grade's
+meet too close (all levels)                 final slice stopped the fill stage
+spare legalization falls back to Metal1     four spare flops found no site clear of Metal1 and Metal2
+sites alone (all levels)                    wiring (DPL-0036)
+==========================================  ==========================================================
+
+The last two are changes to the project's own scripts. On the levels of
+releases 1.0 to 1.3 they change nothing, and their GDS stay equal bit for
+bit. The fallback takes the whole first pass to Metal1 sites alone once
+any spare finds no site clear of both layers, which all 918 spares of the
+grade then were.
+
+Spares are placed by the stage of release 1.2 with the same cluster
+contents and reach rule. In the grade's fuller slice the clusters moved
+up to 69.7 um from their targets (34.2 um at 8.0 ns), and four cells in
+band 1 beside window bank 0's pin edge lie 150.82 to 158.14 um from a
+complete cluster, over the reach of 150 um. Three placements were tried
+(the stage as it was, the fallback, and the spare flops held while the
+rest were placed), and the miss stands in the open items with its figures.

@@ -1002,3 +1002,104 @@ chip team orders: Metal1, Via1, Metal2, Via2 and Metal3, the layers of
 section 14.2. Every difference lies within x = 5 to 251 um and y = 480
 to 1,077 um, around the two clusters and the nets between them, and the
 fill of Metal4, Metal5 and TopMetal1 is that of release 1.2.
+
+15 The 137.5 MHz grade
+======================
+
+Release 1.4 lays the top out again as ``bdu_fast`` with ``clk`` at 7.27 ns
+and four ``bdu_slice_fast`` instances (Spirula-BDU slice physical design,
+section 8), inside the outline of release 1.3 and with its pins. Its RTL
+is that of release 1.3. The grade's settings files in ``flow/bdu_fast``
+include the top's own and set only what the grade changes, and the port
+budgets keep their nanoseconds.
+
+15.1 Paths at 7.27 ns
+---------------------
+
+The release 1.3 RTL was synthesized with the grade's constraints (3,168
+cells and 209,775 um2 with the two hub SRAMs, against 3,176 cells and
+209,767 um2 at 8.0 ns) and taken through the top flow on the floorplan of
+releases 1.0 to 1.3. The following table gives the worst setup slack of
+each class at the slow corner (make target ``path-record-fast``), with
+ideal clocks at placement and the tree after it. The final column is the
+extraction of the final top with its spares.
+
+===================================  =========  ==========  ======  ======
+class                                placement  clock tree  route   final
+===================================  =========  ==========  ======  ======
+registers to registers               0.818      0.844       0.778   0.849
+detection buffer ``A_MEN``           1.829      0.500       0.406   0.485
+detection buffer other inputs        2.209      0.898       0.765   0.864
+detection buffer read                1.080      1.959       1.981   2.010
+calibration table ``A_MEN``          1.140      0.590       0.360   0.516
+calibration table other inputs       1.030      0.456       0.290   0.426
+calibration table read               0.818      1.754       1.712   1.764
+clock-gate enables                   2.841      1.952       1.762   1.896
+``det_ready`` to registers           0.710      0.456       0.206   0.353
+core inputs to registers             0.612      0.204       0.206   0.235
+registers to core outputs            2.643      1.688       1.755   1.784
+into the slices                      1.708      1.711       1.733   1.735
+broadcast at slice 3 (budget 3.8)    \-        0.255       0.306   0.316
+===================================  =========  ==========  ======  ======
+
+No class falls short at any stage. The worst path runs from ``bf_first``
+into the ingress sample counter, as at 8.0 ns. Hold keeps 0.099 ns at the
+fast corner in the flow's timing and 0.086 ns in the flat timing of the
+strip.
+
+15.2 Hub SRAMs
+--------------
+
+The enables (``A_MEN``) of the detection buffer and the calibration table
+follow ``det_ready`` through the readout's issue logic, since a read is
+issued when the output register frees. The following table breaks down
+the worst enable path of the detection buffer at the slow corner.
+
+==============================================  =========
+step                                            ns
+==============================================  =========
+core flops' mean clock arrival, late derate     3.447
+``det_ready`` budget                            3.200
+issue logic to ``A_MEN``                        1.566
+arrival at ``A_MEN``                            8.219
+SRAM clock at the next edge, early derate       9.462
+uncertainty and the macro's setup               -0.759
+slack                                           0.485
+==============================================  =========
+
+The SRAM clock is led by 0.995 ns on the flops' mean arrival (mean of
+early and late), and the early and late derates on a tree of about 3.3 ns
+part its two arrivals by another 0.26 ns. Without the lead the enable
+would keep about 1.48 ns. The tree sets the lead between 0.70 and 1.00
+ns, whose lower end clears the hold of ``A_DIN``, as at 8.0 ns. The
+following table gives the final figures of both SRAMs.
+
+===========================  =========  ================  ==================
+SRAM                         lead (ns)  ``A_MEN`` setup   other inputs setup
+===========================  =========  ================  ==================
+``u_detbuf.u_mem`` (256x64)  0.995      0.485 ns          0.864 ns
+``u_calib.u_mem`` (256x32)   0.992      0.516 ns          0.426 ns
+===========================  =========  ================  ==================
+
+The enables meet their setup with the lead in place, so ``det_ready``
+stays in the enables' cone and the readout keeps its two records in three
+cycles. An earlier estimate of 0.57 ns before any lead, and so a miss of
+0.36 ns at a lead of 0.93 ns, took the 1.3 ns that the enable kept with
+ideal clocks at 8.0 ns less the 0.73 ns of period. It is not borne out:
+with ideal clocks at 7.27 ns the enables keep 1.140 ns (calibration
+table) and 1.829 ns (detection buffer) at placement, and the final layout
+keeps about 1.48 ns before the lead.
+
+15.3 Pins and changes
+---------------------
+
+The pin placer sets the west edge's pins from the netlist, and the grade's
+netlist moved 163 of them by one or two tracks. A hook after pin placement
+puts every signal pin back on the layer, shape and place of the final
+release 1.3 top (``flow/bdu_fast/pins_keep.tcl``). Every other setting is
+the top's own. The spare stage of release 1.2 places the hub's spares in
+the grade's final top, with the same cluster contents and reach rule. Its
+clusters lie within 27.1 um of their targets, but three buffers of the
+grade's own core clock tree and one load buffer south of the SRAMs lie
+150.48 to 175.80 um from cluster c03, over the reach of 150 um, which
+stands in the open items.

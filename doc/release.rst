@@ -6,10 +6,10 @@
 Spirula-BDU release notes
 ===========================
 
-1 Release 1.3
+2 Release 1.3
 =============
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.3 changes two things that software sees, in the metal layers
@@ -33,7 +33,7 @@ parts bit 4 says nothing about calibration; release 1.0 is told from
 releases 1.1 and 1.2 by record bit 3 alone (interface specification,
 section 3).
 
-1.2 Fix
+2.2 Fix
 -------
 
 The fix takes eight spares of the hub, seven in cluster c05 by the
@@ -45,7 +45,7 @@ releases 1.3 and 1.2 shows. The top's spare list marks the used spares;
 10 of the hub's 12 clusters are still complete (Spirula-BDU integration
 datasheet, section 13).
 
-1.3 Hand-off files
+2.3 Hand-off files
 ------------------
 
 ``make handoff`` builds the hand-off of release 1.3 into
@@ -60,7 +60,7 @@ shift-mode SDC are unchanged. In the Liberty views the minimum period of
 rises by 0.275 ns at slow and its hold falls by 0.169 ns, and
 clock-to-output arcs moved by at most 0.038 ns.
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 The following table gives the whole run of release 1.3 beside the level
@@ -89,11 +89,11 @@ all six levels bit for bit and, in one invocation, gave SIGNOFF PASS at
 every level with every own check and all four hand-off checks passing,
 in 211 minutes (run record of release 1.3 from a clone).
 
-1.5 Open items and weaknesses
+2.5 Open items and weaknesses
 -----------------------------
 
-The open items and weaknesses of the earlier releases (sections 2.5,
-3.5, 4.4 and 4.5) hold for release 1.3. Release 1.3 adds the following.
+The open items and weaknesses of the earlier releases (sections 3.5,
+4.5, 5.4 and 5.5) hold for release 1.3. Release 1.3 adds the following.
 
 1. The goals of the fix were written after its stage had run, and the
    goal on rerouted nets was set again after the first whole run refused
@@ -111,10 +111,10 @@ The open items and weaknesses of the earlier releases (sections 2.5,
 5. No metal-only fix has been made in the slice, where a fix changes all
    four instances.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 adds spare cells to the slice and to the hub in the free
@@ -128,7 +128,7 @@ release 1.1 (``flow/spares/spares.tcl``), under the level names
 ``bdu_slice_spares`` and ``bdu_spares``, whose limits are the slice's
 and the top's own.
 
-2.2 Spares
+3.2 Spares
 ----------
 
 The slice holds 51 clusters of 14 spare cells and 4 tie cells on a
@@ -142,7 +142,7 @@ complete cluster, the release's own target: 146.8 um at worst in the
 slice and 140.9 um in the hub. Each level's spare list is part of the
 hand-off (Spirula-BDU integration datasheet, section 12).
 
-2.3 Hand-off files
+3.3 Hand-off files
 ------------------
 
 ``make handoff-1.2`` builds the hand-off of release 1.2 into
@@ -155,7 +155,7 @@ one pin's antenna ratio. In the Liberty views, timing moved by at most
 period is 7.899 ns at slow (7.886 ns). The leakage of the block rises
 from 40.84 to 41.38 uW.
 
-2.4 Sign-off
+3.4 Sign-off
 ------------
 
 The following table gives the whole runs of both levels of release 1.2
@@ -187,11 +187,11 @@ checks passing; its release 1.0 top's run, stopped for want of memory
 beside the release 1.1 top's, was run again alone in the same clone (run
 record of release 1.2 from a clone).
 
-2.5 Open items and weaknesses
+3.5 Open items and weaknesses
 -----------------------------
 
-The open items and weaknesses of releases 1.1 and 1.0 (sections 3.5, 4.4
-and 4.5) hold for release 1.2. Release 1.2 adds the following.
+The open items and weaknesses of releases 1.1 and 1.0 (sections 4.5, 5.4
+and 5.5) hold for release 1.2. Release 1.2 adds the following.
 
 1. The spares are 2.4% of the top's standard cells and 3.1% with their
    ties, above the share of about 1 to 2% of the plan, because the hub's
@@ -209,10 +209,10 @@ and 4.5) hold for release 1.2. Release 1.2 adds the following.
    release 1.2 spares); the stage ran several times before the final
    figures, once before the goals were written.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 makes bit 3 of the detection record the ``clamped`` flag: 1
@@ -226,7 +226,7 @@ cases and benches are patches in ``eco/`` that make applies to a copy of
 the sources. Release 1.0 has no spare cells, so the ECO is a base-layer
 one. The slice is that of release 1.0.
 
-3.2 ECO
+4.2 ECO
 -------
 
 The patch was derived from the synthesized netlists of both releases
@@ -237,20 +237,20 @@ again, within the ECO's goals of at most 6, 1, 0 and 20. The clock tree
 and the scan chains are unchanged. The ECO's final netlist is proved
 equivalent to the patched RTL.
 
-3.3 Hand-off files
+4.3 Hand-off files
 ------------------
 
 ``make handoff-1.1`` builds the hand-off of release 1.1 from the ECO's
 final top and checks it as for release 1.0. ``make handoff-1.0`` builds that of
 release 1.0 from its own databases. Its files are those of
-section 4.2. The LEF, constraints, pin orders and memory list of the top
+section 5.2. The LEF, constraints, pin orders and memory list of the top
 and every file of the slice are unchanged. The GDS, netlist, extraction
 and Liberty views of the top are new. In the Liberty views, the minimum
 period of ``clk`` is 7.644 ns at the slow corner (7.182 ns in release
 1.0) and the clock-to-output arcs moved by at most 0.046 ns (Spirula-BDU
 integration datasheet, section 11).
 
-3.4 Sign-off
+4.4 Sign-off
 ------------
 
 The following table gives the whole run of the ECO level beside release
@@ -278,10 +278,10 @@ for bit and gave SIGNOFF PASS at all three levels, with every own check
 and both hand-off checks passing (run record of release 1.1 from a
 clone).
 
-3.5 Open items and weaknesses
+4.5 Open items and weaknesses
 -----------------------------
 
-The open items and weaknesses of release 1.0 (sections 4.4 and 4.5) hold
+The open items and weaknesses of release 1.0 (sections 5.4 and 5.5) hold
 for release 1.1. The ECO adds the following.
 
 1. The clamped flag at the upper limit (a sum above 2^24 - 1) needs a
@@ -299,10 +299,10 @@ for release 1.1. The ECO adds the following.
 4. The ECO's worst setup path, into the flop of bit 3, keeps 0.358 ns at
    the slow corner, against 0.589 ns for release 1.0's top.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 is the first hand-off of Spirula-BDU to chip integration. It
@@ -316,7 +316,7 @@ from a clean clone of the release commit ``ca3e8f2`` rebuilt both GDS
 files bit for bit and gave SIGNOFF PASS at both levels, with every own
 check and the hand-off check passing (run record of the release run).
 
-4.2 Hand-off files
+5.2 Hand-off files
 ------------------
 
 ``make handoff-1.0`` (``make handoff`` before release 1.1) builds the
@@ -346,7 +346,7 @@ file                                   content
                                        west and east edges
 =====================================  ==========================================================
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The following table gives the whole runs behind the release.
@@ -368,7 +368,7 @@ in the sustained run. Coverage is 99.50% of lines and 97.74% of branches,
 and the mutant checks catch 86.7% and 90% at the top and 90% and 100% at
 the slice.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 No item is open in the sign-off configuration's list. The following
@@ -383,7 +383,7 @@ stand outside the configured sign-off.
 3. The static IR drop was analysed with ideal supplies on the TopMetal1
    pins. The drop of the chip's grid up to those pins comes on top.
 
-4.5 Known weaknesses
+5.5 Known weaknesses
 --------------------
 
 1. Nine mutants survive, three of the slice's draw and six of the top's.

@@ -510,6 +510,8 @@ clock           source port                            period    modes
 ``scan_clk``    ``scan_clk`` (top), ``clk`` (slice)    40.0 ns   shift
 ==============  =====================================  ========  ======
 
+The 137.5 MHz grade of release 1.4 (section 12) runs ``clk`` at 7.27 ns.
+
 ``clk``, ``pclk`` and ``scan_clk`` are asynchronous to each other. With
 ``test_mode`` = 1 the two clock muxes in ``bdu_clkrst`` select
 ``scan_clk`` for the core and the APB registers, and the reset
@@ -568,3 +570,39 @@ it a pair. No port therefore shows the release of a slice.
 
 Every register is a scan flop. Eight chains at the top each pass through
 the hub and then through chain ``k`` of every slice, west to east.
+
+12 Speed grades
+===============
+
+Release 1.4 adds a 137.5 MHz grade beside the 125 MHz grade, for a
+receiver that samples its beams at 268.55 kS/s. Its core clock is 512
+times that rate, 7.2727 ns, and is specified as 7.27 ns. The following
+table gives the two grades and their levels.
+
+=========  ==========  ========================  ===========================
+grade      ``clk``     levels                    beam rate
+=========  ==========  ========================  ===========================
+125 MHz    8.0 ns      ``bdu_slice``, ``bdu``    244.14 kS/s
+137.5 MHz  7.27 ns     ``bdu_slice_fast``,       268.55 kS/s
+                       ``bdu_fast``
+=========  ==========  ========================  ===========================
+
+The grades differ in the clock alone. The 137.5 MHz grade has the function
+of release 1.3 at every port and register, cycle for cycle: the schedule
+of section 4.2, the latency of section 4.3 (16 cycles, bound 18), the
+record timing of section 9, the calibration flags of section 8 and ``ID``
+0x53420208. Software cannot tell the grades apart. Outline, pins and pin
+orders are those of the 125 MHz grade, so the block takes the same place
+in the same strip.
+
+Every other figure of the specification holds for both grades: ``pclk`` at
+20 ns and ``scan_clk`` at 40 ns, asynchronous to ``clk``; the port budgets
+in nanoseconds (beamformer stream 3.6 ns, detection stream 3.2 ns, APB
+9.0 ns), since the neighbours' launch and capture delays do not shrink
+with the clock; the slow corner at 1.08 V and 125 C with 5% on-chip
+variation, uncertainty of 0.24 ns for setup and 0.05 ns for hold; the
+modes, scan and clock gating; the routing layers and the IR drop limit of
+1.5% at each level. The slice's own port budgets are partition budgets of
+the physical design and are derived again for the grade (Spirula-BDU slice
+physical design, section 8).
+

@@ -322,8 +322,52 @@ A found record read out after a later ping with the other calibration
 setting has ended is reached by the hub unit test only: no case of the
 top-level testbench stalls a readout across a change of ``CONTROL``.
 
-9 Status
-========
+9 Release 1.4
+=============
+
+The 137.5 MHz grade has the RTL of release 1.3 at 7.27 ns, so its
+function is verified as for release 1.3 (section 8) on the grade's copy of
+the sources that ``make fast-src`` lays out, and by the runs in the
+following table.
+
+==============================  ==============================================================
+test                            on the grade
+==============================  ==============================================================
+top-level testbench, all runs   the locked bench at 7.27 ns on both grade levels; the
+                                workload gives 16 cycles of latency, no stall and an interval
+                                of 2.000 cycles; run ``reset_both`` fails (see below)
+sum-bank probe                  the probe at 7.27 ns gives the bench's latency, 16 cycles
+unit tests                      those of releases 1.0 and 1.3 on their RTL, which the grade
+                                does not change
+equivalence                     each final netlist, spares included, against the grade's RTL;
+                                a swapped gate in each must be refused
+scan flush, four-state reset    both final netlists; the reset reads ``ID`` = 0x53420208
+flat timing                     the grade's top with its slices at 7.27 ns, both modes, slow
+                                and fast corners
+feed-through arcs               every broadcast and configuration arc of the final slice,
+                                alone, at most 0.88 ns; refused at 0.70 ns
+broadcast arrival               the arrival at every slice's west edge in the final top
+                                against the slice's input budget of 3.8 ns; refused at 3.4 ns
+floorplan rules                 both levels, the slice's starting utilization as a figure in
+                                its fixed outline and its placed ceiling above that start;
+                                refused against the window and against a start of 60%
+spare check                     both final layouts; the reach misses stand in the open items
+hand-off                        the grade's views, their check and bad cases, and their
+                                comparison with release 1.3 (LEF pins and outline, port timing)
+==============================  ==============================================================
+
+The locked bench places ``pclk`` clear of ``clk`` edges on a 4 ns grid,
+which holds only at 8.0 ns. At 7.27 ns its run ``reset_both`` drops
+``rst_n`` in the same time step as a falling ``clk`` edge, where it checks
+``bf_ready``, and reports one error in 104,721 edges. The same run of the
+release 1.3 RTL at 7.27 ns fails alike in the simulator and passes at
+8.0 ns. The run stays in the bench and is listed in the open items with
+its cause. Because that unmutated run fails, the sign-off mutants of the
+grade are not judged; the grade's RTL is that of release 1.3, whose
+mutants were run at 8.0 ns.
+
+10 Status
+=========
 
 This plan is the target of verification. The results of the runs are
 recorded in ``runs/`` and are not repeated here.
