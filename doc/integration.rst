@@ -708,3 +708,71 @@ every file of ``bdu_slice/``           unchanged (release 1.2)
 ``bdu_spares.txt``                     the ``state`` column, section 13.2
 ``bdu_masks.txt``                      new, section 13.1
 =====================================  ==========================================================
+
+14 Release 1.4, the 137.5 MHz grade
+===================================
+
+14.1 What changes
+-----------------
+
+The 137.5 MHz grade is ``bdu`` with ``clk`` at 7.27 ns, for a receiver that
+samples its beams at 268.55 kS/s (Spirula-BDU specification, section 12).
+The chip team changes the core clock alone. The function at every port
+and register is that of release 1.3, cycle for cycle, with ``ID``
+0x53420208, and the outline, pins, pin orders, supply pins, memory list
+and port budgets in nanoseconds are those of release 1.3. The cell names
+stay ``bdu`` and ``bdu_slice``, so a chip holds one grade or the other;
+software cannot tell them apart, and the chip's own records must say
+which grade it carries. The following table compares the grade's
+hand-off with that of release 1.3 (``make handoff-compare-fast``, on both
+hand-offs of this build).
+
+=====================================  ==========================================================
+file                                   the 137.5 MHz grade against release 1.3
+=====================================  ==========================================================
+``bdu.lef``, ``bdu_slice.lef``         macro, size and every pin equal (direction, use, shapes);
+                                       obstructions on the same layers; antenna figures differ
+                                       on 232 and 444 pins, since the wiring is new
+``bdu_func.sdc``                       ``clk`` at 7.27 ns, scan ports at a fifth of it (1.454 ns),
+                                       the reset and crossing bounds at one core period; every
+                                       stream and APB budget unchanged
+``bdu_slow.lib`` and the others        ``clk`` minimum period 6.421 ns at slow (7.645 ns); the
+                                       core flops' mean clock arrival 3.302 ns at slow (3.494 ns),
+                                       so clock-to-output arcs are up to 1.21 ns shorter
+                                       (``scan_out[5]``); APB setup within 0.49 ns
+``bdu_slice_*.lib``                    minimum period 7.121 ns at slow (7.899 ns); feed-through
+                                       arcs up to 0.15 ns shorter
+``bdu.gds``, ``bdu.v``, ``*.spef``     a new layout of both levels: cells, wiring, clock trees,
+                                       scan chains and spares are the grade's own
+``bdu_spares.txt``,                    the grade's spare cells, with the same cluster contents;
+``bdu_slice_spares.txt``               no spare is used
+``bdu_shift.sdc``, ``pins_*.csv``,     unchanged
+``pin_order.txt``, ``memlist.*``
+=====================================  ==========================================================
+
+The scan chains are stitched again by the grade's flow, so test patterns
+are made again from the grade's netlist. The figures of the grade at the
+slow corner, from its whole runs (commit ``3700b01``), are given in the
+following table beside those of release 1.3.
+
+==========================  ===================  ===================
+figure                      137.5 MHz grade      release 1.3
+==========================  ===================  ===================
+setup slack, top            +0.215 ns            +0.357 ns
+hold slack, top             +0.084 ns            +0.072 ns
+power, sustained workload   287.3 mW             257.33 mW
+energy of the workload      157.6 uJ             154.9 uJ
+static IR drop, top         0.048%               0.067%
+setup, hold, slice          +0.149, +0.086 ns    +0.102, +0.089 ns
+power, slice                70.30 mW             62.92 mW
+==========================  ===================  ===================
+
+14.2 Hand-off files
+-------------------
+
+``make handoff-fast`` builds the grade's hand-off into
+``build/fast/handoff`` and checks it, with both spare lists made again
+from the final DEFs, and ``make handoff-check-bad-fast`` refuses its bad
+copies. The grade is signed off as far as the locked bench allows: both
+levels give SIGNOFF OPEN, with only one run of that bench open (Spirula-BDU
+release notes, section 1.3).

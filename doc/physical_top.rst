@@ -1039,7 +1039,7 @@ clock-gate enables                   2.841      1.952       1.762   1.896
 core inputs to registers             0.612      0.204       0.206   0.235
 registers to core outputs            2.643      1.688       1.755   1.784
 into the slices                      1.708      1.711       1.733   1.735
-broadcast at slice 3 (budget 3.8)    \-        0.255       0.306   0.316
+broadcast at slice 3 (budget 3.8)    \-         0.255       0.306   0.316
 ===================================  =========  ==========  ======  ======
 
 No class falls short at any stage. The worst path runs from ``bf_first``

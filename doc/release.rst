@@ -6,6 +6,88 @@
 Spirula-BDU release notes
 ===========================
 
+1 Release 1.4
+=============
+
+1.1 Release
+-----------
+
+Release 1.4 adds a speed grade, not a change of function. The 137.5 MHz
+grade runs ``clk`` at 7.27 ns (Spirula-BDU specification, section 12) and
+has the function, ``ID``, outline, pins and pin orders of release 1.3. Its
+levels are ``bdu_slice_fast`` and ``bdu_fast``, built from the release 1.3
+RTL by the slice and top recipes with the grade's constraints and
+settings (``flow/bdu_slice_fast``, ``flow/bdu_fast``) into
+``build/fast``. No RTL changes and the latency stays 16 cycles. The 125
+MHz grade stays released, and ``make`` still rebuilds all six earlier
+levels bit for bit.
+
+1.2 Layout and checks
+---------------------
+
+The slice's port budgets are derived again from the grade's top
+(physical design, slice section 8.3). Two own checks hold what the budgets
+alone do not: every feed-through arc of the slice at most 0.88 ns (worst
+0.859 ns) and the broadcast's arrival at every slice's west edge within
+the 3.8 ns input budget (worst 3.484 ns). The feed-through cells are held
+from the clock tree on, the row ends at the SRAMs' pin-edge corners are
+blocked, repair keeps 0.5 ns and the ECO 0.2 ns of setup in hand, and the
+top's pins are put back where release 1.3 has them. The grade's metal
+fill keeps the holes of its pieces round wires, after the first filled
+slice showed one piece joining two nets in LVS. The same fault of the
+fill script leaves 55 pieces over single wires in the slice of releases
+1.0 to 1.3 and 9 in their top, none joining two nets; those GDS are kept
+as released.
+
+1.3 Sign-off
+------------
+
+The following table gives the whole runs of the grade, recorded with
+``--record`` at commit ``3700b01``.
+
+====================  ============  =======  ============  ============  =========  ========
+level                 verdict       passed   setup, slow   hold, worst   power      IR drop
+====================  ============  =======  ============  ============  =========  ========
+``bdu_slice_fast``    SIGNOFF OPEN  26       +0.149 ns     +0.086 ns     70.30 mW   0.058%
+``bdu_fast``          SIGNOFF OPEN  26       +0.215 ns     +0.084 ns     287.3 mW   0.048%
+====================  ============  =======  ============  ============  =========  ========
+
+Every check of the layout passes at both levels: timing in both modes at
+both corners, electrical limits, DRC, LVS, IR drop, antennas,
+equivalence, crossings, the frozen ports, pins, pin order and outline
+against release 1.2 (slice) and 1.3 (top). What is open is one run of the
+locked top-level bench, ``reset_both``. The bench places ``pclk`` clear of
+``clk`` edges on a 4 ns grid, which holds at 8.0 ns only; at 7.27 ns its
+release sweep drops ``rst_n`` in the same time step as a falling ``clk``
+edge at which it checks ``bf_ready``, and reports one error in 104,721
+edges. The same run of the release 1.3 RTL fails alike at 7.27 ns and
+passes at 8.0 ns. The run stays in the bench. It is open in bench,
+coverage and gate-level simulation, the sign-off mutants cannot be judged
+while it fails, and the top's level check reports the slice's OPEN. The
+grade is therefore not signed off; the hand-off and this release go on
+from the layouts above. Every other run of the bench passes, with 16
+cycles of latency, no stall and an interval of 2.000 cycles.
+
+1.4 Open items and weaknesses
+-----------------------------
+
+The open items and weaknesses of release 1.3 (section 2.5) hold for the
+grade. Release 1.4 adds the following.
+
+1. The locked bench's run ``reset_both`` fails at 7.27 ns for a cause in
+   the bench's timing (section 1.3), so neither grade level is signed
+   off and no mutant of the grade is judged.
+2. The spare check's reach of 150 um is missed by four cells of the
+   grade's slice (150.82 to 158.14 um, in band 1 beside window bank 0)
+   and four of its hub (150.48 to 175.80 um, clock-tree and load buffers
+   south of the SRAMs), after three placements of the spares were tried.
+3. The grade's slice starts at 63.9% of its free core, 0.9 point above
+   the window that set the outline, and ends at 71.2% with its spares,
+   above the placer's density of 0.68.
+4. CI took 32.8 minutes from a clean clone, beside a whole sign-off run,
+   over its aim of 30; earlier releases' extra checks moved to ``make
+   signoff``.
+
 2 Release 1.3
 =============
 

@@ -73,6 +73,13 @@ release 1.3, 1.0 top     bdu               sign-off PASS   +0.589     0         
 release 1.3, ECO         bdu_eco           sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       release_run_1.3.rst
 release 1.3, 1.2 top     bdu_spares        sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       release_run_1.3.rst
 release 1.3, 1.3 top     bdu_metal_eco     sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       release_run_1.3.rst
+grade 1, 1.3 settings    bdu_slice_fast    GDS             -0.119     -1.609    +0.041 (fast)   \-          0       \-                    fast_grade.rst
+grade 1, 1.3 settings    bdu_fast          GDS             +0.133     0         +0.054 (fast)   \-          0       \-                    fast_grade.rst
+grade 2, feed held       bdu_slice_fast    GDS             -0.134     -3.218    +0.067 (fast)   \-          0       \-                    fast_grade.rst
+grade 5, fill, spares    bdu_slice_fast    GDS             +0.024     0         +0.082 (fast)   \-          0       \-                    fast_grade.rst
+grade 8, budgets         bdu_slice_fast    sign-off FAIL   +0.051     0         +0.086 (fast)   \-          LVS 1   \-                    fast_grade.rst
+grade 9, fill holes      bdu_slice_fast    sign-off OPEN   +0.149     0         +0.086 (fast)   \-          0       698,724 (cells)       fast_grade.rst
+grade 9, fill holes      bdu_fast          sign-off OPEN   +0.215     0         +0.084 (fast)   \-          0       103,420 (cells)       fast_grade.rst
 =======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -136,3 +143,8 @@ GDS, made by ``make strip-picture``), and ``bdu_eco_hub.png`` and
 new cell ringed, made by ``make eco-pictures``), and
 ``bdu_slice_spares.png`` and ``bdu_spares_hub.png`` (the release 1.2 slice
 and hub, each spare cluster ringed, made by ``make spare-pictures``).
+
+The grade rows are release 1.4 (``fast_grade.rst``). Its pictures are
+``bdu_slice_fast.png`` (the grade's final slice with its spares),
+``bdu_fast.png`` and ``bdu_fast_hub.png`` (the grade's final top and
+hub).

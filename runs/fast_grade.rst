@@ -1,0 +1,211 @@
+.. ======================================================================
+.. fast_grade.rst : release 1.4, the 137.5 MHz grade
+.. ======================================================================
+
+=====================================
+Run record: the 137.5 MHz grade
+=====================================
+
+Reading
+=======
+
+The release 1.3 RTL was synthesized at 7.27 ns and taken through the
+slice and top flows of releases 1.2 and 1.3 with only the grade's
+constraints changed. The first full run of each level gave the following
+final timing at the slow corner, with the first slice budgets (3.6 ns in,
+2.55 ns out).
+
+=====================  =========  =============  ===========  =================================
+level                  WNS (ns)   reg to reg     hold (ns)    worst path
+=====================  =========  =============  ===========  =================================
+slice                  -0.119     -0.006         +0.041 fast  feed-through ``bc_out_pair[28]``
+top                    +0.133     \-             +0.054 fast  ``bf_first`` to the sample counter
+=====================  =========  =============  ===========  =================================
+
+No RTL change was needed. The ten worst endpoints of each path group of
+the grade's placed slice, with placement parasitics and ideal clocks
+(``report_checks -group_path_count 10 -format end``), are::
+
+   max_delay/setup group asynchronous
+   u_estimate.est_beam[1]/RESET_B    6.740    4.888    1.852 (MET)
+   u_power.mem_q[42]/RESET_B    6.741    4.877    1.864 (MET)
+   u_out.east_read_ptr/RESET_B    6.741    4.876    1.865 (MET)
+   u_power.mem_q[35]/RESET_B    6.741    4.874    1.867 (MET)
+   u_power.mem_q[40]/RESET_B    6.741    4.874    1.867 (MET)
+   u_estimate.u_root_pp.pending[3]/RESET_B    6.699    4.830    1.869 (MET)
+   u_estimate.u_root_pp.pending[4]/RESET_B    6.699    4.830    1.870 (MET)
+   u_estimate.peak_pp[3]/RESET_B    6.699    4.830    1.870 (MET)
+   u_estimate.peak_pp[6]/RESET_B    6.699    4.829    1.870 (MET)
+   u_estimate.peak_pp[2]/RESET_B    6.699    4.829    1.870 (MET)
+   max_delay/setup group path delay
+   _35688_/A1              4.000    0.182    3.818 (MET)
+   max_delay/setup group clk
+   u_window.read_q[127]/D    6.708    6.874   -0.166 (VIOLATED)
+   u_window.read_q[61]/D    6.709    6.871   -0.163 (VIOLATED)
+   u_window.read_q[59]/D    6.708    6.870   -0.162 (VIOLATED)
+   u_window.read_q[124]/D    6.708    6.869   -0.161 (VIOLATED)
+   u_window.read_q[123]/D    6.709    6.869   -0.160 (VIOLATED)
+   u_window.read_q[125]/D    6.709    6.867   -0.159 (VIOLATED)
+   u_window.read_q[119]/D    6.707    6.857   -0.150 (VIOLATED)
+   u_window.read_q[51]/D    6.708    6.853   -0.145 (VIOLATED)
+   u_window.read_q[49]/D    6.708    6.852   -0.144 (VIOLATED)
+   u_window.read_q[57]/D    6.708    6.852   -0.144 (VIOLATED)
+
+and of the grade's placed top::
+
+   max_delay/setup group asynchronous
+   u_detbuf.in_service/RESET_B    6.689    4.597    2.092 (MET)
+   u_detbuf.calib_on/RESET_B    6.689    4.597    2.092 (MET)
+   u_detbuf.waiting[7]/RESET_B    6.689    4.596    2.092 (MET)
+   u_detbuf.waiting[6]/RESET_B    6.689    4.596    2.092 (MET)
+   u_detbuf.waiting[5]/RESET_B    6.689    4.596    2.093 (MET)
+   u_detbuf.land_rec[29]/RESET_B    6.689    4.593    2.095 (MET)
+   u_detbuf.land_rec[31]/RESET_B    6.689    4.593    2.095 (MET)
+   u_detbuf.land_rec[32]/RESET_B    6.689    4.593    2.096 (MET)
+   u_detbuf.land_rec[34]/RESET_B    6.719    4.147    2.572 (MET)
+   u_detbuf.land_rec[33]/RESET_B    6.719    4.147    2.572 (MET)
+   max_delay/setup group path delay
+   u_slice3/rst_n (bdu_slice)              7.712    6.004    1.708 (MET)
+   u_slice2/rst_n (bdu_slice)              7.660    4.808    2.852 (MET)
+   u_clkrst.u_core_seen.stage1/D    6.919    2.352    4.567 (MET)
+   u_slice1/rst_n (bdu_slice)              7.685    2.885    4.800 (MET)
+   u_regs.copy_gate_end[12]/D    6.916    1.011    5.906 (MET)
+   u_regs.copy_wdata[3]/D    6.904    0.919    5.985 (MET)
+   u_regs.copy_gate_end[9]/D    6.917    0.932    5.985 (MET)
+   u_regs.copy_gate_end[1]/D    6.917    0.931    5.986 (MET)
+   u_regs.copy_wdata[7]/D    6.910    0.918    5.991 (MET)
+   u_regs.copy_gate_end[4]/D    6.917    0.925    5.992 (MET)
+   max_delay/setup group clk
+   u_ingress.sample[15]/D    6.672    6.060    0.612 (MET)
+   u_ingress.sample[14]/D    6.667    6.000    0.668 (MET)
+   u_ingress.sample[13]/D    6.670    5.980    0.690 (MET)
+   u_detbuf.ping_number[15]/D    6.679    5.969    0.710 (MET)
+   u_detbuf.pings_wrapped/D    6.696    5.978    0.718 (MET)
+   u_detbuf.ping_number[14]/D    6.653    5.866    0.787 (MET)
+   u_detbuf.land_entry[21]/D    6.697    5.878    0.818 (MET)
+   u_calib.table_rdata[21]/D    6.697    5.878    0.818 (MET)
+   u_ingress.sample[12]/D    6.660    5.815    0.846 (MET)
+   u_detbuf.drops_mon[0]/D    6.674    5.785    0.889 (MET)
+   max_delay/setup group pclk
+   u_regs.acc_index[6]/D   19.421   12.465    6.956 (MET)
+   u_regs.acc_wdata[29]/D   19.425   12.466    6.959 (MET)
+   u_regs.acc_index[3]/D   19.422   12.459    6.963 (MET)
+   u_regs.acc_wdata[22]/D   19.424   12.460    6.964 (MET)
+   u_regs.acc_wdata[30]/D   19.425   12.451    6.973 (MET)
+   u_regs.acc_wdata[19]/D   19.426   12.448    6.978 (MET)
+   u_regs.acc_index[4]/D   19.427   12.440    6.988 (MET)
+   u_regs.acc_index[5]/D   19.429   12.435    6.994 (MET)
+   u_regs.acc_wdata[31]/D   19.424   12.179    7.245 (MET)
+   u_regs.acc_wdata[23]/D   19.426   12.168    7.257 (MET)
+
+Runs
+====
+
+The following table gives the runs of the grade in the order they were
+made, each after the change in its row.
+
+===  ==========================================  =====================================================
+run  change                                      outcome
+===  ==========================================  =====================================================
+1    grade constraints alone                     slice -0.119 ns: legalization after the tree had
+                                                 moved 86 feed-through output buffers up to 218 um
+                                                 west of the east edge; top +0.133 ns
+2    feed-through cells held from the tree on    no buffer moved, but the arc stayed about 1.0 ns
+                                                 against the budget's 0.88 ns, and a comparator
+                                                 chain in ``u_detect`` read -0.134 ns after the ECO
+3    output budget 2.4 ns (the slice's own       the fill stage stopped on a flop at an SRAM
+     derate kept out), repair margin 0.5 ns,     pin-edge corner (FLW-161)
+     ECO margin 0.2 ns
+4    pin-edge corners blocked from the tree on   metal fill stopped on one TopMetal1 spacing fault
+                                                 between two tiles; fixed in the fill script
+5    fill pieces dropped where tiles meet        slice +0.024 ns, hold +0.082 ns; the spare stage
+                                                 stopped (DPL-0036): four spare flops found no site
+                                                 clear of Metal1 and Metal2 wiring
+6    spare fallback to Metal1 sites alone        slice level built; top's pins moved by the pin
+                                                 placer on 163 ports, against ``[frozen]``
+7    top pins put back after pin placement       both levels built; a first slice whole run (on
+                                                 files rebuilt while it ran) was stopped; the
+                                                 review found the budgets' derate argument unsound
+                                                 at sign-off (R1) and the broadcast at slice 3
+                                                 3.629 ns, over its 3.6 ns budget (R3)
+8    budgets 3.8 ns in and 2.2 ns out, arc and   slice +0.051 ns, top +0.235 ns; slice whole run
+     broadcast checks                            SIGNOFF FAIL on LVS: one Metal2 fill piece joined
+                                                 ``_19946_`` and ``_19947_``
+9    fill keeps the holes of its pieces          slice SIGNOFF OPEN, top SIGNOFF OPEN (below)
+===  ==========================================  =====================================================
+
+The fill fault of run 8 was the fill script's: each piece was carried
+from its tile as its outline alone, so a piece round a wire covered it.
+With ``--holes`` the grade's fill keeps the holes and fails on any piece
+over a wire. Run without it, as for releases 1.0 to 1.3, the script now
+counts such pieces: 55 in the slice (Metal2 32, Metal3 3, Metal4 20) and 9
+in the top, none joining two nets, since those levels pass LVS. Their GDS
+are unchanged.
+
+Spares
+======
+
+The spare stage of release 1.2 ran on both final layouts with the same
+cluster contents and reach rule. Three placements were tried on the slice
+of run 7: the stage as it was (DPL-0036), every spare clear of Metal1
+wiring alone (two antenna diodes at the west edge 151.70 and 151.02 um
+from c08 and c04), and the spare flops held while the rest were placed
+clear of both layers (151.70 um, no better). On the final layout the
+slice's clusters moved up to 69.7 um from their targets (34.2 um in
+release 1.2), and four cells in band 1 are out of reach (150.82 to
+158.14 um); in the hub four cells are (150.48 to 175.80 um from c03, three
+of them buffers of the grade's own core clock tree). Both stand in
+``signoff/pending``.
+
+Bench
+=====
+
+The locked bench's run ``reset_both`` fails at 7.27 ns with one error:
+
+::
+
+   BENCH START test=reset_both clk 7.270 ns, pclk phase 3.65 ns, seed 0
+   BENCH ERROR at 641905000 edge 88295: bf_ready is not low while rst_n is low
+
+The release sweep drops ``rst_n`` 1 ns after a ``pclk`` edge, at
+641,904.65 ns (3.65 + 20 x 32,095 + 1), which is the falling ``clk`` edge
+88,295 (88,295 x 7.27), where the bench checks ``bf_ready`` in the same
+time step, before the reset reaches the register. The release 1.3 RTL in
+the simulator gives the same error at 7.27 ns and passes at 8.0 ns. The
+run is kept and listed; every other run passes.
+
+Whole runs
+==========
+
+The following table gives the whole runs of both levels on the build of
+commit ``1a5142e`` and later (commit ``3700b01`` records them).
+
+====================  ============  =========  =========  ==============  ===========  =========
+level                 verdict       setup      hold       power           IR drop      time
+====================  ============  =========  =========  ==============  ===========  =========
+``bdu_slice_fast``    SIGNOFF OPEN  +0.149 ns  +0.086 ns  70.30 mW        0.058%       28 min
+``bdu_fast``          SIGNOFF OPEN  +0.215 ns  +0.084 ns  287.3 mW        0.048%       25 min
+====================  ============  =========  =========  ==============  ===========  =========
+
+Each passes 26 checks. Open at both: bench, coverage, gate-level
+simulation and mutants, all from the run ``reset_both``; at the top also
+the level check, which reads the slice's OPEN. A few lines of the top's
+report::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  slack        48 of 48 items passed
+   OPEN  bench        16 of 17 items passed
+   SIGNOFF OPEN bdu_fast (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, levels
+
+Own checks (``make checks-fast``): scan flush of both levels, four-state
+reset, flat timing (func slow +0.149 ns, hold +0.086 ns fast), floorplan
+rules with the slice's utilization as a figure (63.9% start, 71.2% final),
+feed-through arcs (worst 0.859 ns of 0.88), broadcast (worst 3.484 ns of
+3.8), no withdrawn memory, spare check with the reach misses listed;
+equivalence of both final netlists with the grade's RTL and the swapped
+gates refused; the probe's latency equal to the bench's, 16 cycles; the
+hand-off and its comparison with release 1.3, LEF pins and outline equal.
+Not run: a stricter antenna deck at the slice boundary, crosstalk, the
+typical corner in flat timing.

@@ -17,9 +17,81 @@ The whole strip as laid out, drawn from the merged GDS of release 1.3
 with the slices and all 26 SRAMs, with the hub and the west end of slice 0
 enlarged below it (`make strip-picture`).
 
-Release 1.3 is the current release. Releases 1.2, 1.1 and 1.0 stay
-buildable from the same checkout, and each section below gives the
-commit and run of its figures.
+Release 1.4 adds a 137.5 MHz grade of release 1.3; the 125 MHz grade of
+release 1.3 stays released. Releases 1.2, 1.1 and 1.0 stay buildable
+from the same checkout, and each section below gives the commit and run
+of its figures.
+
+## Release 1.4, the 137.5 MHz grade
+
+Release 1.4 is the block at a 7.27 ns core clock (512 x 268.55 kS/s),
+with the function, `ID`, outline, pins and pin orders of release 1.3, as
+levels `bdu_slice_fast` and `bdu_fast` (`doc/spec.rst`, section 12). The
+reading of the release 1.3 RTL at 7.27 ns showed that no RTL change is
+needed: the window banks' read fits in one cycle through the SRAM clock
+lead, the hub SRAMs' enables keep about 0.5 ns with theirs, and the
+latency stays 16 cycles. The grade is a new layout of both levels by the
+slice and top recipes, run again with the grade's constraints and
+settings (`flow/bdu_slice_fast`, `flow/bdu_fast`) into `build/fast`. Its
+plan and results are in `doc/physical.rst` (section 8) and
+`doc/physical_top.rst` (section 15), the review's findings S1 to S5 and
+R1 to R13 in `doc/design_review.rst` (section 4), the runs in
+`runs/fast_grade.rst`, the pictures in `runs/bdu_slice_fast.png`,
+`runs/bdu_fast.png` and `runs/bdu_fast_hub.png`, and the notes for the
+chip team in `doc/integration.rst` (section 14) and `doc/release.rst`
+(section 1).
+
+**Not signed off.** `signoff run signoff/bdu_slice_fast.toml` and
+`signoff/bdu_fast.toml` give SIGNOFF OPEN in whole runs recorded with
+`--record` (commit `3700b01`, on the layouts that commit `1a5142e`
+builds): 26 checks pass at each level, among them timing, electrical
+limits, DRC, LVS, IR drop, equivalence, crossings and `[frozen]` ports,
+pins, pin order and outline against the final 1.2 slice and 1.3 top. Open
+is one run of the locked top-level bench, `reset_both`, in bench,
+coverage, gate-level simulation and mutants, and the top's level check
+that reads the slice's OPEN (`signoff/pending`). The bench places `pclk`
+clear of `clk` edges on a 4 ns grid, which holds at 8.0 ns only; at 7.27
+ns it drops `rst_n` in the same time step as a falling `clk` edge at which
+it checks `bf_ready`. The release 1.3 RTL fails alike at 7.27 ns and
+passes at 8.0 ns. The grade's own checks pass (`make checks-fast`): scan
+flush, four-state reset, flat timing, floorplan rules with the slice's
+utilization as a figure in its fixed outline, every feed-through arc at
+most 0.88 ns, the broadcast within the slice's 3.8 ns budget at every
+slice, and the spare check with its reach misses listed. `make
+handoff-fast` builds and checks the grade's hand-off, and `make
+handoff-compare-fast` finds both LEF abstracts' pins and outline equal to
+release 1.3's.
+
+The table gives the grade's figures from those whole runs (runs
+`bdu_slice_fast` and `bdu_fast` of `runs/signoff.csv`) beside the 125
+MHz grade's (release 1.3 top, release 1.2 slice).
+
+| target | goal | 137.5 MHz grade | 125 MHz grade | source |
+|---|---|---|---|---|
+| core clock at slow, 1.08 V, 125 C, 5% OCV, extracted | 7.27 ns / 8.0 ns | top +0.215 ns, slice +0.149 ns | +0.357, +0.102 ns | sign-off slack |
+| hold at slow and fast, both modes | >= 0 | top +0.084 ns, slice +0.086 ns | +0.072, +0.089 ns | sign-off slack |
+| flat timing across the hierarchy | >= 0 | setup +0.149 ns, hold +0.086 ns | +0.078, +0.073 ns | `make checks-fast` |
+| static IR drop | 1.5% | top 0.048%, slice 0.058% | 0.067%, 0.050% | sign-off ir |
+| power, sustained workload | none | top 287.3 mW, slice 70.30 mW | 257.33, 62.92 mW | sign-off power |
+| die area | <= 7,250,000 um2 | 7,089,463 um2 (the same outline) | the same | sign-off goals |
+| bench figures (latency, stall, interval, pairs) | 18, 0, 2, 16,384 | 16, 0, 2.000, 32,768 | the same | sign-off bench |
+| bench, coverage, mutants | every run passes | run `reset_both` fails (open); mutants not judged | pass | sign-off bench |
+| feed-through arc, slice | <= 0.88 ns (own) | 0.859 ns | \- | `make checks-fast` |
+| broadcast at slice 3 | <= 3.8 ns (own) | 3.484 ns | \- | `make checks-fast` |
+| slice utilization, start and final | figure | 63.9%, 71.2% | 62.2%, 68.8% | floorplan check |
+| spare reach | <= 150 um (own) | 158.14 um slice, 175.80 um hub (open) | 146.82, 140.93 um | spare check |
+
+Weaknesses of release 1.4, besides those of release 1.3 below: neither
+grade level is signed off while the locked bench's run fails at 7.27 ns,
+and no mutant of the grade is judged (its RTL is release 1.3's, whose
+mutants ran at 8.0 ns); eight cells (four in the slice, four in the hub)
+lie beyond the spares' reach of 150 um after three placements of the
+spares; the grade's slice starts 0.9 point above the utilization window
+that set its outline; and the fill fault that the grade's LVS found lies
+also in the released GDS of releases 1.0 to 1.3, where 55 fill pieces in
+the slice and 9 in the top cover wires of one net each (none joins two
+nets, and those levels pass LVS), kept as released so that they rebuild
+bit for bit.
 
 ## Release 1.3
 
@@ -43,7 +115,7 @@ held, and moves no cell. The plan is in `doc/physical_top.rst` (section
 `runs/bdu_metal_eco_hub.png` and `runs/bdu_metal_eco_c05.png` (used
 spares ringed, the fix's wiring in blue), and the notes for the chip
 team in `doc/integration.rst` (section 13) and `doc/release.rst`
-(section 1).
+(section 2).
 
 The masks that change, from a layer-by-layer comparison of the merged
 GDS of releases 1.3 and 1.2 (`scripts/mask_list.py`), are Metal1, Via1,
@@ -124,7 +196,7 @@ The plans are in `doc/physical.rst` (section 7) and
 `doc/physical_top.rst` (section 13), the record in `runs/spares.rst`, the
 pictures `runs/bdu_slice_spares.png` and `runs/bdu_spares_hub.png`, and
 the notes for the chip team in `doc/integration.rst` (section 12) and
-`doc/release.rst` (section 2), with the spare lists that a later ECO
+`doc/release.rst` (section 3), with the spare lists that a later ECO
 starts from.
 
 **Signed off.** `signoff run` gives SIGNOFF PASS for `bdu_slice_spares`
@@ -196,7 +268,7 @@ ECO is a base-layer one; the flop of bit 3 was kept by synthesis of
 release 1.0, so the clock tree and the scan chains are unchanged. The
 record of the ECO is `runs/eco.rst`, its pictures `runs/bdu_eco_hub.png`
 and `runs/bdu_eco_patch.png`, and the notes for the chip team
-`doc/integration.rst` (section 11) and `doc/release.rst` (section 3).
+`doc/integration.rst` (section 11) and `doc/release.rst` (section 4).
 
 **Signed off.** `signoff run signoff/bdu_eco.toml` gives SIGNOFF PASS
 (31 checks, with the `[frozen]` checks against the final top of
@@ -335,8 +407,22 @@ rules, spare check with the used spares), the hand mutants of the
 change, the mask list with its cases, and the 1.3 hand-off with the mask
 list and its check.
 
-Open: nothing in `signoff/pending`. Weaknesses of releases 1.3, 1.2 and
-1.1 are listed in their sections above. Weaknesses of release 1.0 that stay, each recorded
+Closed for release 1.4: the speed grades in the specification, the
+reading of the release 1.3 RTL at 7.27 ns with its plan in both physical
+designs and the review's findings (S1 to S5, R1 to R13), the grade's
+constraints and settings, both levels' layouts to GDS with spares and
+`[frozen]` ports, pins, pin order and outline, their equivalence with
+the RTL, the own checks (scan flush, four-state reset, flat timing,
+floorplan rules in a fixed outline, feed-through arcs, broadcast arrival,
+spare check), the sum-bank probe, the grade's hand-off with its check,
+bad cases and comparison with release 1.3, and `make signoff-fast`.
+
+Open, in `signoff/pending`: the locked bench's run `reset_both` at 7.27
+ns (bench, coverage, gate-level simulation, mutants and the top's level
+check of both grade levels), so the grade is not signed off; and the
+spare reach of the grade (eight cells beyond 150 um). Nothing of releases
+1.0 to 1.3 is open. Weaknesses of releases 1.4, 1.3, 1.2 and 1.1 are
+listed in their sections above. Weaknesses of release 1.0 that stay, each recorded
 where it was found:
 
 - Three slice mutants and six top mutants (four over all modules, two in
@@ -381,8 +467,8 @@ one `clk` period before the APB side's first request.
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench, sum-bank probe, unit tests |
 | `tests/` | generated bench cases, the own checks' benches and their bad inputs |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, fill and hand-off scripts of each level; the release 1.1 ECO in `flow/bdu_eco/`; the release 1.2 spare stage in `flow/spares/`, with each level's settings in `flow/bdu_slice_spares/` and `flow/bdu_spares/`; the release 1.3 metal-only fix in `flow/bdu_metal_eco/` |
+| `constraints/` | SDC by level and mode (`func`, `shift`); the 137.5 MHz grade's `func` SDC of each level |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, fill and hand-off scripts of each level; the release 1.1 ECO in `flow/bdu_eco/`; the release 1.2 spare stage in `flow/spares/`, with each level's settings in `flow/bdu_slice_spares/` and `flow/bdu_spares/`; the release 1.3 metal-only fix in `flow/bdu_metal_eco/`; the 137.5 MHz grade's settings in `flow/bdu_slice_fast/` and `flow/bdu_fast/`, whose `fast.mk` runs the recipes again for it |
 | `scripts/` | memory list, metal fill, spare plans and lists, the metal-only fix's plan, the mask list, pictures and the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `tools/` | the synthesis, layout, simulation and equivalence tools: make include, scripts, versions |
@@ -404,21 +490,23 @@ which runs the model's checks, the unit tests, the bench at both levels and
 its mutants, takes both levels to GDS, runs the early sign-off checks, the
 project's checks, the equivalence of both last netlists and the own
 simulations of the final netlists, and flat timing of both levels on
-their final layouts and extractions. For release 1.1 it adds the patched
-model, hub unit test, bench and mutants, and takes the ECO through
-detailed routing to its final layout with its equivalence and own checks
-(`make ci-eco`). For release 1.2 it takes both spare stages through
-detailed routing to their final layouts and views, with the equivalence
-of both netlists, the spare check and its cases and the spare lists
-(`make ci-spares`). For release 1.3 it takes the fix through its final
-layout, with its equivalence, the plan script's bad cases, the spare
-check with the used spares and its cases, and the mask list with its
-small cases (`make ci-meco`). The other own checks of the 1.2 and 1.3
-layouts (scan flush, four-state reset, flat timing, floorplan rules),
-the 1.3 bench, sign-off mutants and hand mutants, the stage's bad case,
-the mask list of a moved cell and the hand-offs are left to `make
-signoff`. CI's last clean-clone run is given in the release 1.3
-section.
+their final layouts and extractions. For releases 1.1, 1.2 and 1.3 it
+takes the ECO, both spare stages and the metal-only fix through detailed
+routing to their final layouts, with the equivalence of each last netlist
+(`make ci-eco`, `make ci-spares`, `make ci-meco`). For the 137.5 MHz
+grade it takes both levels through detailed routing to their final
+layouts and runs the lock, design, bench, coverage and mutant checks of
+both, their early checks and the equivalence of both final netlists
+(`make ci-fast`). To keep CI near its 30 minutes, the earlier releases'
+extra checks run in `make signoff` instead: the patched models and hub
+unit tests of releases 1.1 and 1.3, the 1.1 bench and mutants (in the
+whole run of `bdu_eco`), the ECO's patch derivation case, the spare
+check, its cases and the spare lists, the metal-only fix's plan and
+stage cases, the spare check with the used spares, the mask lists, and
+the own checks of the 1.1, 1.2 and 1.3 layouts. CI passed from a clean
+clone of commit `1a5142e` with an empty `HOME` in 32.8 minutes (1,965 s)
+on 15 cores, beside whole sign-off runs of the grade, over its 30-minute
+aim; all eight GDS came out bit for bit equal to the working build's.
 
     make signoff
 
@@ -436,3 +524,14 @@ collects the hand-off views, pin orders, spare lists and mask list of
 release 1.3, `make handoff-1.2`, `make handoff-1.1` and `make
 handoff-1.0` those of the earlier releases, and `make strip-picture`
 draws the picture above from the merged GDS of the current hand-off.
+
+    make signoff-fast
+
+does the same for the 137.5 MHz grade: it builds the six earlier levels'
+layouts that the grade's frozen checks start from, both grade levels to
+GDS, runs the whole sign-off of `bdu_slice_fast` beside the grade's own
+checks, equivalence, bench and probe, then of `bdu_fast` beside the
+grade's hand-off, its bad cases, the release 1.3 hand-off and their
+comparison. All eight levels in one invocation would take about five
+hours, so the two releases' sign-offs are separate targets, each run from
+a clean clone.
