@@ -98,6 +98,53 @@ and of the grade's placed top::
    u_regs.acc_wdata[31]/D   19.424   12.179    7.245 (MET)
    u_regs.acc_wdata[23]/D   19.426   12.168    7.257 (MET)
 
+Path record
+===========
+
+The path record of the grade's final build (``make path-record-fast``),
+worst setup slack in ns at the slow corner, func mode, by class and stage:
+placement with ideal clocks, the clock tree and global route with the
+tree, and the final layout with its extraction::
+
+   slice                                placed     tree    route    final
+   registers to registers               -0.166    0.510    0.334    0.149
+   window bank 0 read                   -0.163    0.744    0.790    0.782
+   window bank 0 inputs                  5.046    4.204    4.071    3.973
+   window bank 1 read                   -0.166    0.636    0.604    0.575
+   window bank 1 inputs                  4.943    4.162    4.122    4.034
+   sum bank 0 read                       1.218    1.940    2.012    2.032
+   sum bank 0 inputs                     4.141    3.276    2.900    2.173
+   sum bank 1 read                       1.210    1.791    1.802    1.836
+   sum bank 1 inputs                     4.144    3.282    2.874    2.083
+   power memory read                     0.217    0.669    0.772    0.423
+   power memory inputs                   3.173    2.446    1.599    0.429
+   detection state read                  0.843    1.627    1.669    1.685
+   detection state inputs                1.107    0.563    0.767    0.391
+   clock-gate enables                    1.909    1.081    1.072    0.769
+   feed-through                          0.224    0.079    0.243    0.051
+   inputs to registers                   0.663    0.673    0.816    0.305
+   registers to outputs                  0.743    0.818    0.859    0.498
+   all paths                            -0.166    0.079    0.243    0.051
+
+   top                                  placed     tree    route    final
+   registers to registers                0.818    0.844    0.778    0.849
+   detection buffer enable (A_MEN)       1.829    0.500    0.406    0.485
+   detection buffer other inputs         2.209    0.898    0.765    0.864
+   detection buffer read                 1.080    1.959    1.981    2.010
+   calibration table enable (A_MEN)      1.140    0.590    0.360    0.516
+   calibration table other inputs        1.030    0.456    0.290    0.426
+   calibration table read                0.818    1.754    1.712    1.764
+   clock-gate enables                    2.841    1.952    1.762    1.896
+   det_ready to registers                0.710    0.456    0.206    0.353
+   core inputs to registers              0.612    0.204    0.206    0.235
+   registers to core outputs             2.643    1.688    1.755    1.784
+   into the slices                       1.708    1.711    1.733    1.735
+   all paths                             0.612    0.204    0.206    0.235
+   broadcast at slice 0                      -    2.791    2.571    2.646
+   broadcast at slice 1                      -    1.802    1.775    1.839
+   broadcast at slice 2                      -    1.029    1.040    1.091
+   broadcast at slice 3                      -    0.255    0.306    0.316
+
 Runs
 ====
 
