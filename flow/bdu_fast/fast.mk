@@ -56,10 +56,15 @@ place-slice-fast: $(FAST_APPLIED)
 final-slice-fast: $(FAST_APPLIED)
 	$(call fast_make,final-slice views-slice final-slice-spares views-slice-spares)
 
-place-fast: $(FAST_APPLIED) $(MECO_FINAL)
+# The top's pins and frozen checks start from the final release 1.3 top,
+# which is built in the order of make signoff, since some earlier stages
+# read views that no prerequisite of theirs names.
+FAST_START_LEVELS := final-slice views-slice final-top final-eco final-slice-spares views-slice-spares final-spares final-meco
+
+place-fast: $(FAST_APPLIED) $(FAST_START_LEVELS)
 	$(call fast_make,place-top)
 
-final-fast: $(FAST_APPLIED) $(MECO_FINAL)
+final-fast: $(FAST_APPLIED) $(FAST_START_LEVELS)
 	$(call fast_make,final-top final-spares)
 
 # ----------------------------------------------------------------------
