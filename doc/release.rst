@@ -66,7 +66,10 @@ coverage and gate-level simulation, the sign-off mutants cannot be judged
 while it fails, and the top's level check reports the slice's OPEN. The
 grade is therefore not signed off; the hand-off and this release go on
 from the layouts above. Every other run of the bench passes, with 16
-cycles of latency, no stall and an interval of 2.000 cycles.
+cycles of latency, no stall and an interval of 2.000 cycles. ``make signoff-fast`` from a clean clone of commit ``ba376ce``
+rebuilt all eight levels bit for bit and gave the same verdicts, with
+every own check and the hand-off check passing, in 72 minutes (run
+record of release 1.4 from a clone).
 
 1.4 Open items and weaknesses
 -----------------------------

@@ -80,6 +80,8 @@ grade 5, fill, spares    bdu_slice_fast    GDS             +0.024     0         
 grade 8, budgets         bdu_slice_fast    sign-off FAIL   +0.051     0         +0.086 (fast)   \-          LVS 1   \-                    fast_grade.rst
 grade 9, fill holes      bdu_slice_fast    sign-off OPEN   +0.149     0         +0.086 (fast)   \-          0       698,724 (cells)       fast_grade.rst
 grade 9, fill holes      bdu_fast          sign-off OPEN   +0.215     0         +0.084 (fast)   \-          0       103,420 (cells)       fast_grade.rst
+release 1.4, slice       bdu_slice_fast    sign-off OPEN   +0.149     0         +0.086 (fast)   \-          0       698,724 (cells)       release_run_1.4.rst
+release 1.4, top         bdu_fast          sign-off OPEN   +0.215     0         +0.084 (fast)   \-          0       103,420 (cells)       release_run_1.4.rst
 =======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417

@@ -60,7 +60,16 @@ most 0.88 ns, the broadcast within the slice's 3.8 ns budget at every
 slice, and the spare check with its reach misses listed. `make
 handoff-fast` builds and checks the grade's hand-off, and `make
 handoff-compare-fast` finds both LEF abstracts' pins and outline equal to
-release 1.3's.
+release 1.3's. `make signoff-fast` from a clean clone of commit
+`ba376ce` rebuilt all eight levels bit for bit equal to the working
+build's and, in one invocation with no step by hand, gave SIGNOFF OPEN
+for both grade levels (27 checks passed each, with `record` 20 of 20)
+and passed every own check, the grade's hand-off check, its bad cases
+and the comparison with release 1.3, in 72 minutes
+(`runs/release_run_1.4.rst`). `make signoff` of releases 1.0 to 1.3 was
+not run again from a clean clone after this release's changes to shared
+scripts; their six GDS were rebuilt bit for bit by that run and by CI.
+Later commits change records and documents.
 
 The table gives the grade's figures from those whole runs (runs
 `bdu_slice_fast` and `bdu_fast` of `runs/signoff.csv`) beside the 125
@@ -534,4 +543,5 @@ checks, equivalence, bench and probe, then of `bdu_fast` beside the
 grade's hand-off, its bad cases, the release 1.3 hand-off and their
 comparison. All eight levels in one invocation would take about five
 hours, so the two releases' sign-offs are separate targets, each run from
-a clean clone.
+a clean clone; `make signoff-fast` took 72 minutes in the clean-clone
+run of release 1.4.
