@@ -103,7 +103,7 @@ def macro_outlines(top, patterns):
 WORKER = {}
 
 
-def worker_start(gds_path, patterns, die, block, holes):
+def worker_start(gds_path, patterns, die, block):
     layout = kdb.Layout()
     layout.read(gds_path)
     top = top_cell(layout)
@@ -130,7 +130,7 @@ def worker_start(gds_path, patterns, die, block, holes):
                 layer.update(cells=cells, sizes=(large, small), spacing=spacing)
             layers.append(layer)
     scratch = layout.create_cell("METAL_FILL_SCRATCH")
-    WORKER.update(layout=layout, top=top, dbu=dbu, layers=layers, scratch=scratch, patterns=patterns, holes=holes)
+    WORKER.update(layout=layout, top=top, dbu=dbu, layers=layers, scratch=scratch, patterns=patterns)
 
 
 def free_area(layer, tile, inset):
@@ -225,8 +225,10 @@ def fill_tile(tile):
         pieces = []
         for polygon in region.each():
             hull = [(point.x, point.y) for point in polygon.each_point_hull()]
+            # A piece round a wire keeps its hole, so that no fill lies
+            # over the wire.
             holes = [[(point.x, point.y) for point in polygon.each_point_hole(number)]
-                     for number in range(polygon.holes())] if WORKER["holes"] else []
+                     for number in range(polygon.holes())]
             pieces.append((hull, holes))
         results.append(pieces)
     return results
@@ -259,10 +261,6 @@ def main():
     parser.add_argument("--block", action="store_true",
                         help="keep fill off the die edge, where the level above reaches the pins")
     parser.add_argument("--threads", type=int, default=1)
-    parser.add_argument("--holes", action="store_true",
-                        help="keep the holes of fill pieces round the wires inside them, and fail if fill lies over any "
-                             "obstacle; without it each piece is its outline alone, as in releases 1.0 to 1.3, and "
-                             "the pieces that then lie over obstacles are counted")
     parser.add_argument("--report", help="table of fill by layer")
     args = parser.parse_args()
 
@@ -297,7 +295,7 @@ def main():
 
     # Fill in parallel
     context = multiprocessing.get_context("fork")
-    with context.Pool(args.threads, worker_start, (args.gds, args.macro, die, args.block, args.holes)) as pool:
+    with context.Pool(args.threads, worker_start, (args.gds, args.macro, die, args.block)) as pool:
         results = pool.map(fill_tile, tiles, chunksize=1)
 
     # Flat shapes into the top cell
@@ -324,12 +322,11 @@ def main():
             faults = region.width_check(round(width / dbu)) + region.space_check(round(space / dbu))
         if dropped:
             print(f"metal_fill: {name}: {dropped} pieces dropped where tiles met closer than the kit's width or spacing")
-        # Fill over an obstacle joins it: a wire of a net, or two nets
+        # Fill over an obstacle joins it: a wire of a net, or two nets.
+        # Pieces keep their holes, so any such piece is a fault.
         over = region.interacting(obstacle_region(layout, top, number, args.macro)).count()
-        if over and args.holes:
-            sys.exit(f"metal_fill: {over} fill pieces on {name} lie over wiring or cells")
         if over:
-            print(f"metal_fill: {name}: {over} pieces lie over wiring or cells, their holes filled")
+            sys.exit(f"metal_fill: {over} fill pieces on {name} lie over wiring or cells")
         if not faults.is_empty():
             box = faults.bbox()
             sys.exit(f"metal_fill: {faults.count()} fill width or spacing faults on {name}, "

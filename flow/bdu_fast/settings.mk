@@ -9,15 +9,11 @@
 # hand, not 0.1: after its own routing the extraction took up to 0.24 ns
 # off the worst register path that it had repaired (run record of the
 # 137.5 MHz grade).
-#
-# FILL_OPTIONS: the grade's metal fill keeps the holes of its pieces round
-# wires. Without them one piece of the grade's slice joined two nets,
-# which the sign-off LVS found (run record of the 137.5 MHz grade).
 
 FAST_VARS = BUILD=$(FAST_BUILD) \
             SLICE_F=$(FAST_SRC)/slice.f SLICE_SDC=constraints/bdu_slice_fast_func.sdc \
             SLICE_CONFIG_DIR=flow/bdu_slice_fast \
-            SLICE_ECO_SETUP_MARGIN=0.2 FILL_OPTIONS=--holes \
+            SLICE_ECO_SETUP_MARGIN=0.2 \
             SLICE_EXTRA_CONFIG="$(addprefix flow/bdu_slice_fast/,config.mk layout.mk pre_cts.tcl) $(FAST_SETTINGS)" \
             TOP_F=$(FAST_SRC)/bdu_top.f TOP_SDC=constraints/bdu_fast_func.sdc \
             TOP_CONFIG_DIR=flow/bdu_fast \
