@@ -9,6 +9,10 @@
 # hand, not 0.1: after its own routing the extraction took up to 0.24 ns
 # off the worst register path that it had repaired (run record of the
 # 137.5 MHz grade).
+#
+# SSP_SETTINGS, BSP_SETTINGS: the grade's own spare plans, with a cluster
+# added in band 1 of the slice and one more in the hub, where the grade's
+# fuller slice and its own hub clock tree left cells out of reach.
 
 FAST_VARS = BUILD=$(FAST_BUILD) \
             SLICE_F=$(FAST_SRC)/slice.f SLICE_SDC=constraints/bdu_slice_fast_func.sdc \
@@ -18,5 +22,6 @@ FAST_VARS = BUILD=$(FAST_BUILD) \
             TOP_F=$(FAST_SRC)/bdu_top.f TOP_SDC=constraints/bdu_fast_func.sdc \
             TOP_CONFIG_DIR=flow/bdu_fast \
             TOP_EXTRA_CONFIG="$(addprefix flow/bdu_fast/,config.mk layout.mk pins_keep.tcl) $(FAST_SETTINGS) build/bdu_metal_eco/final/bdu.def" \
-            BSP_START=$(FAST_BUILD)/bdu/final/bdu.odb BSP_START_DIR=$(FAST_BUILD)/bdu/final
+            BSP_START=$(FAST_BUILD)/bdu/final/bdu.odb BSP_START_DIR=$(FAST_BUILD)/bdu/final \
+            SSP_SETTINGS=flow/bdu_slice_fast/spares.toml BSP_SETTINGS=flow/bdu_fast/spares.toml
 
