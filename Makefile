@@ -544,6 +544,7 @@ ci: model-check unit bench mutants final-slice final-top early checks equiv-slic
 # Release 1.4: the 137.5 MHz grade
 # ======================================================================
 -include flow/bdu_fast/fast.mk
+-include flow/bench_reset.mk
 
 # ======================================================================
 # Housekeeping

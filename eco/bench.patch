@@ -38,7 +38,7 @@
    endfunction
 --- a/tb/bdu_tb.sv
 +++ b/tb/bdu_tb.sv
-@@ -495,6 +495,12 @@
+@@ -571,6 +571,12 @@
        return;
      end
  
@@ -51,7 +51,7 @@
      // Payload of a ping shorter than 16 samples is not specified
      if (ping_samples[ping] < MIN_PING_SAMPLES) begin
        if (data[1] === 1'b1) begin
-@@ -1547,6 +1553,132 @@
+@@ -1626,6 +1632,131 @@
      for (int beam = 0; beam < BEAMS; beam++)
        apb_expect(ADDR_CALIB + 12'(4 * beam), calib_next[beam], "CALIB after the readout");
      check_counters();
@@ -140,8 +140,7 @@
 +    if (!clamp_case_usable())
 +      return;
 +    if (reset_first) begin
-+      @(negedge clk);
-+      #2;
++      reset_phase();
 +      core_reset();
 +      wait_core_ready();
 +    end
@@ -184,7 +183,7 @@
    endtask
  
    task automatic test_pings();
-@@ -1862,7 +1994,7 @@
+@@ -2054,7 +2185,7 @@
      if (!$value$plusargs("period_ns=%f", clk_period_ns))
        clk_period_ns = 8.0;
      if (!$value$plusargs("case_dir=%s", case_dir))

@@ -81,6 +81,15 @@ module bdu_tb;
   localparam int  READY_TRIES         = 64;
   localparam int  WATCHDOG_US         = 10000;
 
+  // Reset events set off a falling clk edge come 10 ps before a quarter
+  // period after it. A release there is then RELEASE_MARGIN or more ahead
+  // of the next rising edge at any period.
+  localparam real RESET_PHASE_LEAD_NS = 0.01;
+
+  // One step of the time precision, to judge a port just after the time
+  // step of an event
+  localparam real SETTLE_NS = 0.001;
+
   // ====================================================================
   // Run settings and results
   // ====================================================================
@@ -95,6 +104,7 @@ module bdu_tb;
   int          ready_resets;
   int          ready_edges_max;
   int          core_resets;
+  realtime     rst_n_fall_ns;
   bit          reset_at_edge;
   bit          core_reset_seen;
   bit          apb_reset_seen;
@@ -186,21 +196,87 @@ module bdu_tb;
     reset_at_edge <= !rst_n;
   end
 
-  always @(negedge rst_n)
-    core_resets = core_resets + 1;
+  // The time of the last fall of rst_n. The bench drops rst_n only through
+  // drop_rst_n, which keeps the time first, so that a check running in the
+  // same time step as the fall sees it whichever process the simulator
+  // runs first. The monitor keeps it too, for a fall from anywhere else.
+  always @(negedge rst_n) begin
+    core_resets   = core_resets + 1;
+    rst_n_fall_ns = $realtime;
+  end
+
+  function automatic void drop_rst_n();
+    rst_n_fall_ns = $realtime;
+    rst_n         = 1'b0;
+  endfunction
+
+  // rst_n low, and fallen in an earlier time step than this one. bf_ready
+  // and det_valid are 0 from the end of the time step in which rst_n
+  // falls. Within that time step a check at a clk edge can run before the
+  // cleared registers show, so every check that reads a port against rst_n
+  // low judges it only once this holds.
+  function automatic bit rst_n_low_settled();
+    return (rst_n === 1'b0) && ($realtime > rst_n_fall_ns);
+  endfunction
+
+  // Time since the last rising clk edge, in [0, period). At an instant on
+  // a rising edge it is 0 whether or not the clock has run yet in that
+  // time step. Edges are rounded to 1 ps, so the period between two of
+  // them can differ from clk_period_ns by 1 ps.
+  localparam real EDGE_TOLERANCE_NS = 0.002;
+
+  function automatic realtime clk_offset_ns();
+    realtime offset;
+    offset = $realtime - clk_rise_ns;
+    if (offset >= clk_period_ns - EDGE_TOLERANCE_NS)
+      offset = offset - clk_period_ns;
+    if (offset < 0.0)
+      offset = 0.0;
+    return offset;
+  endfunction
 
   // Outputs during and after reset
+  function automatic void check_outputs_low();
+    if (bf_ready !== 1'b0)
+      fail("bf_ready is not low while rst_n is low");
+    if (det_valid !== 1'b0)
+      fail("det_valid is not low while rst_n is low");
+  endfunction
+
+  // At an edge in the time step of the fall, the outputs are judged one
+  // step of the time precision later.
   always @(negedge clk) begin : core_output_checks
     if (rst_n === 1'b0) begin
       core_reset_seen = 1;
-      if (bf_ready !== 1'b0)
-        fail("bf_ready is not low while rst_n is low");
-      if (det_valid !== 1'b0)
-        fail("det_valid is not low while rst_n is low");
+      if (rst_n_low_settled()) begin
+        check_outputs_low();
+      end else begin
+        fork
+          begin
+            #(SETTLE_NS);
+            if (rst_n_low_settled())
+              check_outputs_low();
+          end
+        join_none
+      end
     end
     if (core_reset_seen && $isunknown({bf_ready, det_valid, det_kind, det_last}))
       fail($sformatf("control output unknown: bf_ready %b det_valid %b det_kind %b det_last %b",
                      bf_ready, det_valid, det_kind, det_last));
+  end
+
+  // No transfer is accepted at a rising clk edge at which rst_n is low.
+  // Where rst_n fell in an earlier time step, the ports must show no
+  // transfer. Where it falls in the time step of the edge itself, the
+  // source and the sink count no transfer at that edge (reset_hit, from
+  // core_resets), whatever the ports show.
+  always @(posedge clk) begin : core_edge_checks
+    if (rst_n_low_settled()) begin
+      if (bf_valid === 1'b1 && bf_ready === 1'b1)
+        fail("pair accepted at a rising clk edge while rst_n is low");
+      if (det_valid === 1'b1 && det_ready === 1'b1)
+        fail("detection record taken at a rising clk edge while rst_n is low");
+    end
   end
 
   always @(negedge pclk) begin : apb_output_checks
@@ -833,9 +909,16 @@ module bdu_tb;
       fail($sformatf("bf_ready %b det_valid %b just after rst_n fell", bf_ready, det_valid));
   endtask
 
+  // At the reset phase: a quarter period, less RESET_PHASE_LEAD_NS, after a
+  // falling clk edge
+  task automatic reset_phase();
+    @(negedge clk);
+    #(clk_period_ns / 4.0 - RESET_PHASE_LEAD_NS);
+  endtask
+
   // rst_n at its minimum length, from now
   task automatic core_reset();
-    rst_n = 1'b0;
+    drop_rst_n();
     core_reset_asserted();
     check_outputs_cleared();
     #(core_reset_ns() - 0.5);
@@ -851,7 +934,7 @@ module bdu_tb;
   endtask
 
   task automatic both_resets();
-    rst_n   = 1'b0;
+    drop_rst_n();
     presetn = 1'b0;
     core_reset_asserted();
     check_outputs_cleared();
@@ -872,14 +955,13 @@ module bdu_tb;
     rst_n   = 1'b1;
     presetn = 1'b1;
     #2;
-    rst_n   = 1'b0;
+    drop_rst_n();
     presetn = 1'b0;
     #200;
     @(posedge pclk);
     #1;
     presetn = 1'b1;
-    @(negedge clk);
-    #2;
+    reset_phase();
     rst_n        = 1'b1;
     release_edge = edge_count;
     wait_core_ready();
@@ -1143,8 +1225,7 @@ module bdu_tb;
     if (!ok)
       return;
     if (reset_first) begin
-      @(negedge clk);
-      #2;
+      reset_phase();
       core_reset();
       wait_core_ready();
     end
@@ -1237,8 +1318,7 @@ module bdu_tb;
     bit          error;
     int          waits;
     bit          done;
-    @(negedge clk);
-    #2;
+    reset_phase();
     core_reset();
 
     // Access in the first cycle after the reset ends. The pclk side can still
@@ -1304,8 +1384,7 @@ module bdu_tb;
     $display("NOTE reset_core: %0d steps over a %0d-wait write, %0d ended with apb_pslverr", steps, waits, errored);
 
     // The whole case after a last reset, on the resent configuration
-    @(negedge clk);
-    #2;
+    reset_phase();
     core_reset();
     apb_access(0, ADDR_PINGS, 32'h0, 1, data, error, waits, done);
     if (!done)
@@ -1571,8 +1650,7 @@ module bdu_tb;
       end
     end
     if (reset_first) begin
-      @(negedge clk);
-      #2;
+      reset_phase();
       core_reset();
       wait_core_ready();
     end
@@ -1652,9 +1730,8 @@ module bdu_tb;
       apb_expect(ADDR_CALIB + 12'(4 * beam), calib_pattern(beam, 1), "CALIB inverted");
 
     // Core registers while the core is in reset
-    @(negedge clk);
-    #2;
-    rst_n = 1'b0;
+    reset_phase();
+    drop_rst_n();
     core_reset_asserted();
     check_outputs_cleared();
     repeat (6) @(posedge pclk);
@@ -1667,8 +1744,7 @@ module bdu_tb;
     apb_expect_at_once(0, ADDR_ID, 32'h0, 0, "ID read in core reset");
     apb_expect_at_once(0, ADDR_GATE, 32'h0, 0, "GATE read in core reset");
     apb_expect(ADDR_GATE, ~patterns[4], "GATE read in core reset");
-    @(negedge clk);
-    #2;
+    reset_phase();
     rst_n        = 1'b1;
     release_edge = edge_count;
     wait_core_ready();
@@ -1729,8 +1805,7 @@ module bdu_tb;
     end
 
     if (reset_first) begin
-      @(negedge clk);
-      #2;
+      reset_phase();
       core_reset();
       wait_core_ready();
     end
@@ -1768,8 +1843,7 @@ module bdu_tb;
                      case_name, ping_total, OWED_LIMIT, OWED_LIMIT + 1));
 
     if (reset_first) begin
-      @(negedge clk);
-      #2;
+      reset_phase();
       core_reset();
       wait_core_ready();
     end
@@ -1781,9 +1855,16 @@ module bdu_tb;
 
   // Both resets, rst_n released a swept time before or after presetn, then
   // a FRAMING read. The sweep runs from 24 ns before presetn to 39 ns after
-  // it, once after pclk edges of each phase against clk. The phases alternate
-  // because pclk's period is two and a half of clk's. Together the sweeps
-  // release the hub's core synchronizer in every clk cycle near pclk edge 3.
+  // it, once after pclk edges of each phase against clk: a pclk edge less
+  // than half a clk period after a rising clk edge (parity 1), and one
+  // half a period or more after it (parity 0). At 8.0 ns, where pclk's
+  // period is two and a half of clk's, the phases alternate from one pclk
+  // edge to the next; at other periods the offset drifts, and the sweep
+  // waits for the next pclk edge of the phase. Together the sweeps release
+  // the hub's core synchronizer in every clk cycle near pclk edge 3. The
+  // reset falls 1 ns after a pclk edge, on any offset against clk, a clk
+  // edge included; no check_outputs_cleared follows, so the checks of the
+  // clk edges alone judge the outputs there.
   task automatic sweep_release_gap();
     logic [31:0] data;
     bit          error;
@@ -1795,6 +1876,7 @@ module bdu_tb;
     localparam int  GAP_FIRST_NS = -24;
     localparam int  GAP_LAST_NS  = 39;
     localparam real GAP_LEAD_NS  = 2 * PCLK_PERIOD_NS;
+    localparam int  PHASE_WAIT_EDGES = 16;
 
     hung    = 0;
     offsets = 0;
@@ -1802,16 +1884,22 @@ module bdu_tb;
       for (int gap = GAP_FIRST_NS; gap <= GAP_LAST_NS; gap++) begin
         @(posedge pclk);
         #1;
-        rst_n   = 1'b0;
+        drop_rst_n();
         presetn = 1'b0;
         core_reset_asserted();
         #(core_reset_ns());
 
         // presetn 1 ns after a pclk edge of the chosen phase
         @(posedge pclk);
-        if ((pclk_rise_ns - clk_rise_ns < clk_period_ns / 2.0) != parity)
+        skew = clk_offset_ns();
+        for (int wait_edges = 0; (skew < clk_period_ns / 2.0) != parity; wait_edges++) begin
+          if (wait_edges >= PHASE_WAIT_EDGES) begin
+            fail($sformatf("no pclk edge of parity %0d against clk in %0d edges", parity, PHASE_WAIT_EDGES));
+            break;
+          end
           @(posedge pclk);
-        skew = pclk_rise_ns - clk_rise_ns;
+          skew = clk_offset_ns();
+        end
         #1;
         fork
           begin
@@ -1841,6 +1929,109 @@ module bdu_tb;
     $display("NOTE %s: %0d of %0d release offsets left the core unreachable", test_name, hung, offsets);
   endtask
 
+  // rst_n dropped exactly on a rising and on a falling clk edge, woken by
+  // the edge and at the end of a delay, in mid-traffic and during a
+  // readout. During a readout det_ready is held low, so that det_valid
+  // stands high at the drop. No check_outputs_cleared follows a readout
+  // drop, so the checks at the clk edges alone judge det_valid there. A
+  // ninth drop, a quarter period after a rising edge in a readout, is
+  // judged by the next falling edge alone.
+  // Called in the low phase after rising edge k, with edge_count at k.
+  // Rising edge k is the clock's edge 2k - 1, so the delays end on the
+  // clock's own edge times. They are set before the clock sets its own
+  // delay to that edge, so that in a simulator that keeps that order the
+  // drop runs ahead of the clock in the time step, and after it when
+  // woken by the edge.
+  task automatic drop_at(input int where, output logic ready, output logic valid, output logic clock);
+    case (where)
+      0: @(posedge clk);
+      1: @(negedge clk);
+      2: #(real'(2 * edge_count + 3) * clk_period_ns / 2.0 - $realtime);
+      3: #(real'(2 * edge_count + 2) * clk_period_ns / 2.0 - $realtime);
+      default: begin
+        @(posedge clk);
+        #(clk_period_ns / 4.0);
+      end
+    endcase
+    ready = bf_ready;
+    valid = det_valid;
+    clock = clk;
+    drop_rst_n();
+    core_reset_asserted();
+  endtask
+
+  function automatic string drop_name(input int where);
+    case (where)
+      0: return "on a rising clk edge, woken by it";
+      1: return "on a falling clk edge, woken by it";
+      2: return "on a rising clk edge, at the end of a delay";
+      3: return "on a falling clk edge, at the end of a delay";
+      default: return "a quarter period after a rising clk edge";
+    endcase
+  endfunction
+
+  task automatic test_reset_edges();
+    bit      ok;
+    int      held;
+    realtime offset;
+    logic    ready;
+    logic    valid;
+    logic    clock;
+    load_case(case_or("short"), ok);
+    if (!ok)
+      return;
+    write_config(0, 1);
+    for (int readout = 0; readout < 2; readout++) begin
+      for (int where = 0; where < 4 + readout; where++) begin
+        start_case(1);
+        if (readout) begin
+          wait_detections(random_range(1, BEAMS - 2));
+          sink_low_cycles = 64;
+          held            = 0;
+          do begin
+            @(negedge clk);
+            #(clk_period_ns / 8.0);
+            held = held + 1;
+          end while (det_valid !== 1'b1 && held < 64);
+        end else begin
+          // The first drop meets a pair offered with bf_ready high. For the
+          // others the source pauses, so that no pair lowers bf_ready
+          // before the drop.
+          wait_accepted(random_range(BEAMS, pair_total / 2));
+          source_pause = (where != 0);
+          held         = 0;
+          do begin
+            @(negedge clk);
+            #(clk_period_ns / 8.0);
+            held = held + 1;
+          end while (!(bf_ready === 1'b1 && (bf_valid === 1'b1 || source_pause)) && held < 64);
+        end
+        drop_at(where, ready, valid, clock);
+        source_pause = 0;
+        if (readout ? (valid !== 1'b1) : (ready !== 1'b1))
+          fail($sformatf("reset_edges: %s not high as rst_n fell", readout ? "det_valid" : "bf_ready"));
+        offset = clk_offset_ns();
+        $display("NOTE reset_edges: rst_n fell %s at %0.3f ns (%0.3f ns after the rising edge), %s, bf_ready %b det_valid %b, clk %b",
+                 drop_name(where), $realtime, offset, readout ? "readout" : "traffic", ready, valid, clock);
+        if (where < 4 && (offset - ((where % 2 == 0) ? 0.0 : clk_period_ns / 2.0) > EDGE_TOLERANCE_NS ||
+                          offset - ((where % 2 == 0) ? 0.0 : clk_period_ns / 2.0) < -EDGE_TOLERANCE_NS))
+          fail($sformatf("reset_edges: rst_n fell %0.3f ns after the rising clk edge, not on the edge", offset));
+        if (!readout)
+          check_outputs_cleared();
+        #(core_reset_ns());
+        reset_phase();
+        sink_low_cycles = 0;
+        rst_n           = 1'b1;
+        release_edge    = edge_count;
+        wait_core_ready();
+        wait_tail(random_range(16, 64));
+      end
+    end
+    start_case(1);
+    finish_case();
+    check_counters();
+  endtask
+
   task automatic test_release_gap();
     sweep_release_gap();
     registers_done = 1;
@@ -1857,6 +2048,7 @@ module bdu_tb;
   // ====================================================================
   task automatic read_settings();
     int unsigned hash;
+    real         phase;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
@@ -1878,14 +2070,20 @@ module bdu_tb;
     sink_random = test_random ^ 32'h5bd1_e995;
     if (sink_random == 0)
       sink_random = 1;
-    // Keep pclk edges clear of the clk edges, which fall on a 4 ns grid
+    // pclk's first rising edge 3.30 to 3.90 ns into the run. At 8.0 ns the
+    // clk edges fall on a 4 ns grid and pclk's edges stay clear of them; at
+    // any other period pclk's edges drift across clk's and meet them, and
+    // every check that reads a port against a clk edge holds there too.
     pclk_phase_ns = 3.3 + 0.05 * real'(next_random(test_random) % 13);
+    if ($value$plusargs("pclk_phase_ns=%f", phase))
+      pclk_phase_ns = phase;
   endtask
 
   task automatic clear_state();
     edge_count         = 0;
     release_edge       = 0;
     clk_rise_ns        = 0.0;
+    rst_n_fall_ns      = -1.0;
     pclk_rise_ns       = 0.0;
     ready_release_edge = 0;
     ready_owed         = 0;
@@ -1966,10 +2164,12 @@ module bdu_tb;
     presetn     = 1'b1;
   endtask
 
+  // Each edge is timed from the start of the run, so that a half period
+  // that is not a whole number of ps does not drift.
   task automatic core_clock();
     clk = 1'b0;
-    forever begin
-      #(clk_period_ns / 2.0);
+    for (longint number = 1; ; number++) begin
+      #(real'(number) * clk_period_ns / 2.0 - $realtime);
       if (clk == 1'b0)
         clk_rise_ns = $realtime;
       clk = ~clk;
@@ -2022,6 +2222,7 @@ module bdu_tb;
       "registers":   test_registers();
       "owed":        test_owed();
       "release_gap": test_release_gap();
+      "reset_edges": test_reset_edges();
       default:       fail({"unknown test ", test_name});
     endcase
     finish_run();

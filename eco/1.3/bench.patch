@@ -22,7 +22,7 @@
    endfunction
 --- a/tb/bdu_tb.sv
 +++ b/tb/bdu_tb.sv
-@@ -116,10 +116,32 @@
+@@ -126,10 +126,32 @@
    int          monitor_checked;
    int          total_accepted;
  
@@ -55,7 +55,7 @@
      if (ready_resets > 0)
        $display("NOTE bf_ready high at most %0d rising clk edges after rst_n rose, over %0d resets, %0d of them timed exactly",
                 ready_edges_max, ready_resets, ready_exact_resets);
-@@ -471,10 +493,26 @@
+@@ -547,10 +569,26 @@
      return config_main[0];
    endfunction
  
@@ -82,7 +82,7 @@
      logic [63:0] expected;
  
      index              = det_seen;
-@@ -501,6 +539,12 @@
+@@ -577,6 +615,12 @@
        fail($sformatf("ping %0d beam %0d: clamp flag on record %016h, CONTROL %08h", ping, beam, data,
                       ping_control(ping)));
  
@@ -95,7 +95,7 @@
      // Payload of a ping shorter than 16 samples is not specified
      if (ping_samples[ping] < MIN_PING_SAMPLES) begin
        if (data[1] === 1'b1) begin
-@@ -517,9 +561,17 @@
+@@ -593,9 +637,17 @@
          fail($sformatf("dropped record with payload on ping %0d beam %0d: %016h", ping, beam, data));
        det_dropped        = det_dropped + 1;
        ping_dropped[ping] = ping_dropped[ping] + 1;
@@ -113,7 +113,7 @@
      if (data === expected) begin
        if (calib_window && ping == 0)
          calib_old = calib_old + 1;
-@@ -1590,6 +1642,12 @@
+@@ -1669,6 +1721,12 @@
                         case_name, beam, plain, calibrated));
          return 0;
        end
@@ -126,7 +126,7 @@
        if (!record_found(plain)) begin
          if (total < 0)
            unfound = unfound + 1;
-@@ -1625,9 +1683,11 @@
+@@ -1704,9 +1762,11 @@
    // crossing after sample 32,768, in a ping of about 16.8 million cycles. The
    // hub unit test covers 2^24 - 1 and 2^24 with stand-in slices instead.
    task automatic play_clamp_case(input string name, input bit reset_first);
@@ -141,7 +141,7 @@
      load_case(name, ok);
      if (!ok)
        return;
-@@ -1645,6 +1705,7 @@
+@@ -1723,6 +1783,7 @@
      end
      write_config(0, 1);
      drops_allowed = 1;
@@ -149,7 +149,7 @@
      start_case(1);
      source_hold_index = ping_close[0];
  
-@@ -1679,6 +1740,14 @@
+@@ -1757,6 +1818,14 @@
      end
      if (whole == 0)
        fail({"case ", case_name, ": no ping was sent dropped while det_ready was held low"});
@@ -164,7 +164,7 @@
    endtask
  
    task automatic test_pings();
-@@ -1688,7 +1757,9 @@
+@@ -1766,7 +1835,9 @@
    endtask
  
    task automatic play_config_case(input string name, input bit reset_first);
@@ -175,7 +175,7 @@
      load_case(name, ok);
      if (!ok)
        return;
-@@ -1709,6 +1780,7 @@
+@@ -1786,6 +1857,7 @@
        wait_core_ready();
      end
      write_config(0, 1);
@@ -183,7 +183,7 @@
      start_case(1);
      source_hold_index = ping_close[0];
  
-@@ -1720,6 +1792,16 @@
+@@ -1797,6 +1869,16 @@
  
      finish_case();
      check_counters();
@@ -200,7 +200,7 @@
    endtask
  
    task automatic test_config();
-@@ -1994,7 +2076,7 @@
+@@ -2185,7 +2267,7 @@
      if (!$value$plusargs("period_ns=%f", clk_period_ns))
        clk_period_ns = 8.0;
      if (!$value$plusargs("case_dir=%s", case_dir))
@@ -209,7 +209,7 @@
      if (!$value$plusargs("case=%s", case_choice))
        case_choice = "";
      if (!$value$plusargs("watchdog_us=%d", watchdog_us))
-@@ -2076,6 +2158,8 @@
+@@ -2273,6 +2355,8 @@
      monitor_exact      = 1;
      calib_window       = 0;
      apb_abandoned      = 0;
