@@ -482,10 +482,14 @@ checks: check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad 
 # side by side ran out of memory, so the tops run one at a time, each
 # beside the own checks and hand-off check of a release. Every run has
 # its log, and all must pass. The hand-off of release 1.3 and its bad
-# cases come last. The 137.5 MHz grade of release 1.4 has a target of its
+# cases run beside the last top. The 137.5 MHz grade of release 1.4 has a target of its
 # own, make signoff-fast (flow/bdu_fast/fast.mk): all eight levels in one
 # run would take about five hours.
-SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_WHOLE_CORES) > $(SIGNOFF_DIR)/$(1)_whole.log 2>&1
+# SIGNOFF_RECORD = --record writes the runs' main figures to the run
+# table of sign-off in place of comparing them, where a figure moved.
+SIGNOFF_RECORD ?=
+SIGNOFF_WHOLE   = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_RECORD) \
+                  > $(SIGNOFF_DIR)/$(1)_whole.log 2>&1
 
 # signoff_beside: level, make targets run beside its whole run, log name
 define signoff_beside
@@ -500,16 +504,15 @@ signoff: final-slice views-slice final-top final-eco final-slice-spares views-sl
 	$(call SIGNOFF_WHOLE,bdu_slice) & first=$$!; status=0; \
 	  $(call SIGNOFF_WHOLE,bdu_slice_spares) || status=1; wait $$first || status=1; \
 	  cat $(SIGNOFF_DIR)/bdu_slice_whole.log $(SIGNOFF_DIR)/bdu_slice_spares_whole.log; exit $$status
-	$(call signoff_beside,bdu,checks checks-own flat-timing handoff-1.0,checks_1.0)
+	$(call signoff_beside,bdu,checks checks-own flat-timing early probe handoff-1.0,checks_1.0)
 	$(call signoff_beside,bdu_eco,model-check-eco unit-eco checks-eco-all handoff-1.1,checks_1.1)
 	$(call signoff_beside,bdu_spares,checks-spares-all handoff-1.2,checks_1.2)
-	$(call signoff_beside,bdu_metal_eco,checks-meco-all,checks_1.3)
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff-check-bad
+	$(call signoff_beside,bdu_metal_eco,checks-meco-all handoff handoff-check-bad,checks_1.3)
 
-# Continuous integration, the test command of the README
-ci: model-check unit bench mutants final-slice final-top early checks equiv-slice equiv-top \
-    checks-own flat-timing probe ci-eco ci-spares ci-meco ci-fast
+# Continuous integration, the test command of the README. The bench,
+# mutants, early checks, own checks and probe of release 1.0 run in make
+# signoff beside its whole runs, which judge the same bench and mutants.
+ci: model-check unit final-slice final-top equiv-slice equiv-top ci-eco ci-spares ci-meco ci-fast
 
 # Own checks of the final netlists: scan flush, four-state reset, flat timing
 -include flow/checks.mk

@@ -330,15 +330,17 @@ early-fast: final-slice-fast final-fast
 	$(SIGNOFF) run signoff/bdu_fast.toml --early $(FAST_BUILD)/bdu/bdu_placed.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_fast_early
 
 # Both levels through detailed routing to their final layouts, the lock,
-# design, bench, coverage and mutant checks, the early checks and the
-# equivalence of both final netlists
-ci-fast: final-slice-fast final-fast bench-fast mutants-fast early-fast equiv-fast
+# design, bench, coverage and mutant checks, the early checks, the
+# equivalence of both final netlists, and the bench's directed drops on
+# clk edges with its two bad copies
+ci-fast: final-slice-fast final-fast bench-fast mutants-fast early-fast equiv-fast bench-edges-fast bench-reset-bad-fast
 
 # The grade's whole sign-off, outside CI: the slice beside the own checks,
 # equivalence, bench and probe of the grade, then the top beside the
 # grade's hand-off and its comparison with release 1.3. The top's run
 # takes the slice as a black box on the strength of the slice's run.
-FAST_BESIDE_SLICE := checks-fast equiv-fast equiv-fast-bad probe-fast
+FAST_BESIDE_SLICE := checks-fast equiv-fast equiv-fast-bad probe-fast bench-edges-fast bench-reset-bad-fast \
+                     bench-periods-fast
 FAST_BESIDE_TOP   := handoff-fast handoff-check-bad-fast handoff compare-lef-bad handoff-compare-fast
 
 signoff-fast: final-slice-fast final-fast
