@@ -336,12 +336,13 @@ early-fast: final-slice-fast final-fast
 ci-fast: final-slice-fast final-fast bench-fast mutants-fast early-fast equiv-fast bench-edges-fast bench-reset-bad-fast
 
 # The grade's whole sign-off, outside CI: the slice beside the own checks,
-# equivalence, bench and probe of the grade, then the top beside the
-# grade's hand-off and its comparison with release 1.3. The top's run
-# takes the slice as a black box on the strength of the slice's run.
-FAST_BESIDE_SLICE := checks-fast equiv-fast equiv-fast-bad probe-fast bench-edges-fast bench-reset-bad-fast \
+# equivalence, probe and the bench's directed reset drops and bad copies,
+# then the top beside the grade's hand-off, its comparison with release
+# 1.3 and the bench at four periods. The top's run takes the slice as a
+# black box on the strength of the slice's run.
+FAST_BESIDE_SLICE := checks-fast equiv-fast equiv-fast-bad probe-fast bench-edges-fast bench-reset-bad-fast
+FAST_BESIDE_TOP   := handoff-fast handoff-check-bad-fast handoff compare-lef-bad handoff-compare-fast \
                      bench-periods-fast
-FAST_BESIDE_TOP   := handoff-fast handoff-check-bad-fast handoff compare-lef-bad handoff-compare-fast
 
 signoff-fast: final-slice-fast final-fast
 	mkdir -p $(SIGNOFF_DIR)
