@@ -393,9 +393,9 @@ clean-slice:
 # Verification
 # ======================================================================
 SIGNOFF        ?= signoff
-# Mutant and bench runs share the cores; CI runs nothing beside them. A
-# whole run keeps to 4, since its deck runs each took up to 12 GB.
-SIGNOFF_CORES        ?= 12
+# Mutant and bench runs take all cores but one; CI runs nothing beside
+# them. A whole run keeps to 4, since its deck runs each took up to 12 GB.
+SIGNOFF_CORES        ?= 14
 SIGNOFF_WHOLE_CORES  ?= 4
 SIGNOFF_DIR    := $(BUILD)/signoff
 UNIT_DIR       := $(BUILD)/unit
@@ -504,15 +504,16 @@ signoff: final-slice views-slice final-top final-eco final-slice-spares views-sl
 	$(call SIGNOFF_WHOLE,bdu_slice) & first=$$!; status=0; \
 	  $(call SIGNOFF_WHOLE,bdu_slice_spares) || status=1; wait $$first || status=1; \
 	  cat $(SIGNOFF_DIR)/bdu_slice_whole.log $(SIGNOFF_DIR)/bdu_slice_spares_whole.log; exit $$status
-	$(call signoff_beside,bdu,checks checks-own flat-timing early probe handoff-1.0,checks_1.0)
+	$(call signoff_beside,bdu,checks checks-own flat-timing early probe equiv-slice equiv-top handoff-1.0,checks_1.0)
 	$(call signoff_beside,bdu_eco,model-check-eco unit-eco checks-eco-all handoff-1.1,checks_1.1)
 	$(call signoff_beside,bdu_spares,checks-spares-all handoff-1.2,checks_1.2)
 	$(call signoff_beside,bdu_metal_eco,checks-meco-all handoff handoff-check-bad,checks_1.3)
 
 # Continuous integration, the test command of the README. The bench,
-# mutants, early checks, own checks and probe of release 1.0 run in make
-# signoff beside its whole runs, which judge the same bench and mutants.
-ci: model-check unit final-slice final-top equiv-slice equiv-top ci-eco ci-spares ci-meco ci-fast
+# mutants, early checks, own checks, probe and equivalence of release 1.0
+# run in make signoff beside its whole runs, which judge the same bench,
+# mutants and equivalence.
+ci: model-check unit final-slice final-top ci-eco ci-spares ci-meco ci-fast
 
 # Own checks of the final netlists: scan flush, four-state reset, flat timing
 -include flow/checks.mk

@@ -271,10 +271,10 @@ handoff-check-bad-1.0:
 .PHONY: checks-eco-all ci-eco
 checks-eco-all: check-eco-patch-bad equiv-eco equiv-eco-bad checks-eco
 
-# CI keeps the ECO's flow and its equivalence; the patched model, unit
-# test and bench, the patch's bad case and the own checks run in make
-# signoff, whose whole run of bdu_eco has the bench, coverage and mutants.
-ci-eco: final-eco equiv-eco
+# CI keeps the ECO's flow. Its equivalence, the patched model, unit test
+# and bench, the patch's bad case and the own checks run in make signoff,
+# whose whole run of bdu_eco has the bench, coverage and mutants.
+ci-eco: final-eco
 
 # ----------------------------------------------------------------------
 # Pictures of the patch

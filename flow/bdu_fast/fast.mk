@@ -305,9 +305,14 @@ equiv-fast-bad: final-slice-fast final-fast
 FAST_UNIT_DIR := $(BUILD)/unit/fast
 
 .PHONY: bench-fast mutants-fast probe-fast
+# Both levels' runs go side by side, each on half the cores.
 bench-fast: $(FAST_APPLIED)
-	$(SIGNOFF) run signoff/bdu_fast.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_fast_bench
-	$(SIGNOFF) run signoff/bdu_slice_fast.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_slice_fast_bench
+	mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/bdu_fast.toml --only lock,design,bench,coverage -j $$(( $(SIGNOFF_CORES) / 2 )) \
+	  --out $(SIGNOFF_DIR)/bdu_fast_bench > $(SIGNOFF_DIR)/bdu_fast_bench.log 2>&1 & top=$$!; status=0; \
+	  $(SIGNOFF) run signoff/bdu_slice_fast.toml --only lock,design,bench,coverage -j $$(( $(SIGNOFF_CORES) / 2 )) \
+	    --out $(SIGNOFF_DIR)/bdu_slice_fast_bench || status=1; \
+	  wait $$top || status=1; cat $(SIGNOFF_DIR)/bdu_fast_bench.log; exit $$status
 
 mutants-fast: $(FAST_APPLIED)
 	$(SIGNOFF) run signoff/bdu_fast.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/bdu_fast_mutants

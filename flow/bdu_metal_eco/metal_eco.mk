@@ -437,6 +437,6 @@ checks-meco-all: model-check-meco unit-meco check-meco-plan-bad check-meco-stage
                  check-meco-spares check-meco-spares-bad meco-spare-list checks-meco meco-masks \
                  check-mask-list-bad check-mask-list-moved meco-pictures mutants-meco-hand
 
-# CI keeps the fix's flow and its equivalence; the rest of the release's
+# CI keeps the fix's flow. Its equivalence and the rest of the release's
 # checks run in make signoff (checks-meco-all).
-ci-meco: final-meco equiv-meco
+ci-meco: final-meco

@@ -294,9 +294,9 @@ equiv-spares-bad: $(EQUIV_SLICE_SYNTH) $(EQUIV_ECO_SYNTH) $(SSP_FINAL) $(BSP_FIN
 checks-spares-all: check-spares-bad check-floorplan-spares-bad scan-flush-spares-bad \
                    equiv-slice-spares equiv-spares equiv-spares-bad checks-spares spare-lists spare-pictures
 
-# CI keeps both spare stages' flows and their equivalence; the spare
-# check, its cases and the lists run in make signoff (checks-spares-all).
-ci-spares: final-slice-spares views-slice-spares final-spares equiv-slice-spares equiv-spares
+# CI keeps both spare stages' flows. Their equivalence, the spare check,
+# its cases and the lists run in make signoff (checks-spares-all).
+ci-spares: final-slice-spares views-slice-spares final-spares
 
 # Port timing behind the views of release 1.2 against release 1.1, level
 # by level and corner by corner, for the integration notes
