@@ -38,10 +38,12 @@ include flow/fill.mk
 # A stamp holds a hash of its input files and settings and is rewritten
 # only when they change. Stages depend on stamps, never on file dates,
 # so a checkout that is laid anew rebuilds nothing whose content is kept.
+# Each run writes its own scratch file, so that two makes that meet the
+# same stamp at once (CI's two parts) leave it whole.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1) | cut -d' ' -f1; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+	@{ echo '$(strip $(2))'; sha256sum $(1) | cut -d' ' -f1; } > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "$@: inputs changed"; fi
 endef
 
 # Paths named by a file list, one a line
@@ -512,8 +514,22 @@ signoff: final-slice views-slice final-top final-eco final-slice-spares views-sl
 # Continuous integration, the test command of the README. The bench,
 # mutants, early checks, own checks, probe and equivalence of release 1.0
 # run in make signoff beside its whole runs, which judge the same bench,
-# mutants and equivalence.
-ci: model-check unit final-slice final-top ci-eco ci-spares ci-meco ci-fast
+# mutants and equivalence. The checks that need the sources alone (the
+# model, the unit tests and the grade's bench, mutants and reset checks)
+# run on 8 cores beside the layouts of all eight levels, once the memory
+# list and the sources are laid out.
+CI_SOURCES := model-check unit bench-fast mutants-fast bench-edges-fast bench-reset-bad-fast
+CI_LAYOUTS := final-slice final-top ci-eco ci-spares ci-meco final-slice-fast final-fast early-fast equiv-fast
+CI_CORES   := 8
+
+.PHONY: ci
+ci:
+	$(MAKE) --no-print-directory memlist fast-src
+	mkdir -p $(BUILD)/ci
+	$(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_CORES) $(CI_SOURCES) > $(BUILD)/ci/sources.log 2>&1 & sources=$$!; \
+	  status=0; $(MAKE) --no-print-directory $(CI_LAYOUTS) || status=1; \
+	  wait $$sources || { echo "ci: a check of the sources failed"; status=1; }; \
+	  cat $(BUILD)/ci/sources.log; exit $$status
 
 # Own checks of the final netlists: scan flush, four-state reset, flat timing
 -include flow/checks.mk
