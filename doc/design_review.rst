@@ -325,3 +325,100 @@ R12  What a chip team needs is missing.                  medium    Integration d
 R13  ``--fixed-outline`` enforced no placed ceiling.     low       The ceiling stands 8 points above the grade's own
                                                                    start, with a bad case.
 ===  ==================================================  ========  ==================================================
+
+5 Release 1.4 sign-off
+======================
+
+5.1 Plan
+--------
+
+The plan for the grade's sign-off was read by a reviewer before it was
+filed. It covers the bench's reset checks at any ``clk`` period, the
+metal fill at every level and the grade's spare reach. The following
+table gives the findings.
+
+===  ==================================================  ========  ==================================================
+id   finding                                             severity  answer and coverage
+===  ==================================================  ========  ==================================================
+T1   A check at a rising ``clk`` edge brings the race    high      Every check that reads a port against ``rst_n``
+     back when ``rst_n`` falls in that time step, and              judges it after the time step of the fall. The
+     7.27 and 8.0 ns alone cannot show it, since at                directed run ``reset_edges`` drops ``rst_n`` on
+     7.27 ns rising edges are odd multiples of 5 ps                both edges at 7.27, 7.30 and 8.0 ns, and every run
+     and every reset event a multiple of 10 ps.                    of the bench runs at 7.30 and 7.40 ns too (run
+                                                                   record of the bench's reset checks).
+T2   Judging "from the first ``clk`` edge" would         medium    The rule of the specification, section 11, stays,
+     contradict the 0.5 ns of ``check_outputs_cleared``,           and so does the 0.5 ns. The bad copies are judged
+     and a bad copy would be caught by that check                  by the fixed checks' own messages in paths with no
+     rather than the fixed one.                                    ``check_outputs_cleared`` (``make
+                                                                   bench-reset-bad-fast``).
+T3   Once ``reset_both`` passes, CI gains the grade's    medium    CI keeps the grade's mutants. The release 1.0
+     mutant run, about 12 minutes.                                 bench, mutants, early and own checks and probe
+                                                                   move to ``make signoff``, beside the whole run
+                                                                   that judges the same bench and mutants. The CI
+                                                                   time stands in the release record.
+T4   With the spare reach listed, every level could      medium    The fourth placement meets the reach at both grade
+     give SIGNOFF PASS while an own check fails, and               levels, so no own check is listed. Had it not, the
+     the README would claim a sign-off that the                    README would have said that the grade was not
+     requirements do not grant.                                    signed off.
+T5   The lock compares whole files, so once the bench    medium    The patches are laid anew by
+     patches leave it, nothing holds their hunks on                ``scripts/rebase_bench_patches.py``, which fails
+     the locked package.                                           where those hunks would change. They are byte for
+                                                                   byte as before, and the run record gives the diff
+                                                                   of both patches.
+===  ==================================================  ========  ==================================================
+
+5.2 The bench's reset checks
+----------------------------
+
+The fault itself is given first. The bench's change was then read twice
+against the specification, section 11, by a reviewer with no part in it,
+the second time after the first reading's findings had been answered.
+The following table gives the fault and the findings of both readings.
+
+===  ==================================================  ========  ==================================================
+id   finding                                             severity  answer and coverage
+===  ==================================================  ========  ==================================================
+F1   At 7.27 ns the release sweep drops ``rst_n`` on     high      The falling-edge checks judge after the time step
+     falling ``clk`` edge 88,295, and the check there              of the fall, one step of the time precision later
+     reads ``bf_ready`` in the same time step, before              at an edge in that step. ``reset_both`` at 7.27 ns
+     the cleared register shows. The bench assumed a               passes, where it failed before.
+     4 ns grid of ``clk`` edges.
+B1   The clamp case of the release 1.1 bench still       medium    Changed to the quarter-period reset phase in its
+     releases 2 ns after a falling edge, so at 7.27 to             patch; every release there is taken exactly.
+     7.40 ns one of its releases is never timed
+     exactly.
+B2   At a half period that is not a whole number of      medium    The clock times each edge from the start of the
+     picoseconds the clock drifts by 1 ps a period, so             run.
+     a release 16 cycles after its drop loses its
+     exact timing (7.2727 ns).
+B3   The wrap of the offset from the last rising edge    low       Widened to 2 ps, one rounding of the clock either
+     allows less than the 1 ps rounding of the clock.              way.
+B4   The traffic drops of the directed run do not make   low       Each drop now meets ``bf_ready`` high (a readout
+     sure that ``bf_ready`` is high, so a bench without            drop ``det_valid`` high), and the run fails if it
+     the fix passed them.                                          does not. A copy of the bench without the fix now
+                                                                   fails on a traffic drop.
+B5   The ``pclk`` phase comes only from the seed, and    low       The reset runs repeat from three more seeds (3.30
+     every sign-off run has one fixed phase.                       to 3.90 ns over the sweep), and ``+pclk_phase_ns``
+                                                                   sets the phase: ``release_gap`` runs at 7.30 ns
+                                                                   with 3.65 ns, which drops ``rst_n`` on rising
+                                                                   edges.
+B6   At some periods (7.54 to 7.95 ns) the APB sweeps    low       Noted. Both outcomes are accepted by those checks,
+     set ``presetn`` and ``rst_n`` events exactly on               and ``reset_apb`` and ``reset_core`` pass at 7.70
+     ``pclk`` edges.                                               ns. No period in that range is run by the sweep.
+B7   The delays that end on an edge do not change the    low       Each delay is now set before the clock sets its
+     order of the processes in the simulator, so the               own, and the run shows ``clk`` still 0 at the
+     directed run shows only one order.                            rising-edge drop that ends a delay and 1 at the
+                                                                   falling one.
+B8   A drop on a falling edge skipped that edge's        low       That edge now judges the outputs one step of the
+     check, so a copy that clears at the next rising               time precision later; the ``det_valid`` copy is
+     edge looked correct there.                                    refused at every readout drop.
+B9   The new rising-edge check was never seen to fail.   low       Two more bad runs: the ``bf_ready`` copy in
+                                                                   ``reset_both`` and the ``det_valid`` copy in
+                                                                   ``reset_core`` are refused with its messages.
+B10  The patch script rewrote each patch as it went,     low       It writes both patches once both are laid. The
+     and the verification plan still described the               plan's text and the record are corrected.
+     two ``pclk`` phases through the 4 ns grid.
+B11  The exactness of the directed drops is judged to    low       Kept, since periods whose half period is not a
+     2 ps.                                                         whole number of picoseconds round each edge. At
+                                                                   7.27, 7.30 and 8.0 ns every drop lands exactly.
+===  ==================================================  ========  ==================================================

@@ -899,9 +899,12 @@ any spare finds no site clear of both layers, which all 918 spares of the
 grade then were.
 
 Spares are placed by the stage of release 1.2 with the same cluster
-contents and reach rule. In the grade's fuller slice the clusters moved
-up to 69.7 um from their targets (34.2 um at 8.0 ns), and four cells in
-band 1 beside window bank 0's pin edge lie 150.82 to 158.14 um from a
-complete cluster, over the reach of 150 um. Three placements were tried
-(the stage as it was, the fallback, and the spare flops held while the
-rest were placed), and the miss stands in the open items with its figures.
+contents and reach rule, from the grade's own plan
+(``flow/bdu_slice_fast/spares.toml``). Band 1 has no free run of 10 um
+between x = 663 and 830 um, beside window bank 0's pin edge, so in the
+grade's fuller slice the cluster c36 landed up to 69.7 um from its
+target and four cells of the band were out of reach with the plan of
+release 1.2. The grade's plan keeps those 51 targets and adds a 52nd
+cluster, c51, at (850.00, 225.00), on the first free sites east of that
+stretch: 52 clusters, 728 spares and 208 tie cells. Every cell then lies
+within 150 um of a complete cluster (worst 146.48 um, at the west edge).

@@ -1098,8 +1098,10 @@ netlist moved 163 of them by one or two tracks. A hook after pin placement
 puts every signal pin back on the layer, shape and place of the final
 release 1.3 top (``flow/bdu_fast/pins_keep.tcl``). Every other setting is
 the top's own. The spare stage of release 1.2 places the hub's spares in
-the grade's final top, with the same cluster contents and reach rule. Its
-clusters lie within 27.1 um of their targets, but three buffers of the
-grade's own core clock tree and one load buffer south of the SRAMs lie
-150.48 to 175.80 um from cluster c03, over the reach of 150 um, which
-stands in the open items.
+the grade's final top, with the same cluster contents and reach rule.
+With the targets of release 1.2, three buffers of the grade's own core
+clock tree and one load buffer south of the SRAMs lay 150.48 to 175.80 um
+from cluster c03. The grade's plan (``flow/bdu_fast/spares.toml``) draws
+its 13 targets again from the grade's own final top, the farthest cell
+123.5 um from a target, and every cell of the hub then lies within 150 um
+of a complete cluster (worst 136.41 um).

@@ -118,13 +118,23 @@ release of ``rst_n``, or at edge 5 or 6 when ``rst_n`` rises less than a
 quarter period before edge 1 (Spirula-BDU specification, section 11).
 Every release in ``reset_core`` is at the minimum reset length.
 
+While ``rst_n`` is low, every falling ``clk`` edge checks that
+``bf_ready`` and ``det_valid`` are 0, and every rising edge that no pair
+or record is taken. ``bf_ready`` and ``det_valid`` are 0 from the end of
+the time step in which ``rst_n`` falls, so a check at an edge in that
+time step judges them one step of the time precision (1 ps) later, and a
+transfer at such an edge is not counted. The checks hold at any ``clk``
+period, and the bench is run at 7.27, 7.30, 7.40 and 8.0 ns (section 9).
+
 The release sweep covers the Spirula-BDU specification, section 11,
 under which the two resets may be released in either order and at any
-time apart. ``presetn`` rises 1 ns after a ``pclk`` edge. Because the
-``pclk`` period is two and a half ``clk`` periods, ``pclk`` edges fall at
-two phases against ``clk``, and the sweep of 64 offsets, 1 ns apart, is
-made at each. The hub's core synchronizer then releases in every ``clk``
-cycle near ``pclk`` edge 3 of ``presetn``.
+time apart. ``presetn`` rises 1 ns after a ``pclk`` edge. The sweep of 64
+offsets, 1 ns apart, is made after a ``pclk`` edge less than half a
+``clk`` period after a rising ``clk`` edge, and again after one half a
+period or more after it. At 8.0 ns, where the ``pclk`` period is two and
+a half ``clk`` periods, these are the two phases at which ``pclk`` edges
+fall. The hub's core synchronizer then releases in every ``clk`` cycle
+near ``pclk`` edge 3 of ``presetn``.
 
 Two more runs are not sign-off runs, because the sign-off command
 accepts at most twelve. They repeat parts of sign-off runs alone and are
@@ -135,7 +145,15 @@ run                drives                                                  check
 =================  ======================================================  ==========================================
 ``owed``           the cases ``owed`` and ``burst`` of ``stalls`` alone    as in ``stalls``
 ``release_gap``    the release sweep of ``reset_both`` alone               as in the sweep of ``reset_both``
+``reset_edges``    ``rst_n`` dropped exactly on rising and falling         the reset checks at the ``clk`` edges,
+                   ``clk`` edges, woken by the edge and at the end of a    case restart after each drop, ``bf_ready``
+                   delay, in traffic with ``bf_ready`` high and in a       at edge 5 of each release
+                   readout with ``det_valid`` high and no
+                   ``check_outputs_cleared``
 =================  ======================================================  ==========================================
+
+``+pclk_phase_ns`` sets the ``pclk`` phase, which the run otherwise
+draws from ``+seed`` between 3.30 and 3.90 ns.
 
 2.2 Workload figures
 --------------------
@@ -333,9 +351,14 @@ following table.
 ==============================  ==============================================================
 test                            on the grade
 ==============================  ==============================================================
-top-level testbench, all runs   the locked bench at 7.27 ns on both grade levels; the
-                                workload gives 16 cycles of latency, no stall and an interval
-                                of 2.000 cycles; run ``reset_both`` fails (see below)
+top-level testbench, all runs   the bench at 7.27 ns on both grade levels; the workload gives
+                                16 cycles of latency, no stall and an interval of 2.000 cycles
+reset checks at any period      every run at 7.27, 7.30, 7.40 and 8.0 ns, the reset runs from
+                                three more seeds (``make bench-periods-fast``); the directed
+                                run ``reset_edges`` at 7.27, 7.30 and 8.0 ns (``make
+                                bench-edges-fast``); four bad RTL copies refused with the
+                                messages of the checks at the clk edges (``make
+                                bench-reset-bad-fast``)
 sum-bank probe                  the probe at 7.27 ns gives the bench's latency, 16 cycles
 unit tests                      those of releases 1.0 and 1.3 on their RTL, which the grade
                                 does not change
@@ -351,20 +374,26 @@ broadcast arrival               the arrival at every slice's west edge in the fi
 floorplan rules                 both levels, the slice's starting utilization as a figure in
                                 its fixed outline and its placed ceiling above that start;
                                 refused against the window and against a start of 60%
-spare check                     both final layouts; the reach misses stand in the open items
+spare check                     both final layouts, with the grade's own spare plans
 hand-off                        the grade's views, their check and bad cases, and their
                                 comparison with release 1.3 (LEF pins and outline, port timing)
 ==============================  ==============================================================
 
-The locked bench places ``pclk`` clear of ``clk`` edges on a 4 ns grid,
-which holds only at 8.0 ns. At 7.27 ns its run ``reset_both`` drops
-``rst_n`` in the same time step as a falling ``clk`` edge, where it checks
-``bf_ready``, and reports one error in 104,721 edges. The same run of the
-release 1.3 RTL at 7.27 ns fails alike in the simulator and passes at
-8.0 ns. The run stays in the bench and is listed in the open items with
-its cause. Because that unmutated run fails, the sign-off mutants of the
-grade are not judged; the grade's RTL is that of release 1.3, whose
-mutants were run at 8.0 ns.
+The bench of release 1.4 as first run placed ``pclk`` clear of ``clk``
+edges on a 4 ns grid, which holds only at 8.0 ns. At 7.27 ns its run
+``reset_both`` dropped ``rst_n`` in the same time step as a falling
+``clk`` edge, where it checked ``bf_ready``, and reported one error in
+104,721 edges. The cause was fixed in the base bench, so that every
+release's bench takes the fix through its patch (section 2.1, and the
+run record of the bench's reset checks). With the run passing, the
+sign-off mutants of both grade levels are judged. Their survivors are
+those of release 1.0, with the reasons given in the run record of
+mutants and coverage (survivors 4 and 28, two gate-end register bits
+that toggle while they hold; 7, the estimate's beam register without a
+reset; 30, a position offset bit that needs a ping of 8.4 million
+pairs; 91, the ingress hold counter without a reset; 111, the first
+mark stuck at 1 for the gate start). Each would need what that record
+gives, and none got a new test in this release.
 
 10 Status
 =========
