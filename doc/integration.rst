@@ -736,24 +736,26 @@ file                                   the 137.5 MHz grade against release 1.3
 ``bdu_func.sdc``                       ``clk`` at 7.27 ns, scan ports at a fifth of it (1.454 ns),
                                        the reset and crossing bounds at one core period; every
                                        stream and APB budget unchanged
-``bdu_slow.lib`` and the others        ``clk`` minimum period 6.421 ns at slow (7.645 ns); the
+``bdu_slow.lib`` and the others        ``clk`` minimum period 6.423 ns at slow (7.645 ns); the
                                        core flops' mean clock arrival 3.302 ns at slow (3.494 ns),
                                        so clock-to-output arcs are up to 1.21 ns shorter
                                        (``scan_out[5]``); APB setup within 0.49 ns
-``bdu_slice_*.lib``                    minimum period 7.121 ns at slow (7.899 ns); feed-through
+``bdu_slice_*.lib``                    minimum period 7.125 ns at slow (7.899 ns); feed-through
                                        arcs up to 0.15 ns shorter
 ``bdu.gds``, ``bdu.v``, ``*.spef``     a new layout of both levels: cells, wiring, clock trees,
                                        scan chains and spares are the grade's own
-``bdu_spares.txt``,                    the grade's spare cells, with the same cluster contents;
-``bdu_slice_spares.txt``               no spare is used
+``bdu_spares.txt``,                    the grade's spare cells, with the same cluster contents
+``bdu_slice_spares.txt``               from plans of the grade's own (52 slice clusters, 13 in
+                                       the hub); no spare is used
 ``bdu_shift.sdc``, ``pins_*.csv``,     unchanged
 ``pin_order.txt``, ``memlist.*``
 =====================================  ==========================================================
 
 The scan chains are stitched again by the grade's flow, so test patterns
 are made again from the grade's netlist. The figures of the grade at the
-slow corner, from its whole runs (commit ``3700b01``), are given in the
-following table beside those of release 1.3.
+slow corner, from its whole runs in the clean clone of commit
+``7683ebb``, are given in the following table beside those of release
+1.3.
 
 ==========================  ===================  ===================
 figure                      137.5 MHz grade      release 1.3
@@ -763,7 +765,7 @@ hold slack, top             +0.084 ns            +0.072 ns
 power, sustained workload   287.3 mW             257.33 mW
 energy of the workload      157.6 uJ             154.9 uJ
 static IR drop, top         0.048%               0.067%
-setup, hold, slice          +0.149, +0.086 ns    +0.102, +0.089 ns
+setup, hold, slice          +0.145, +0.086 ns    +0.102, +0.089 ns
 power, slice                70.30 mW             62.92 mW
 ==========================  ===================  ===================
 
@@ -773,6 +775,24 @@ power, slice                70.30 mW             62.92 mW
 ``make handoff-fast`` builds the grade's hand-off into
 ``build/fast/handoff`` and checks it, with both spare lists made again
 from the final DEFs, and ``make handoff-check-bad-fast`` refuses its bad
-copies. The grade is signed off as far as the locked bench allows: both
-levels give SIGNOFF OPEN, with only one run of that bench open (Spirula-BDU
-release notes, section 1.3).
+copies. Both grade levels are signed off: each gives SIGNOFF PASS in its
+whole run, and every own check of the grade passes (Spirula-BDU release
+notes, section 1.4).
+
+14.3 Metal fill of the 125 MHz grade
+------------------------------------
+
+From release 1.4 on, the metal fill keeps the holes of its pieces round
+the wires inside them, at every level, and the fill stage stops if any
+piece lies over wiring. The GDS of releases 1.0 to 1.3 built from this
+checkout therefore differ from those first handed off in their filler
+shapes alone: 55 pieces in the slice (Metal2 32, Metal3 3, Metal4 20)
+and 9 more in the top cell (Metal2 5, Metal3 2, Metal4 1, Metal5 1) now
+have a hole round a wire. In the GDS first handed off those pieces cover
+the wire, so filler metal merges into a signal wire that the extraction,
+timing and antenna figures do not see; none of them joins two nets, and
+LVS passes. No drawing, pin, label or via shape and no cell placement
+changes, and the mask list of release 1.3 against release 1.2 is the
+same (run record of fill pieces with holes). A chip that takes the 125
+MHz grade should take the rebuilt GDS. The views other than the GDS do
+not change.

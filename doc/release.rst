@@ -27,69 +27,100 @@ levels bit for bit.
 
 The slice's port budgets are derived again from the grade's top
 (physical design, slice section 8.3). Two own checks hold what the budgets
-alone do not: every feed-through arc of the slice at most 0.88 ns (worst
-0.859 ns) and the broadcast's arrival at every slice's west edge within
-the 3.8 ns input budget (worst 3.484 ns). The feed-through cells are held
-from the clock tree on, the row ends at the SRAMs' pin-edge corners are
-blocked, repair keeps 0.5 ns and the ECO 0.2 ns of setup in hand, and the
-top's pins are put back where release 1.3 has them. The grade's metal
-fill keeps the holes of its pieces round wires, after the first filled
-slice showed one piece joining two nets in LVS. The same fault of the
-fill script leaves 55 pieces over single wires in the slice of releases
-1.0 to 1.3 and 9 in their top, none joining two nets; those GDS are kept
-as released.
+alone do not: every feed-through arc of the slice at most 0.88 ns and the
+broadcast's arrival at every slice's west edge within the 3.8 ns input
+budget. The feed-through cells are held from the clock tree on, the row
+ends at the SRAMs' pin-edge corners are blocked, repair keeps 0.5 ns and
+the ECO 0.2 ns of setup in hand, and the top's pins are put back where
+release 1.3 has them. The spares keep the cluster mix and reach rule of
+release 1.2 with plans of the grade's own: a 52nd slice cluster east of
+window bank 0's pin edge in band 1, where the grade's fuller slice left
+four cells out of reach, and 13 hub targets drawn from the grade's own
+top, whose clock tree left four cells out of reach with the targets of
+release 1.2. Every cell now lies within 150 um of a complete cluster
+(worst 146.48 um in the slice and 136.41 um in the hub).
 
-1.3 Sign-off
+1.3 Fixes in every release
+--------------------------
+
+Two faults that release 1.4 found lie in every level, and both are fixed
+at their cause.
+
+The top-level bench's reset checks raced a ``clk`` edge. The bench
+placed ``pclk`` clear of ``clk`` on the premise of a 4 ns grid of ``clk``
+edges, which holds at 8.0 ns only. At 7.27 ns the release sweep dropped
+``rst_n`` on falling ``clk`` edge 88,295, where the check read
+``bf_ready`` in the same time step, before the cleared register showed
+0. The base bench now keeps the time of each fall of ``rst_n``, judges
+every port against ``rst_n`` after the time step of the fall, checks at
+every rising edge that no transfer is taken in reset, times the clock
+from zero and chooses its ``pclk`` phases at any period. The bench
+patches of releases 1.1 and 1.3 are laid anew on it, with their hunks on
+the locked bench package byte for byte as before. Every run of the bench
+passes at 7.27, 7.30, 7.40 and 8.0 ns, a directed run drops ``rst_n``
+exactly on rising and falling edges, and four bad RTL copies are refused
+with the checks' own messages (run record of the bench's reset checks).
+At 8.0 ns the bench's results are those of the earlier bench.
+
+The metal fill kept each piece as its outline alone, so a piece that
+surrounded a wire covered it. In the grade's first slice one such piece
+joined two nets, and in releases 1.0 to 1.3 55 pieces of the slice and 9
+of the top covered single wires, unseen by extraction, timing and the
+antenna check. The fill now keeps the holes of its pieces at every level
+and stops on any piece over wiring. The GDS of releases 1.0 to 1.3 built
+from this checkout therefore differ from those first released in their
+filler shapes alone: a layer-by-layer comparison of each level finds only
+those pieces changed, on the filler datatype of Metal2 to Metal5, and no
+drawing, pin, via or placement. The mask list of release 1.3 against
+release 1.2 is unchanged (run record of fill pieces with holes, and the
+integration datasheet, section 14.3).
+
+1.4 Sign-off
 ------------
 
-The following table gives the whole runs of the grade, recorded with
-``--record`` at commit ``3700b01``.
+Both grade levels are signed off. The following table gives their whole
+runs, from ``make signoff-fast SIGNOFF_RECORD=--record`` in a clean clone
+of commit ``7683ebb``, whose figures ``runs/signoff.csv`` holds.
 
 ====================  ============  =======  ============  ============  =========  ========
 level                 verdict       passed   setup, slow   hold, worst   power      IR drop
 ====================  ============  =======  ============  ============  =========  ========
-``bdu_slice_fast``    SIGNOFF OPEN  26       +0.149 ns     +0.086 ns     70.30 mW   0.058%
-``bdu_fast``          SIGNOFF OPEN  26       +0.215 ns     +0.084 ns     287.3 mW   0.048%
+``bdu_slice_fast``    SIGNOFF PASS  30       +0.145 ns     +0.086 ns     70.30 mW   0.058%
+``bdu_fast``          SIGNOFF PASS  31       +0.215 ns     +0.084 ns     287.3 mW   0.048%
 ====================  ============  =======  ============  ============  =========  ========
 
-Every check of the layout passes at both levels: timing in both modes at
-both corners, electrical limits, DRC, LVS, IR drop, antennas,
-equivalence, crossings, the frozen ports, pins, pin order and outline
-against release 1.2 (slice) and 1.3 (top). What is open is one run of the
-locked top-level bench, ``reset_both``. The bench places ``pclk`` clear of
-``clk`` edges on a 4 ns grid, which holds at 8.0 ns only; at 7.27 ns its
-release sweep drops ``rst_n`` in the same time step as a falling ``clk``
-edge at which it checks ``bf_ready``, and reports one error in 104,721
-edges. The same run of the release 1.3 RTL fails alike at 7.27 ns and
-passes at 8.0 ns. The run stays in the bench. It is open in bench,
-coverage and gate-level simulation, the sign-off mutants cannot be judged
-while it fails, and the top's level check reports the slice's OPEN. The
-grade is therefore not signed off; the hand-off and this release go on
-from the layouts above. Every other run of the bench passes, with 16
-cycles of latency, no stall and an interval of 2.000 cycles. ``make signoff-fast`` from a clean clone of commit ``ba376ce``
-rebuilt all eight levels bit for bit and gave the same verdicts, with
-every own check and the hand-off check passing, in 72 minutes (run
-record of release 1.4 from a clone).
+Every check passes at both levels: the bench, coverage, gate-level
+simulation and mutants, timing in both modes at both corners, electrical
+limits, DRC, LVS, IR drop, antennas, equivalence, crossings, and the
+frozen ports, pins, pin order and outline against release 1.2 (slice) and
+1.3 (top). Every own check of the grade passes in the same clone, the
+spare check with every cell in reach, and so do the grade's hand-off
+check, its bad cases and its comparison with release 1.3. Nothing of the
+grade stands in the open items. The run took 96 minutes (run record of
+release 1.4 from clean clones).
 
-1.4 Open items and weaknesses
+``make signoff`` of releases 1.0 to 1.3, with the fixed bench and the
+fill with holes, was started from a clean clone of commit ``350b78a`` and
+had not ended at this writing.
+
+1.5 Open items and weaknesses
 -----------------------------
 
 The open items and weaknesses of release 1.3 (section 2.5) hold for the
 grade. Release 1.4 adds the following.
 
-1. The locked bench's run ``reset_both`` fails at 7.27 ns for a cause in
-   the bench's timing (section 1.3), so neither grade level is signed
-   off and no mutant of the grade is judged.
-2. The spare check's reach of 150 um is missed by four cells of the
-   grade's slice (150.82 to 158.14 um, in band 1 beside window bank 0)
-   and four of its hub (150.48 to 175.80 um, clock-tree and load buffers
-   south of the SRAMs), after three placements of the spares were tried.
+1. The grade's mutants leave six survivors, those of release 1.0 on the
+   same RTL. Each is listed with what a test would need in the run record
+   of mutants and coverage; none got a new test in this release.
+2. The slice's worst spare reach is 146.48 um, 3.5 um inside the rule,
+   at the west edge in the logic grid of release 1.2, so a changed slice
+   layout could tip it over.
 3. The grade's slice starts at 63.9% of its free core, 0.9 point above
-   the window that set the outline, and ends at 71.2% with its spares,
-   above the placer's density of 0.68.
-4. CI took 32.8 minutes from a clean clone, beside a whole sign-off run,
-   over its aim of 30; earlier releases' extra checks moved to ``make
-   signoff``.
+   the window that set the outline, and ends at about 71% with its
+   spares, above the placer's density of 0.68.
+4. The small checks inside the directed reset run and the release
+   sweep's wait for a ``pclk`` edge of each phase were not seen to fail.
+   No period between 7.40 and 8.0 ns was run.
 
 2 Release 1.3
 =============

@@ -82,6 +82,8 @@ grade 9, fill holes      bdu_slice_fast    sign-off OPEN   +0.149     0         
 grade 9, fill holes      bdu_fast          sign-off OPEN   +0.215     0         +0.084 (fast)   \-          0       103,420 (cells)       fast_grade.rst
 release 1.4, slice       bdu_slice_fast    sign-off OPEN   +0.149     0         +0.086 (fast)   \-          0       698,724 (cells)       release_run_1.4.rst
 release 1.4, top         bdu_fast          sign-off OPEN   +0.215     0         +0.084 (fast)   \-          0       103,420 (cells)       release_run_1.4.rst
+1.4 sign-off, slice      bdu_slice_fast    sign-off PASS   +0.145     0         +0.086 (fast)   \-          0       698,940 (cells)       release_run_1.4.rst
+1.4 sign-off, top        bdu_fast          sign-off PASS   +0.215     0         +0.084 (fast)   \-          0       103,611 (cells)       release_run_1.4.rst
 =======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417

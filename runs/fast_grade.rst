@@ -201,8 +201,44 @@ clear of both layers (151.70 um, no better). On the final layout the
 slice's clusters moved up to 69.7 um from their targets (34.2 um in
 release 1.2), and four cells in band 1 are out of reach (150.82 to
 158.14 um); in the hub four cells are (150.48 to 175.80 um from c03, three
-of them buffers of the grade's own core clock tree). Both stand in
+of them buffers of the grade's own core clock tree). Both stood in
 ``signoff/pending``.
+
+A fourth placement gave the grade spare plans of its own
+(``flow/bdu_slice_fast/spares.toml``, ``flow/bdu_fast/spares.toml``), with
+the cluster mix, tie rule and reach rule of release 1.2. Band 1 has no
+free run of 10 um between x = 663 and 830 um, which is why c36 had landed
+69.7 um from its target. The slice keeps the 51 targets of release 1.2
+(c00 to c50) and gains a 52nd cluster, ``c51`` at (850.00, 225.00), on
+the first free sites east of that stretch. The hub's 13 targets were drawn again
+from the grade's own final top, so that they follow its own clock tree
+(the farthest cell 123.5 um from a target; 12 targets left 132.2 um,
+too little beside release 1.2's landings of up to 27 um). The spare
+goals are given in each plan's head: 52 clusters of 14 spares and 4 tie
+cells (936 cells) in the slice, and 13 clusters (182 cells) in the hub.
+No sign-off goal is set, because the grade's frozen start is the layout
+of release 1.2 or 1.3, whose cells differ from the grade's, so
+``cells_added`` there counts the whole new layout.
+
+The following table gives the spare check before and after, on the
+layouts of commit ``fb09d6e``.
+
+=========  ==============================  ==============================
+level      third placement                 fourth placement
+=========  ==============================  ==============================
+slice      4 cells out of reach, worst     0 out of reach, worst 146.48 um
+           158.14 um (band 1)              (an antenna diode at the west
+                                           edge, to c08); band 1 worst
+                                           134.23 um, c36 48.0 um and c51
+                                           11.0 um from their targets
+hub        4 cells out of reach, worst     0 out of reach, worst 136.41 um
+           175.80 um (from c03)            (``input485``, to c01)
+=========  ==============================  ==============================
+
+Both spare stages reported 0 router violations, 0 antenna nets and no
+start cell moved. The slice's worst cell stands 3.5 um inside the rule,
+in the logic grid of release 1.2 rather than in band 1, so a changed
+slice layout could tip it over.
 
 Bench
 =====
@@ -219,40 +255,92 @@ The release sweep drops ``rst_n`` 1 ns after a ``pclk`` edge, at
 88,295 (88,295 x 7.27), where the bench checks ``bf_ready`` in the same
 time step, before the reset reaches the register. The release 1.3 RTL in
 the simulator gives the same error at 7.27 ns and passes at 8.0 ns. The
-run is kept and listed; every other run passes.
+run was kept and listed while the bench was locked. Once it was opened,
+the cause was fixed in the base bench, and the run passes (run record of
+the bench's reset checks).
+
+Mutants
+=======
+
+Once ``reset_both`` passed, the sign-off mutants of both grade levels
+were judged: at the slice by the whole run of ``bdu_slice_fast``, at the
+top by ``make mutants-fast`` and the whole run of ``bdu_fast``. Both
+passed their bars. The survivors are those of release 1.0, drawn alike
+from the same RTL, and the following table gives each with what a test
+that killed it would need (run record of mutants and coverage). No new
+test was written for them in this release.
+
+=========  ================================================  ==================================================
+survivor   mutant                                            what a test would need
+=========  ================================================  ==================================================
+slice 1    ``est_sample[15]`` stuck at 0                     a ping of 32,769 samples or more (16.8 million
+                                                             cycles, some minutes of the bench)
+slice 12   first stage of the slice's reset synchronizer     none at the ports: the slice leaves reset one
+           stuck at 1                                        cycle earlier, while it is idle
+slice 15   ``rec_found`` stuck at 1 in the record's          none: a beam that is not found holds position 0,
+           position field                                    so the record is the same
+top 4, 28  a bit of the pending or active gate end           a read at the slot phase that the slot phase rule
+           inverted at its register                          never gives, since the mutated register toggles
+                                                             while it holds
+top 7      the estimate's beam register without a reset      none at the ports: every reader acts only with
+                                                             ``est_valid``, loaded on the same edge
+top 30     top bit of the detector's new position offset     a crossing more than 32,768 samples after the
+           stuck at 0                                        last, a ping of 8.4 million pairs
+top 91     the ingress hold counter without a reset          a core reset shorter than half the specified
+                                                             minimum of 16 cycles
+top 111    the first mark stuck at 1 for the gate start      a ping that ends at its first sample and accepts
+                                                             a crossing, which no legal input gives
+=========  ================================================  ==================================================
 
 Whole runs
 ==========
 
-The following table gives the whole runs of both levels on the build of
-commit ``1a5142e`` and later (commit ``3700b01`` records them).
+The first whole runs of both levels, on the build of commit ``1a5142e``
+(recorded at commit ``3700b01``), gave SIGNOFF OPEN with 26 checks
+passed at each level. Open at both were bench, coverage, gate-level
+simulation and mutants, all from the run ``reset_both``, and at the top
+the level check that reads the slice's verdict.
 
-====================  ============  =========  =========  ==============  ===========  =========
-level                 verdict       setup      hold       power           IR drop      time
-====================  ============  =========  =========  ==============  ===========  =========
-``bdu_slice_fast``    SIGNOFF OPEN  +0.149 ns  +0.086 ns  70.30 mW        0.058%       28 min
-``bdu_fast``          SIGNOFF OPEN  +0.215 ns  +0.084 ns  287.3 mW        0.048%       25 min
-====================  ============  =========  =========  ==============  ===========  =========
+After the bench's fix and the fourth spare placement, ``make
+signoff-fast SIGNOFF_RECORD=--record`` ran both levels' whole runs from a
+clean clone of commit ``7683ebb`` (run record of release 1.4 from a
+clone), and its figures were written to ``runs/signoff.csv``. The
+following table gives both sets of runs.
 
-Each passes 26 checks. Open at both: bench, coverage, gate-level
-simulation and mutants, all from the run ``reset_both``; at the top also
-the level check, which reads the slice's OPEN. A few lines of the top's
-report::
+====================  ==============  ============  =========  =========  ==========  ========
+level                 commit          verdict       setup      hold       power       IR drop
+====================  ==============  ============  =========  =========  ==========  ========
+``bdu_slice_fast``    ``3700b01``     SIGNOFF OPEN  +0.149 ns  +0.086 ns  70.30 mW    0.058%
+``bdu_fast``          ``3700b01``     SIGNOFF OPEN  +0.215 ns  +0.084 ns  287.3 mW    0.048%
+``bdu_slice_fast``    ``7683ebb``     SIGNOFF PASS  +0.145 ns  +0.086 ns  70.30 mW    0.058%
+``bdu_fast``          ``7683ebb``     SIGNOFF PASS  +0.215 ns  +0.084 ns  287.3 mW    0.048%
+====================  ==============  ============  =========  =========  ==========  ========
+
+The slice passes 30 checks and the top 31, with ``rebuilt`` and
+``faults`` not applicable and ``record`` written rather than compared.
+The slice's setup slack moved by 2.4% with its new spares, beyond the
+record check's 2%. A few lines of the top's report::
 
    PASS  frozen       4 of 4 items passed
+   PASS  bench        17 of 17 items passed
    PASS  lvs          12 of 12 items passed
    PASS  drc          3 of 3 items passed
-   PASS  slack        48 of 48 items passed
-   OPEN  bench        16 of 17 items passed
-   SIGNOFF OPEN bdu_fast (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, levels
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS bdu_fast: 31 passed; not applicable: rebuilt, faults, record
 
-Own checks (``make checks-fast``): scan flush of both levels, four-state
-reset, flat timing (func slow +0.149 ns, hold +0.086 ns fast), floorplan
-rules with the slice's utilization as a figure (63.9% start, 71.2% final),
-feed-through arcs (worst 0.859 ns of 0.88), broadcast (worst 3.484 ns of
-3.8), no withdrawn memory, spare check with the reach misses listed;
-equivalence of both final netlists with the grade's RTL and the swapped
-gates refused; the probe's latency equal to the bench's, 16 cycles; the
-hand-off and its comparison with release 1.3, LEF pins and outline equal.
+Own checks of the same clone (``make checks-fast`` beside the slice's
+run): scan flush of both levels, four-state reset, flat timing (func
+slow +0.145 ns setup, +0.183 ns hold; fast hold +0.086 ns; shift fast
+hold +0.083 ns), floorplan rules with the slice's utilization as a
+figure (63.9% start, 71.3% final with spares, 70.1% without),
+feed-through arcs (worst 0.830 ns of 0.88), broadcast (worst 3.487 ns of
+3.8 at slice 3), no withdrawn memory, and the spare check of both levels
+with no cell out of reach (worst 146.48 um and 136.41 um). Equivalence of
+both final netlists with the grade's RTL passed and the swapped gates
+were refused; the probe's latency equals the bench's, 16 cycles. Beside
+the top's run, the grade's hand-off check passed with every bad copy
+refused, both LEF abstracts' pins and outline equal those of release
+1.3, and every run of the bench passed at four periods (121 runs).
 Not run: a stricter antenna deck at the slice boundary, crosstalk, the
 typical corner in flat timing.

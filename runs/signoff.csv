@@ -40,19 +40,19 @@ bdu_fast,bench_pair_interval_cycles,2
 bdu_fast,bench_pair_latency_cycles,16
 bdu_fast,bench_pairs_accepted,32768
 bdu_fast,bench_stall_cycles,0
-bdu_fast,cell_area_um2,103424
+bdu_fast,cell_area_um2,103611
 bdu_fast,core_area_um2,7.03342e+06
 bdu_fast,die_area_um2,7.08946e+06
 bdu_fast,excepted_endpoints,318
 bdu_fast,exceptions,12
-bdu_fast,hold_slack_ns,0.083954
+bdu_fast,hold_slack_ns,0.084015
 bdu_fast,max_delays_ns,27.27
 bdu_fast,period_ns,7.27
-bdu_fast,power_mw,287.304
-bdu_fast,setup_slack_ns,0.21456
+bdu_fast,power_mw,287.301
+bdu_fast,setup_slack_ns,0.214615
 bdu_fast,synth_cells,3164
 bdu_fast,timed_endpoints,7928
-bdu_fast,wire_length_um,343127
+bdu_fast,wire_length_um,342933
 bdu_metal_eco,bench_monitor_latency_p0_cycles,16
 bdu_metal_eco,bench_pair_interval_cycles,2
 bdu_metal_eco,bench_pair_latency_cycles,16
@@ -94,19 +94,19 @@ bdu_slice_fast,bench_pair_interval_cycles,2
 bdu_slice_fast,bench_pair_latency_cycles,16
 bdu_slice_fast,bench_pairs_accepted,32768
 bdu_slice_fast,bench_stall_cycles,0
-bdu_slice_fast,cell_area_um2,698724
+bdu_slice_fast,cell_area_um2,698940
 bdu_slice_fast,core_area_um2,1.58537e+06
 bdu_slice_fast,die_area_um2,1.60054e+06
 bdu_slice_fast,excepted_endpoints,8
 bdu_slice_fast,exceptions,6
-bdu_slice_fast,hold_slack_ns,0.085985
+bdu_slice_fast,hold_slack_ns,0.085984
 bdu_slice_fast,max_delays_ns,4
 bdu_slice_fast,period_ns,7.27
-bdu_slice_fast,power_mw,70.3046
-bdu_slice_fast,setup_slack_ns,0.148675
+bdu_slice_fast,power_mw,70.304
+bdu_slice_fast,setup_slack_ns,0.145148
 bdu_slice_fast,synth_cells,39096
 bdu_slice_fast,timed_endpoints,28036
-bdu_slice_fast,wire_length_um,2.34143e+06
+bdu_slice_fast,wire_length_um,2.34123e+06
 bdu_slice_spares,bench_monitor_latency_p0_cycles,16
 bdu_slice_spares,bench_pair_interval_cycles,2
 bdu_slice_spares,bench_pair_latency_cycles,16

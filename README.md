@@ -31,76 +31,87 @@ reading of the release 1.3 RTL at 7.27 ns showed that no RTL change is
 needed: the window banks' read fits in one cycle through the SRAM clock
 lead, the hub SRAMs' enables keep about 0.5 ns with theirs, and the
 latency stays 16 cycles. The grade is a new layout of both levels by the
-slice and top recipes, run again with the grade's constraints and
-settings (`flow/bdu_slice_fast`, `flow/bdu_fast`) into `build/fast`. Its
-plan and results are in `doc/physical.rst` (section 8) and
-`doc/physical_top.rst` (section 15), the review's findings S1 to S5 and
-R1 to R13 in `doc/design_review.rst` (section 4), the runs in
+slice and top recipes, run again with the grade's constraints, settings
+and spare plans (`flow/bdu_slice_fast`, `flow/bdu_fast`) into
+`build/fast`. Its plan and results are in `doc/physical.rst` (section 8)
+and `doc/physical_top.rst` (section 15), the review's findings in
+`doc/design_review.rst` (sections 4 and 5), the runs in
 `runs/fast_grade.rst`, the pictures in `runs/bdu_slice_fast.png`,
-`runs/bdu_fast.png` and `runs/bdu_fast_hub.png`, and the notes for the
-chip team in `doc/integration.rst` (section 14) and `doc/release.rst`
-(section 1).
+`runs/bdu_fast.png`, `runs/bdu_fast_hub.png` and the spares'
+`runs/bdu_slice_fast_spares.png` and `runs/bdu_fast_spares_hub.png`, and
+the notes for the chip team in `doc/integration.rst` (section 14) and
+`doc/release.rst` (section 1).
 
-**Not signed off.** `signoff run signoff/bdu_slice_fast.toml` and
-`signoff/bdu_fast.toml` give SIGNOFF OPEN in whole runs recorded with
-`--record` (commit `3700b01`, on the layouts that commit `1a5142e`
-builds): 26 checks pass at each level, among them timing, electrical
-limits, DRC, LVS, IR drop, equivalence, crossings and `[frozen]` ports,
-pins, pin order and outline against the final 1.2 slice and 1.3 top. Open
-is one run of the locked top-level bench, `reset_both`, in bench,
-coverage, gate-level simulation and mutants, and the top's level check
-that reads the slice's OPEN (`signoff/pending`). The bench places `pclk`
-clear of `clk` edges on a 4 ns grid, which holds at 8.0 ns only; at 7.27
-ns it drops `rst_n` in the same time step as a falling `clk` edge at which
-it checks `bf_ready`. The release 1.3 RTL fails alike at 7.27 ns and
-passes at 8.0 ns. The grade's own checks pass (`make checks-fast`): scan
-flush, four-state reset, flat timing, floorplan rules with the slice's
-utilization as a figure in its fixed outline, every feed-through arc at
-most 0.88 ns, the broadcast within the slice's 3.8 ns budget at every
-slice, and the spare check with its reach misses listed. `make
-handoff-fast` builds and checks the grade's hand-off, and `make
-handoff-compare-fast` finds both LEF abstracts' pins and outline equal to
-release 1.3's. `make signoff-fast` from a clean clone of commit
-`ba376ce` rebuilt all eight levels bit for bit equal to the working
-build's and, in one invocation with no step by hand, gave SIGNOFF OPEN
-for both grade levels (27 checks passed each, with `record` 20 of 20)
-and passed every own check, the grade's hand-off check, its bad cases
-and the comparison with release 1.3, in 72 minutes
-(`runs/release_run_1.4.rst`). `make signoff` of releases 1.0 to 1.3 was
-not run again from a clean clone after this release's changes to shared
-scripts; their six GDS were rebuilt bit for bit by that run and by CI.
-Later commits change records and documents.
+Release 1.4 also fixes two faults that lay in every level:
 
-The table gives the grade's figures from those whole runs (runs
-`bdu_slice_fast` and `bdu_fast` of `runs/signoff.csv`) beside the 125
-MHz grade's (release 1.3 top, release 1.2 slice).
+- The top-level bench's reset checks raced a `clk` edge at any period
+  but 8.0 ns: at 7.27 ns the release sweep dropped `rst_n` on a falling
+  `clk` edge and the check there read `bf_ready` in the same time step.
+  The base bench now keeps the time of the last fall and judges every
+  port against `rst_n` after that time step, checks every rising edge
+  for a transfer in reset, times the clock from zero and picks its
+  phases at any period, and the patches of releases 1.1 and 1.3 are laid
+  anew on it with their hunks on the locked package unchanged. Every run
+  of the bench passes at 7.27, 7.30, 7.40 and 8.0 ns, a directed run
+  drops `rst_n` exactly on both edges, and four bad RTL copies are
+  refused with the checks' own messages (`runs/bench_reset.rst`).
+- The metal fill filled the holes of pieces that surround a wire, so
+  filler covered 55 wires in the slice and 9 in the top of releases 1.0
+  to 1.3 (and joined two nets in the grade's first slice). The fill now
+  keeps those holes at every level and stops on any piece over a wire.
+  The six earlier GDS change in filler shapes alone, by a layer-by-layer
+  comparison, and the release 1.3 mask list is unchanged
+  (`runs/fill_holes.rst`).
+
+**Signed off.** `make signoff-fast SIGNOFF_RECORD=--record` from a clean
+clone of commit `7683ebb`, in one invocation with no step by hand, gave
+SIGNOFF PASS for `bdu_slice_fast` (30 checks) and `bdu_fast` (31 checks)
+in whole runs whose figures it wrote to `runs/signoff.csv`, and passed
+every own check of the grade (`make checks-fast`: scan flush, four-state
+reset, flat timing, floorplan rules with the slice's utilization as a
+figure in its fixed outline, every feed-through arc at most 0.88 ns, the
+broadcast within the slice's 3.8 ns budget at every slice, the spare
+check with every cell in reach, no withdrawn memory), the equivalence of
+both netlists, the probe, the bench's reset checks at four periods and
+their bad copies, the grade's hand-off check and its bad cases, and the
+comparison with release 1.3 (both LEF abstracts' pins and outline
+equal), in 96 minutes (`runs/release_run_1.4.rst`). Nothing of the grade
+is open in `signoff/pending`. `make signoff` of releases 1.0 to 1.3 was started from a clean clone
+of commit `350b78a` after the grade's slice had passed, and is still
+running at this commit; until it ends, the six earlier levels are signed
+off only as at release 1.3, before the bench's fix and the fill with
+holes. Later commits change records
+and documents.
+
+The table gives the grade's figures from its whole runs (runs
+`bdu_slice_fast` and `bdu_fast` of `runs/signoff.csv`, from the clean
+clone of commit `7683ebb`)
+beside the 125 MHz grade's (release 1.3 top, release 1.2 slice).
 
 | target | goal | 137.5 MHz grade | 125 MHz grade | source |
 |---|---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV, extracted | 7.27 ns / 8.0 ns | top +0.215 ns, slice +0.149 ns | +0.357, +0.102 ns | sign-off slack |
+| core clock at slow, 1.08 V, 125 C, 5% OCV, extracted | 7.27 ns / 8.0 ns | top +0.215 ns, slice +0.145 ns | +0.357, +0.102 ns | sign-off slack |
 | hold at slow and fast, both modes | >= 0 | top +0.084 ns, slice +0.086 ns | +0.072, +0.089 ns | sign-off slack |
-| flat timing across the hierarchy | >= 0 | setup +0.149 ns, hold +0.086 ns | +0.078, +0.073 ns | `make checks-fast` |
+| flat timing across the hierarchy | >= 0 | setup +0.145 ns, hold +0.083 ns | +0.078, +0.073 ns | `make checks-fast` |
 | static IR drop | 1.5% | top 0.048%, slice 0.058% | 0.067%, 0.050% | sign-off ir |
 | power, sustained workload | none | top 287.3 mW, slice 70.30 mW | 257.33, 62.92 mW | sign-off power |
 | die area | <= 7,250,000 um2 | 7,089,463 um2 (the same outline) | the same | sign-off goals |
 | bench figures (latency, stall, interval, pairs) | 18, 0, 2, 16,384 | 16, 0, 2.000, 32,768 | the same | sign-off bench |
-| bench, coverage, mutants | every run passes | run `reset_both` fails (open); mutants not judged | pass | sign-off bench |
-| feed-through arc, slice | <= 0.88 ns (own) | 0.859 ns | \- | `make checks-fast` |
-| broadcast at slice 3 | <= 3.8 ns (own) | 3.484 ns | \- | `make checks-fast` |
-| slice utilization, start and final | figure | 63.9%, 71.2% | 62.2%, 68.8% | floorplan check |
-| spare reach | <= 150 um (own) | 158.14 um slice, 175.80 um hub (open) | 146.82, 140.93 um | spare check |
+| bench, coverage, mutants | every run passes, bars met | pass | pass | sign-off bench, mutants |
+| bench at 7.27, 7.30, 7.40, 8.0 ns | every run passes | 121 of 121 | \- | `make bench-periods-fast` |
+| feed-through arc, slice | <= 0.88 ns (own) | 0.830 ns | \- | `make checks-fast` |
+| broadcast at slice 3 | <= 3.8 ns (own) | 3.487 ns | \- | `make checks-fast` |
+| slice utilization, start and final | figure | 63.9%, 71.3% | 62.2%, 68.8% | floorplan check |
+| spare reach | <= 150 um (own) | 146.48 um slice, 136.41 um hub | 146.82, 140.93 um | spare check |
 
-Weaknesses of release 1.4, besides those of release 1.3 below: neither
-grade level is signed off while the locked bench's run fails at 7.27 ns,
-and no mutant of the grade is judged (its RTL is release 1.3's, whose
-mutants ran at 8.0 ns); eight cells (four in the slice, four in the hub)
-lie beyond the spares' reach of 150 um after three placements of the
-spares; the grade's slice starts 0.9 point above the utilization window
-that set its outline; and the fill fault that the grade's LVS found lies
-also in the released GDS of releases 1.0 to 1.3, where 55 fill pieces in
-the slice and 9 in the top cover wires of one net each (none joins two
-nets, and those levels pass LVS), kept as released so that they rebuild
-bit for bit.
+Weaknesses of release 1.4, besides those of release 1.3 below: the
+mutants of the grade leave the six survivors of release 1.0, each with
+what a test would need in `runs/mutants_coverage.rst`, and no new test
+was written for them; the slice's worst spare reach is 146.48 um, 3.5 um
+inside the rule; the grade's slice starts 0.9 point above the
+utilization window that set its outline; and the 125 MHz grade's GDS
+built from this checkout differ in filler from those first handed off
+(`doc/integration.rst`, section 14.3).
 
 ## Release 1.3
 
@@ -418,20 +429,23 @@ list and its check.
 
 Closed for release 1.4: the speed grades in the specification, the
 reading of the release 1.3 RTL at 7.27 ns with its plan in both physical
-designs and the review's findings (S1 to S5, R1 to R13), the grade's
-constraints and settings, both levels' layouts to GDS with spares and
-`[frozen]` ports, pins, pin order and outline, their equivalence with
-the RTL, the own checks (scan flush, four-state reset, flat timing,
-floorplan rules in a fixed outline, feed-through arcs, broadcast arrival,
-spare check), the sum-bank probe, the grade's hand-off with its check,
-bad cases and comparison with release 1.3, and `make signoff-fast`.
+designs and the review's findings (S1 to S5, R1 to R13, T1 to T5, F1,
+B1 to B11), the grade's constraints, settings and spare plans, both
+levels' layouts to GDS with spares and `[frozen]` ports, pins, pin order
+and outline, their equivalence with the RTL, the own checks (scan flush,
+four-state reset, flat timing, floorplan rules in a fixed outline,
+feed-through arcs, broadcast arrival, spare check with every cell in
+reach), the sum-bank probe, the grade's hand-off with its check, bad
+cases and comparison with release 1.3, both levels' whole sign-off
+(SIGNOFF PASS), `make signoff-fast`, the bench's reset checks at any
+`clk` period with their directed run, runs at four periods and bad
+copies, and the metal fill with holes at every level with its
+layer-by-layer comparison.
 
-Open, in `signoff/pending`: the locked bench's run `reset_both` at 7.27
-ns (bench, coverage, gate-level simulation, mutants and the top's level
-check of both grade levels), so the grade is not signed off; and the
-spare reach of the grade (eight cells beyond 150 um). Nothing of releases
-1.0 to 1.3 is open. Weaknesses of releases 1.4, 1.3, 1.2 and 1.1 are
-listed in their sections above. Weaknesses of release 1.0 that stay, each recorded
+Open: nothing in `signoff/pending`. The whole runs of the six earlier levels with the
+fixed bench and the fill with holes have not ended yet (`make signoff`
+from a clean clone of commit `350b78a`). Weaknesses of releases
+1.4, 1.3, 1.2 and 1.1 are listed in their sections above. Weaknesses of release 1.0 that stay, each recorded
 where it was found:
 
 - Three slice mutants and six top mutants (four over all modules, two in
@@ -495,27 +509,27 @@ The test command is
 
     make ci
 
-which runs the model's checks, the unit tests, the bench at both levels and
-its mutants, takes both levels to GDS, runs the early sign-off checks, the
-project's checks, the equivalence of both last netlists and the own
-simulations of the final netlists, and flat timing of both levels on
-their final layouts and extractions. For releases 1.1, 1.2 and 1.3 it
-takes the ECO, both spare stages and the metal-only fix through detailed
-routing to their final layouts, with the equivalence of each last netlist
-(`make ci-eco`, `make ci-spares`, `make ci-meco`). For the 137.5 MHz
-grade it takes both levels through detailed routing to their final
-layouts and runs the lock, design, bench, coverage and mutant checks of
-both, their early checks and the equivalence of both final netlists
-(`make ci-fast`). To keep CI near its 30 minutes, the earlier releases'
-extra checks run in `make signoff` instead: the patched models and hub
-unit tests of releases 1.1 and 1.3, the 1.1 bench and mutants (in the
-whole run of `bdu_eco`), the ECO's patch derivation case, the spare
-check, its cases and the spare lists, the metal-only fix's plan and
-stage cases, the spare check with the used spares, the mask lists, and
-the own checks of the 1.1, 1.2 and 1.3 layouts. CI passed from a clean
-clone of commit `1a5142e` with an empty `HOME` in 32.8 minutes (1,965 s)
-on 15 cores, beside whole sign-off runs of the grade, over its 30-minute
-aim; all eight GDS came out bit for bit equal to the working build's.
+which takes all eight levels through detailed routing to their final
+layouts and GDS: the slice and top of release 1.0, the ECO of release
+1.1, both spare stages of release 1.2, the metal-only fix of release 1.3
+and both levels of the 137.5 MHz grade. Beside the layouts, on 8 cores,
+it runs the model's checks, the unit tests and the grade's sign-off
+bench, coverage and mutants (the RTL of release 1.3), the bench's
+directed reset drops on `clk` edges at 7.27, 7.30 and 8.0 ns and its
+four bad RTL copies. After the layouts it runs the grade's early checks
+and the equivalence of both grade netlists. The checks of earlier
+releases run in `make signoff`, beside each release's whole run, which
+judges the same bench, mutants and equivalence: the release 1.0 bench,
+mutants, early checks, own checks, flat timing, probe and equivalence,
+the patched models and hub unit tests of releases 1.1 and 1.3, the 1.1
+bench and mutants (in the whole run of `bdu_eco`), the equivalence of
+the 1.1, 1.2 and 1.3 netlists, the ECO's patch derivation case, the
+spare check, its cases and the spare lists, the metal-only fix's plan
+and stage cases, the mask lists, and the own checks of the 1.1, 1.2 and
+1.3 layouts. CI passed from a clean clone of commit `7683ebb` with an
+empty `HOME` in 22.7 minutes (1,362 s) on 15 cores with nothing beside
+it, and all eight GDS came out bit for bit equal to the working build's
+(`runs/release_run_1.4.rst`).
 
     make signoff
 
@@ -523,25 +537,30 @@ rebuilds every level to GDS from the committed files: the slice with its
 routed ECO and metal fill, the release 1.0 top, the release 1.1 ECO,
 both release 1.2 levels and the release 1.3 top. It runs the whole
 sign-off of both slices side by side, then of each top in turn (release
-1.0, 1.1, 1.2, 1.3), each beside the own checks, flat timing and hand-off
-check of one release (each top takes its slice as a black box on the
-strength of that slice's passing run), and last the hand-off of release
-1.3 with its bad cases. The tops run one at a time because two side by
-side ran out of memory. It runs outside CI; its steps took 211
-minutes in the clean-clone run of release 1.3. `make handoff` alone
-collects the hand-off views, pin orders, spare lists and mask list of
-release 1.3, `make handoff-1.2`, `make handoff-1.1` and `make
-handoff-1.0` those of the earlier releases, and `make strip-picture`
-draws the picture above from the merged GDS of the current hand-off.
+1.0, 1.1, 1.2, 1.3), each beside the own checks, flat timing,
+equivalence and hand-off check of one release (each top takes its slice
+as a black box on the strength of that slice's passing run), the last
+beside the hand-off of release 1.3 and its bad cases. The tops run one
+at a time because two side by side ran out of memory. It runs outside
+CI; its steps took 211 minutes in the clean-clone run of release 1.3.
+`make handoff` alone collects the hand-off views, pin orders, spare lists
+and mask list of release 1.3, `make handoff-1.2`, `make handoff-1.1` and
+`make handoff-1.0` those of the earlier releases, `make fill-compare`
+compares each earlier level's GDS layer by layer with a copy from before
+a change (in `build/gds_before`), and `make strip-picture` draws the
+picture above from the merged GDS of the current hand-off.
 
     make signoff-fast
 
 does the same for the 137.5 MHz grade: it builds the six earlier levels'
-layouts that the grade's frozen checks start from, both grade levels to
-GDS, runs the whole sign-off of `bdu_slice_fast` beside the grade's own
-checks, equivalence, bench and probe, then of `bdu_fast` beside the
-grade's hand-off, its bad cases, the release 1.3 hand-off and their
-comparison. All eight levels in one invocation would take about five
-hours, so the two releases' sign-offs are separate targets, each run from
-a clean clone; `make signoff-fast` took 72 minutes in the clean-clone
-run of release 1.4.
+layouts that the grade's frozen checks start from and both grade levels
+to GDS, runs the whole sign-off of `bdu_slice_fast` beside the grade's
+own checks, equivalence, probe and the bench's directed reset drops and
+bad copies, then of `bdu_fast` beside the grade's hand-off, its bad
+cases, the release 1.3 hand-off, their comparison and every run of the
+bench at 7.27, 7.30, 7.40 and 8.0 ns. `SIGNOFF_RECORD=--record` on
+either target's command line makes the whole runs write their figures to
+`runs/signoff.csv` in place of comparing them. The two releases'
+sign-offs are separate targets, each run from a clean clone of its own;
+`make signoff-fast` took 96 minutes in the clean-clone run of release
+1.4.
