@@ -71,7 +71,11 @@ section "Mutants").
 ==============
 
 The run was started from a clean clone of commit ``350b78a`` once the
-grade slice's whole run had passed, and had not ended at this writing.
+grade slice's whole run had passed. At this writing ``bdu_slice`` (30
+checks), ``bdu_slice_spares`` (31), ``bdu`` (31) and ``bdu_eco`` (32)
+had given SIGNOFF PASS, with the own checks and hand-off checks of
+releases 1.0 and 1.1 beside them passing, and the runs of ``bdu_spares``
+and ``bdu_metal_eco`` had not ended.
 
 5 GDS
 =====

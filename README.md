@@ -78,9 +78,12 @@ comparison with release 1.3 (both LEF abstracts' pins and outline
 equal), in 96 minutes (`runs/release_run_1.4.rst`). Nothing of the grade
 is open in `signoff/pending`. `make signoff` of releases 1.0 to 1.3 was started from a clean clone
 of commit `350b78a` after the grade's slice had passed, and is still
-running at this commit; until it ends, the six earlier levels are signed
-off only as at release 1.3, before the bench's fix and the fill with
-holes. Later commits change records
+running at this commit: `bdu_slice`, `bdu_slice_spares`, `bdu` and
+`bdu_eco` have given SIGNOFF PASS (30, 31, 31 and 32 checks, `record`
+20 of 20 at each slice), with the release 1.0 and 1.1 own checks beside
+them passing; `bdu_spares` and `bdu_metal_eco` had not ended. Until they
+do, those two levels are signed off only as at release 1.3, before the
+bench's fix and the fill with holes. Later commits change records
 and documents.
 
 The table gives the grade's figures from its whole runs (runs
