@@ -100,8 +100,11 @@ grade stands in the open items. The run took 96 minutes (run record of
 release 1.4 from clean clones).
 
 ``make signoff`` of releases 1.0 to 1.3, with the fixed bench and the
-fill with holes, was started from a clean clone of commit ``350b78a`` and
-had not ended at this writing.
+fill with holes, gave SIGNOFF PASS for all six earlier levels from a
+clean clone of commit ``350b78a`` in 217 minutes, each whole run's
+figures within 2% of those recorded (``record`` 20 of 20), with every own
+check, hand-off check and bad case of those releases passing. Their
+slack, power and IR figures are those of release 1.3 (section 2).
 
 1.5 Open items and weaknesses
 -----------------------------

@@ -23,7 +23,8 @@ run                      commit      duration    result
 ``make signoff-fast``    ``7683ebb`` 96 min      exit status 0; ``bdu_slice_fast`` SIGNOFF PASS (30
 ``SIGNOFF_RECORD=``                              checks), ``bdu_fast`` SIGNOFF PASS (31 checks), every
 ``--record``                                     own check, bad case and hand-off check passing
-``make signoff``         ``350b78a`` running     started once the grade slice's run had passed
+``make signoff``         ``350b78a`` 217 min     exit status 0; all six earlier levels SIGNOFF PASS, every
+                                                 own check, hand-off check and bad case passing
 =======================  ==========  ==========  ========================================================
 
 2 CI
@@ -71,11 +72,29 @@ section "Mutants").
 ==============
 
 The run was started from a clean clone of commit ``350b78a`` once the
-grade slice's whole run had passed. At this writing ``bdu_slice`` (30
-checks), ``bdu_slice_spares`` (31), ``bdu`` (31) and ``bdu_eco`` (32)
-had given SIGNOFF PASS, with the own checks and hand-off checks of
-releases 1.0 and 1.1 beside them passing, and the runs of ``bdu_spares``
-and ``bdu_metal_eco`` had not ended.
+grade slice's whole run had passed, and ended with exit status 0 after
+217 minutes. Its builds and both slices' runs shared the machine with the
+grade top's run (section 3). The following table gives the whole runs,
+each beside the own checks, flat timing, equivalence and hand-off check
+of its release; the last top's run also had the release 1.3 hand-off and
+its bad cases beside it.
+
+======================  ============  =======  =========  =========  =========  ========
+level                   verdict       passed   setup      hold       power      IR drop
+======================  ============  =======  =========  =========  =========  ========
+``bdu_slice``           SIGNOFF PASS  30       +0.114 ns  +0.089 ns  62.91 mW   0.050%
+``bdu_slice_spares``    SIGNOFF PASS  31       +0.102 ns  +0.089 ns  62.92 mW   0.050%
+``bdu``                 SIGNOFF PASS  31       +0.589 ns  +0.070 ns  257.28 mW  0.067%
+``bdu_eco``             SIGNOFF PASS  32       +0.358 ns  +0.071 ns  257.28 mW  0.067%
+``bdu_spares``          SIGNOFF PASS  32       +0.357 ns  +0.072 ns  257.33 mW  0.067%
+``bdu_metal_eco``       SIGNOFF PASS  32       +0.357 ns  +0.072 ns  257.33 mW  0.067%
+======================  ============  =======  =========  =========  =========  ========
+
+Every run's ``record`` check passed with 20 of 20 figures within 2% of
+``runs/signoff.csv``, so none of those figures moved with the bench's fix
+or the fill. The mask list of release 1.3 against release 1.2, made again
+in this clone, gives Metal1, Metal2, Metal3, Via1 and Via2, as before, and
+the release 1.3 hand-off check passed.
 
 5 GDS
 =====

@@ -76,20 +76,22 @@ both netlists, the probe, the bench's reset checks at four periods and
 their bad copies, the grade's hand-off check and its bad cases, and the
 comparison with release 1.3 (both LEF abstracts' pins and outline
 equal), in 96 minutes (`runs/release_run_1.4.rst`). Nothing of the grade
-is open in `signoff/pending`. `make signoff` of releases 1.0 to 1.3 was started from a clean clone
-of commit `350b78a` after the grade's slice had passed, and is still
-running at this commit: `bdu_slice`, `bdu_slice_spares`, `bdu` and
-`bdu_eco` have given SIGNOFF PASS (30, 31, 31 and 32 checks, `record`
-20 of 20 at each slice), with the release 1.0 and 1.1 own checks beside
-them passing; `bdu_spares` and `bdu_metal_eco` had not ended. Until they
-do, those two levels are signed off only as at release 1.3, before the
-bench's fix and the fill with holes. Later commits change records
+is open in `signoff/pending`. `make signoff` of releases 1.0 to 1.3 from a clean clone of commit
+`350b78a`, with the fixed bench and the fill with holes, in one
+invocation with no step by hand, gave SIGNOFF PASS for all six earlier
+levels (`bdu_slice` 30 checks, `bdu_slice_spares` 31, `bdu` 31,
+`bdu_eco` 32, `bdu_spares` 32, `bdu_metal_eco` 32, each with `record` 20
+of 20) and passed every own check, hand-off check and bad case of
+releases 1.0 to 1.3 beside them, in 217 minutes. All eight levels are
+therefore signed off. Later commits change records
 and documents.
 
 The table gives the grade's figures from its whole runs (runs
 `bdu_slice_fast` and `bdu_fast` of `runs/signoff.csv`, from the clean
 clone of commit `7683ebb`)
-beside the 125 MHz grade's (release 1.3 top, release 1.2 slice).
+beside the 125 MHz grade's (release 1.3 top, release 1.2 slice, from
+the whole runs of `make signoff` in the clean clone of commit
+`350b78a`).
 
 | target | goal | 137.5 MHz grade | 125 MHz grade | source |
 |---|---|---|---|---|
@@ -445,9 +447,8 @@ cases and comparison with release 1.3, both levels' whole sign-off
 copies, and the metal fill with holes at every level with its
 layer-by-layer comparison.
 
-Open: nothing in `signoff/pending`. The whole runs of the six earlier levels with the
-fixed bench and the fill with holes have not ended yet (`make signoff`
-from a clean clone of commit `350b78a`). Weaknesses of releases
+Open: nothing in `signoff/pending`; every level of every release gives
+SIGNOFF PASS from the clean-clone runs of release 1.4. Weaknesses of releases
 1.4, 1.3, 1.2 and 1.1 are listed in their sections above. Weaknesses of release 1.0 that stay, each recorded
 where it was found:
 
@@ -545,7 +546,7 @@ equivalence and hand-off check of one release (each top takes its slice
 as a black box on the strength of that slice's passing run), the last
 beside the hand-off of release 1.3 and its bad cases. The tops run one
 at a time because two side by side ran out of memory. It runs outside
-CI; its steps took 211 minutes in the clean-clone run of release 1.3.
+CI; its steps took 217 minutes in the clean-clone run of release 1.4.
 `make handoff` alone collects the hand-off views, pin orders, spare lists
 and mask list of release 1.3, `make handoff-1.2`, `make handoff-1.1` and
 `make handoff-1.0` those of the earlier releases, `make fill-compare`
