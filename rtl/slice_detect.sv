@@ -475,10 +475,11 @@ module slice_detect
   logic                walk_step;
 
   // A slot whose position 0 is on the lag stream in cycle t reaches
-  // est_valid at t + 34 (8 cycles in the CORDIC, 26 in the estimate) and
-  // asks for its write at t + 43. mark_end is delayed by the same 43 cycles,
-  // so the end of a ping is seen in the cycle of its last write request.
-  localparam int END_DELAY = 43;
+  // est_valid at t + 26 + K (8 cycles in the CORDIC, 18 + K in the
+  // estimate) and asks for its write at t + 35 + K. mark_end is delayed by
+  // the same 35 + K cycles, so the end of a ping is seen in the cycle of its
+  // last write request.
+  localparam int END_DELAY = 35 + LAGS;
 
   logic [END_DELAY-1:0] end_line;
 

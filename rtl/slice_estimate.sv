@@ -382,7 +382,7 @@ module slice_estimate
   // Output
   // ====================================================================
 
-  // The estimate leaves 26 cycles after position 0 of its slot came in;
+  // The estimate leaves 18 + K cycles after position 0 of its slot came in;
   // the end-of-ping delay in slice_detect counts on this.
   logic result_clk;
 
