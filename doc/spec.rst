@@ -205,8 +205,8 @@ bank is read.
 
 The bound is 18 cycles from the edge at which ``bf_valid`` and ``bf_ready``
 are both high (acceptance, edge 0) to the write of the pair's last lag
-sum. The table counts the edges at K = 8 for a pair accepted in an odd
-cycle, the worst case.
+sum. The table counts the edges for a pair accepted in an odd cycle, the
+worst case.
 
 =============================================  ======
 step                                           edge
@@ -215,11 +215,12 @@ pair captured by ``bdu_ingress``               0
 phase hold (odd cycle only)                    1
 broadcast into the slice input register (S)    2
 write of the lag in position 0                 9
-write of the lag in position K-1               16
+write of the lag in position K-1               8 + K
 =============================================  ======
 
-A pair accepted in an even cycle is written one edge earlier. The two
-spare edges are kept for timing closure and are not used.
+A pair accepted in an even cycle is written one edge earlier. At K = 8
+the last write is at edge 16, and the two spare edges are kept for timing
+closure and are not used.
 
 4.4 Slice internal streams
 --------------------------
@@ -246,6 +247,12 @@ they line up with position 0 of a slot taken in the same cycle:
 (``bc_in_permit``, every cycle). ``mark_first`` applies from the slot whose
 position 0 is in the same cycle or later. ``mark_end`` applies after the
 slot whose position 0 is in the same cycle or earlier.
+
+A slot's estimate reaches ``slice_detect`` 26 + K cycles after its
+position 0 is on the lag stream (8 cycles in the CORDIC and 18 + K in
+``slice_estimate``), and its state write comes 9 cycles later.
+``slice_detect`` delays ``mark_end`` by the same 35 + K cycles, so the
+walk of a ping starts after the ping's last state write.
 
 5 Vectoring and estimation
 ==========================
@@ -589,7 +596,7 @@ grade      ``clk``     levels                    beam rate
 
 The grades differ in the clock alone. The 137.5 MHz grade has the function
 of release 1.3 at every port and register, cycle for cycle: the schedule
-of section 4.2, the latency of section 4.3 (16 cycles, bound 18), the
+of section 4.2, the latency of section 4.3 (16 cycles at K = 8, bound 18), the
 record timing of section 9, the calibration flags of section 8 and ``ID``
 0x53420208. Software cannot tell the grades apart. Outline, pins and pin
 orders are those of the 125 MHz grade, so the block takes the same place

@@ -203,6 +203,19 @@ ingress          ``bdu_ingress``                                        framing 
                                                                         with a narrow sample counter
 ===============  =====================================================  ==============================================
 
+The ping gap test ``tb/unit/ping_gap_tb.sv`` drives ``bdu`` at its ports,
+built with K = 4 and K = 6 from a copy of ``bdu_pkg`` (``make
+unit-ping-gap``). Two pings of 16 samples of random pairs are sent at one
+pair every 2 cycles, so the second ``bf_first`` is accepted 2 cycles after
+the first ping's last pair. Each record of the first ping must equal the
+model's or be a dropped record, and ``DROPS`` must count the dropped ones.
+Each record of the second ping must equal the model's. The generator
+refuses a seed that leaves local beam 0 of any slice without a detection
+in the first ping, because an overwritten state reads as not found.
+``make unit-ping-gap-bad`` runs the same test on a detector whose
+end-of-ping delay is fixed at 43 cycles, which is right at K = 8 only, and
+passes only when both runs refuse the first ping's record of beam 0.
+
 4 Sign-off checks
 =================
 

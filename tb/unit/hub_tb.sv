@@ -10,7 +10,7 @@ module hub_tb;
 
   localparam int          PING_SAMPLES = 16;
   localparam longint      WATCHDOG_NS  = 64'd20_000_000;
-  localparam logic [31:0] ID_VALUE     = 32'h5342_0108;
+  localparam logic [31:0] ID_VALUE     = {16'h5342, 8'h01, 8'(LAGS)};
 
   // ======================================================================
   // Device under test

@@ -188,20 +188,20 @@ module slice_back_tb;
   logic [15:0] mark_end_v     [];
   logic [7:0]  mark_thresh_v  [];
 
-  int          control_cycle  [];
-  int          control_kind   [];
-  int          control_value  [];
-  int          control_extra  [];
-  logic [63:0] control_data   [];
-  logic [5:0]  control_beam   [];
-  logic [2:0]  control_lag    [];
-  logic [1:0]  control_pos    [];
+  int                  control_cycle  [];
+  int                  control_kind   [];
+  int                  control_value  [];
+  int                  control_extra  [];
+  logic [63:0]         control_data   [];
+  logic [5:0]          control_beam   [];
+  logic [LAG_BITS-1:0] control_lag    [];
+  logic [1:0]          control_pos    [];
 
-  logic [32:0] vec_exp_magnitude [];
-  logic [15:0] vec_exp_phase     [];
-  logic [2:0]  vec_exp_pos       [];
-  logic [5:0]  vec_exp_beam      [];
-  logic [15:0] vec_exp_sample    [];
+  logic [32:0]         vec_exp_magnitude [];
+  logic [15:0]         vec_exp_phase     [];
+  logic [LAG_BITS-1:0] vec_exp_pos       [];
+  logic [5:0]          vec_exp_beam      [];
+  logic [15:0]         vec_exp_sample    [];
 
   logic [5:0]  est_exp_beam      [];
   logic [15:0] est_exp_sample    [];
@@ -327,11 +327,11 @@ module slice_back_tb;
   // ====================================================================
 
   typedef struct {
-    int          cycle;
-    logic [63:0] data;
-    logic [5:0]  beam;
-    logic [2:0]  lag;
-    logic [1:0]  pos;
+    int                  cycle;
+    logic [63:0]         data;
+    logic [5:0]          beam;
+    logic [LAG_BITS-1:0] lag;
+    logic [1:0]          pos;
   } chain_record_t;
 
   int errors;

@@ -450,7 +450,7 @@ module slice_front_tb;
       logic [7:0] addr;
       logic       bank0_write;
       logic       bank1_write;
-      addr        = {6'(slot.beam), 2'(pos >> 1)};
+      addr        = {6'(slot.beam), (LAG_BITS - 1)'(pos >> 1)};
       bank0_write = u_sums.u_bank0.enable && u_sums.u_bank0.write;
       bank1_write = u_sums.u_bank1.enable && u_sums.u_bank1.write;
       if ((pos % 2 == 0 && (bank0_write !== 1'b1 || bank1_write !== 1'b0 ||

@@ -5,7 +5,7 @@
 // Records are built from the last pair of each local beam in the ping:
 //   pos = pair[23:0], qmax = pair[31:24], found = pair[32],
 //   count = pair[34:33] (all zero when not found or not seen).
-// A monitored pair gives LAGS monitor records at edges S + 7 .. S + 14,
+// A monitored pair gives LAGS monitor records at edges S + 7 .. S + 6 + K,
 // each with {re, im} = {edge count W, {sample, 5'b0, position, 2'b0, beam}}.
 // The scan chains are rotated by one place, so the four slices turn the
 // top's scan_in by four.
@@ -139,18 +139,18 @@ module bdu_slice
   logic [15:0] mon_sample;
   logic [5:0]  mon_beam;
 
-  logic        mon_valid;
-  logic [63:0] mon_data;
-  logic [5:0]  mon_out_beam;
-  logic [2:0]  mon_out_lag;
-  logic [1:0]  mon_out_pos;
-  logic        det_valid;
-  logic [63:0] det_data;
-  logic [5:0]  det_beam;
-  logic [1:0]  det_pos;
-  logic        det_taken;
-  logic        det_free;
-  logic        east_det;
+  logic                mon_valid;
+  logic [63:0]         mon_data;
+  logic [5:0]          mon_out_beam;
+  logic [LAG_BITS-1:0] mon_out_lag;
+  logic [1:0]          mon_out_pos;
+  logic                det_valid;
+  logic [63:0]         det_data;
+  logic [5:0]          det_beam;
+  logic [1:0]          det_pos;
+  logic                det_taken;
+  logic                det_free;
+  logic                east_det;
 
   assign det_taken    = det_valid & ~mon_valid & res_out_ready;
   assign det_free     = ~det_valid | det_taken;
@@ -221,7 +221,7 @@ module bdu_slice
         mon_valid    <= 1'b1;
         mon_data     <= {cycle + 1, mon_sample, 5'd0, 3'(LAGS - mon_left), 2'd0, mon_beam};
         mon_out_beam <= mon_beam;
-        mon_out_lag  <= 3'(LAGS - mon_left);
+        mon_out_lag  <= LAG_BITS'(LAGS - mon_left);
         mon_out_pos  <= 2'd0;
         mon_left     <= mon_left - 1;
         mon_next     <= mon_next + 1;
@@ -276,7 +276,7 @@ module bdu_slice
   assign res_out_kind  = mon_valid;
   assign res_out_data  = mon_valid ? mon_data : det_data;
   assign res_out_beam  = mon_valid ? mon_out_beam : det_beam;
-  assign res_out_lag   = mon_valid ? mon_out_lag : 3'd0;
+  assign res_out_lag   = mon_valid ? mon_out_lag : '0;
   assign res_out_pos   = mon_valid ? mon_out_pos : det_pos;
 
   // Only one beam is monitored, so own and passing monitor records never meet

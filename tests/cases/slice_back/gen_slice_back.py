@@ -11,6 +11,8 @@ import random
 # Reference model
 # ======================================================================
 
+# The cases are for K = 8, since the slot times that make the next ping
+# overwrite beams during a walk follow from the estimate's latency of 18 + K.
 LAGS = 8
 HALF = LAGS // 2
 BEAMS = 64
