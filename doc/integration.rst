@@ -260,10 +260,11 @@ synchronizes every crossing itself.
 Both resets are active low, assert asynchronously and are released
 through the block's own synchronizers, so the chip may release them at
 any time and in either order. ``bf_ready`` first rises at the fifth
-``clk`` edge after ``rst_n`` rises, and the first APB access completes at
-the fourth ``pclk`` edge after ``presetn`` rises (Spirula-BDU
-specification, section 11). The slices leave reset before the hub. The
-following table gives the minimum lengths.
+``clk`` edge after ``rst_n`` rises (fourth to sixth, Spirula-BDU
+specification, section 11), and the first APB access completes at the
+fourth ``pclk`` edge after ``presetn`` rises (third to fifth). The slices
+leave reset before the hub. The following table gives the minimum
+lengths.
 
 ==============  ========  ===================================================  ==============
 reset           domain    minimum low time                                     at 125/50 MHz
@@ -358,7 +359,8 @@ lockup latches              2 per chain, in the hub
 ==========================  ==========================================
 
 Only the shift is constrained. Capture cycles in test mode are timed by
-neither mode's constraints.
+neither mode's constraints. The 26 SRAMs have no test access, because
+their BIST pins are tied off inside the block.
 
 8 Timing views
 ==============

@@ -62,7 +62,8 @@ bits        field              meaning
                                ``uncalibrated`` is 1, and 0 when not found
 39:32       ``quality``        largest accepted coherence (255 is 1)
 31:24       ``beam``           beam number
-23:8        ``ping``           ping number since the core reset, wraps at 65536
+23:8        ``ping``           pings read out since the core reset before this one, from 0;
+                               wraps at 65536
 7           0
 6:5         ``count``          accepted crossings, limited to 3
 4           ``uncalibrated``   found with calibration off for its ping, so the range carries
@@ -74,11 +75,15 @@ bits        field              meaning
 0           ``found``          at least one crossing was found
 ==========  =================  ============================================================
 
-Detection records leave at up to two in three cycles. Every ping that
-ends while the core is out of reset gives exactly 256 detection records in
-beam order (the one exception, a stall of more than
-255 pings, is given in section 6.3 of the specification). The record of
-beam 255 has ``det_last`` = 1. Pings leave in the order in which they ended.
+With ``det_ready`` high a ping's records leave at two in three cycles,
+less the cycles that monitor records take. Every ping that ends while the
+core is out of reset gives exactly 256 detection records in beam order,
+unless a core reset comes before they are taken (the one exception, a
+stall of more than 255 pings, is given in section 6.3 of the
+specification). With ``det_ready`` high, the monitor off and no ping
+owed, the first record of a ping leaves at most 360 cycles after its last
+pair is accepted. The record of beam 255 has ``det_last`` = 1. Pings
+leave in the order in which they ended.
 
 A monitor record (``det_kind`` = 1) has ``det_data = {re, im}`` of one
 updated lag sum of the monitored beam, 32 bits signed each. The K records
@@ -126,13 +131,20 @@ a write to a read-only register, completes without wait states with
 
 A write to ``CONTROL``, ``GATE`` or ``THRESHOLD`` updates the register and
 sends the whole configuration to the core's staged copy. The access
-completes when the core has taken it. The staged copy becomes active at
+completes when the core has taken it. A write that ends with
+``apb_pslverr`` = 1 may or may not have updated the register, and the
+core applies the value read back. The staged copy becomes active at
 the next ``bf_first`` (specification, section 10). A read of these
 registers returns the pclk-side value without wait states.
 
 A read of ``PINGS``, ``FRAMING`` or ``DROPS`` samples the counter in the
 core domain when the request arrives there, and completes when the value
 is back.
+
+A core access takes at most 12 wait states, and at most 24 when it waits
+for a configuration resend. Both figures hold at either grade's ``clk``
+period with ``pclk`` at 20 ns, and allow one extra cycle at each
+synchronizer.
 
 4 Crossings
 ===========
@@ -173,12 +185,19 @@ monitor records of two slices in one stage      only at a ping boundary where th
 core reset during an APB access to the core     the access ends with ``apb_pslverr`` = 1
 APB reset during an access                      the access is abandoned; the core's side of the
                                                 handshake returns to idle when the request falls
-core reset while ``det_valid`` is high          ``det_valid`` falls at once; the record is lost
+core reset while ``det_valid`` is high          ``det_valid`` falls at once; every record not
+                                                yet taken is lost
 core reset during a ping                        all records of the ping are lost; after the reset
                                                 pairs are discarded until the configuration is
                                                 staged and a ``bf_first`` arrives
-APB access in the first cycle after a reset     served as any other access; one that needs the
-                                                core waits for the configuration resend first
+APB access in the first cycle after a reset     after ``presetn``: served as any other access,
+                                                one that needs the core waits for the
+                                                configuration resend first; after ``rst_n``:
+                                                one that needs the core completes with
+                                                ``apb_pslverr`` = 1 until the ``pclk`` side sees
+                                                the core out of reset (specification, section
+                                                11), and later ones wait for the resend and are
+                                                served
 ==============================================  ===================================================
 
 6 Slice ports

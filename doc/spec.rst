@@ -302,7 +302,8 @@ For each slot of a beam:
 4. The delay ``D = 256*lp + d + (ph[lp] >>> 10)``, signed 16 bits, in units
    of 1/256 lag.
 5. The gain-corrected magnitude ``mc = (m0 * 19899) >> 15``. The constant is
-   rounded up from 19898.46, so that identical halves give ``q = 255``.
+   rounded up from 19898.46, so that identical halves give ``q`` near 255.
+   The truncation in ``t()`` and ``u()`` lowers it at small amplitudes.
 6. The coherence ``q = Q8(510 * mc, isqrt(Pp) * isqrt(Ps[lp]))``, 8 bits.
    Because products are shifted by 4 bits and powers by 3, ``2 |C| /
    sqrt(Pp Ps)`` is 1 for identical halves; ``q`` is 255 times that
@@ -364,12 +365,17 @@ last record of a ping has left on ``det_*``. Each slice therefore sends all
 records of one ping before any of the next, whatever the stalls.
 
 A beam whose state has been overwritten by the first slot of the next ping
-before the walk could read it gives a record with the dropped flag and no
-payload. A slice counts the pings whose walk has not started (at most
-255). When more than one is owed, the older ones are sent with every
-record dropped. A ping beyond the 255th owed one is lost, and the hub
-counts it with the drops; this needs the detection stream stalled for more
-than about 2 million cycles.
+before the walk could read it gives a record with the dropped flag, whose
+range, quality, count and other flags are 0. A slice counts the pings
+whose walk has not started (at most 255). When more than one is owed, the
+older ones are sent with every record dropped. A ping beyond the 255th
+owed one is lost, and the hub counts it with the drops; this needs the
+detection stream stalled for more than about 2 million cycles. A lost ping
+takes no ping number and adds 256 to the dropped detection records of
+``DROPS``. A ping that ends less than 64 cycles before the permit toggles
+may be kept or lost. The hub counts such a ping as lost from its end, and
+the slices from about 50 cycles later, so a ping that the slices keep can
+add 256 to ``DROPS`` as well as its own dropped records.
 
 The slice's detection record, as it leaves ``slice_out``:
 
@@ -414,15 +420,15 @@ closes it as an early ``bf_last``; ``bf_ready`` is then low for 13 cycles.
 While a ping is open such a pair counts two framing errors, while closed
 one. The holds keep two slots of one slice at least 8 cycles apart. A late
 pair accepted in an odd cycle leaves 7 cycles after its acceptance, which
-sets the restart hold at 7 cycles for both phases. The end of
-a ping is broadcast to all four slices (``bc_in_end``), with the closing pair
-or alone. The shortest ping is 16 samples and the longest 65,536. A ping
-shorter than 16 samples is still closed and gives 256 records, but their
-payload is not specified. The flags of such a record still follow
-section 8 for the ``found`` and dropped values that the record carries.
-Because its walk can wait for the previous
-ping's readout, the next ping can overwrite states before they are read,
-so some of its records can be sent as dropped even with ``det_ready`` high.
+sets the restart hold at 7 cycles for both phases. The end of a ping is
+broadcast to all four slices (``bc_in_end``), with the closing pair or
+alone. The shortest ping is 16 samples and the longest 65,536. A ping in
+which any beam has fewer than 16 samples is still closed and gives 256
+records, but their payload is not specified. The flags of such a record
+still follow section 8 for the ``found`` and dropped values that the
+record carries. Because its walk can wait for the previous ping's readout,
+the next ping can overwrite states before they are read, so some of its
+records can be sent as dropped even with ``det_ready`` high.
 
 8 Records, calibration and output
 =================================
@@ -540,14 +546,22 @@ through its two-stage synchronizer and ends any access in flight.
 
 While the core is in reset, ``bf_ready`` and ``det_valid`` are 0, and an
 APB access that needs the core domain completes at once with
-``apb_pslverr`` = 1. While the APB domain is in reset, the core keeps its
-configuration and goes on working.
+``apb_pslverr`` = 1. The ``pclk`` side sees ``rst_n`` fall within 3
+``pclk`` cycles, and an access begun before then takes up to 3 wait
+states before it ends with ``apb_pslverr`` = 1. It sees the core out of
+reset up to 5 ``clk`` and 3 ``pclk`` cycles after ``rst_n`` rises (100 ns
+at the nominal clocks), and until then such an access still completes at
+once with ``apb_pslverr`` = 1. While the APB domain is in reset, the core
+keeps its configuration and goes on working.
 
 The release of a reset is counted in rising edges of its own clock, from
 edge 1, the first rising edge after the reset input rises. A reset that
 rises at least a quarter of the clock period before edge 1 is taken at
 edge 1. One that rises closer to edge 1 can be taken one edge later, and
-every edge in the following table then comes one later.
+every edge in the following table then comes one later. One that rises
+less than the clock's insertion delay after an edge (integration
+datasheet, section 5) can be taken at that edge, and every edge then
+comes one earlier.
 
 The following table gives the edge at which each release shows at the
 ports.
