@@ -75,6 +75,15 @@ drawing, pin, via or placement. The mask list of release 1.3 against
 release 1.2 is unchanged (run record of fill pieces with holes, and the
 integration datasheet, section 14.3).
 
+The RTL of every release also carries a fix that changes no netlist. The
+slice's detector delayed the end of a ping by a fixed 43 cycles, which
+is the time from a slot's position 0 to its state write at K = 8 only.
+At K = 4 and 6 the walk could read local beam 0 after the next ping's
+first slot had reset it and send it as a record not found. The delay is
+now 35 + K cycles. At K = 8, the value of every level, it is 43, and the
+last netlist of every level of every release is equivalent to the
+mended RTL, so no layout changes (run record of the end-of-ping delay).
+
 1.4 Sign-off
 ------------
 
@@ -124,6 +133,16 @@ grade. Release 1.4 adds the following.
 4. The small checks inside the directed reset run and the release
    sweep's wait for a ``pclk`` edge of each phase were not seen to fail.
    No period between 7.40 and 8.0 ns was run.
+5. Two comments of the locked RTL give the slice's schedule at K = 8
+   only (the open items list them). Only the ping gap test runs at K = 4
+   and 6, and its check of a dropped record was never reached.
+6. After a stall of more than 255 pings, a ping whose end comes 1 to 43
+   cycles before the permit toggles is counted as lost by the hub and
+   kept by the slices, so ``DROPS`` counts it twice (specification,
+   section 6.3). This follows from the RTL and was not run.
+7. The bound of 360 cycles on a ping's first record (interface
+   specification, section 2) is measured over the next ping's start, not
+   proved.
 
 2 Release 1.3
 =============

@@ -63,6 +63,17 @@ Release 1.4 also fixes two faults that lay in every level:
   comparison, and the release 1.3 mask list is unchanged
   (`runs/fill_holes.rst`).
 
+The RTL of every release also carries a fix that changes no netlist. The
+slice's detector delayed the end of a ping by a fixed 43 cycles, right
+at K = 8 only, so at K = 4 and 6 the end-of-ping walk could send local
+beam 0's state, already reset by the next ping's first slot, as an
+ordinary record. The delay is now 35 + K cycles, and the ping gap test
+(`make unit-ping-gap`) runs the block at K = 4 and 6 with the next ping
+2 cycles behind. It fails with the old delay and passes with the new one.
+At K = 8, the value of every level, the last netlist of every level of
+every release is equivalent to the mended RTL with its patches, and all
+eight GDS come out bit for bit as before (`runs/end_delay.rst`).
+
 **Signed off.** `make signoff-fast SIGNOFF_RECORD=--record` from a clean
 clone of commit `7683ebb`, in one invocation with no step by hand, gave
 SIGNOFF PASS for `bdu_slice_fast` (30 checks) and `bdu_fast` (31 checks)
@@ -447,8 +458,28 @@ cases and comparison with release 1.3, both levels' whole sign-off
 copies, and the metal fill with holes at every level with its
 layer-by-layer comparison.
 
-Open: nothing in `signoff/pending`; every level of every release gives
-SIGNOFF PASS from the clean-clone runs of release 1.4. Weaknesses of releases
+Closed for the end-of-ping delay: the fix, its test at K = 4 and 6 with
+the old delay refused, the unit tests and specification stated for every
+K, the equivalence of all eight last netlists with the mended RTL, and
+CI from a clean clone of commit `50eed8c`.
+
+Closed for the interface documents: the APB side around a core reset,
+release edges at the pins, the ping number, a lost ping, a dropped
+record's payload, a refused configuration write, records at a core
+reset, short pings, the readout rate, the coherence of identical halves,
+the SRAMs' test access, and the bounds on a core access (12 wait states,
+24 with a configuration resend) and on a ping's first record (360
+cycles), with their derivations in `runs/interface_bounds.rst`.
+
+Open: the whole sign-off of all eight levels on the mended RTL is being
+run again (`make signoff` from a clean clone of commit `8431869`, then
+`make signoff-fast`); the figures above are from the clean-clone runs of
+release 1.4 before the fix. `signoff/pending` lists two comments of the
+locked RTL that give the slice's schedule at K = 8 only. After a stall
+of more than 255 pings, a ping whose end comes 1 to 43 cycles before
+the permit toggles is counted as lost by the hub and kept by the slices,
+so `DROPS` counts it twice (read from the RTL, not run). The bound on a
+ping's first record is measured over the next ping's start, not proved. Weaknesses of releases
 1.4, 1.3, 1.2 and 1.1 are listed in their sections above. Weaknesses of release 1.0 that stay, each recorded
 where it was found:
 
@@ -517,7 +548,8 @@ which takes all eight levels through detailed routing to their final
 layouts and GDS: the slice and top of release 1.0, the ECO of release
 1.1, both spare stages of release 1.2, the metal-only fix of release 1.3
 and both levels of the 137.5 MHz grade. Beside the layouts, on 8 cores,
-it runs the model's checks, the unit tests and the grade's sign-off
+it runs the model's checks, the unit tests, the ping gap test at K = 4
+and 6 with its bad copy, and the grade's sign-off
 bench, coverage and mutants (the RTL of release 1.3), the bench's
 directed reset drops on `clk` edges at 7.27, 7.30 and 8.0 ns and its
 four bad RTL copies. After the layouts it runs the grade's early checks
@@ -530,10 +562,10 @@ bench and mutants (in the whole run of `bdu_eco`), the equivalence of
 the 1.1, 1.2 and 1.3 netlists, the ECO's patch derivation case, the
 spare check, its cases and the spare lists, the metal-only fix's plan
 and stage cases, the mask lists, and the own checks of the 1.1, 1.2 and
-1.3 layouts. CI passed from a clean clone of commit `7683ebb` with an
-empty `HOME` in 22.7 minutes (1,362 s) on 15 cores with nothing beside
-it, and all eight GDS came out bit for bit equal to the working build's
-(`runs/release_run_1.4.rst`).
+1.3 layouts. CI passed from a clean clone of commit `50eed8c` with an
+empty `HOME` in 21.8 minutes (1,306 s) on 15 cores, beside the whole
+runs of `make signoff`, and all eight GDS came out bit for bit equal to
+those of release 1.4 (`runs/end_delay.rst`).
 
     make signoff
 
