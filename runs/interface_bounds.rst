@@ -117,8 +117,10 @@ monitor off, for the second ping's first pair accepted 2 to 200 cycles
 after the first ping's last pair, at both phases of the first ping
 (``+start_delay`` 0 and 1), and for later starts up to 9,000 cycles
 (250 to 2,000 in steps of 50, 4,000 and 9,000 at the even phase, 400,
-1,000 and 9,000 at the odd one), 439 runs of the simulator in all. Every
-run passed its record checks.
+1,000 and 9,000 at the odd one), 439 runs with the second ping at one
+pair every 2 cycles. A further 944 runs sent the second ping's pairs 3 to
+10 cycles apart (``+interval``), for starts of 2 to 60 cycles at both
+phases. Every run passed its record checks.
 
 The following table gives the sweep.
 
@@ -128,15 +130,16 @@ first ping's phase    runs             cycles, last pair
 ====================  ===============  ===================
 even start            237              343 to 351
 odd start             202              344 to 352
+both, slower pairs    944              341 to 349
 ====================  ===============  ===================
 
 A second ping that starts 300 cycles or more after the first one's last
-pair gives 345 cycles at the even phase and 346 at the odd one. The interface specification gives 360 cycles, which leaves 8
-cycles for patterns of the next ping's pairs that the sweep does not
-hold (pairs slower than one every 2 cycles). This bound is measured, not
-proved, and it holds for both grades because their RTL is the same. With
-the monitor on, monitor records take cycles in the chain and at the
-output, which the bound leaves out.
+pair gives 345 cycles at the even phase and 346 at the odd one. The
+interface specification gives 360 cycles, which leaves 8 cycles for
+patterns of the next ping's pairs that the sweeps do not hold. This bound
+is measured, not proved, and it holds for both grades because their RTL
+is the same. With the monitor on, monitor records take cycles in the
+chain and at the output, which the bound leaves out.
 
 Not run
 =======

@@ -95,6 +95,7 @@ module ping_gap_tb;
   int ping_pairs;
   int record_count;
   int gap;
+  int interval;
 
   task automatic load_case(input string folder);
     $readmemh({folder, "/count.hex"}, counts);
@@ -300,7 +301,13 @@ module ping_gap_tb;
         $display("NOTE last pair of ping 0 at edge %0d, first pair of ping 1 planned for edge %0d",
                  accept_edge, accept_edge + gap);
       end
-      planned = accept_edge + ((index == ping_pairs - 1) ? gap : 2);
+      if (index == ping_pairs - 1) begin
+        planned = accept_edge + gap;
+      end else if (index >= ping_pairs) begin
+        planned = accept_edge + interval;
+      end else begin
+        planned = accept_edge + 2;
+      end
     end
   endtask
 
@@ -322,12 +329,16 @@ module ping_gap_tb;
     if (!$value$plusargs("start_delay=%d", start_delay)) begin
       start_delay = 0;
     end
+    if (!$value$plusargs("interval=%d", interval)) begin
+      interval = 2;
+    end
     load_case(folder);
     if (case_lags != LAGS) begin
       $fatal(1, "FAIL ping_gap_tb: case for K = %0d, RTL built with K = %0d", case_lags, LAGS);
     end
-    if (gap < 2) begin
-      $fatal(1, "FAIL ping_gap_tb: a gap of %0d cycles is below one pair every 2 cycles", gap);
+    if (gap < 2 || interval < 2) begin
+      $fatal(1, "FAIL ping_gap_tb: a gap of %0d or an interval of %0d cycles is below one pair every 2 cycles",
+             gap, interval);
     end
 
     // Both resets, rst_n released away from a rising clk edge. They fall
