@@ -87,15 +87,17 @@ mended RTL, so no layout changes (run record of the end-of-ping delay).
 1.4 Sign-off
 ------------
 
-Both grade levels are signed off. The following table gives their whole
-runs, from ``make signoff-fast SIGNOFF_RECORD=--record`` in a clean clone
-of commit ``7683ebb``, whose figures ``runs/signoff.csv`` holds.
+Both grade levels are signed off on the RTL with the end-of-ping delay
+derived from K. The following table gives their whole runs, from ``make
+signoff-fast`` in a clean clone of commit ``fa71186``. Their figures
+equal those that ``runs/signoff.csv`` holds from the first sign-off of
+the grade (commit ``7683ebb``).
 
 ====================  ============  =======  ============  ============  =========  ========
 level                 verdict       passed   setup, slow   hold, worst   power      IR drop
 ====================  ============  =======  ============  ============  =========  ========
-``bdu_slice_fast``    SIGNOFF PASS  30       +0.145 ns     +0.086 ns     70.30 mW   0.058%
-``bdu_fast``          SIGNOFF PASS  31       +0.215 ns     +0.084 ns     287.3 mW   0.048%
+``bdu_slice_fast``    SIGNOFF PASS  31       +0.145 ns     +0.086 ns     70.30 mW   0.058%
+``bdu_fast``          SIGNOFF PASS  32       +0.215 ns     +0.084 ns     287.3 mW   0.048%
 ====================  ============  =======  ============  ============  =========  ========
 
 Every check passes at both levels: the bench, coverage, gate-level
@@ -105,15 +107,16 @@ frozen ports, pins, pin order and outline against release 1.2 (slice) and
 1.3 (top). Every own check of the grade passes in the same clone, the
 spare check with every cell in reach, and so do the grade's hand-off
 check, its bad cases and its comparison with release 1.3. Nothing of the
-grade stands in the open items. The run took 96 minutes (run record of
-release 1.4 from clean clones).
+grade stands in the open items. The run took 84 minutes (run record of
+the end-of-ping delay).
 
-``make signoff`` of releases 1.0 to 1.3, with the fixed bench and the
-fill with holes, gave SIGNOFF PASS for all six earlier levels from a
-clean clone of commit ``350b78a`` in 217 minutes, each whole run's
-figures within 2% of those recorded (``record`` 20 of 20), with every own
-check, hand-off check and bad case of those releases passing. Their
-slack, power and IR figures are those of release 1.3 (section 2).
+``make signoff`` of releases 1.0 to 1.3, with the fixed bench, the fill
+with holes and the mended RTL, gave SIGNOFF PASS for all six earlier
+levels from a clean clone of commit ``8431869`` in 185 minutes, each
+whole run's figures within 2% of those recorded (``record`` 20 of 20),
+with every own check, hand-off check and bad case of those releases
+passing. Their slack, power and IR figures are those of release 1.3
+(section 2).
 
 1.5 Open items and weaknesses
 -----------------------------

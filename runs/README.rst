@@ -90,6 +90,14 @@ release 1.4, top         bdu_fast          sign-off OPEN   +0.215     0         
 1.4 sign-off, ECO        bdu_eco           sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       release_run_1.4.rst
 1.4 sign-off, 1.2 top    bdu_spares        sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       release_run_1.4.rst
 1.4 sign-off, 1.3 top    bdu_metal_eco     sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       release_run_1.4.rst
+end delay, slice         bdu_slice         sign-off PASS   +0.114     0         +0.089 (fast)   \-          0       663,363 (cells)       end_delay.rst
+end delay, 1.2 slice     bdu_slice_spares  sign-off PASS   +0.102     0         +0.089 (fast)   \-          0       674,374 (cells)       end_delay.rst
+end delay, 1.0 top       bdu               sign-off PASS   +0.589     0         +0.070 (fast)   \-          0       102,078 (cells)       end_delay.rst
+end delay, ECO           bdu_eco           sign-off PASS   +0.358     0         +0.071 (fast)   \-          0       102,096 (cells)       end_delay.rst
+end delay, 1.2 top       bdu_spares        sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       end_delay.rst
+end delay, 1.3 top       bdu_metal_eco     sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       end_delay.rst
+end delay, grade slice   bdu_slice_fast    sign-off PASS   +0.145     0         +0.086 (fast)   \-          0       698,940 (cells)       end_delay.rst
+end delay, grade top     bdu_fast          sign-off PASS   +0.215     0         +0.084 (fast)   \-          0       103,611 (cells)       end_delay.rst
 =======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -133,7 +141,9 @@ release 1.1, ``release_run_1.2.rst`` for release 1.2, whose release 1.0
 top's run was repeated alone after it ran out of memory). The rows
 ``1.4 sign-off`` are ``make signoff-fast`` and ``make signoff`` from clean
 clones after release 1.4's fixes of the bench and the fill
-(``release_run_1.4.rst``).
+(``release_run_1.4.rst``). The rows ``end delay`` are the same two runs
+from clean clones of the RTL with the end-of-ping delay derived from K
+(``end_delay.rst``).
 
 The ECO rows are release 1.1 (``eco.rst``): one trial of the ECO script
 in a scratch folder before the ECO's goals were written, the ECO as kept,

@@ -102,3 +102,41 @@ level                   GDS
 ``bdu_slice_fast``      29411d61
 ``bdu_fast``            5b9d0a64
 ======================  ==========
+
+Sign-off
+========
+
+Every level was signed off again on the mended RTL from clean clones,
+each run in one invocation of make with no step by hand. ``make
+signoff`` from commit ``8431869`` ended with exit status 0 after 185
+minutes, with every own check, equivalence, hand-off check and bad case
+of releases 1.0 to 1.3 passing beside the whole runs. ``make
+signoff-fast`` from commit ``fa71186`` ended with exit status 0 after 84
+minutes, with the grade's own checks, equivalence, probe, hand-off check,
+bad cases, comparison with release 1.3 and all 121 runs of the bench at
+four periods passing. Its top's run started 45 s before the last top
+run of ``make signoff`` had ended, and was held (stopped, then
+continued) until that run had ended. The following table gives the whole
+runs. Each ``record`` check passed with 20 of 20 figures within 2% of
+``runs/signoff.csv``, and every figure equals that of release 1.4. The
+grade's levels count one check more than in release 1.4 because their
+``record`` check now has figures to compare.
+
+======================  ============  =======  =========  =========  =========  ========
+level                   verdict       passed   setup      hold       power      IR drop
+======================  ============  =======  =========  =========  =========  ========
+``bdu_slice``           SIGNOFF PASS  30       +0.114 ns  +0.089 ns  62.91 mW   0.050%
+``bdu_slice_spares``    SIGNOFF PASS  31       +0.102 ns  +0.089 ns  62.92 mW   0.050%
+``bdu``                 SIGNOFF PASS  31       +0.589 ns  +0.070 ns  257.28 mW  0.067%
+``bdu_eco``             SIGNOFF PASS  32       +0.358 ns  +0.071 ns  257.28 mW  0.067%
+``bdu_spares``          SIGNOFF PASS  32       +0.357 ns  +0.072 ns  257.33 mW  0.067%
+``bdu_metal_eco``       SIGNOFF PASS  32       +0.357 ns  +0.072 ns  257.33 mW  0.067%
+``bdu_slice_fast``      SIGNOFF PASS  31       +0.145 ns  +0.086 ns  70.30 mW   0.058%
+``bdu_fast``            SIGNOFF PASS  32       +0.215 ns  +0.084 ns  287.3 mW   0.048%
+======================  ============  =======  =========  =========  =========  ========
+
+CI (``.ci/run``, which runs ``make ci``) passed from clean clones of
+commit ``50eed8c`` in 1,306 s, beside the first hour of ``make
+signoff``, and of commit ``fa71186`` in 1,134 s, beside the grade top's
+run. Both clones and both sign-off clones built all eight GDS with the
+hashes above.

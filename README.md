@@ -74,35 +74,35 @@ At K = 8, the value of every level, the last netlist of every level of
 every release is equivalent to the mended RTL with its patches, and all
 eight GDS come out bit for bit as before (`runs/end_delay.rst`).
 
-**Signed off.** `make signoff-fast SIGNOFF_RECORD=--record` from a clean
-clone of commit `7683ebb`, in one invocation with no step by hand, gave
-SIGNOFF PASS for `bdu_slice_fast` (30 checks) and `bdu_fast` (31 checks)
-in whole runs whose figures it wrote to `runs/signoff.csv`, and passed
-every own check of the grade (`make checks-fast`: scan flush, four-state
-reset, flat timing, floorplan rules with the slice's utilization as a
-figure in its fixed outline, every feed-through arc at most 0.88 ns, the
-broadcast within the slice's 3.8 ns budget at every slice, the spare
-check with every cell in reach, no withdrawn memory), the equivalence of
-both netlists, the probe, the bench's reset checks at four periods and
-their bad copies, the grade's hand-off check and its bad cases, and the
-comparison with release 1.3 (both LEF abstracts' pins and outline
-equal), in 96 minutes (`runs/release_run_1.4.rst`). Nothing of the grade
-is open in `signoff/pending`. `make signoff` of releases 1.0 to 1.3 from a clean clone of commit
-`350b78a`, with the fixed bench and the fill with holes, in one
-invocation with no step by hand, gave SIGNOFF PASS for all six earlier
-levels (`bdu_slice` 30 checks, `bdu_slice_spares` 31, `bdu` 31,
-`bdu_eco` 32, `bdu_spares` 32, `bdu_metal_eco` 32, each with `record` 20
-of 20) and passed every own check, hand-off check and bad case of
-releases 1.0 to 1.3 beside them, in 217 minutes. All eight levels are
-therefore signed off. Later commits change records
-and documents.
+**Signed off.** All eight levels were signed off again on the RTL with
+the end-of-ping delay derived from K, each run from a clean clone in one
+invocation of make with no step by hand (`runs/end_delay.rst`). `make
+signoff` from commit `8431869` gave SIGNOFF PASS for the six levels of
+releases 1.0 to 1.3 (`bdu_slice` 30 checks, `bdu_slice_spares` 31, `bdu`
+31, `bdu_eco` 32, `bdu_spares` 32, `bdu_metal_eco` 32) and passed every
+own check, equivalence, hand-off check and bad case of those releases
+beside them, in 185 minutes. `make signoff-fast` from commit `fa71186`
+gave SIGNOFF PASS for `bdu_slice_fast` (31 checks) and `bdu_fast` (32
+checks) and passed every own check of the grade (`make checks-fast`:
+scan flush, four-state reset, flat timing, floorplan rules with the
+slice's utilization as a figure in its fixed outline, every feed-through
+arc at most 0.88 ns, the broadcast within the slice's 3.8 ns budget at
+every slice, the spare check with every cell in reach, no withdrawn
+memory), the equivalence of both netlists, the probe, the bench's reset
+checks at four periods and their bad copies, the grade's hand-off check
+and its bad cases, and the comparison with release 1.3 (both LEF
+abstracts' pins and outline equal), in 84 minutes. Every whole run's
+`record` check passed with 20 of 20 figures within 2% of
+`runs/signoff.csv`, and every figure equals that of the first sign-off
+of release 1.4 (`runs/release_run_1.4.rst`). Nothing is open in
+`signoff/pending`, which lists only two comments of the locked RTL (see
+below). Later commits change records and documents.
 
-The table gives the grade's figures from its whole runs (runs
-`bdu_slice_fast` and `bdu_fast` of `runs/signoff.csv`, from the clean
-clone of commit `7683ebb`)
-beside the 125 MHz grade's (release 1.3 top, release 1.2 slice, from
-the whole runs of `make signoff` in the clean clone of commit
-`350b78a`).
+The table gives the grade's figures from the whole runs of `make
+signoff-fast` in the clean clone of commit `fa71186` beside the 125 MHz
+grade's (release 1.3 top, release 1.2 slice) from those of `make
+signoff` in the clean clone of commit `8431869`. They equal the figures
+that `runs/signoff.csv` holds.
 
 | target | goal | 137.5 MHz grade | 125 MHz grade | source |
 |---|---|---|---|---|
@@ -460,8 +460,9 @@ layer-by-layer comparison.
 
 Closed for the end-of-ping delay: the fix, its test at K = 4 and 6 with
 the old delay refused, the unit tests and specification stated for every
-K, the equivalence of all eight last netlists with the mended RTL, and
-CI from a clean clone of commit `50eed8c`.
+K, the equivalence of all eight last netlists with the mended RTL, the
+whole sign-off of all eight levels on the mended RTL (SIGNOFF PASS), and
+CI from clean clones of commits `50eed8c` and `fa71186`.
 
 Closed for the interface documents: the APB side around a core reset,
 release edges at the pins, the ping number, a lost ping, a dropped
@@ -471,17 +472,17 @@ the SRAMs' test access, and the bounds on a core access (12 wait states,
 24 with a configuration resend) and on a ping's first record (360
 cycles), with their derivations in `runs/interface_bounds.rst`.
 
-Open: the whole sign-off of all eight levels on the mended RTL is being
-run again (`make signoff` from a clean clone of commit `8431869`, then
-`make signoff-fast`); the figures above are from the clean-clone runs of
-release 1.4 before the fix. `signoff/pending` lists two comments of the
-locked RTL that give the slice's schedule at K = 8 only. After a stall
-of more than 255 pings, a ping whose end comes 1 to 43 cycles before
-the permit toggles is counted as lost by the hub and kept by the slices,
-so `DROPS` counts it twice (read from the RTL, not run). The bound on a
-ping's first record is measured over the next ping's start, not proved. Weaknesses of releases
-1.4, 1.3, 1.2 and 1.1 are listed in their sections above. Weaknesses of release 1.0 that stay, each recorded
-where it was found:
+Open: no sign-off item; every level of every release gives SIGNOFF PASS
+on the mended RTL. `signoff/pending` lists two comments of the locked
+RTL that give the slice's schedule at K = 8 only, and only the ping gap
+test runs the block at K = 4 and 6 (its check of a dropped record was
+never reached). After a stall of more than 255 pings, a ping whose end
+comes 1 to 43 cycles before the permit toggles is counted as lost by the
+hub and kept by the slices, so `DROPS` counts it twice (read from the
+RTL, not run). The bound on a ping's first record is measured over the
+next ping's start, not proved. Weaknesses of releases 1.4, 1.3, 1.2 and
+1.1 are listed in their sections above. Weaknesses of release 1.0 that
+stay, each recorded where it was found:
 
 - Three slice mutants and six top mutants (four over all modules, two in
   control logic) survive (`runs/mutants_coverage.rst`). Slice 1 and top
@@ -562,10 +563,10 @@ bench and mutants (in the whole run of `bdu_eco`), the equivalence of
 the 1.1, 1.2 and 1.3 netlists, the ECO's patch derivation case, the
 spare check, its cases and the spare lists, the metal-only fix's plan
 and stage cases, the mask lists, and the own checks of the 1.1, 1.2 and
-1.3 layouts. CI passed from a clean clone of commit `50eed8c` with an
-empty `HOME` in 21.8 minutes (1,306 s) on 15 cores, beside the whole
-runs of `make signoff`, and all eight GDS came out bit for bit equal to
-those of release 1.4 (`runs/end_delay.rst`).
+1.3 layouts. CI passed from a clean clone of commit `fa71186` with an
+empty `HOME` in 18.9 minutes (1,134 s) on 15 cores, beside the grade
+top's whole run, and all eight GDS came out bit for bit equal to those
+of release 1.4 (`runs/end_delay.rst`).
 
     make signoff
 
@@ -578,7 +579,8 @@ equivalence and hand-off check of one release (each top takes its slice
 as a black box on the strength of that slice's passing run), the last
 beside the hand-off of release 1.3 and its bad cases. The tops run one
 at a time because two side by side ran out of memory. It runs outside
-CI; its steps took 217 minutes in the clean-clone run of release 1.4.
+CI; its steps took 185 minutes in the clean-clone run of commit
+`8431869`.
 `make handoff` alone collects the hand-off views, pin orders, spare lists
 and mask list of release 1.3, `make handoff-1.2`, `make handoff-1.1` and
 `make handoff-1.0` those of the earlier releases, `make fill-compare`
@@ -598,5 +600,5 @@ bench at 7.27, 7.30, 7.40 and 8.0 ns. `SIGNOFF_RECORD=--record` on
 either target's command line makes the whole runs write their figures to
 `runs/signoff.csv` in place of comparing them. The two releases'
 sign-offs are separate targets, each run from a clean clone of its own;
-`make signoff-fast` took 96 minutes in the clean-clone run of release
-1.4.
+`make signoff-fast` took 84 minutes in the clean-clone run of commit
+`fa71186`.
