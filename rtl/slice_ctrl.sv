@@ -278,7 +278,7 @@ module slice_ctrl
   // ----------------------------------------------------------------------
 
   // The input register is reloaded at S + 8 at the earliest, so the reads
-  // (to S + 10) and the writes and lag stream (to S + 13) take copies.
+  // (to S + 2 + K) and the writes and lag stream (to S + 5 + K) take copies.
   logic slot_take;
 
   assign slot_take = stage_valid[5] && (stage_pos[5] == '0);

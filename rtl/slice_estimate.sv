@@ -39,7 +39,7 @@ module slice_estimate
   // Power capture
   // ====================================================================
 
-  // The power stream comes with position K-1 of the lag stream, one cycle
+  // The power stream comes with position K-1 of the lag stream, 9 - K cycles
   // before position 0 leaves the CORDIC, and is held for the whole slot.
   logic                            power_clk;
   logic [POWER_BITS-1:0]           power_pp;
