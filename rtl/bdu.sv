@@ -130,6 +130,7 @@ module bdu
   logic [SAMPLE_BITS-1:0] bc_sample;
   logic                   bc_first;
   logic                   bc_end;
+  logic                   bc_end_kept;
   logic                   bc_monitor;
   logic                   end_calib;
   logic                   bc_permit;
@@ -202,6 +203,7 @@ module bdu
     .ping_end   (bc_end),
     .ping_calib (end_calib),
     .permit     (bc_permit),
+    .end_kept   (bc_end_kept),
     .table_read (table_read),
     .table_beam (table_beam),
     .table_word (table_word),
@@ -280,7 +282,7 @@ module bdu
   assign link_bc_beam[0]    = bc_beam;
   assign link_bc_sample[0]  = bc_sample;
   assign link_bc_first[0]   = bc_first;
-  assign link_bc_end[0]     = bc_end;
+  assign link_bc_end[0]     = bc_end_kept;
   assign link_bc_monitor[0] = bc_monitor;
   assign link_bc_permit[0]  = bc_permit;
   assign link_gate_start[0] = cfg_gate_start;

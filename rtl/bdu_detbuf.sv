@@ -22,6 +22,7 @@ module bdu_detbuf
   input  logic                  ping_end,
   input  logic                  ping_calib,
   output logic                  permit,
+  output logic                  end_kept,
 
   // Calibration table and correction
   output logic                  table_read,
@@ -305,6 +306,9 @@ module bdu_detbuf
   // not started. A walk that starts with more than one owed sends only
   // dropped records, so the calibration setting matters only for the last
   // or the one before it, depending on how far the slices had counted.
+  // The hub alone decides that a ping is lost, and passes on the end of
+  // every other ping to the slices, which then owe exactly the pings it
+  // keeps.
   logic       in_service;
   logic [7:0] waiting;
   logic       service_start;
@@ -316,6 +320,7 @@ module bdu_detbuf
   assign service_start = ~in_service & (waiting != 8'd0);
   assign ping_lost     = ping_end & (waiting == 8'd255) & ~service_start;
   assign ping_owed     = ping_end & ~ping_lost;
+  assign end_kept      = ping_owed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -327,7 +332,7 @@ module bdu_detbuf
     end else begin
       waiting <= waiting + 8'(ping_owed) - 8'(service_start);
 
-      if (ping_end) begin
+      if (ping_owed) begin
         calib_last <= ping_calib;
         calib_prev <= calib_last;
       end

@@ -496,6 +496,8 @@ module slice_detect
   // The first slot of the next ping overwrites beams in rising order, so
   // the overwritten beams are always those below a front. front_pending
   // counts them since the last end of ping, front_active for the walk.
+  // A lost ping brings no end, and the first slot of the ping after it
+  // starts again at beam 0, so neither front is ever lowered by a write.
   assign fresh_write = slot_write && hold_fresh;
   assign fresh_front = {1'b0, hold_beam} + 1'b1;
 
@@ -519,16 +521,16 @@ module slice_detect
       front_pending    <= '0;
       front_active     <= '0;
     end else begin
-      // Owed pings, saturating at 255
+      // Owed pings
       if (end_event && !walk_start) begin
-        owed <= owed == 8'd255 ? owed : owed + 8'd1;
+        owed <= owed + 8'd1;
       end else if (walk_start && !end_event) begin
         owed <= owed - 8'd1;
       end
 
       if (end_event) begin
         front_pending <= '0;
-      end else if (fresh_write) begin
+      end else if (fresh_write && fresh_front > front_pending) begin
         front_pending <= fresh_front;
       end
 
@@ -635,5 +637,10 @@ module slice_detect
   // A record is only replaced after it was taken
   assert property (@(posedge clk) disable iff (!rst_n)
     !$past(rst_n) || (!(rec_valid && !rec_ready) || (!walk_drop && !walk_pending)));
+
+  // The hub passes on no end beyond the 255th owed ping, and each of its
+  // walk permits reaches the slice before the end of a later ping does
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || !(end_event && !walk_start && owed == 8'd255));
 
 endmodule

@@ -1,6 +1,6 @@
 --- a/rtl/bdu.sv
 +++ b/rtl/bdu.sv
-@@ -188,6 +188,7 @@
+@@ -189,6 +189,7 @@
    logic [23:0]           cal_range;
    logic                  cal_weak;
    logic                  cal_clamped;
@@ -8,7 +8,7 @@
  
    bdu_detbuf u_detbuf (
      .clk        (core_clk),
-@@ -214,6 +215,7 @@
+@@ -216,6 +217,7 @@
      .cal_range  (cal_range),
      .cal_weak   (cal_weak),
      .cal_clamped (cal_clamped),
@@ -16,7 +16,7 @@
      .det_valid  (det_valid),
      .det_ready  (det_ready),
      .det_data   (det_data),
-@@ -244,7 +246,8 @@
+@@ -246,7 +248,8 @@
      .rec_entry   (rec_entry),
      .cal_range   (cal_range),
      .cal_weak    (cal_weak),
@@ -48,7 +48,7 @@
  endmodule
 --- a/rtl/bdu_detbuf.sv
 +++ b/rtl/bdu_detbuf.sv
-@@ -35,6 +35,7 @@
+@@ -36,6 +36,7 @@
    input  logic [23:0]           cal_range,
    input  logic                  cal_weak,
    input  logic                  cal_clamped,
@@ -56,7 +56,7 @@
  
    // Record stream
    output logic                  det_valid,
-@@ -251,7 +252,7 @@
+@@ -252,7 +253,7 @@
        det_kind <= 1'b0;
        det_last <= (out_beam == 8'd255);
        det_data <= {cal_range, rec_qmax, out_beam, ping_number, 1'b0,
