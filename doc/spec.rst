@@ -551,8 +551,12 @@ APB access that needs the core domain completes at once with
 states before it ends with ``apb_pslverr`` = 1. It sees the core out of
 reset up to 5 ``clk`` and 3 ``pclk`` cycles after ``rst_n`` rises (100 ns
 at the nominal clocks), and until then such an access still completes at
-once with ``apb_pslverr`` = 1. While the APB domain is in reset, the core
-keeps its configuration and goes on working.
+once with ``apb_pslverr`` = 1. An access that needs the core and is set
+up by edge 4 after ``presetn`` rises waits instead, because until then
+the ``pclk`` side sees the core out of reset. If the core is in reset or
+not yet seen out of it, the access ends with ``apb_pslverr`` = 1 at edge
+6. While the APB domain is in reset, the core keeps its configuration and
+goes on working.
 
 The release of a reset is counted in rising edges of its own clock, from
 edge 1, the first rising edge after the reset input rises. A reset that
