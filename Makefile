@@ -155,7 +155,7 @@ floorplan-slice: $(SLICE_FLOORPLAN)
 
 $(SLICE_STAMPS)/place.sha: FORCE | $(SLICE_FLOORPLAN)
 	$(call stamp,$(SLICE_FLOORPLAN) $(SLICE_HOOKS)/config.mk $(SLICE_EXTRA_CONFIG) \
-	  $(addprefix $(SLICE_HOOKS)/,place.tcl scan_stitch.tcl feed_build.tcl feedthrough.tcl routing.tcl report.tcl picture.tcl), \
+	  $(addprefix $(SLICE_HOOKS)/,place.tcl corner_blocks.tcl scan_stitch.tcl feed_build.tcl feedthrough.tcl routing.tcl report.tcl picture.tcl), \
 	  $(PNR_VERSION) $(FLOW_HOME))
 
 $(SLICE_PLACED): $(SLICE_STAMPS)/place.sha
@@ -225,6 +225,19 @@ define route_clean
 	@cat $(2)
 endef
 
+# route_antennas_clean: route log, router report after the repair, count
+# file. Fails unless the route log's last antenna count is there and zero
+# and the report lists no violation.
+define route_antennas_clean
+	test -f $(2) || { echo "route_antennas_clean: no router report $(2)"; exit 1; }
+	awk -v drc=$$(grep -c '^violation type' $(2) || true) \
+	    '/Found [0-9]+ net violations/ { antenna = $$4 + 0 } \
+	     END { if (antenna == "") { print "route_antennas_clean: no antenna count in $(1)"; exit 1 } \
+	           printf "%-24s %6d\n%-24s %6d\n", "router_violations", drc, "antenna_nets", antenna; \
+	           exit (drc + antenna > 0) }' $(1) > $(3) || { cat $(3); exit 1; }
+	@cat $(3)
+endef
+
 $(SLICE_STAMPS)/cts.sha: FORCE | $(SLICE_PLACED)
 	$(call stamp,$(SLICE_PLACED) $(SLICE_DIR)/bdu_slice_floorplan.sdc $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) \
 	  $(addprefix $(SLICE_HOOKS)/,cts_repair.tcl feedthrough.tcl) $(SLICE_TIMING_TCL), \
@@ -264,7 +277,8 @@ $(SLICE_GRT): $(SLICE_STAMPS)/grt.sha
 grt-slice: $(SLICE_GRT)
 
 $(SLICE_STAMPS)/route.sha: FORCE | $(SLICE_GRT)
-	$(call stamp,$(SLICE_GRT) $(SLICE_DIR)/bdu_slice_grt.sdc $(SLICE_LATE_CONFIG) $(SLICE_HOOKS)/fill_corners.tcl, \
+	$(call stamp,$(SLICE_GRT) $(SLICE_DIR)/bdu_slice_grt.sdc $(SLICE_LATE_CONFIG) $(SLICE_HOOKS)/fill_corners.tcl \
+	  $(SLICE_HOOKS)/corner_blocks.tcl $(TOP_HOOKS)/route_repair.tcl, \
 	  $(PNR_VERSION) $(FLOW_HOME))
 
 $(SLICE_ROUTED): $(SLICE_STAMPS)/route.sha
@@ -272,11 +286,16 @@ $(SLICE_ROUTED): $(SLICE_STAMPS)/route.sha
 	cp $(SLICE_DIR)/bdu_slice_grt.sdc $(SLICE_RESULTS)/5_1_grt.sdc
 	$(SLICE_LATE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(SLICE_DIR)/logs/route.log 2>&1 \
 	  || { tail -30 $(SLICE_DIR)/logs/route.log; exit 1; }
-	cp $(SLICE_WORK)/reports/ihp-sg13g2/bdu_slice/base/5_route_drc.rpt $(SLICE_REPORTS)/route_drc.rpt
+	cp $(SLICE_WORK)/reports/ihp-sg13g2/bdu_slice/base/5_route_drc.rpt $(SLICE_REPORTS)/route_drc_first.rpt
 	cp $(SLICE_WORK)/reports/ihp-sg13g2/bdu_slice/base/drt_antennas.log $(SLICE_REPORTS)/route_antennas.txt
-	$(call route_clean,$(SLICE_WORK)/logs/ihp-sg13g2/bdu_slice/base/5_2_route.log,$(SLICE_REPORTS)/route_clean.txt)
+	env REPAIR_IN=$(SLICE_RESULTS)/5_route.odb REPAIR_OUT=$(SLICE_DIR)/bdu_slice_repaired.odb \
+	    REPAIR_REPORT=$(SLICE_REPORTS)/route_drc_first.rpt REPAIR_DRC=$(SLICE_REPORTS)/route_drc.rpt \
+	    OR_SEED=$(SLICE_SEED) FASTROUTE_TCL=$(SLICE_HOOKS)/routing.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	    $(call pnr_run,$(TOP_HOOKS)/route_repair.tcl,$(SLICE_DIR)/logs/route_repair.log)
+	@grep '^route_repair:' $(SLICE_DIR)/logs/route_repair.log
+	$(call route_antennas_clean,$(SLICE_WORK)/logs/ihp-sg13g2/bdu_slice/base/5_2_route.log,$(SLICE_REPORTS)/route_drc.rpt,$(SLICE_REPORTS)/route_clean.txt)
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_DIR)/bdu_slice_routed.sdc
-	cp $(SLICE_RESULTS)/5_route.odb $@
+	mv $(SLICE_DIR)/bdu_slice_repaired.odb $@
 
 .PHONY: route-slice
 route-slice: $(SLICE_ROUTED)
@@ -307,7 +326,7 @@ slice_extract = $(call rc_extract,$(SLICE_VIEWS),$(1),$(2))
 
 $(SLICE_STAMPS)/eco.sha: FORCE | $(SLICE_ROUTED)
 	$(call stamp,$(SLICE_ROUTED) $(SLICE_SDC) $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) $(SLICE_RC_INPUTS) \
-	  $(addprefix $(SLICE_HOOKS)/,eco.tcl fill_corners.tcl routing.tcl) $(SLICE_TIMING_TCL) $(MEMLIST_MK), \
+	  $(addprefix $(SLICE_HOOKS)/,eco.tcl fill_corners.tcl corner_blocks.tcl routing.tcl) $(SLICE_TIMING_TCL) $(MEMLIST_MK), \
 	  $(PNR_VERSION) $(OPENROAD_VERSION) $(FLOW_HOME))
 
 # The ECO repairs setup, hold and limits on the extraction of the routed
@@ -324,6 +343,7 @@ $(SLICE_ECO): $(SLICE_STAMPS)/eco.sha
 	    CAP_MARGIN=$(SLICE_ECO_CAP_MARGIN) SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
 	    FASTROUTE_TCL=$(SLICE_HOOKS)/routing.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	    FILL_CELLS="$(SLICE_FILL_CELLS)" OR_SEED=$(SLICE_SEED) SLICE_EDGE_HALO=$(SLICE_EDGE_HALO) \
+	    SLICE_CORNER_TCL=$(SLICE_HOOKS)/corner_blocks.tcl \
 	    PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_run,$(SLICE_HOOKS)/eco.tcl,$(SLICE_DIR)/logs/eco.log)
 	$(call route_clean,$(SLICE_DIR)/logs/eco.log,$(SLICE_REPORTS)/eco_clean.txt)

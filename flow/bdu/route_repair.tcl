@@ -2,9 +2,10 @@
 # route_repair.tcl : reroute the nets of router violations
 # ======================================================================
 
-# The detailed route can leave a few spacing violations at the pin edges
-# of the turned hub SRAMs. Their nets are unrouted and routed again on
-# their own, with the rest of the layout fixed around them.
+# The detailed route can leave a few spacing violations, at the pin edges
+# of the turned hub SRAMs and once on TopMetal1 in the slice. Their nets
+# are unrouted and routed again on their own, with the rest of the layout
+# fixed around them.
 read_db $::env(REPAIR_IN)
 source $::env(FASTROUTE_TCL)
 

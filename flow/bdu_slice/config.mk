@@ -62,6 +62,7 @@ export POST_PDN_TCL                  = $(SLICE_FLOW_DIR)/pins.tcl
 # Placement
 # ----------------------------------------------------------------------
 export PRE_GLOBAL_PLACE_TCL          = $(SLICE_FLOW_DIR)/place.tcl
+export SLICE_CORNER_TCL              = $(SLICE_FLOW_DIR)/corner_blocks.tcl
 export SLICE_CASE_PORTS              = scan_en test_mode
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl

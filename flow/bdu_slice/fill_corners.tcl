@@ -2,39 +2,15 @@
 # fill_corners.tcl : no fill beside the west corners of SRAM pin edges
 # ======================================================================
 
-# The row next to a macro's pin edge runs on under the pin-edge halo. Where
-# its NWell side faces the macro (R0 below a macro, MX above), the last
-# cell before the macro's west corner put its NWell within 1.8 um of the
-# macro's NWell (rule NW.b1, seen at u_sums.u_bank1). Such a row keeps its
-# last 2 um before the corner empty of fill, and the stage fails if another
-# cell stands there.
-set block     [ord::get_db_block]
-set edge_halo [ord::microns_to_dbu $::env(SLICE_EDGE_HALO)]
-
-set corners {}
-foreach macro [$block getInsts] {
-  if {[[$macro getMaster] getType] ne "BLOCK"} continue
-  set box [$macro getBBox]
-  foreach row [$block getRows] {
-    set span [$row getBBox]
-    if {[$span xMin] >= [$box xMin] || [$span xMax] <= [$box xMin]} continue
-    set height [expr {[$span yMax] - [$span yMin]}]
-    set below  [expr {[$box yMin] - [$span yMax]}]
-    set above  [expr {[$span yMin] - [$box yMax]}]
-    set faces  [expr {($below >= 0 && $below < $height && [$row getOrient] eq "R0")
-                      || ($above >= 0 && $above < $height && [$row getOrient] eq "MX")}]
-    if {!$faces} continue
-    set west [expr {[$box xMin] - $edge_halo}]
-    odb::dbBlockage_create $block $west [$span yMin] [$box xMin] [$span yMax]
-    lappend corners [list $west [$span yMin] [$box xMin] [$span yMax]]
-  }
-}
+# The keep-outs of placement are laid again for the fill, and the stage
+# fails if any cell stands in one.
+source $::env(SLICE_CORNER_TCL)
 
 set crowded {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} continue
   set box [$inst getBBox]
-  foreach corner $corners {
+  foreach corner $::slice_corners {
     lassign $corner x1 y1 x2 y2
     if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
       lappend crowded [$inst getName]
@@ -44,4 +20,3 @@ foreach inst [$block getInsts] {
 if {[llength $crowded]} {
   utl::error FLW 161 "cells beside the west corner of an SRAM pin edge: $crowded"
 }
-puts "fill corners: [llength $corners] row ends kept free"

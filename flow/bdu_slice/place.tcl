@@ -5,6 +5,9 @@
 # The placer judges congestion on the router's own layers and adjustments.
 source $::env(FASTROUTE_TCL)
 
+# Free row ends beside the SRAM pin edges' west corners
+source $::env(SLICE_CORNER_TCL)
+
 # Port buffering passes over inputs under case analysis, so the test
 # controls get their input buffers here; scan_en's buffer is the root of
 # its tree. They are held, since timing-driven placement first strips

@@ -9,7 +9,7 @@ include $(PROJECT_ROOT)/flow/bdu_slice/layout.mk
 export SDC_FILE                      = $(PROJECT_ROOT)/constraints/bdu_slice_fast_func.sdc
 export SLICE_SDC_FILE                = $(PROJECT_ROOT)/constraints/bdu_slice_fast_func.sdc
 
-# Feed-through chains held and SRAM pin-edge corners blocked (pre_cts.tcl)
+# Feed-through chains held (pre_cts.tcl)
 export PRE_CTS_TCL                   = $(PROJECT_ROOT)/flow/bdu_slice_fast/pre_cts.tcl
 
 # Repair after the tree and at global route keeps 0.5 ns in hand, not the
