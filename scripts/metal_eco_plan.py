@@ -18,7 +18,8 @@ delay cells drive from it, and one with --max-fanout loads already is
 not joined; a NET that no cell drives is new and takes the
 prefix given by --prefix.
 
-Each changed pin is then compared over every value of the named outputs
+Each changed pin, and each pin of a named cell that the fix reaches
+through gates, is then compared over every value of the named outputs
 and ports that it depends on in either netlist, when there are at most
 --support-limit of them; random values are weak evidence for a decode of
 many address bits. The script finds the pins whose function differs (both netlists
@@ -202,6 +203,33 @@ def cone(design, net):
         gates.add(instance)
         stack.extend(design.inputs[instance].values())
     return gates, sources
+
+
+def pins_behind(design, touched):
+    """Input pins of named cells that the touched pins reach through gates."""
+    loads = {}
+    for instance, inputs in design.inputs.items():
+        for pin, net in inputs.items():
+            loads.setdefault(net, []).append((instance, pin))
+    reached, seen = set(), set()
+    stack = []
+    for instance, pin in touched:
+        if instance in design.named:
+            reached.add((instance, pin))
+        else:
+            stack.append(instance)
+    while stack:
+        instance = stack.pop()
+        if instance in seen:
+            continue
+        seen.add(instance)
+        for _, net in design.outputs.get(instance, []):
+            for load, pin in loads.get(net, []):
+                if load in design.gates:
+                    stack.append(load)
+                elif load in design.named:
+                    reached.add((load, pin))
+    return reached
 
 
 def exhaustive(old, new, instance, pin, limit):
@@ -458,8 +486,11 @@ def run(args):
     fixed = Design(old_netlist, library)
     fixed_value, new_again = signatures(fixed, new, args.patterns, args.seed)
     remaining = changed_pins(fixed, new, fixed_value, new_again, args.ignore)
+    # The named pins behind the fix are proved as well, since random values
+    # can miss a change on both sides of a decode of many address bits
+    behind = sorted(pins_behind(fixed, touched) - set(changed))
     proofs = []
-    for instance, pin in changed:
+    for instance, pin in changed + behind:
         if instance == "port":
             continue
         size, equal = exhaustive(fixed, new, instance, pin, args.support_limit)
@@ -499,12 +530,14 @@ def run(args):
 
     report = [f"{'pins_ignored':28s} {' '.join(args.ignore) or 'none'}",
               f"{'changed_pins':28s} {len(changed):8d}",
+              f"{'pins_behind_fix':28s} {len(behind):8d}",
               f"{'spares_used':28s} {len(chosen):8d}",
               f"{'new_nets':28s} {len(gates):8d}",
               f"{'total_distance_um':28s} {total:8.1f}",
               f"{'pins_left_different':28s} {len(remaining):8d}",
               f"{'pins_changed_outside_fix':28s} {len(stray):8d}"]
     report += [f"  changed {i}/{p}" for i, p in changed]
+    report += [f"  behind the fix {i}/{p}" for i, p in behind]
     for instance, pin, size, equal in proofs:
         outcome = {True: "equal over all values", False: "DIFFERENT", None: "too wide, random values only"}[equal]
         report.append(f"  support of {instance}/{pin}: {size} sources, {outcome}")

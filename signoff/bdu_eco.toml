@@ -157,8 +157,8 @@ extra_rules = false
 [frozen]
 start  = "build/bdu/final/bdu.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_5026_"]
-reason = "_5026_ (and2) gave bit 3 of the detection record its release 1.0 value, monitor data or 0; the ECO's patch drives that flop's D in its place, so the gate is left without a load and is removed"
+except = ["_4932_"]
+reason = "_4932_ (and2) gave bit 3 of the detection record its release 1.0 value, monitor data or 0; the ECO's patch drives that flop's D in its place, so the gate is left without a load and is removed"
 
 # ----------------------------------------------------------------------
 # ECO targets

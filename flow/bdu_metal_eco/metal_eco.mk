@@ -86,8 +86,11 @@ meco-guide: $(MECO_GUIDE)
 # on spares of the hub, and its wiring may change only the layers below.
 MECO_FIX        := flow/bdu_metal_eco/fix.txt
 MECO_BOUND      := $(MECO_DIR)/fix_bound.txt
+# The router may take the touched nets on Metal1 too. With Metal2 as its
+# lowest layer, three load pins of the joined nets (_4208_/A, _4227_/B,
+# _5091_/Y) had no access point between the held wires of their neighbours.
 MECO_LAYERS     := Metal1 Via1 Metal2 Via2 Metal3
-MECO_BOTTOM     := Metal2
+MECO_BOTTOM     := Metal1
 MECO_TOP        := Metal3
 MECO_IGNORE     := u_slice0/scan_in*
 MECO_PLAN       = $(PYTHON) scripts/metal_eco_plan.py --old $(MECO_START_V) $(addprefix --lib ,$(BSP_LIBS_slow)) \
@@ -226,12 +229,12 @@ check-meco-plan-bad: $(MECO_NETLIST) $(BSP_FINAL)
 
 check-meco-stage-bad: $(MECO_BOUND) $(BSP_FINAL)
 	mkdir -p $(MECO_BAD_DIR)
-	sed -e 's/^use \(spare_c05_06\) sg13g2_or2_1 /use \1 sg13g2_and2_1 /' $(MECO_BOUND) > $(MECO_BAD_DIR)/wrong_master.bound
-	! cmp -s $(MECO_BOUND) $(MECO_BAD_DIR)/wrong_master.bound || { echo "check-meco-stage-bad: the bound fix has no use line of spare_c05_06"; exit 1; }
+	sed -e 's/^use \(spare_c07_06\) sg13g2_or2_1 /use \1 sg13g2_and2_1 /' $(MECO_BOUND) > $(MECO_BAD_DIR)/wrong_master.bound
+	! cmp -s $(MECO_BOUND) $(MECO_BAD_DIR)/wrong_master.bound || { echo "check-meco-stage-bad: the bound fix has no use line of spare_c07_06"; exit 1; }
 	status=0; env MECO_IN=$(BSP_FINAL) MECO_OUT=$(MECO_BAD_DIR)/wrong_master.odb MECO_BOUND=$(MECO_BAD_DIR)/wrong_master.bound \
 	    MECO_LOG_DIR=$(MECO_BAD_DIR) MECO_CHECK_ONLY=1 $(MECO_STAGE_ENV) \
 	    $(PNR_EXE) -no_init -threads 1 -exit $(MECO_TCL) > $(MECO_BAD_DIR)/wrong_master.log 2>&1 || status=$$?; \
-	  test $$status -ne 0 && grep -q 'spare_c05_06 (index_nonzero) is sg13g2_or2_1, not sg13g2_and2_1' $(MECO_BAD_DIR)/wrong_master.log \
+	  test $$status -ne 0 && grep -q 'spare_c07_06 (index_nonzero) is sg13g2_or2_1, not sg13g2_and2_1' $(MECO_BAD_DIR)/wrong_master.log \
 	    || { tail -5 $(MECO_BAD_DIR)/wrong_master.log; echo "check-meco-stage-bad: a wrong master gave exit $$status"; exit 1; }
 	status=0; env MECO_IN=$(BSP_FINAL) MECO_OUT=$(MECO_BAD_DIR)/good.odb MECO_BOUND=$(MECO_BOUND) \
 	    MECO_LOG_DIR=$(MECO_BAD_DIR) MECO_CHECK_ONLY=1 $(MECO_STAGE_ENV) \
