@@ -310,27 +310,38 @@ module bdu_detbuf
   // every other ping to the slices, which then owe exactly the pings it
   // keeps.
   logic       in_service;
+  logic       in_service_next;
   logic [7:0] waiting;
+  logic [7:0] waiting_next;
   logic       service_start;
+  logic       full;
   logic       ping_lost;
   logic       ping_owed;
   logic       calib_last;
   logic       calib_prev;
 
-  assign service_start = ~in_service & (waiting != 8'd0);
-  assign ping_lost     = ping_end & (waiting == 8'd255) & ~service_start;
-  assign ping_owed     = ping_end & ~ping_lost;
-  assign end_kept      = ping_owed;
+  // A ping that ends with 255 owed and one in service is lost. That test
+  // is held in a register of its own, so that the end passed on to the
+  // slices meets a single gate ahead of the broadcast through them.
+  assign service_start   = ~in_service & (waiting != 8'd0);
+  assign ping_lost       = ping_end & full;
+  assign ping_owed       = ping_end & ~full;
+  assign end_kept        = ping_owed;
+  assign waiting_next    = waiting + 8'(ping_owed) - 8'(service_start);
+  assign in_service_next = service_start | (in_service & ~taken_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_service <= 1'b0;
       waiting    <= 8'd0;
+      full       <= 1'b0;
       calib_last <= 1'b0;
       calib_prev <= 1'b0;
       calib_on   <= 1'b0;
     end else begin
-      waiting <= waiting + 8'(ping_owed) - 8'(service_start);
+      waiting    <= waiting_next;
+      in_service <= in_service_next;
+      full       <= (waiting_next == 8'd255) & in_service_next;
 
       if (ping_owed) begin
         calib_last <= ping_calib;
@@ -338,13 +349,15 @@ module bdu_detbuf
       end
 
       if (service_start) begin
-        in_service <= 1'b1;
-        calib_on   <= (waiting == 8'd1) ? calib_last : calib_prev;
-      end else if (taken_last) begin
-        in_service <= 1'b0;
+        calib_on <= (waiting == 8'd1) ? calib_last : calib_prev;
       end
     end
   end
+
+  // The register follows the count and the service. The check skips the
+  // first edge after its reset rises, as the slices' checks do.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (full == (waiting == 8'd255 && in_service)));
 
   // ======================================================================
   // Counters
