@@ -251,12 +251,17 @@ def run(args):
     old = Design(Netlist(args.old), library)
     new = Design(Netlist(args.new), library)
 
-    # Named cells and ports must be the same in both
+    # Named cells and ports must be the same in both. Synthesis may size a
+    # register differently in the two runs (sg13g2_dfrbpq_1 or _2), and the
+    # layout keeps the old cell, so the drive strength is not compared.
+    def family(master):
+        return re.sub(r'_\d+$', '', master)
+
     for instance in new.named:
         master = new.master(instance)
         if master.startswith('sg13g2_tie'):
             continue
-        if instance not in old.netlist.cells or old.master(instance) != master:
+        if instance not in old.netlist.cells or family(old.master(instance)) != family(master):
             raise InputError(f"named cell {instance} ({master}) is not in the old netlist")
     if set(old.netlist.ports) != set(new.netlist.ports):
         raise InputError("the ports differ")

@@ -29,7 +29,8 @@ of every input net so that the sum of distances from each spare to the
 nearest pin of each net that it joins is least, applies the bound fix to
 the start netlist and simulates again. Every input pin of a named cell
 must then match the new netlist, and the fix must change no pin of a
-named cell but the changed ones and the spares'. Pins given by --ignore
+named cell but the changed ones, those proved equal over every value and
+the spares'. Pins given by --ignore
 (the slices' scan inputs, which only the layout's chains drive) are not
 compared. Distances are taken between cell origins.
 
@@ -498,7 +499,9 @@ def run(args):
         if equal is False and (instance, pin) not in remaining:
             remaining.append((instance, pin))
     spare_names = {spare for _, spare, _, _ in chosen}
-    stray = [(i, p) for i, p in touched if i in old.named and i not in spare_names and (i, p) not in changed]
+    proved = {(i, p) for i, p, _, equal in proofs if equal}
+    stray = [(i, p) for i, p in touched if i in old.named and i not in spare_names
+             and (i, p) not in changed and (i, p) not in proved]
 
     lines = [f"# metal_eco_plan.py --fix {args.fix} --old {args.old} --new {args.new} "
              f"--patterns {args.patterns} --seed {args.seed}",
@@ -575,8 +578,9 @@ def main():
     parser.add_argument("--ignore", action="append", default=[],
                         help="INSTANCE/PIN pattern that scan wires only in the start netlist")
     parser.add_argument("--patterns", type=int, default=8192)
-    parser.add_argument("--support-limit", type=int, default=26,
-                        help="widest support of a changed pin that is compared over all its values")
+    parser.add_argument("--support-limit", type=int, default=27,
+                        help="widest support of a changed pin that is compared over all its values "
+                             "(27 took 1.8 GB and 8 s)")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     try:

@@ -87,8 +87,8 @@ meco-guide: $(MECO_GUIDE)
 MECO_FIX        := flow/bdu_metal_eco/fix.txt
 MECO_BOUND      := $(MECO_DIR)/fix_bound.txt
 # The router may take the touched nets on Metal1 too. With Metal2 as its
-# lowest layer, three load pins of the joined nets (_4208_/A, _4227_/B,
-# _5091_/Y) had no access point between the held wires of their neighbours.
+# lowest layer, the output pin of the bit-4 spare (spare_c09_06/X) had no
+# access point between the held wires of its neighbours.
 MECO_LAYERS     := Metal1 Via1 Metal2 Via2 Metal3
 MECO_BOTTOM     := Metal1
 MECO_TOP        := Metal3
@@ -229,12 +229,12 @@ check-meco-plan-bad: $(MECO_NETLIST) $(BSP_FINAL)
 
 check-meco-stage-bad: $(MECO_BOUND) $(BSP_FINAL)
 	mkdir -p $(MECO_BAD_DIR)
-	sed -e 's/^use \(spare_c07_06\) sg13g2_or2_1 /use \1 sg13g2_and2_1 /' $(MECO_BOUND) > $(MECO_BAD_DIR)/wrong_master.bound
-	! cmp -s $(MECO_BOUND) $(MECO_BAD_DIR)/wrong_master.bound || { echo "check-meco-stage-bad: the bound fix has no use line of spare_c07_06"; exit 1; }
+	sed -e 's/^use \(spare_c09_06\) sg13g2_or2_1 /use \1 sg13g2_and2_1 /' $(MECO_BOUND) > $(MECO_BAD_DIR)/wrong_master.bound
+	! cmp -s $(MECO_BOUND) $(MECO_BAD_DIR)/wrong_master.bound || { echo "check-meco-stage-bad: the bound fix has no use line of spare_c09_06"; exit 1; }
 	status=0; env MECO_IN=$(BSP_FINAL) MECO_OUT=$(MECO_BAD_DIR)/wrong_master.odb MECO_BOUND=$(MECO_BAD_DIR)/wrong_master.bound \
 	    MECO_LOG_DIR=$(MECO_BAD_DIR) MECO_CHECK_ONLY=1 $(MECO_STAGE_ENV) \
 	    $(PNR_EXE) -no_init -threads 1 -exit $(MECO_TCL) > $(MECO_BAD_DIR)/wrong_master.log 2>&1 || status=$$?; \
-	  test $$status -ne 0 && grep -q 'spare_c07_06 (index_nonzero) is sg13g2_or2_1, not sg13g2_and2_1' $(MECO_BAD_DIR)/wrong_master.log \
+	  test $$status -ne 0 && grep -q 'spare_c09_06 (uncalibrated) is sg13g2_or2_1, not sg13g2_and2_1' $(MECO_BAD_DIR)/wrong_master.log \
 	    || { tail -5 $(MECO_BAD_DIR)/wrong_master.log; echo "check-meco-stage-bad: a wrong master gave exit $$status"; exit 1; }
 	status=0; env MECO_IN=$(BSP_FINAL) MECO_OUT=$(MECO_BAD_DIR)/good.odb MECO_BOUND=$(MECO_BOUND) \
 	    MECO_LOG_DIR=$(MECO_BAD_DIR) MECO_CHECK_ONLY=1 $(MECO_STAGE_ENV) \
@@ -412,11 +412,11 @@ handoff-compare:
 # ----------------------------------------------------------------------
 # Pictures of the fix
 # ----------------------------------------------------------------------
-# The hub, and a window round cluster c05, with the used spares ringed and
+# The hub, and a window round clusters c05 and c07, with the used spares ringed and
 # the wiring of the routed nets drawn over the layout
 MECO_PICTURE_HUB    := $(MECO_FINAL_DIR)/bdu_metal_eco_hub.png
 MECO_PICTURE_C05    := $(MECO_FINAL_DIR)/bdu_metal_eco_c05.png
-MECO_C05_WINDOW     := 0 430 260 600
+MECO_C05_WINDOW     := 0 430 260 620
 
 $(MECO_PICTURE_HUB) $(MECO_PICTURE_C05): $(MECO_SPARE_LIST) flow/bdu_metal_eco/picture.py
 	env PICTURE_LEFS="$(BSP_VIEWS)" PICTURE_DEF=$(MECO_FINAL_DIR)/bdu.def PICTURE_SPARES=$(MECO_SPARE_LIST) \
