@@ -24,6 +24,12 @@ SLICE_ECO_HOLD_MARGIN  := 0.03
 SLICE_ECO_CAP_MARGIN   := 10
 SLICE_ECO_SLEW_MARGIN  := 10
 
+# A register clock pin over this slew at the slow corner takes a buffer of
+# its own leaf (eco.tcl). Sign-off's limit is 150 ps at the typical corner;
+# the failing pins read 0.39 ns here, and every passing one 0.21 ns at most.
+SLICE_ECO_CLOCK_SLEW   := 0.25
+SLICE_ECO_CLOCK_BUFFER := sg13g2_buf_8
+
 # The fill, seed and halo of the layout stages, read from their settings
 slice_setting           = $(shell sed -n 's/^export $(1) *= *//p' $(SLICE_HOOKS)/config.mk $(SLICE_HOOKS)/layout.mk)
 SLICE_FILL_CELLS       := $(call slice_setting,FILL_CELLS)

@@ -5,7 +5,8 @@
 # Settings come from the environment: ECO_IN, ECO_OUT, ECO_SDC, ECO_SPEF_SLOW,
 # ECO_SPEF_FAST,
 # ECO_LIBS_SLOW, ECO_LIBS_FAST, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN,
-# CAP_MARGIN, SLEW_MARGIN, FASTROUTE_TCL, FILL_CELLS, OR_SEED, PLATFORM_DIR.
+# CAP_MARGIN, SLEW_MARGIN, ECO_CLOCK_SLEW, ECO_CLOCK_BUFFER, FASTROUTE_TCL,
+# FILL_CELLS, OR_SEED, PLATFORM_DIR.
 
 # ----------------------------------------------------------------------
 # Design and extracted wires
@@ -34,6 +35,35 @@ report_check_types -max_capacitance -max_slew -violators
 # ----------------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
+
+# Sign-off holds the clock slew at a register to 150 ps at the typical
+# corner, which the flow does not time. One leaf of the slice of the
+# lost-ping mend reached three registers 230 um from its inverter at
+# 305 ps there, 0.39 ns at the slow corner, where every other register
+# read at most 0.21 ns. Register clock pins over ECO_CLOCK_SLEW at the
+# slow corner take a buffer of their own leaf, placed at their centre.
+set late [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} { continue }
+  dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set split 0
+dict for {net pins} $late {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    set x [expr {$x + [ord::dbu_to_microns [lindex $location 0]] / [llength $pins]}]
+    set y [expr {$y + [ord::dbu_to_microns [lindex $location 1]] / [llength $pins]}]
+  }
+  insert_buffer -load_pins $pins -buffer_cell $::env(ECO_CLOCK_BUFFER) -location [list $x $y] \
+    -buffer_name clock_leaf_$split -net_name clock_leaf_$split
+  puts "eco: clock leaf $net split for [llength $pins] registers at ([format %.1f $x], [format %.1f $y])"
+  incr split
+}
+puts "eco: $split clock leaves split"
+
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
