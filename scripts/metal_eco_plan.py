@@ -37,6 +37,7 @@ compared. Distances are taken between cell origins.
 Usage: metal_eco_plan.py --old START.v --new NEW.v --lib LIB ... --fix FIX
                          --def START.def --settings SPARES.toml --out BOUND
                          [--report REPORT] [--prefix meco_] [--ignore INSTANCE/PIN ...]
+                         [--exclude SPARE ...]
                          [--patterns N] [--seed S]
 Exit status 0 when the bound fix matches the new netlist, 1 when it does
 not or cannot be bound, 2 on bad input.
@@ -475,7 +476,8 @@ def run(args):
     for name, (master, connections) in sorted(old_netlist.cells.items()):
         if name.startswith(prefix) and "_tie" not in name and name in placement["at"]:
             outputs = [pin for pin, direction in library[0][master].items() if direction == "output"]
-            if not any(connections.get(pin) for pin in outputs):
+            if not any(connections.get(pin) for pin in outputs) \
+                    and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.exclude):
                 spares.append((name, master))
 
     allowed = set(args.layers.split(","))
@@ -532,6 +534,7 @@ def run(args):
             handle.write(line + "\n")
 
     report = [f"{'pins_ignored':28s} {' '.join(args.ignore) or 'none'}",
+              f"{'spares_excluded':28s} {' '.join(args.exclude) or 'none'}",
               f"{'changed_pins':28s} {len(changed):8d}",
               f"{'pins_behind_fix':28s} {len(behind):8d}",
               f"{'spares_used':28s} {len(chosen):8d}",
@@ -575,6 +578,8 @@ def main():
                         help="most loads of a net that the fix joins, the kit's fanout limit")
     parser.add_argument("--layers", required=True,
                         help="comma-separated layers on which the fix may change wiring, vias included")
+    parser.add_argument("--exclude", action="append", default=[],
+                        help="spare name pattern that the fix may not take")
     parser.add_argument("--ignore", action="append", default=[],
                         help="INSTANCE/PIN pattern that scan wires only in the start netlist")
     parser.add_argument("--patterns", type=int, default=8192)

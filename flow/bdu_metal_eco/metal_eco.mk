@@ -87,20 +87,25 @@ meco-guide: $(MECO_GUIDE)
 MECO_FIX        := flow/bdu_metal_eco/fix.txt
 MECO_BOUND      := $(MECO_DIR)/fix_bound.txt
 # The router may take the touched nets on Metal1 too. With Metal2 as its
-# lowest layer, the output pin of the bit-4 spare (spare_c09_06/X) had no
+# lowest layer, the output pin of the bit-4 spare (spare_c11_06/X) had no
 # access point between the held wires of its neighbours.
 MECO_LAYERS     := Metal1 Via1 Metal2 Via2 Metal3
 MECO_BOTTOM     := Metal1
 MECO_TOP        := Metal3
 MECO_IGNORE     := u_slice0/scan_in*
+# Cluster c06 is not taken: with the bit 8 gate there, its freed tie net
+# spare_c06_lo0 kept a Metal2 spacing violation against u_ingress.framing[12],
+# which runs on Metal4 as well and so cannot be routed again.
+MECO_EXCLUDE    := spare_c06_*
 MECO_PLAN       = $(PYTHON) scripts/metal_eco_plan.py --old $(MECO_START_V) $(addprefix --lib ,$(BSP_LIBS_slow)) \
                   --settings $(BSP_SETTINGS) --layers $(subst $(eval) ,$(comma),$(MECO_LAYERS)) \
-                  $(foreach pattern,$(MECO_IGNORE),--ignore '$(pattern)')
+                  $(foreach pattern,$(MECO_IGNORE),--ignore '$(pattern)') \
+                  $(foreach pattern,$(MECO_EXCLUDE),--exclude '$(pattern)')
 comma           := ,
 
 $(MECO_STAMPS)/bound.sha: FORCE | $(MECO_NETLIST) $(BSP_FINAL)
 	$(call stamp,$(MECO_FIX) $(MECO_START_V) $(MECO_START_DIR)/bdu.def $(MECO_NETLIST) $(BSP_SETTINGS) \
-	  scripts/metal_eco_plan.py scripts/eco_patch.py scripts/check_spares.py $(BSP_LIBS_slow),$(MECO_LAYERS) $(MECO_IGNORE))
+	  scripts/metal_eco_plan.py scripts/eco_patch.py scripts/check_spares.py $(BSP_LIBS_slow),$(MECO_LAYERS) $(MECO_IGNORE) $(MECO_EXCLUDE))
 
 $(MECO_BOUND): $(MECO_STAMPS)/bound.sha
 	mkdir -p $(MECO_REPORTS)
@@ -229,12 +234,12 @@ check-meco-plan-bad: $(MECO_NETLIST) $(BSP_FINAL)
 
 check-meco-stage-bad: $(MECO_BOUND) $(BSP_FINAL)
 	mkdir -p $(MECO_BAD_DIR)
-	sed -e 's/^use \(spare_c09_06\) sg13g2_or2_1 /use \1 sg13g2_and2_1 /' $(MECO_BOUND) > $(MECO_BAD_DIR)/wrong_master.bound
-	! cmp -s $(MECO_BOUND) $(MECO_BAD_DIR)/wrong_master.bound || { echo "check-meco-stage-bad: the bound fix has no use line of spare_c09_06"; exit 1; }
+	sed -e 's/^use \(spare_c11_06\) sg13g2_or2_1 /use \1 sg13g2_and2_1 /' $(MECO_BOUND) > $(MECO_BAD_DIR)/wrong_master.bound
+	! cmp -s $(MECO_BOUND) $(MECO_BAD_DIR)/wrong_master.bound || { echo "check-meco-stage-bad: the bound fix has no use line of spare_c11_06"; exit 1; }
 	status=0; env MECO_IN=$(BSP_FINAL) MECO_OUT=$(MECO_BAD_DIR)/wrong_master.odb MECO_BOUND=$(MECO_BAD_DIR)/wrong_master.bound \
 	    MECO_LOG_DIR=$(MECO_BAD_DIR) MECO_CHECK_ONLY=1 $(MECO_STAGE_ENV) \
 	    $(PNR_EXE) -no_init -threads 1 -exit $(MECO_TCL) > $(MECO_BAD_DIR)/wrong_master.log 2>&1 || status=$$?; \
-	  test $$status -ne 0 && grep -q 'spare_c09_06 (uncalibrated) is sg13g2_or2_1, not sg13g2_and2_1' $(MECO_BAD_DIR)/wrong_master.log \
+	  test $$status -ne 0 && grep -q 'spare_c11_06 (uncalibrated) is sg13g2_or2_1, not sg13g2_and2_1' $(MECO_BAD_DIR)/wrong_master.log \
 	    || { tail -5 $(MECO_BAD_DIR)/wrong_master.log; echo "check-meco-stage-bad: a wrong master gave exit $$status"; exit 1; }
 	status=0; env MECO_IN=$(BSP_FINAL) MECO_OUT=$(MECO_BAD_DIR)/good.odb MECO_BOUND=$(MECO_BOUND) \
 	    MECO_LOG_DIR=$(MECO_BAD_DIR) MECO_CHECK_ONLY=1 $(MECO_STAGE_ENV) \

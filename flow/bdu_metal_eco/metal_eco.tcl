@@ -183,6 +183,61 @@ detailed_route -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 \
 foreach {net wire} $held { release $net $wire }
 
 # ----------------------------------------------------------------------
+# Neighbours named by the router
+# ----------------------------------------------------------------------
+# A held net cannot make room, so a spacing violation between it and a
+# touched net stays. Such a neighbour, if its wiring lies on the fix's
+# layers, is routed again on its own with every other wire held.
+set layers {}
+set inside 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} { continue }
+  if {[$layer getName] eq $::env(MECO_BOTTOM_LAYER)} { set inside 1 }
+  if {$inside} { lappend layers [$layer getName] }
+  if {[$layer getName] eq $::env(MECO_TOP_LAYER)} { set inside 0 }
+}
+
+set handle [open $::env(MECO_LOG_DIR)/meco_drc.rpt]
+set report [read $handle]
+close $handle
+set neighbours {}
+foreach {all name} [regexp -all -inline {net:(\S+)} $report] {
+  if {[dict exists $touched $name] || $name in $neighbours || $name in {VDD VSS}} { continue }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "meco: no net $name in the router's report" }
+  $walker begin [$net getWire]
+  while {[$walker next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $layers} {
+      error "meco: neighbour $name has wiring on [[$shape getTechLayer] getName]"
+    }
+  }
+  lappend neighbours $name
+}
+
+if {[llength $neighbours]} {
+  global_route -start_incremental
+  foreach name $neighbours {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    dict set touched $name $net
+    puts $log "rerouted $name (neighbour)"
+  }
+  global_route -end_incremental
+
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getName] in $neighbours} { continue }
+    if {[$net getWire] eq "NULL"} { continue }
+    lappend held $net [hold $net]
+  }
+  detailed_route -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 \
+    -bottom_routing_layer $::env(MECO_BOTTOM_LAYER) -top_routing_layer $::env(MECO_TOP_LAYER) \
+    -output_drc $::env(MECO_LOG_DIR)/meco_drc.rpt
+  foreach {net wire} $held { release $net $wire }
+}
+puts "meco: [llength $neighbours] neighbours routed again: [join $neighbours { }]"
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 # No cell may be added, removed, moved, turned, resized or unlocked.
