@@ -36,9 +36,11 @@ define ping_gap_good
 
 endef
 
-# ping_gap_bad: K. The detector's copy has the fixed end-of-ping delay of
-# 43 cycles, right at K = 8 only. The run must fail through the bench's own
-# check of beam 0, not through a compile error or the watchdog.
+# ping_gap_bad: K. The detector's copy has a fixed end-of-ping delay of 42
+# cycles, right at K = 8 only: with the hub's registered end, the fixed 43
+# of the detector before its delay followed K. The run must fail through
+# the bench's own check of beam 0, not through a compile error or the
+# watchdog.
 define ping_gap_bad
 	$(call ping_gap_build,$(1),$(PING_GAP_DIR)/bad_k$(1),$(PING_GAP_BAD_RTL))
 	! $(call ping_gap_run,$(PING_GAP_DIR)/bad_k$(1)) \
@@ -58,8 +60,8 @@ unit-ping-gap:
 
 unit-ping-gap-bad:
 	rm -rf $(dir $(PING_GAP_BAD_RTL)) && mkdir -p $(dir $(PING_GAP_BAD_RTL))
-	sed -e 's/^\(  localparam int END_DELAY = \)35 + LAGS;$$/\143;/' rtl/slice_detect.sv > $(PING_GAP_BAD_RTL)
-	grep -qx '  localparam int END_DELAY = 43;' $(PING_GAP_BAD_RTL) \
-	  || { echo "unit-ping-gap-bad: no END_DELAY = 35 + LAGS line in rtl/slice_detect.sv"; exit 1; }
+	sed -e 's/^\(  localparam int END_DELAY = \)34 + LAGS;$$/\142;/' rtl/slice_detect.sv > $(PING_GAP_BAD_RTL)
+	grep -qx '  localparam int END_DELAY = 42;' $(PING_GAP_BAD_RTL) \
+	  || { echo "unit-ping-gap-bad: no END_DELAY = 34 + LAGS line in rtl/slice_detect.sv"; exit 1; }
 	$(foreach lags,$(PING_GAP_LAGS),$(call ping_gap_bad,$(lags)))
-	@echo "unit-ping-gap-bad: the fixed delay of 43 refused at K = $(PING_GAP_LAGS)"
+	@echo "unit-ping-gap-bad: the fixed delay of 42 refused at K = $(PING_GAP_LAGS)"

@@ -321,12 +321,13 @@ module bdu_detbuf
   logic       calib_prev;
 
   // A ping that ends with 255 owed and one in service is lost. That test
-  // is held in a register of its own, so that the end passed on to the
-  // slices meets a single gate ahead of the broadcast through them.
+  // is held in a register of its own, and the end passed on to the slices
+  // is a register too, because the broadcast through them left slice 3
+  // too little of the cycle behind the test. It reaches the slices one
+  // cycle after the ingress's end, which their end delay allows for.
   assign service_start   = ~in_service & (waiting != 8'd0);
   assign ping_lost       = ping_end & full;
   assign ping_owed       = ping_end & ~full;
-  assign end_kept        = ping_owed;
   assign waiting_next    = waiting + 8'(ping_owed) - 8'(service_start);
   assign in_service_next = service_start | (in_service & ~taken_last);
 
@@ -335,6 +336,7 @@ module bdu_detbuf
       in_service <= 1'b0;
       waiting    <= 8'd0;
       full       <= 1'b0;
+      end_kept   <= 1'b0;
       calib_last <= 1'b0;
       calib_prev <= 1'b0;
       calib_on   <= 1'b0;
@@ -342,6 +344,7 @@ module bdu_detbuf
       waiting    <= waiting_next;
       in_service <= in_service_next;
       full       <= (waiting_next == 8'd255) & in_service_next;
+      end_kept   <= ping_owed;
 
       if (ping_owed) begin
         calib_last <= ping_calib;

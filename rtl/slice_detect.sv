@@ -476,10 +476,10 @@ module slice_detect
 
   // A slot whose position 0 is on the lag stream in cycle t reaches
   // est_valid at t + 26 + K (8 cycles in the CORDIC, 18 + K in the
-  // estimate) and asks for its write at t + 35 + K. mark_end is delayed by
-  // the same 35 + K cycles, so the end of a ping is seen in the cycle of its
-  // last write request.
-  localparam int END_DELAY = 35 + LAGS;
+  // estimate) and asks for its write at t + 35 + K. The hub's end comes a
+  // cycle after the last pair's and is delayed by 34 + K, so the end of a
+  // ping is seen in the cycle of its last write request.
+  localparam int END_DELAY = 34 + LAGS;
 
   logic [END_DELAY-1:0] end_line;
 
