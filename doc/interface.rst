@@ -218,7 +218,7 @@ port                     edge  dir   bits   function
 ``bc_in_beam``           W     in    6      local beam
 ``bc_in_sample``         W     in    16     sample index
 ``bc_in_first``          W     in    1      first pair of a ping is on the bus (any slice)
-``bc_in_end``            W     in    1      the ping ends after the pair on the bus, if any
+``bc_in_end``            W     in    1      the ping ends after the pair of the cycle before, if any
 ``bc_in_monitor``        W     in    1      the pair belongs to the monitored beam
 ``bc_in_permit``         W     in    1      hub's walk permit parity
 ``cfg_in_gate_start``    W     in    16     active gate start

@@ -251,8 +251,9 @@ slot whose position 0 is in the same cycle or earlier.
 A slot's estimate reaches ``slice_detect`` 26 + K cycles after its
 position 0 is on the lag stream (8 cycles in the CORDIC and 18 + K in
 ``slice_estimate``), and its state write comes 9 cycles later.
-``slice_detect`` delays ``mark_end`` by the same 35 + K cycles, so the
-walk of a ping starts after the ping's last state write.
+The end of a ping reaches the slices in the cycle after its closing pair
+(section 7), and ``slice_detect`` delays ``mark_end`` by 34 + K cycles, so
+the walk of a ping starts after the ping's last state write.
 
 5 Vectoring and estimation
 ==========================
@@ -373,9 +374,7 @@ owed one is lost, and the hub counts it with the drops; this needs the
 detection stream stalled for more than about 2 million cycles. A lost ping
 takes no ping number and adds 256 to the dropped detection records of
 ``DROPS``. A ping that ends less than 64 cycles before the permit toggles
-may be kept or lost. The hub counts such a ping as lost from its end, and
-the slices from about 50 cycles later, so a ping that the slices keep can
-add 256 to ``DROPS`` as well as its own dropped records.
+may be kept or lost.
 
 The slice's detection record, as it leaves ``slice_out``:
 
@@ -421,8 +420,8 @@ While a ping is open such a pair counts two framing errors, while closed
 one. The holds keep two slots of one slice at least 8 cycles apart. A late
 pair accepted in an odd cycle leaves 7 cycles after its acceptance, which
 sets the restart hold at 7 cycles for both phases. The end of a ping is
-broadcast to all four slices (``bc_in_end``), with the closing pair or
-alone. The shortest ping is 16 samples and the longest 65,536. A ping in
+broadcast to all four slices (``bc_in_end``) in the cycle after the
+closing pair, or alone. The shortest ping is 16 samples and the longest 65,536. A ping in
 which any beam has fewer than 16 samples is still closed and gives 256
 records, but their payload is not specified. The flags of such a record
 still follow section 8 for the ``found`` and dropped values that the
