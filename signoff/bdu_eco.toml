@@ -150,34 +150,34 @@ extra_rules = false
 # ----------------------------------------------------------------------
 # Frozen against release 1.0
 # ----------------------------------------------------------------------
-# Release 1.0 has no spare cells, so the ECO is a base-layer one: six
+# Release 1.0 has no spare cells, so the ECO is a base-layer one: four
 # new gates are placed in the gaps of the fill, and the one gate that
 # fed bit 3 its constant is removed. Synthesis of release 1.0 kept the
 # flop of bit 3, so the clock tree and the scan chains gain no sink.
 [frozen]
 start  = "build/bdu/final/bdu.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_4932_"]
-reason = "_4932_ (and2) gave bit 3 of the detection record its release 1.0 value, monitor data or 0; the ECO's patch drives that flop's D in its place, so the gate is left without a load and is removed"
+except = ["_5005_"]
+reason = "_5005_ (and2) gave bit 3 of the detection record its release 1.0 value, monitor data or 0; the ECO's patch drives that flop's D in its place, so the gate is left without a load and is removed"
 
 # ----------------------------------------------------------------------
 # ECO targets
 # ----------------------------------------------------------------------
 # From the patch that scripts/eco_patch.py derives from the patched
 # netlist (one changed pin, the D of u_detbuf.det_data[3]; its new cone,
-# cut at nets that release 1.0 already has, is 6 gates and no flop; one
+# cut at nets that release 1.0 already has, is 4 gates and no flop; one
 # old gate dead):
-#   cells_added    6 patch gates, and up to one repair buffer each    <= 12
+#   cells_added    4 patch gates, and up to one repair buffer each    <= 8
 #   cells_removed  the dead gate                                      <= 1
 #   cells_moved    every unchanged cell is locked while the new ones
 #                  are legalized                                     = 0
-#   nets_rerouted  6 new nets, 7 nets that gain a load and 1 that
-#                  loses one (14), and as many again for neighbours
-#                  that the router takes up in its repair passes     <= 28
+#   nets_rerouted  4 new nets, 7 nets that gain a load and 1 that
+#                  loses one (12), and as many again for neighbours
+#                  that the router takes up in its repair passes     <= 24
 # These bounds are the ECO's own, not the specification's.
 [[goal]]
 figure = "cells_added"
-max    = 12
+max    = 8
 
 [[goal]]
 figure = "cells_removed"
@@ -189,4 +189,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 28
+max    = 24
