@@ -93,10 +93,8 @@ MECO_LAYERS     := Metal1 Via1 Metal2 Via2 Metal3
 MECO_BOTTOM     := Metal1
 MECO_TOP        := Metal3
 MECO_IGNORE     := u_slice0/scan_in*
-# Cluster c06 is not taken: with the bit 8 gate there, its freed tie net
-# spare_c06_lo0 kept a Metal2 spacing violation against u_ingress.framing[12],
-# which runs on Metal4 as well and so cannot be routed again.
-MECO_EXCLUDE    := spare_c06_*
+# Spares that the plan may not take (patterns), none in this layout
+MECO_EXCLUDE    :=
 MECO_PLAN       = $(PYTHON) scripts/metal_eco_plan.py --old $(MECO_START_V) $(addprefix --lib ,$(BSP_LIBS_slow)) \
                   --settings $(BSP_SETTINGS) --layers $(subst $(eval) ,$(comma),$(MECO_LAYERS)) \
                   $(foreach pattern,$(MECO_IGNORE),--ignore '$(pattern)') \
