@@ -537,12 +537,13 @@ signoff: final-slice views-slice final-top final-eco final-slice-spares views-sl
 # run in make signoff beside its whole runs, which judge the same bench,
 # mutants and equivalence. The checks that need the sources alone (the
 # model, the unit tests, the ping gap test at K = 4 and 6 and the lost
-# ping test at K = 4, 6 and 8 with their bad copies, and the grade's
+# ping test at K = 4, 6 and 8 with their bad copies and the lost ping
+# test's hand mutants, and the grade's
 # bench, mutants and reset checks)
 # run on 8 cores beside the layouts of all eight levels, once the memory
 # list and the sources are laid out.
-CI_SOURCES := model-check unit unit-ping-gap unit-ping-gap-bad unit-lost-ping unit-lost-ping-bad bench-fast \
-              mutants-fast bench-edges-fast bench-reset-bad-fast
+CI_SOURCES := model-check unit unit-ping-gap unit-ping-gap-bad unit-lost-ping unit-lost-ping-bad unit-lost-ping-mutants \
+              bench-fast mutants-fast bench-edges-fast bench-reset-bad-fast
 CI_LAYOUTS := final-slice final-top ci-eco ci-spares ci-meco final-slice-fast final-fast early-fast equiv-fast
 CI_CORES   := 8
 

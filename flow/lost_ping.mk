@@ -118,3 +118,35 @@ unit-lost-ping-bad:
 	done; \
 	exit $$status
 	@echo "unit-lost-ping-bad: the RTL before the mend refused at K = $(LOST_PING_BAD_LAGS)"
+
+# ----------------------------------------------------------------------
+# Hand mutants of the mend
+# ----------------------------------------------------------------------
+# Each copy of rtl/ undoes one part of the mend, and its run at K = 8
+# must fail through the bench's own message. The first is the sign-off's
+# surviving mutant of the slice (the front compare stuck at 1); the sweep
+# of the second takes the points d = 1 to 4 alone.
+
+# lost_ping_mutant: name, file, sed edit, part, case, message
+define lost_ping_mutant
+	rm -rf $(LOST_PING_DIR)/mutant_$(1) && mkdir -p $(LOST_PING_DIR)/mutant_$(1)
+	cp -r rtl $(LOST_PING_DIR)/mutant_$(1)/rtl
+	sed -i -e '$(3)' $(LOST_PING_DIR)/mutant_$(1)/rtl/$(2)
+	! cmp -s rtl/$(2) $(LOST_PING_DIR)/mutant_$(1)/rtl/$(2) \
+	  || { echo "unit-lost-ping-mutants: the edit of $(1) changes nothing in rtl/$(2)"; exit 1; }
+	$(call lost_ping_build,8,$(LOST_PING_DIR)/mutant_$(1)/k8,$(LOST_PING_DIR)/mutant_$(1)/rtl)
+	! $(call sim_run,$(LOST_PING_DIR)/mutant_$(1)/k8/lost_ping.f,lost_ping_tb,1) +case_dir=$(LOST_PING_DIR)/mutant_$(1)/k8 \
+	    +part=$(4) +case=$(5) $(if $(filter sweep,$(5)),+first=1 +last=4 +step=1) > $(LOST_PING_DIR)/mutant_$(1)/run.log 2>&1 \
+	  || { tail -20 $(LOST_PING_DIR)/mutant_$(1)/run.log; echo "unit-lost-ping-mutants: $(1) passed"; exit 1; }
+	grep -q 'FAIL lost_ping_tb K = 8 part $(4) ' $(LOST_PING_DIR)/mutant_$(1)/run.log \
+	  && grep -q '^ERROR .*$(6)' $(LOST_PING_DIR)/mutant_$(1)/run.log \
+	  || { tail -20 $(LOST_PING_DIR)/mutant_$(1)/run.log; echo "unit-lost-ping-mutants: $(1) failed without its message"; exit 1; }
+	@echo "unit-lost-ping-mutants: $(1) caught, $$(grep -m1 '^ERROR .*$(6)' $(LOST_PING_DIR)/mutant_$(1)/run.log)"
+
+endef
+
+.PHONY: unit-lost-ping-mutants
+unit-lost-ping-mutants:
+	$(call lost_ping_mutant,front_compare,slice_detect.sv,s/fresh_write && fresh_front > front_pending/fresh_write/,1,c,$(LOST_PING_PART_1_MESSAGE))
+	$(call lost_ping_mutant,every_end,bdu_detbuf.sv,s/end_kept   <= ping_owed;/end_kept   <= ping_end;/,2,sweep,$(LOST_PING_PART_2_MESSAGE))
+	$(call lost_ping_mutant,history_every_end,bdu_detbuf.sv,s/if (ping_owed) begin/if (ping_end) begin/,2,history,$(LOST_PING_HISTORY_MESSAGE))
