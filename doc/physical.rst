@@ -412,6 +412,14 @@ rows. The final stage, the slice's timing views and the flat timing check
 read the same per-corner extraction. The run is recorded in the run
 record of the slice ECO.
 
+The flow times no clock slew at the typical corner, where sign-off holds
+a register's clock pin to 150 ps. Before its repairs the ECO therefore
+gives every register clock pin over 0.25 ns of slew at the slow corner a
+buffer of its own leaf, placed at the pins' centre. In the layout of the
+lost-ping mend one leaf reached three registers 230 um from its driver
+at 305 ps at the typical corner (0.39 ns slow), where every other
+register read at most 0.21 ns slow, and the ECO split that leaf alone.
+
 6.4 Feed-through chains
 -----------------------
 
@@ -478,9 +486,12 @@ decap cells, which break rule M1.b beside other cells. A row next to a
 macro's pin edge runs on under the pin-edge halo, and where its NWell
 side faces the macro, its last 2 um before the macro's west corner stay
 empty. A fill cell there put its NWell within 1.8 um of the SRAM's NWell
-(rule NW.b1, at the corner of ``u_sums.u_bank1``), and the stage fails if
-any other cell stands there. In the final layout this applies to one
-row.
+(rule NW.b1, at the corner of ``u_sums.u_bank1``). The row ends are
+blocked from global placement on, since a placement of the mended slice
+put two of the SRAM's tie cells there, and the fill stage fails if any
+cell stands there. The nets of any violation that the detailed route
+leaves are routed again on their own, as at the top (top-level physical
+design, section 11.4).
 
 The global route ends with 502 tracks over the adjusted capacity on 412
 gcell edges, and no edge is short of real tracks. Detailed routing ends

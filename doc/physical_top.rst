@@ -746,7 +746,9 @@ is synthesized on its own, and ``scripts/eco_patch.py`` compares its
 netlist with release 1.0's synthesis netlist by simulating both on the
 same random values at every named cell. The cone behind each changed pin
 is cut at nets whose values release 1.0 already has, so the patch reuses
-the existing logic.
+the existing logic. Registers are matched by name and cell type, not by
+drive strength, because the two syntheses may size a register
+differently and the layout keeps its own.
 
 The ECO stage reads the final database with its extraction, removes the
 fill cells, adds the patch gates, moves the changed pins and removes the
@@ -880,61 +882,59 @@ three register inputs change, and no state is needed that a flop of the
 
 - ``u_detbuf.det_data[4]$_DFF_PP0_/D``, the flop of record bit 4, which
   synthesis of release 1.0 kept because it carries ``im[4]`` of monitor
-  records. Its D is ``_2839_`` (monitor record and ``rx_data[4]``). The
-  net ``_2921_`` already holds ``~monitor_in & head_rec[3] & ~calib_on``
+  records. Its D is ``_2821_`` (monitor record and ``rx_data[4]``). The
+  net ``_2902_`` already holds ``~monitor_in & head_rec[3] & ~calib_on``
   (found, no monitor record, calibration off), so one OR gate of the two
   gives the new D.
 - ``u_regs.prdata[8]$_DFF_PP0_/D`` and ``u_regs.prdata[9]$_DFF_PP0_/D``,
-  the read-data flops of ``ID`` bits 8 and 9. Bit 8's local read term
-  (``_2071_`` at the AND-OR-invert gate ``_4260_``) is ANDed with a
-  nonzero register index, ``paddr[2] | paddr[3]``. Bit 9's gate ``_4267_``
-  takes, at index 0 outside a read completion (``_2035_``), the inverted
-  local read strobe in place of its input B1 (``_2078_``), which gives 1
-  there.
+  the read-data flops of ``ID`` bits 8 and 9. An ``ID`` read is a register
+  index of 0 (``paddr[2]`` and ``paddr[3]`` low) outside a read completion
+  (``_2001_``). There the old D of bit 8 (``_2044_``) is the local read
+  strobe, because ``ID`` bit 8 was 1. Bit 8's new D is the old one ANDed
+  with the inverse of an ``ID`` read. Bit 9's gate ``_4234_`` takes, at an
+  ``ID`` read, the inverse of the old D of bit 8 (``_2043_``) in place of
+  its input B1 (``_2048_``), which gives the strobe there.
 
-Every copy of ``paddr[2]`` inside the core runs on Metal4 or Metal5, so
-the fix takes the port's own net, through a spare buffer: the sign-off
-command refuses a port that meets logic without a buffer. The completion
-term is taken from ``_2035_``, its inverse, because each of its copies
-on the lower layers already drives 8 loads, the kit's fanout limit. The
-following table gives the eight gates, the spare that each takes and the
-nets that it joins. The gate of bit 4 lies in cluster c11 by the
-det_data flops at the north, the seven of ``ID`` in cluster c05 by the
-register decode.
+Random values at the registers and ports seldom hit a decode of ten
+address bits, so the script proves every register input that the fix
+reaches through gates as well, over every value of the registers and
+ports that it depends on (5, 24 and 27).
+
+The fix starts from the old D of bit 8 and its inverse, two short nets
+beside the flop, because the decode's own nets are long and can run on
+Metal4 (the old D of bit 9 does). It takes ``paddr[2]`` and ``paddr[3]``
+from their input buffers' nets, because the sign-off command refuses a
+port that meets logic without a buffer. The following table gives the six
+gates, the spare that each takes and the nets that it joins. The gate of
+bit 4 lies in cluster c11 by the det_data flops at the north, the four of
+the ``ID`` read and bit 8 in cluster c03 and bit 9's mux in cluster c05.
 
 ==================  ==================  ==================================  ===================
 function            spare               inputs                              output
 ==================  ==================  ==================================  ===================
-bit 4               ``spare_c11_06``    ``_2839_``, ``_2921_``              D of det_data[4]
-                    (or2)
-paddr[2]            ``spare_c05_01``    ``apb_paddr[2]`` (the port)         the two gates below
-                    (buf_1)
-index not 0         ``spare_c05_06``    paddr[2], ``net2013``               ID bit 8
-                    (or2)               (paddr[3] after its hold buffer)
-index 0             ``spare_c05_04``    paddr[2], ``net2013``               ID select
-                    (nor2)
-ID bit 8            ``spare_c05_05``    ``_2071_``, index not 0             A2 of ``_4260_``
+bit 4               ``spare_c11_06``    ``_2821_``, ``net1201`` (``_2902_``  D of det_data[4]
+                    (or2)               after its buffer)
+paddr[2]            ``spare_c03_01``    ``net448`` (``apb_paddr[2]`` after   index 0
+                    (buf_1)             its input buffer)
+index 0             ``spare_c03_04``    paddr[2], ``net449`` (paddr[3]      ID select
+                    (nor2)              after its input buffer)
+ID select           ``spare_c03_03``    index 0, ``_2001_``                 low at an ID read
+                    (nand2)
+ID bit 8            ``spare_c03_05``    ``_2044_``, ID select               D of prdata[8]
                     (and2)
-strobe inverted     ``spare_c05_00``    ``_2024_``                          mux input 0
-                    (inv)
-ID select           ``spare_c05_03``    index 0, ``_2035_``                 mux select, low at
-                    (nand2)                                                 an ID read
-ID bit 9            ``spare_c05_08``    strobe inverted, ``_2078_``,        B1 of ``_4267_``
-                    (mux2)              ID select
+ID bit 9            ``spare_c05_08``    ``_2043_``, ``_2048_``, ID select   B1 of ``_4234_``
+                    (mux2)
 ==================  ==================  ==================================  ===================
 
 The script chooses the spare of each gate, and the buffered copy of each
 input net, with the least sum of distances to the nearest pin of every
-net that it joins (1,366.1 um for the eight). The setup slack at the
-three changed inputs was 4.86, 7.77 and 7.10 ns in release 1.2, so
-distance alone decided. After the fix it is 4.45, 7.36 and 6.44 ns at
-the slow corner, and hold at the fast corner is 0.307, 0.143 and
-0.181 ns (0.222, 0.161 and 0.299 ns in release 1.2). The
-script then applies the bound fix to the 1.2 netlist and compares every
-register input with the 1.3 netlist again. The three changed inputs are
-compared over every value of the registers and ports that they depend
-on (5, 24 and 24), because a decode of ten address bits is seldom hit by
-random values.
+net that it joins (2,433.7 um for the six). The setup slack at the three
+changed inputs is 4.63, 7.90 and 7.07 ns in release 1.2, so distance
+alone decided. After the fix it is 4.28, 7.00 and 6.68 ns at the slow
+corner, and hold at the fast corner is 0.313, 0.322 and 0.280 ns (0.234,
+0.194 and 0.262 ns in release 1.2), read from the flow's extraction of
+both final layouts. The script then applies the bound fix to the 1.2
+netlist and compares every register input with the 1.3 netlist again.
 
 14.2 Layers
 -----------
@@ -943,15 +943,14 @@ Every mask that the fix changes is paid for again, so the fix is bound
 to the fewest layers that route it. The spares' pins are on Metal1, and
 their tie nets, like every net that the fix joins or frees, run on
 Metal1 to Metal3 in release 1.2. The script refuses a net whose wiring
-reaches Metal4 or above (the first form of bit 9, on the output of
-``_4267_``, ran on Metal5), and the router takes the touched nets on
-Metal2 and Metal3 only. The fix may therefore change Metal1, Via1,
-Metal2, Via2 and Metal3. Metal1 changes because the bottom enclosure of a
-Via1 on a spare's pin reaches past the 0.195 um pin, and Metal3 carries
-the horizontal runs (426 um for ``_2921_``). The incremental global
-route of the touched nets reported 2 gcell edges over their adjusted
-capacity by 2 tracks, each with free tracks, and detailed routing ended
-with no violation. ``[frozen] layers`` in ``signoff/bdu_metal_eco.toml`` lists every
+reaches Metal4 or above, and the router takes the touched nets on Metal1
+to Metal3 only. With Metal2 as the router's lowest layer, a spare's pin
+could find no access point between the held wires of its neighbours. The
+fix may therefore change Metal1, Via1, Metal2, Via2 and Metal3, and
+detailed routing ended with no violation. A held neighbour that the
+router names against a touched net is routed again on its own if its
+wiring lies on those layers, and the stage stops if it does not; in
+this layout the router named none. ``[frozen] layers`` in ``signoff/bdu_metal_eco.toml`` lists every
 other routing and cut layer: Cont, Via3, Metal4, Via4, Metal5, TopVia1,
 TopMetal1, TopVia2 and TopMetal2.
 
@@ -962,21 +961,18 @@ The stage reads the final database of release 1.2 and stops unless each
 cell that the fix joins, and the driver of every net that it joins, is
 of the master that the fix was derived for. It then moves the spares'
 inputs from their tie nets to the fix's nets, joins the new nets and
-moves the three load pins. The 19 touched nets lose their wires. Every
+moves the three load pins. The 18 touched nets lose their wires. Every
 other net's wire is detached and held as special wiring, the touched
-nets are routed on Metal2 and Metal3, and the held wires are put back
+nets are routed on Metal1 to Metal3, and the held wires are put back
 unchanged. No cell is placed, moved, resized or removed, and the stage
 stops if one is. The fill cells stay as they are. The final stage is
 that of section 11.6, with metal fill on the GDS.
 
-The clock tree and the scan chains gain no sink, because all eight
+The clock tree and the scan chains gain no sink, because all six
 spares are gates. ``[frozen]`` keeps ports, pins, pin order, outline, base
 layers and clock tree against the final top of release 1.2 with no
-exception. The following table gives the goals of the level. They were
-written after the stage had first run, when its rerouted nets had been
-seen, and set again when the first whole sign-off run refused the first
-form of the fix (six spares, 17 nets) for the raw port and the fanout
-above.
+exception. The following table gives the goals of the level, derived
+from the bound fix.
 
 =================  =============================================  =====  ======
 figure             derivation                                     goal   result
@@ -985,8 +981,8 @@ cells_added        a metal-only fix                               0      0
 cells_removed      a metal-only fix                               0      0
 cells_moved        a metal-only fix                               0      0
 cells_resized      a metal-only fix                               0      0
-nets_rerouted      8 new nets, 8 nets that gain or lose a pin,    19     19
-                   3 tie nets, no neighbour (all other wiring
+nets_rerouted      6 new nets, 8 nets that gain or lose a pin,    18     18
+                   4 tie nets, no neighbour (all other wiring
                    held)
 =================  =============================================  =====  ======
 

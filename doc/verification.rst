@@ -216,6 +216,24 @@ in the first ping, because an overwritten state reads as not found.
 end-of-ping delay is fixed at 43 cycles, which is right at K = 8 only, and
 passes only when both runs refuse the first ping's record of beam 0.
 
+The lost ping test ``tb/unit/lost_ping_tb.sv`` drives ``bdu`` at K = 4, 6
+and 8 to 255 owed pings, with ``det_ready`` low and 254 single-pair pings
+behind a ping of 16 samples (``make unit-lost-ping``, cases in
+``tests/cases/lost_ping/``). The first part loses one or two pings after
+the last owed one and checks that every beam they overwrote in it is
+sent as dropped. The second part sweeps the end of the next ping in
+one-cycle steps from 4 cycles after the permit toggle to 64 before it.
+Either outcome of a point is legal but must hold whole: a lost ping has no
+record and adds 256 to ``DROPS``, and a kept ping is numbered and
+calibrated as its own. Every record is compared with the model, and
+``DROPS``, ``PINGS`` and ``FRAMING`` are read. ``make unit-lost-ping-bad``
+runs the same on the RTL before the lost-ping mend and passes only when
+every run fails through the testbench's own messages. ``make
+unit-lost-ping-mutants`` does the same for three hand mutants that each
+undo one part of the mend: the slice's front compare stuck at 1 (a
+mutant that the slice's sign-off bench leaves alive), the hub passing on
+every end, and its calibration history moving on every end.
+
 4 Sign-off checks
 =================
 
