@@ -418,28 +418,28 @@ pin order                   as in the pin-order files, not by bit index
 
 The figures of this datasheet come from the final layouts of both levels
 and from the runs listed below. Sections 3, 4 and 8 come from the files
-that ``make handoff`` wrote from those layouts, and section 7 from the
+that ``make handoff`` writes from those layouts, and section 7 from the
 scan flush of the final netlists (``make scan-flush-top``). The budgets
-of section 6 are those of the committed constraints. The following table
-gives the sign-off runs.
+of section 6 are those of the committed constraints. Every level was
+laid out again for the lost-ping mend (Spirula-BDU release notes,
+section 1.3), and the following table gives the whole runs of the
+release 1.0 levels on those layouts.
 
-======================================  ===========  ============================================
-run                                     result       figures
-======================================  ===========  ============================================
-whole sign-off of ``bdu_slice``         SIGNOFF      setup +0.114 ns, hold +0.089 ns, 62.9 mW,
-                                        PASS, 29     IR drop 0.050%, die 1,600,540 um2
-whole sign-off of ``bdu``               SIGNOFF      setup +0.589 ns, hold +0.070 ns, 257.3 mW
-                                        PASS, 30     with the slices, IR drop 0.067%, die
-                                                     7,089,463 um2
-flat timing of both levels              PASS         setup +0.091 ns, hold +0.070 ns, slow and
-                                                     fast, both modes
-density rules, filled strip             FAIL         only the global TopMetal2 minimum (TM2.c)
-======================================  ===========  ============================================
+====================  ================================  ======  =========  =========  =========  =======  ===============
+level                 verdict                           passed  setup      hold       power      IR drop  cell area (um2)
+====================  ================================  ======  =========  =========  =========  =======  ===============
+``bdu_slice``         SIGNOFF PASS                      29      +0.088 ns  +0.074 ns  63.21 mW   0.043%   668,949
+``bdu``               SIGNOFF FAIL (electrical)         29      +0.504 ns  +0.072 ns  258.44 mW  0.057%   102,708
+====================  ================================  ======  =========  =========  =========  =======  ===============
 
-Both whole runs are recorded in the run records of the hub redesign and
-of density and metal fill, and their figures in the run table of
-sign-off figures (``runs/signoff.csv``). The hand-off check and its bad
-cases are recorded in the run record of the hand-off views.
+The top fails one item of its electrical check: 6 slice result outputs
+are over their 300 fF limit at the slow corner, by at most 1.6%, because
+the slice's own output wire and the next slice's result input together
+exceed it. The open items list it, and it is mended in the slice. The
+runs are recorded in the run record of lost pings, and their figures in
+the run table of sign-off figures (``runs/signoff.csv``). Sections 11 to
+14 compare each release with the one before on the layouts before the
+mend, and those comparisons were not measured again.
 
 10.2 Not run and estimates
 --------------------------
@@ -647,8 +647,8 @@ record while calibration is off, which is the reset value of
 from the earlier releases by the ``ID`` version; bit 4 = 0 on a version
 1 part says nothing about calibration.
 
-The fix takes eight spares of the hub (seven in cluster c05, one in
-c11) and changes no cell, base layer, clock tree or scan chain
+The fix takes six spares of the hub (four in cluster c03, one each in
+c05 and c11) and changes no cell, base layer, clock tree or scan chain
 (top-level physical design, section 14). The slices are those of release
 1.2, unchanged. The following table gives the masks that the fix
 changes, from a layer-by-layer comparison of the merged GDS of release
@@ -657,11 +657,11 @@ changes, from a layer-by-layer comparison of the merged GDS of release
 ==========  ==================  ==================================================
 mask        GDS layers          change
 ==========  ==================  ==================================================
-Metal1      8/0, 8/22           via enclosures at the spares' and loads' pins, fill
+Metal1      8/0, 8/22           wiring and via enclosures at the pins, fill
 Via1        19/0                vias at the pins
-Metal2      10/0, 10/22         wiring of the 19 nets, fill beside it
+Metal2      10/0, 10/22         wiring of the 18 nets, fill beside it
 Via2        29/0                vias between Metal2 and Metal3
-Metal3      30/0, 30/22         wiring of the 19 nets, fill beside it
+Metal3      30/0, 30/22         wiring of the 18 nets, fill beside it
 ==========  ==================  ==================================================
 
 The hand-off folder of the top holds this list as ``bdu/bdu_masks.txt``.
@@ -671,9 +671,9 @@ The hand-off folder of the top holds this list as ``bdu/bdu_masks.txt``.
 
 The top's spare list marks each spare as ``used`` by the fix or ``free``
 in a last column (``state``); the slice's list is that of release 1.2.
-Clusters c05 and c11 are no longer complete, so 10 of the hub's 12
-clusters are. With only complete clusters counted, 306 of the hub's
-5,167 standard cells lie beyond 150 um of one, the farthest 257.6 um.
+Clusters c03, c05 and c11 are no longer complete, so 9 of the hub's 12
+clusters are. With only complete clusters counted, 399 of the hub's
+5,129 standard cells lie beyond 150 um of one, the farthest 253.88 um.
 These are figures of what remains, not a target. The 3,672 spare and tie
 cells of the slices are untouched.
 

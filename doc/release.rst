@@ -75,14 +75,30 @@ drawing, pin, via or placement. The mask list of release 1.3 against
 release 1.2 is unchanged (run record of fill pieces with holes, and the
 integration datasheet, section 14.3).
 
-The RTL of every release also carries a fix that changes no netlist. The
-slice's detector delayed the end of a ping by a fixed 43 cycles, which
-is the time from a slot's position 0 to its state write at K = 8 only.
-At K = 4 and 6 the walk could read local beam 0 after the next ping's
-first slot had reset it and send it as a record not found. The delay is
-now 35 + K cycles. At K = 8, the value of every level, it is 43, and the
-last netlist of every level of every release is equivalent to the
-mended RTL, so no layout changes (run record of the end-of-ping delay).
+The RTL of every release also carries a fix of the end-of-ping delay.
+The slice's detector delayed the end of a ping by a fixed 43 cycles,
+which is the time from a slot's position 0 to its state write at K = 8
+only. At K = 4 and 6 the walk could read local beam 0 after the next
+ping's first slot had reset it and send it as a record not found. The
+delay now follows K, and at K = 8 the fix alone changed no netlist (run
+record of the end-of-ping delay).
+
+Every release also carries the lost-ping mend, which changes logic at
+K = 8. A ping beyond the 255th owed one is lost (Spirula-BDU
+specification, section 6.3). The hub decided so at the ping's broadcast
+end and each slice again about 50 cycles later, so a ping that ended in
+between was lost for the hub and kept by the slices. ``DROPS`` then
+counted it twice and its records took the next ping's calibration. The
+end of a ping that the slices did not count also cleared the front that
+its first slot had raised, so the last owed ping's overwritten beams
+left as ordinary records. Now the hub alone decides, in a register, and
+passes on the end of every kept ping, one cycle later than before, so
+the slices' end delay is 34 + K cycles. The slices' fronts are never
+lowered by a write, and the hub's calibration history moves only on
+kept pings. A formatter sees the change only after a stall of more than
+255 pings. All eight levels were laid out again from the mended RTL by
+their own stages, so every GDS and every mask of every release changes
+(run record of lost pings).
 
 1.4 Sign-off
 ------------
@@ -118,6 +134,14 @@ with every own check, hand-off check and bad case of those releases
 passing. Their slack, power and IR figures are those of release 1.3
 (section 2).
 
+After the lost-ping mend all eight levels were laid out again, and their
+whole runs ran on the layouts of commit ``aee11de``. The three slices
+give SIGNOFF PASS. Every top fails one item of its electrical check: 6
+slice result outputs are over their 300 fF limit at the slow corner by
+at most 1.6%, a load that lies in the slice layouts, and the open items
+list it. The 137.5 MHz slice's final utilization of 0.723 is over its
+own floorplan check's ceiling of 0.72 (run record of lost pings).
+
 1.5 Open items and weaknesses
 -----------------------------
 
@@ -136,16 +160,22 @@ grade. Release 1.4 adds the following.
 4. The small checks inside the directed reset run and the release
    sweep's wait for a ``pclk`` edge of each phase were not seen to fail.
    No period between 7.40 and 8.0 ns was run.
-5. Two comments of the locked RTL give the slice's schedule at K = 8
-   only (the open items list them). Only the ping gap test runs at K = 4
-   and 6, and its check of a dropped record was never reached.
-6. After a stall of more than 255 pings, a ping whose end comes 1 to 43
-   cycles before the permit toggles is counted as lost by the hub and
-   kept by the slices, so ``DROPS`` counts it twice (specification,
-   section 6.3). This follows from the RTL and was not run.
-7. The bound of 360 cycles on a ping's first record (interface
+5. Only the ping gap test (K = 4 and 6) and the lost ping test (K = 4,
+   6 and 8) run the block at K other than 8, and the ping gap test's
+   check of a dropped record was never reached.
+6. The bound of 360 cycles on a ping's first record (interface
    specification, section 2) is measured over the next ping's start, not
    proved.
+7. The layouts of the lost-ping mend were signed off on the working
+   build at one commit, each whole run recording its figures, and no
+   ``make signoff`` or ``make signoff-fast`` from a clean clone has run
+   on them (run record of lost pings).
+8. On those layouts every top fails its electrical check on 6 slice
+   result outputs, at most 1.6% over their 300 fF limit: a slice's port
+   buffer stands up to 840 um from its pin. The mend is in the slice and
+   needs new layouts and sign-off of every level.
+9. The 137.5 MHz slice ends at 0.723 of its free core with its spares,
+   over its own floorplan check's ceiling of 0.72.
 
 2 Release 1.3
 =============
@@ -177,14 +207,15 @@ section 3).
 2.2 Fix
 -------
 
-The fix takes eight spares of the hub, seven in cluster c05 by the
-register decode and one in c11 by the record flops, and changes no
-cell, base layer, clock tree or scan chain (top-level physical design,
-section 14). It changes the masks Metal1, Via1, Metal2, Via2 and Metal3
-and no other, as a layer-by-layer comparison of the merged GDS of
-releases 1.3 and 1.2 shows. The top's spare list marks the used spares;
-10 of the hub's 12 clusters are still complete (Spirula-BDU integration
-datasheet, section 13).
+The fix takes six spares of the hub, four in cluster c03 and one in
+c05 for the ``ID`` bits and one in c11 by the record flops, and changes
+no cell, base layer, clock tree or scan chain (top-level physical
+design, section 14). It changes the masks Metal1, Via1, Metal2, Via2 and
+Metal3 and no other. The top's spare list marks the used spares
+(Spirula-BDU integration datasheet, section 13). The figures of the
+rest of this section are those of the first layout of release 1.3,
+before the lost-ping mend (section 1.3), which bound eight spares and
+routed 19 nets.
 
 2.3 Hand-off files
 ------------------

@@ -98,6 +98,13 @@ end delay, 1.2 top       bdu_spares        sign-off PASS   +0.357     0         
 end delay, 1.3 top       bdu_metal_eco     sign-off PASS   +0.357     0         +0.072 (fast)   \-          0       104,339 (cells)       end_delay.rst
 end delay, grade slice   bdu_slice_fast    sign-off PASS   +0.145     0         +0.086 (fast)   \-          0       698,940 (cells)       end_delay.rst
 end delay, grade top     bdu_fast          sign-off PASS   +0.215     0         +0.084 (fast)   \-          0       103,611 (cells)       end_delay.rst
+lost ping, slice         bdu_slice         sign-off PASS   +0.088     0         +0.074 (fast)   \-          0       668,949 (cells)       lost_ping.rst
+lost ping, 1.2 slice     bdu_slice_spares  sign-off PASS   +0.083     0         +0.076 (fast)   \-          0       679,961 (cells)       lost_ping.rst
+lost ping, 1.0 top       bdu               sign-off FAIL   +0.504     0         +0.072 (fast)   \-          0       102,708 (cells)       lost_ping.rst
+lost ping, ECO           bdu_eco           sign-off FAIL   +0.295     0         +0.072 (fast)   \-          0       102,733 (cells)       lost_ping.rst
+lost ping, 1.2 top       bdu_spares        sign-off OPEN   +0.291     0         +0.072 (fast)   \-          0       104,976 (cells)       lost_ping.rst
+lost ping, 1.3 top       bdu_metal_eco     sign-off OPEN   +0.288     0         +0.072 (fast)   \-          0       104,976 (cells)       lost_ping.rst
+lost ping, grade slice   bdu_slice_fast    sign-off PASS   +0.100     0         +0.081 (fast)   \-          0       708,904 (cells)       lost_ping.rst
 =======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -143,7 +150,10 @@ top's run was repeated alone after it ran out of memory). The rows
 clones after release 1.4's fixes of the bench and the fill
 (``release_run_1.4.rst``). The rows ``end delay`` are the same two runs
 from clean clones of the RTL with the end-of-ping delay derived from K
-(``end_delay.rst``).
+(``end_delay.rst``). The rows ``lost ping`` are the whole runs of the
+layouts of the lost-ping mend on the working build, each with
+``--record`` (``lost_ping.rst``); a top's verdict other than PASS comes
+from the items that the open items list.
 
 The ECO rows are release 1.1 (``eco.rst``): one trial of the ECO script
 in a scratch folder before the ECO's goals were written, the ECO as kept,
