@@ -569,14 +569,17 @@ Open: the tops of the lost-ping mend are not signed off. Each fails one
 electrical item on 6 slice result outputs (at most 1.6% over their
 300 fF limit, a load inside the slice layouts), and those of releases
 1.1 to 1.3 also their fanout item on one net of the 1.1 patch (9 pins,
-at most 8); `signoff/pending` lists both. The 137.5 MHz slice's final utilization (0.723 with
-its spares) is over its own floorplan check's ceiling of 0.72, which
-`signoff/pending` lists, so `make checks-fast` and `make signoff-fast`
-fail on it. No `make signoff` or `make signoff-fast` from a clean clone
+at most 8); `bdu_eco` also misses its own goal of rerouted nets (35
+against 24). Three own checks fail: the 1.1 ECO's equivalence bad case
+ends inconclusive, the 1.2 hub's spare check finds 11 cells beyond
+150 um, and the 137.5 MHz slice's final utilization (0.723 with its
+spares) is over its own floorplan check's ceiling of 0.72. All of these
+stand in `signoff/pending`, and `make signoff` and `make signoff-fast`
+fail on them. No `make signoff` or `make signoff-fast` from a clean clone
 has run on the new layouts: their whole runs ran on the working build
 with `--record`, so no `record` check compared their figures. The
 figures of the release sections above and of the integration datasheet's
-release comparisons (sections 10 to 14) are those of the layouts before
+release comparisons (sections 11 to 14) are those of the layouts before
 the mend. The metal fix's plan finds changed pins by random values,
 which missed both `ID` bits on one layout (the proof of the pins behind
 the fix and the equivalence check cover them). The slice ECO's
