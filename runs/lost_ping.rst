@@ -154,8 +154,9 @@ The whole runs ran on the layouts that commit ``aee11de`` builds, each
 with ``--record``, in the order of ``make signoff`` and ``make
 signoff-fast``: the three slices side by side, then each top in turn
 beside the own checks, flat timing, equivalence, probe and hand-off
-checks of its release. The runs of the tops after ``bdu`` read the open
-items of commit ``b9c6546``. The following table gives the runs.
+checks of its release. Each run read the open items committed before it
+started, so that of ``bdu`` did not yet list its electrical item. The
+following table gives the runs.
 
 ====================  ================================  ======  =========  =========  =========  =======  ===============
 level                 verdict                           passed  setup      hold       power      IR drop  cell area (um2)
