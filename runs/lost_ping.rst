@@ -168,7 +168,7 @@ level                 verdict                           passed  setup      hold 
 ``bdu_spares``        SIGNOFF OPEN (electrical)         30      +0.291 ns  +0.072 ns  258.49 mW  0.057%   104,976
 ``bdu_metal_eco``     SIGNOFF OPEN (electrical)         30      +0.288 ns  +0.072 ns  258.49 mW  0.057%   104,976
 ``bdu_slice_fast``    SIGNOFF PASS                      30      +0.100 ns  +0.081 ns  71.06 mW   0.062%   708,904
-``bdu_fast``          running
+``bdu_fast``          not ended; every item reported passed but the electrical one
 ====================  ================================  ======  =========  =========  =========  =======  ===============
 
 Every top fails one item of the electrical check at the slow corner in

@@ -94,6 +94,10 @@ hand-off checks of each release ran as `make signoff` runs them (`make
 (exit 2 where 1 is required), the 1.2 hub's spare check finds 11 cells
 beyond 150 um (186.73 um at worst), and the 137.5 MHz slice's final
 utilization (0.723) is over its floorplan check's ceiling of 0.72.
+Beside the 137.5 MHz top, its hand-off, the comparison with release 1.3
+and all runs of the bench at four periods passed. The whole run of
+`bdu_fast` had not ended when this commit was made: every item it had
+reported passed, but its electrical item, which the open items list.
 The table gives the whole runs.
 
 | level | verdict | passed | setup | hold | power | IR drop | cell area (um2) |
@@ -105,7 +109,7 @@ The table gives the whole runs.
 | `bdu_spares` | SIGNOFF OPEN (electrical) | 30 | +0.291 ns | +0.072 ns | 258.49 mW | 0.057% | 104,976 |
 | `bdu_metal_eco` | SIGNOFF OPEN (electrical) | 30 | +0.288 ns | +0.072 ns | 258.49 mW | 0.057% | 104,976 |
 | `bdu_slice_fast` | SIGNOFF PASS | 30 | +0.100 ns | +0.081 ns | 71.06 mW | 0.062% | 708,904 |
-| `bdu_fast` | running |  |  |  |  |  |  |
+| `bdu_fast` | not ended at this commit: every item reported passed but the electrical one listed | | | | | | |
 
 ## Release 1.4, the 137.5 MHz grade
 
