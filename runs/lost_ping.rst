@@ -168,11 +168,13 @@ level                 verdict                           passed  setup      hold 
 ``bdu_spares``        SIGNOFF OPEN (electrical)         30      +0.291 ns  +0.072 ns  258.49 mW  0.057%   104,976
 ``bdu_metal_eco``     SIGNOFF OPEN (electrical)         30      +0.288 ns  +0.072 ns  258.49 mW  0.057%   104,976
 ``bdu_slice_fast``    SIGNOFF PASS                      30      +0.100 ns  +0.081 ns  71.06 mW   0.062%   708,904
-``bdu_fast``          not ended; every item reported passed but the electrical one
+``bdu_fast``          not ended (see below)
 ====================  ================================  ======  =========  =========  =========  =======  ===============
 
-Every top fails one item of the electrical check at the slow corner in
-both modes::
+The whole run of ``bdu_fast`` had not ended when this record was
+committed; every item that it had reported passed but its electrical
+one. Every top fails one item of the electrical check at the slow corner
+in both modes::
 
     fail capacitance/func/slow_1p08V_125C: 6 pins over; worst u_slice1/res_out_data[22]
     304.8 fF (at most 300), u_slice2/res_out_data[22] 304.8 fF (at most 300)
