@@ -155,7 +155,7 @@ floorplan-slice: $(SLICE_FLOORPLAN)
 
 $(SLICE_STAMPS)/place.sha: FORCE | $(SLICE_FLOORPLAN)
 	$(call stamp,$(SLICE_FLOORPLAN) $(SLICE_HOOKS)/config.mk $(SLICE_EXTRA_CONFIG) \
-	  $(addprefix $(SLICE_HOOKS)/,place.tcl corner_blocks.tcl scan_stitch.tcl feed_build.tcl feedthrough.tcl routing.tcl report.tcl picture.tcl), \
+	  $(addprefix $(SLICE_HOOKS)/,place.tcl corner_blocks.tcl scan_stitch.tcl feed_build.tcl feedthrough.tcl port_buffers.tcl routing.tcl report.tcl picture.tcl), \
 	  $(PNR_VERSION) $(FLOW_HOME))
 
 $(SLICE_PLACED): $(SLICE_STAMPS)/place.sha
