@@ -166,15 +166,22 @@ reason = "_5005_ (and2) gave bit 3 of the detection record its release 1.0 value
 # From the patch that scripts/eco_patch.py derives from the patched
 # netlist (one changed pin, the D of u_detbuf.det_data[3]; its new cone,
 # cut at nets that release 1.0 already has, is 4 gates and no flop; one
-# old gate dead):
-#   cells_added    4 patch gates, and up to one repair buffer each    <= 8
+# old gate dead). One net that the patch reads already drives the 8 pins
+# that Liberty allows, so the ECO stage gives its driver a copy for the
+# patch's pin:
+#   cells_added    4 patch gates and 1 copy of a driver, and a repair
+#                  buffer for up to three of them                     <= 8
 #   cells_removed  the dead gate                                      <= 1
 #   cells_moved    every unchanged cell is locked while the new ones
 #                  are legalized                                     = 0
-#   nets_rerouted  4 new nets, 7 nets that gain a load and 1 that
-#                  loses one (12), and as many again for neighbours
-#                  that the router takes up in its repair passes     <= 24
-# These bounds are the ECO's own, not the specification's.
+#   nets_rerouted  5 new nets (4 of the patch, 1 of the copy), 9 nets
+#                  that gain or lose a pin and 1 removed (15), and as
+#                  many again for neighbours that the router takes up
+#                                                                    <= 30
+# These bounds are the ECO's own, not the specification's. The rule for
+# rerouted nets is the one set before the first run (the patch's own
+# nets, and as many again); its bound went from 24 to 30 when the copy
+# added three nets to the patch.
 [[goal]]
 figure = "cells_added"
 max    = 8
@@ -189,4 +196,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 24
+max    = 30

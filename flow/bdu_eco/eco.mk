@@ -89,13 +89,19 @@ eco-patch: $(ECO_PATCH)
 # ----------------------------------------------------------------------
 ECO_ROUTED      := $(ECO_DIR)/bdu_eco_routed.odb
 ECO_TCL         := flow/bdu_eco/eco.tcl
+# The kit's Liberty allows 8 pins on a net (default_max_fanout)
+ECO_MAX_FANOUT  := 8
+# Room in um around each pin that the ECO's router joins, where no other
+# net's wires are held. With none, the router still reached every pin and
+# took up 11 neighbours; with 1 um it took up 13.
+ECO_PIN_ROOM    := 0.0
 
 $(ECO_ROUTED): PNR_THREADS := $(TOP_THREADS)
 
 $(ECO_STAMPS)/eco.sha: FORCE | $(ECO_PATCH) $(TOP_FINAL)
 	$(call stamp,$(ECO_PATCH) $(TOP_FINAL) $(TOP_FINAL_DIR)/bdu_slow.spef $(TOP_FINAL_DIR)/bdu_fast.spef $(ECO_TCL) \
 	  $(TOP_SDC) $(TOP_HOOKS)/fastroute.tcl $(TOP_HOOKS)/layout.mk $(TOP_LIBS_slow) $(TOP_LIBS_fast), \
-	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_SEED))
+	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_SEED) $(ECO_MAX_FANOUT) $(ECO_PIN_ROOM))
 
 # The router's report and the antenna count of the ECO must both be clean.
 $(ECO_ROUTED): $(ECO_STAMPS)/eco.sha
@@ -103,7 +109,7 @@ $(ECO_ROUTED): $(ECO_STAMPS)/eco.sha
 	env ECO_IN=$(TOP_FINAL) ECO_OUT=$@ ECO_PATCH=$(ECO_PATCH) ECO_SDC=$(TOP_SDC) \
 	    ECO_LIBS_SLOW="$(TOP_LIBS_slow)" ECO_LIBS_FAST="$(TOP_LIBS_fast)" \
 	    ECO_SPEF_SLOW=$(TOP_FINAL_DIR)/bdu_slow.spef ECO_SPEF_FAST=$(TOP_FINAL_DIR)/bdu_fast.spef \
-	    ECO_LOG_DIR=$(ECO_REPORTS) FASTROUTE_TCL=$(TOP_HOOKS)/fastroute.tcl \
+	    ECO_LOG_DIR=$(ECO_REPORTS) ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) ECO_PIN_ROOM=$(ECO_PIN_ROOM) FASTROUTE_TCL=$(TOP_HOOKS)/fastroute.tcl \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 OR_SEED=$(TOP_SEED) \
 	    FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS *= *//p' $(TOP_HOOKS)/layout.mk)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_run,$(ECO_TCL),$(ECO_DIR)/logs/eco.log)

@@ -4,8 +4,8 @@
 
 # Settings come from the environment: ECO_IN, ECO_OUT, ECO_PATCH, ECO_SDC,
 # ECO_LIBS_SLOW, ECO_LIBS_FAST, ECO_SPEF_SLOW, ECO_SPEF_FAST, ECO_LOG_DIR,
-# FASTROUTE_TCL, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, FILL_CELLS, OR_SEED,
-# PLATFORM_DIR.
+# ECO_MAX_FANOUT, ECO_PIN_ROOM, FASTROUTE_TCL, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER,
+# FILL_CELLS, OR_SEED, PLATFORM_DIR.
 
 # ----------------------------------------------------------------------
 # Design and extracted wires
@@ -83,6 +83,17 @@ global_route -start_incremental
 
 set touched {}
 set added {}
+set patch_loads {}
+
+# The pins of each net before the patch first changes it
+set before {}
+proc remember {net} {
+  global before
+  if {[dict exists $before $net]} { return }
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins $iterm }
+  dict set before $net [lsort $pins]
+}
 foreach cell $cells {
   lassign $cell name master_name
   set master [$db findMaster $master_name]
@@ -92,8 +103,11 @@ foreach cell $cells {
   foreach field [lrange $cell 2 end] {
     regexp {^([^=]+)=(.*)$} $field -> pin ref
     set net [net_of $block $ref]
-    [$inst findITerm $pin] connect $net
+    set iterm [$inst findITerm $pin]
+    remember $net
+    $iterm connect $net
     lappend touched $net
+    if {[string match old:* $ref] && [$iterm isInputSignal]} { lappend patch_loads $iterm }
   }
   puts $log "added $name $master_name"
 }
@@ -106,8 +120,10 @@ foreach move $moves {
   if {$inst eq "NULL"} { error "eco: no instance $inst_name in the layout" }
   set iterm [$inst findITerm $pin]
   set old_net [$iterm getNet]
+  if {$old_net ne "NULL"} { remember $old_net }
   $iterm disconnect
   set net [net_of $block $ref]
+  remember $net
   $iterm connect $net
   lappend touched $net
   if {$old_net ne "NULL"} { lappend freed $old_net; lappend touched $old_net }
@@ -144,7 +160,10 @@ while {[llength $freed]} {
     }
     if {$live} { continue }
     foreach in [$inst getITerms] {
-      if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend freed [$in getNet] }
+      if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+        remember [$in getNet]
+        lappend freed [$in getNet]
+      }
     }
     puts $log "removed [$inst getName] [$master getName]"
     odb::dbInst_destroy $inst
@@ -156,6 +175,64 @@ while {[llength $freed]} {
     puts $log "net [$net getName] removed"
     odb::dbNet_destroy $net
   }
+}
+
+# ----------------------------------------------------------------------
+# Fanout of the layout's nets that the patch reads
+# ----------------------------------------------------------------------
+# The patch is cut at nets of the old netlist, and a net of the layout may
+# already drive as many pins as Liberty allows. Its driver then gets a
+# copy, on the same inputs, that drives the patch's pins on that net; the
+# old net keeps its pins and its wires. Each input of the copy must have
+# room for one more pin.
+set limit $::env(ECO_MAX_FANOUT)
+set copied 0
+foreach net [lsort -unique $touched] {
+  if {[loads $net] <= $limit} { continue }
+  set ours {}
+  foreach iterm $patch_loads {
+    if {[$iterm getNet] eq $net} { lappend ours $iterm }
+  }
+  if {![llength $ours]} { error "eco: [$net getName] drives [loads $net] pins, and none is the patch's" }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { error "eco: [$net getName] drives [loads $net] pins and has no cell driver" }
+  set source [$driver getInst]
+  set master [$source getMaster]
+  if {[$master isBlock] || [$master isSequential] || [string match *gcp* [$master getName]]} {
+    error "eco: [$net getName] drives [loads $net] pins, and its driver [$source getName] is not a plain gate"
+  }
+  set copy [odb::dbInst_create $block $master eco_copy_[$source getName]]
+  set copy_net [odb::dbNet_create $block eco_copy_[$net getName]]
+  foreach iterm [$source getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} { continue }
+    set peer [$copy findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      if {[$iterm getNet] eq $net} { $peer connect $copy_net }
+      continue
+    }
+    $peer connect [$iterm getNet]
+    if {[loads [$iterm getNet]] > $limit} {
+      error "eco: the copy of [$source getName] would give [[$iterm getNet] getName] [loads [$iterm getNet]] pins"
+    }
+    lappend touched [$iterm getNet]
+  }
+  foreach iterm $ours {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lappend added $copy
+  lappend touched $copy_net
+  # An old net back to the pins that it had keeps its wires.
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins $iterm }
+  if {[lsort $pins] eq [dict get $before $net]} {
+    set touched [lsearch -all -inline -exact -not $touched $net]
+  }
+  incr copied
+  puts $log "copied [$source getName] [$master getName] as [$copy getName], which drives [llength $ours] pins of the patch from [$net getName] on [$copy_net getName]"
 }
 
 # ----------------------------------------------------------------------
@@ -220,15 +297,138 @@ foreach net $touched {
   puts $log "rerouted [$net getName]"
 }
 global_route -end_incremental
-close $log
 
-puts "eco: after placement, [llength $added] cells added, $removed removed, [llength $touched] nets to route"
+puts "eco: after placement, [llength $added] cells added ($copied copies of drivers), $removed removed, [llength $touched] nets to route"
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# ----------------------------------------------------------------------
+# Detailed routes with every other wire held
+# ----------------------------------------------------------------------
+# In its repair passes the router takes up neighbours of the new wires,
+# so every other net's wires are held as special wiring while the touched
+# nets are routed, and are handed back afterwards unchanged. The net's own
+# wire is detached while its copy is held, since the router takes the two
+# for shorts of each other.
+set shape  [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+
+proc hold {net} {
+  global shape walker
+  set swire [odb::dbSWire_create $net ROUTED]
+  $walker begin [$net getWire]
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { error "eco: [$net getName] holds a block via" }
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [[$via getBBox] xMin]}] \
+        [expr {[$shape yMin] - [[$via getBBox] yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $net setSpecial
+  set wire [$net getWire]
+  $wire detach
+  return $wire
+}
+
+proc release {net wire} {
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  $wire attach $net
+}
+
+# The router needs room at each pin that it joins: a net with wiring on
+# the lowest three layers over such a pin, or within ECO_PIN_ROOM of it,
+# is not held. Without that, the router finds no access point to some
+# pins (DRT-0073).
+proc pin_boxes {nets} {
+  set room [expr {int($::env(ECO_PIN_ROOM) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend boxes [list [expr {[$box xMin] - $room}] [expr {[$box yMin] - $room}] \
+                          [expr {[$box xMax] + $room}] [expr {[$box yMax] + $room}]]
+    }
+  }
+  return $boxes
+}
+
+proc near_pins {net boxes} {
+  global shape walker
+  $walker begin [$net getWire]
+  while {[$walker next $shape]} {
+    if {[$shape isVia]} {
+      set layer [[[$shape getTechVia] getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni {Metal1 Metal2 Metal3}} { continue }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} { return 1 }
+    }
+  }
+  return 0
+}
+
+# hold_all_but: nets to route, boxes to keep free; returns the held nets
+# and their wires
+proc hold_all_but {block names boxes} {
+  global log
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getName] in $names} { continue }
+    if {[$net getWire] eq "NULL"} { continue }
+    if {[near_pins $net $boxes]} {
+      puts $log "free [$net getName] (beside a pin to join)"
+      continue
+    }
+    lappend held $net [hold $net]
+  }
+  return $held
+}
+
+set names {}
+foreach net $touched { lappend names [$net getName] }
+set held [hold_all_but $block $names [pin_boxes $touched]]
+puts "eco: [expr {[llength $held] / 2}] nets held"
 detailed_route -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 \
   -output_drc $::env(ECO_LOG_DIR)/eco_drc.rpt
+foreach {net wire} $held { release $net $wire }
+
+# A held net cannot make room, so a spacing violation between it and a
+# touched net stays. Such a neighbour is routed again with every other
+# wire held, the touched nets' new wires included.
+set handle [open $::env(ECO_LOG_DIR)/eco_drc.rpt]
+set report [read $handle]
+close $handle
+set neighbours {}
+foreach {all name} [regexp -all -inline {net:(\S+)} $report] {
+  if {$name in $names || $name in $neighbours || $name in {VDD VSS}} { continue }
+  if {[$block findNet $name] eq "NULL"} { error "eco: no net $name in the router's report" }
+  lappend neighbours $name
+}
+if {[llength $neighbours]} {
+  global_route -start_incremental
+  foreach name $neighbours {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    puts $log "rerouted $name (neighbour)"
+  }
+  global_route -end_incremental
+  set nets {}
+  foreach name $neighbours { lappend nets [$block findNet $name] }
+  set held [hold_all_but $block $neighbours [pin_boxes $nets]]
+  detailed_route -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 \
+    -output_drc $::env(ECO_LOG_DIR)/eco_drc.rpt
+  foreach {net wire} $held { release $net $wire }
+}
+puts "eco: [llength $neighbours] neighbours routed again: [join $neighbours { }]"
+close $log
 
 # ----------------------------------------------------------------------
 # Fill and checks
