@@ -303,6 +303,11 @@ def bind(gates, moves, old, placement, spares, wiring, allowed, max_fanout):
     for instance, inputs in old.inputs.items():
         for load_net in inputs.values():
             fanout[load_net] = fanout.get(load_net, 0) + 1
+    # A pin that the fix moves leaves its net, which gains room for it
+    for instance, pin, _, _ in moves:
+        start_net = old.netlist.cells.get(instance, (None, {}))[1].get(pin)
+        if start_net is not None:
+            fanout[start_net] = fanout.get(start_net, 0) - 1
 
     def pins_at(net):
         points = []

@@ -153,9 +153,9 @@ extra_rules = false
 # ----------------------------------------------------------------------
 # Frozen against release 1.2
 # ----------------------------------------------------------------------
-# The fix joins six spares of the release 1.2 hub (four in cluster c03,
-# one each in c05 and c11) with metal alone: no cell is placed, moved, resized or
-# removed. Its wiring lies on Metal1, Via1, Metal2, Via2 and Metal3, the
+# The fix joins seven spares of the release 1.2 hub (four in cluster c04,
+# two in c10 and one in c05) with metal alone: no cell is placed, moved,
+# resized or removed. Its wiring lies on Metal1, Via1, Metal2, Via2 and Metal3, the
 # layers of the plan; every other routing and cut layer must be as in
 # release 1.2. The joined spares are gates, so the clock tree is kept
 # whole with no exception.
@@ -170,10 +170,10 @@ reason = "a metal-only fix: base layers, clock tree and the layers from Via3 up 
 # ----------------------------------------------------------------------
 # From the bound fix (flow/bdu_metal_eco/fix.txt and the plan script):
 #   cells_added, cells_removed, cells_moved, cells_resized    = 0
-#   nets_rerouted  6 new nets, 8 nets that gain or lose a pin and 4 tie
-#                  nets that free spare inputs (18); no allowance for
+#   nets_rerouted  7 new nets, 8 nets that gain or lose a pin and 5 tie
+#                  nets that free spare inputs (20); no allowance for
 #                  neighbours, since every other net is held while the
-#                  fix routes and handed back unchanged                 <= 18
+#                  fix routes and handed back unchanged                 <= 20
 # These bounds are the release's own, not the specification's.
 [[goal]]
 figure = "cells_added"
@@ -193,4 +193,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 18
+max    = 20

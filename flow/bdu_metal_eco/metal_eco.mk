@@ -87,14 +87,17 @@ meco-guide: $(MECO_GUIDE)
 MECO_FIX        := flow/bdu_metal_eco/fix.txt
 MECO_BOUND      := $(MECO_DIR)/fix_bound.txt
 # The router may take the touched nets on Metal1 too. With Metal2 as its
-# lowest layer, the output pin of the bit-4 spare (spare_c11_06/X) had no
-# access point between the held wires of its neighbours.
+# lowest layer, the output pin of a bit-4 spare (spare_c11_06/X, in a
+# layout before the lost-ping mend) had no access point between the held
+# wires of its neighbours.
 MECO_LAYERS     := Metal1 Via1 Metal2 Via2 Metal3
 MECO_BOTTOM     := Metal1
 MECO_TOP        := Metal3
 MECO_IGNORE     := u_slice0/scan_in*
-# Spares that the plan may not take (patterns), none in this layout
-MECO_EXCLUDE    :=
+# Spares that the plan may not take (patterns). The or2 spare_c11_06 left
+# a Metal1 spacing miss to net643 beside its output pin, which routing
+# net643 again did not mend.
+MECO_EXCLUDE    := spare_c11_06
 MECO_PLAN       = $(PYTHON) scripts/metal_eco_plan.py --old $(MECO_START_V) $(addprefix --lib ,$(BSP_LIBS_slow)) \
                   --settings $(BSP_SETTINGS) --layers $(subst $(eval) ,$(comma),$(MECO_LAYERS)) \
                   $(foreach pattern,$(MECO_IGNORE),--ignore '$(pattern)') \
@@ -229,15 +232,16 @@ check-meco-plan-bad: $(MECO_NETLIST) $(BSP_FINAL)
 	$(call meco_plan_bad,wrong_polarity,DIFFERENT)
 	$(call meco_plan_bad,no_spare,no spare of sg13g2_and3_1)
 	$(call meco_plan_bad,upper_layers,no copy with placed pins on the allowed layers)
+	$(call meco_plan_bad,full_net,_2902_ has no copy with placed pins on the allowed layers and fewer than 8 loads)
 
 check-meco-stage-bad: $(MECO_BOUND) $(BSP_FINAL)
 	mkdir -p $(MECO_BAD_DIR)
-	sed -e 's/^use \(spare_c11_06\) sg13g2_or2_1 /use \1 sg13g2_and2_1 /' $(MECO_BOUND) > $(MECO_BAD_DIR)/wrong_master.bound
-	! cmp -s $(MECO_BOUND) $(MECO_BAD_DIR)/wrong_master.bound || { echo "check-meco-stage-bad: the bound fix has no use line of spare_c11_06"; exit 1; }
+	sed -e 's/^use \(spare_c10_06\) sg13g2_or2_1 /use \1 sg13g2_and2_1 /' $(MECO_BOUND) > $(MECO_BAD_DIR)/wrong_master.bound
+	! cmp -s $(MECO_BOUND) $(MECO_BAD_DIR)/wrong_master.bound || { echo "check-meco-stage-bad: the bound fix has no use line of spare_c10_06"; exit 1; }
 	status=0; env MECO_IN=$(BSP_FINAL) MECO_OUT=$(MECO_BAD_DIR)/wrong_master.odb MECO_BOUND=$(MECO_BAD_DIR)/wrong_master.bound \
 	    MECO_LOG_DIR=$(MECO_BAD_DIR) MECO_CHECK_ONLY=1 $(MECO_STAGE_ENV) \
 	    $(PNR_EXE) -no_init -threads 1 -exit $(MECO_TCL) > $(MECO_BAD_DIR)/wrong_master.log 2>&1 || status=$$?; \
-	  test $$status -ne 0 && grep -q 'spare_c11_06 (uncalibrated) is sg13g2_or2_1, not sg13g2_and2_1' $(MECO_BAD_DIR)/wrong_master.log \
+	  test $$status -ne 0 && grep -q 'spare_c10_06 (uncalibrated) is sg13g2_or2_1, not sg13g2_and2_1' $(MECO_BAD_DIR)/wrong_master.log \
 	    || { tail -5 $(MECO_BAD_DIR)/wrong_master.log; echo "check-meco-stage-bad: a wrong master gave exit $$status"; exit 1; }
 	status=0; env MECO_IN=$(BSP_FINAL) MECO_OUT=$(MECO_BAD_DIR)/good.odb MECO_BOUND=$(MECO_BOUND) \
 	    MECO_LOG_DIR=$(MECO_BAD_DIR) MECO_CHECK_ONLY=1 $(MECO_STAGE_ENV) \
