@@ -316,6 +316,10 @@ def bind(gates, moves, old, placement, spares, wiring, allowed, max_fanout):
                 points.append(placement["at"][instance])
         return points
 
+    # An input port may meet a buffer alone (sign-off's port_buffers), so a
+    # net that a gate other than a buffer reads is not taken at its port
+    logic_reads = {net for gate in gates if not BUFFERS.match(gate.master) for _, net in gate.pins[1:]}
+
     # Candidates of every input net that the start netlist has
     copies = {}
     for gate in gates:
@@ -325,7 +329,8 @@ def bind(gates, moves, old, placement, spares, wiring, allowed, max_fanout):
             if net not in old.driver:
                 raise FixError(f"{gate.line}: net {net} is not in the start netlist")
             copies[net] = [(copy, pins_at(copy)) for copy in net_copies(old, net)
-                           if on_allowed(copy) and fanout.get(copy, 0) < max_fanout]
+                           if on_allowed(copy) and fanout.get(copy, 0) < max_fanout
+                           and not (net in logic_reads and old.netlist.ports.get(copy) == "input")]
             if not any(points for _, points in copies[net]):
                 raise FixError(f"{gate.line}: net {net} has no copy with placed pins on the allowed layers "
                                f"and fewer than {max_fanout} loads")
