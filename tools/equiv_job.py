@@ -224,7 +224,13 @@ def write_job(args):
         "threads":      args.threads,
         "wall":         args.wall,
     }
-    (run / "job.yaml").write_text(Template(TEMPLATE.read_text()).substitute(fields))
+    text = Template(TEMPLATE.read_text()).substitute(fields)
+    if args.reset:
+        # The reset that a trace starts from, and the ticks it is held for
+        resets = ", ".join(f"{name}: {value}" for name, _, value in (item.partition("=") for item in args.reset))
+        text += f"\n# Reset named for the search\nreset:               {{{resets}}}\n"
+        text += f"reset_cycles:        {args.reset_cycles}\n"
+    (run / "job.yaml").write_text(text)
 
     marked = findings_with_x(inputs / "findings.txt") if (inputs / "findings.txt").exists() else []
     if marked and args.golden_x == "free":
@@ -273,6 +279,8 @@ def main():
     write.add_argument("--drop-box-pin", action="append", default=[])
     write.add_argument("--pulse-guard", choices=["on", "off"], help="control_rule; on needs a single clock")
     write.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
+    write.add_argument("--reset", action="append", default=[], help="input=0 or input=1, held at the start")
+    write.add_argument("--reset-cycles", type=int, default=2, help="ticks for which --reset is held")
     write.add_argument("--threads", type=int, default=4)
     write.add_argument("--wall", type=int, default=3600)
     write.set_defaults(action=write_job)
