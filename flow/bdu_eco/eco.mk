@@ -196,7 +196,8 @@ $(EQUIV_ECO_SYNTH): $(EQUIV_DIR)/synth/bdu_eco.sha
 	$(call synth_run,bdu,$(ECO_SRC)/bdu_top.f,$(TOP_SDC),$(@D),bdu_slice,$(STD_LIB_SLOW) $(TOP_MEM_SLOW),$(STD_LEF) $(TOP_MEM_LEF))
 	$(call equiv_same_netlist,$@,$(ECO_NETLIST))
 
-# eco_equiv_check: run folder, RTL file list, netlist, expected exit status
+# eco_equiv_check: run folder, RTL file list, netlist, expected exit
+# status, further options of the job
 define eco_equiv_check
 	test -s $(3) || { echo "equiv: netlist $(3) is missing"; exit 1; }
 	rm -rf $(1) && mkdir -p $(1)/in
@@ -204,7 +205,7 @@ define eco_equiv_check
 	$(EQUIV_JOB) write --run $(1) --top bdu --netlist $(3) --guide $(EQUIV_DIR)/synth/bdu_eco/stages \
 	  $(addprefix --lib ,$(EQUIV_bdu_LIBS)) $(addprefix --clock ,$(EQUIV_bdu_CLOCKS)) \
 	  --const scan_en=0 --pulse-guard off $(addprefix --drop-port ,$(EQUIV_SCAN_PORTS)) \
-	  $(addprefix --drop-box-pin ,$(EQUIV_bdu_PINS)) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S)
+	  $(addprefix --drop-box-pin ,$(EQUIV_bdu_PINS)) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(5)
 	status=0; cd "$$(readlink -f $(1))" && $(call equiv_run,job.yaml) > run.log 2>&1 || status=$$?; \
 	  echo $$status > $(CURDIR)/$(1)/exit_status
 	$(EQUIV_JOB) summary $(1)
@@ -218,9 +219,13 @@ equiv-eco: $(EQUIV_ECO_SYNTH) $(ECO_FINAL)
 	$(call eco_equiv_check,$(EQUIV_DIR)/bdu_eco,$(ECO_SRC)/bdu_top.f,$(ECO_FINAL_DIR)/bdu.v,0)
 
 # The ECO's netlist against the release 1.0 RTL must be answered "not
-# equivalent" (exit status 1).
+# equivalent" (exit status 1). The search is given the reset (both resets
+# low for 2 ticks): on the layout of the lost-ping mend it found the
+# differing point without it, but no trace from a reset (exit 2).
+EQUIV_BAD_RESET := --reset rst_n=0 --reset presetn=0 --reset-cycles 2
+
 equiv-eco-bad: $(EQUIV_ECO_SYNTH) $(ECO_FINAL)
-	$(call eco_equiv_check,$(EQUIV_DIR)/bad_bdu_eco_old_rtl,$(TOP_F),$(ECO_FINAL_DIR)/bdu.v,1)
+	$(call eco_equiv_check,$(EQUIV_DIR)/bad_bdu_eco_old_rtl,$(TOP_F),$(ECO_FINAL_DIR)/bdu.v,1,$(EQUIV_BAD_RESET))
 
 # ----------------------------------------------------------------------
 # Own checks of the ECO'd top
