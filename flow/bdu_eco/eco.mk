@@ -295,7 +295,7 @@ ci-eco: final-eco
 # The hub, and a window round the patch cells, with each new cell ringed
 ECO_PICTURE_HUB   := $(ECO_FINAL_DIR)/bdu_eco_hub.png
 ECO_PICTURE_PATCH := $(ECO_FINAL_DIR)/bdu_eco_patch.png
-ECO_PATCH_WINDOW  := 130 640 340 990
+ECO_PATCH_WINDOW  := 130 600 340 990
 
 $(ECO_PICTURE_HUB) $(ECO_PICTURE_PATCH): $(ECO_FINAL) flow/bdu_eco/picture.py
 	env PICTURE_LEFS="$(TOP_VIEWS)" PICTURE_DEF=$(ECO_FINAL_DIR)/bdu.def PICTURE_CHANGES=$(ECO_REPORTS)/eco_changes.txt \

@@ -419,11 +419,11 @@ handoff-compare:
 # ----------------------------------------------------------------------
 # Pictures of the fix
 # ----------------------------------------------------------------------
-# The hub, and a window round clusters c03 and c05, with the used spares ringed and
+# The hub, and a window round clusters c04 and c05, with the used spares ringed and
 # the wiring of the routed nets drawn over the layout
 MECO_PICTURE_HUB    := $(MECO_FINAL_DIR)/bdu_metal_eco_hub.png
 MECO_PICTURE_C05    := $(MECO_FINAL_DIR)/bdu_metal_eco_c05.png
-MECO_C05_WINDOW     := 0 220 260 530
+MECO_C05_WINDOW     := 80 300 320 520
 
 $(MECO_PICTURE_HUB) $(MECO_PICTURE_C05): $(MECO_SPARE_LIST) flow/bdu_metal_eco/picture.py
 	env PICTURE_LEFS="$(BSP_VIEWS)" PICTURE_DEF=$(MECO_FINAL_DIR)/bdu.def PICTURE_SPARES=$(MECO_SPARE_LIST) \
