@@ -257,6 +257,9 @@ def summary(args):
     ]
     lines += [f"{'why':<10} {report['why']}"] if report.get("why") else []
     lines += [f"{'assumes':<10} {item}" for item in report.get("assumes", [])]
+    # Points that the search found to differ in some state, reached or not
+    for point in (report.get("diagnosis") or {}).get("failing", []):
+        lines.append(f"{'failing':<10} {point.get('golden', '?')} {point.get('candidate', '?')}")
     text = "\n".join(lines) + "\n"
     (run / "summary.txt").write_text(text)
     print(text, end="")
