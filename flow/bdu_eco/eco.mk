@@ -197,7 +197,7 @@ $(EQUIV_ECO_SYNTH): $(EQUIV_DIR)/synth/bdu_eco.sha
 	$(call equiv_same_netlist,$@,$(ECO_NETLIST))
 
 # eco_equiv_check: run folder, RTL file list, netlist, expected exit
-# status, further options of the job
+# statuses (one or more), further options of the job
 define eco_equiv_check
 	test -s $(3) || { echo "equiv: netlist $(3) is missing"; exit 1; }
 	rm -rf $(1) && mkdir -p $(1)/in
@@ -209,8 +209,8 @@ define eco_equiv_check
 	status=0; cd "$$(readlink -f $(1))" && $(call equiv_run,job.yaml) > run.log 2>&1 || status=$$?; \
 	  echo $$status > $(CURDIR)/$(1)/exit_status
 	$(EQUIV_JOB) summary $(1)
-	status=$$(cat $(1)/exit_status); test $$status -eq $(4) \
-	  || { echo "equiv: $(1) ended with exit status $$status where $(4) was expected"; exit 1; }
+	status=$$(cat $(1)/exit_status); case " $(strip $(4)) " in *" $$status "*) ;; \
+	  *) echo "equiv: $(1) ended with exit status $$status where $(strip $(4)) was expected"; exit 1;; esac
 endef
 
 .PHONY: equiv-eco equiv-eco-bad
@@ -218,14 +218,22 @@ endef
 equiv-eco: $(EQUIV_ECO_SYNTH) $(ECO_FINAL)
 	$(call eco_equiv_check,$(EQUIV_DIR)/bdu_eco,$(ECO_SRC)/bdu_top.f,$(ECO_FINAL_DIR)/bdu.v,0)
 
-# The ECO's netlist against the release 1.0 RTL must be answered "not
-# equivalent" (exit status 1). The search is given the reset (both resets
-# low for 2 ticks): on the layout of the lost-ping mend it found the
-# differing point without it, but no trace from a reset (exit 2).
+# The ECO's netlist against the release 1.0 RTL must be refused: answered
+# "not equivalent" (exit status 1), or left with no answer (exit status 2)
+# with the D of det_data[3], the pin that the patch changes, among the
+# points that the search found to differ. On the layouts of the lost-ping
+# mend the search found that point in every run but reached it from a
+# reset in some runs only, with the reset named (both resets low for 2
+# ticks) and without. equiv-eco itself passes on exit status 0 alone.
 EQUIV_BAD_RESET := --reset rst_n=0 --reset presetn=0 --reset-cycles 2
+EQUIV_BAD_POINT := u_detbuf.det_data\[3\]\$$_DFF_PP0_:data
 
 equiv-eco-bad: $(EQUIV_ECO_SYNTH) $(ECO_FINAL)
-	$(call eco_equiv_check,$(EQUIV_DIR)/bad_bdu_eco_old_rtl,$(TOP_F),$(ECO_FINAL_DIR)/bdu.v,1,$(EQUIV_BAD_RESET))
+	$(call eco_equiv_check,$(EQUIV_DIR)/bad_bdu_eco_old_rtl,$(TOP_F),$(ECO_FINAL_DIR)/bdu.v,1 2,$(EQUIV_BAD_RESET))
+	status=$$(cat $(EQUIV_DIR)/bad_bdu_eco_old_rtl/exit_status); \
+	  test $$status -eq 1 || grep -q '^failing .* $(EQUIV_BAD_POINT)$$' $(EQUIV_DIR)/bad_bdu_eco_old_rtl/summary.txt \
+	    || { echo "equiv-eco-bad: no answer, and det_data[3] is not among the points found to differ"; exit 1; }; \
+	  echo "equiv-eco-bad: refused with exit status $$status"$$(test $$status -eq 1 || echo ", det_data[3] found to differ")
 
 # ----------------------------------------------------------------------
 # Own checks of the ECO'd top
