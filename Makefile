@@ -327,7 +327,7 @@ slice_extract = $(call rc_extract,$(SLICE_VIEWS),$(1),$(2))
 $(SLICE_STAMPS)/eco.sha: FORCE | $(SLICE_ROUTED)
 	$(call stamp,$(SLICE_ROUTED) $(SLICE_SDC) $(SLICE_MODE_SDCS) $(SLICE_LATE_CONFIG) $(SLICE_RC_INPUTS) \
 	  $(addprefix $(SLICE_HOOKS)/,eco.tcl fill_corners.tcl corner_blocks.tcl routing.tcl) $(SLICE_TIMING_TCL) $(MEMLIST_MK), \
-	  $(PNR_VERSION) $(OPENROAD_VERSION) $(FLOW_HOME))
+	  $(PNR_VERSION) $(OPENROAD_VERSION) $(FLOW_HOME) $(SLICE_ECO_SETUP_MARGIN) $(SLICE_ECO_SETUP_FREE))
 
 # The ECO repairs setup, hold and limits on the extraction of the routed
 # slice, routes the changed nets and is timed on a new extraction.
@@ -339,7 +339,7 @@ $(SLICE_ECO): $(SLICE_STAMPS)/eco.sha
 	env ECO_IN=$(SLICE_ROUTED) ECO_OUT=$(SLICE_ECO_DIR)/eco.odb ECO_SDC=$(SLICE_SDC) \
 	    ECO_SPEF_SLOW=$(SLICE_ECO_DIR)/routed_slow.spef ECO_SPEF_FAST=$(SLICE_ECO_DIR)/routed_fast.spef \
 	    ECO_LIBS_SLOW="$(SLICE_LIBS_slow)" ECO_LIBS_FAST="$(SLICE_LIBS_fast)" \
-	    ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+	    ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ECO_SETUP_FREE="$(SLICE_ECO_SETUP_FREE)" ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
 	    CAP_MARGIN=$(SLICE_ECO_CAP_MARGIN) SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
 	    ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) ECO_CLOCK_BUFFER=$(SLICE_ECO_CLOCK_BUFFER) \
 	    FASTROUTE_TCL=$(SLICE_HOOKS)/routing.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \

@@ -10,6 +10,13 @@
 # off the worst register path that it had repaired (run record of the
 # 137.5 MHz grade).
 #
+# SLICE_ECO_SETUP_FREE: the routed slice's ECO leaves the feed-through
+# outputs out of its setup repair. Their chains are held against repair,
+# and where the flow's timer had them miss (-0.03 ns, at bc_out_pair[36])
+# the repair weighed its steps by that slack and stopped with register
+# paths at -0.009 ns, which failed sign-off by 0.008 ns. Sign-off passed
+# the feed-throughs themselves.
+#
 # SSP_SETTINGS, BSP_SETTINGS: the grade's own spare plans, with a cluster
 # added in band 1 of the slice and one more in the hub, where the grade's
 # fuller slice and its own hub clock tree left cells out of reach.
@@ -17,7 +24,7 @@
 FAST_VARS = BUILD=$(FAST_BUILD) \
             SLICE_F=$(FAST_SRC)/slice.f SLICE_SDC=constraints/bdu_slice_fast_func.sdc \
             SLICE_CONFIG_DIR=flow/bdu_slice_fast \
-            SLICE_ECO_SETUP_MARGIN=0.2 \
+            SLICE_ECO_SETUP_MARGIN=0.2 SLICE_ECO_SETUP_FREE="bc_out_* cfg_out_*" \
             SLICE_EXTRA_CONFIG="$(addprefix flow/bdu_slice_fast/,config.mk layout.mk pre_cts.tcl) $(FAST_SETTINGS)" \
             TOP_F=$(FAST_SRC)/bdu_top.f TOP_SDC=constraints/bdu_fast_func.sdc \
             TOP_CONFIG_DIR=flow/bdu_fast \

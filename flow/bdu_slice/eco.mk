@@ -20,6 +20,8 @@ SLICE_CAP_SCALE_fast  := 0.88
 # Nets that the ECO touches are timed on estimates until the final
 # extraction, so it keeps 0.1 ns of setup in hand.
 SLICE_ECO_SETUP_MARGIN := 0.1
+# Output ports whose paths setup repair leaves alone (eco.tcl): none here
+SLICE_ECO_SETUP_FREE   :=
 SLICE_ECO_HOLD_MARGIN  := 0.03
 SLICE_ECO_CAP_MARGIN   := 10
 SLICE_ECO_SLEW_MARGIN  := 10

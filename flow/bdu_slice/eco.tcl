@@ -4,7 +4,7 @@
 
 # Settings come from the environment: ECO_IN, ECO_OUT, ECO_SDC, ECO_SPEF_SLOW,
 # ECO_SPEF_FAST,
-# ECO_LIBS_SLOW, ECO_LIBS_FAST, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN,
+# ECO_LIBS_SLOW, ECO_LIBS_FAST, ECO_SETUP_MARGIN, ECO_SETUP_FREE, ECO_HOLD_MARGIN,
 # CAP_MARGIN, SLEW_MARGIN, ECO_CLOCK_SLEW, ECO_CLOCK_BUFFER, FASTROUTE_TCL,
 # FILL_CELLS, OR_SEED, PLATFORM_DIR.
 
@@ -65,6 +65,17 @@ dict for {net pins} $late {
 puts "eco: $split clock leaves split"
 
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+
+# Output ports whose paths setup repair leaves alone (ECO_SETUP_FREE, may
+# be empty). The feed-through chains are held against repair, so where
+# their flow timing misses, the worst slack that the repair weighs its
+# steps by stays theirs and it stops before the register paths. In this
+# session alone their setup is not timed; the final reports time it.
+if {[info exists ::env(ECO_SETUP_FREE)] && [string trim $::env(ECO_SETUP_FREE)] ne ""} {
+  set free [get_ports $::env(ECO_SETUP_FREE)]
+  set_false_path -setup -to $free
+  puts "eco: setup repair leaves [llength $free] output ports alone: $::env(ECO_SETUP_FREE)"
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
