@@ -147,6 +147,9 @@ TOP_MEM_GDS      = $(filter $(addsuffix .gds,$(TOP_SHAPES)),$(MEM_GDS))
 # with 0.2 ns more, for the flat reading of their budgets (port_hold.tcl).
 TOP_HOLD_MARGIN      := 0.1
 TOP_PORT_HOLD_EXTRA  := 0.2
+# Extra hold that the shift-mode repair asks of the reset ports' paths
+# (shift_hold.tcl): none here
+TOP_RESET_HOLD_EXTRA :=
 
 TOP_LATE_CONFIG  = $(addprefix $(TOP_HOOKS)/,config.mk layout.mk) $(TOP_EXTRA_CONFIG)
 TOP_LATE_FLOW    = $(call top_flow,layout.mk) SLICE_LIB_FAST=$(CURDIR)/$(TOP_SLICE_FAST) \
@@ -182,7 +185,7 @@ endef
 # top_shift_hold: database in, database out, log
 define top_shift_hold
 	env HOLD_ODB=$(1) HOLD_OUT=$(2) HOLD_SDC=$(TOP_SDC_shift) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	    TOP_PORT_HOLD_EXTRA=$(TOP_PORT_HOLD_EXTRA) \
+	    TOP_PORT_HOLD_EXTRA=$(TOP_PORT_HOLD_EXTRA) TOP_RESET_HOLD_EXTRA=$(TOP_RESET_HOLD_EXTRA) \
 	    HOLD_LIBS_SLOW="$(TOP_LIBS_slow)" HOLD_LIBS_FAST="$(TOP_LIBS_fast)" \
 	    HOLD_DONT_USE="$(SYNTH_DONT_USE) $(CLOCK_GATE_CELL)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call pnr_run,$(TOP_HOOKS)/shift_hold.tcl,$(3))
@@ -192,7 +195,7 @@ $(TOP_STAMPS)/cts.sha: FORCE | $(TOP_PLACED)
 	$(call stamp,$(TOP_PLACED) $(TOP_DIR)/bdu_floorplan.sdc $(TOP_SLICE_FAST) $(TOP_LATE_CONFIG) \
 	  $(TOP_SDC_func) $(TOP_SDC_shift) \
 	  $(addprefix $(TOP_HOOKS)/,clock_trunk.tcl cts_repair.tcl shift_hold.tcl port_hold.tcl latency.tcl timing.tcl), \
-	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_HOLD_MARGIN) $(TOP_PORT_HOLD_EXTRA))
+	  $(PNR_VERSION) $(FLOW_HOME) $(TOP_HOLD_MARGIN) $(TOP_PORT_HOLD_EXTRA) $(TOP_RESET_HOLD_EXTRA))
 
 $(TOP_CTS): $(TOP_STAMPS)/cts.sha
 	mkdir -p $(TOP_RESULTS) $(TOP_DIR)/logs
