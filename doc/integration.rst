@@ -647,9 +647,9 @@ record while calibration is off, which is the reset value of
 from the earlier releases by the ``ID`` version; bit 4 = 0 on a version
 1 part says nothing about calibration.
 
-The fix takes six spares of the hub (four in cluster c03, one each in
-c05 and c11) and changes no cell, base layer, clock tree or scan chain
-(top-level physical design, section 14). The slices are those of release
+The fix takes seven spares of the hub (four in cluster c04, two in c10
+and one in c05) and changes no cell, base layer, clock tree or scan
+chain (top-level physical design, section 14). The slices are those of release
 1.2, unchanged. The following table gives the masks that the fix
 changes, from a layer-by-layer comparison of the merged GDS of release
 1.3 with that of release 1.2; no other mask differs.
@@ -659,9 +659,9 @@ mask        GDS layers          change
 ==========  ==================  ==================================================
 Metal1      8/0, 8/22           wiring and via enclosures at the pins, fill
 Via1        19/0                vias at the pins
-Metal2      10/0, 10/22         wiring of the 18 nets, fill beside it
+Metal2      10/0, 10/22         wiring of the 20 nets, fill beside it
 Via2        29/0                vias between Metal2 and Metal3
-Metal3      30/0, 30/22         wiring of the 18 nets, fill beside it
+Metal3      30/0, 30/22         wiring of the 20 nets, fill beside it
 ==========  ==================  ==================================================
 
 The hand-off folder of the top holds this list as ``bdu/bdu_masks.txt``.
@@ -671,9 +671,10 @@ The hand-off folder of the top holds this list as ``bdu/bdu_masks.txt``.
 
 The top's spare list marks each spare as ``used`` by the fix or ``free``
 in a last column (``state``); the slice's list is that of release 1.2.
-Clusters c03, c05 and c11 are no longer complete, so 9 of the hub's 12
-clusters are. With only complete clusters counted, 399 of the hub's
-5,129 standard cells lie beyond 150 um of one, the farthest 253.88 um.
+Clusters c04, c05 and c10 are no longer complete, so 9 of the hub's 12
+clusters are. With only complete clusters counted, 688 of the hub's
+5,091 standard cells lie beyond 150 um of one, the farthest 227.81 um
+(second layouts of the lost-ping mend).
 These are figures of what remains, not a target. The 3,672 spare and tie
 cells of the slices are untouched.
 

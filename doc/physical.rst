@@ -221,6 +221,21 @@ gets the records at its east pin 0.05 ns later at most, with 0.09 ns
 kept as margin, and has 4.06 ns from there to its register, enough to
 cross the SRAM column.
 
+A link is one net from the launching slice's output buffer to the
+capturing slice's input buffer, across the gap. The driver's 300 fF of
+Liberty limit covers the wire inside both slices as well as the gap, so
+the buffer that port buffering gives each port is set at its pin once
+global placement has run (``flow/bdu_slice/port_buffers.tcl``), and
+repair buffers the wire from there to the logic inside the slice. The
+scan ports, which chain the slices the same way, are treated alike. In
+the layouts before this rule the placer had put the buffers by their
+logic: a result output's buffer stood up to 620 um from its pin (0.115 pF
+in the slice's view), an input's up to 870 um (0.188 pF), and the link of
+``res_out_data[22]`` carried 304.8 fF at the top. In the slice laid out
+by commit ``2ddc398`` the farthest result port buffer stands 35 um from
+its pin, and the largest result input capacitance in the slow view is
+8.9 fF.
+
 4.3 Constraint values
 ---------------------
 
@@ -897,6 +912,10 @@ tree on (``pre_cts.tcl``)                   fill stage keeps free (fill check FL
 repair margin after the tree of 0.5 ns      the extraction took up to 0.36 ns off the global route's
 (0.4 at 8.0 ns)                             estimate of the worst register paths
 ECO setup margin of 0.2 ns (0.1)            the ECO's own routing took 0.24 ns off a path it repaired
+ECO setup repair leaves the feed-through    the held feed-throughs kept the flow's worst slack at
+outputs alone (``SLICE_ECO_SETUP_FREE``)    -0.03 ns and the repair stopped with a register path at
+                                            -0.009 ns, 0.008 ns short at sign-off (second layouts of
+                                            the lost-ping mend)
 metal fill drops pieces where two tiles     one TopMetal1 spacing fault between tiles of the grade's
 meet too close (all levels)                 final slice stopped the fill stage
 spare legalization falls back to Metal1     four spare flops found no site clear of Metal1 and Metal2

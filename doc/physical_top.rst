@@ -752,10 +752,18 @@ differently and the layout keeps its own.
 
 The ECO stage reads the final database with its extraction, removes the
 fill cells, adds the patch gates, moves the changed pins and removes the
-gates that are left without loads. The new cells start at the mean of the
-cells on their nets and are legalized with every other cell locked. Only
-the nets whose pins changed lose their wires; the global route is updated
-incrementally and the detailed router routes them. The fill cells are put
+gates that are left without loads. A net of the layout that the patch
+reads may already drive the 8 pins that Liberty allows; its driver then
+gets a copy on the same inputs (``eco_copy_<driver>``), which drives the
+patch's pins on that net, and the old net keeps its pins and wires. The
+new cells start at the mean of the cells on their nets and are legalized
+with every other cell locked. Only the nets whose pins changed lose their
+wires, and the global route is updated incrementally. The detailed router
+repairs its neighbours as it goes, so every other net's wiring is held as
+special wiring while it routes the touched nets, except the nets with
+wiring on Metal1 to Metal3 over a pin that it must join, without which it
+finds no access point to some pins. A neighbour that it names in its
+report is routed again with every other wire held. The fill cells are put
 back, and the final stage is that of section 11.6. The following table
 gives the settings of the stage that differ from the top's flow.
 
@@ -765,10 +773,20 @@ setting                    value
 start                      final database of release 1.0 and its per-corner
                            extraction
 placement                  new cells only, every other cell locked
+fanout                     a copy of a driver whose net the patch would take
+                           past 8 pins
 routing                    the nets whose pins changed, incremental global
-                           route, detailed route with the top's seed
+                           route, detailed route with the top's seed and
+                           every other net held but those over a pin to join
 repair                     none; timing and limits are met without it
 =========================  ================================================
+
+In the layout of the lost-ping mend the patch reads ``_2904_``, whose
+inverter ``_5089_`` drove 8 pins, so ``eco_copy__5089_`` drives the
+patch's ``eco__5001_``. Without held wiring the router took up 23
+neighbours of the patch; with it, 11. The goal of the level in
+``signoff/bdu_eco.toml`` allows the patch's 15 nets (5 new, 9 that gain
+or lose a pin, 1 removed) and as many again for neighbours.
 
 Release 1.0 has no spare cells, so the ECO changes the base layers. The
 frozen check of the sign-off command holds ports, pins, pin order,
@@ -818,17 +836,19 @@ cell                    count  cells of the type in the top
 The logic region is the whole hub, from the core's west edge to slice 0
 and from the core's south edge to its north edge, because the hub's logic
 lies in three groups around its two SRAMs (section 3) and a fix can fall
-in any of them. The hub's 5,167 standard cells fill about a third of its
+in any of them. The hub's 5,091 standard cells fill about a third of its
 free area, so a regular pattern would put most clusters where there is no
 logic. The targets are therefore the 12 points that reach the hub's cells
 best, found by a minimax search in the Manhattan metric from
 farthest-first starts on a 5 um grid of free sites
-(``scripts/spare_plan.py``, command line in the settings). The farthest
-cell centre lies 128.6 um from its target, which leaves 21 um for the
-clusters' spread within the reach target of 150 um.
+(``scripts/spare_plan.py``, command line in the settings). On the final
+top of release 1.1 laid out by commit ``9563cb5`` the farthest of its
+5,091 cell centres lies 131.1 um from its target, which leaves 19 um for
+the clusters' spread within the reach target of 150 um. The targets are
+planned again whenever the 1.1 top is laid out again.
 
 The 12 clusters hold 132 spare cells and 36 tie cells. The spares are
-2.4% of the top's 5,461 standard cells and 2.6% of the hub's, and 3.1%
+2.5% of the top's 5,385 standard cells and 2.6% of the hub's, and 3.1%
 of the top's with their ties. This is above the share of about 1 to 2%
 that a dense block would need, because the reach target sets the count in
 a sparse hub. The cells of the south channel, the slice gaps and the ties
@@ -853,8 +873,16 @@ figure             derivation                                goal   result
 cells_added        12 clusters of 11 spares and 3 ties       168    168
 cells_removed      none                                      0      0
 cells_moved        every start cell locked                   0      0
-nets_rerouted      36 tie nets and as many neighbours        72     63
+nets_rerouted      36 tie nets and as many neighbours        72     78
 =================  ========================================  =====  ======
+
+The results are those of the whole run on the second layouts of the
+lost-ping mend (commit ``82769c3``). Its rerouted nets miss the goal,
+which the open items list: on the clusters planned again for that layout
+the legalizer found no free sites near c07 and moved 65 cells up to
+291.6 um, 39 spare pins were shut in, and the 33 nets over them were
+freed for the router. The first layouts of the mend, on the clusters
+planned before, met the goal, and release 1.2's own run rerouted 63.
 
 
 14 Release 1.3 metal-only fix
@@ -885,7 +913,13 @@ three register inputs change, and no state is needed that a flop of the
   records. Its D is ``_2821_`` (monitor record and ``rx_data[4]``). The
   net ``_2902_`` already holds ``~monitor_in & head_rec[3] & ~calib_on``
   (found, no monitor record, calibration off), so one OR gate of the two
-  gives the new D.
+  gives the new D. ``_2902_`` drives the 8 pins that Liberty allows, its
+  buffered copies as many, and every net equal to ``calib_on``,
+  ``_2787_``, ``_2798_`` or ``_2901_`` or to their inverses (found by
+  simulated signatures) is wired above Metal3. A spare buffer on
+  ``_2902_`` therefore takes one of its loads, ``_5094_/A1``, and drives
+  the OR gate as well; the plan script counts a pin that the fix moves off
+  a net as room on it.
 - ``u_regs.prdata[8]$_DFF_PP0_/D`` and ``u_regs.prdata[9]$_DFF_PP0_/D``,
   the read-data flops of ``ID`` bits 8 and 9. An ``ID`` read is a register
   index of 0 (``paddr[2]`` and ``paddr[3]`` low) outside a read completion
@@ -898,29 +932,40 @@ three register inputs change, and no state is needed that a flop of the
 Random values at the registers and ports seldom hit a decode of ten
 address bits, so the script proves every register input that the fix
 reaches through gates as well, over every value of the registers and
-ports that it depends on (5, 24 and 27).
+ports that it depends on (5, 24 and 27). The D of ``det_data[40]``,
+behind the load that the bit-4 buffer takes, depends on 53 and is
+compared on random values alone; the equivalence check of the level
+proves it with the rest.
 
 The fix starts from the old D of bit 8 and its inverse, two short nets
 beside the flop, because the decode's own nets are long and can run on
 Metal4 (the old D of bit 9 does). It takes ``paddr[2]`` and ``paddr[3]``
 from their input buffers' nets, because the sign-off command refuses a
-port that meets logic without a buffer. The following table gives the six
-gates, the spare that each takes and the nets that it joins. The gate of
-bit 4 lies in cluster c11 by the det_data flops at the north, the four of
-the ``ID`` read and bit 8 in cluster c03 and bit 9's mux in cluster c05.
+port that meets logic without a buffer; a net that a gate other than a
+buffer reads is therefore never taken at its port. The following table
+gives the seven gates, the spare that each takes and the nets that it
+joins, for the layouts of commit ``9563cb5`` and the plan of the commit
+that follows it. The two gates of bit 4 lie in cluster c10 by the
+det_data flops at the north, the four of the ``ID`` read and bit 8 in
+cluster c04 and bit 9's mux in cluster c05. The or2 ``spare_c11_06`` is
+excluded from the plan (``MECO_EXCLUDE``): routed from it, bit 4's output
+left a Metal1 spacing miss beside its pin that routing the neighbour
+again did not mend.
 
 ==================  ==================  ==================================  ===================
 function            spare               inputs                              output
 ==================  ==================  ==================================  ===================
-bit 4               ``spare_c11_06``    ``_2821_``, ``net1201`` (``_2902_``  D of det_data[4]
-                    (or2)               after its buffer)
-paddr[2]            ``spare_c03_01``    ``net448`` (``apb_paddr[2]`` after   index 0
-                    (buf_1)             its input buffer)
-index 0             ``spare_c03_04``    paddr[2], ``net449`` (paddr[3]      ID select
+bit 4 term          ``spare_c10_01``    ``_2902_``                          bit 4's OR and
+                    (buf_1)                                                 ``_5094_/A1``
+bit 4               ``spare_c10_06``    ``_2821_``, bit 4 term              D of det_data[4]
+                    (or2)
+paddr[2]            ``spare_c04_01``    ``apb_paddr[2]``                    index 0
+                    (buf_1)
+index 0             ``spare_c04_04``    paddr[2], ``net1865`` (paddr[3]     ID select
                     (nor2)              after its input buffer)
-ID select           ``spare_c03_03``    index 0, ``_2001_``                 low at an ID read
+ID select           ``spare_c04_03``    index 0, ``_2001_``                 low at an ID read
                     (nand2)
-ID bit 8            ``spare_c03_05``    ``_2044_``, ID select               D of prdata[8]
+ID bit 8            ``spare_c04_05``    ``_2044_``, ID select               D of prdata[8]
                     (and2)
 ID bit 9            ``spare_c05_08``    ``_2043_``, ``_2048_``, ID select   B1 of ``_4234_``
                     (mux2)
@@ -928,13 +973,16 @@ ID bit 9            ``spare_c05_08``    ``_2043_``, ``_2048_``, ID select   B1 o
 
 The script chooses the spare of each gate, and the buffered copy of each
 input net, with the least sum of distances to the nearest pin of every
-net that it joins (2,433.7 um for the six). The setup slack at the three
-changed inputs is 4.63, 7.90 and 7.07 ns in release 1.2, so distance
-alone decided. After the fix it is 4.28, 7.00 and 6.68 ns at the slow
-corner, and hold at the fast corner is 0.313, 0.322 and 0.280 ns (0.234,
-0.194 and 0.262 ns in release 1.2), read from the flow's extraction of
-both final layouts. The script then applies the bound fix to the 1.2
-netlist and compares every register input with the 1.3 netlist again.
+net that it joins (3,163.4 um for the seven). The setup slack at the
+three changed inputs is 4.376, 7.514 and 6.892 ns in release 1.2, so
+distance alone decided. After the fix it is 3.964, 6.476 and 6.560 ns at
+the slow corner, and hold at the fast corner is 0.373, 0.225 and 0.213 ns
+(0.242, 0.229 and 0.248 ns in release 1.2). At ``det_data[40]``, behind
+the moved load, setup goes from 0.691 to 0.680 ns and hold stays at
+0.261 ns. The figures are read from the flow's extraction of both final
+layouts of that commit, one corner at a time. The script then applies
+the bound fix to the 1.2 netlist and compares every register input with
+the 1.3 netlist again.
 
 14.2 Layers
 -----------
@@ -961,14 +1009,14 @@ The stage reads the final database of release 1.2 and stops unless each
 cell that the fix joins, and the driver of every net that it joins, is
 of the master that the fix was derived for. It then moves the spares'
 inputs from their tie nets to the fix's nets, joins the new nets and
-moves the three load pins. The 18 touched nets lose their wires. Every
+moves the four load pins. The 20 touched nets lose their wires. Every
 other net's wire is detached and held as special wiring, the touched
 nets are routed on Metal1 to Metal3, and the held wires are put back
 unchanged. No cell is placed, moved, resized or removed, and the stage
 stops if one is. The fill cells stay as they are. The final stage is
 that of section 11.6, with metal fill on the GDS.
 
-The clock tree and the scan chains gain no sink, because all six
+The clock tree and the scan chains gain no sink, because all seven
 spares are gates. ``[frozen]`` keeps ports, pins, pin order, outline, base
 layers and clock tree against the final top of release 1.2 with no
 exception. The following table gives the goals of the level, derived
@@ -981,10 +1029,13 @@ cells_added        a metal-only fix                               0      0
 cells_removed      a metal-only fix                               0      0
 cells_moved        a metal-only fix                               0      0
 cells_resized      a metal-only fix                               0      0
-nets_rerouted      6 new nets, 8 nets that gain or lose a pin,    18     18
-                   4 tie nets, no neighbour (all other wiring
+nets_rerouted      7 new nets, 8 nets that gain or lose a pin,    20     20
+                   5 tie nets, no neighbour (all other wiring
                    held)
 =================  =============================================  =====  ======
+
+The results are those of the whole run on the second layouts of the
+lost-ping mend (commit ``82769c3``).
 
 14.4 Metal fill and masks
 -------------------------
@@ -995,9 +1046,10 @@ changes only where the fix's wiring needs room, on Metal1 to Metal3. The
 mask list compares the merged GDS of release 1.3 with that of release 1.2
 layer by layer (``scripts/mask_list.py``) and gives the masks that the
 chip team orders: Metal1, Via1, Metal2, Via2 and Metal3, the layers of
-section 14.2. Every difference lies within x = 5 to 251 um and y = 480
-to 1,077 um, around the two clusters and the nets between them, and the
-fill of Metal4, Metal5 and TopMetal1 is that of release 1.2.
+section 14.2. In the second layouts of the lost-ping mend every
+difference lies within x = 10 to 271 um and y = 350 to 1,078 um, around
+the three clusters and the nets between them, and the fill of Metal4,
+Metal5 and TopMetal1 is that of release 1.2.
 
 15 The 137.5 MHz grade
 ======================
@@ -1101,3 +1153,12 @@ from cluster c03. The grade's plan (``flow/bdu_fast/spares.toml``) draws
 its 13 targets again from the grade's own final top, the farthest cell
 123.5 um from a target, and every cell of the hub then lies within 150 um
 of a complete cluster (worst 136.41 um).
+
+In the second layouts of the lost-ping mend the grade's top met removal
+in shift mode by 0.10 ns at the reset synchronizers after the tree, and
+missed it by 0.11 ns at the fast corner once the global route and its
+repair had run (``presetn`` to ``u_clkrst.u_apb_reset.chain[1]``). The
+grade's shift-mode hold repair after the tree therefore asks 0.3 ns more
+of the paths from ``rst_n`` and ``presetn`` (``TOP_RESET_HOLD_EXTRA`` in
+``flow/bdu_fast/settings.mk``, ``shift_hold.tcl``); the 125 MHz top asks
+none.

@@ -207,8 +207,8 @@ section 3).
 2.2 Fix
 -------
 
-The fix takes six spares of the hub, four in cluster c03 and one in
-c05 for the ``ID`` bits and one in c11 by the record flops, and changes
+The fix takes seven spares of the hub, four in cluster c04 and one in
+c05 for the ``ID`` bits and two in c10 by the record flops, and changes
 no cell, base layer, clock tree or scan chain (top-level physical
 design, section 14). It changes the masks Metal1, Via1, Metal2, Via2 and
 Metal3 and no other. The top's spare list marks the used spares
