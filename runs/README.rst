@@ -105,6 +105,14 @@ lost ping, ECO           bdu_eco           sign-off FAIL   +0.295     0         
 lost ping, 1.2 top       bdu_spares        sign-off OPEN   +0.291     0         +0.072 (fast)   \-          0       104,976 (cells)       lost_ping.rst
 lost ping, 1.3 top       bdu_metal_eco     sign-off OPEN   +0.288     0         +0.072 (fast)   \-          0       104,976 (cells)       lost_ping.rst
 lost ping, grade slice   bdu_slice_fast    sign-off PASS   +0.100     0         +0.081 (fast)   \-          0       708,904 (cells)       lost_ping.rst
+lost ping 2, slice       bdu_slice         sign-off PASS   +0.027     0         +0.075 (fast)   \-          0       672,763 (cells)       lost_ping.rst
+lost ping 2, 1.2 slice   bdu_slice_spares  sign-off PASS   +0.030     0         +0.075 (fast)   \-          0       683,775 (cells)       lost_ping.rst
+lost ping 2, 1.0 top     bdu               sign-off PASS   +0.600     0         +0.080 (fast)   \-          0       101,164 (cells)       lost_ping.rst
+lost ping 2, ECO         bdu_eco           sign-off PASS   +0.350     0         +0.079 (fast)   \-          0       101,195 (cells)       lost_ping.rst
+lost ping 2, 1.2 top     bdu_spares        sign-off FAIL   +0.357     0         +0.080 (fast)   \-          0       103,437 (cells)       lost_ping.rst
+lost ping 2, 1.3 top     bdu_metal_eco     sign-off PASS   +0.352     0         +0.079 (fast)   \-          0       103,437 (cells)       lost_ping.rst
+lost ping 2, gr. slice   bdu_slice_fast    sign-off PASS   +0.055     0         +0.081 (fast)   \-          0       697,287 (cells)       lost_ping.rst
+lost ping 2, gr. top     bdu_fast          sign-off PASS   +0.128     0         +0.080 (fast)   \-          0       105,507 (cells)       lost_ping.rst
 =======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -153,7 +161,10 @@ from clean clones of the RTL with the end-of-ping delay derived from K
 (``end_delay.rst``). The rows ``lost ping`` are the whole runs of the
 layouts of the lost-ping mend on the working build, each with
 ``--record`` (``lost_ping.rst``); a top's verdict other than PASS comes
-from the items that the open items list.
+from the items that the open items list. The rows ``lost ping 2`` are the
+whole runs of the second layouts of that mend, with the slices' port
+buffers at their pins, on the working build with ``--record``
+(``lost_ping.rst``).
 
 The ECO rows are release 1.1 (``eco.rst``): one trial of the ECO script
 in a scratch folder before the ECO's goals were written, the ECO as kept,

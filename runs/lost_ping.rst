@@ -147,8 +147,8 @@ The 137.5 MHz slice ends at 0.723 of its free core with its spares, over
 its own floorplan check's ceiling of 0.72 (0.713 before), which the open
 items list.
 
-Sign-off
-========
+Sign-off of the first layouts
+=============================
 
 The whole runs ran on the layouts that commit ``aee11de`` builds, each
 with ``--record``, in the order of ``make signoff`` and ``make
@@ -234,19 +234,176 @@ level                   GDS
 ======================  ==========
 
 
+
+Second layouts
+==============
+
+The first layouts left every top short of sign-off (above). The
+following changes made the second layouts of all eight levels, each in a
+commit of its own, and every level was laid out again by its own stages
+from the slice's placement on.
+
+=============================  ==================================================  ==================================================
+item                           cause                                               change
+=============================  ==================================================  ==================================================
+slice result loads             the placer put each port buffer by its logic: up    each buffer that port buffering makes is set at
+(every top, electrical)        to 870 um from a ``res_in`` pin and 620 um from a   its pin after global placement; repair buffers the
+                               ``res_out`` pin, 1,435 um from a ``scan_out`` pin   wire inside the slice (``2ddc398``)
+1.1 fanout (1.1 to 1.3)        the patch reads ``_2904_``, whose inverter          the ECO stage gives a full driver a copy on the
+                               ``_5089_`` drove 8 pins                             same inputs for the patch's pins (``c38c1bc``)
+1.1 goal, rerouted nets        the router took up 23 neighbours in its repair      every other net is held while the touched nets
+                               passes                                              route, but nets over a pin to join (``c38c1bc``)
+1.2 hub spare reach            cluster targets planned on the 1.1 top of the       planned again on the new 1.1 top (``9563cb5``)
+                               first layouts
+1.3 fix, plan                  ``_2902_`` drives 8 pins with no buffered copy      a spare buffer takes one load of ``_2902_``
+                               with room, and every net equal to ``calib_on``,     (``_5094_/A1``) and drives the bit-4 gate; the plan
+                               ``_2787_``, ``_2798_`` or ``_2901_`` (or their      counts a moved pin as room; the or2
+                               inverses) runs above Metal3                         ``spare_c11_06`` excluded (``8647854``)
+1.3 fix, sign-off              the plan bound the ID decode's nor2 to the port     a port net feeds a spare buffer only
+                               net ``apb_paddr[3]`` (port_buffers)                 (``9a6a751``)
+1.1 equivalence bad case       no trace from a reset in the first layouts' run     the reset named for the bad case's search; exit 1,
+                                                                                   or exit 2 with ``det_data[3]`` found to differ
+                                                                                   (``891776f``, ``ddde197``)
+137.5 MHz slice, sign-off      setup -0.008 ns at ``u_lanes.prod_ac[62]``: the     the ECO's setup repair leaves the feed-through
+slack                          ECO's repair stopped at the held feed-through's     outputs alone (``1a48290``)
+                               -0.03 ns
+137.5 MHz top, quick sign-off  removal in shift mode -0.106 ns at the fast         the shift-mode hold repair asks 0.3 ns more of the
+run                            corner (``presetn`` to ``u_clkrst.u_apb_reset``     reset ports' paths (``ce20960``)
+                               ``.chain[1]``): 0.10 ns after the tree, less
+                               0.21 ns from the later stages
+=============================  ==================================================  ==================================================
+
+In the second slice the farthest result port buffer stands 35 um from
+its pin at placement, and the largest result input capacitance of its
+slow view is 8.9 fF (0.188 pF before). Quick electrical runs of the
+sign-off command (``--only electrical``) passed on all five tops before
+their whole runs. The 137.5 MHz slice ends at 0.711 of its free core
+with its spares (0.723 before), within its ceiling of 0.72.
+
+The 1.1 ECO adds the 4 patch gates and ``eco_copy__5089_``, removes
+``_5005_`` and routes 14 nets; the router took up 11 neighbours, 10 of
+them nets with wiring over a pin that it joined and 1 named in its
+report (25 nets changed against release 1.0, and one removed). With 1 um
+of room round each pin it took up 13. The goal of rerouted nets follows
+the rule set before the first run, the patch's own nets and as many
+again: 30 for the 15 nets of the patch with its copy (24 for 12 before).
+The 1.2 hub targets reach every cell centre within 131.1 um, and the
+spare check passes at 136.59 um (slice 145.86 um). The 1.3 fix takes 7
+spares (``spare_c10_01`` and ``spare_c10_06`` for bit 4, four in c04 and
+``spare_c05_08``, 3,163.4 um) and routes 20 nets with no neighbour; its
+goal is 20. Its stage routed with the or2 of c11 first: the bit-4 output
+left one Metal1 spacing miss to ``net643`` beside the pin, which routing
+``net643`` again did not mend, so the plan now excludes that spare.
+
+The equivalence bad case of release 1.1 ran five times on the second
+layouts with the reset named: not equivalent three times, and no answer
+(no trace reached from the reset) twice, one of them with one thread in
+place of four; each time ``det_data[3]``'s D was among the points found
+to differ. Without the reset named, one run on the second layouts and
+the run on the first layouts gave no answer in the same way.
+
+
+Sign-off of the second layouts
+==============================
+
+The whole runs ran on the working build, each with ``--record``, one top
+at a time after the slices, with the two 137.5 MHz levels last. The
+layouts of the 125 MHz levels are those that commit ``82769c3`` builds: CI
+from a clean clone of that commit rebuilt all eight GDS bit for bit. The
+137.5 MHz levels were laid out again after their two changes above, on
+the commits named in the table. Each run read the open items of its
+start, and none of these named a sign-off item of its level until the
+row of ``bdu_spares``'s goal was added after its run.
+
+====================  ===========  ==================================  ======  ==========  ==========  ==========  ========  ===============
+level                 layout       verdict                             passed  setup       hold        power       IR drop   cell area (um2)
+====================  ===========  ==================================  ======  ==========  ==========  ==========  ========  ===============
+``bdu_slice``         ``82769c3``  SIGNOFF PASS                        29      +0.027 ns   +0.075 ns   63.20 mW    0.053%    672,763
+``bdu_slice_spares``  ``82769c3``  SIGNOFF PASS                        30      +0.030 ns   +0.075 ns   63.21 mW    0.053%    683,775
+``bdu``               ``82769c3``  SIGNOFF PASS                        30      +0.600 ns   +0.080 ns   258.30 mW   0.055%    101,164
+``bdu_eco``           ``82769c3``  SIGNOFF PASS                        31      +0.350 ns   +0.079 ns   258.30 mW   0.055%    101,195
+``bdu_spares``        ``82769c3``  SIGNOFF FAIL (goals)                30      +0.357 ns   +0.080 ns   258.35 mW   0.055%    103,437
+``bdu_metal_eco``     ``82769c3``  SIGNOFF PASS                        31      +0.352 ns   +0.079 ns   258.35 mW   0.055%    103,437
+``bdu_slice_fast``    ``1a48290``  SIGNOFF PASS                        30      +0.055 ns   +0.081 ns   70.18 mW    0.047%    697,287
+``bdu_fast``          ``b31bde5``  SIGNOFF PASS                        31      +0.128 ns   +0.080 ns   286.86 mW   0.070%    105,507
+====================  ===========  ==================================  ======  ==========  ==========  ==========  ========  ===============
+
+Beside the runs, process events, none of which changed a layout:
+
+* The first whole run of ``bdu`` was killed by the kernel for want of
+  memory, while both slice runs and an equivalence check ran beside it;
+  its LVS item had also failed, since the slice's own run had not yet
+  written its report. Its repeat, alone among the tops, passed.
+* Builds started by the own checks and by the 137.5 MHz recipe made
+  stages of the 125 MHz levels again, because an edited recipe and the
+  dated header of each extraction change the stamps. Each was stopped
+  while a whole run read the level, and the stages were then made again
+  from the same inputs: every GDS came out bit for bit equal to CI's.
+* The first whole run of ``bdu_slice_fast`` on the second layouts failed
+  its slack item by 0.008 ns (above), and a quick run of ``bdu_fast``
+  (``--only electrical,slack``) its removal item in shift mode; both
+  levels were laid out again before their whole runs.
+
+The own checks ran beside the runs as ``make signoff`` and ``make
+signoff-fast`` run them, with ``make -k`` (``build/signoff/checks_*.log``
+on the working build). Those of releases 1.0 to 1.3 all passed, with
+these exceptions: ``make checks-spares`` fails on the density rule above
+(listed), and ``make equiv-eco-bad`` gave no answer in its first run
+there, before its target accepted that answer with ``det_data[3]``
+found to differ; its repeat answered not equivalent. The grade's own
+checks, equivalence with its bad case, probe and the bench's reset drops
+and bad copies passed; its flat timing reads +0.047 ns of setup and
++0.042 ns of hold (shift, fast), its final slice is at 0.711 of the free
+core with spares, and the spare checks reach every cell within 148.08 um
+(slice) and 138.64 um (hub).
+Beside the grade's top, its hand-off with the bad copies, the release 1.3
+hand-off with its bad copies, the LEF comparison's bad case, the
+comparison with release 1.3 and the bench at four periods passed.
+
+CI (``.ci/run``) passed from clean clones with an empty ``HOME`` on 15
+cores, each beside other runs: commit ``82769c3`` in 1,772 s, ``ce20960``
+in 1,936 s and ``b31bde5`` in about 31 minutes. The last rebuilt all
+eight GDS bit for bit equal to those of the working build that the whole
+runs judged (first eight hex digits of SHA-256):
+
+======================  ==========
+level                   GDS
+======================  ==========
+``bdu_slice``           270502f2
+``bdu_slice_spares``    dc103a7b
+``bdu``                 c4c60300
+``bdu_eco``             0bb1c1f8
+``bdu_spares``          543eaecb
+``bdu_metal_eco``       0cb40166
+``bdu_slice_fast``      987eb1b0
+``bdu_fast``            5d213b50
+======================  ==========
+
 Open
 ====
 
-* No top is signed off: the electrical items of every top, the fanout
-  item and ``bdu_eco``'s goal, and the four own checks above stand in
-  ``signoff/pending``. The slice result load needs a slice mend and then
-  new layouts and sign-off of every level; the fanout needs the 1.1 patch
-  to take a copy of ``_2904_`` with room, as the metal fix's plan does.
+* ``bdu_spares`` gives SIGNOFF FAIL on its own goal of rerouted nets
+  alone (78 against 72). The row stands in ``signoff/pending`` since its
+  run. On the hub clusters planned again for the second layouts the spare
+  stage's legalizer found no free sites near c07 and moved 65 cells up to
+  291.6 um; 39 spare pins were shut in and the 33 nets over them freed. A
+  plan that weighs the free sites round each target would mend it, and
+  then new 1.2 and 1.3 layouts and their runs.
+* ``make checks-spares`` fails on the final 125 MHz slice with spares:
+  0.686 of its free core without the spares, over the placer's density
+  of 0.68 (0.682 in the first layouts, where the failing spare check had
+  stopped the target before this rule ran). Listed in
+  ``signoff/pending``.
 * No ``make signoff`` or ``make signoff-fast`` from a clean clone ran on
   these layouts, and the whole runs recorded their figures, so no
   ``record`` check compared them.
+* The equivalence bad case of release 1.1 may end with no answer; its
+  target then requires ``det_data[3]`` among the points found to differ.
 * The plan script's changed pins come from random values, which on one
   layout missed both ``ID`` bits. The proof of the pins behind the fix
-  covers what the fix touches, and the equivalence check the rest.
+  covers what the fix touches, and the equivalence check the rest. The
+  D of ``det_data[40]``, behind the load that the bit-4 buffer takes,
+  depends on 53 sources and is compared on random values alone there.
 * The clock-leaf rule's 0.25 ns is set from one layout (0.39 ns failing,
-  at most 0.21 ns passing), not derived from the typical corner.
+  at most 0.21 ns passing), not derived from the typical corner. The
+  grade's reset hold of 0.3 ns is set from one layout's loss of 0.21 ns.

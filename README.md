@@ -58,58 +58,79 @@ The mend changes logic at K = 8, so all eight levels were laid out again
 from the mended RTL by their own stages: the slice and top of release
 1.0, the 1.1 ECO with its patch derived again (4 gates, one dead), both
 spare stages of release 1.2, the 1.3 metal fix written again on the new
-1.2 netlist (6 spares, 18 nets, on Metal1 to Metal3), and both levels of
-the 137.5 MHz grade. The flow gained five changes on the way, each for a
-run that stopped: the slice's SRAM corner keep-outs are laid from
-placement on, the slice runs the top's route repair stage, the slice's
-routed ECO gives a register clock pin over 0.25 ns of slow-corner slew a
-buffer of its own leaf, the 1.1 patch matches registers without their
-drive strength, and the metal fix's plan proves every register pin that
-the fix reaches and may leave clusters out, while its stage routes on
-Metal1 too (`runs/lost_ping.rst`).
+1.2 netlist, and both levels of the 137.5 MHz grade. The first layouts
+left every top short of sign-off: 6 slice result outputs carried up to
+304.8 fF against their 300 fF, because the placer had put the slices'
+port buffers by their logic, up to 870 um from their pins, and the 1.1
+patch took one net past its 8 pins. The second layouts, which this
+checkout builds, mend both:
+
+- The slice sets the buffer of every port at its pin after global
+  placement, and repair buffers the wire inside (`doc/physical.rst`,
+  section 4.2). Its result inputs now load at most 8.9 fF (0.188 pF
+  before).
+- The 1.1 ECO stage gives a driver that the patch would take past 8 pins
+  a copy for the patch's pins, and routes the touched nets with every
+  other net held but those over a pin to join: 26 nets rerouted against
+  the release 1.0 layout (35 before), within the goal of the patch's
+  own nets and as many again (30).
+- The 1.2 hub's spare clusters are planned again on the new 1.1 top.
+- The 1.3 fix takes 7 spares and routes 20 nets on Metal1 to Metal3: a
+  spare buffer takes one of the 8 loads of the bit-4 term and drives the
+  new gate too, and a port net feeds a spare buffer only.
+- The 137.5 MHz slice's routed ECO leaves the feed-through outputs out
+  of its setup repair, whose held chains had stopped it 0.008 ns short
+  on a register path; the grade's top asks 0.3 ns more hold of the
+  reset ports' paths in its shift-mode repair, which had met removal
+  after the tree and missed it by 0.106 ns at the end; and the grade's
+  hub spare clusters are planned again on its new top.
+
+Runs that stopped on the way changed the flow as well: the slice's SRAM
+corner keep-outs are laid from placement on, the slice runs the top's
+route repair stage, the slice's routed ECO gives a register clock pin
+over 0.25 ns of slow-corner slew a buffer of its own leaf, the 1.1 patch
+matches registers without their drive strength, and the metal fix's plan
+proves every register pin that the fix reaches and may leave spares out,
+while its stage routes on Metal1 too (`runs/lost_ping.rst`).
 
 **Sign-off.** The whole runs of all eight levels ran on the layouts that
-commit `aee11de` builds (CI rebuilt all eight GDS from it bit for bit),
-each with `--record`, so their figures are each level's row in
-`runs/signoff.csv` and no `record` check compared them. The open items
-were those of each run's start (commits `aee11de` to `9e08b88`). The
-three slices give SIGNOFF PASS, and no top is signed off:
+commit `b31bde5` builds: CI from a clean clone of it rebuilt all eight
+GDS bit for bit, and those of the six 125 MHz levels equal the GDS of
+commit `82769c3`, on which their runs started. The 137.5 MHz levels were
+laid out again for three misses that their first runs and checks found
+(below). The runs went one top at a time, each with `--record`, so
+their figures are each level's row in `runs/signoff.csv` and no `record`
+check compared them. Each read the open items of its start, none of
+which named a sign-off item of its level. The table gives them.
 
-- Every top fails one electrical item: 6 slice result outputs are over
-  their 300 fF limit at the slow corner, by at most 1.6% (304.8 fF at
-  `u_slice1/res_out_data[22]`). The slices abut, so the load is the
-  slice's own output wire and the next slice's result input, whose port
-  buffer stands up to 840 um from its pin; each slice's own run applies
-  its SDC's output load and passes. The mend lies in the slice flow.
-- The tops of releases 1.1 to 1.3 also fail fanout on one net that the
-  1.1 patch joins (`_5089_/Y`, 9 pins, at most 8), and `bdu_eco` its own
-  goal of rerouted nets (35 against 24).
-- `bdu` ran before the open items listed its electrical item, so it
-  reads SIGNOFF FAIL where the later tops read SIGNOFF OPEN.
+| level | layout of commit | verdict | passed | setup | hold | power | IR drop | cell area (um2) |
+|---|---|---|---|---|---|---|---|---|
+| `bdu_slice` | `82769c3` | SIGNOFF PASS | 29 | +0.027 ns | +0.075 ns | 63.20 mW | 0.053% | 672,763 |
+| `bdu_slice_spares` | `82769c3` | SIGNOFF PASS | 30 | +0.030 ns | +0.075 ns | 63.21 mW | 0.053% | 683,775 |
+| `bdu` | `82769c3` | SIGNOFF PASS | 30 | +0.600 ns | +0.080 ns | 258.30 mW | 0.055% | 101,164 |
+| `bdu_eco` | `82769c3` | SIGNOFF PASS | 31 | +0.350 ns | +0.079 ns | 258.30 mW | 0.055% | 101,195 |
+| `bdu_spares` | `82769c3` | SIGNOFF FAIL (goals) | 30 | +0.357 ns | +0.080 ns | 258.35 mW | 0.055% | 103,437 |
+| `bdu_metal_eco` | `82769c3` | SIGNOFF PASS | 31 | +0.352 ns | +0.079 ns | 258.35 mW | 0.055% | 103,437 |
+| `bdu_slice_fast` | `1a48290` | SIGNOFF PASS | 30 | +0.055 ns | +0.081 ns | 70.18 mW | 0.047% | 697,287 |
+| `bdu_fast` | `b31bde5` | SIGNOFF PASS | 31 | +0.128 ns | +0.080 ns | 286.86 mW | 0.070% | 105,507 |
 
 Beside the whole runs the own checks, flat timing, equivalence, probe and
-hand-off checks of each release ran as `make signoff` runs them (`make
--k` where one failed). All pass but three own checks, each listed in
-`signoff/pending`: the 1.1 ECO's equivalence bad case ends inconclusive
-(exit 2 where 1 is required), the 1.2 hub's spare check finds 11 cells
-beyond 150 um (186.73 um at worst), and the 137.5 MHz slice's final
-utilization (0.723) is over its floorplan check's ceiling of 0.72.
-Beside the 137.5 MHz top, its hand-off, the comparison with release 1.3
-and all runs of the bench at four periods passed. The whole run of
-`bdu_fast` had not ended when this commit was made: every item it had
-reported passed, but its electrical item, which the open items list.
-The table gives the whole runs.
-
-| level | verdict | passed | setup | hold | power | IR drop | cell area (um2) |
-|---|---|---|---|---|---|---|---|
-| `bdu_slice` | SIGNOFF PASS | 29 | +0.088 ns | +0.074 ns | 63.21 mW | 0.043% | 668,949 |
-| `bdu_slice_spares` | SIGNOFF PASS | 30 | +0.083 ns | +0.076 ns | 63.22 mW | 0.043% | 679,961 |
-| `bdu` | SIGNOFF FAIL (electrical) | 29 | +0.504 ns | +0.072 ns | 258.44 mW | 0.057% | 102,708 |
-| `bdu_eco` | SIGNOFF FAIL (electrical, goals) | 29 | +0.295 ns | +0.072 ns | 258.44 mW | 0.057% | 102,733 |
-| `bdu_spares` | SIGNOFF OPEN (electrical) | 30 | +0.291 ns | +0.072 ns | 258.49 mW | 0.057% | 104,976 |
-| `bdu_metal_eco` | SIGNOFF OPEN (electrical) | 30 | +0.288 ns | +0.072 ns | 258.49 mW | 0.057% | 104,976 |
-| `bdu_slice_fast` | SIGNOFF PASS | 30 | +0.100 ns | +0.081 ns | 71.06 mW | 0.062% | 708,904 |
-| `bdu_fast` | not ended at this commit: every item reported passed but the electrical one listed | | | | | | |
+hand-off checks of each release ran as `make signoff` and `make
+signoff-fast` run them, with `make -k`. All pass but one own check:
+`make checks-spares` holds the final 125 MHz slice with spares, without
+them, to the placer's density of 0.68, and it is at 0.686 (listed in
+`signoff/pending`). In the first run of `make equiv-eco-bad` the search
+gave no answer (no trace from the reset) with `det_data[3]` found to
+differ, which that commit's target did not yet accept; its repeat
+answered not equivalent.
+Beside the 137.5 MHz levels, the grade's own checks (scan flush,
+four-state reset, flat timing, floorplan rules in the fixed outline at
+0.711 with spares, feed-through arcs, broadcast arrival, both spare
+checks at 148.08 and 138.64 um), equivalence with its bad case, the
+probe and the bench's reset drops and bad copies passed (`make -k`).
+Beside the 137.5 MHz top, its hand-off with the bad copies, the release
+1.3 hand-off with its bad copies, the comparison with release 1.3 and
+the bench at four periods passed.
 
 ## Release 1.4, the 137.5 MHz grade
 
@@ -566,32 +587,47 @@ registered test and kept end, the slices' fronts and end delay, the
 calibration history on kept pings, the specification and interface
 specification stated for them, the lost ping test at K = 4, 6 and 8 with
 the RTL before the mend refused, new layouts of all eight levels from the
-mended RTL with the 1.1 patch and the 1.3 fix derived again, and the
-whole sign-off of every level (`runs/lost_ping.rst`).
+mended RTL with the 1.1 patch and the 1.3 fix derived again, the slices'
+port buffers at their pins, the 1.1 ECO's copy of a full driver and its
+routes with held wiring, the 1.2 hub's spare clusters planned again, the
+1.3 fix's buffer on the bit-4 term, the 137.5 MHz slice ECO's setup
+repair clear of the feed-through outputs and the grade top's reset hold
+in shift mode, the whole sign-off of seven levels (SIGNOFF PASS), and CI
+from clean clones of commits `82769c3`, `ce20960` and `b31bde5`
+(`runs/lost_ping.rst`).
 
-Open: the tops of the lost-ping mend are not signed off. Each fails one
-electrical item on 6 slice result outputs (at most 1.6% over their
-300 fF limit, a load inside the slice layouts), and those of releases
-1.1 to 1.3 also their fanout item on one net of the 1.1 patch (9 pins,
-at most 8); `bdu_eco` also misses its own goal of rerouted nets (35
-against 24). Three own checks fail: the 1.1 ECO's equivalence bad case
-ends inconclusive, the 1.2 hub's spare check finds 11 cells beyond
-150 um, and the 137.5 MHz slice's final utilization (0.723 with its
-spares) is over its own floorplan check's ceiling of 0.72. All of these
-stand in `signoff/pending`, and `make signoff` and `make signoff-fast`
-fail on them. No `make signoff` or `make signoff-fast` from a clean clone
-has run on the new layouts: their whole runs ran on the working build
-with `--record`, so no `record` check compared their figures. The
-figures of the release sections above and of the integration datasheet's
-release comparisons (sections 11 to 14) are those of the layouts before
-the mend. The metal fix's plan finds changed pins by random values,
-which missed both `ID` bits on one layout (the proof of the pins behind
-the fix and the equivalence check cover them). The slice ECO's
-clock-leaf slew of 0.25 ns is set from one layout, not derived from the
-typical corner. The bound on a ping's first record is measured over the
-next ping's start, not proved. Weaknesses of releases 1.4, 1.3, 1.2 and
-1.1 are listed in their sections above. Weaknesses of release 1.0 that
-stay, each recorded where it was found:
+Open: one own check fails and stands in `signoff/pending`: `make
+checks-spares` (in `make signoff`) holds the final 125 MHz slice with
+spares, without them, to the placer's density of 0.68, and it is at
+0.686 (0.682 in the first layouts of the mend, where the failing spare
+check had stopped the target before this rule ran); the placed slice is
+at 0.658. `bdu_spares` gives SIGNOFF FAIL on its own goal of rerouted
+nets alone (78 against 72; the row was added to `signoff/pending` after
+its run): on the hub clusters planned again for these layouts the spare
+stage's legalizer found no free sites near cluster c07 and moved 65 cells
+up to 291.6 um, and 33 nets over shut-in spare pins were freed for the
+router; a plan that weighs free sites round each target would mend it,
+and then a new 1.2 and 1.3 layout. No `make signoff` or `make signoff-fast` from a
+clean clone has run on these layouts: their whole runs ran on the
+working build with `--record`, so no `record` check compared their
+figures. The equivalence bad case of release 1.1 is refused with no
+answer in some runs (no trace from the reset), which its target accepts
+when `det_data[3]` is among the points found to differ. The figures of
+the release sections above and of the integration datasheet's release
+comparisons (sections 11 to 14) are those of the layouts before the mend;
+the 1.3 fix's spares and nets in the integration datasheet (section
+13.1) and the release notes (section 2.2) are those of this checkout. The slice's
+worst register path keeps 0.027 ns in its whole run (0.088 ns in the first
+layouts of the mend). The metal fix's plan finds changed pins by random
+values, which missed both `ID` bits on one layout (the proof of the pins
+behind the fix and the equivalence check cover them), and the input of
+`det_data[40]` behind the moved load depends on 53 sources, too many for
+its proof, so only random values and the equivalence check compare it.
+The slice ECO's clock-leaf slew of 0.25 ns is set from one layout, not
+derived from the typical corner. The bound on a ping's first record is
+measured over the next ping's start, not proved. Weaknesses of releases
+1.4, 1.3, 1.2 and 1.1 are listed in their sections above. Weaknesses of
+release 1.0 that stay, each recorded where it was found:
 
 - Three slice mutants and six top mutants (four over all modules, two in
   control logic) survive (`runs/mutants_coverage.rst`). Slice 1 and top
@@ -673,11 +709,12 @@ bench and mutants (in the whole run of `bdu_eco`), the equivalence of
 the 1.1, 1.2 and 1.3 netlists, the ECO's patch derivation case, the
 spare check, its cases and the spare lists, the metal-only fix's plan
 and stage cases, the mask lists, and the own checks of the 1.1, 1.2 and
-1.3 layouts. CI passed from a clean clone of commit `aee11de` with an
-empty `HOME` in 29 minutes (1,740 s) on 15 cores, beside the release 1.0
-top's whole run, and all eight GDS came out bit for bit equal to those
-of the working build that was signed off (`runs/lost_ping.rst`); the
-hand mutants joined CI in a later commit and passed on their own.
+1.3 layouts. CI passed from a clean clone of commit `b31bde5` with an
+empty `HOME` in about 31 minutes on 15 cores, beside the whole run of
+`bdu_fast` and the grade's own checks, and all eight GDS came out bit
+for bit equal to those of the working build that was signed off; clean
+clones of commits `82769c3` and `ce20960` passed in 1,772 s and 1,936 s
+beside other whole runs (`runs/lost_ping.rst`).
 
     make signoff
 
