@@ -303,22 +303,23 @@ module bdu_detbuf
   // ======================================================================
 
   // The hub follows the count of pings that have ended but whose walk has
-  // not started. A walk that starts with more than one owed sends only
-  // dropped records, so the calibration setting matters only for the last
-  // or the one before it, depending on how far the slices had counted.
-  // The hub alone decides that a ping is lost, and passes on the end of
-  // every other ping to the slices, which then owe exactly the pings it
-  // keeps.
-  logic       in_service;
-  logic       in_service_next;
-  logic [7:0] waiting;
-  logic [7:0] waiting_next;
-  logic       service_start;
-  logic       full;
-  logic       ping_lost;
-  logic       ping_owed;
-  logic       calib_last;
-  logic       calib_prev;
+  // not started. The hub alone decides that a ping is lost, and passes on
+  // the end of every other ping to the slices, which then owe exactly the
+  // pings it keeps. A walk sends the oldest owed ping, so its records take
+  // that ping's calibration setting, whatever the number of pings owed
+  // behind it and however far the slices had counted them.
+  logic         in_service;
+  logic         in_service_next;
+  logic [7:0]   waiting;
+  logic [7:0]   waiting_next;
+  logic         service_start;
+  logic         full;
+  logic         ping_lost;
+  logic         ping_owed;
+  logic [7:0]   oldest;
+  logic         hist_clk;
+  logic [254:0] calib_hist;
+  logic [255:0] hist_read;
 
   // A ping that ends with 255 owed and one in service is lost. That test
   // is held in a register of its own, and the end passed on to the slices
@@ -330,6 +331,8 @@ module bdu_detbuf
   assign ping_owed       = ping_end & ~full;
   assign waiting_next    = waiting + 8'(ping_owed) - 8'(service_start);
   assign in_service_next = service_start | (in_service & ~taken_last);
+  assign oldest          = waiting - 8'd1;
+  assign hist_read       = {1'b0, calib_hist};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -337,8 +340,6 @@ module bdu_detbuf
       waiting    <= 8'd0;
       full       <= 1'b0;
       end_kept   <= 1'b0;
-      calib_last <= 1'b0;
-      calib_prev <= 1'b0;
       calib_on   <= 1'b0;
     end else begin
       waiting    <= waiting_next;
@@ -346,14 +347,29 @@ module bdu_detbuf
       full       <= (waiting_next == 8'd255) & in_service_next;
       end_kept   <= ping_owed;
 
-      if (ping_owed) begin
-        calib_last <= ping_calib;
-        calib_prev <= calib_last;
-      end
-
       if (service_start) begin
-        calib_on <= (waiting == 8'd1) ? calib_last : calib_prev;
+        calib_on <= hist_read[oldest];
       end
+    end
+  end
+
+  // Calibration setting of each kept ping, the last kept end in bit 0. At
+  // most 255 pings are owed, so the oldest one owed is the waiting-th last
+  // kept end, in bit waiting - 1. The history moves on kept ends only, on a
+  // clock of its own. The read is padded to 256 entries, whose last one
+  // (no ping owed) starts no service.
+  clock_gate u_hist_gate (
+    .clk         (clk),
+    .enable      (ping_owed),
+    .test_enable (scan_en),
+    .gated_clk   (hist_clk)
+  );
+
+  always_ff @(posedge hist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      calib_hist <= '0;
+    end else begin
+      calib_hist <= {calib_hist[253:0], ping_calib};
     end
   end
 
