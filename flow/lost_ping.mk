@@ -149,4 +149,4 @@ endef
 unit-lost-ping-mutants:
 	$(call lost_ping_mutant,front_compare,slice_detect.sv,s/fresh_write && fresh_front > front_pending/fresh_write/,1,c,$(LOST_PING_PART_1_MESSAGE))
 	$(call lost_ping_mutant,every_end,bdu_detbuf.sv,s/end_kept   <= ping_owed;/end_kept   <= ping_end;/,2,sweep,$(LOST_PING_PART_2_MESSAGE))
-	$(call lost_ping_mutant,history_every_end,bdu_detbuf.sv,s/if (ping_owed) begin/if (ping_end) begin/,2,history,$(LOST_PING_HISTORY_MESSAGE))
+	$(call lost_ping_mutant,history_every_end,bdu_detbuf.sv,s/\.enable      (ping_owed)/.enable      (ping_end)/,2,history,$(LOST_PING_HISTORY_MESSAGE))
