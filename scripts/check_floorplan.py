@@ -332,10 +332,11 @@ class Checker:
             placed = self.cell_area(region if self.args.level == "top" else None, spares=False) / free
             self.note(f"{name} utilization {placed:.3f} without the spares ({self.args.spares}*)")
         density = float(self.setting("PLACE_DENSITY"))
-        if density < placed and rule == "window" and self.args.fixed_outline and self.args.final:
+        if density < placed and rule == "window" and self.args.final:
             # Repair after placement adds cells above the placer's density,
-            # which holds at the placed stage
-            self.note(f"PLACE_DENSITY {density} is below the final utilization {placed:.3f}, a figure in the fixed outline")
+            # which is held at the placed stage
+            self.note(f"PLACE_DENSITY {density} is below the final utilization {placed:.3f}, a figure at the final "
+                      f"stage; the placer's density is judged on the placed layout")
         elif density < placed:
             self.miss("utilization", f"PLACE_DENSITY {density} is below the utilization {placed:.3f}")
 

@@ -176,7 +176,10 @@ $(BSP_SPARE_LIST): $(BSP_FINAL) $(SSP_FINAL) $(BSP_SETTINGS) scripts/spare_list.
 # Scan flush, four-state reset and flat timing as for the earlier levels
 # (flow/checks.mk), on both final netlists, databases and extractions, in
 # a folder of their own; the floorplan rules on both final DEFs, with the
-# spare flops kept out of the chains; the spare check.
+# spare flops kept out of the chains; the spare check. The slice's final
+# DEF holds the repairs made after placement, so its utilization there is
+# a figure, and the placer's density is judged on the placed slice by
+# make checks.
 SPARES_CHECKS_DIR := $(BUILD)/checks_own_spares
 
 .PHONY: checks-spares check-floorplan-spares-bad scan-flush-spares-bad
@@ -186,7 +189,7 @@ checks-spares: $(SSP_FINAL) $(BSP_FINAL) check-spares | $(TOP_PLACED)
 	  FLAT_TOP_ODB=$(BSP_FINAL) FLAT_SLICE_ODB=$(SSP_FINAL) \
 	  FLAT_TOP_SPEF=$(BSP_FINAL_DIR)/bdu_%c.spef FLAT_SLICE_SPEF=$(SSP_FINAL_DIR)/bdu_slice_%c.spef \
 	  scan-flush-slice scan-flush-top four-state-slice four-state-top flat-timing
-	$(SLICE_CHECK) --stage placed --spares spare_ $(SSP_FINAL_DIR)/bdu_slice.def
+	$(SLICE_CHECK) --stage placed --spares spare_ --final $(SSP_FINAL_DIR)/bdu_slice.def
 	$(TOP_CHECK) --lef $(SSP_VIEW_DIR)/bdu_slice.lef --stage placed --spares spare_ $(BSP_FINAL_DIR)/bdu.def
 
 # A chain flop of the final top renamed as a spare must be refused as a
