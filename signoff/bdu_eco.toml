@@ -150,41 +150,42 @@ extra_rules = false
 # ----------------------------------------------------------------------
 # Frozen against release 1.0
 # ----------------------------------------------------------------------
-# Release 1.0 has no spare cells, so the ECO is a base-layer one: four
+# Release 1.0 has no spare cells, so the ECO is a base-layer one: seven
 # new gates are placed in the gaps of the fill, and the one gate that
 # fed bit 3 its constant is removed. Synthesis of release 1.0 kept the
 # flop of bit 3, so the clock tree and the scan chains gain no sink.
 [frozen]
 start  = "build/bdu/final/bdu.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_5005_"]
-reason = "_5005_ (and2) gave bit 3 of the detection record its release 1.0 value, monitor data or 0; the ECO's patch drives that flop's D in its place, so the gate is left without a load and is removed"
+except = ["_05345_"]
+reason = "_05345_ (and2) gave bit 3 of the detection record its release 1.0 value, monitor data or 0; the ECO's patch drives that flop's D in its place, so the gate is left without a load and is removed"
 
 # ----------------------------------------------------------------------
 # ECO targets
 # ----------------------------------------------------------------------
 # From the patch that scripts/eco_patch.py derives from the patched
 # netlist (one changed pin, the D of u_detbuf.det_data[3]; its new cone,
-# cut at nets that release 1.0 already has, is 4 gates and no flop; one
-# old gate dead). One net that the patch reads already drives the 8 pins
-# that Liberty allows, so the ECO stage gives its driver a copy for the
-# patch's pin:
-#   cells_added    4 patch gates and 1 copy of a driver, and a repair
-#                  buffer for up to three of them                     <= 8
+# cut at nets that release 1.0 already has, is 7 gates and no flop; one
+# old gate dead). Two nets that the patch reads already drive the 8 pins
+# that Liberty allows, so the ECO stage gives each driver a copy for the
+# patch's pins:
+#   cells_added    7 patch gates and 2 copies of drivers, and a repair
+#                  buffer for up to three of them                    <= 12
 #   cells_removed  the dead gate                                      <= 1
 #   cells_moved    every unchanged cell is locked while the new ones
 #                  are legalized                                     = 0
-#   nets_rerouted  5 new nets (4 of the patch, 1 of the copy), 9 nets
-#                  that gain or lose a pin and 1 removed (15), and as
-#                  many again for neighbours that the router takes up
-#                                                                    <= 30
+#   nets_rerouted  7 new nets of the patch, 11 that gain a pin and 1
+#                  removed (19), 3 for each copy (its output, its
+#                  inputs' new load and the full net's lost load), so
+#                  25, and as many again for neighbours that the router
+#                  takes up                                          <= 50
 # These bounds are the ECO's own, not the specification's. The rule for
 # rerouted nets is the one set before the first run (the patch's own
-# nets, and as many again); its bound went from 24 to 30 when the copy
-# added three nets to the patch.
+# nets, and as many again), applied to the patch on the top that holds
+# the calibration history of owed pings.
 [[goal]]
 figure = "cells_added"
-max    = 8
+max    = 12
 
 [[goal]]
 figure = "cells_removed"
@@ -196,4 +197,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 30
+max    = 50

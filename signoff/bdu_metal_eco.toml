@@ -153,8 +153,8 @@ extra_rules = false
 # ----------------------------------------------------------------------
 # Frozen against release 1.2
 # ----------------------------------------------------------------------
-# The fix joins seven spares of the release 1.2 hub (four in cluster c04,
-# two in c10 and one in c05) with metal alone: no cell is placed, moved,
+# The fix joins eight spares of the release 1.2 hub (three in cluster
+# c07, two in c06, two in c08 and one in c10) with metal alone: no cell is placed, moved,
 # resized or removed. Its wiring lies on Metal1, Via1, Metal2, Via2 and Metal3, the
 # layers of the plan; every other routing and cut layer must be as in
 # release 1.2. The joined spares are gates, so the clock tree is kept
@@ -170,7 +170,7 @@ reason = "a metal-only fix: base layers, clock tree and the layers from Via3 up 
 # ----------------------------------------------------------------------
 # From the bound fix (flow/bdu_metal_eco/fix.txt and the plan script):
 #   cells_added, cells_removed, cells_moved, cells_resized    = 0
-#   nets_rerouted  7 new nets, 8 nets that gain or lose a pin and 5 tie
+#   nets_rerouted  8 new nets, 7 nets that gain or lose a pin and 5 tie
 #                  nets that free spare inputs (20); no allowance for
 #                  neighbours, since every other net is held while the
 #                  fix routes and handed back unchanged                 <= 20

@@ -87,16 +87,16 @@ meco-guide: $(MECO_GUIDE)
 MECO_FIX        := flow/bdu_metal_eco/fix.txt
 MECO_BOUND      := $(MECO_DIR)/fix_bound.txt
 # The router may take the touched nets on Metal1 too. With Metal2 as its
-# lowest layer, the output pin of a bit-4 spare (spare_c11_06/X, in a
-# layout before the lost-ping mend) had no access point between the held
-# wires of its neighbours.
+# lowest layer, the output pin of a bit-4 spare had no access point
+# between the held wires of its neighbours in an earlier layout.
 MECO_LAYERS     := Metal1 Via1 Metal2 Via2 Metal3
 MECO_BOTTOM     := Metal1
 MECO_TOP        := Metal3
 MECO_IGNORE     := u_slice0/scan_in*
-# Spares that the plan may not take (patterns). The or2 spare_c11_06 left
-# a Metal1 spacing miss to net643 beside its output pin, which routing
-# net643 again did not mend.
+# Spares that the plan may not take (patterns). In an earlier layout the
+# or2 spare_c11_06 left a Metal1 spacing miss beside its output pin. The
+# name now belongs to another cell, which the plan leaves out as well, so
+# the bound fix and the stage's bad case keep their spares.
 MECO_EXCLUDE    := spare_c11_06
 MECO_PLAN       = $(PYTHON) scripts/metal_eco_plan.py --old $(MECO_START_V) $(addprefix --lib ,$(BSP_LIBS_slow)) \
                   --settings $(BSP_SETTINGS) --layers $(subst $(eval) ,$(comma),$(MECO_LAYERS)) \
@@ -232,7 +232,7 @@ check-meco-plan-bad: $(MECO_NETLIST) $(BSP_FINAL)
 	$(call meco_plan_bad,wrong_polarity,DIFFERENT)
 	$(call meco_plan_bad,no_spare,no spare of sg13g2_and3_1)
 	$(call meco_plan_bad,upper_layers,no copy with placed pins on the allowed layers)
-	$(call meco_plan_bad,full_net,_2902_ has no copy with placed pins on the allowed layers and fewer than 8 loads)
+	$(call meco_plan_bad,full_net,_03041_ has no copy with placed pins on the allowed layers and fewer than 8 loads)
 
 check-meco-stage-bad: $(MECO_BOUND) $(BSP_FINAL)
 	mkdir -p $(MECO_BAD_DIR)
