@@ -536,13 +536,13 @@ signoff: final-slice views-slice final-top final-eco final-slice-spares views-sl
 # mutants, early checks, own checks, probe and equivalence of release 1.0
 # run in make signoff beside its whole runs, which judge the same bench,
 # mutants and equivalence. The checks that need the sources alone (the
-# model, the unit tests, the ping gap test at K = 4 and 6 and the lost
-# ping test at K = 4, 6 and 8 with their bad copies and the lost ping
-# test's hand mutants, and the grade's
-# bench, mutants and reset checks)
-# run on 8 cores beside the layouts of all eight levels, once the memory
+# model, the unit tests, the ping gap test at K = 4 and 6, the lost ping
+# and owed-ping calibration tests at K = 4, 6 and 8 with their bad copies,
+# the lost ping test's hand mutants, and the grade's bench, mutants and
+# reset checks) run on 8 cores beside the layouts of all eight levels, once the memory
 # list and the sources are laid out.
 CI_SOURCES := model-check unit unit-ping-gap unit-ping-gap-bad unit-lost-ping unit-lost-ping-bad unit-lost-ping-mutants \
+              unit-owed-calib unit-owed-calib-bad \
               bench-fast mutants-fast bench-edges-fast bench-reset-bad-fast
 CI_LAYOUTS := final-slice final-top ci-eco ci-spares ci-meco final-slice-fast final-fast early-fast equiv-fast
 CI_CORES   := 8
@@ -592,6 +592,7 @@ ci:
 -include flow/bench_reset.mk
 -include flow/ping_gap.mk
 -include flow/lost_ping.mk
+-include flow/owed_calib.mk
 
 # ======================================================================
 # Housekeeping

@@ -234,6 +234,22 @@ undo one part of the mend: the slice's front compare stuck at 1 (a
 mutant that the slice's sign-off bench leaves alive), the hub passing on
 every end, and its calibration history moving on every end.
 
+The owed-ping calibration test ``tb/unit/owed_calib_tb.sv`` drives
+``bdu`` at K = 4, 6 and 8 with the release 1.3 patches, whose records
+carry ``clamped`` and ``uncalibrated`` (``make unit-owed-calib``, cases
+in ``tests/cases/owed_calib/``). A ping of 16 samples with calibration
+on (A) is owed behind a single-pair ping whose first record waits on
+``det_*``, and ``CONTROL`` is then written to 0. Two single-pair pings
+(B and C) follow, with B's end swept in one-cycle steps from 4 cycles
+after the permit toggle to 68 before it and C at the first edge after
+B's ``bf_ready`` hold. A is sent whole or with every record dropped,
+and every record of A sent whole must equal the model's with A's own
+setting. ``DROPS``, ``PINGS`` and ``FRAMING`` are read at each point.
+``make unit-owed-calib-bad`` runs the same on the hub that kept the
+setting of the last two kept pings only, and passes only when every
+failing point fails through the testbench's own message (wrong
+calibration) and each K gives it.
+
 4 Sign-off checks
 =================
 
