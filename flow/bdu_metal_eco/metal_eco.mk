@@ -419,22 +419,22 @@ handoff-compare:
 # ----------------------------------------------------------------------
 # Pictures of the fix
 # ----------------------------------------------------------------------
-# The hub, and a window round clusters c04 and c05, with the used spares ringed and
-# the wiring of the routed nets drawn over the layout
+# The hub, and a window round clusters c06 to c08, with the used spares
+# ringed and the wiring of the routed nets drawn over the layout
 MECO_PICTURE_HUB    := $(MECO_FINAL_DIR)/bdu_metal_eco_hub.png
-MECO_PICTURE_C05    := $(MECO_FINAL_DIR)/bdu_metal_eco_c05.png
-MECO_C05_WINDOW     := 80 300 320 520
+MECO_PICTURE_FIX    := $(MECO_FINAL_DIR)/bdu_metal_eco_fix.png
+MECO_FIX_WINDOW     := 30 460 300 700
 
-$(MECO_PICTURE_HUB) $(MECO_PICTURE_C05): $(MECO_SPARE_LIST) flow/bdu_metal_eco/picture.py
+$(MECO_PICTURE_HUB) $(MECO_PICTURE_FIX): $(MECO_SPARE_LIST) flow/bdu_metal_eco/picture.py
 	env PICTURE_LEFS="$(BSP_VIEWS)" PICTURE_DEF=$(MECO_FINAL_DIR)/bdu.def PICTURE_SPARES=$(MECO_SPARE_LIST) \
 	  PICTURE_CHANGES=$(MECO_REPORTS)/meco_changes.txt \
-	  PICTURE_WINDOW="$(if $(findstring hub,$@),$(TOP_HUB_WINDOW),$(MECO_C05_WINDOW))" PICTURE_WIDTH=800 \
+	  PICTURE_WINDOW="$(if $(findstring hub,$@),$(TOP_HUB_WINDOW),$(MECO_FIX_WINDOW))" PICTURE_WIDTH=800 \
 	  PICTURE_RING=$(if $(findstring hub,$@),10,4) PICTURE_PNG=$@ \
 	  $(PYTHON_EXE) flow/bdu_metal_eco/picture.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@test -s $@
 
 .PHONY: meco-pictures
-meco-pictures: $(MECO_PICTURE_HUB) $(MECO_PICTURE_C05)
+meco-pictures: $(MECO_PICTURE_HUB) $(MECO_PICTURE_FIX)
 
 # ======================================================================
 # Groups
