@@ -647,12 +647,12 @@ record while calibration is off, which is the reset value of
 from the earlier releases by the ``ID`` version; bit 4 = 0 on a version
 1 part says nothing about calibration.
 
-The fix takes seven spares of the hub (four in cluster c04, two in c10
-and one in c05) and changes no cell, base layer, clock tree or scan
-chain (top-level physical design, section 14). The slices are those of release
-1.2, unchanged. The following table gives the masks that the fix
-changes, from a layer-by-layer comparison of the merged GDS of release
-1.3 with that of release 1.2; no other mask differs.
+The fix takes eight spares of the hub (three in cluster c07, two each in
+c06 and c08, and one in c10) and changes no cell, base layer, clock tree
+or scan chain (top-level physical design, section 14). The slices are
+those of release 1.2, unchanged. The following table gives the masks
+that the fix changes, from a layer-by-layer comparison of the merged GDS
+of release 1.3 with that of release 1.2; no other mask differs.
 
 ==========  ==================  ==================================================
 mask        GDS layers          change
@@ -671,12 +671,9 @@ The hand-off folder of the top holds this list as ``bdu/bdu_masks.txt``.
 
 The top's spare list marks each spare as ``used`` by the fix or ``free``
 in a last column (``state``); the slice's list is that of release 1.2.
-Clusters c04, c05 and c10 are no longer complete, so 9 of the hub's 12
-clusters are. With only complete clusters counted, 688 of the hub's
-5,091 standard cells lie beyond 150 um of one, the farthest 227.81 um
-(second layouts of the lost-ping mend).
-These are figures of what remains, not a target. The 3,672 spare and tie
-cells of the slices are untouched.
+Clusters c06, c07, c08 and c10 are no longer complete, so 8 of the hub's
+12 clusters are. The 3,672 spare and tie cells of the slices are
+untouched.
 
 13.3 Hand-off files
 -------------------

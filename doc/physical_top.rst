@@ -30,15 +30,16 @@ tools folder.
 The outline is set from a starting utilization of 62% for each partition,
 counted as standard-cell area with scan flops and ties over the
 partition's core area less macros and their keep-outs. The following
-table gives the areas that enter the derivation, as synthesized for the
-run of section 10. The slice figures come from the slice's own synthesis
+table gives the areas that enter the derivation, from the top's synthesis
+of the present RTL. The slice figures come from the slice's own synthesis
 and its hand-off abstract.
 
 ==================================  ============  ==========================================
 item                                value         note
 ==================================  ============  ==========================================
-top's own logic, cells              3,217         3,043 without buffers, 969 registers
-top's own logic, cell area          67,370 um2    at synthesis, SRAMs excluded
+top's synthesis, cells              3,703         1,228 registers, both SRAMs and the four
+                                                  slices included
+top's own logic, cell area          82,274 um2    at synthesis, SRAMs excluded
 top SRAMs                           142,669 um2   256x32 and 256x64
 slice abstract                      1450.08 x     hand-off abstract of the placed slice
                                     1103.76 um
@@ -51,7 +52,7 @@ slice cell area                     536,417 um2   at synthesis, each, SRAMs excl
 Each slice is hardened at its own 62% outline (Spirula-BDU slice physical
 design, section 1.2), and the top places it four times on the strap
 pitch. The hub cannot follow its logic in the same way. Neither SRAM fits
-upright in a hub narrow enough for its 67,370 um2 of logic, and stacked
+upright in a hub narrow enough for its 82,274 um2 of logic, and stacked
 they need 1,216 um of the 1,122.66 um core height, so both stand turned
 beside each other. With their keep-outs they take 287.56 um, and a logic
 column of about 130 um between their pin edges gives 417.12 um (869
@@ -104,6 +105,15 @@ figure, because its cell area with scan flops and ties came out at
 1,600,540 um2 meets the specification's goal of at most 1,630,000 um2.
 After placement the hub holds 89,336 um2 (31.1%) and each slice 644,352
 um2 (65.7%); the check allows 8 points above the target at that stage.
+
+The check also holds a slice's utilization to the placer's density
+(``PLACE_DENSITY``, 0.68). The final DEF of a slice holds the repairs
+made after placement, which go beyond that density, so with ``--final``
+the check gives its utilization as a figure, in both grades. The density
+is judged on the placed slice by ``make checks``, where the slice holds
+0.658. ``make checks-spares`` passes ``--final`` for the final 125 MHz
+slice with spares, which holds 0.686 of its free core without the
+spares.
 
 3 Hub
 =====
@@ -683,8 +693,8 @@ TopMetal2   0 um
 11.5 Results
 ------------
 
-The following table gives the top's timing at each stage of the final
-layout. Placement is timed with ideal clocks, the clock tree stage with
+The following table gives the top's timing at each stage of that run.
+Placement is timed with ideal clocks, the clock tree stage with
 placement parasitics, the global route with its own estimate and the
 final layout with the OpenRCX extraction scaled for each corner, each
 corner in a session of its own with the committed constraints of each
@@ -707,6 +717,12 @@ after the tree asks the 68 core-clock outputs (``bf_ready`` and ``det_*``)
 for 0.2 ns more hold than the constraints (``flow/bdu/port_hold.tcl``),
 because flat timing of the strip counts their budgets from the mean clock
 arrival of every register, slices included.
+
+The top laid out from the present RTL, whose hub keeps the calibration
+setting of every owed ping, has +0.176 ns of setup slack at the slow
+corner and +0.072 ns of hold slack at the fast corner in functional
+mode, in the flow's own extraction at the final stage. Its worst setup path ends in the ingress sample
+counter (``u_ingress.sample[14]``), as in section 10.
 
 The whole sign-off run of the top (``signoff run signoff/bdu.toml
 --record``) gave SIGNOFF PASS on all 30 checks that it judges, with a die
@@ -781,12 +797,28 @@ routing                    the nets whose pins changed, incremental global
 repair                     none; timing and limits are met without it
 =========================  ================================================
 
-In the layout of the lost-ping mend the patch reads ``_2904_``, whose
-inverter ``_5089_`` drove 8 pins, so ``eco_copy__5089_`` drives the
-patch's ``eco__5001_``. Without held wiring the router took up 23
-neighbours of the patch; with it, 11. The goal of the level in
-``signoff/bdu_eco.toml`` allows the patch's 15 nets (5 new, 9 that gain
-or lose a pin, 1 removed) and as many again for neighbours.
+The patch drives the D of ``u_detbuf.det_data[3]``, the flop of record
+bit 3, through seven gates and no flop: two nand2, an or2, a nor2b, a
+nand3, an a21oi and an o21ai. The and2 ``_05345_``, which gave the bit
+its release 1.0 value, is left without a load and removed. Two nets that
+the patch reads already drive 8 pins, so the stage copies their drivers.
+The inverter ``_03597_`` is copied as ``eco_copy__03597_`` on the net
+``eco_copy__01136_``, and the inverter ``_05504_`` as
+``eco_copy__05504_`` on ``eco_copy__03043_``. The following table gives
+the goals of the level in ``signoff/bdu_eco.toml``, each an upper bound
+derived from the patch, and the figures of the stage.
+
+=================  ==============================================  =====  =====
+figure             derivation                                      goal   stage
+=================  ==============================================  =====  =====
+cells_added        7 patch gates, 2 copies of drivers and a        12     9
+                   repair buffer for up to three of them
+cells_removed      the dead gate                                   1      1
+cells_moved        every start cell locked                         0      0
+nets_rerouted      the patch's own 25 nets (7 new, 11 that gain a  50     22
+                   pin, 1 removed and 3 for each copy) and as
+                   many again for neighbours
+=================  ==============================================  =====  =====
 
 Release 1.0 has no spare cells, so the ECO changes the base layers. The
 frozen check of the sign-off command holds ports, pins, pin order,
@@ -816,17 +848,17 @@ type's use in the final top of release 1.1.
 ======================  =====  =================================
 cell                    count  cells of the type in the top
 ======================  =====  =================================
-``sg13g2_inv_1``        1      603
-``sg13g2_buf_1``        1      1,088
-``sg13g2_buf_4``        1      70
-``sg13g2_nand2_1``      1      160
-``sg13g2_nor2_1``       1      71
-``sg13g2_and2_1``       1      27
-``sg13g2_or2_1``        1      19
-``sg13g2_xnor2_1``      1      48
-``sg13g2_mux2_1``       1      52
-``sg13g2_a21oi_1``      1      50
-``sg13g2_sdfrbpq_1``    1      955
+``sg13g2_inv_1``        1      660
+``sg13g2_buf_1``        1      1,001
+``sg13g2_buf_4``        1      101
+``sg13g2_nand2_1``      1      183
+``sg13g2_nor2_1``       1      105
+``sg13g2_and2_1``       1      28
+``sg13g2_or2_1``        1      27
+``sg13g2_xnor2_1``      1      49
+``sg13g2_mux2_1``       1      51
+``sg13g2_a21oi_1``      1      70
+``sg13g2_sdfrbpq_1``    1      1,203
 ``sg13g2_tielo``        3      ties of the cluster's 24 inputs
 ======================  =====  =================================
 
@@ -836,19 +868,19 @@ cell                    count  cells of the type in the top
 The logic region is the whole hub, from the core's west edge to slice 0
 and from the core's south edge to its north edge, because the hub's logic
 lies in three groups around its two SRAMs (section 3) and a fix can fall
-in any of them. The hub's 5,091 standard cells fill about a third of its
-free area, so a regular pattern would put most clusters where there is no
-logic. The targets are therefore the 12 points that reach the hub's cells
+in any of them. The hub's 5,740 standard cells fill about two fifths of
+its free area, so a regular pattern would put most clusters where there
+is no logic. The targets are therefore the 12 points that reach the hub's cells
 best, found by a minimax search in the Manhattan metric from
 farthest-first starts on a 5 um grid of free sites
 (``scripts/spare_plan.py``, command line in the settings). On the final
-top of release 1.1 laid out by commit ``9563cb5`` the farthest of its
-5,091 cell centres lies 131.1 um from its target, which leaves 19 um for
-the clusters' spread within the reach target of 150 um. The targets are
-planned again whenever the 1.1 top is laid out again.
+top of release 1.1 the farthest of the 5,740 cell centres lies 134.9 um
+from its target, which leaves 15 um for the clusters' spread within the
+reach target of 150 um. The targets are planned again whenever the 1.1
+top is laid out again.
 
 The 12 clusters hold 132 spare cells and 36 tie cells. The spares are
-2.5% of the top's 5,385 standard cells and 2.6% of the hub's, and 3.1%
+2.2% of the top's 6,034 standard cells and 2.3% of the hub's, and 2.8%
 of the top's with their ties. This is above the share of about 1 to 2%
 that a dense block would need, because the reach target sets the count in
 a sparse hub. The cells of the south channel, the slice gaps and the ties
@@ -864,8 +896,8 @@ and stops if they differ. In the sparse hub, sites clear of Metal2
 wiring lie further from the targets, so a spare is placed again only when
 the first pass leaves it more than 40 um away. The final stage is that of
 section 11.6, with the 1.2 slice's GDS and views. The following table
-gives the goals of the stage and the result of the sign-off run, recorded
-in the run record of the release 1.2 spares.
+gives the goals of the stage and the figures that the frozen check of
+the sign-off command counts against the final top of release 1.1.
 
 =================  ========================================  =====  ======
 figure             derivation                                goal   result
@@ -873,16 +905,15 @@ figure             derivation                                goal   result
 cells_added        12 clusters of 11 spares and 3 ties       168    168
 cells_removed      none                                      0      0
 cells_moved        every start cell locked                   0      0
-nets_rerouted      36 tie nets and as many neighbours        72     78
+nets_rerouted      36 tie nets and as many neighbours        72     57
 =================  ========================================  =====  ======
 
-The results are those of the whole run on the second layouts of the
-lost-ping mend (commit ``82769c3``). Its rerouted nets miss the goal,
-which the open items list: on the clusters planned again for that layout
-the legalizer found no free sites near c07 and moved 65 cells up to
-291.6 um, 39 spare pins were shut in, and the 33 nets over them were
-freed for the router. The first layouts of the mend, on the clusters
-planned before, met the goal, and release 1.2's own run rerouted 63.
+The tie cells drive 36 tie nets. Each cluster's centre lies within
+25.78 um of its target, c07's being the farthest. With every other net's
+wiring held, the router finds spare pins shut in, so the stage frees the
+41 nets over them for the router. The spare check on the final hub finds
+every cell within 150 um of a complete cluster, the farthest being the
+tie cell ``u_detbuf.u_mem.g_256x64.u_macro_101``, 149.53 um from c09.
 
 
 14 Release 1.3 metal-only fix
@@ -910,79 +941,78 @@ three register inputs change, and no state is needed that a flop of the
 
 - ``u_detbuf.det_data[4]$_DFF_PP0_/D``, the flop of record bit 4, which
   synthesis of release 1.0 kept because it carries ``im[4]`` of monitor
-  records. Its D is ``_2821_`` (monitor record and ``rx_data[4]``). The
-  net ``_2902_`` already holds ``~monitor_in & head_rec[3] & ~calib_on``
-  (found, no monitor record, calibration off), so one OR gate of the two
-  gives the new D. ``_2902_`` drives the 8 pins that Liberty allows, its
-  buffered copies as many, and every net equal to ``calib_on``,
-  ``_2787_``, ``_2798_`` or ``_2901_`` or to their inverses (found by
-  simulated signatures) is wired above Metal3. A spare buffer on
-  ``_2902_`` therefore takes one of its loads, ``_5094_/A1``, and drives
-  the OR gate as well; the plan script counts a pin that the fix moves off
-  a net as room on it.
+  records. Its D is ``_02885_`` (monitor record and ``rx_data[4]``). The
+  term ``~monitor_in & head_rec[3] & ~calib_on`` (found, no monitor
+  record, calibration off) is held by ``_03041_``, ``net1662`` and
+  ``net1661``, three inverters of ``_03040_``, so one OR gate of
+  ``_02885_`` and the term gives the new D. Each of the three nets drives
+  the 8 pins that Liberty allows, and only ``net1661`` runs below Metal4.
+  A spare buffer on ``net1661`` therefore takes one of its loads,
+  ``_05575_/B1``, and drives the OR gate as well. The plan script counts
+  a pin that the fix moves off a net as room on it.
 - ``u_regs.prdata[8]$_DFF_PP0_/D`` and ``u_regs.prdata[9]$_DFF_PP0_/D``,
   the read-data flops of ``ID`` bits 8 and 9. An ``ID`` read is a register
   index of 0 (``paddr[2]`` and ``paddr[3]`` low) outside a read completion
-  (``_2001_``). There the old D of bit 8 (``_2044_``) is the local read
-  strobe, because ``ID`` bit 8 was 1. Bit 8's new D is the old one ANDed
-  with the inverse of an ``ID`` read. Bit 9's gate ``_4234_`` takes, at an
-  ``ID`` read, the inverse of the old D of bit 8 (``_2043_``) in place of
-  its input B1 (``_2048_``), which gives the strobe there.
+  (``_01218_`` high). There the old D of bit 8 (``_02073_``) is the local
+  read strobe, because ``ID`` bit 8 was 1. Bit 8's new D is the old one
+  ANDed with the inverse of an ``ID`` read. The o21ai that drives the old
+  D of bit 9 (``_04538_``, net ``_02077_``) has no constant input, so
+  the fix builds bit 9's D in full. An exhaustive compare shows that at
+  an ``ID`` read the release 1.3 D of bit 9 is its old D ORed with the
+  old D of bit 8, and elsewhere it is the old D. An or2 and a mux2 give
+  it.
 
 Random values at the registers and ports seldom hit a decode of ten
 address bits, so the script proves every register input that the fix
 reaches through gates as well, over every value of the registers and
-ports that it depends on (5, 24 and 27). The D of ``det_data[40]``,
+ports that it depends on (5, 24 and 27). The D of ``det_data[59]``,
 behind the load that the bit-4 buffer takes, depends on 53 and is
-compared on random values alone; the equivalence check of the level
+compared on random values alone. The equivalence check of the level
 proves it with the rest.
 
-The fix starts from the old D of bit 8 and its inverse, two short nets
-beside the flop, because the decode's own nets are long and can run on
-Metal4 (the old D of bit 9 does). It takes ``paddr[2]`` and ``paddr[3]``
-from their input buffers' nets, because the sign-off command refuses a
-port that meets logic without a buffer; a net that a gate other than a
-buffer reads is therefore never taken at its port. The following table
-gives the seven gates, the spare that each takes and the nets that it
-joins, for the layouts of commit ``9563cb5`` and the plan of the commit
-that follows it. The two gates of bit 4 lie in cluster c10 by the
-det_data flops at the north, the four of the ``ID`` read and bit 8 in
-cluster c04 and bit 9's mux in cluster c05. The or2 ``spare_c11_06`` is
-excluded from the plan (``MECO_EXCLUDE``): routed from it, bit 4's output
-left a Metal1 spacing miss beside its pin that routing the neighbour
-again did not mend.
+The fix reads the old D of bits 8 and 9, short nets beside their flops,
+because the decode's own nets are long and can run on Metal4. It takes
+``paddr[2]`` and ``paddr[3]`` from buffered copies of their ports
+(``net932`` and ``net1936``), because the sign-off command refuses a port
+that meets logic without a buffer. A net that a gate other than a buffer
+reads is therefore never taken at its port. The following table gives
+the eight gates, the spare that each takes and the nets that it joins.
+The three gates of the ``ID`` read lie in cluster c07, bit 9's or2 and
+mux in c06, bit 8's and2 and the bit-4 buffer in c08, and bit 4's or2 in
+c10 by the det_data flops at the north. The or2 ``spare_c11_06`` is left
+out of the plan (``MECO_EXCLUDE``), which keeps bit 4 on
+``spare_c10_06``, the spare that the bound fix and the stage's bad case
+name.
 
 ==================  ==================  ==================================  ===================
 function            spare               inputs                              output
 ==================  ==================  ==================================  ===================
-bit 4 term          ``spare_c10_01``    ``_2902_``                          bit 4's OR and
-                    (buf_1)                                                 ``_5094_/A1``
-bit 4               ``spare_c10_06``    ``_2821_``, bit 4 term              D of det_data[4]
+bit 4 term          ``spare_c08_01``    ``net1661``                         bit 4's OR and
+                    (buf_1)                                                 ``_05575_/B1``
+bit 4               ``spare_c10_06``    ``_02885_``, bit 4 term             D of det_data[4]
                     (or2)
-paddr[2]            ``spare_c04_01``    ``apb_paddr[2]``                    index 0
-                    (buf_1)
-index 0             ``spare_c04_04``    paddr[2], ``net1865`` (paddr[3]     ID select
-                    (nor2)              after its input buffer)
-ID select           ``spare_c04_03``    index 0, ``_2001_``                 low at an ID read
+paddr[2]            ``spare_c07_01``    ``net932`` (``apb_paddr[2]``        index 0
+                    (buf_1)             after a buffer)
+index 0             ``spare_c07_04``    paddr[2], ``net1936``               ID select
+                    (nor2)              (``apb_paddr[3]`` after a buffer)
+ID select           ``spare_c07_03``    index 0, ``_01218_``                low at an ID read
                     (nand2)
-ID bit 8            ``spare_c04_05``    ``_2044_``, ID select               D of prdata[8]
+ID bit 8            ``spare_c08_05``    ``_02073_``, ID select              D of prdata[8]
                     (and2)
-ID bit 9            ``spare_c05_08``    ``_2043_``, ``_2048_``, ID select   B1 of ``_4234_``
-                    (mux2)
+bit 9 strobe        ``spare_c06_06``    ``_02077_``, ``_02073_``            bit 9's mux (A0)
+                    (or2)
+ID bit 9            ``spare_c06_08``    bit 9 strobe, ``_02077_`` (A1),     D of prdata[9]
+                    (mux2)              ID select (S)
 ==================  ==================  ==================================  ===================
 
 The script chooses the spare of each gate, and the buffered copy of each
 input net, with the least sum of distances to the nearest pin of every
-net that it joins (3,163.4 um for the seven). The setup slack at the
-three changed inputs is 4.376, 7.514 and 6.892 ns in release 1.2, so
-distance alone decided. After the fix it is 3.964, 6.476 and 6.560 ns at
-the slow corner, and hold at the fast corner is 0.373, 0.225 and 0.213 ns
-(0.242, 0.229 and 0.248 ns in release 1.2). At ``det_data[40]``, behind
-the moved load, setup goes from 0.691 to 0.680 ns and hold stays at
-0.261 ns. The figures are read from the flow's extraction of both final
-layouts of that commit, one corner at a time. The script then applies
-the bound fix to the 1.2 netlist and compares every register input with
-the 1.3 netlist again.
+net that it joins (2,076.7 um for the eight). It then applies the bound
+fix to the 1.2 netlist and compares every register input with the 1.3
+netlist again, each changed pin over every value of its sources, and
+reports ``FIX MATCHES``. The four bad cases of the plan
+(``tests/cases/metal_eco_plan/``) are this fix with one edit each, and
+the script refuses each with its own message.
 
 14.2 Layers
 -----------
@@ -1016,26 +1046,23 @@ unchanged. No cell is placed, moved, resized or removed, and the stage
 stops if one is. The fill cells stay as they are. The final stage is
 that of section 11.6, with metal fill on the GDS.
 
-The clock tree and the scan chains gain no sink, because all seven
+The clock tree and the scan chains gain no sink, because all eight
 spares are gates. ``[frozen]`` keeps ports, pins, pin order, outline, base
 layers and clock tree against the final top of release 1.2 with no
 exception. The following table gives the goals of the level, derived
-from the bound fix.
+from the bound fix, and the figures of the stage.
 
 =================  =============================================  =====  ======
-figure             derivation                                     goal   result
+figure             derivation                                     goal   stage
 =================  =============================================  =====  ======
 cells_added        a metal-only fix                               0      0
 cells_removed      a metal-only fix                               0      0
 cells_moved        a metal-only fix                               0      0
 cells_resized      a metal-only fix                               0      0
-nets_rerouted      7 new nets, 8 nets that gain or lose a pin,    20     20
+nets_rerouted      8 new nets, 7 nets that gain or lose a pin,    20     20
                    5 tie nets, no neighbour (all other wiring
                    held)
 =================  =============================================  =====  ======
-
-The results are those of the whole run on the second layouts of the
-lost-ping mend (commit ``82769c3``).
 
 14.4 Metal fill and masks
 -------------------------
@@ -1046,10 +1073,8 @@ changes only where the fix's wiring needs room, on Metal1 to Metal3. The
 mask list compares the merged GDS of release 1.3 with that of release 1.2
 layer by layer (``scripts/mask_list.py``) and gives the masks that the
 chip team orders: Metal1, Via1, Metal2, Via2 and Metal3, the layers of
-section 14.2. In the second layouts of the lost-ping mend every
-difference lies within x = 10 to 271 um and y = 350 to 1,078 um, around
-the three clusters and the nets between them, and the fill of Metal4,
-Metal5 and TopMetal1 is that of release 1.2.
+section 14.2. The fill of Metal4, Metal5 and TopMetal1 is that of
+release 1.2.
 
 15 The 137.5 MHz grade
 ======================
@@ -1147,12 +1172,13 @@ puts every signal pin back on the layer, shape and place of the final
 release 1.3 top (``flow/bdu_fast/pins_keep.tcl``). Every other setting is
 the top's own. The spare stage of release 1.2 places the hub's spares in
 the grade's final top, with the same cluster contents and reach rule.
-With the targets of release 1.2, three buffers of the grade's own core
-clock tree and one load buffer south of the SRAMs lay 150.48 to 175.80 um
-from cluster c03. The grade's plan (``flow/bdu_fast/spares.toml``) draws
-its 13 targets again from the grade's own final top, the farthest cell
-123.5 um from a target, and every cell of the hub then lies within 150 um
-of a complete cluster (worst 136.41 um).
+The grade's plan (``flow/bdu_fast/spares.toml``) draws its targets from
+the grade's own final top, 13 of them rather than 12, because the grade's
+core clock tree puts buffers south of the hub's SRAMs that the clusters
+must reach as well. The farthest of the hub's 5,812 cell centres lies
+126.3 um from its target. The spare check finds every cell of the hub
+within 150 um of a complete cluster, the farthest being the diode
+``slice_diode_216``, 140.86 um from c03.
 
 In the second layouts of the lost-ping mend the grade's top met removal
 in shift mode by 0.10 ns at the reset synchronizers after the tree, and

@@ -36,9 +36,9 @@ release 1.3 has them. The spares keep the cluster mix and reach rule of
 release 1.2 with plans of the grade's own: a 52nd slice cluster east of
 window bank 0's pin edge in band 1, where the grade's fuller slice left
 four cells out of reach, and 13 hub targets drawn from the grade's own
-top, whose clock tree left four cells out of reach with the targets of
-release 1.2. Every cell now lies within 150 um of a complete cluster
-(worst 146.48 um in the slice and 136.41 um in the hub).
+top, whose core clock tree puts buffers south of the hub's SRAMs. Every
+cell lies within 150 um of a complete cluster (worst 148.08 um in the
+slice and 140.86 um in the hub).
 
 1.3 Fixes in every release
 --------------------------
@@ -100,6 +100,23 @@ kept pings. A formatter sees the change only after a stall of more than
 their own stages, so every GDS and every mask of every release changes
 (run record of lost pings).
 
+Every release also carries the calibration setting of owed pings. Each
+record takes the setting of its own ping (Spirula-BDU specification,
+section 8), but the hub chose the setting of a walk from the last two
+kept ends. An owed ping that the slices sent whole therefore took the
+setting of a later ping when two or more kept ends came within the
+slices' counting delay (about 35 + K cycles) before its service start.
+The hub now keeps the setting of each kept ping in a history of 255
+entries (``calib_hist``, the last kept end in bit 0), which shifts on a
+clock gate enabled by kept ends. At a service start ``calib_on`` takes
+entry ``waiting - 1``, the oldest owed ping, which is the ping that the
+walk sends. The slices are unchanged and keep their layouts. Every level
+that holds the hub (``bdu``, ``bdu_eco``, ``bdu_spares``,
+``bdu_metal_eco`` and ``bdu_fast``) was laid out again from synthesis by
+its own stages, with the 1.1 patch, the hub's spare clusters and the 1.3
+fix derived again on the new netlists (run record of the calibration of
+owed pings).
+
 1.4 Sign-off
 ------------
 
@@ -151,18 +168,19 @@ grade. Release 1.4 adds the following.
 1. The grade's mutants leave six survivors, those of release 1.0 on the
    same RTL. Each is listed with what a test would need in the run record
    of mutants and coverage; none got a new test in this release.
-2. The slice's worst spare reach is 146.48 um, 3.5 um inside the rule,
-   at the west edge in the logic grid of release 1.2, so a changed slice
-   layout could tip it over.
+2. The slice's worst spare reach is 148.08 um, 1.9 um inside the rule
+   (``bc_in_pair_54__diode`` to cluster c04), so a changed slice layout
+   could tip it over.
 3. The grade's slice starts at 63.9% of its free core, 0.9 point above
    the window that set the outline, and ends at about 71% with its
    spares, above the placer's density of 0.68.
 4. The small checks inside the directed reset run and the release
    sweep's wait for a ``pclk`` edge of each phase were not seen to fail.
    No period between 7.40 and 8.0 ns was run.
-5. Only the ping gap test (K = 4 and 6) and the lost ping test (K = 4,
-   6 and 8) run the block at K other than 8, and the ping gap test's
-   check of a dropped record was never reached.
+5. Only the ping gap test (K = 4 and 6), the lost ping test and the
+   owed-ping calibration test (both K = 4, 6 and 8) run the block at K
+   other than 8, and the ping gap test's check of a dropped record was
+   never reached.
 6. The bound of 360 cycles on a ping's first record (interface
    specification, section 2) is measured over the next ping's start, not
    proved.
@@ -207,15 +225,15 @@ section 3).
 2.2 Fix
 -------
 
-The fix takes seven spares of the hub, four in cluster c04 and one in
-c05 for the ``ID`` bits and two in c10 by the record flops, and changes
-no cell, base layer, clock tree or scan chain (top-level physical
-design, section 14). It changes the masks Metal1, Via1, Metal2, Via2 and
-Metal3 and no other. The top's spare list marks the used spares
-(Spirula-BDU integration datasheet, section 13). The figures of the
-rest of this section are those of the first layout of release 1.3,
-before the lost-ping mend (section 1.3), which bound eight spares and
-routed 19 nets.
+The fix takes eight spares of the hub, three in cluster c07 for the
+``ID`` read, one in c08 for ``ID`` bit 8, two in c06 for ``ID`` bit 9,
+and one each in c08 and c10 for record bit 4. It changes no cell, base
+layer, clock tree or scan chain (top-level physical design, section 14),
+and of the masks only Metal1, Via1, Metal2, Via2 and Metal3. The top's
+spare list marks the used spares (Spirula-BDU integration datasheet,
+section 13). The figures of the rest of this section are those of the
+first layout of release 1.3, before the lost-ping mend (section 1.3),
+which bound eight spares and routed 19 nets.
 
 2.3 Hand-off files
 ------------------
@@ -307,11 +325,11 @@ The slice holds 51 clusters of 14 spare cells and 4 tie cells on a
 regular pattern over its logic column and its three bands (Spirula-BDU
 physical design, slice section 7), and the hub 12 clusters of 11 spare
 cells and 3 tie cells where its logic lies (top-level physical design,
-section 13). The spares are 1.6% of the slice's standard cells and 2.4%
+section 13). The spares are 1.6% of the slice's standard cells and 2.2%
 of the top's, because the reach target sets the count in the sparse hub.
 Every standard cell of the logic regions lies within 150 um of a
-complete cluster, the release's own target: 146.8 um at worst in the
-slice and 140.9 um in the hub. Each level's spare list is part of the
+complete cluster, the release's own target: 145.86 um at worst in the
+slice and 149.53 um in the hub. Each level's spare list is part of the
 hand-off (Spirula-BDU integration datasheet, section 12).
 
 3.3 Hand-off files
@@ -365,12 +383,12 @@ record of release 1.2 from a clone).
 The open items and weaknesses of releases 1.1 and 1.0 (sections 4.5, 5.4
 and 5.5) hold for release 1.2. Release 1.2 adds the following.
 
-1. The spares are 2.4% of the top's standard cells and 3.1% with their
+1. The spares are 2.2% of the top's standard cells and 2.8% with their
    ties, above the share of about 1 to 2% of the plan, because the hub's
-   logic fills about a third of its area and the reach target sets the
-   count.
-2. The slice's worst cell lies 146.8 um from its nearest cluster, 3.2 um
-   inside the reach target.
+   logic fills about two fifths of its area and the reach target sets
+   the count.
+2. The slice's worst cell lies 4.1 um inside the reach target and the
+   hub's 0.5 um inside it (section 3.2).
 3. The slice's worst register path keeps 0.102 ns of setup, 0.012 ns
    less than in release 1.1, through the coupling of the tie wires.
 4. Most clusters lie within 25 um of their targets, but some cells were
