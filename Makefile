@@ -14,6 +14,8 @@ OPENROAD      ?= openroad
 
 PDK_ROOT      ?= /opt/pdk
 FLOW_HOME     ?= /opt/orfs/flow
+# The simulation file lists name the kit's models through the environment
+export PDK_ROOT
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
