@@ -282,22 +282,24 @@ inside the block. The port budgets of section 6 count from the mean clock
 arrival at the registers, so the chip balances the registers that
 exchange data with the block against that arrival at each corner. The
 following table gives the mean arrivals from the clock pin, as the
-sign-off run of the top measured them on the final layout, and the
-minimum period of the block's own paths as the Liberty views carry it.
+sign-off run of the top measured them on the layout that commit
+``8ab1318`` builds, and the minimum period of the block's own paths as
+the Liberty views of the first release 1.0 layout carry it (not measured
+again).
 
 =====================================  ==========  ==========  ==========
 figure                                 slow        typical     fast
 =====================================  ==========  ==========  ==========
-``clk`` mean arrival, func             3.492 ns    2.186 ns    1.464 ns
-``pclk`` mean arrival, func            3.629 ns    2.272 ns    1.546 ns
-``scan_clk`` mean arrival, shift       3.660 ns    2.287 ns    1.536 ns
+``clk`` mean arrival, func             3.771 ns    2.360 ns    1.579 ns
+``pclk`` mean arrival, func            3.944 ns    2.468 ns    1.681 ns
+``scan_clk`` mean arrival, shift       3.916 ns    2.449 ns    1.645 ns
 minimum period of ``clk``, top view    7.182 ns    4.599 ns    3.091 ns
 minimum period of ``pclk``, top view   4.832 ns    3.069 ns    2.060 ns
 minimum period of ``clk``, slice view  7.886 ns    4.940 ns    3.257 ns
 =====================================  ==========  ==========  ==========
 
-At the slow corner the core registers' arrivals spread over 0.097 ns and
-the APB registers' over 0.017 ns. The top's views leave out the paths
+On the first release 1.0 layout the core registers' arrivals spread
+over 0.097 ns and the APB registers' over 0.017 ns at the slow corner. The top's views leave out the paths
 inside the slices, so the slice view's minimum period (its worst path,
 0.114 ns inside the 8 ns period at slow) is the block's limit.
 
@@ -352,8 +354,8 @@ straight through, so the tester drives the resets synchronously to
 item                        value
 ==========================  ==========================================
 chains                      8, non-inverting
-flops per chain             2,331 to 2,359
-hub flops per chain         112 to 139
+flops per chain             2,359 to 2,390
+hub flops per chain         143 to 170
 slice flops per chain       554 or 555 in each slice
 lockup latches              2 per chain, in the hub
 ==========================  ==========================================
@@ -421,25 +423,23 @@ and from the runs listed below. Sections 3, 4 and 8 come from the files
 that ``make handoff`` writes from those layouts, and section 7 from the
 scan flush of the final netlists (``make scan-flush-top``). The budgets
 of section 6 are those of the committed constraints. Every level was
-laid out again for the lost-ping mend (Spirula-BDU release notes,
-section 1.3), and the following table gives the whole runs of the
-release 1.0 levels on those layouts.
+laid out again for the lost-ping mend, and every level that holds the
+hub again for the calibration of owed pings (Spirula-BDU release notes,
+section 1.3). The following table gives the whole runs of the release
+1.0 levels on the layouts that commit ``8ab1318`` builds.
 
 ====================  ================================  ======  =========  =========  =========  =======  ===============
 level                 verdict                           passed  setup      hold       power      IR drop  cell area (um2)
 ====================  ================================  ======  =========  =========  =========  =======  ===============
-``bdu_slice``         SIGNOFF PASS                      29      +0.088 ns  +0.074 ns  63.21 mW   0.043%   668,949
-``bdu``               SIGNOFF FAIL (electrical)         29      +0.504 ns  +0.072 ns  258.44 mW  0.057%   102,708
+``bdu_slice``         SIGNOFF PASS                      29      +0.027 ns  +0.075 ns  63.20 mW   0.053%   672,763
+``bdu``               SIGNOFF PASS                      30      +0.195 ns  +0.065 ns  258.47 mW  0.082%   121,626
 ====================  ================================  ======  =========  =========  =========  =======  ===============
 
-The top fails one item of its electrical check: 6 slice result outputs
-are over their 300 fF limit at the slow corner, by at most 1.6%, because
-the slice's own output wire and the next slice's result input together
-exceed it. The open items list it, and it is mended in the slice. The
-runs are recorded in the run record of lost pings, and their figures in
-the run table of sign-off figures (``runs/signoff.csv``). Sections 11 to
-14 compare each release with the one before on the layouts before the
-mend, and those comparisons were not measured again.
+The runs are recorded in the run record of the calibration of owed
+pings, and their figures in the run table of sign-off figures
+(``runs/signoff.csv``). Sections 11 to 14 compare each release with the
+one before on earlier layouts, and those comparisons were not measured
+again.
 
 10.2 Not run and estimates
 --------------------------

@@ -937,4 +937,5 @@ target and four cells of the band were out of reach with the plan of
 release 1.2. The grade's plan keeps those 51 targets and adds a 52nd
 cluster, c51, at (850.00, 225.00), on the first free sites east of that
 stretch: 52 clusters, 728 spares and 208 tie cells. Every cell then lies
-within 150 um of a complete cluster (worst 146.48 um, at the west edge).
+within 150 um of a complete cluster (worst 148.08 um, at
+``bc_in_pair_54__diode``).

@@ -366,10 +366,11 @@ chains of the current placement.
 ==========================  ==========================================
 item                        value
 ==========================  ==========================================
-scan flops in the hub       969
-hub flops per chain         111 to 134
+scan flops in the hub       1,228
+hub flops per chain         143 to 170
 lockup latches              16
-``scan_en`` tree            179 buffers for 978 sinks
+``scan_en`` tree            179 buffers for 978 sinks in an earlier
+                            placement, not counted again
 ==========================  ==========================================
 
 9 Timing budgets
@@ -445,7 +446,8 @@ leaves 2.94 ns of setup slack. The worst broadcast input is
 =======================
 
 The figures below come from one run of ``make place-top`` on the final
-slice's views of section 4.2. Timing was taken at the slow corner
+slice's views of section 4.2, before the lost-ping mend and the
+calibration history, and were not measured again. Timing was taken at the slow corner
 (1.08 V, 125 C) in func mode, with placement parasitics and ideal clocks.
 The slice is timed by its slow Liberty view, so paths inside the slices
 are not part of these figures. Hold is shown before any hold repair.
@@ -515,8 +517,11 @@ described in section 11.
 11 Clock tree and routing
 =========================
 
-The figures of this section come from one run of ``make final-top``, which
-runs the stages ``cts-top``, ``grt-top``, ``route-top`` and ``final-top``
+The figures of this section come from one run of ``make final-top``
+before the lost-ping mend and the calibration history, and were not
+measured again on the layouts of this checkout, whose figures are in
+sections 11.5 and 12 to 15 and in the run record of the calibration of
+owed pings. ``make final-top`` runs the stages ``cts-top``, ``grt-top``, ``route-top`` and ``final-top``
 after ``place-top``. That run placed the top anew with the clock pins of
 section 6, after the framing counter's error count was given a register
 of its own, on the views of the slice's final database (section 4.2). Its

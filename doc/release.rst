@@ -184,16 +184,11 @@ grade. Release 1.4 adds the following.
 6. The bound of 360 cycles on a ping's first record (interface
    specification, section 2) is measured over the next ping's start, not
    proved.
-7. The layouts of the lost-ping mend were signed off on the working
-   build at one commit, each whole run recording its figures, and no
-   ``make signoff`` or ``make signoff-fast`` from a clean clone has run
-   on them (run record of lost pings).
-8. On those layouts every top fails its electrical check on 6 slice
-   result outputs, at most 1.6% over their 300 fF limit: a slice's port
-   buffer stands up to 840 um from its pin. The mend is in the slice and
-   needs new layouts and sign-off of every level.
-9. The 137.5 MHz slice ends at 0.723 of its free core with its spares,
-   over its own floorplan check's ceiling of 0.72.
+7. The layouts that carry the calibration of owed pings were signed off
+   on the working build at one commit, each whole run recording its
+   figures, and no ``make signoff`` or ``make signoff-fast`` from a
+   clean clone has run on them (run record of the calibration of owed
+   pings).
 
 2 Release 1.3
 =============

@@ -407,3 +407,8 @@ Open
 * The clock-leaf rule's 0.25 ns is set from one layout (0.39 ns failing,
   at most 0.21 ns passing), not derived from the typical corner. The
   grade's reset hold of 0.3 ns is set from one layout's loss of 0.21 ns.
+
+The first two items were met on the layouts with the calibration of
+owed pings, where the spare stage moved no start cell and rerouted 57
+nets, and the floorplan check judges the placer's density on the placed
+slice (run record of the calibration of owed pings).
