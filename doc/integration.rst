@@ -672,8 +672,10 @@ The hand-off folder of the top holds this list as ``bdu/bdu_masks.txt``.
 The top's spare list marks each spare as ``used`` by the fix or ``free``
 in a last column (``state``); the slice's list is that of release 1.2.
 Clusters c06, c07, c08 and c10 are no longer complete, so 8 of the hub's
-12 clusters are. The 3,672 spare and tie cells of the slices are
-untouched.
+12 clusters are. With only complete clusters counted, 1,906 of the
+hub's standard cells lie beyond 150 um of one, the farthest (``output557``)
+391.81 um from c04. These are figures of what remains, not a target. The
+3,672 spare and tie cells of the slices are untouched.
 
 13.3 Hand-off files
 -------------------

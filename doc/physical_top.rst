@@ -811,24 +811,26 @@ The inverter ``_03597_`` is copied as ``eco_copy__03597_`` on the net
 ``eco_copy__01136_``, and the inverter ``_05504_`` as
 ``eco_copy__05504_`` on ``eco_copy__03043_``. The following table gives
 the goals of the level in ``signoff/bdu_eco.toml``, each an upper bound
-derived from the patch, and the figures of the stage.
+derived from the patch, and the figures that the frozen check of the
+sign-off command counts against the release 1.0 layout.
 
 =================  ==============================================  =====  =====
-figure             derivation                                      goal   stage
+figure             derivation                                      goal   count
 =================  ==============================================  =====  =====
 cells_added        7 patch gates, 2 copies of drivers and a        12     9
                    repair buffer for up to three of them
 cells_removed      the dead gate                                   1      1
 cells_moved        every start cell locked                         0      0
-nets_rerouted      the patch's own 25 nets (7 new, 11 that gain a  50     22
+nets_rerouted      the patch's own 25 nets (7 new, 11 that gain a  50     39
                    pin, 1 removed and 3 for each copy) and as
                    many again for neighbours
 =================  ==============================================  =====  =====
 
 Release 1.0 has no spare cells, so the ECO changes the base layers. The
 frozen check of the sign-off command holds ports, pins, pin order,
-outline, placement and the clock tree against release 1.0. The figures
-are in the run record of the release 1.1 ECO.
+outline, placement and the clock tree against release 1.0. It counts 39
+nets whose wiring differs from release 1.0, where the stage's own list of
+routed nets names 22.
 
 
 13 Release 1.2 spare cells

@@ -151,13 +151,15 @@ with every own check, hand-off check and bad case of those releases
 passing. Their slack, power and IR figures are those of release 1.3
 (section 2).
 
-After the lost-ping mend all eight levels were laid out again, and their
-whole runs ran on the layouts of commit ``aee11de``. The three slices
-give SIGNOFF PASS. Every top fails one item of its electrical check: 6
-slice result outputs are over their 300 fF limit at the slow corner by
-at most 1.6%, a load that lies in the slice layouts, and the open items
-list it. The 137.5 MHz slice's final utilization of 0.723 is over its
-own floorplan check's ceiling of 0.72 (run record of lost pings).
+Every level carries the lost-ping mend and the calibration of owed
+pings. The whole runs of all eight levels ran on the layouts that commit
+``8ab1318`` builds, in the working build with ``--record``, and every
+level gives SIGNOFF PASS (run record of the calibration of owed pings).
+The grade's top gives +0.168 ns of setup and +0.091 ns of hold, 286.92
+mW and 0.078% of IR drop, and its slice +0.055 ns, +0.081 ns, 70.18 mW
+and 0.047%. The grade's hand-off check refuses the top's Liberty views,
+whose ``pclk`` minimum period is up to 0.102 ns above the layout's
+(section 1.5).
 
 1.5 Open items and weaknesses
 -----------------------------
@@ -189,6 +191,9 @@ grade. Release 1.4 adds the following.
    figures, and no ``make signoff`` or ``make signoff-fast`` from a
    clean clone has run on them (run record of the calibration of owed
    pings).
+8. The grade's hand-off check refuses the top's Liberty views on those
+   layouts: their ``pclk`` minimum period is 0.075 to 0.102 ns above the
+   layout's, against a tolerance of 0.010 ns.
 
 2 Release 1.3
 =============

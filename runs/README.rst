@@ -113,6 +113,15 @@ lost ping 2, 1.2 top     bdu_spares        sign-off FAIL   +0.357     0         
 lost ping 2, 1.3 top     bdu_metal_eco     sign-off PASS   +0.352     0         +0.079 (fast)   \-          0       103,437 (cells)       lost_ping.rst
 lost ping 2, gr. slice   bdu_slice_fast    sign-off PASS   +0.055     0         +0.081 (fast)   \-          0       697,287 (cells)       lost_ping.rst
 lost ping 2, gr. top     bdu_fast          sign-off PASS   +0.128     0         +0.080 (fast)   \-          0       105,507 (cells)       lost_ping.rst
+owed calib, 1.0 first    bdu               sign-off FAIL   +0.195     0         +0.065 (fast)   \-          0       121,626 (cells)       owed_calib.rst
+owed calib, slice        bdu_slice         sign-off PASS   +0.027     0         +0.075 (fast)   \-          0       672,763 (cells)       owed_calib.rst
+owed calib, 1.2 slice    bdu_slice_spares  sign-off PASS   +0.030     0         +0.075 (fast)   \-          0       683,775 (cells)       owed_calib.rst
+owed calib, 1.0 top      bdu               sign-off PASS   +0.195     0         +0.065 (fast)   \-          0       121,626 (cells)       owed_calib.rst
+owed calib, ECO          bdu_eco           sign-off PASS   +0.195     0         +0.065 (fast)   \-          0       121,688 (cells)       owed_calib.rst
+owed calib, 1.2 top      bdu_spares        sign-off PASS   +0.194     0         +0.065 (fast)   \-          0       123,931 (cells)       owed_calib.rst
+owed calib, 1.3 top      bdu_metal_eco     sign-off PASS   +0.194     0         +0.065 (fast)   \-          0       123,931 (cells)       owed_calib.rst
+owed calib, gr. slice    bdu_slice_fast    sign-off PASS   +0.055     0         +0.081 (fast)   \-          0       697,287 (cells)       owed_calib.rst
+owed calib, gr. top      bdu_fast          sign-off PASS   +0.168     0         +0.091 (fast)   \-          0       125,281 (cells)       owed_calib.rst
 =======================  ================  ==============  =========  ========  ==============  ==========  ======  ====================  =====================
 
 The overflow of the slice's placed run is from a trial global route (417
@@ -164,7 +173,10 @@ layouts of the lost-ping mend on the working build, each with
 from the items that the open items list. The rows ``lost ping 2`` are the
 whole runs of the second layouts of that mend, with the slices' port
 buffers at their pins, on the working build with ``--record``
-(``lost_ping.rst``).
+(``lost_ping.rst``). The rows ``owed calib`` are the whole runs of the
+layouts with the hub's calibration history, on the working build with
+``--record`` (``owed_calib.rst``); the first run of the 1.0 top failed
+only its levels check, before the slices were run again.
 
 The ECO rows are release 1.1 (``eco.rst``): one trial of the ECO script
 in a scratch folder before the ECO's goals were written, the ECO as kept,
