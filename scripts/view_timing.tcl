@@ -66,15 +66,31 @@ set outputs [all_outputs]
 # ----------------------------------------------------------------------
 # Register to register in the clock's own path group, with the
 # constraints' own uncertainty and derates. Crossings under a max-delay
-# exception share the group and are passed over.
-foreach name [dict keys $clock_port] {
-  foreach end [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
-                 -path_delay max -path_group $name -group_path_count 200 -sort_by_slack] {
+# exception share the group and are passed over. A timing model's
+# minimum period also covers the recovery checks of the clock's own
+# registers, which lie in the asynchronous group.
+proc own_clock_path {ends} {
+  foreach end $ends {
     set clock [get_property $end endpoint_clock]
     if {[$end is_path_delay] || [$end is_latch_check] || $clock eq "" || [get_property $end startpoint_clock] ne $clock} continue
-    set port [dict get $clock_port $name]
-    row min_period $port $port [expr {[dict get $period $name] - [get_property $end slack]}]
-    break
+    return $end
+  }
+  return ""
+}
+
+foreach name [dict keys $clock_port] {
+  set worst {}
+  set data [own_clock_path [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+                              -path_delay max -path_group $name -group_path_count 200 -sort_by_slack]]
+  if {$data ne ""} { lappend worst [expr {[dict get $period $name] - [get_property $data slack]}] }
+  set recovery {}
+  foreach end [find_timing_paths -path_delay max -path_group asynchronous -group_path_count 5000 -sort_by_slack] {
+    if {[get_property $end endpoint_clock] eq [get_clocks $name]} { lappend recovery $end }
+  }
+  set async [own_clock_path $recovery]
+  if {$async ne ""} { lappend worst [expr {[dict get $period $name] - [get_property $async slack]}] }
+  if {[llength $worst]} {
+    row min_period [dict get $clock_port $name] [dict get $clock_port $name] [tcl::mathfunc::max {*}$worst]
   }
 }
 
