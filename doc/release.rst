@@ -157,9 +157,10 @@ pings. The whole runs of all eight levels ran on the layouts that commit
 level gives SIGNOFF PASS (run record of the calibration of owed pings).
 The grade's top gives +0.168 ns of setup and +0.091 ns of hold, 286.92
 mW and 0.078% of IR drop, and its slice +0.055 ns, +0.081 ns, 70.18 mW
-and 0.047%. The grade's hand-off check refuses the top's Liberty views,
-whose ``pclk`` minimum period is up to 0.102 ns above the layout's
-(section 1.5).
+and 0.047%. The top's Liberty views give a ``pclk`` minimum period
+that includes the recovery checks of its own registers (4.574 ns at
+slow on the grade's top, the recovery of ``u_regs.prdata[18]`` from the
+APB reset synchronizer), and the hand-off check now counts them too.
 
 1.5 Open items and weaknesses
 -----------------------------
@@ -191,9 +192,6 @@ grade. Release 1.4 adds the following.
    figures, and no ``make signoff`` or ``make signoff-fast`` from a
    clean clone has run on them (run record of the calibration of owed
    pings).
-8. The grade's hand-off check refuses the top's Liberty views on those
-   layouts: their ``pclk`` minimum period is 0.075 to 0.102 ns above the
-   layout's, against a tolerance of 0.010 ns.
 
 2 Release 1.3
 =============

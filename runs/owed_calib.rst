@@ -176,10 +176,26 @@ slice passed. Three lists stopped at a failing target:
 * 137.5 MHz top: the hand-off check refuses the top's Liberty views,
   ``MISS bdu_slow.lib: min_period pclk -> pclk is 4.57359 ns, the layout
   has 4.47156 ns (+0.10203)``, and likewise at typical (+0.075) and fast
-  (+0.078), against a tolerance of 0.010 ns. Not yet diagnosed.
+  (+0.078), against a tolerance of 0.010 ns. The timing model counts
+  the recovery checks of a clock's own registers, and the worst ``pclk``
+  check of this layout is one: ``u_clkrst.u_apb_reset.chain[1]`` to the
+  ``RESET_B`` of ``u_regs.prdata[18]``, slack 15.426 ns, after the
+  shift-mode hold repair's buffers on the ``presetn`` path. The check
+  (``scripts/view_timing.tcl``) took register data pins alone, worst
+  15.528 ns. It now takes the larger of the two and gives 4.57359 ns.
 
-The targets that had not run were started again after the whole runs,
-with ``make -k``, and had not ended when this record was first written.
+After the whole runs the stopped lists were run again with ``make -k``
+on the same layouts. ``equiv-spares-bad`` was refused with "not
+equivalent" (exit 1), and ``make checks-spares`` (floorplan rules with
+``--final`` on the slice, scan flush, four-state reset, flat timing,
+spare checks), the spare lists and pictures and the 1.2 hand-off passed.
+All 18 hand mutants of release 1.3 were caught, and the 1.3 hand-off
+and its bad cases passed. The grade's hand-off check
+(``pclk`` minimum period now equal to the views' within 0.00001 ns), its
+bad cases, the comparison with release 1.3 and the 121 bench runs at
+7.27, 7.30, 7.40 and 8.0 ns passed. Flat timing of the 1.2 layouts
+(``make checks-spares``) gave +0.030 ns of setup and +0.011 ns of hold
+in func at the fast corner and +0.007 ns in shift, all passing but thin.
 
 CI (``.ci/run``) passed from a
 clean clone of ``8ab1318`` with an empty environment but ``PATH`` in

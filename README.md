@@ -78,7 +78,8 @@ which `make checks` judges on the placed slice (0.658 against 0.68).
 **Sign-off.** The whole runs of all eight levels ran on the layouts that
 commit `8ab1318` builds, in the working build, each with `--record`, so
 their figures are each level's row in `runs/signoff.csv` and no `record`
-check compared them. CI (`.ci/run`) from a clean clone of `8ab1318`, with
+check compared them; later commits change checks and records only. CI
+(`.ci/run`) from a clean clone of `8ab1318`, with
 an empty environment but `PATH` and an empty `HOME`, passed in 34 minutes
 and rebuilt all eight GDS bit for bit equal to the working build's. The
 slices' runs were repeated too, because each slice is tested where it
@@ -104,24 +105,30 @@ history adds about 20,000 um2 of cells to each top and takes the 1.0
 top's setup slack from +0.600 to +0.195 ns.
 
 Beside the runs, every own check, hand-off check and bad case of
-releases 1.0 and 1.1 and of the 137.5 MHz slice passed. Three stopped:
+releases 1.0 and 1.1 and of the 137.5 MHz slice passed. Three lists
+stopped at a failing target, and each was mended and run again after the
+whole runs with `make -k`, on the same layouts:
 
 - Beside the 1.2 top, `make equiv-spares-bad` (its netlist against the
   release 1.0 RTL) ended with no answer and `det_data[3]` found to
   differ, where "not equivalent" was asked. It now takes the rule of the
-  1.1 bad case. The checks after it in the list (`make checks-spares`,
-  the spare lists and pictures, the 1.2 hand-off) had not run.
+  1.1 bad case. Run again, it was refused with "not equivalent", and
+  `make checks-spares` (the density rule judged on the placed slice),
+  the spare lists, pictures and the 1.2 hand-off passed.
 - Beside the 1.3 top, two hand mutants of the change named the hub's
   old two-entry history and stopped with an edit error. They now take
-  entries 0 and 1 of the history, and both are caught. The 1.3 hand-off
-  and its bad cases had not run.
-- Beside the 137.5 MHz top, the grade's hand-off check refuses the top's
-  Liberty views: their `pclk` minimum period is 0.075 to 0.102 ns above
-  the layout's (4.574 against 4.472 ns at slow), against a tolerance of
-  0.010 ns. The checks after it in the list had not run.
-
-The targets that had not run were started again after the whole runs,
-with `make -k`, and had not ended at this commit.
+  entries 0 and 1 of the history, and all 18 hand mutants are caught.
+  The 1.3 hand-off and its bad cases passed.
+- Beside the 137.5 MHz top, the grade's hand-off check refused the top's
+  Liberty views: their `pclk` minimum period was 0.075 to 0.102 ns
+  above the layout's (4.574 against 4.472 ns at slow). The timing
+  model counts the recovery checks of a clock's own registers, and on
+  this layout the worst `pclk` check is the recovery of
+  `u_regs.prdata[18]` from the APB reset synchronizer (slack 15.426
+  ns). The check counted data pins alone; it now counts both and
+  agrees with the views. Run again, the grade's hand-off check, its
+  bad cases, the comparison with release 1.3 and the bench at four
+  periods (121 runs) passed.
 
 ## Release 1.4, the 137.5 MHz grade
 
@@ -589,37 +596,34 @@ with the RTL before the mend refused, new layouts of the five levels
 that hold the hub with the 1.1 patch, the 1.2 hub clusters, the 1.3 fix
 and the grade's hub clusters derived again, the 1.2 spare stage's goal
 of rerouted nets met, the floorplan check's density rule judged on the
-placed slice, and CI from a clean clone of commit `8ab1318`
+placed slice, the hand-off view check's minimum period with recovery
+checks, and CI from a clean clone of commit `8ab1318`
 (`runs/owed_calib.rst`).
 
-Open: nothing stands in `signoff/pending`, but two own checks are open.
-The 137.5 MHz grade's hand-off check refuses its top's Liberty views
-(`pclk` minimum period up to 0.102 ns above the layout's, not yet
-diagnosed), and the checks beside the 1.2 and 1.3 tops that had not run
-(above) had not ended at this commit. No `make signoff` or `make
+Open: nothing stands in `signoff/pending`. No `make signoff` or `make
 signoff-fast` from a clean clone has run on these layouts: their whole
 runs ran on the working build with `--record`, so no `record` check
-compared their figures. The equivalence bad case of release 1.1 is
-refused with no answer in some runs (no trace from the reset), which its
-target accepts when `det_data[3]` is among the points found to differ.
-The figures of the release sections above and of the integration
-datasheet's release comparisons (sections 11 to 14) are those of earlier
-layouts; the 1.3 fix's spares in the integration datasheet (section
-13.1) and the release notes (section 2.2) are those of this checkout.
-The slice's worst register path keeps 0.027 ns in its whole run. The
-metal fix's plan finds changed pins by random values, which missed both
-`ID` bits on one layout (the proof of the pins behind the fix and the
-equivalence check cover them), and the input of `det_data[59]` behind
-the moved load depends on 53 sources, too many for its proof, so only
-random values and the equivalence check compare it. The owed-ping
-calibration test leaves the payload of single-pair pings, a `CONTROL`
-write during the owed ping's readout, the monitor and more than three
-owed pings unchecked. The slice ECO's clock-leaf slew of 0.25 ns is set
-from one layout, not derived from the typical corner. The bound on a
-ping's first record is measured over the next ping's start, not proved.
-Weaknesses of releases 1.4, 1.3, 1.2 and 1.1 are listed in their
-sections above. Weaknesses of release 1.0 that stay, each recorded where
-it was found:
+compared their figures. The equivalence bad cases of releases 1.1 and
+1.2 are refused with no answer in some runs (no trace from the reset),
+which their targets accept when `det_data[3]` is among the points found
+to differ. The figures of the release sections above and of the
+integration datasheet's release comparisons (sections 11 to 14) are
+those of earlier layouts; the 1.3 fix's spares in the integration
+datasheet (section 13.1) and the release notes (section 2.2) are those
+of this checkout. The slice's worst register path keeps 0.027 ns in its
+whole run. The metal fix's plan finds changed pins by random values,
+which missed both `ID` bits on one layout (the proof of the pins behind
+the fix and the equivalence check cover them), and the input of
+`det_data[59]` behind the moved load depends on 53 sources, too many for
+its proof, so only random values and the equivalence check compare it.
+The owed-ping calibration test leaves the payload of single-pair pings,
+a `CONTROL` write during the owed ping's readout, the monitor and more
+than three owed pings unchecked. The slice ECO's clock-leaf slew of 0.25
+ns is set from one layout, not derived from the typical corner. The
+bound on a ping's first record is measured over the next ping's start,
+not proved. Weaknesses of releases 1.4, 1.3, 1.2 and 1.1 are listed in
+their sections above. Weaknesses of release 1.0 that stay, each recorded
+where it was found:
 
 - Three slice mutants and six top mutants (four over all modules, two in
   control logic) survive (`runs/mutants_coverage.rst`). Slice 1 and top
