@@ -3,4 +3,6 @@
 # ======================================================================
 # file:   bdu/bdu_spares.txt
 # expect: MISS bdu/bdu_spares.txt: not the spare list of the final DEF
-/^spare_c05_08\t/s/\tused$/\tfree/
+# The first spare marked used, whichever the fix's plan bound, is marked
+# free; a list with no used spare is left as it is and the case fails.
+0,/\tused$/s/\tused$/\tfree/
