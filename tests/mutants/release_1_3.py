@@ -157,7 +157,9 @@ def bench(folder):
     if not report.exists():
         return errors
     checks = json.loads(report.read_text()).get("checks", {})
-    if any(checks.get(name, {}).get("status") != "pass" for name in ("lock", "design")):
+    # The lock reads n/a in a checkout with no locked files beside it;
+    # any other verdict than pass or n/a, or a design that fails, is an error.
+    if checks.get("lock", {}).get("status") not in ("pass", "n/a") or checks.get("design", {}).get("status") != "pass":
         return errors
     if checks.get("bench", {}).get("status") not in ("pass", "fail"):
         return errors
