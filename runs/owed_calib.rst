@@ -190,7 +190,7 @@ equivalent" (exit 1), and ``make checks-spares`` (floorplan rules with
 ``--final`` on the slice, scan flush, four-state reset, flat timing,
 spare checks), the spare lists and pictures and the 1.2 hand-off passed.
 All 18 hand mutants of release 1.3 were caught, and the 1.3 hand-off
-and its bad cases passed. The grade's hand-off check
+passed. The grade's hand-off check
 (``pclk`` minimum period now equal to the views' within 0.00001 ns), its
 bad cases, the comparison with release 1.3 and the 121 bench runs at
 7.27, 7.30, 7.40 and 8.0 ns passed. Flat timing of the 1.2 layouts
@@ -207,5 +207,49 @@ from a clean clone, with the same bare environment, failed the unit
 tests because ``PDK_ROOT`` reached the simulation file lists only from
 the caller's environment; the Makefile now exports it.
 
-Not run: ``make signoff`` and ``make signoff-fast`` from a clean clone,
-so no ``record`` check compared these figures.
+Hand-off bad cases of release 1.3
+=================================
+
+On these layouts the 1.3 fix uses ``spare_c06_06``, ``spare_c06_08``,
+``spare_c07_01``, ``spare_c07_03``, ``spare_c07_04``, ``spare_c08_01``,
+``spare_c08_05`` and ``spare_c10_06``. The case ``spares_used_freed``
+marks free the first spare that the top's spare list marks used (here
+``spare_c06_06``). On the working build of commit ``78ab969``, whose
+six 125 MHz GDS are bit for bit those above, ``make handoff`` passed
+and ``make handoff-check-bad`` refused all 23 hand-off cases, the four
+pin-order cases and the missing RTL port list, ``spares_used_freed``
+with "MISS bdu/bdu_spares.txt: not the spare list of the final DEF".
+``make checks-meco-all`` passed there too (18 hand mutants caught in
+3,398 s). The case of commit ``b75443d`` named ``spare_c05_08``, which
+this list marks free; applied to the list, it leaves it unchanged (run
+with sed alone, not through the target).
+
+Sign-off from clean clones
+==========================
+
+``make signoff`` ran from a clean clone of ``78ab969`` with no locked
+files beside the checkout (the sign-off's ``lock`` check reads N/A). It
+rebuilt the six 125 MHz GDS bit for bit (prefixes above). Whole runs,
+each with its ``record`` check comparing 20 of 20 figures with the run
+table of sign-off: ``bdu_slice`` SIGNOFF PASS (29), ``bdu_slice_spares``
+(30), ``bdu`` (30), ``bdu_eco`` (31) and ``bdu_spares`` (31). The own
+checks, hand-offs and bad cases of releases 1.0, 1.1 and 1.2 beside them
+passed. Beside the 1.3 top, ``make checks-meco-all`` stopped at
+``mutants-meco-hand``: the hand mutant script counted the sign-off's
+``lock`` check as an error unless it passed, so the unmutated copy read
+"error" in every bench run. Since commit ``77a1d81`` the script
+takes N/A as well; with it, in that clone, the unmutated copy passed
+every bench run and ``stuck_1`` was caught (384 s); the other 17 hand
+mutants were not run there. The 1.3 top's
+whole run had not ended at landing, and the 1.3 hand-off and its bad
+cases were not reached in that clone, so ``make signoff`` from a clean
+clone has not run to its end.
+
+``make signoff-fast`` ran from a second clean clone of ``78ab969``. It
+rebuilt the grade's GDS bit for bit (``987eb1b0``, ``ef8423ca``);
+``bdu_slice_fast`` gave SIGNOFF PASS (30, ``record`` 20 of 20) and its
+own checks passed. The grade top's whole run was not started, so that no
+two top runs share the machine; its own list (``handoff-fast``,
+``handoff-check-bad-fast``, ``handoff``, ``compare-lef-bad``,
+``handoff-compare-fast``, ``bench-periods-fast``) ran in that clone
+without it and passed, with 121 bench runs at four periods.

@@ -118,7 +118,7 @@ whole runs with `make -k`, on the same layouts:
 - Beside the 1.3 top, two hand mutants of the change named the hub's
   old two-entry history and stopped with an edit error. They now take
   entries 0 and 1 of the history, and all 18 hand mutants are caught.
-  The 1.3 hand-off and its bad cases passed.
+  The 1.3 hand-off passed.
 - Beside the 137.5 MHz top, the grade's hand-off check refused the top's
   Liberty views: their `pclk` minimum period was 0.075 to 0.102 ns
   above the layout's (4.574 against 4.472 ns at slow). The timing
@@ -129,6 +129,27 @@ whole runs with `make -k`, on the same layouts:
   agrees with the views. Run again, the grade's hand-off check, its
   bad cases, the comparison with release 1.3 and the bench at four
   periods (121 runs) passed.
+
+The 1.3 hand-off's bad case `spares_used_freed` marks free the first
+spare that the top's spare list marks used, whichever spares the fix's
+plan binds. On the working build of commit `78ab969` (its six 125 MHz
+GDS bit for bit those of `8ab1318`), `make handoff-check-bad` refused
+all 23 hand-off cases, the pin-order cases and the missing port list,
+and `make checks-meco-all` passed (`runs/owed_calib.rst`).
+
+**Sign-off from clean clones.** `make signoff` from a clean clone of
+commit `78ab969` (no locked files beside it) rebuilt the six 125 MHz GDS
+bit for bit and gave SIGNOFF PASS for `bdu_slice`, `bdu_slice_spares`,
+`bdu`, `bdu_eco` and `bdu_spares`, each with its `record` check
+comparing 20 of 20 figures with the table above, and the checks of
+releases 1.0 to 1.2 beside them passed. Beside the 1.3 top, the hand
+mutant script stopped: it took the `lock` check's N/A as an error. It
+takes N/A since commit `77a1d81`, with which its unmutated copy and one
+mutant have run; the 1.3 top's whole run had not ended at landing and
+its hand-off was not reached there. `make signoff-fast` from a clean
+clone of `78ab969` gave SIGNOFF PASS for `bdu_slice_fast` with its
+checks; the grade top's whole run was not started, and its own list of
+checks passed without it (`runs/owed_calib.rst`).
 
 ## Release 1.4, the 137.5 MHz grade
 
@@ -600,10 +621,12 @@ placed slice, the hand-off view check's minimum period with recovery
 checks, and CI from a clean clone of commit `8ab1318`
 (`runs/owed_calib.rst`).
 
-Open: nothing stands in `signoff/pending`. No `make signoff` or `make
-signoff-fast` from a clean clone has run on these layouts: their whole
-runs ran on the working build with `--record`, so no `record` check
-compared their figures. The equivalence bad cases of releases 1.1 and
+Open: nothing stands in `signoff/pending`. Neither `make signoff` nor
+`make signoff-fast` from a clean clone has run to its end on these
+layouts: the 1.3 top's and the grade top's whole runs from a clean clone
+have not ended, the 1.3 checks beside the first stopped at the hand
+mutant script (mended, not run again in full), and the 1.3 and grade
+tops' figures were compared by no `record` check. The equivalence bad cases of releases 1.1 and
 1.2 are refused with no answer in some runs (no trace from the reset),
 which their targets accept when `det_data[3]` is among the points found
 to differ. The figures of the release sections above and of the
