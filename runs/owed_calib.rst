@@ -227,29 +227,37 @@ with sed alone, not through the target).
 Sign-off from clean clones
 ==========================
 
-``make signoff`` ran from a clean clone of ``78ab969`` with no locked
-files beside the checkout (the sign-off's ``lock`` check reads N/A). It
-rebuilt the six 125 MHz GDS bit for bit (prefixes above). Whole runs,
+``make signoff`` ran from a clean clone of ``e83956c`` with no locked
+files beside the checkout (the sign-off's ``lock`` check reads N/A), in
+one invocation of make with sign-off 1.6d. It rebuilt the six 125 MHz
+GDS bit for bit (prefixes above) in its first 25 minutes. Whole runs,
 each with its ``record`` check comparing 20 of 20 figures with the run
 table of sign-off: ``bdu_slice`` SIGNOFF PASS (29), ``bdu_slice_spares``
 (30), ``bdu`` (30), ``bdu_eco`` (31) and ``bdu_spares`` (31). The own
 checks, hand-offs and bad cases of releases 1.0, 1.1 and 1.2 beside them
-passed. Beside the 1.3 top, ``make checks-meco-all`` stopped at
-``mutants-meco-hand``: the hand mutant script counted the sign-off's
-``lock`` check as an error unless it passed, so the unmutated copy read
-"error" in every bench run. Since commit ``77a1d81`` the script
-takes N/A as well; with it, in that clone, the unmutated copy passed
-every bench run and ``stuck_1`` was caught (384 s); the other 17 hand
-mutants were not run there. The 1.3 top's
-whole run had not ended at landing, and the 1.3 hand-off and its bad
-cases were not reached in that clone, so ``make signoff`` from a clean
-clone has not run to its end.
+passed. The 1.3 top's whole run, with ``make checks-meco-all``, ``make handoff`` and ``make handoff-check-bad`` beside it, had not ended at this commit; 15 of the 18 hand mutants had been caught, and none had survived. The make process was held (stopped and continued by
+signal) for 12 minutes between the slices' line and the 1.0 top's line,
+while the grade top's whole run below shared the machine; no input or
+command changed.
+
+An earlier clean clone, of ``78ab969``, had stopped beside the 1.3 top
+at ``mutants-meco-hand``: the hand mutant script counted the ``lock``
+check's N/A as an error, so the unmutated copy read "error" in every
+bench run. Since commit ``77a1d81`` the script takes N/A as well as a
+pass; a failing lock or design check is still an error.
 
 ``make signoff-fast`` ran from a second clean clone of ``78ab969``. It
 rebuilt the grade's GDS bit for bit (``987eb1b0``, ``ef8423ca``);
 ``bdu_slice_fast`` gave SIGNOFF PASS (30, ``record`` 20 of 20) and its
-own checks passed. The grade top's whole run was not started, so that no
-two top runs share the machine; its own list (``handoff-fast``,
-``handoff-check-bad-fast``, ``handoff``, ``compare-lef-bad``,
-``handoff-compare-fast``, ``bench-periods-fast``) ran in that clone
-without it and passed, with 121 bench runs at four periods.
+own checks passed. The grade top's whole run was held back then, and its
+own list (``handoff-fast``, ``handoff-check-bad-fast``, ``handoff``,
+``compare-lef-bad``, ``handoff-compare-fast``, ``bench-periods-fast``)
+ran in that clone without it and passed, with 121 bench runs at four
+periods. The clone was then brought to ``e83956c``, which changes the
+1.3 hand mutant script and records alone; ``make final-slice-fast
+final-fast`` rebuilt nothing there, and the grade top's whole run, the
+first command of the top's line of ``make signoff-fast``, run alone,
+gave SIGNOFF PASS for ``bdu_fast`` (31 checks, ``record`` 20 of 20:
+setup +0.168 ns, hold +0.091 ns, 286.9 mW) in 74 minutes. Every part of
+``make signoff-fast`` has thus run from a clean clone, in separate
+invocations rather than in one.

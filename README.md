@@ -138,18 +138,17 @@ all 23 hand-off cases, the pin-order cases and the missing port list,
 and `make checks-meco-all` passed (`runs/owed_calib.rst`).
 
 **Sign-off from clean clones.** `make signoff` from a clean clone of
-commit `78ab969` (no locked files beside it) rebuilt the six 125 MHz GDS
-bit for bit and gave SIGNOFF PASS for `bdu_slice`, `bdu_slice_spares`,
-`bdu`, `bdu_eco` and `bdu_spares`, each with its `record` check
-comparing 20 of 20 figures with the table above, and the checks of
-releases 1.0 to 1.2 beside them passed. Beside the 1.3 top, the hand
-mutant script stopped: it took the `lock` check's N/A as an error. It
-takes N/A since commit `77a1d81`, with which its unmutated copy and one
-mutant have run; the 1.3 top's whole run had not ended at landing and
-its hand-off was not reached there. `make signoff-fast` from a clean
-clone of `78ab969` gave SIGNOFF PASS for `bdu_slice_fast` with its
-checks; the grade top's whole run was not started, and its own list of
-checks passed without it (`runs/owed_calib.rst`).
+commit `e83956c` (no locked files beside it, sign-off 1.6d) rebuilt the
+six 125 MHz GDS bit for bit and gave SIGNOFF PASS for `bdu_slice` (29
+checks), `bdu_slice_spares` (30), `bdu` (30), `bdu_eco` (31) and
+`bdu_spares` (31), each with its `record` check comparing 20 of 20
+figures with the table above, and the checks of releases 1.0 to 1.2
+beside them passed. The 1.3 top's whole run, with `make checks-meco-all`, `make handoff` and `make handoff-check-bad` beside it, had not ended at this commit. The grade's levels ran from a second clean
+clone: `make signoff-fast` at `78ab969` (SIGNOFF PASS for
+`bdu_slice_fast`, 30 checks, with its own checks and the top's own list),
+then, at `e83956c` with nothing rebuilt, the grade top's whole run alone
+(SIGNOFF PASS for `bdu_fast`, 31 checks, `record` 20 of 20)
+(`runs/owed_calib.rst`).
 
 ## Release 1.4, the 137.5 MHz grade
 
@@ -621,13 +620,12 @@ placed slice, the hand-off view check's minimum period with recovery
 checks, and CI from a clean clone of commit `8ab1318`
 (`runs/owed_calib.rst`).
 
-Open: nothing stands in `signoff/pending`. Neither `make signoff` nor
-`make signoff-fast` from a clean clone has run to its end on these
-layouts: the 1.3 top's and the grade top's whole runs from a clean clone
-have not ended, the 1.3 checks beside the first stopped at the hand
-mutant script (mended, not run again in full), and the 1.3 and grade
-tops' figures were compared by no `record` check. The equivalence bad cases of releases 1.1 and
-1.2 are refused with no answer in some runs (no trace from the reset),
+Open: nothing stands in `signoff/pending`. `make signoff` from a clean
+clone has not yet run to its end: in the clone of `e83956c` the 1.3
+top's whole run and its checks beside it had not ended at this commit,
+so the 1.3 top's figures were compared by no `record` check from a clean
+clone, and the 1.3 hand-off and its bad cases did not run there.
+The equivalence bad cases of releases 1.1 and 1.2 are refused with no answer in some runs (no trace from the reset),
 which their targets accept when `det_data[3]` is among the points found
 to differ. The figures of the release sections above and of the
 integration datasheet's release comparisons (sections 11 to 14) are
