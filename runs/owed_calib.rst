@@ -235,7 +235,13 @@ each with its ``record`` check comparing 20 of 20 figures with the run
 table of sign-off: ``bdu_slice`` SIGNOFF PASS (29), ``bdu_slice_spares``
 (30), ``bdu`` (30), ``bdu_eco`` (31) and ``bdu_spares`` (31). The own
 checks, hand-offs and bad cases of releases 1.0, 1.1 and 1.2 beside them
-passed. The 1.3 top's whole run, with ``make checks-meco-all``, ``make handoff`` and ``make handoff-check-bad`` beside it, had not ended at this commit; 15 of the 18 hand mutants had been caught, and none had survived. The make process was held (stopped and continued by
+passed. ``bdu_metal_eco`` (release 1.3) gave SIGNOFF PASS (31,
+``record`` 20 of 20), and beside it ``make checks-meco-all`` passed (the
+unmutated copy passed and all 18 hand mutants were caught), ``make handoff`` passed and ``make handoff-check-bad`` refused
+all 23 hand-off cases (``spares_used_freed`` with "MISS
+bdu/bdu_spares.txt: not the spare list of the final DEF"), the four
+pin-order cases and the missing RTL port list. make exited 0 after
+6 h 13 min. The make process was held (stopped and continued by
 signal) for 12 minutes between the slices' line and the 1.0 top's line,
 while the grade top's whole run below shared the machine; no input or
 command changed.

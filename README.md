@@ -143,8 +143,12 @@ six 125 MHz GDS bit for bit and gave SIGNOFF PASS for `bdu_slice` (29
 checks), `bdu_slice_spares` (30), `bdu` (30), `bdu_eco` (31) and
 `bdu_spares` (31), each with its `record` check comparing 20 of 20
 figures with the table above, and the checks of releases 1.0 to 1.2
-beside them passed. The 1.3 top's whole run, with `make checks-meco-all`, `make handoff` and `make handoff-check-bad` beside it, had not ended at this commit. The grade's levels ran from a second clean
-clone: `make signoff-fast` at `78ab969` (SIGNOFF PASS for
+beside them passed. `bdu_metal_eco` (release 1.3) gave SIGNOFF PASS
+(31 checks, `record` 20 of 20), and beside it `make checks-meco-all`
+(18 hand mutants caught), `make handoff` and `make handoff-check-bad`
+(23 hand-off cases, four pin-order cases and the missing port list
+refused) passed. make exited 0 after 6 h 13 min. The grade's levels ran
+from a second clean clone: `make signoff-fast` at `78ab969` (SIGNOFF PASS for
 `bdu_slice_fast`, 30 checks, with its own checks and the top's own list),
 then, at `e83956c` with nothing rebuilt, the grade top's whole run alone
 (SIGNOFF PASS for `bdu_fast`, 31 checks, `record` 20 of 20)
@@ -620,14 +624,17 @@ placed slice, the hand-off view check's minimum period with recovery
 checks, and CI from a clean clone of commit `8ab1318`
 (`runs/owed_calib.rst`).
 
-Open: nothing stands in `signoff/pending`. `make signoff` from a clean
-clone has not yet run to its end: in the clone of `e83956c` the 1.3
-top's whole run and its checks beside it had not ended at this commit,
-so the 1.3 top's figures were compared by no `record` check from a clean
-clone, and the 1.3 hand-off and its bad cases did not run there.
-The equivalence bad cases of releases 1.1 and 1.2 are refused with no answer in some runs (no trace from the reset),
-which their targets accept when `det_data[3]` is among the points found
-to differ. The figures of the release sections above and of the
+Closed for the 1.3 hand-off's bad cases: the case that frees a used
+spare derives the spare from the top's spare list, the release 1.3 hand
+mutant script takes the `lock` check's N/A in a checkout with no locked
+files beside it, and `make signoff` from a clean clone of commit
+`e83956c` exited 0 with SIGNOFF PASS for all six 125 MHz levels
+(`runs/owed_calib.rst`).
+
+Open: nothing stands in `signoff/pending`. The equivalence bad cases of
+releases 1.1 and 1.2 are refused with no answer in some runs (no trace
+from the reset), which their targets accept when `det_data[3]` is among
+the points found to differ. The figures of the release sections above and of the
 integration datasheet's release comparisons (sections 11 to 14) are
 those of earlier layouts; the 1.3 fix's spares in the integration
 datasheet (section 13.1) and the release notes (section 2.2) are those
